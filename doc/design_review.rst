@@ -1,0 +1,228 @@
+Salina-RB design review
+=======================
+
+The plan was reviewed against the requirements by working concrete cases through it: ordinary operation, limits,
+errors and mode changes, and the budgets of area, pins, timing, clocks and power. Each finding below gives the
+failing case, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are
+named by their ``+test=`` argument. A cover marked *planned* names a run or check that does not exist yet.
+
+Findings on the architecture
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - a neighbour with 40 clusters against one here; the close waits for its end word near edge 43
+     - serious
+     - both bounds count from the latest last word; throughput uses the largest N; queues sized for the share
+       timeout; no close while the seed buffer streams
+     - bench ``share``; row simulation
+   * - DR2
+     - latency table counted load edges, figures count handshakes (request at 31)
+     - serious
+     - share output loaded at edge 2, seed buffer copied on the last insertion, table address from the seed
+       stream, lanes 0 and 1 load the request register directly; first request at ``c + 23``
+     - bench ``workload`` (``share_latency_cycles``, ``request_latency_cycles``)
+   * - DR3
+     - a shared 8 GeV cluster ranks 21st at the receiver, which never sets its modules
+     - serious
+     - a road is kept when its seed is among this instance's 16; stated in the interface page
+     - bench ``share`` (shared cluster at rank 17)
+   * - DR4
+     - a backlog of 13 own clusters after one late close never drains
+     - serious
+     - an idle share slot takes the next own word; up to three insertions a cycle
+     - bench ``share`` (late neighbour, then aligned events)
+   * - DR5
+     - an end word that arrives after its event timed out closes the next event
+     - serious
+     - share words matched by tag; words behind the open tag dropped and counted
+     - bench ``share_timeout`` (late by 1, T-1, T, T+20, a skipped event)
+   * - DR6
+     - a neighbour in reset keeps its ready low and stops the whole row
+     - serious
+     - a share output drops the rest of an event after the share timeout or when disabled; both sides disabled
+       after reset
+     - bench ``share_stall`` (10 and 10,000 cycles, row end tied low); row simulation
+   * - DR7
+     - ``rst_n`` clears a table write after its AXI handshake, and ``bvalid`` never rises
+     - serious
+     - each domain sees the other's reset; an access in flight gets SLVERR; constants copied at event boundaries
+     - bench ``reset_clk``, ``reset_aclk``
+   * - DR8
+     - ``rst_n`` falls just before an SRAM write edge and corrupts the word
+     - serious
+     - resets assert and release on a clock edge (see case 3 below); tables survive ``rst_n``
+     - bench ``reset_clk`` (write, reset during a later write, read back the whole table)
+   * - DR9
+     - one channel cannot hold two lanes (178,000 against 172,000 um2)
+     - serious
+     - a region per pair of channel and strip segments at 65% density, Metal4 corridors for the buses
+     - floorplan check; congestion at global route
+   * - DR10
+     - derates applied twice or not at all in the pair check
+     - serious
+     - see case 5 below
+     - pair check (planned, after the clock tree)
+   * - DR11
+     - own and east clusters of equal E_T compete for 16th place
+     - minor
+     - order by E_T, then source, then arrival
+     - bench ``share`` (ties across sources)
+   * - DR12
+     - an event reads a half-written geometry word
+     - minor
+     - low half staged, 64 bits written at once
+     - bench ``tables``
+   * - DR13
+     - scan shift writes the SRAMs through their gated clocks
+     - minor
+     - the wrapper holds ``A_MEN`` low in ``test_mode``
+     - scan flush (planned)
+   * - DR14
+     - ``req_ready`` low for longer than the answer timeout retires an event early
+     - minor
+     - the timeout starts at the last request's handshake
+     - bench ``answers``
+   * - DR15
+     - two events stream back to back after a stall and starve a table access
+     - minor
+     - closes at least 20 cycles apart; the longest wait is 14 ``aclk`` cycles
+     - bench ``tables`` (response time against the bound)
+   * - DR16
+     - without share input queues the close edge stalls the neighbour
+     - minor
+     - 32-word queues on both share inputs
+     - bench ``workload``
+   * - DR17
+     - a shared cluster's window saturates onto column 0
+     - minor
+     - a window wholly outside the sector sets no bits
+     - bench ``share``
+   * - DR18
+     - a road near the edge is not forwarded
+     - minor
+     - each share window must be at least the widest phi half-width of any layer (configuration rule)
+     - bench ``workload`` and row simulation use windows that meet the rule
+   * - DR19
+     - the scoreboard waits for answers with its clock off
+     - minor
+     - each gate follows its own unit's pending work
+     - bench ``answers``
+   * - DR20
+     - a late answer blocks its port
+     - minor
+     - answers always taken, unmatched ones counted
+     - bench ``answers``
+   * - DR21
+     - three pairs need 1,413 um at a 220 um channel
+     - minor
+     - band heights derived from the macro heights by the floorplan script
+     - floorplan check
+   * - DR22
+     - 784 um rows between blocked macros
+     - minor
+     - hard placement blockage between pairs
+     - floorplan check
+   * - DR23
+     - about 1 ns of hold at the SRAM inputs at the slow corner
+     - minor
+     - SRAM input registers on the SRAM's own gated branch
+     - hold at sign-off (planned)
+   * - DR24
+     - constants 2 mm from lane 0 miss setup
+     - minor
+     - a copy of the constants in each lane
+     - placed timing
+   * - DR25
+     - aclk flops near the pins at 1 ns, far clk flops at 2.5 ns
+     - minor
+     - one insertion target for both trees, skew measured across both
+     - clock report (planned)
+
+Cases from the second review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - a late word of event 5 arrives while 8 is open, is held, and blocks the west link for good
+     - serious
+     - tags are consecutive modulo 4096; words behind the open tag are dropped and counted, only words ahead wait
+     - bench ``share_timeout`` (late words of old events)
+   * - 2
+     - a sector with no cluster in an event cannot close it, or closes it with a false seed
+     - serious
+     - every sector sends one last word per event; E_T 0 marks an empty word that is never sorted or shared
+     - bench ``empty``
+   * - 3
+     - ``rst_n`` between two edges clears the address register while ``A_MEN`` is still high, so word 0 is
+       written with zeros
+     - serious
+     - both resets assert and release through their synchronizers; 8 and 4 cycle minimum lengths
+     - bench ``reset_clk``
+   * - 4
+     - share words that arrive before the own cluster wait, then insert one a cycle, so the first request comes at
+       edge 55
+     - serious
+     - the next tag opens at close, so share words are inserted on arrival
+     - bench ``share_timeout`` (share words ahead of the own cluster)
+   * - 5
+     - one Liberty arc cannot carry both the late and the early derate; 0.30 ns off at the slow corner
+     - serious
+     - clock-to-output arcs written underated and derated by the chip; input constraints written with the derates
+       in them
+     - pair check (planned)
+
+Findings on the specification
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - with closes allowed every 16 cycles the table SRAMs are read in every cycle and a table access never ends
+     - serious
+     - closes at least 20 cycles apart, which still meets one event every 22 cycles
+     - bench ``tables``
+   * - S2
+     - the first event after ``rst_n``: share words that arrive before the first own word wait, since no tag is
+       open yet, so that event may miss the 30-edge bound
+     - minor
+     - none needed: it happens once after each ``rst_n``, and the interface page states it
+     - bench ``reset_clk``
+   * - S3
+     - an own word with an unexpected tag (a source fault) would leave the open tag behind for good
+     - minor
+     - the open tag follows the own word, and the error is counted
+     - bench ``empty``
+   * - S4
+     - the ingest's clock gate closed while only a share input holds a word loses that word
+     - serious
+     - the ingest gate is open while any share input or queue holds a word
+     - bench ``share``
+   * - S5
+     - ``aresetn`` alone resets ``CONTROL`` and so disables both sides in mid-event
+     - minor
+     - none: a configuration reset must return to the reset values, and the share rules cover a disabled side
+     - bench ``reset_aclk``

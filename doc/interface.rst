@@ -1,0 +1,454 @@
+Salina-RB interface
+===================
+
+This page gives what is seen at the ports and registers of ``salina_rb``, fully enough to write a testbench
+from. The block is built with ``NUM_LAYERS`` = 6. Every number below is in clock cycles of ``clk`` unless it
+names ``aclk``.
+
+Conventions
+-----------
+
+All ports are synchronous to ``clk`` except ``s_axi_*``, which are synchronous to ``aclk``. ``aclk`` has half the
+frequency of ``clk``, and every rising edge of ``aclk`` coincides with a rising edge of ``clk``.
+
+A transfer on a valid/ready port takes place at a rising edge at which both valid and ready are high. That edge is
+the transfer's *handshake edge*. Every valid, ready and data output is driven from a register. A valid output,
+once high, stays high with its data unchanged until its handshake edge, except where a reset or a share-output drop
+says otherwise below.
+
+Latencies are counted in edges between handshake edges, without backpressure, unless stated.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - port
+     - dir
+     - meaning
+   * - ``clk``
+     - in
+     - 140 MHz clock of everything but the AXI4-Lite slave
+   * - ``aclk``
+     - in
+     - 70 MHz clock of the AXI4-Lite slave and the configuration registers, divided from the source of ``clk``
+   * - ``rst_n``
+     - in
+     - reset of the ``clk`` domain, active low
+   * - ``aresetn``
+     - in
+     - reset of the ``aclk`` domain, active low
+   * - ``clu_valid``, ``clu_ready``
+     - in, out
+     - cluster input handshake
+   * - ``clu_et[11:0]``
+     - in
+     - transverse energy, unsigned, 0.25 GeV per count; 0 marks an empty word
+   * - ``clu_eta[9:0]``
+     - in
+     - pseudorapidity index, unsigned
+   * - ``clu_phi[11:0]``
+     - in
+     - azimuth within the sector, unsigned, 0 at the west edge and 4095 at the east edge
+   * - ``clu_quality[5:0]``
+     - in
+     - cluster quality, unsigned
+   * - ``clu_tag[11:0]``, ``clu_last``
+     - in
+     - event tag, and the flag of the event's last word
+   * - ``ret_valid``, ``ret_ready``
+     - out, in
+     - retire handshake
+   * - ``ret_tag[11:0]``, ``ret_status[11:0]``
+     - out
+     - tag of the retired event, and two status bits per layer (layer ``l`` at ``[2l+1:2l]``)
+   * - ``req_valid``, ``req_ready``
+     - out, in
+     - request handshake
+   * - ``req_tag[11:0]``, ``req_layer[2:0]``, ``req_mask[127:0]``
+     - out
+     - event tag, layer, and module mask (bit ``16*row + column``)
+   * - ``ans_valid[5:0]``, ``ans_ready[5:0]``
+     - in, out
+     - answer handshakes, one port per layer
+   * - ``ans_tag[71:0]``, ``ans_error[5:0]``
+     - in
+     - tag of the answered event (layer ``l`` at ``[12l+11:12l]``), and ERROR (1) or OKAY (0)
+   * - ``shw_out_valid``, ``shw_out_ready``, ``shw_out_data[53:0]``
+     - out, in, out
+     - share words to the west neighbour
+   * - ``shw_in_valid``, ``shw_in_ready``, ``shw_in_data[53:0]``
+     - in, out, in
+     - share words from the west neighbour
+   * - ``she_out_*``, ``she_in_*``
+     - as west
+     - share words to and from the east neighbour
+   * - ``s_axi_*``
+     - 
+     - AXI4-Lite slave, 16-bit byte address, 32-bit data, no ``prot`` signals
+   * - ``test_mode``, ``scan_en``
+     - in
+     - test mode and scan shift enable, both low in functional operation
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - scan chains; ``scan_out`` is low until scan is stitched in the layout
+
+Cluster input
+-------------
+
+A word with ``clu_et`` of 0 is an empty word. It is never sorted or shared. An empty word with ``clu_last`` closes the
+event like any other last word, so a sector with no cluster in an event sends one empty last word. Every sector
+sends exactly one last word for each event, and tags follow each other modulo 4096 from one event to the next.
+
+A non-empty word is *kept* when ``clu_et >= ET_MIN`` and ``clu_quality >= QUALITY_MIN``. Otherwise it is *cut* and
+counted. A kept word is a seed candidate of its own sector. A kept word is also *forwarded west* when
+``clu_phi < WEST_WINDOW`` and *forwarded east* when ``4095 - clu_phi < EAST_WINDOW``.
+
+``clu_ready`` is high whenever the input stage can take a word. With no backpressure downstream it stays high, so
+the block takes one word a cycle.
+
+Share words
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - field
+   * - ``[11:0]``
+     - E_T
+   * - ``[21:12]``
+     - eta
+   * - ``[33:22]``
+     - phi, in the sender's frame
+   * - ``[39:34]``
+     - quality
+   * - ``[51:40]``
+     - tag
+   * - ``[52]``
+     - last
+   * - ``[53]``
+     - end: the word carries no cluster, and the cluster fields are 0
+
+For each side that is enabled (``CONTROL``), the sender puts out every kept cluster that it forwards to that side,
+in input order, with ``last`` set on the event's last own word. If the event's last own word is not forwarded to a
+side (cut, empty, or outside that side's window), the sender puts out an end word with ``last`` and ``end`` set and
+the event's tag. So each enabled side gets exactly one word with ``last`` set per event.
+
+A word of an own cluster taken on ``clu_*`` at edge 0 has its share handshake at edge 3 at the earliest; its share
+output is valid after edge 2.
+
+**Share output drop.** A share output that has held a word for more than ``SHARE_TIMEOUT`` cycles without a
+handshake drops that word and every later word of the same event up to and including the word with ``last``. A
+side that is disabled drops the word that it holds at once and produces no more words. Every dropped word is
+counted (``SHARE_OUT_DROP_W``, ``SHARE_OUT_DROP_E``). Dropping ends after the event's last word, so the next event
+tries the side again.
+
+**Share input.** A word taken on ``shw_in_*`` comes from the west neighbour, and its phi is used as ``phi - 4096``.
+A word taken on ``she_in_*`` comes from the east neighbour, and its phi is used as ``phi + 4096``. The receiver
+applies no cut to a shared cluster. Each share input has a queue of 32 words behind its input register, and its
+ready is high while the queue has room. While a side is disabled, its input takes every word and drops it, counted
+as stale.
+
+Events and the open tag
+-----------------------
+
+The sorter collects one event at a time, the *open event*. After ``rst_n`` no event is open. The first own word
+that reaches the sorter opens its tag. Share words that arrive before that word wait, so the first event after
+``rst_n`` can take longer than the latency bound. When an event closes, the next tag (plus one, modulo 4096) opens at once,
+so share words of the next event are inserted as soon as they arrive.
+
+The word at the head of each share input queue is handled as follows, with ``d = (word tag - open tag) mod 4096``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - action
+   * - no event open
+     - the word waits
+   * - ``d = 0``, cluster word
+     - inserted into the open event (no more than one word a side a cycle)
+   * - ``d = 0``, with ``last``
+     - the side's end is seen for the open event; a cluster word with ``last`` is also inserted
+   * - ``d = 0`` after the side's end was seen
+     - dropped and counted as stale
+   * - ``1 <= d <= 2048``
+     - the word waits for its event
+   * - ``2049 <= d <= 4095`` (behind)
+     - dropped and counted as stale (``SHARE_STALE_W``, ``SHARE_STALE_E``)
+
+An own word whose tag is not the open tag is a tag error. It is counted (``TAG_ERRORS``), and the open tag becomes
+the word's tag. Share clusters already inserted stay in the event.
+
+**Close.** The open event closes at the first edge at which all of the following hold:
+
+- the event's last own word has been taken by the sorter (at that edge or before);
+- for each enabled side, the side's end has been seen (at that edge or before), or ``SHARE_TIMEOUT`` cycles have
+  passed since the edge at which the last own word was taken, in which case the side's timeout is counted
+  (``SHARE_TIMEOUT_W``, ``SHARE_TIMEOUT_E``);
+- at least 20 cycles have passed since the previous close;
+- fewer than two closed events are still waiting for their requests to be taken;
+- the scoreboard has a free entry (at most 16 events between close and retire).
+
+Share clusters of the open tag that arrive after a side has timed out are still inserted until the close.
+
+Seeds and roads
+---------------
+
+The sorter keeps the 16 highest clusters of the open event, own and shared, in a fixed total order: higher E_T
+first; for equal E_T, own before west before east; for equal E_T and source, the earlier arrival first. Clusters
+beyond the 16th are lost. The kept clusters are the event's *seeds*, and a road is computed for every seed in every
+layer.
+
+Each seed carries E_T, eta and a 14-bit signed phi in this sector's frame (own phi as is, west phi minus 4096, east
+phi plus 4096). For layer ``l`` with constants ``PHI_SCALE``, ``Z_SCALE`` and ``Z_HALF`` (``LAYER_l``), and table
+words ``bend = BEND[et >> 4]`` (unsigned 16 bits) and ``cot = COT[eta >> 2]`` (signed 16 bits):
+
+.. code-block:: text
+
+   hw      = (bend * PHI_SCALE) >> 8                  16 bits, unsigned, truncated
+   phi_lo  = phi - hw            phi_hi = phi + hw     signed
+   zc      = floor(cot * Z_SCALE / 256) + 2048         signed, product truncated towards minus infinity
+   zw      = Z_HALF * 8
+   z_lo    = zc - zw             z_hi   = zc + zw      signed
+
+The road is empty when ``phi_hi < 0``, ``phi_lo > 4095``, ``z_hi < 0`` or ``z_lo > 4095``. Otherwise each edge
+saturates to the sector: ``plo = max(phi_lo, 0)``, ``phi_hi' = min(phi_hi, 4095)`` and the same for z.
+
+The geometry word is read at the bin of the road's centre, address ``16 * (zcs >> 8) + (phis >> 8)``, where
+``phis = clamp(phi, 0, 4095)`` and ``zcs = clamp(zc, 0, 4095)``. Its fields:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - field
+   * - ``[3:0]``
+     - ``COL_BASE``, module column at the bin
+   * - ``[6:4]``
+     - ``ROW_BASE``, module row at the bin
+   * - ``[7]``
+     - unused
+   * - ``[19:8]``
+     - ``PHI_EDGE_LO``, phi of the lower edge of column ``COL_BASE``
+   * - ``[31:20]``
+     - ``PHI_EDGE_HI``, phi of the lower edge of column ``COL_BASE + 1``
+   * - ``[43:32]``
+     - ``Z_EDGE_LO``, z of the lower edge of row ``ROW_BASE``
+   * - ``[55:44]``
+     - ``Z_EDGE_HI``, z of the lower edge of row ``ROW_BASE + 1``
+   * - ``[63:56]``
+     - unused, stored and read back
+
+Beyond the two edges of the word, columns are taken as 256 phi counts wide and rows as 512 z counts high:
+
+.. code-block:: text
+
+   col_lo = plo  >= PHI_EDGE_LO ? COL_BASE : COL_BASE - 1 - ((PHI_EDGE_LO - plo - 1) >> 8)    at least 0
+   col_hi = phi_hi' <  PHI_EDGE_HI ? COL_BASE : COL_BASE + 1 + ((phi_hi' - PHI_EDGE_HI) >> 8)  at most 15
+   row_lo = zlo  >= Z_EDGE_LO ? ROW_BASE : ROW_BASE - 1 - ((Z_EDGE_LO - zlo - 1) >> 9)         at least 0
+   row_hi = z_hi' <  Z_EDGE_HI ? ROW_BASE : ROW_BASE + 1 + ((z_hi' - Z_EDGE_HI) >> 9)          at most 7
+
+The shifts are of non-negative numbers. The road sets mask bit ``16 * row + column`` for every column from
+``col_lo`` to ``col_hi`` and every row from ``row_lo`` to ``row_hi``; with ``col_lo > col_hi`` or
+``row_lo > row_hi`` it sets none. A layer's mask for the event is the OR over the roads of all its seeds. An event
+with no seed has all-zero masks.
+
+Requests
+--------
+
+Each closed event gives ``NUM_LAYERS`` requests, in ascending layer order, each with the event's tag. Requests of
+one event are never interleaved with another event's. Events leave in close order.
+
+For an event whose close edge is ``c``, the layer 0 request is taken at ``c + 23`` when ``req_ready`` is high, and
+the other layers follow on consecutive edges. Measured from the architecture's edge 0 (the latest of
+this sector's last own word and, for each enabled neighbour, its last word at its own input), the first request of
+an event is taken at edge 29 or earlier when the bench models each share path at four edges, and at edge 26 when no
+side is enabled.
+
+Answers and retire
+------------------
+
+``ans_ready`` is high whenever ``rst_n`` is released, so answers are always taken. The scoreboard holds one entry
+per closed event, from its close until its retire word is taken. The answer taken on port ``l`` is *recorded* when
+an entry with the answer's tag has had its layer ``l`` request taken at or before the answer's handshake edge, has
+no answer yet for layer ``l``, and has not timed out. Otherwise it is dropped and counted (``ANSWERS_UNMATCHED``).
+Two answers for one entry on different ports in one cycle are both recorded.
+
+An entry times out ``ANSWER_TIMEOUT`` cycles after the handshake edge ``r`` of its last request. An answer taken
+at an edge up to and including ``r + ANSWER_TIMEOUT`` is recorded; one taken later is dropped and counted.
+
+Entries retire in close order. The oldest entry retires once every layer is answered, or once it has timed out
+(counted in ``EVENTS_TIMED_OUT``). Its retire word carries the tag and, per layer, ``00`` for OKAY, ``01`` for
+ERROR, ``10`` for no answer. The status is taken when the retire word is loaded into the output register.
+
+Throughput
+----------
+
+The input takes one word a cycle. Events close at least 20 cycles apart, so an event of N clusters takes max(N, 20)
+cycles when its neighbours' events are no larger. The figure that the requirements set, one event every
+max(N, 22) cycles, therefore holds with margin.
+
+AXI4-Lite slave
+---------------
+
+The slave takes a write address and its data in either order and answers one write at a time; reads are answered
+one at a time. A write and a read may be in progress together. Table accesses are taken in the order in which they
+are complete, the write first when a read and a write complete at the same edge. ``wstrb`` applies to registers.
+A table write ignores ``wstrb`` and writes the whole word. Responses are OKAY, or SLVERR where stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 8 56
+
+   * - address
+     - name
+     - access
+     - content (reset value)
+   * - ``0x0000``
+     - ``ID``
+     - RO
+     - ``0x5242_0100 + NUM_LAYERS``
+   * - ``0x0004``
+     - ``CONTROL``
+     - RW
+     - ``[0]`` west side enabled, ``[1]`` east side enabled (0)
+   * - ``0x0008``
+     - ``CUTS``
+     - RW
+     - ``[11:0]`` ``ET_MIN`` (1), ``[21:16]`` ``QUALITY_MIN`` (0)
+   * - ``0x000C``
+     - ``SHARE_WINDOW``
+     - RW
+     - ``[10:0]`` ``WEST_WINDOW`` (0), ``[26:16]`` ``EAST_WINDOW`` (0)
+   * - ``0x0010``
+     - ``SHARE_TIMEOUT``
+     - RW
+     - ``[4:0]`` cycles (16)
+   * - ``0x0014``
+     - ``ANSWER_TIMEOUT``
+     - RW
+     - ``[15:0]`` cycles (1024)
+   * - ``0x0018``
+     - ``STATUS``
+     - RO
+     - ``[0]`` ``clk`` domain in reset, ``[1]`` an event is open
+   * - ``0x0020 + 4l``
+     - ``LAYER_l``
+     - RW
+     - ``[7:0]`` ``PHI_SCALE``, ``[15:8]`` ``Z_SCALE``, ``[23:16]`` ``Z_HALF`` (0)
+   * - ``0x0040``
+     - ``CLUSTERS_IN``
+     - RO
+     - words taken on ``clu_*``
+   * - ``0x0044``
+     - ``CLUSTERS_CUT``
+     - RO
+     - non-empty words cut
+   * - ``0x0048``
+     - ``EVENTS_CLOSED``
+     - RO
+     - closes
+   * - ``0x004C``, ``0x0050``
+     - ``SHARE_OUT_DROP_W``, ``_E``
+     - RO
+     - words dropped at the share outputs
+   * - ``0x0054``, ``0x0058``
+     - ``SHARE_STALE_W``, ``_E``
+     - RO
+     - words dropped at the share inputs
+   * - ``0x005C``, ``0x0060``
+     - ``SHARE_TIMEOUT_W``, ``_E``
+     - RO
+     - closes without that side's end
+   * - ``0x0064``
+     - ``ANSWERS_UNMATCHED``
+     - RO
+     - answers dropped
+   * - ``0x0068``
+     - ``EVENTS_TIMED_OUT``
+     - RO
+     - entries retired by timeout
+   * - ``0x006C``
+     - ``TAG_ERRORS``
+     - RO
+     - own words with an unexpected tag
+   * - ``0x1000 + 4w``
+     - ``BEND[w]``
+     - RW
+     - bend table, ``w`` from 0 to 255, data ``[15:0]``
+   * - ``0x1400 + 4w``
+     - ``COT[w]``
+     - RW
+     - cot-theta table, data ``[15:0]`` two's complement
+   * - ``0x2000 + 0x800 l + 8w``
+     - ``GEOMETRY_l[w]`` low
+     - RW
+     - bits ``[31:0]`` of word ``w`` of layer ``l``
+   * - ``0x2004 + 0x800 l + 8w``
+     - ``GEOMETRY_l[w]`` high
+     - RW
+     - bits ``[63:32]``
+
+Counters are 32 bits, wrap, and are cleared by ``rst_n`` alone. Other addresses answer SLVERR, and a write there
+changes nothing. Table words read back as written, with zeros above the word.
+
+A write to a geometry low half is staged and answered without touching the SRAM. A write to a high half writes the
+whole 64-bit word at once, with the staged low half (one staging register for all layers, so write the low half
+first). A read of either half reads the SRAM.
+
+**Tables against the pipeline.** A table access waits for a cycle in which the pipeline does not read that SRAM.
+The pipeline reads for at most 16 consecutive cycles in any 20, so an access waits at most 16 cycles. From the
+handshake that completes a table access to its response, at most 14 ``aclk`` cycles pass. Reads and writes of a
+table while events stream are allowed. A word written while an event streams is used by that event's roads if it
+is written before the seed that reads it, and otherwise by the next event; change tables between events for a
+defined result.
+
+**Constants at an event boundary.** The lanes copy their ``LAYER_l`` constants at each close edge, and the ingest
+copies ``CUTS`` and ``SHARE_WINDOW`` at every edge at which it is not inside an event (the last word it classified
+was a last word, or none since ``rst_n``). A copy takes the value that the register holds just before that edge,
+so a write whose register update is at a close edge applies from the next event. No copy is taken while
+``aresetn`` holds the ``aclk`` domain in reset. ``CONTROL``, ``SHARE_TIMEOUT`` and ``ANSWER_TIMEOUT`` act at once.
+
+Resets
+------
+
+Both resets are taken into their domains through a two-stage synchronizer, and the internal reset asserts and
+releases on a rising edge of its own clock. The clock must run while a reset is held. In ``test_mode`` the
+synchronizers are bypassed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - reset
+     - minimum length
+     - what it does alone
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - Clears the ``clk`` domain: ingest, queues, sorter, seed buffer, lanes and their constant copies, unions,
+       collector, scoreboard and counters. The tables keep their contents. All valid and ready outputs of the
+       ``clk`` ports are low from the second edge after ``rst_n`` falls until the second edge after it rises.
+       A table access in progress is answered with SLVERR, and a table access started while the ``clk`` domain is
+       in reset is answered with SLVERR at once. Register accesses go on normally.
+   * - ``aresetn``
+     - 4 ``aclk`` cycles
+     - Clears the AXI4-Lite slave and the configuration registers to their reset values, so both sides are
+       disabled. A table access in progress is cancelled in both domains; the SRAM access, if it had started,
+       completes. The ``clk`` domain keeps its constant copies and goes on processing events.
+
+The minimum lengths cover the two synchronizer stages, one edge to reach every register, and a whole cycle of the
+other clock so that the other domain sees the reset.
+
+Test mode
+---------
+
+With ``test_mode`` high the SRAMs are never enabled, the reset synchronizers are bypassed, and ``scan_en`` opens
+every clock gate. In shift mode both clock ports carry one tester clock and eight chains of equal length run from
+``scan_in[i]`` to ``scan_out[i]``.

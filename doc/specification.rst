@@ -1,0 +1,346 @@
+Salina-RB specification
+=======================
+
+Salina-RB is the calorimeter-seeded road builder of the Level-2 tracking trigger. One instance serves one
+calorimeter trigger sector. For every event it takes the sector's clusters, keeps the 16 with the highest E_T
+together with the clusters that its two neighbours share across the common sector edges, and opens a road from
+each of them through six silicon layers. It returns one 128-bit module mask per layer and event (16 phi columns by
+8 z rows), naming every module of its own sector that a kept road touches, and it tracks the answers of the six
+layer readouts until the event retires.
+
+The block is a flat hard macro in IHP SG13G2 at 140 MHz. The chip places four instances in an east-west row, and
+abutted neighbours exchange share words over the west and east edges. What the ports and registers do is given in
+*Salina-RB interface*. This page gives the structure, the pipeline, the sizes and margins and how they were derived,
+the floorplan, and the clock, reset, power and test plans.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - unit
+     - instance
+     - content
+   * - ingest
+     - ``u_ingest``
+     - input skid register, cuts and edge classification against clk-domain copies of the constants, west and
+       east share outputs with drop logic, west and east share inputs with 32-word queues, 32-word own FIFO
+   * - sorter
+     - ``u_sorter``
+     - open-tag tracking, three candidate slots, 16 entries in the total order, close decision
+   * - seed buffer
+     - ``u_seed_buffer``
+     - copy of the 16 entries at close, streamed one slot a cycle, highest first
+   * - table front end
+     - ``u_table_front``
+     - bend and cot-theta SRAMs (256x16 each), read once a seed, read data broadcast to the lanes
+   * - road lane
+     - ``g_layer[l].u_lane``
+     - copy of the layer constants, two 16x8 products, phi and z windows with saturation, geometry bin address
+   * - geometry lookup
+     - ``g_layer[l].u_geometry``
+     - 256x64 SRAM, module range of the window, rectangle of mask bits
+   * - mask union
+     - ``g_layer[l].u_union``
+     - 128-bit OR over the event's roads, double buffered
+   * - request collector
+     - ``u_collector``
+     - sends each event's six masks in layer order onto the north port
+   * - scoreboard
+     - ``u_scoreboard``
+     - 16 events, answers matched by tag on six ports, in-order retire or timeout
+   * - AXI4-Lite slave
+     - ``u_axi``, ``u_table_bridge``
+     - configuration registers (``aclk``), table access bridge into the ``clk`` domain
+   * - counters
+     - ``u_counters``
+     - twelve event counters
+   * - resets
+     - ``u_reset_clk``, ``u_reset_aclk``
+     - two-stage synchronizers
+
+Data flow
+---------
+
+A cluster is taken into the input register and classified on the next edge. A kept cluster goes to the own FIFO
+and, when it lies within a share window, to the share output of that side. Each share input has a queue. The
+sorter fills three candidate slots a cycle: the own slot takes the next own word, and each share slot takes the
+head of its queue when that word belongs to the open event, or else the next own word. Own words never pass the
+event's last own word within one cycle, so the slots of one cycle always belong to one event.
+
+Each candidate is compared with all 16 entries at once, and the three candidates with each other, in the order of
+*Salina-RB interface* (E_T, then source, then arrival). Every entry and candidate learns its new position from
+those comparisons, and the entries shift by up to three places in one step.
+
+At close the seed buffer takes the 16 entries as they are after the last insertion, and the sorter is cleared for
+the next tag on the same edge. The seed buffer then presents one slot a cycle for 16 cycles. Each slot reads the
+bend table at ``et >> 4`` and the cot-theta table at ``eta >> 2``. The read data and the seed go into a broadcast
+register in every lane. Each lane forms its windows and the geometry address in one stage, its geometry SRAM
+returns the bin's word, and one more stage turns the word and the window into a rectangle of mask bits and ORs it
+into the union. After the 16th slot the union is complete. Lane 0's union loads the request output register
+directly, and the other layers follow on the next edges.
+
+Pipeline
+--------
+
+Edges are counted from the architecture's edge 0: the handshake of the event's last own word, or, for an instance
+that waits for a neighbour, the latest of that and the neighbour's last word at its own input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - register loaded
+     - own path
+     - neighbour path
+   * - input register (own word taken)
+     - 0
+     - 0 at the neighbour
+   * - classification register
+     - 1
+     - 1 at the neighbour
+   * - share output register, taken by the receiver's share input register
+     - 2, taken at 3
+     - 3 (4 in the bench)
+   * - candidate register
+     - 2
+     - 4 (5)
+   * - last insertion, close, seed buffer copy, table address of slot 0
+     - 3
+     - 5 (6)
+   * - table SRAM samples slot 0, table read register
+     - 4, 5
+     - 6, 7 (7, 8)
+   * - lane broadcast register, product and geometry address register
+     - 6, 7
+     - 8, 9 (9, 10)
+   * - geometry SRAM samples, geometry read register, union (slot 0)
+     - 8, 9, 10
+     - 10, 11, 12 (11, 12, 13)
+   * - union of slot 15
+     - 25
+     - 27 (28)
+   * - request output register loaded, first request taken
+     - 25, 26
+     - 27, 28 (28, 29)
+
+With a close at edge ``c`` the first request is taken at ``c + 23``. The bound of 30 edges therefore holds with
+four edges to spare for an instance alone, two with real neighbours, and one in the bench, which places each
+neighbour's share handshake at the four-edge bound. The share bound holds with one edge to spare: an own word taken
+at edge 0 can be taken by the neighbour at edge 3.
+
+The broadcast register exists because the lanes span about 1.4 mm of die height, so the table read data needs a
+cycle of its own to reach them. Range, mask and OR are one stage, since the geometry word comes straight from the
+SRAM's read register and the window edges are already registered.
+
+Throughput
+----------
+
+The input takes one word a cycle, and the sorter inserts up to three words a cycle, so a backlog in the own FIFO
+drains at up to three words a cycle whenever a share slot is idle. Events close at least 20 cycles apart: 16 cycles
+for the seed stream and four in which table accesses are served. Each event then needs six cycles of the request
+port, one retire word and one answer on each port. An event of N clusters therefore takes max(N, 20) cycles, which
+meets max(N, 22) with two cycles to spare per event.
+
+A neighbour whose event is larger sets the pace, since an instance cannot close before that neighbour's end word.
+Both the latency bound and the throughput figure count from the latest of the three last words and use the largest
+of the three cluster counts.
+
+Sizes and margins
+-----------------
+
+**Queues.** A share input queue must hold the next event's words while the open event waits for its other side.
+That wait is at most ``SHARE_TIMEOUT`` cycles after the own last word, and the register holds at most 31. One word
+arrives a cycle, so 32 words hold a whole wait without stopping the neighbour. The own FIFO holds the own words that
+arrive during the same wait, also at most 31, so it is 32 words deep as well. A longer wait is absorbed by
+backpressure through ``clu_ready`` and the neighbours' share outputs.
+
+**Share timeout.** Without contention a neighbour's last word arrives two edges after the own last word is taken by
+the sorter (three edges through the share path against one through the own path). The timeout must cover that and
+the neighbour's own backlog, so values from 4 upwards serve, and the reset value of 16 covers a neighbour that is
+up to 14 cycles behind. A neighbour held in reset costs each event one full timeout.
+
+**Scoreboard.** Entries live from close to retire. With events every 20 cycles and an answer delay of D cycles
+after the last request, about (28 + D) / 20 entries are in use. Sixteen entries hold answer delays up to about 290
+cycles at full rate. With a longer delay or a timeout, the free-entry condition stops the close, and backpressure
+reaches ``clu_ready``.
+
+**Longest table wait.** The pipeline reads a table SRAM only while a seed slot passes, at most 16 consecutive
+cycles, and closes are at least 20 cycles apart, so a table access waits at most 16 ``clk`` cycles for a free
+cycle. Adding the bridge (one ``aclk`` cycle to start, up to two ``clk`` cycles for each crossing), the SRAM cycle
+and its read register, and one ``aclk`` cycle for the response gives at most 14 ``aclk`` cycles from the handshake
+that completes the access to the response.
+
+**Request collector.** An event holds a union buffer from close until its last request is taken. Two buffers per
+layer (the accumulating one and the one being sent) let the next event stream while the previous one is sent. A
+close waits while two events wait for their requests, so no union is ever overwritten.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 10 30
+
+   * - use
+     - macro
+     - count
+     - wrapper
+   * - bend table
+     - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
+     - 1
+     - ``rb_sram_256x16``
+   * - cot-theta table
+     - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
+     - 1
+     - ``rb_sram_256x16``
+   * - geometry, one per layer
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 6
+     - ``rb_sram_256x64``
+
+Each wrapper ties the BIST inputs inactive, ``A_DLY`` high and the bit mask to all ones, and holds ``A_MEN`` low in
+``test_mode``. The SRAM's address, data, enable and write registers are clocked from the SRAM's own gated clock,
+and its read data goes straight into a register placed at the macro's pins. At the slow corner a read takes
+5.2 ns of the 7.142 ns period.
+
+Clocks
+------
+
+``clk`` (140 MHz, 7.142 ns in the SDC) clocks everything but the AXI4-Lite slave and the configuration registers,
+which run on ``aclk`` (70 MHz, 14.284 ns). Both come from one source outside the block, and their rising edges
+coincide at the pins. Paths between the two are timed as synchronous paths without synchronizers, and the ``aclk``
+tree is built to the same insertion target as the ``clk`` tree.
+
+Clock gates (``rb_clock_gate`` around ``sg13g2_slgcp_1``, test enable on ``scan_en``) sit at the root of each unit
+group and each SRAM:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - gate
+     - open while
+   * - ingest
+     - a word is in the input, classification or output stages, a share input or queue holds a word, or the
+       constant copies follow a changed register
+   * - sorter and seed buffer
+     - an event is open with a word to insert, a close is pending, or the seed buffer streams
+   * - each lane, each union
+     - a seed slot is in the lane, or the union holds an unsent event
+   * - each SRAM
+     - a seed slot or a table access drives the SRAM at the next edge
+   * - collector
+     - an event waits for its requests
+   * - scoreboard
+     - an entry is allocated, an answer is in the input register, or a retire word waits
+   * - AXI4-Lite slave
+     - an AXI channel is active or a table access is in progress
+   * - counters
+     - an increment is pending
+
+The insertion delay target is 2.7 ns with at most 0.6 ns of skew at the slow corner, SRAM clock pins included. The
+clock enters at the south centre, and a trunk placed by script carries it up the west and east strips to each band.
+
+Resets
+------
+
+``rst_n`` and ``aresetn`` each pass a two-stage synchronizer in their own domain. Assertion and release both go
+through the synchronizer, so the internal resets change only on a clock edge and every register's reset is a timed
+path. This removes the hazard of an assertion between two edges: the SRAM enable and write registers, the address
+and data registers and the clock-gate enables all change together, on an edge, and an SRAM write that was launched
+completes with stable address and data. Each domain reads the other's internal reset as a timed signal.
+
+The minimum lengths (8 ``clk`` cycles for ``rst_n``, 4 ``aclk`` cycles for ``aresetn``) cover the two synchronizer
+stages, the edge at which every register takes the reset, and at least one edge of the other clock while the
+internal reset is asserted, so that the other side of a table access sees it. What each reset does alone is in
+*Salina-RB interface*, section Resets.
+
+Test
+----
+
+In scan shift both clock ports carry one 50 MHz tester clock, and ``test_mode`` and ``scan_en`` are high. Scan flops
+replace the flops before the power grid is built, and eight chains of equal length are stitched after placement,
+ordered by location. A chain that passes from ``aclk`` to ``clk`` flops has a lockup latch (``sg13g2_dllrq_1``) at
+that point, and no chain ends on a synchronizer's first stage. ``test_mode`` bypasses the reset synchronizers and
+holds every SRAM disabled, so shift never writes a table.
+
+Floorplan
+---------
+
+The core is a rectangle 1.5 times as tall as it is wide, at 53% utilization. The first synthesis gives the cell area,
+and the floorplan script derives the outline from it: standard-cell area with the scan flops' extra area and 15% for
+the tree and repair, plus the eight SRAMs (615,000 um2), divided by 0.53. The first estimate, for about 32,000 cells,
+was a core of about 1,340 by 2,010 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - band
+     - content
+   * - south
+     - ingest at the centre, sorter and seed buffer north of it, the two table SRAMs side by side above them with
+       pins facing south, the AXI4-Lite slave and counters in the west part, share registers at both edges
+   * - lanes
+     - the six geometry SRAMs in one column at the centre of the width, in face-to-face pairs: lanes 0 and 1 at the
+       north, then 2 and 3, then 4 and 5
+   * - north
+     - request output register, answer input registers, scoreboard
+
+A geometry SRAM is 784.48 by 118.78 um, with all its pins on its south edge in R0 and Metal1 to Metal4 blocked. In
+a pair the lower SRAM is mirrored about the x axis (MX, pins up) and the upper one is in R0 (pins down), so both
+face the channel between them. Pairs sit back to back, 20 um apart, under a hard placement blockage, because rows
+784 um long between two blocked macros serve no logic. Macros are never rotated by 90 degrees.
+
+A channel alone cannot hold the logic of two lanes and their unions, so each pair's cells are placed in a region made
+of the channel and the strip segments beside it, at no more than 65% density. A Metal4 corridor free of cell pins
+runs up each strip: the west one carries the seed broadcast and the table write bus, the east one the request
+stages north and the retire word south.
+
+Pins are on Metal4 on the north and south edges and on Metal3 on the west and east edges. The share pins sit in the
+lower part of the west and east edges, next to the ingest, and are mirrored: bit i of ``shw_out_data`` lies at the
+same height as bit i of ``she_in_data``, and ``she_out_*`` against ``shw_in_*``, so that an abutted neighbour's
+output lands on the matching input.
+
+Power grid
+----------
+
+Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical straps,
+and the TopMetal1 straps are the block's VDD and VSS pins. TopMetal2 is left to the chip. Metal5 straps cross each
+SRAM's Metal4 supply pins (``VDD!`` and ``VDDARRAY!`` to VDD, ``VSS!`` to VSS). The static drop must stay within 2%
+of the supply on each rail, and since the chip's own grid adds its drop on top, the block is designed for about 1%.
+
+Power
+-----
+
+Idle standard-cell power, with clocks running and no clusters, must stay at or below 15% of the sustained workload's
+at the typical corner. With every unit group gated, the idle block clocks only the tree up to the gates, the gate
+enable logic, the reset synchronizers and the few registers that decide the enables.
+
+Hand-off views
+--------------
+
+The hand-off is the GDS, the LEF, Liberty models at the slow, typical and fast corners, the netlist, SPEF, the SDC of
+each mode and the share-port pin order. Each Liberty view is written in an OpenROAD session of its own with one
+corner loaded, from an SDC without ``set_driving_cell``.
+
+One delay arc in Liberty holds one value, but flat timing with 5% OCV uses the late value for setup and the early one
+for hold. The views are therefore written in two parts. The clock-to-output arcs are written without derates, and
+the chip applies its own late and early cell derates to the macro, as it does to every other cell. The input setup
+and hold constraints are written from a session with the sign-off derates set, since they combine a data path and a
+clock path derated in opposite directions, and the chip applies no derate to them. The pair check proves the method:
+two abutted instances are timed once from the views and once flat from both netlists with their parasitics, and
+every boundary path must agree within 50 ps for setup and hold at the slow and fast corners.
+
+Verification
+------------
+
+The reference model (``model/rb_model_pkg.sv``) computes, for every event, the six masks from the own and shared
+clusters, the constants and the tables. The self-checking testbench drives the block as the two neighbours, the
+trigger source, the readouts and the AXI4-Lite master, and compares every request and retire word with the model.
+Its runs are listed in *Salina-RB design review* against the findings that they cover. A four-instance row
+simulation joins the share ports as on the chip and checks every instance against the model. A four-state
+simulation in Icarus checks that no control output is unknown after reset.

@@ -1,0 +1,49 @@
+# Salina-RB sign-off configuration
+include = "signoff/salina_rb.limits.toml"
+design = "design.json"
+patience = 4
+
+# clk and aclk come from one source, aclk divided by two outside the block
+related_clocks = [["clk", "aclk"]]
+
+[files]
+synth = "build/flow/synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/salina_rb.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/salina_rb.shift.sdc"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "aresetn"]
+modes = ["func"]
+reason = "both resets are asynchronous at the pins and pass a two-stage synchronizer in their own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "aresetn"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers are bypassed, so the tester drives every reset directly"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops before the power grid and the chains are stitched after placement"
+
+[power]
+workload = "test=workload"
+from_ns = "busy_start_ns"
+to_ns = "busy_end_ns"
