@@ -2,8 +2,8 @@ Salina-RB interface
 ===================
 
 This page gives what is seen at the ports and registers of ``salina_rb``, fully enough to write a testbench
-from. The block is built with ``NUM_LAYERS`` = 6. Every number below is in clock cycles of ``clk`` unless it
-names ``aclk``.
+from. The block is built with ``NUM_LAYERS`` = 4, so it serves four layers (``l`` from 0 to 3). Every number below
+is in clock cycles of ``clk`` unless it names ``aclk``.
 
 Conventions
 -----------
@@ -61,7 +61,7 @@ Ports
    * - ``ret_valid``, ``ret_ready``
      - out, in
      - retire handshake
-   * - ``ret_tag[11:0]``, ``ret_status[11:0]``
+   * - ``ret_tag[11:0]``, ``ret_status[7:0]``
      - out
      - tag of the retired event, and two status bits per layer (layer ``l`` at ``[2l+1:2l]``)
    * - ``req_valid``, ``req_ready``
@@ -70,10 +70,10 @@ Ports
    * - ``req_tag[11:0]``, ``req_layer[2:0]``, ``req_mask[127:0]``
      - out
      - event tag, layer, and module mask (bit ``16*row + column``)
-   * - ``ans_valid[5:0]``, ``ans_ready[5:0]``
+   * - ``ans_valid[3:0]``, ``ans_ready[3:0]``
      - in, out
      - answer handshakes, one port per layer
-   * - ``ans_tag[71:0]``, ``ans_error[5:0]``
+   * - ``ans_tag[47:0]``, ``ans_error[3:0]``
      - in
      - tag of the answered event (layer ``l`` at ``[12l+11:12l]``), and ERROR (1) or OKAY (0)
    * - ``shw_out_valid``, ``shw_out_ready``, ``shw_out_data[53:0]``
@@ -330,7 +330,7 @@ A table write ignores ``wstrb`` and writes the whole word. Responses are OKAY, o
    * - ``0x0010``
      - ``SHARE_TIMEOUT``
      - RW
-     - ``[4:0]`` cycles (16)
+     - ``[5:0]`` cycles (48)
    * - ``0x0014``
      - ``ANSWER_TIMEOUT``
      - RW

@@ -4,9 +4,10 @@ Salina-RB specification
 Salina-RB is the calorimeter-seeded road builder of the Level-2 tracking trigger. One instance serves one
 calorimeter trigger sector. For every event it takes the sector's clusters, keeps the 16 with the highest E_T
 together with the clusters that its two neighbours share across the common sector edges, and opens a road from
-each of them through six silicon layers. It returns one 128-bit module mask per layer and event (16 phi columns by
-8 z rows), naming every module of its own sector that a kept road touches, and it tracks the answers of the six
-layer readouts until the event retires.
+each of them through the silicon layers. It returns one 128-bit module mask per layer and event (16 phi columns by
+8 z rows), naming every module of its own sector that a kept road touches, and it tracks the answers of the layer
+readouts until the event retires. The number of layers is the parameter ``NUM_LAYERS``, which the requirements
+accept from 4 to 6. This build serves four layers (see Size below).
 
 The block is a flat hard macro in IHP SG13G2 at 140 MHz. The chip places four instances in an east-west row, and
 abutted neighbours exchange share words over the west and east edges. What the ports and registers do is given in
@@ -47,10 +48,10 @@ Units
      - 128-bit OR over the event's roads, double buffered
    * - request collector
      - ``u_collector``
-     - sends each event's six masks in layer order onto the north port
+     - sends each event's masks in layer order onto the north port
    * - scoreboard
      - ``u_scoreboard``
-     - 16 events, answers matched by tag on six ports, in-order retire or timeout
+     - 16 events, answers matched by tag on one port per layer, in-order retire or timeout
    * - AXI4-Lite slave
      - ``u_axi``, ``u_table_bridge``
      - configuration registers (``aclk``), table access bridge into the ``clk`` domain
@@ -77,9 +78,9 @@ those comparisons, and the entries shift by up to three places in one step.
 At close the seed buffer takes the 16 entries as they are after the last insertion, and the sorter is cleared for
 the next tag on the same edge. The seed buffer then presents one slot a cycle for 16 cycles. Each slot reads the
 bend table at ``et >> 4`` and the cot-theta table at ``eta >> 2``. The read data and the seed go into a broadcast
-register in every lane. Each lane forms its windows and the geometry address in one stage, its geometry SRAM
-returns the bin's word, and one more stage turns the word and the window into a rectangle of mask bits and ORs it
-into the union. After the 16th slot the union is complete. Lane 0's union loads the request output register
+register in every lane. Each lane forms its two products and the geometry address in one stage, and its
+saturated windows in the next, while the geometry SRAM returns the bin's word. One more stage turns the word and the
+windows into a rectangle of mask bits and ORs it into the union. After the 16th slot the union is complete. Lane 0's union loads the request output register
 directly, and the other layers follow on the next edges.
 
 Pipeline
@@ -113,7 +114,7 @@ that waits for a neighbour, the latest of that and the neighbour's last word at 
    * - table SRAM samples slot 0, table read register
      - 4, 5
      - 6, 7 (7, 8)
-   * - lane broadcast register, product and geometry address register
+   * - lane broadcast register, product and geometry address register (windows one edge later)
      - 6, 7
      - 8, 9 (9, 10)
    * - geometry SRAM samples, geometry read register, union (slot 0)
@@ -131,7 +132,7 @@ four edges to spare for an instance alone, two with real neighbours, and one in 
 neighbour's share handshake at the four-edge bound. The share bound holds with one edge to spare: an own word taken
 at edge 0 can be taken by the neighbour at edge 3.
 
-The broadcast register exists because the lanes span about 1.4 mm of die height, so the table read data needs a
+The broadcast register exists because the lanes span about a millimetre of die height, so the table read data needs a
 cycle of its own to reach them. Range, mask and OR are one stage, since the geometry word comes straight from the
 SRAM's read register and the window edges are already registered.
 
@@ -140,8 +141,8 @@ Throughput
 
 The input takes one word a cycle, and the sorter inserts up to three words a cycle, so a backlog in the own FIFO
 drains at up to three words a cycle whenever a share slot is idle. Events close at least 20 cycles apart: 16 cycles
-for the seed stream and four in which table accesses are served. Each event then needs six cycles of the request
-port, one retire word and one answer on each port. An event of N clusters therefore takes max(N, 20) cycles, which
+for the seed stream and four in which table accesses are served. Each event then needs one cycle of the request
+port per layer, one retire word and one answer on each port. An event of N clusters therefore takes max(N, 20) cycles, which
 meets max(N, 22) with two cycles to spare per event.
 
 A neighbour whose event is larger sets the pace, since an instance cannot close before that neighbour's end word.
@@ -151,16 +152,22 @@ of the three cluster counts.
 Sizes and margins
 -----------------
 
-**Queues.** A share input queue must hold the next event's words while the open event waits for its other side.
-That wait is at most ``SHARE_TIMEOUT`` cycles after the own last word, and the register holds at most 31. One word
-arrives a cycle, so 32 words hold a whole wait without stopping the neighbour. The own FIFO holds the own words that
-arrive during the same wait, also at most 31, so it is 32 words deep as well. A longer wait is absorbed by
-backpressure through ``clu_ready`` and the neighbours' share outputs.
+**Share timeout.** An open event waits for each enabled side until that side's last word arrives, or until
+``SHARE_TIMEOUT`` cycles after its own last word. Without contention a neighbour's last word arrives two edges after
+the own last word is taken by the sorter (three edges through the share path against one through the own path). A
+neighbour with a larger event is later by the difference in cluster counts, so a neighbour with 40 clusters against
+one here arrives about 42 cycles after the own last word. The register holds up to 63 cycles, and its reset value of
+48 keeps every cluster of a neighbour that is up to 46 cycles behind. A neighbour held in reset costs each event one
+full timeout.
 
-**Share timeout.** Without contention a neighbour's last word arrives two edges after the own last word is taken by
-the sorter (three edges through the share path against one through the own path). The timeout must cover that and
-the neighbour's own backlog, so values from 4 upwards serve, and the reset value of 16 covers a neighbour that is
-up to 14 cycles behind. A neighbour held in reset costs each event one full timeout.
+**Queues.** While the open event waits, the other side's neighbour and the own source go on sending the next
+event's words, one a cycle at most. A share input queue of 32 words therefore holds the first 32 cycles of a wait
+without stopping its neighbour. For a longer wait the queue's ready falls for at most ``SHARE_TIMEOUT - 32`` cycles,
+which is always less than the timeout after which the neighbour's share output would start to drop words. So a
+neighbour is never made to drop words by a receiver that is only waiting for its other side. The own FIFO is 32
+words deep for the same wait, and beyond it the source is held through ``clu_ready``. That costs nothing in the
+throughput figure, which counts the largest cluster count of the three sectors. The three queues of 32 words are
+the largest part of the block's flops (about 4,600 of them).
 
 **Scoreboard.** Entries live from close to retire. With events every 20 cycles and an answer delay of D cycles
 after the last request, about (28 + D) / 20 entries are in use. Sixteen entries hold answer delays up to about 290
@@ -198,7 +205,7 @@ Memories
      - ``rb_sram_256x16``
    * - geometry, one per layer
      - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
-     - 6
+     - 4
      - ``rb_sram_256x64``
 
 Each wrapper ties the BIST inputs inactive, ``A_DLY`` high and the bit mask to all ones, and holds ``A_MEN`` low in
@@ -215,7 +222,8 @@ coincide at the pins. Paths between the two are timed as synchronous paths witho
 tree is built to the same insertion target as the ``clk`` tree.
 
 Clock gates (``rb_clock_gate`` around ``sg13g2_slgcp_1``, test enable on ``scan_en``) sit at the root of each unit
-group and each SRAM:
+group and each SRAM. The union banks and the collector's 128-bit stages have gates of their own, because a gate in
+place of a load multiplexer on every bit saves about 2,300 cells:
 
 .. list-table::
    :header-rows: 1
@@ -228,12 +236,14 @@ group and each SRAM:
        constant copies follow a changed register
    * - sorter and seed buffer
      - an event is open with a word to insert, a close is pending, or the seed buffer streams
-   * - each lane, each union
-     - a seed slot is in the lane, or the union holds an unsent event
+   * - each lane
+     - a seed slot is in the lane
+   * - each union, one gate per bank
+     - a seed slot reaches that bank; a bank holds its mask with its clock stopped
    * - each SRAM
      - a seed slot or a table access drives the SRAM at the next edge
-   * - collector
-     - an event waits for its requests
+   * - collector, with one more gate each for the request register and the two pair stages
+     - an event waits for its requests, and for a stage, that it loads at this edge
    * - scoreboard
      - an entry is allocated, an answer is in the input register, or a retire word waits
    * - AXI4-Lite slave
@@ -267,13 +277,62 @@ ordered by location. A chain that passes from ``aclk`` to ``clk`` flops has a lo
 that point, and no chain ends on a synchronizer's first stage. ``test_mode`` bypasses the reset synchronizers and
 holds every SRAM disabled, so shift never writes a table.
 
+Size
+----
+
+The first synthesis of the whole RTL, with the project's flow (Yosys, ABC mapped to the slow corner at the 7.142 ns
+target), gave these counts. Buffers and tie cells are counted in the totals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - unit
+     - cells, 6 layers
+     - cells, 4 layers
+   * - ingest (three 32-word queues)
+     - 22,451
+     - 22,464
+   * - sorter
+     - 9,481
+     - 9,004
+   * - seed buffer
+     - 2,109
+     - 2,109
+   * - scoreboard
+     - 8,517
+     - 6,827
+   * - road lanes
+     - 13,278
+     - 8,852
+   * - geometry lookups
+     - 6,436
+     - 4,284
+   * - mask unions
+     - 5,847
+     - 3,945
+   * - collector
+     - 2,140
+     - 1,596
+   * - AXI4-Lite slave, bridge, counters, table front end, resets
+     - 4,241
+     - 3,967
+   * - total
+     - 74,530
+     - 63,125
+
+Each layer costs about 4,300 cells (lane, geometry lookup and union). The requirements accept 4 to 6 layers, and the
+layer count is set to come nearest to the planned 32,000 cells, so ``NUM_LAYERS`` is 4: two table SRAMs and four
+geometry SRAMs. Both builds are far above the plan. The difference lies in the three 32-word queues of the ingest
+(about 4,600 flops and their multiplexers, 22,500 cells), which the plan did not count, and in the scoreboard's
+per-entry timeout and tag compare on every answer port.
+
 Floorplan
 ---------
 
-The core is a rectangle 1.5 times as tall as it is wide, at 53% utilization. The first synthesis gives the cell area,
-and the floorplan script derives the outline from it: standard-cell area with the scan flops' extra area and 15% for
-the tree and repair, plus the eight SRAMs (615,000 um2), divided by 0.53. The first estimate, for about 32,000 cells,
-was a core of about 1,340 by 2,010 um.
+The core is a rectangle 1.5 times as tall as it is wide, at 53% utilization. The floorplan script derives the outline
+from the synthesized cell area: standard-cell area with the scan flops' extra area and 15% for the tree and repair,
+plus the six SRAMs (about 429,000 um2), divided by 0.53.
 
 .. list-table::
    :header-rows: 1
@@ -285,8 +344,8 @@ was a core of about 1,340 by 2,010 um.
      - ingest at the centre, sorter and seed buffer north of it, the two table SRAMs side by side above them with
        pins facing south, the AXI4-Lite slave and counters in the west part, share registers at both edges
    * - lanes
-     - the six geometry SRAMs in one column at the centre of the width, in face-to-face pairs: lanes 0 and 1 at the
-       north, then 2 and 3, then 4 and 5
+     - the four geometry SRAMs in one column at the centre of the width, in face-to-face pairs: lanes 0 and 1 at the
+       north, then lanes 2 and 3
    * - north
      - request output register, answer input registers, scoreboard
 
@@ -338,7 +397,7 @@ every boundary path must agree within 50 ps for setup and hold at the slow and f
 Verification
 ------------
 
-The reference model (``model/rb_model_pkg.sv``) computes, for every event, the six masks from the own and shared
+The reference model (``model/rb_model_pkg.sv``) computes, for every event, the masks of every layer from the own and shared
 clusters, the constants and the tables. The self-checking testbench drives the block as the two neighbours, the
 trigger source, the readouts and the AXI4-Lite master, and compares every request and retire word with the model.
 Its runs are listed in *Salina-RB design review* against the findings that they cover. A four-instance row

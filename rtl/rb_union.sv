@@ -1,0 +1,67 @@
+// Mask union
+
+module rb_union (
+  input  logic         clk,
+  input  logic         rst_clk_n,
+  input  logic         scan_en,
+
+  // Road masks
+  input  logic         road_valid,
+  input  logic         road_first,
+  input  logic         road_final,
+  input  logic [127:0] road_mask,
+
+  // Collector side
+  input  logic         read_bank,
+  output logic [127:0] union_mask,
+  output logic         union_final,
+  output logic [127:0] union_final_mask
+);
+
+  logic [1:0]   bank_clk;
+  logic [1:0]   bank_turn;
+  logic         write_bank;
+  logic [127:0] bank [2];
+  logic [127:0] bank_next [2];
+
+  // Track the write bank as the parity of two toggles, one on each bank clock
+  assign write_bank = bank_turn[0] ^ bank_turn[1];
+
+  // Gate each bank on its own, so that a bank needs no load multiplexer
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic [127:0] content;
+    logic         turn;
+
+    rb_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (road_valid & (write_bank == 1'(b))),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk[b])
+    );
+
+    // Start the bank on the first seed, OR the others in
+    assign bank_next[b] = road_mask | (bank[b] & {128{~road_first}});
+
+    always_ff @(posedge bank_clk[b]) begin
+      content <= bank_next[b];
+    end
+
+    assign bank[b] = content;
+
+    // Hand the write over to the other bank after the last seed
+    always_ff @(posedge bank_clk[b] or negedge rst_clk_n) begin
+      if (!rst_clk_n) begin
+        turn <= 1'b0;
+      end else if (road_final) begin
+        turn <= ~turn;
+      end
+    end
+
+    assign bank_turn[b] = turn;
+  end
+
+  assign union_final = road_valid & road_final;
+  assign union_final_mask = bank_next[write_bank];
+  assign union_mask = bank[read_bank];
+
+endmodule
