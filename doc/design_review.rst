@@ -94,7 +94,7 @@ Findings on the architecture
    * - DR15
      - two events stream back to back after a stall and starve a table access
      - minor
-     - closes at least 20 cycles apart; the longest wait is 14 ``aclk`` cycles
+     - closes at least 20 cycles apart; the longest wait is 12 ``aclk`` cycles, 24 behind the other channel
      - bench ``tables`` (response time against the bound)
    * - DR16
      - without share input queues the close edge stalls the neighbour

@@ -405,7 +405,8 @@ first). A read of either half reads the SRAM.
 
 **Tables against the pipeline.** A table access waits for a cycle in which the pipeline does not read that SRAM.
 The pipeline reads for at most 16 consecutive cycles in any 20, so an access waits at most 16 cycles. From the
-handshake that completes a table access to its response, at most 14 ``aclk`` cycles pass. Reads and writes of a
+handshake that completes a table access to its response, at most 12 ``aclk`` cycles pass. The table port takes one
+access at a time, so a read that waits behind a table write of the other channel (or the reverse) takes at most 24. Reads and writes of a
 table while events stream are allowed. A word written while an event streams is used by that event's roads if it
 is written before the seed that reads it, and otherwise by the next event; change tables between events for a
 defined result.

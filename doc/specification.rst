@@ -176,9 +176,11 @@ reaches ``clu_ready``.
 
 **Longest table wait.** The pipeline reads a table SRAM only while a seed slot passes, at most 16 consecutive
 cycles, and closes are at least 20 cycles apart, so a table access waits at most 16 ``clk`` cycles for a free
-cycle. Adding the bridge (one ``aclk`` cycle to start, up to two ``clk`` cycles for each crossing), the SRAM cycle
-and its read register, and one ``aclk`` cycle for the response gives at most 14 ``aclk`` cycles from the handshake
-that completes the access to the response.
+cycle. Counted in ``clk`` edges from the handshake that completes the access, the slave loads the request at 2, the
+bridge raises it at 3, the SRAM address can load at 4 and loads at 20 at the latest, the SRAM samples at 21, the
+read register and the done pulse come at 22, the bridge captures at 23 and the response is valid after 24. That is
+12 ``aclk`` cycles. The table port serves one access at a time, so an access that waits behind the other channel's
+table access takes at most 24 ``aclk`` cycles.
 
 **Request collector.** An event holds a union buffer from close until its last request is taken. Two buffers per
 layer (the accumulating one and the one being sent) let the next event stream while the previous one is sent. A

@@ -95,6 +95,7 @@ module rb_sorter (
   logic                    west_done;
   logic                    east_done;
   logic                    close;
+  logic                    close_allowed_q;
   logic                    gate_enable;
 
   // Unit clock gate, shared with the seed buffer
@@ -253,7 +254,18 @@ module rb_sorter (
   assign timed_out = own_last_taken & (timer >= cfg_share_timeout);
   assign west_done = ~cfg_west_enable | west_end_taken | timed_out;
   assign east_done = ~cfg_east_enable | east_end_taken | timed_out;
-  assign close = own_last_taken & west_done & east_done & (since_close == CLOSE_SPACING) & close_allowed;
+  assign close = own_last_taken & west_done & east_done & (since_close == CLOSE_SPACING) & close_allowed_q;
+
+  // Register the permission from the north band.
+  // It comes from the collector and scoreboard across the die, and closes are at least 20 cycles apart,
+  // so a copy one cycle old never lets a close through that the current value would refuse.
+  always_ff @(posedge clk or negedge rst_clk_n) begin
+    if (!rst_clk_n) begin
+      close_allowed_q <= 1'b0;
+    end else begin
+      close_allowed_q <= close_allowed;
+    end
+  end
 
   // Count cycles since the own last word and since the previous close
   always_ff @(posedge unit_clk or negedge rst_clk_n) begin

@@ -201,6 +201,7 @@ module salina_rb #(
     .reset_out_n (rst_aclk_n)
   );
 
+  // Show each domain the other's reset
   assign clk_in_reset = ~rst_clk_n;
   assign aclk_in_reset = ~rst_aclk_n;
 

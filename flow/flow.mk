@@ -1,0 +1,83 @@
+# Physical flow
+
+include flow/settings.mk
+
+FLOW_STAGES := synth floorplan scan pdn place stitch report
+
+DESIGN_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+DESIGN_INC = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("inc") or []))')
+
+FLOW_VARIABLES := TOP TOP_PARAMS TECH_LEF CELL_LEF SRAM_MACROS SRAM_LEFS SLOW_LIBS FAST_LIBS RC_TCL \
+    SDC_FUNC SDC_SHIFT CLOCK_PERIOD_PS ABC_TARGET_PS ABC_DRIVER ABC_LOAD_PF KEEP_CELLS DONT_USE SYNTH_DONT_USE \
+    CORE_UTILIZATION CORE_ASPECT SCAN_FLOP_MAP TREE_REPAIR_ALLOWANCE PAIR_GAP MACRO_HALO REGION_MAX_DENSITY \
+    CORRIDOR_WIDTH SITE TRACK_PITCH_X TRACK_PITCH_Y SIDE_PIN_LAYER EDGE_PIN_LAYER SCAN_CHAINS SUPPLY_LAYERS \
+    MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY
+export $(FLOW_VARIABLES) FLOW_BUILD THREADS
+export TMPDIR := /tmp
+
+OPENROAD_CMD = openroad -no_init -no_splash -exit -threads $(THREADS)
+
+# Settings that every stage depends on
+FLOW_COMMON := flow/settings.mk flow/flow.mk flow/common.tcl
+
+# Run a stage when the content of its inputs or settings has changed since its last run, or its output is missing.
+# Arguments: name, input files, output file, command.
+define run_stage
+	@mkdir -p $(FLOW_BUILD)
+	@stamp=$(FLOW_BUILD)/$(1).stamp; \
+	hash=$$( (cat $(2); echo '$(foreach variable,$(FLOW_VARIABLES),$(variable)=$($(variable)))') | sha256sum | cut -c1-64); \
+	if [ -f $$stamp ] && [ -f $(3) ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
+	    echo "[flow] $(1): inputs unchanged, skipped"; \
+	else \
+	    rm -f $$stamp; \
+	    echo "[flow] $(1): running, log in $(FLOW_BUILD)/$(1).log"; \
+	    start=$$(date +%s); \
+	    if $(4) > $(FLOW_BUILD)/$(1).log 2>&1; then \
+	        echo $$hash > $$stamp; \
+	        echo "$(1) $$(( $$(date +%s) - start ))" > $(FLOW_BUILD)/$(1).seconds; \
+	        echo "[flow] $(1): done in $$(( $$(date +%s) - start )) s"; \
+	    else \
+	        tail -n 30 $(FLOW_BUILD)/$(1).log; \
+	        echo "[flow] $(1): FAILED after $$(( $$(date +%s) - start )) s, see $(FLOW_BUILD)/$(1).log"; \
+	        exit 1; \
+	    fi; \
+	fi
+endef
+
+.PHONY: $(FLOW_STAGES) flow-clean
+
+synth:
+	$(call run_stage,synth,$(DESIGN_JSON) $(DESIGN_FILES) flow/synth.tcl flow/settings.mk flow/flow.mk,$(FLOW_BUILD)/synth.v,\
+	  env DESIGN_FILES="$(DESIGN_FILES)" DESIGN_INC="$(DESIGN_INC)" yosys -c flow/synth.tcl)
+
+floorplan: synth
+	$(call run_stage,floorplan,$(FLOW_BUILD)/synth.v flow/floorplan.tcl flow/pins.tcl $(SDC_FUNC) $(FLOW_COMMON),$(FLOW_BUILD)/floorplan.odb,\
+	  $(OPENROAD_CMD) flow/floorplan.tcl)
+
+scan: floorplan
+	$(call run_stage,scan,$(FLOW_BUILD)/floorplan.odb flow/scan.tcl $(FLOW_COMMON),$(FLOW_BUILD)/scan.odb,\
+	  $(OPENROAD_CMD) flow/scan.tcl)
+
+pdn: scan
+	$(call run_stage,pdn,$(FLOW_BUILD)/scan.odb flow/pdn.tcl $(FLOW_COMMON),$(FLOW_BUILD)/pdn.odb,\
+	  $(OPENROAD_CMD) flow/pdn.tcl)
+
+place: pdn
+	$(call run_stage,place,$(FLOW_BUILD)/pdn.odb flow/place.tcl $(SDC_FUNC) $(FLOW_COMMON),$(FLOW_BUILD)/place.odb,\
+	  $(OPENROAD_CMD) flow/place.tcl)
+
+stitch: place
+	$(call run_stage,stitch,$(FLOW_BUILD)/place.odb flow/stitch.tcl $(SDC_FUNC) $(FLOW_COMMON),$(FLOW_BUILD)/stitch.odb,\
+	  $(OPENROAD_CMD) flow/stitch.tcl)
+
+report: stitch
+	$(call run_stage,report,$(FLOW_BUILD)/stitch.odb flow/report.tcl $(SDC_FUNC) $(FLOW_COMMON),$(FLOW_BUILD)/placed.png,\
+	  env QT_QPA_PLATFORM=offscreen $(OPENROAD_CMD) flow/report.tcl)
+
+# Checkpoints as file targets, for rules that name them
+$(foreach stage,floorplan scan pdn place stitch,$(eval $(FLOW_BUILD)/$(stage).odb: $(stage) ;))
+$(FLOW_BUILD)/synth.v: synth ;
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)
+

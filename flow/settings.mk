@@ -1,0 +1,66 @@
+# Flow settings
+
+# Design
+DESIGN_JSON ?= design.json
+TOP ?= salina_rb
+TOP_PARAMS ?= NUM_LAYERS=4
+FLOW_BUILD ?= build/flow
+THREADS ?= 8
+
+# Kit and platform
+KIT_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF ?= $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF ?= $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SRAM_MACROS ?= RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+SRAM_LEFS ?= $(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/sg13g2_sram/lef/$(macro).lef)
+SLOW_CORNER ?= slow_1p08V_125C
+FAST_CORNER ?= fast_1p32V_m40C
+SRAM_FAST_CORNER ?= fast_1p32V_m55C
+SLOW_LIBS ?= $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_$(SLOW_CORNER).lib \
+             $(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_$(SLOW_CORNER).lib)
+FAST_LIBS ?= $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_$(FAST_CORNER).lib \
+             $(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_$(SRAM_FAST_CORNER).lib)
+RC_TCL ?= $(PLATFORM_DIR)/setRC.tcl
+
+# Constraints
+SDC_FUNC ?= constraints/salina_rb.func.sdc
+SDC_SHIFT ?= constraints/salina_rb.shift.sdc
+
+# Synthesis
+CLOCK_PERIOD_PS ?= 7142
+# ABC knows no wires, fanout trees or OCV, and at the full period it builds paths that fill the cycle
+ABC_TARGET_PS ?= 4500
+ABC_DRIVER ?= sg13g2_buf_4
+ABC_LOAD_PF ?= 0.010
+KEEP_CELLS ?= sg13g2_slgcp_1 sg13g2_dllrq_1
+DONT_USE ?= sg13g2_sighold sg13g2_antennanp sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 \
+            sg13g2_decap_4 sg13g2_decap_8 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1
+SYNTH_DONT_USE ?= $(DONT_USE) sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+
+# Floorplan
+CORE_UTILIZATION ?= 0.53
+CORE_ASPECT ?= 1.5
+SCAN_FLOP_MAP ?= sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2 \
+                 sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
+TREE_REPAIR_ALLOWANCE ?= 0.15
+PAIR_GAP ?= 20
+MACRO_HALO ?= 4
+REGION_MAX_DENSITY ?= 0.65
+CORRIDOR_WIDTH ?= 30
+SITE ?= CoreSite
+TRACK_PITCH_X ?= 0.48
+TRACK_PITCH_Y ?= 0.42
+SIDE_PIN_LAYER ?= Metal3
+EDGE_PIN_LAYER ?= Metal4
+
+# Scan
+SCAN_CHAINS ?= 8
+
+# Power grid
+SUPPLY_LAYERS ?= Metal1 Metal5 TopMetal1
+
+# Placement
+MIN_ROUTING_LAYER ?= Metal2
+MAX_ROUTING_LAYER ?= Metal5
+PLACE_DENSITY ?= 0.60

@@ -1,0 +1,220 @@
+# Scan chain stitching
+
+source flow/common.tcl
+
+read_stage place
+set block [ord::get_db_block]
+read_constraints $::env(SDC_FUNC)
+set_routing_rules
+
+set chain_count $::env(SCAN_CHAINS)
+set band_height 40.0
+set lockup_master_name sg13g2_dllrq_1
+set tie_master_name sg13g2_tiehi
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Find the driver of a net, as an iterm or a bterm
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list inst $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] == "INPUT"} {
+      return [list port $bterm]
+    }
+  }
+  return [list none ""]
+}
+
+# Trace a clock pin back through buffers, inverters and gates to its port
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    lassign [net_driver $net] kind driver
+    if {$kind == "port"} {
+      return [$driver getName]
+    }
+    if {$kind != "inst"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match "sg13g2_slgcp*" $master] || [string match "sg13g2_lgcp*" $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match "sg13g2_buf*" $master] || [string match "sg13g2_inv*" $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Follow a port through the buffer that the flow put behind it
+proc port_net {block name} {
+  set net [[$block findBTerm $name] getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match "sg13g2_buf*" [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+      return [[$inst findITerm X] getNet]
+    }
+  }
+  return $net
+}
+
+# Collect the scan flops by clock domain
+set flops {aclk {} clk {}}
+set unknown 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match "sg13g2_sdf*" $master]} {
+    continue
+  }
+  set root [clock_root [$inst findITerm CLK]]
+  if {$root != "aclk" && $root != "clk"} {
+    puts "stitch: cannot trace the clock of [$inst getName] ($root)"
+    incr unknown
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set band [expr {int($y / $band_height)}]
+  set key [expr {$band % 2 ? -$x : $x}]
+  dict lappend flops $root [list $band $key [$inst getName]]
+}
+if {$unknown > 0} {
+  puts "stitch: FAIL, $unknown scan flops with no traceable clock"
+  exit 1
+}
+
+# Order each domain in a serpentine by location, aclk flops first
+set order {}
+foreach domain {aclk clk} {
+  foreach entry [lsort -integer -index 0 [lsort -real -index 1 [dict get $flops $domain]]] {
+    lappend order [list $domain [lindex $entry 2]]
+  }
+}
+set total [llength $order]
+puts "stitch: [llength [dict get $flops aclk]] aclk flops, [llength [dict get $flops clk]] clk flops"
+
+# Tie for the lockup latches' reset
+set tie_master [$db findMaster $tie_master_name]
+set lockup_master [$db findMaster $lockup_master_name]
+set tie [odb::dbInst_create $block $tie_master scan_lockup_tie]
+set tie_net [odb::dbNet_create $block scan_lockup_tie_net]
+[$tie findITerm L_HI] connect $tie_net
+
+set enable_net [port_net $block scan_en]
+set lockups 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set first [expr {$chain * $total / $chain_count}]
+  set last [expr {($chain + 1) * $total / $chain_count - 1}]
+  set members [lrange $order $first $last]
+
+  # Keep a synchronizer's first stage off the end of a chain
+  set tail [lindex $members end 1]
+  if {[string match "*u_reset_*stage1*" $tail]} {
+    set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+  }
+
+  # Link the chain from its scan input port
+  set previous_net [port_net $block "scan_in\[$chain\]"]
+  set previous_domain ""
+  set previous_inst ""
+  foreach member $members {
+    lassign $member domain name
+    set inst [$block findInst $name]
+
+    # Put a lockup latch where the chain passes from aclk to clk flops
+    if {$previous_domain == "aclk" && $domain == "clk"} {
+      set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$chain"]
+      set latch_net [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+      [$latch findITerm D] connect $previous_net
+      [$latch findITerm GATE_N] connect [[$previous_inst findITerm CLK] getNet]
+      [$latch findITerm RESET_B] connect $tie_net
+      [$latch findITerm Q] connect $latch_net
+      set box [$previous_inst getBBox]
+      $latch setLocation [$box xMin] [$box yMin]
+      $latch setPlacementStatus PLACED
+      set previous_net $latch_net
+      incr lockups
+    }
+
+    set scan_data [$inst findITerm SCD]
+    set scan_enable [$inst findITerm SCE]
+    $scan_data disconnect
+    $scan_data connect $previous_net
+    $scan_enable disconnect
+    $scan_enable connect $enable_net
+    set previous_net [[$inst findITerm Q] getNet]
+    set previous_domain $domain
+    set previous_inst $inst
+  }
+
+  # Drive the scan output port from the chain's end
+  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  lassign [net_driver $out_net] kind driver
+  if {$kind == "inst"} {
+    set driver_inst [$driver getInst]
+    if {[string match "sg13g2_buf*" [[$driver_inst getMaster] getName]]} {
+      set input [$driver_inst findITerm A]
+      $input disconnect
+      $input connect $previous_net
+    } else {
+      $driver disconnect
+      [$block findBTerm "scan_out\[$chain\]"] connect $previous_net
+    }
+  } else {
+    [$block findBTerm "scan_out\[$chain\]"] connect $previous_net
+  }
+  puts "stitch: chain $chain has [llength $members] flops"
+}
+set box [[$block findInst [lindex $order 0 1]] getBBox]
+$tie setLocation [$box xMin] [$box yMin]
+$tie setPlacementStatus PLACED
+puts "stitch: $lockups lockup latches"
+
+# Remove the ties that drove the scan pins before
+foreach inst [$block getInsts] {
+  if {![string match "sg13g2_tie*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  set used 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && [$iterm isOutputSignal] && [llength [$net getITerms]] > 1} {
+      set used 1
+    }
+    if {$net != "NULL" && [llength [$net getBTerms]] > 0} {
+      set used 1
+    }
+  }
+  if {!$used} {
+    odb::dbInst_destroy $inst
+  }
+}
+
+# Remove the nets that the removed ties left behind
+foreach net [$block getNets] {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 && ![$net isSpecial]} {
+    odb::dbNet_destroy $net
+  }
+}
+
+# Buffer the scan enable and the chain ends
+estimate_parasitics -placement
+repair_design
+
+# Repair setup at the slow corner on the placed, stitched design
+repair_timing -setup -skip_pin_swap -repair_tns 100
+
+# Legalize the new and resized cells
+adopt_region_cells
+detailed_placement
+check_placement -verbose
+check_constrained
+write_stage stitch
