@@ -53,6 +53,7 @@
     "top": "salina_rb_tb",
     "files": [
       "model/rb_model_pkg.sv",
+      "tb/rb_bench_pkg.sv",
       "tb/salina_rb_tb.sv"
     ],
     "inc": [],
@@ -68,7 +69,7 @@
       "+test=answers",
       "+test=reset_clk",
       "+test=reset_aclk",
-      "+test=reset_both",
+      "+test=reset_both +verilator+rand+reset+2",
       "+test=empty"
     ]
   },

@@ -62,7 +62,7 @@ package rb_model_pkg;
   // Reset values
   localparam logic [31:0] ID_VALUE = 32'h5242_0100 + NUM_LAYERS;
   localparam logic [31:0] CUTS_RESET = 32'h0000_0001;
-  localparam logic [31:0] SHARE_TIMEOUT_RESET = 32'd16;
+  localparam logic [31:0] SHARE_TIMEOUT_RESET = 32'd48;
   localparam logic [31:0] ANSWER_TIMEOUT_RESET = 32'd1024;
 
   // Retire status codes
@@ -400,15 +400,6 @@ package rb_model_pkg;
     event_masks(seeds, k, tables, masks);
   endfunction
 
-  // Tag distance as the sorter sees it
-  function automatic int tag_distance(int word_tag, int open_tag);
-    return (word_tag - open_tag + TAG_MODULO) % TAG_MODULO;
-  endfunction
-
-  function automatic bit tag_behind(int word_tag, int open_tag);
-    return tag_distance(word_tag, open_tag) >= 2049;
-  endfunction
-
   // Register map
   function automatic bit is_layer_register(int address);
     return address >= ADDR_LAYER && address < ADDR_LAYER + 4 * NUM_LAYERS && address[1:0] == 2'b00;
@@ -439,7 +430,7 @@ package rb_model_pkg;
       ADDR_CONTROL: return 32'h0000_0003;
       ADDR_CUTS: return 32'h003F_0FFF;
       ADDR_SHARE_WINDOW: return 32'h07FF_07FF;
-      ADDR_SHARE_TIMEOUT: return 32'h0000_001F;
+      ADDR_SHARE_TIMEOUT: return 32'h0000_003F;
       ADDR_ANSWER_TIMEOUT: return 32'h0000_FFFF;
       default: return is_layer_register(address) ? 32'h00FF_FFFF : 32'h0000_0000;
     endcase
@@ -514,16 +505,6 @@ package rb_model_pkg;
     w[55:44] = z_edge_hi[11:0];
     w[63:56] = spare[7:0];
     return w;
-  endfunction
-
-  // Geometry of a regular grid: columns 256 phi counts wide, rows 512 z counts high
-  function automatic logic [63:0] regular_geometry_word(int address, int layer);
-    int phi_bin = address % 16;
-    int z_bin = address / 16;
-    int col = phi_bin;
-    int row = z_bin / 2;
-    return geometry_word(col, row, 256 * col, (col == 15) ? 4095 : 256 * (col + 1), 512 * row,
-                         (row == 7) ? 4095 : 512 * (row + 1), layer);
   endfunction
 
   // Retire status of one layer

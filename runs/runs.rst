@@ -1,0 +1,46 @@
+Salina-RB runs
+==============
+
+Each row is one run of the flow at the slow corner (1.08 V, 125 C) with 5% OCV and 0.2 ns setup uncertainty,
+parasitics estimated from placement. Setup and hold slack are for the ``clk`` and ``aclk`` groups and the reset
+recovery checks together. Overflow is from a global route allowed to congest. No run has reached detailed routing,
+so there is no DRC count yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 10 10 10 10 10 24
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+   * - p1
+     - place, no timing repair
+     - -9.764
+     - -34,311
+     - -0.747
+     - not read
+     - none
+     - 1,259,732 um2 of cells, 49.2% utilization
+   * - p2
+     - stitch, repair_timing (read with ``test_mode`` low)
+     - -1.942
+     - -8,699
+     - not read
+     - not read
+     - none
+     - +0.6% over p1
+   * - p3
+     - stitch, repair_timing
+     - -2.029
+     - -5,497
+     - not read
+     - not read
+     - none
+     - +0.8% over the placed cells
+
+Records: ``p1-p3-placement.rst``.
