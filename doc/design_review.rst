@@ -206,11 +206,11 @@ Findings on the specification
      - closes at least 20 cycles apart, which still meets one event every 22 cycles
      - bench ``tables``
    * - S2
-     - the first event after ``rst_n``: share words that arrive before the first own word wait, since no tag is
-       open yet, so that event may miss the 30-edge bound
+     - the first event after ``rst_n`` opened only with its first kept word, so share words that arrived during
+       its leading empty words waited and the event closed one edge late
      - minor
-     - none needed: it happens once after each ``rst_n``, and the interface page states it
-     - bench ``reset_clk``
+     - the first own word after ``rst_n`` opens the tag whatever its kind
+     - bench ``share`` (first event after reset with 39 empty words)
    * - S3
      - an own word with an unexpected tag (a source fault) would leave the open tag behind for good
      - minor

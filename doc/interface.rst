@@ -157,8 +157,7 @@ Events and the open tag
 -----------------------
 
 The sorter collects one event at a time, the *open event*. After ``rst_n`` no event is open. The first own word
-that reaches the sorter opens its tag. Share words that arrive before that word wait, so the first event after
-``rst_n`` can take longer than the latency bound. When an event closes, the next tag (plus one, modulo 4096) opens at once,
+after ``rst_n`` opens its tag, whether it is empty, cut or kept. Share words that arrive before that word wait. When an event closes, the next tag (plus one, modulo 4096) opens at once,
 so share words of the next event are inserted as soon as they arrive.
 
 The word at the head of each share input queue is handled as follows, with ``d = (word tag - open tag) mod 4096``:

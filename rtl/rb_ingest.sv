@@ -109,6 +109,7 @@ module rb_ingest (
   logic          class_west;
   logic          class_east;
   logic          class_last;
+  logic          class_opens;
   logic          own_needed;
   logic          west_needed;
   logic          east_needed;
@@ -219,6 +220,7 @@ module rb_ingest (
       class_kept <= 1'b0;
       class_west <= 1'b0;
       class_east <= 1'b0;
+      class_opens <= 1'b0;
       inside_event <= 1'b0;
       expected_valid <= 1'b0;
       expected_tag <= 12'd0;
@@ -237,6 +239,7 @@ module rb_ingest (
         class_kept <= in_kept;
         class_west <= in_kept & ({1'b0, in_phi} < {2'b00, west_window});
         class_east <= in_kept & ({1'b0, ~in_phi} < {2'b00, east_window});
+        class_opens <= ~expected_valid;
         inside_event <= ~in_last;
         expected_valid <= 1'b1;
         expected_tag <= in_last ? in_tag + 12'd1 : in_tag;
@@ -254,7 +257,7 @@ module rb_ingest (
 
   // Move the classified word on once every destination can take it
   assign class_last = class_word[LAST_BIT];
-  assign own_needed = class_kept | class_last;
+  assign own_needed = class_kept | class_last | class_opens;
   assign west_needed = cfg_west_enable & (class_west | class_last);
   assign east_needed = cfg_east_enable & (class_east | class_last);
   assign class_moves = class_valid & (~own_needed | ~fifo_full) & (~west_needed | west_push_ready) &
@@ -262,6 +265,8 @@ module rb_ingest (
   assign class_free = ~class_valid | class_moves;
 
   // Own words to the FIFO: kept clusters, and the last word with or without a cluster
+  // Push the first word since reset too, without a cluster when it is empty or cut. The sorter opens its first
+  // event only at an own word, and share words of that event wait until then.
   rb_own_fifo u_own_fifo (
     .clk        (unit_clk),
     .rst_clk_n  (rst_clk_n),
