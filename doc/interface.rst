@@ -157,7 +157,8 @@ Events and the open tag
 -----------------------
 
 The sorter collects one event at a time, the *open event*. After ``rst_n`` no event is open. The first own word
-after ``rst_n`` opens its tag, whether it is empty, cut or kept. Share words that arrive before that word wait. When an event closes, the next tag (plus one, modulo 4096) opens at once,
+after ``rst_n`` opens its tag, whether it is empty, cut or kept. Share words that arrive before that word wait.
+When an event closes, the next tag (plus one, modulo 4096) opens at once,
 so share words of the next event are inserted as soon as they arrive.
 
 The word at the head of each share input queue is handled as follows, with ``d = (word tag - open tag) mod 4096``:
@@ -181,8 +182,9 @@ The word at the head of each share input queue is handled as follows, with ``d =
    * - ``2049 <= d <= 4095`` (behind)
      - dropped and counted as stale (``SHARE_STALE_W``, ``SHARE_STALE_E``)
 
-An own word whose tag is not the open tag is a tag error. It is counted (``TAG_ERRORS``), and the open tag becomes
-the word's tag. Share clusters already inserted stay in the event.
+An own word whose tag does not follow from the previous own word is a tag error, and it is counted
+(``TAG_ERRORS``). When a kept word or a last word reaches the sorter with a tag other than the open tag, the open tag
+becomes that word's tag. Share clusters already inserted stay in the event.
 
 **Close.** The open event closes at the first edge at which all of the following hold:
 

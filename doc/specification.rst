@@ -369,9 +369,12 @@ output lands on the matching input.
 Power grid
 ----------
 
-Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical straps,
-and the TopMetal1 straps are the block's VDD and VSS pins. TopMetal2 is left to the chip. Metal5 straps cross each
-SRAM's Metal4 supply pins (``VDD!`` and ``VDDARRAY!`` to VDD, ``VSS!`` to VSS). The static drop must stay within 2%
+Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical straps
+(2.2 um wide at a 75.6 um pitch), and the TopMetal1 straps are the block's VDD and VSS pins. TopMetal2 is left to
+the chip. Metal5 is the only signal layer that crosses an SRAM, so its straps (2 um at a 40 um pitch) lie over the
+SRAMs only, where they cross each SRAM's Metal4 supply pins (``VDD!`` and ``VDDARRAY!`` to VDD, ``VSS!`` to VSS).
+Over the standard cells the TopMetal1 straps drop straight to the Metal1 rails. The grid step fails when an SRAM
+supply pin gets no via. The static drop must stay within 2%
 of the supply on each rail, and since the chip's own grid adds its drop on top, the block is designed for about 1%.
 
 Power

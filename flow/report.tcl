@@ -60,7 +60,7 @@ set_global_routing_layer_adjustment Metal5 0.15
 utl::teeStringBegin
 global_route -allow_congestion -congestion_report_file [file join $build place_congestion.rpt] -verbose
 set log [utl::teeStringEnd]
-if {![regexp -line {^Total\s+\d+\s+\d+\s+([\d.]+)%\s+(\d+) / (\d+) / (\d+)} $log -> usage max_h max_v overflow]} {
+if {![regexp -line {^Total\s+\d+\s+\d+\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $log -> usage max_h max_v overflow]} {
     utl::error FLW 50 "no overflow total in the global route report"
 }
 puts [format "\[report\] global route: usage %.2f%%, overflow %d (largest %d horizontal, %d vertical)" \

@@ -27,7 +27,7 @@ module salina_rb_x_tb;
   logic        ret_valid;
   logic        ret_ready;
   logic [11:0] ret_tag;
-  logic [11:0] ret_status;
+  logic [2*NUM_LAYERS-1:0] ret_status;
 
   // Requests and answers
   logic                       req_valid;
