@@ -23,7 +23,7 @@ so there is no DRC count yet.
      - -9.764
      - -34,311
      - -0.747
-     - not read
+     - 8,467
      - none
      - 1,259,732 um2 of cells, 49.2% utilization
    * - p2
@@ -43,4 +43,15 @@ so there is no DRC count yet.
      - none
      - +0.8% over the placed cells
 
-Records: ``p1-p3-placement.rst``.
+   * - p4
+     - stitch, repair_timing, global route estimate
+     - -1.667
+     - -7,164
+     - -0.720 (fast -0.299)
+     - 0
+     - none
+     - 1,236,768 um2 of cells, 49.2% utilization
+
+Records: ``p1-p3-placement.rst``, ``p4-placement.rst``. p1 is the flow's first run on the RTL of commit
+``023a84b``; p2 and p3 were run from the flow's scripts in scratch folders; p4 is ``make report`` at commit
+``0d48e10``.
