@@ -2621,6 +2621,32 @@ module salina_rb_tb;
           end
         end
       join
+
+      // Reset rst_n around one event with seeds, then hold requests back.
+      // One event between two resets leaves state that alternates per event at its odd value, and masks that wait
+      // behind held requests show whether the second reset cleared it.
+      $display("INFO cycle %0d: rst_n around one event, then events with requests held back", cycle);
+      clk_reset(8);
+      begin
+        cluster_queue_t own;
+        cluster_queue_t none;
+        for (int i = 0; i < 4; i++) own.push_back(make_cluster(random_range(100, 600), random_range(300, 700),
+                                                               random_range(600, 3400), random_range(10, 63)));
+        void'(explicit_event(padded(own, 20), none, none, 0, "between resets"));
+      end
+      wait_input_done();
+      drain();
+      clk_reset(8);
+      req_ready_percent = 20;
+      for (int k = 0; k < 16; k++) begin
+        event_plan_t plan = default_plan();
+        plan.own_clusters = random_range(4, 20);
+        plan.length = 20;
+        void'(build_event(plan));
+      end
+      wait_input_done();
+      drain();
+
       req_ready_percent = 100;
       ret_ready_percent = 100;
       share_ready_percent[SIDE_WEST] = 100;

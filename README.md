@@ -35,7 +35,7 @@ placement parasitics.
 
 ## Status
 
-Placement figures are from commit `0d48e10` (runs p4), bench figures from `signoff run --only lock,design,bench,mutants` at the same commit, where mutants catch 26 of 30 (86.7%) and 20 of 20 in control logic.
+Placement figures are from commit `0d48e10` (runs p4), bench figures from `signoff run --only lock,design,bench,mutants` at the same commit, where mutants catch 27 of 30 (90%) and 20 of 20 in control logic.
 
 Closed:
 - specification, interface and review table (`doc/`), reference model, RTL of every unit at full size;
@@ -47,8 +47,10 @@ Closed:
 Open:
 - placed timing misses by 1.7 ns (runs p4); RTL work on the share queue's tag compare, the lane product and the
   scoreboard match is next;
-- four mutants survive (a counter gate enable, two registers without reset whose value no output shows within a
-  run, and the read enable of a table SRAM during writes) and have no test yet;
+- three mutants survive, none of which the ports can show as far as the bench work found: a counter gate-enable bit
+  that is always 0 after reset (the clock then only stays on), the table request register without reset (it is
+  low again within the 8-cycle minimum of `rst_n`), and the cot SRAM's read enable held high during writes (its
+  output is read only after a fresh read);
 - the cell count after placement (65,446) is above the planned 32,000 by about twice; the three 32-word queues of
   the ingest take 22,500 cells;
 - clock tree, routing, GDS, hand-off views, the pair check, idle power, IR drop and the scan flush;
