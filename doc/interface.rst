@@ -143,7 +143,8 @@ output is valid after edge 2.
 
 **Share output drop.** A share output that has held a word for more than ``SHARE_TIMEOUT`` cycles without a
 handshake drops that word and every later word of the same event up to and including the word with ``last``. A
-side that is disabled drops the word that it holds at once and produces no more words. Every dropped word is
+side that is disabled drops the word that it holds one ``clk`` cycle after the ``CONTROL`` update and produces
+no more words. Every dropped word is
 counted (``SHARE_OUT_DROP_W``, ``SHARE_OUT_DROP_E``). Dropping ends after the event's last word, so the next event
 tries the side again.
 
@@ -287,7 +288,10 @@ at an edge up to and including ``r + ANSWER_TIMEOUT`` is recorded; one taken lat
 
 Entries retire in close order. The oldest entry retires once every layer is answered, or once it has timed out
 (counted in ``EVENTS_TIMED_OUT``). Its retire word carries the tag and, per layer, ``00`` for OKAY, ``01`` for
-ERROR, ``10`` for no answer. The status is taken when the retire word is loaded into the output register.
+ERROR, ``10`` for no answer. The status is taken when the retire word is loaded into the output register. The
+scoreboard matches an answer against a registered copy of its input, so the retire word follows an entry's last
+answer one edge later, and an entry that times out while an answer taken at or before its timeout edge is being
+recorded retires one edge later, with that answer recorded.
 
 Throughput
 ----------
@@ -412,11 +416,14 @@ table while events stream are allowed. A word written while an event streams is 
 is written before the seed that reads it, and otherwise by the next event; change tables between events for a
 defined result.
 
-**Constants at an event boundary.** The lanes copy their ``LAYER_l`` constants at each close edge, and the ingest
-copies ``CUTS`` and ``SHARE_WINDOW`` at every edge at which it is not inside an event (the last word it classified
-was a last word, or none since ``rst_n``). A copy takes the value that the register holds just before that edge,
-so a write whose register update is at a close edge applies from the next event. No copy is taken while
-``aresetn`` holds the ``aclk`` domain in reset. ``CONTROL``, ``SHARE_TIMEOUT`` and ``ANSWER_TIMEOUT`` act at once.
+**Constants at an event boundary.** The lanes copy their ``LAYER_l`` constants at each close edge, taking the value
+that the register holds just before that edge, so a write whose register update is at a close edge applies from the
+next event. The ingest copies ``CUTS`` and ``SHARE_WINDOW`` at every edge at which it is not inside an event (the
+last word it classified was a last word, or none since ``rst_n``). It reads the registers through a ``clk`` register
+stage, so its copy takes the value that the register held one ``clk`` cycle before that edge. No copy is taken while
+``aresetn`` holds the ``aclk`` domain in reset. ``CONTROL``, ``SHARE_TIMEOUT`` and ``ANSWER_TIMEOUT`` act one ``clk``
+cycle after their register update, because the sorter, the share outputs and the scoreboard compare against
+registered copies.
 
 Resets
 ------
@@ -438,7 +445,9 @@ synchronizers are bypassed.
        collector, scoreboard and counters. The tables keep their contents. All valid and ready outputs of the
        ``clk`` ports are low from the second edge after ``rst_n`` falls until the second edge after it rises.
        A table access in progress is answered with SLVERR, and a table access started while the ``clk`` domain is
-       in reset is answered with SLVERR at once. Register accesses go on normally.
+       in reset is answered with SLVERR at once. Register accesses go on normally. The AXI4-Lite slave sees the
+       internal ``clk`` reset through one ``aclk`` register, so ``STATUS[0]`` and the SLVERR answers follow its
+       assertion and release one ``aclk`` edge later.
    * - ``aresetn``
      - 4 ``aclk`` cycles
      - Clears the AXI4-Lite slave and the configuration registers to their reset values, so both sides are

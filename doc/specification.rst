@@ -26,14 +26,17 @@ Units
      - content
    * - ingest
      - ``u_ingest``
-     - input skid register, cuts and edge classification against clk-domain copies of the constants, west and
-       east share outputs with drop logic, west and east share inputs with 32-word queues, 32-word own FIFO
+     - input skid register, a ``clk`` stage of each configuration register it reads, cuts and edge
+       classification against clk-domain copies of the constants, west and east share outputs with drop logic,
+       west and east share inputs, each a head register and a 31-word circular buffer, 32-word own FIFO
    * - sorter
      - ``u_sorter``
-     - open-tag tracking, three candidate slots, 16 entries in the total order, close decision
+     - open-tag tracking, three candidate slots, 16 entries in the total order, close decision, a ``clk`` stage
+       of the side enables and the share timeout
    * - seed buffer
      - ``u_seed_buffer``
-     - copy of the 16 entries at close, streamed one slot a cycle, highest first
+     - slot 0 from the sorter's first position at close, slot 1 from the sorter's register, slots 2 to 15 copied
+       from the sorter's registers one edge after close, streamed one slot a cycle, highest first
    * - table front end
      - ``u_table_front``
      - bend and cot-theta SRAMs (256x16 each), read once a seed, read data broadcast to the lanes
@@ -75,11 +78,15 @@ Each candidate is compared with all 16 entries at once, and the three candidates
 *Salina-RB interface* (E_T, then source, then arrival). Every entry and candidate learns its new position from
 those comparisons, and the entries shift by up to three places in one step.
 
-At close the seed buffer takes the 16 entries as they are after the last insertion, and the sorter is cleared for
-the next tag on the same edge. The seed buffer then presents one slot a cycle for 16 cycles. Each slot reads the
+At close the first position after the last insertion goes straight to the table address, and the next tag opens.
+No word enters a candidate slot at the close edge, so the entries still hold the closed event for one more cycle.
+In that cycle slot 1 is read from the sorter's register, and on the next edge the seed buffer copies slots 2 to 15
+and the sorter clears its entries. The seed buffer presents one slot a cycle for 16 cycles. Each slot reads the
 bend table at ``et >> 4`` and the cot-theta table at ``eta >> 2``. The read data and the seed go into a broadcast
-register in every lane. Each lane forms its two products and the geometry address in one stage, and its
-saturated windows in the next, while the geometry SRAM returns the bin's word. One more stage turns the word and the
+register in every lane. In the next stage each lane reduces its two products to carry-save rows and forms the geometry address,
+taking the z bin from the top product bits for both values of the carry out of the low bits. The following stage
+adds the products and forms the saturated z window, and the last one registers the saturated phi window together
+with the geometry word. One more stage turns the word and the
 windows into a rectangle of mask bits and ORs it into the union. After the 16th slot the union is complete. Lane 0's union loads the request output register
 directly, and the other layers follow on the next edges.
 
@@ -108,13 +115,17 @@ that waits for a neighbour, the latest of that and the neighbour's last word at 
    * - candidate register
      - 2
      - 4 (5)
-   * - last insertion, close, seed buffer copy, table address of slot 0
+   * - last insertion, close, table address of slot 0
      - 3
      - 5 (6)
+   * - seed buffer copy of slots 2 to 15, sorter entries cleared
+     - 4
+     - 6 (7)
    * - table SRAM samples slot 0, table read register
      - 4, 5
      - 6, 7 (7, 8)
-   * - lane broadcast register, product and geometry address register (windows one edge later)
+   * - lane broadcast register, product rows and geometry address register (products and z window one edge
+       later, phi window with the geometry read register)
      - 6, 7
      - 8, 9 (9, 10)
    * - geometry SRAM samples, geometry read register, union (slot 0)
@@ -223,6 +234,10 @@ which run on ``aclk`` (70 MHz, 14.284 ns). Both come from one source outside the
 coincide at the pins. Paths between the two are timed as synchronous paths without synchronizers, and the ``aclk``
 tree is built to the same insertion target as the ``clk`` tree.
 
+The ingest and the sorter load a ``clk`` stage of every configuration register that they read on each ``clk`` edge,
+and the slave reads the internal ``clk`` reset through an ``aclk`` register, so these crossings start and end in a
+register.
+
 Clock gates (``rb_clock_gate`` around ``sg13g2_slgcp_1``, test enable on ``scan_en``) sit at the root of each unit
 group and each SRAM. The union banks and the collector's 128-bit stages have gates of their own, because a gate in
 place of a load multiplexer on every bit saves about 2,300 cells:
@@ -247,14 +262,29 @@ place of a load multiplexer on every bit saves about 2,300 cells:
    * - collector, with one more gate each for the request register and the two pair stages
      - an event waits for its requests, and for a stage, that it loads at this edge
    * - scoreboard
-     - an entry is allocated, an answer is in the input register, or a retire word waits
+     - an entry is allocated, an answer is in the input or match register, a request handshake is being counted,
+       or a retire word waits
    * - AXI4-Lite slave
      - an AXI channel is active or a table access is in progress
    * - counters
      - an increment is pending
 
+Each union registers the collector's read bank select on the free-running clock, next to its read multiplexers.
+The collector flips the select after the event's last union read (layer 2 with four or five layers, layer 3 with
+six), at least one edge before the event's last request.
+
 The insertion delay target is 2.7 ns with at most 0.6 ns of skew at the slow corner, SRAM clock pins included. The
-clock enters at the south centre, and a trunk placed by script carries it up the west and east strips to each band.
+clock enters at the south centre.
+
+A unit's registers do not all sit near its gate. The retire word is registered at the south edge while the
+scoreboard is in the north band, and the configuration registers lie beside the lanes that read them. One tree per
+gate over such a spread is deep on one side and shallow on the other (2.3 ns of skew in the first tree). The clock tree
+stage therefore divides the core into tiles of 8 columns by 12 rows and gives each gate a copy in every tile that
+holds at least four of its registers. A copy shares the gate's clock, enable and test enable, so every register sees
+the same gated clock as before. The tree builder then runs on the whole clock, with the kit's fanout limit of 8 on
+clock nets, sink clusters of 8 and repeaters every 250 um. The trunk that the tree builder forms from the pin to the
+gate copies is not yet replaced by a placed one, and the insertion and skew targets are not met yet. The run
+records give the figures.
 
 Resets
 ------
@@ -263,7 +293,8 @@ Resets
 through the synchronizer, so the internal resets change only on a clock edge and every register's reset is a timed
 path. This removes the hazard of an assertion between two edges: the SRAM enable and write registers, the address
 and data registers and the clock-gate enables all change together, on an edge, and an SRAM write that was launched
-completes with stable address and data. Each domain reads the other's internal reset as a timed signal.
+completes with stable address and data. Each domain reads the other's internal reset as a timed signal, the ``aclk`` domain through one ``aclk``
+register and the ingest through its configuration stage.
 
 The minimum lengths (8 ``clk`` cycles for ``rst_n``, 4 ``aclk`` cycles for ``aresetn``) cover the two synchronizer
 stages, the edge at which every register takes the reset, and at least one edge of the other clock while the

@@ -29,6 +29,7 @@ module rb_collector #(
 );
 
   localparam logic [2:0] LAST_LAYER = 3'(NUM_LAYERS - 1);
+  localparam logic [2:0] LAST_READ_LAYER = (NUM_LAYERS > 5) ? 3'd3 : 3'd2;
 
   logic         collector_clk;
   logic         collector_enable;
@@ -44,6 +45,7 @@ module rb_collector #(
   logic [11:0]  event_tags [2];
 
   logic [1:0]   waiting;
+  logic [1:0]   waiting_grown;
   logic [1:0]   waiting_next;
   logic         waiting_full;
   logic [1:0]   finished;
@@ -51,10 +53,13 @@ module rb_collector #(
 
   logic [2:0]   next_layer;
   logic         next_parity;
+  logic         read_parity;
   logic         next_ready;
   logic         output_free;
   logic         advance;
-  logic         last_taken;
+  logic         last_in_output;
+  logic         take_final;
+  logic [127:0] stored_mask;
   logic [127:0] next_mask;
 
   logic [127:0] lane_mask [6];
@@ -82,24 +87,30 @@ module rb_collector #(
 
   // Decide the next request
   assign request_taken = req_valid & req_ready;
-  assign last_taken = request_taken & (req_layer == LAST_LAYER);
+  assign last_in_output = req_valid & (req_layer == LAST_LAYER);
   assign next_ready = (next_layer != 3'd0) | (finished != 2'd0) | union_final;
   assign output_free = ~req_valid | req_ready;
   assign advance = output_free & next_ready;
 
   // Layer 0 comes straight from the final union value when no finished event waits
+  // The final value arrives late in the cycle, so it passes one multiplexer whose select is ready early.
   always_comb begin
     case (next_layer)
-      3'd0:    next_mask = (finished != 2'd0) ? lane_mask[0] : union_final_mask;
-      3'd1:    next_mask = lane_mask[1];
-      default: next_mask = pair1_stage;
+      3'd0:    stored_mask = lane_mask[0];
+      3'd1:    stored_mask = lane_mask[1];
+      default: stored_mask = pair1_stage;
     endcase
   end
 
+  assign take_final = (next_layer == 3'd0) & (finished == 2'd0);
+  assign next_mask = take_final ? union_final_mask : stored_mask;
+
   // Count events between close and their last request
   // A close is counted one edge after it, so that event_close from the sorter only reaches a register. Closes are
-  // at least 20 cycles apart, so close_allowed is exact again long before the next one.
-  assign waiting_next = waiting + {1'b0, close_seen} - {1'b0, last_taken};
+  // at least 20 cycles apart, so close_allowed is exact again long before the next one. req_ready arrives late
+  // from the north port, so it only picks between two counts formed from registers.
+  assign waiting_grown = waiting + {1'b0, close_seen};
+  assign waiting_next = (last_in_output & req_ready) ? (waiting_grown - 2'd1) : waiting_grown;
   assign finished_next = finished + {1'b0, union_final} - {1'b0, advance && (next_layer == 3'd0)};
 
   always_ff @(posedge collector_clk or negedge rst_clk_n) begin
@@ -151,7 +162,18 @@ module rb_collector #(
     end
   end
 
-  assign union_read_bank = next_parity;
+  // Flip the union read bank after the last union read of an event
+  // With four to six layers the last read comes at least one edge before the event's last request, so the copy
+  // of the select that each union registers is current before the next event's first read.
+  always_ff @(posedge collector_clk or negedge rst_clk_n) begin
+    if (!rst_clk_n) begin
+      read_parity <= 1'b0;
+    end else if (advance && (next_layer == LAST_READ_LAYER)) begin
+      read_parity <= ~read_parity;
+    end
+  end
+
+  assign union_read_bank = read_parity;
 
   // Gate the request register and the pair stages on their loads
   // Each pair stage holds the layer after the one in the request register, so it loads on the same edge.

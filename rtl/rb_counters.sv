@@ -33,6 +33,29 @@ module rb_counters (
   logic        pending_any;
   logic        gated_clk;
 
+  // Add an increment through a parallel-prefix carry network
+  // Only the three low bits generate a carry, so above them the network reduces to a tree of ANDs of the count
+  // bits. A group propagate term is formed only where a later level reads it, and no carry leaves bit 31.
+  function automatic logic [31:0] add_increment(input logic [31:0] value, input logic [2:0] step);
+    logic [31:0] generate_bits;
+    logic [31:0] propagate_bits;
+    logic [31:0] group_generate;
+    logic [31:0] group_propagate;
+    generate_bits = value & {29'd0, step};
+    propagate_bits = value ^ {29'd0, step};
+    group_generate = generate_bits;
+    group_propagate = propagate_bits;
+    for (int span = 1; span < 32; span = span * 2) begin
+      for (int i = 30; i >= span; i--) begin
+        group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[i - span]);
+        if (i >= 2 * span) begin
+          group_propagate[i] = group_propagate[i] & group_propagate[i - span];
+        end
+      end
+    end
+    return propagate_bits ^ {group_generate[30:0], 1'b0};
+  endfunction
+
   // Order the increments as the registers
   assign increment[0] = {2'd0, inc_clusters_in};
   assign increment[1] = {2'd0, inc_clusters_cut};
@@ -85,7 +108,7 @@ module rb_counters (
       end
     end else begin
       for (int k = 0; k < NUM_COUNTERS; k++) begin
-        count[k] <= count[k] + {29'd0, pending[k]};
+        count[k] <= add_increment(count[k], pending[k]);
       end
     end
   end

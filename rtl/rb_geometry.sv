@@ -59,18 +59,22 @@ module rb_geometry #(
   logic [11:0]        z_edge_low;
   logic [11:0]        z_edge_high;
 
+  logic [12:0]        column_low_difference;
   logic               column_low_inside;
   logic [11:0]        column_low_gap;
   logic signed [5:0]  column_low_wide;
   logic [3:0]         column_low;
+  logic [12:0]        column_high_difference;
   logic               column_high_inside;
   logic [11:0]        column_high_gap;
   logic [4:0]         column_high_wide;
   logic [3:0]         column_high;
+  logic [12:0]        row_low_difference;
   logic               row_low_inside;
   logic [11:0]        row_low_gap;
   logic signed [4:0]  row_low_wide;
   logic [2:0]         row_low;
+  logic [12:0]        row_high_difference;
   logic               row_high_inside;
   logic [11:0]        row_high_gap;
   logic [3:0]         row_high_wide;
@@ -78,6 +82,29 @@ module rb_geometry #(
   logic [15:0]        column_hit;
   logic [7:0]         row_hit;
   logic               unused_fraction_bits;
+
+  // Add two edges through a parallel-prefix carry network, the carry out on top
+  // A group propagate term is formed only where a later level reads it.
+  function automatic logic [12:0] add_fast(input logic [11:0] a, input logic [11:0] b, input logic carry_in);
+    logic [11:0] generate_bits;
+    logic [11:0] propagate_bits;
+    logic [11:0] group_generate;
+    logic [11:0] group_propagate;
+    generate_bits = a & b;
+    propagate_bits = a ^ b;
+    group_generate = generate_bits;
+    group_propagate = propagate_bits;
+    group_generate[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int span = 1; span < 12; span = span * 2) begin
+      for (int i = 11; i >= span; i--) begin
+        group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[i - span]);
+        if (i >= 2 * span) begin
+          group_propagate[i] = group_propagate[i] & group_propagate[i - span];
+        end
+      end
+    end
+    return {group_generate[11], propagate_bits ^ {group_generate[10:0], carry_in}};
+  endfunction
 
   // Take a table access only in a cycle without a seed read
   assign table_access = rst_clk_n
@@ -173,26 +200,31 @@ module rb_geometry #(
   assign z_edge_high = word[55:44];
 
   // Find the lowest column
-  assign column_low_inside = road_phi_low >= phi_edge_low;
-  assign column_low_gap = phi_edge_low - road_phi_low - 12'd1;
+  // One subtraction per edge gives both the inside test, from its carry, and the gap beyond the edge.
+  assign column_low_difference = add_fast(phi_edge_low, ~road_phi_low, 1'b0);
+  assign column_low_inside = ~column_low_difference[12];
+  assign column_low_gap = column_low_difference[11:0];
   assign column_low_wide = $signed({2'b00, column_base}) - 6'sd1 - $signed({2'b00, column_low_gap[11:8]});
   assign column_low = column_low_inside ? column_base : (column_low_wide[5] ? 4'd0 : column_low_wide[3:0]);
 
   // Find the highest column
-  assign column_high_inside = road_phi_high < phi_edge_high;
-  assign column_high_gap = road_phi_high - phi_edge_high;
+  assign column_high_difference = add_fast(road_phi_high, ~phi_edge_high, 1'b1);
+  assign column_high_inside = ~column_high_difference[12];
+  assign column_high_gap = column_high_difference[11:0];
   assign column_high_wide = {1'b0, column_base} + 5'd1 + {1'b0, column_high_gap[11:8]};
   assign column_high = column_high_inside ? column_base : (column_high_wide[4] ? 4'd15 : column_high_wide[3:0]);
 
   // Find the lowest row
-  assign row_low_inside = road_z_low >= z_edge_low;
-  assign row_low_gap = z_edge_low - road_z_low - 12'd1;
+  assign row_low_difference = add_fast(z_edge_low, ~road_z_low, 1'b0);
+  assign row_low_inside = ~row_low_difference[12];
+  assign row_low_gap = row_low_difference[11:0];
   assign row_low_wide = $signed({2'b00, row_base}) - 5'sd1 - $signed({2'b00, row_low_gap[11:9]});
   assign row_low = row_low_inside ? row_base : (row_low_wide[4] ? 3'd0 : row_low_wide[2:0]);
 
   // Find the highest row
-  assign row_high_inside = road_z_high < z_edge_high;
-  assign row_high_gap = road_z_high - z_edge_high;
+  assign row_high_difference = add_fast(road_z_high, ~z_edge_high, 1'b1);
+  assign row_high_inside = ~row_high_difference[12];
+  assign row_high_gap = row_high_difference[11:0];
   assign row_high_wide = {1'b0, row_base} + 4'd1 + {1'b0, row_high_gap[11:9]};
   assign row_high = row_high_inside ? row_base : (row_high_wide[3] ? 3'd7 : row_high_wide[2:0]);
 

@@ -81,6 +81,14 @@ module rb_ingest (
   logic          in_free;
   logic          advance;
 
+  logic          stage_west_enable;
+  logic          stage_east_enable;
+  logic [11:0]   stage_et_min;
+  logic [5:0]    stage_quality_min;
+  logic [10:0]   stage_west_window;
+  logic [10:0]   stage_east_window;
+  logic [5:0]    stage_share_timeout;
+  logic          stage_aclk_reset;
   logic [11:0]   copy_et_min;
   logic [5:0]    copy_quality_min;
   logic [10:0]   copy_west_window;
@@ -166,29 +174,58 @@ module rb_ingest (
     end
   end
 
+  // Load the data registers on ready alone, because clu_valid arrives late in the cycle.
+  // The valid flags say whether a register holds a word.
   always_ff @(posedge unit_clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       in_word <= '0;
       skid_word <= '0;
     end else begin
-      if (in_free && (skid_valid || take)) begin
+      if (in_free) begin
         in_word <= skid_valid ? skid_word : port_word;
       end
-      if (take) begin
+      if (clu_ready) begin
         skid_word <= port_word;
       end
     end
   end
 
-  // Use the register values between events and the copies inside an event.
+  // Stage the configuration and the aclk reset on clk.
+  // Every path from the aclk registers, which sit in the west part of the band, ends in this stage, so the unit
+  // acts on a register value one clk cycle after it changes. The stage runs on the free clock to follow a write
+  // while the unit clock is stopped.
+  always_ff @(posedge clk or negedge rst_clk_n) begin
+    if (!rst_clk_n) begin
+      stage_west_enable <= 1'b0;
+      stage_east_enable <= 1'b0;
+      stage_et_min <= 12'd1;
+      stage_quality_min <= 6'd0;
+      stage_west_window <= 11'd0;
+      stage_east_window <= 11'd0;
+      stage_share_timeout <= 6'd48;
+      stage_aclk_reset <= 1'b0;
+    end else begin
+      stage_west_enable <= cfg_west_enable;
+      stage_east_enable <= cfg_east_enable;
+      stage_et_min <= cfg_et_min;
+      stage_quality_min <= cfg_quality_min;
+      stage_west_window <= cfg_west_window;
+      stage_east_window <= cfg_east_window;
+      stage_share_timeout <= cfg_share_timeout;
+      stage_aclk_reset <= aclk_in_reset;
+    end
+  end
+
+  // Use the staged values between events and the copies inside an event.
   // No copy is taken while the aclk domain is in reset, and the gate opens while a copy differs between events.
-  assign hold_copy = inside_event | aclk_in_reset;
-  assign et_min = hold_copy ? copy_et_min : cfg_et_min;
-  assign quality_min = hold_copy ? copy_quality_min : cfg_quality_min;
-  assign west_window = hold_copy ? copy_west_window : cfg_west_window;
-  assign east_window = hold_copy ? copy_east_window : cfg_east_window;
-  assign copy_stale = ~hold_copy & ((copy_et_min != cfg_et_min) | (copy_quality_min != cfg_quality_min) |
-                                    (copy_west_window != cfg_west_window) | (copy_east_window != cfg_east_window));
+  assign hold_copy = inside_event | stage_aclk_reset;
+  assign et_min = hold_copy ? copy_et_min : stage_et_min;
+  assign quality_min = hold_copy ? copy_quality_min : stage_quality_min;
+  assign west_window = hold_copy ? copy_west_window : stage_west_window;
+  assign east_window = hold_copy ? copy_east_window : stage_east_window;
+  assign copy_stale = ~hold_copy & ((copy_et_min != stage_et_min) | (copy_quality_min != stage_quality_min) |
+                                    (copy_west_window != stage_west_window) |
+                                    (copy_east_window != stage_east_window));
 
   always_ff @(posedge unit_clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
@@ -258,8 +295,8 @@ module rb_ingest (
   // Move the classified word on once every destination can take it
   assign class_last = class_word[LAST_BIT];
   assign own_needed = class_kept | class_last | class_opens;
-  assign west_needed = cfg_west_enable & (class_west | class_last);
-  assign east_needed = cfg_east_enable & (class_east | class_last);
+  assign west_needed = stage_west_enable & (class_west | class_last);
+  assign east_needed = stage_east_enable & (class_east | class_last);
   assign class_moves = class_valid & (~own_needed | ~fifo_full) & (~west_needed | west_push_ready) &
                        (~east_needed | east_push_ready);
   assign class_free = ~class_valid | class_moves;
@@ -287,8 +324,8 @@ module rb_ingest (
   rb_share_output u_west_output (
     .clk        (unit_clk),
     .rst_clk_n  (rst_clk_n),
-    .enable     (cfg_west_enable),
-    .timeout    (cfg_share_timeout),
+    .enable     (stage_west_enable),
+    .timeout    (stage_share_timeout),
     .push_valid (class_moves & west_needed),
     .push_word  (west_push_word),
     .push_ready (west_push_ready),
@@ -302,8 +339,8 @@ module rb_ingest (
   rb_share_output u_east_output (
     .clk        (unit_clk),
     .rst_clk_n  (rst_clk_n),
-    .enable     (cfg_east_enable),
-    .timeout    (cfg_share_timeout),
+    .enable     (stage_east_enable),
+    .timeout    (stage_share_timeout),
     .push_valid (class_moves & east_needed),
     .push_word  (east_push_word),
     .push_ready (east_push_ready),

@@ -22,8 +22,8 @@ module rb_own_fifo (
   logic [47:0]      storage [DEPTH];
   logic [DEPTH-1:0] read_select;
   logic [4:0]       write_index;
-  logic [5:0]       count;
-  logic [5:0]       count_next;
+  logic [DEPTH-1:0] level;
+  logic [DEPTH+2:0] level_pushed;
   logic [47:0]      stored_word [3];
 
   // Read the three oldest words. The read pointer is one-hot, so that the read multiplexers need no decoder.
@@ -38,26 +38,32 @@ module rb_own_fifo (
 
   // Bypass the storage for the word just pushed.
   // The pushed word is always written too, and popping it in the same cycle only moves the read pointer past it.
+  // The count is kept as a thermometer code, bit i set while more than i words are stored.
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      if (count > 6'(i)) begin
+      if (level[i]) begin
         head_valid[i] = 1'b1;
         head_word[48*i +: 48] = stored_word[i];
       end else begin
-        head_valid[i] = (count == 6'(i)) & push_valid;
+        head_valid[i] = ((i == 0) | level[(i + DEPTH - 1) % DEPTH]) & push_valid;
         head_word[48*i +: 48] = push_word;
       end
     end
   end
 
-  assign count_next = count + {5'd0, push_valid} - {4'd0, pop_count};
+  // Shift the thermometer up by the push first, so that the late pop count only selects among its bits
+  always_comb begin
+    level_pushed = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      level_pushed[i] = push_valid ? ((i == 0) | level[(i + DEPTH - 1) % DEPTH]) : level[i];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       read_select <= {{(DEPTH-1){1'b0}}, 1'b1};
       write_index <= 5'd0;
-      count <= 6'd0;
-      full <= 1'b0;
+      level <= '0;
     end else begin
       case (pop_count)
         2'd1: read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
@@ -66,8 +72,9 @@ module rb_own_fifo (
         default: read_select <= read_select;
       endcase
       write_index <= write_index + {4'd0, push_valid};
-      count <= count_next;
-      full <= count_next == 6'(DEPTH);
+      for (int i = 0; i < DEPTH; i++) begin
+        level[i] <= level_pushed[i + int'(pop_count)];
+      end
     end
   end
 
@@ -81,6 +88,7 @@ module rb_own_fifo (
     end
   end
 
-  assign busy = count != 6'd0;
+  assign full = level[DEPTH-1];
+  assign busy = level[0];
 
 endmodule

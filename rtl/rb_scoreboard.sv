@@ -42,6 +42,9 @@ module rb_scoreboard #(
   logic [11:0]                 close_tag;
   logic [3:0]                  head;
   logic [3:0]                  tail;
+  logic                        request_seen;
+  logic [2:0]                  request_seen_layer;
+  logic                        request_last;
   logic [3:0]                  request_entry;
   logic [2:0]                  request_count;
   logic [4:0]                  occupancy;
@@ -56,11 +59,18 @@ module rb_scoreboard #(
   logic [NUM_LAYERS-1:0]       entry_error [ENTRIES];
   logic [15:0]                 entry_elapsed [ENTRIES];
   logic [ENTRIES-1:0]          entry_counting;
+  logic [ENTRIES-1:0]          entry_closing;
   logic [ENTRIES-1:0]          entry_requested [NUM_LAYERS];
 
+  logic [15:0]                 answer_timeout;
+  logic                        answer_timeout_zero;
   logic [NUM_LAYERS-1:0]       answer_valid;
   logic [11:0]                 answer_tag [NUM_LAYERS];
   logic [NUM_LAYERS-1:0]       answer_error;
+  logic [ENTRIES-1:0]          answer_match [NUM_LAYERS];
+  logic [NUM_LAYERS-1:0]       match_valid;
+  logic [NUM_LAYERS-1:0]       match_error;
+  logic [ENTRIES-1:0]          match_entries [NUM_LAYERS];
   logic [ENTRIES-1:0]          answer_hit [NUM_LAYERS];
   logic [ENTRIES-1:0]          answer_pick [NUM_LAYERS];
   logic [NUM_LAYERS-1:0]       answer_unmatched;
@@ -68,6 +78,7 @@ module rb_scoreboard #(
   logic [ENTRIES-1:0]          from_head;
 
   logic                        head_answered;
+  logic                        head_recording;
   logic                        head_done;
   logic                        retire;
   logic [2*NUM_LAYERS-1:0]     retire_status;
@@ -82,6 +93,8 @@ module rb_scoreboard #(
                            | (|entry_valid)
                            | (|ans_valid)
                            | (|answer_valid)
+                           | (|match_valid)
+                           | request_seen
                            | ~(&ans_ready)
                            | ret_valid
                            | (inc_answers_unmatched != 3'd0)
@@ -112,33 +125,72 @@ module rb_scoreboard #(
     end
   end
 
-  // Mark the layers whose request was taken
+  // Register the request handshake
+  // req_ready arrives late from the north port, so the request count follows one edge behind the handshake.
+  always_ff @(posedge scoreboard_clk or negedge rst_clk_n) begin
+    if (!rst_clk_n) begin
+      request_seen <= 1'b0;
+    end else begin
+      request_seen <= request_taken;
+    end
+  end
+
+  always_ff @(posedge scoreboard_clk) begin
+    request_seen_layer <= request_layer;
+  end
+
+  assign request_last = request_seen & (request_seen_layer == LAST_LAYER);
+
+  // Mark the layers whose request was taken before the current edge
   for (genvar p = 0; p < NUM_LAYERS; p++) begin : g_requested
     for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
       assign entry_requested[p][i] = entry_sent[i] | ((request_entry == 4'(i)) & (request_count > 3'(p)));
     end
   end
 
-  // Match each answer, the oldest entry first
+  // Match each answer by tag against the entries as they stand at its handshake edge
+  // The tag compare gets a stage of its own. The request and answered bits are checked one edge later, when the
+  // request count has caught up with the answer's handshake edge and the previous answers on the same port are
+  // recorded. An entry allocated in between was free at the handshake edge and has no match.
+  for (genvar p = 0; p < NUM_LAYERS; p++) begin : g_match
+    for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+      assign answer_match[p][i] = answer_valid[p]
+                                & entry_valid[i]
+                                & ~entry_expired[i]
+                                & (entry_tag[i] == answer_tag[p]);
+    end
+  end
+
+  always_ff @(posedge scoreboard_clk or negedge rst_clk_n) begin
+    if (!rst_clk_n) begin
+      match_valid <= '0;
+    end else begin
+      match_valid <= answer_valid;
+    end
+  end
+
+  always_ff @(posedge scoreboard_clk) begin
+    match_error <= answer_error;
+    for (int p = 0; p < NUM_LAYERS; p++) begin
+      match_entries[p] <= answer_match[p];
+    end
+  end
+
+  // Record each answer in one entry, the oldest first
   // Two waiting entries share a tag only after a tag error, and then the older one takes the answer.
   assign from_head = {ENTRIES{1'b1}} << head;
 
-  for (genvar p = 0; p < NUM_LAYERS; p++) begin : g_match
+  for (genvar p = 0; p < NUM_LAYERS; p++) begin : g_record
     logic [ENTRIES-1:0] hit_from_head;
 
     for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
-      assign answer_hit[p][i] = answer_valid[p]
-                              & entry_valid[i]
-                              & entry_requested[p][i]
-                              & ~entry_answered[i][p]
-                              & ~entry_expired[i]
-                              & (entry_tag[i] == answer_tag[p]);
+      assign answer_hit[p][i] = match_entries[p][i] & entry_requested[p][i] & ~entry_answered[i][p];
     end
 
     assign hit_from_head = answer_hit[p] & from_head;
     assign answer_pick[p] = (hit_from_head != '0) ? (hit_from_head & (~hit_from_head + 1'b1))
                                                    : (answer_hit[p] & (~answer_hit[p] + 1'b1));
-    assign answer_unmatched[p] = answer_valid[p] & (answer_hit[p] == '0);
+    assign answer_unmatched[p] = match_valid[p] & (answer_hit[p] == '0);
   end
 
   // Count the dropped answers
@@ -151,16 +203,39 @@ module rb_scoreboard #(
 
   // Pick the retire word
   assign head_answered = &entry_answered[head];
-  assign head_done = entry_valid[head] & (head_answered | entry_expired[head]);
+
+  // Hold a timed-out entry while an answer taken before its timeout is still being recorded
+  always_comb begin
+    head_recording = 1'b0;
+    for (int p = 0; p < NUM_LAYERS; p++) begin
+      head_recording = head_recording | match_entries[p][head];
+    end
+  end
+
+  assign head_done = entry_valid[head] & (head_answered | (entry_expired[head] & ~head_recording));
   assign retire = head_done & ~(ret_valid & skid_valid);
 
   for (genvar l = 0; l < NUM_LAYERS; l++) begin : g_status
     assign retire_status[2*l +: 2] = entry_answered[head][l] ? {1'b0, entry_error[head][l]} : 2'b10;
   end
 
+  // Copy the answer timeout next to its comparators
+  always_ff @(posedge scoreboard_clk or negedge rst_clk_n) begin
+    if (!rst_clk_n) begin
+      answer_timeout <= 16'd1024;
+    end else begin
+      answer_timeout <= cfg_answer_timeout;
+    end
+  end
+
+  assign answer_timeout_zero = (answer_timeout == 16'd0);
+
   // Count cycles after the last request
+  // An entry is marked sent one edge after its last request's handshake, and that edge already counts one cycle,
+  // so it times out on the same edge as if it had been marked at the handshake. A timeout of zero expires it there.
   for (genvar i = 0; i < ENTRIES; i++) begin : g_counting
     assign entry_counting[i] = entry_valid[i] & entry_sent[i] & ~entry_expired[i] & ~(&entry_answered[i]);
+    assign entry_closing[i] = request_last & (request_entry == 4'(i));
   end
 
   // Update the entries
@@ -175,18 +250,21 @@ module rb_scoreboard #(
       end
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
-        if (entry_counting[i] && (entry_elapsed[i] >= cfg_answer_timeout)) begin
+        if (entry_counting[i] && (entry_elapsed[i] >= answer_timeout)) begin
           entry_expired[i] <= 1'b1;
         end
-        entry_elapsed[i] <= entry_elapsed[i] + {15'd0, entry_counting[i]};
+        if (entry_closing[i]) begin
+          entry_sent[i] <= 1'b1;
+        end
+        if (entry_closing[i] && answer_timeout_zero) begin
+          entry_expired[i] <= 1'b1;
+        end
+        entry_elapsed[i] <= entry_elapsed[i] + {15'd0, entry_counting[i] | entry_closing[i]};
         for (int p = 0; p < NUM_LAYERS; p++) begin
           if (answer_pick[p][i]) begin
             entry_answered[i][p] <= 1'b1;
           end
         end
-      end
-      if (request_taken && (request_layer == LAST_LAYER)) begin
-        entry_sent[request_entry] <= 1'b1;
       end
       if (retire) begin
         entry_valid[head] <= 1'b0;
@@ -211,7 +289,7 @@ module rb_scoreboard #(
     for (int i = 0; i < ENTRIES; i++) begin
       for (int p = 0; p < NUM_LAYERS; p++) begin
         if (answer_pick[p][i]) begin
-          entry_error[i][p] <= answer_error[p];
+          entry_error[i][p] <= match_error[p];
         end
       end
     end
@@ -233,12 +311,12 @@ module rb_scoreboard #(
       if (retire) begin
         head <= head + 4'd1;
       end
-      if (request_taken) begin
-        if (request_layer == LAST_LAYER) begin
+      if (request_seen) begin
+        if (request_seen_layer == LAST_LAYER) begin
           request_entry <= request_entry + 4'd1;
           request_count <= 3'd0;
         end else begin
-          request_count <= request_layer + 3'd1;
+          request_count <= request_seen_layer + 3'd1;
         end
       end
     end

@@ -20,8 +20,9 @@ module rb_share_input (
   output logic        busy
 );
 
-  // The first word sits in its own register, so the head needs no read multiplexer.
-  // The storage behind it holds 31 words, for a queue of 32.
+  // The head sits in its own register, loaded from a circular buffer of 31 words, for a queue of 32.
+  // Every word behind a valid head is written into the buffer, so the buffer's write enables never wait
+  // for the pop, which depends on the tag compare.
   localparam int STORAGE_WORDS = 31;
   localparam logic [4:0] LAST_INDEX = 5'd30;
   localparam logic [5:0] CAPACITY = 6'd32;
@@ -31,40 +32,59 @@ module rb_share_input (
   logic        first_valid;
   logic [47:0] first_word;
   logic [47:0] storage [STORAGE_WORDS];
+  logic [47:0] storage_head;
   logic [4:0]  read_index;
   logic [4:0]  write_index;
-  logic [4:0]  stored;
+  logic [4:0]  written_count;
+  logic [4:0]  read_count;
+  logic [5:0]  taken_count;
+  logic [5:0]  popped_count;
   logic [5:0]  occupancy;
-  logic [5:0]  occupancy_taken;
+  logic        room;
+  logic        room_after_take;
   logic        take;
   logic        storage_empty;
   logic        write_storage;
   logic        read_storage;
   logic        first_load;
-  logic [11:0] first_difference;
-  logic [11:0] port_difference;
+  logic [11:0] first_tag;
+  logic [11:0] port_tag;
+  logic        first_current;
+  logic        port_current;
+  logic        first_behind;
+  logic        port_behind;
 
-  // Present the first word, or the port register straight behind an empty queue
+  // Present the head register, or the port register straight behind an empty queue
   assign head_valid = first_valid | port_valid;
   assign head_word = first_valid ? {first_word[47:46], first_word[33:0]} : {port_word[47:46], port_word[33:0]};
 
-  // Compare both candidates for the head with the open tag, and select late
-  assign first_difference = first_word[45:34] - open_tag;
-  assign port_difference = port_word[45:34] - open_tag;
-  assign head_current = first_valid ? (first_difference == 12'd0) : (port_difference == 12'd0);
-  assign head_behind = first_valid ? (first_difference[11] & (|first_difference[10:0])) :
-                                     (port_difference[11] & (|port_difference[10:0]));
+  // Compare both candidates for the head with the open tag, and select late.
+  // A tag is behind when the open tag leads it by 1 to 2047. That is the sign of the open tag minus the tag,
+  // formed from the top bits and an 11-bit compare, which is shorter than a full subtraction.
+  assign first_tag = first_word[45:34];
+  assign port_tag = port_word[45:34];
+  assign first_current = first_tag == open_tag;
+  assign port_current = port_tag == open_tag;
+  assign first_behind = ~first_current & ~(open_tag[11] ^ first_tag[11] ^ (open_tag[10:0] < first_tag[10:0]));
+  assign port_behind = ~port_current & ~(open_tag[11] ^ port_tag[11] ^ (open_tag[10:0] < port_tag[10:0]));
+  assign head_current = first_valid ? first_current : port_current;
+  assign head_behind = first_valid ? first_behind : port_behind;
 
-  // Move words between the port register, the first register and the storage
+  // Write every word behind a valid head into the buffer.
+  // A word that the pop moves straight into the head register is written too, and the read index skips it.
   assign take = in_valid & in_ready;
-  assign storage_empty = stored == 5'd0;
-  assign read_storage = first_valid & head_pop & ~storage_empty;
-  assign write_storage = port_valid & first_valid & ~(head_pop & storage_empty);
-  assign first_load = first_valid ? head_pop : (port_valid & ~head_pop);
+  assign storage_empty = written_count == read_count;
+  assign write_storage = port_valid & first_valid;
+  assign read_storage = first_valid & head_pop & (~storage_empty | port_valid);
+  assign first_load = ~first_valid | head_pop;
+  assign storage_head = storage[read_index];
 
   // Count every word from the port register on, and hold ready low once they fill the queue.
   // Ready never lets the count pass the capacity, so a pop always leaves room for one more word.
-  assign occupancy_taken = occupancy + {5'd0, take};
+  // Words in and out are counted apart, here and for the buffer, so that the late pop only enables a counter.
+  assign occupancy = taken_count - popped_count;
+  assign room = occupancy < CAPACITY;
+  assign room_after_take = occupancy < CAPACITY - 6'd1;
 
   always_ff @(posedge clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
@@ -72,26 +92,37 @@ module rb_share_input (
       first_valid <= 1'b0;
       read_index <= 5'd0;
       write_index <= 5'd0;
-      stored <= 5'd0;
-      occupancy <= 6'd0;
+      written_count <= 5'd0;
+      read_count <= 5'd0;
+      taken_count <= 6'd0;
+      popped_count <= 6'd0;
       in_ready <= 1'b0;
     end else begin
       port_valid <= take;
-      if (first_load) begin
-        first_valid <= first_valid ? (~storage_empty | port_valid) : 1'b1;
+      if (first_valid) begin
+        first_valid <= ~head_pop | ~storage_empty | port_valid;
+      end else begin
+        first_valid <= port_valid & ~head_pop;
       end
       if (read_storage) begin
         read_index <= (read_index == LAST_INDEX) ? 5'd0 : read_index + 5'd1;
+        read_count <= read_count + 5'd1;
       end
       if (write_storage) begin
         write_index <= (write_index == LAST_INDEX) ? 5'd0 : write_index + 5'd1;
+        written_count <= written_count + 5'd1;
       end
-      stored <= stored + {4'd0, write_storage} - {4'd0, read_storage};
-      occupancy <= occupancy_taken - {5'd0, head_pop};
-      in_ready <= head_pop | (occupancy_taken < CAPACITY);
+      if (take) begin
+        taken_count <= taken_count + 6'd1;
+      end
+      if (head_pop) begin
+        popped_count <= popped_count + 6'd1;
+      end
+      in_ready <= head_pop | (take ? room_after_take : room);
     end
   end
 
+  // Load the port register whenever ready is high, and the head register whenever it is free or popped
   always_ff @(posedge clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       port_word <= '0;
@@ -100,11 +131,11 @@ module rb_share_input (
         storage[i] <= '0;
       end
     end else begin
-      if (take) begin
+      if (in_ready) begin
         port_word <= in_word;
       end
       if (first_load) begin
-        first_word <= (first_valid & ~storage_empty) ? storage[read_index] : port_word;
+        first_word <= (first_valid & ~storage_empty) ? storage_head : port_word;
       end
       if (write_storage) begin
         storage[write_index] <= port_word;

@@ -31,7 +31,11 @@ module rb_sorter (
   output logic [11:0]   event_tag,
   output logic          status_event_open,
 
-  // Entries after this edge's insertions, to the seed buffer
+  // First entry after this edge's insertions, and the registered entries, to the seed buffer
+  output logic          top_candidate,
+  output logic [11:0]   top_et,
+  output logic [9:0]    top_eta,
+  output logic [13:0]   top_phi,
   output logic [15:0]   sorted_valid,
   output logic [191:0]  sorted_et,
   output logic [159:0]  sorted_eta,
@@ -95,7 +99,11 @@ module rb_sorter (
   logic                    west_done;
   logic                    east_done;
   logic                    close;
+  logic                    close_q;
   logic                    close_allowed_q;
+  logic                    west_enable;
+  logic                    east_enable;
+  logic [5:0]              share_timeout;
   logic                    gate_enable;
 
   // Unit clock gate, shared with the seed buffer
@@ -126,8 +134,8 @@ module rb_sorter (
     .east_head_current (east_head_current),
     .east_head_behind  (east_head_behind),
     .east_pop          (east_pop),
-    .west_enable       (cfg_west_enable),
-    .east_enable       (cfg_east_enable),
+    .west_enable       (west_enable),
+    .east_enable       (east_enable),
     .close             (close),
     .candidate_valid   (candidate_valid),
     .candidate_et      (candidate_et),
@@ -250,10 +258,25 @@ module rb_sorter (
     end
   end
 
+  // Stage the side enables and the share timeout on clk.
+  // The close decision then starts from local registers, and it acts on a register value one clk cycle after it
+  // changes, like the ingest.
+  always_ff @(posedge clk or negedge rst_clk_n) begin
+    if (!rst_clk_n) begin
+      west_enable <= 1'b0;
+      east_enable <= 1'b0;
+      share_timeout <= 6'd48;
+    end else begin
+      west_enable <= cfg_west_enable;
+      east_enable <= cfg_east_enable;
+      share_timeout <= cfg_share_timeout;
+    end
+  end
+
   // Decide the close
-  assign timed_out = own_last_taken & (timer >= cfg_share_timeout);
-  assign west_done = ~cfg_west_enable | west_end_taken | timed_out;
-  assign east_done = ~cfg_east_enable | east_end_taken | timed_out;
+  assign timed_out = own_last_taken & (timer >= share_timeout);
+  assign west_done = ~west_enable | west_end_taken | timed_out;
+  assign east_done = ~east_enable | east_end_taken | timed_out;
   assign close = own_last_taken & west_done & east_done & (since_close == CLOSE_SPACING) & close_allowed_q;
 
   // Register the permission from the north band.
@@ -286,16 +309,20 @@ module rb_sorter (
     end
   end
 
-  // Insert, and clear the entries at close
+  // Insert, and clear the entries one edge after the close.
+  // The seed buffer copies the entries at that edge. No word is taken at the close edge, so no candidate is
+  // inserted at the next one, and the entries still hold the closed event.
   always_ff @(posedge unit_clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
+      close_q <= 1'b0;
       for (int i = 0; i < ENTRIES; i++) begin
         entry_valid[i] <= 1'b0;
         entry_data[i] <= '0;
       end
     end else begin
+      close_q <= close;
       for (int i = 0; i < ENTRIES; i++) begin
-        entry_valid[i] <= merged[i][38] & ~close;
+        entry_valid[i] <= merged[i][38] & ~close_q;
         entry_data[i] <= merged[i][37:0];
       end
     end
@@ -309,8 +336,8 @@ module rb_sorter (
       inc_share_timeout_e <= 1'b0;
     end else begin
       inc_events_closed <= close;
-      inc_share_timeout_w <= close & cfg_west_enable & ~west_end_taken;
-      inc_share_timeout_e <= close & cfg_east_enable & ~east_end_taken;
+      inc_share_timeout_w <= close & west_enable & ~west_end_taken;
+      inc_share_timeout_e <= close & east_enable & ~east_end_taken;
     end
   end
 
@@ -321,12 +348,18 @@ module rb_sorter (
   assign inc_share_stale_w = stale_west;
   assign inc_share_stale_e = stale_east;
 
+  // Any valid candidate fills the first position, so the seed buffer forms its valid bit without a comparison
+  assign top_candidate = |candidate_valid;
+  assign top_et = merged[0][37:26];
+  assign top_eta = merged[0][23:14];
+  assign top_phi = merged[0][13:0];
+
   always_comb begin
     for (int k = 0; k < ENTRIES; k++) begin
-      sorted_valid[k] = merged[k][38];
-      sorted_et[12*k +: 12] = merged[k][37:26];
-      sorted_eta[10*k +: 10] = merged[k][23:14];
-      sorted_phi[14*k +: 14] = merged[k][13:0];
+      sorted_valid[k] = entry_valid[k];
+      sorted_et[12*k +: 12] = entry_data[k][37:26];
+      sorted_eta[10*k +: 10] = entry_data[k][23:14];
+      sorted_phi[14*k +: 14] = entry_data[k][13:0];
     end
   end
 

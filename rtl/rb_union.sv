@@ -22,10 +22,18 @@ module rb_union (
   logic [1:0]   bank_turn;
   logic         write_bank;
   logic [127:0] bank [2];
-  logic [127:0] bank_next [2];
+  logic [127:0] bank_held;
+  logic [127:0] bank_next;
+  logic         read_select;
 
   // Track the write bank as the parity of two toggles, one on each bank clock
   assign write_bank = bank_turn[0] ^ bank_turn[1];
+
+  // Start the bank on the first seed, OR the others in
+  // Only the write bank is clocked, so both banks load the same next value, and the road mask passes a
+  // single OR gate on its way to the banks and the collector.
+  assign bank_held = bank[write_bank] & {128{~road_first}};
+  assign bank_next = road_mask | bank_held;
 
   // Gate each bank on its own, so that a bank needs no load multiplexer
   for (genvar b = 0; b < 2; b++) begin : g_bank
@@ -39,11 +47,8 @@ module rb_union (
     .gated_clk   (bank_clk[b])
     );
 
-    // Start the bank on the first seed, OR the others in
-    assign bank_next[b] = road_mask | (bank[b] & {128{~road_first}});
-
     always_ff @(posedge bank_clk[b]) begin
-      content <= bank_next[b];
+      content <= bank_next;
     end
 
     assign bank[b] = content;
@@ -61,7 +66,18 @@ module rb_union (
   end
 
   assign union_final = road_valid & road_final;
-  assign union_final_mask = bank_next[write_bank];
-  assign union_mask = bank[read_bank];
+  assign union_final_mask = bank_next;
+
+  // Register the read bank select next to the read multiplexers
+  // The collector's select would otherwise fan out to every read multiplexer of every layer from one flop.
+  always_ff @(posedge clk or negedge rst_clk_n) begin
+    if (!rst_clk_n) begin
+      read_select <= 1'b0;
+    end else begin
+      read_select <= read_bank;
+    end
+  end
+
+  assign union_mask = bank[read_select];
 
 endmodule

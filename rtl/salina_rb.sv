@@ -116,6 +116,10 @@ module salina_rb #(
 
   // Sorted entries and the seed buffer
   logic                      sorter_clk;
+  logic                      top_candidate;
+  logic [11:0]               top_et;
+  logic [9:0]                top_eta;
+  logic [13:0]               top_phi;
   logic [15:0]               sorted_valid;
   logic [191:0]              sorted_et;
   logic [159:0]              sorted_eta;
@@ -201,8 +205,13 @@ module salina_rb #(
     .reset_out_n (rst_aclk_n)
   );
 
-  // Show each domain the other's reset
-  assign clk_in_reset = ~rst_clk_n;
+  // Show each domain the other's reset.
+  // Register the clk-domain reset on aclk before the slave uses it as data, because rst_clk_n arrives through
+  // the reset tree of the whole clk domain. The slave sees each change of rst_clk_n one aclk edge later.
+  always_ff @(posedge aclk) begin
+    clk_in_reset <= ~rst_clk_n;
+  end
+
   assign aclk_in_reset = ~rst_aclk_n;
 
   // Leave the scan ports to chain stitching in the layout
@@ -288,6 +297,10 @@ module salina_rb #(
     .event_close         (event_close),
     .event_tag           (event_tag),
     .status_event_open   (status_event_open),
+    .top_candidate       (top_candidate),
+    .top_et              (top_et),
+    .top_eta             (top_eta),
+    .top_phi             (top_phi),
     .sorted_valid        (sorted_valid),
     .sorted_et           (sorted_et),
     .sorted_eta          (sorted_eta),
@@ -303,23 +316,27 @@ module salina_rb #(
 
   // Seed buffer, on the sorter's gated clock
   rb_seed_buffer u_seed_buffer (
-    .clk          (sorter_clk),
-    .rst_clk_n    (rst_clk_n),
-    .event_close  (event_close),
-    .event_tag    (event_tag),
-    .sorted_valid (sorted_valid),
-    .sorted_et    (sorted_et),
-    .sorted_eta   (sorted_eta),
-    .sorted_phi   (sorted_phi),
-    .seed_load    (seed_load),
-    .seed_first   (seed_first),
-    .seed_final   (seed_final),
-    .seed_kept    (seed_kept),
-    .seed_et      (seed_et),
-    .seed_eta     (seed_eta),
-    .seed_phi     (seed_phi),
-    .seed_tag     (seed_tag),
-    .busy         (seed_busy)
+    .clk           (sorter_clk),
+    .rst_clk_n     (rst_clk_n),
+    .event_close   (event_close),
+    .event_tag     (event_tag),
+    .top_candidate (top_candidate),
+    .top_et        (top_et),
+    .top_eta       (top_eta),
+    .top_phi       (top_phi),
+    .sorted_valid  (sorted_valid),
+    .sorted_et     (sorted_et),
+    .sorted_eta    (sorted_eta),
+    .sorted_phi    (sorted_phi),
+    .seed_load     (seed_load),
+    .seed_first    (seed_first),
+    .seed_final    (seed_final),
+    .seed_kept     (seed_kept),
+    .seed_et       (seed_et),
+    .seed_eta      (seed_eta),
+    .seed_phi      (seed_phi),
+    .seed_tag      (seed_tag),
+    .busy          (seed_busy)
   );
 
   // The back units take the event tag at the close, not from the seed stream
