@@ -45,6 +45,10 @@ proc read_constraints {sdc} {
         utl::error FLW 2 "$sdc gave $warnings warnings while read"
     }
     puts "\[flow\] read $sdc without warnings"
+
+    # Take scan_en out of setup repair. It is static in both modes, and sign-off holds it by case analysis, but
+    # the SDC leaves it free so that the flow repairs hold on the scan data paths.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # Stop on any unconstrained endpoint, unclocked register, port without a delay, loop or other gap that
@@ -89,6 +93,10 @@ proc set_routing_rules {} {
     foreach cell $::env(DONT_USE) {
         set_dont_use [get_lib_cells */$cell]
     }
+
+    # Hold data slews to a fraction of the period in repair. The kit's own limits allow buffer trees with 1.8 ns
+    # slews, which cost a nanosecond a stage.
+    set_max_transition $::env(MAX_DATA_SLEW) [current_design]
 }
 
 # Microns of a database length, and back
@@ -139,4 +147,33 @@ proc adopt_region_cells {} {
         }
     }
     puts "\[flow\] $adopted more cells joined the group of the region they lie in"
+}
+
+# Remove the chains of single-load buffers that repair_timing strings along a side path and then fails on.
+# Only buffers that it inserted (rebuffer*) and that drive one other such buffer are taken out.
+proc remove_rebuffer_chains {} {
+    set block [ord::get_db_block]
+    set names {}
+    foreach inst [$block getInsts] {
+        if {![string match rebuffer* [$inst getName]]} {
+            continue
+        }
+        set output [[$inst findITerm X] getNet]
+        if {$output eq "NULL"} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] == 1 && [string match rebuffer* [[[lindex $loads 0] getInst] getName]]} {
+            lappend names [$inst getName]
+        }
+    }
+    puts "\[flow\] [llength $names] buffers of repair chains removed"
+    if {[llength $names] > 0} {
+        remove_buffers {*}$names
+    }
 }

@@ -2,7 +2,7 @@
 
 include flow/settings.mk
 
-FLOW_STAGES := synth floorplan scan pdn place stitch report
+FLOW_STAGES := synth floorplan scan pdn place stitch report cts grt route eco fill final gds
 
 DESIGN_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 DESIGN_INC = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("inc") or []))')
@@ -11,7 +11,10 @@ FLOW_VARIABLES := TOP TOP_PARAMS TECH_LEF CELL_LEF SRAM_MACROS SRAM_LEFS SLOW_LI
     SDC_FUNC SDC_SHIFT CLOCK_PERIOD_PS ABC_TARGET_PS ABC_DRIVER ABC_LOAD_PF KEEP_CELLS DONT_USE SYNTH_DONT_USE \
     CORE_UTILIZATION CORE_ASPECT SCAN_FLOP_MAP TREE_REPAIR_ALLOWANCE PAIR_GAP MACRO_HALO REGION_MAX_DENSITY \
     CORRIDOR_WIDTH SITE TRACK_PITCH_X TRACK_PITCH_Y SIDE_PIN_LAYER EDGE_PIN_LAYER SCAN_CHAINS SUPPLY_LAYERS \
-    MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY
+    MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY MAX_DATA_SLEW MAX_WIRE_LENGTH CLOCK_BALANCE_BUFFER CLOCK_BALANCE_BUFFER_DELAY \
+    CLOCK_BALANCE_MAX_BUFFERS CLOCK_BALANCE_ROUNDS CLOCK_BALANCE_STEP CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE \
+    CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE HOLD_MARGIN CLOCK_TILE_COLUMNS CLOCK_TILE_ROWS CLOCK_TILE_MIN_SINKS CLOCK_ROUTING_LAYERS GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 \
+    GRT_ADJUST_UPPER DRT_END_ITERATION RCX_RULES FILL_CELLS STREAM_GDS KLAYOUT_TECH KLAYOUT_MAP
 export $(FLOW_VARIABLES) FLOW_BUILD THREADS
 export TMPDIR := /tmp
 
@@ -74,8 +77,44 @@ report: stitch
 	$(call run_stage,report,$(FLOW_BUILD)/stitch.odb flow/report.tcl $(SDC_FUNC) $(FLOW_COMMON),$(FLOW_BUILD)/placed.png,\
 	  env QT_QPA_PLATFORM=offscreen $(OPENROAD_CMD) flow/report.tcl)
 
+cts: stitch
+	$(call run_stage,cts,$(FLOW_BUILD)/stitch.odb flow/cts.tcl flow/clock_balance.tcl $(SDC_FUNC) $(FLOW_COMMON),$(FLOW_BUILD)/cts.odb,\
+	  $(OPENROAD_CMD) flow/cts.tcl)
+
+grt: cts
+	$(call run_stage,grt,$(FLOW_BUILD)/cts.odb flow/grt.tcl $(SDC_FUNC) $(FLOW_COMMON),$(FLOW_BUILD)/grt.odb,\
+	  $(OPENROAD_CMD) flow/grt.tcl)
+
+route: grt
+	$(call run_stage,route,$(FLOW_BUILD)/grt.odb flow/route.tcl $(SDC_FUNC) $(FLOW_COMMON),$(FLOW_BUILD)/route.odb,\
+	  $(OPENROAD_CMD) flow/route.tcl)
+
+eco: route
+	$(call run_stage,eco,$(FLOW_BUILD)/route.odb flow/eco.tcl flow/extract.tcl $(SDC_FUNC) $(FLOW_COMMON),$(FLOW_BUILD)/eco.odb,\
+	  $(OPENROAD_CMD) flow/eco.tcl)
+
+fill: eco
+	$(call run_stage,fill,$(FLOW_BUILD)/eco.odb flow/fill.tcl $(FLOW_COMMON),$(FLOW_BUILD)/fill.odb,\
+	  $(OPENROAD_CMD) flow/fill.tcl)
+
+final: fill
+	$(call run_stage,final,$(FLOW_BUILD)/fill.odb flow/final.tcl $(SDC_FUNC) $(FLOW_COMMON),$(FLOW_BUILD)/final.odb,\
+	  $(OPENROAD_CMD) flow/final.tcl)
+
+# Stream out the final DEF with the cells' and SRAMs' layouts merged in. The technology file names the LEFs
+# relative to the DEF's folder, so it is written there.
+gds: final
+	$(call run_stage,gds,$(FLOW_BUILD)/final.odb $(FLOW_COMMON),$(FLOW_BUILD)/final.gds,\
+	  bash -c 'set -e; \
+	    python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+	        --output $(FLOW_BUILD)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) \
+	        --reference-dir $(FLOW_BUILD) --map-files $(KLAYOUT_MAP); \
+	    klayout -zz -rd design_name=$(TOP) -rd in_def=$(FLOW_BUILD)/final.def -rd in_files="$(STREAM_GDS)" \
+	        -rd seal_file="" -rd out_file=$(FLOW_BUILD)/final.gds -rd tech_file=$(FLOW_BUILD)/klayout.lyt \
+	        -rd layer_map=$(KLAYOUT_MAP) -r $(FLOW_HOME)/util/def2stream.py')
+
 # Checkpoints as file targets, for rules that name them
-$(foreach stage,floorplan scan pdn place stitch,$(eval $(FLOW_BUILD)/$(stage).odb: $(stage) ;))
+$(foreach stage,floorplan scan pdn place stitch cts grt route eco fill final,$(eval $(FLOW_BUILD)/$(stage).odb: $(stage) ;))
 $(FLOW_BUILD)/synth.v: synth ;
 
 flow-clean:

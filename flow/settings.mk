@@ -64,3 +64,41 @@ SUPPLY_LAYERS ?= Metal1 Metal5 TopMetal1
 MIN_ROUTING_LAYER ?= Metal2
 MAX_ROUTING_LAYER ?= Metal5
 PLACE_DENSITY ?= 0.60
+
+# Clock tree
+CLOCK_WIRE_LAYER ?= Metal4
+CTS_ROOT_BUFFER ?= sg13g2_buf_16
+CTS_BUFFERS ?= sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+CTS_CLUSTER_SIZE ?= 8
+CTS_CLUSTER_DIAMETER ?= 60
+CTS_BUFFER_DISTANCE ?= 250
+HOLD_MARGIN ?= 0.05
+CLOCK_ROUTING_LAYERS ?= Metal3-Metal5
+
+# Global route
+GRT_ADJUST_METAL2 ?= 0.65
+GRT_ADJUST_METAL3 ?= 0.5
+GRT_ADJUST_UPPER ?= 0.15
+
+# Detailed route
+DRT_END_ITERATION ?= 64
+RCX_RULES ?= $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+
+# Fill and stream out
+FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+STREAM_GDS ?= $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+              $(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/sg13g2_sram/gds/$(macro).gds)
+KLAYOUT_TECH ?= $(PLATFORM_DIR)/sg13g2.lyt
+KLAYOUT_MAP ?= $(PLATFORM_DIR)/sg13g2.map
+CLOCK_TILE_COLUMNS ?= 8
+CLOCK_TILE_ROWS ?= 12
+CLOCK_TILE_MIN_SINKS ?= 4
+MAX_DATA_SLEW ?= 0.6
+CLOCK_BALANCE_BUFFER ?= sg13g2_buf_2
+CLOCK_BALANCE_BUFFER_DELAY ?= 0.12
+CLOCK_BALANCE_MAX_BUFFERS ?= 8
+CLOCK_BALANCE_ROUNDS ?= 4
+CLOCK_BALANCE_STEP ?= 0.15
+# Repair buffers long wires only past this length. A buffer that repair puts on a net's straight line across an SRAM
+# lands at the SRAM's edge, and global routing then cannot take the net around the SRAM.
+MAX_WIRE_LENGTH ?= 1500

@@ -53,6 +53,19 @@ proc clock_root {iterm} {
   return ""
 }
 
+# Whether a flop's reset pin is driven by a reset and not tied off
+proc has_reset {inst} {
+  set reset [$inst findITerm RESET_B]
+  if {$reset == "NULL" || [$reset getNet] == "NULL"} {
+    return 0
+  }
+  lassign [net_driver [$reset getNet]] kind driver
+  if {$kind == "inst" && [string match "sg13g2_tie*" [[[$driver getInst] getMaster] getName]]} {
+    return 0
+  }
+  return [expr {$kind != "none"}]
+}
+
 # Follow a port through the buffer that the flow put behind it
 proc port_net {block name} {
   set net [[$block findBTerm $name] getNet]
@@ -109,17 +122,26 @@ set tie_net [odb::dbNet_create $block scan_lockup_tie_net]
 [$tie findITerm L_HI] connect $tie_net
 
 set enable_net [port_net $block scan_en]
+set chain_report {}
 set lockups 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set first [expr {$chain * $total / $chain_count}]
   set last [expr {($chain + 1) * $total / $chain_count - 1}]
   set members [lrange $order $first $last]
 
-  # Keep a synchronizer's first stage off the end of a chain
-  set tail [lindex $members end 1]
-  if {[string match "*u_reset_*stage1*" $tail]} {
-    set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+  # End the chain on the nearest flop that has a reset and is no synchronizer's first stage, so that scan_out is
+  # known after reset in functional mode and no chain ends on a synchronizer
+  for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
+    set name [lindex $members $index 1]
+    if {![string match "*u_reset_*stage1*" $name] && [has_reset [$block findInst $name]]} {
+      break
+    }
   }
+  if {$index < 0} {
+    puts "stitch: FAIL, chain $chain has no flop with a reset to end on"
+    exit 1
+  }
+  set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
 
   # Link the chain from its scan input port
   set previous_net [port_net $block "scan_in\[$chain\]"]
@@ -165,18 +187,24 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       $input disconnect
       $input connect $previous_net
     } else {
-      $driver disconnect
+      # Move only the port. The constant that drove it before can drive logic inputs too.
       [$block findBTerm "scan_out\[$chain\]"] connect $previous_net
     }
   } else {
     [$block findBTerm "scan_out\[$chain\]"] connect $previous_net
   }
   puts "stitch: chain $chain has [llength $members] flops"
+  lappend chain_report "chain $chain has [llength $members] flops"
 }
 set box [[$block findInst [lindex $order 0 1]] getBBox]
 $tie setLocation [$box xMin] [$box yMin]
 $tie setPlacementStatus PLACED
 puts "stitch: $lockups lockup latches"
+
+# Write the chain lengths for the scan flush simulation
+set file [open [file join $build scan_chains.txt] w]
+puts $file [join $chain_report "\n"]
+close $file
 
 # Remove the ties that drove the scan pins before
 foreach inst [$block getInsts] {
@@ -207,10 +235,16 @@ foreach net [$block getNets] {
 
 # Buffer the scan enable and the chain ends
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 
-# Repair setup at the slow corner on the placed, stitched design
+# Repair setup at the slow corner on the placed, stitched design. A second pass follows the removal of the
+# buffer chains that the first can leave on side paths.
 repair_timing -setup -skip_pin_swap -repair_tns 100
+remove_rebuffer_chains
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap -repair_tns 100
+remove_rebuffer_chains
+estimate_parasitics -placement
 
 # Legalize the new and resized cells
 adopt_region_cells

@@ -6,10 +6,14 @@ patience = 4
 # clk and aclk come from one source, aclk divided by two outside the block
 related_clocks = [["clk", "aclk"]]
 
+# The flow's build folder; a run on another folder of the same flow gives -D flow_build=FOLDER
+[vars]
+flow_build = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow_build/synth.v"
+odb = "$flow_build/final.odb"
+gds = "$flow_build/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
@@ -47,3 +51,8 @@ reason = "scan flops replace the flops before the power grid and the chains are 
 workload = "test=workload"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the lockup latch where a scan chain passes from aclk to clk flops holds the last aclk bit for half a cycle"

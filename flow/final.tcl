@@ -1,0 +1,25 @@
+# Final database and its netlists
+source flow/common.tcl
+
+read_stage fill
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+set_routing_rules
+
+# Write the database, DEF and netlists
+write_stage final
+write_def [file join $build final.def]
+write_verilog [file join $build final.v]
+write_verilog -include_pwr_gnd [file join $build final_pg.v]
+
+# Extract the routed wires for the reports and the hand-off
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef [file join $build final.spef]
+foreach corner {slow fast} {
+    read_spef -corner $corner [file join $build final.spef]
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_clock_latency -digits 3

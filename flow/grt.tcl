@@ -1,0 +1,81 @@
+# Global route
+source flow/common.tcl
+
+read_stage cts
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+set_routing_rules
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+
+# Put a diode beside every SRAM input and beside every gate that an SRAM output drives.
+# The SRAM abstract has no antenna values, so check_antennas cannot see the wires that end on its pins.
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set targets {}
+        if {[$iterm isInputSignal]} {
+            lappend targets $iterm
+        } else {
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+                    lappend targets $load
+                }
+            }
+        }
+        foreach target $targets {
+            lassign [$target getAvgXY] found x y
+            if {!$found} {
+                lassign [[$target getInst] getLocation] x y
+            }
+            set inst [odb::dbInst_create $block $diode "antenna_$diodes"]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            [$inst findITerm A] connect $net
+            incr diodes
+        }
+    }
+}
+puts "\[flow\] placed $diodes diodes at SRAM pins and SRAM loads"
+global_connect
+adopt_region_cells
+detailed_placement
+check_placement -verbose
+
+# Route globally with the layer adjustments that keep Metal2 and Metal3 clear for the detailed router
+set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4 $::env(GRT_ADJUST_UPPER)
+set_global_routing_layer_adjustment Metal5 $::env(GRT_ADJUST_UPPER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
+global_route -congestion_report_file [file join $build grt_congestion.rpt] -verbose
+
+# Repair antennas on the global routes
+repair_antennas -iterations 5 -ratio_margin 30
+check_antennas
+
+# Repair what the routed wires changed
+estimate_parasitics -global_routing
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+repair_timing -setup -skip_pin_swap -repair_tns 100
+remove_rebuffer_chains
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
+adopt_region_cells
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file [file join $build grt_congestion_final.rpt]
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+write_stage grt
