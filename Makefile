@@ -4,26 +4,39 @@ SHELL := /bin/bash
 CONFIG := signoff/salina_rb.toml
 JOBS ?= 8
 
-.PHONY: all test ci bench mutants early fourstate row floorplan-check signoff clean
+.PHONY: all test ci bench mutants early fourstate fourstate-netlists scan-flush row floorplan-check signoff clean
 
-all: place
+OWN_CHECKS := clock-tree utilization idle-power scan-flush fourstate-netlists pair-check
+
+all: gds views
 
 include flow/flow.mk
+include flow/views.mk
+include scripts/checks.mk
 
 # Run the checks of a landing
 test ci: bench early fourstate row floorplan-check
 
-# Check the lock, the design description and the testbench
+# Check the lock, the design description, the testbench, its coverage and the mutants it catches
 bench:
-	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 # Judge the constraints on the placed database
 early: build/flow/stitch.odb
 	signoff run $(CONFIG) -j $(JOBS) --early build/flow/stitch.odb
 
-# Check that no control output is unknown after reset
+# Check that no control output is unknown after reset, on the RTL or on NETLIST
 fourstate:
-	tests/fourstate/run.sh
+	tests/fourstate/run.sh $(NETLIST)
+
+# Check the synthesis and final netlists after reset
+fourstate-netlists: $(FLOW_BUILD)/final.odb
+	tests/fourstate/run.sh $(FLOW_BUILD)/synth.v
+	tests/fourstate/run.sh $(FLOW_BUILD)/final.v
+
+# Shift a pseudo-random pattern through every scan chain of the final netlist
+scan-flush: $(FLOW_BUILD)/final.odb
+	tests/scan/run.sh $(FLOW_BUILD)/final.v
 
 # Simulate four abutted instances
 row:
@@ -33,9 +46,16 @@ row:
 floorplan-check: build/flow/stitch.odb
 	scripts/check_floorplan build/flow/stitch.odb
 
-# Run the whole sign-off
-signoff:
-	signoff run $(CONFIG) -j $(JOBS)
+# Build every result from the RTL to the hand-off views, run the whole sign-off and record its figures, then run
+# the project's own checks. Every check runs even when an earlier one fails, and the target fails if any did.
+signoff: gds views
+	@failed=""; \
+	signoff run $(CONFIG) -j $(JOBS) --record || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "[signoff] failed:$$failed"; exit 1; fi; \
+	echo "[signoff] sign-off run and own checks passed"
 
 clean:
 	rm -rf build/flow build/signoff build/tests

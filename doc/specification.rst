@@ -425,10 +425,21 @@ corner loaded, from an SDC without ``set_driving_cell``.
 One delay arc in Liberty holds one value, but flat timing with 5% OCV uses the late value for setup and the early one
 for hold. The views are therefore written in two parts. The clock-to-output arcs are written without derates, and
 the chip applies its own late and early cell derates to the macro, as it does to every other cell. The input setup
-and hold constraints are written from a session with the sign-off derates set, since they combine a data path and a
-clock path derated in opposite directions, and the chip applies no derate to them. The pair check proves the method:
-two abutted instances are timed once from the views and once flat from both netlists with their parasitics, and
-every boundary path must agree within 50 ps for setup and hold at the slow and fast corners.
+and hold constraints are measured in the same session with the sign-off derates set, since they combine a data path
+and a clock path derated in opposite directions, and the chip applies no derate to them. ``write_timing_model``
+sets the SDC's derates aside, so the view script measures the constraints itself by the same formula, checks that
+its underated figures equal the model's within 1 ps, and merges the derated ones into the view.
+
+The kit's pin capacitance ranges make the earliest clock-to-output arrival 16 to 131 ps shorter than the latest,
+which no single value reproduces. Each corner therefore has two files, ``salina_rb_<corner>.lib`` with the latest
+arrivals and ``salina_rb_<corner>_early.lib`` with the earliest, which the chip reads with ``read_liberty -max``
+and ``-min``. The share inputs are characterized with the slew of their twin share output at the 10 fF share load,
+and the other inputs with an ideal edge. The views SDC is the functional SDC without drivers, loads and port
+delays.
+
+The pair check proves the method: two abutted instances are timed once from the views and once flat from both
+netlists with their parasitics, and every boundary path must agree within 50 ps for setup and hold at the slow and
+fast corners.
 
 Verification
 ------------

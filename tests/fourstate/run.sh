@@ -5,8 +5,16 @@ set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl_dir=${RTL_DIR:-$root/rtl}
-build_dir=${BUILD_DIR:-$root/build/tests/fourstate}
-time_limit=${TIME_LIMIT:-120}
+netlist=${1:-${NETLIST:-}}
+
+# Pick the build folder and a longer limit for a gate-level run
+if [ -n "$netlist" ]; then
+  build_dir=${BUILD_DIR:-$root/build/tests/fourstate_netlist/$(basename "$netlist" .v)}
+  time_limit=${TIME_LIMIT:-300}
+else
+  build_dir=${BUILD_DIR:-$root/build/tests/fourstate}
+  time_limit=${TIME_LIMIT:-120}
+fi
 
 fail() {
   echo "FAIL fourstate: $*"
@@ -30,22 +38,46 @@ for model in "${kit_models[@]}"; do
   [ -f "$model" ] || fail "missing kit model $model"
 done
 
-# Collect the RTL, packages first
-[ -f "$rtl_dir/salina_rb.sv" ] || fail "missing $rtl_dir/salina_rb.sv"
-mapfile -t packages < <(ls "$rtl_dir"/*_pkg.sv 2>/dev/null)
-mapfile -t modules < <(ls "$rtl_dir"/*.sv | grep -v '_pkg\.sv$')
-echo "fourstate: ${#packages[@]} packages and ${#modules[@]} modules from $rtl_dir"
+# Clear the results of an earlier run
+mkdir -p "$build_dir"
+rm -f "$build_dir/salina_rb_x_tb.vvp" "$build_dir/sim.log"
+
+if [ -z "$netlist" ]; then
+
+  # Collect the RTL, packages first
+  [ -f "$rtl_dir/salina_rb.sv" ] || fail "missing $rtl_dir/salina_rb.sv"
+  mapfile -t packages < <(ls "$rtl_dir"/*_pkg.sv 2>/dev/null)
+  mapfile -t modules < <(ls "$rtl_dir"/*.sv | grep -v '_pkg\.sv$')
+  echo "fourstate: ${#packages[@]} packages and ${#modules[@]} modules from $rtl_dir"
+  design=("${packages[@]}" "${modules[@]}")
+  defines=()
+else
+
+  # Copy the netlist with a delay on each flop's Q, or a flop behind a deeper clock tree takes the Q that changed
+  # on the same edge
+  [ -f "$netlist" ] || fail "missing netlist $netlist"
+  command -v python3 >/dev/null || fail "python3 not found"
+  echo "fourstate: netlist $netlist"
+  clock_to_q=${CLOCK_TO_Q:-0.01}
+  delay_option=()
+  [ "$clock_to_q" != 0 ] && delay_option=(--clock-to-q "$clock_to_q")
+  python3 "$root/tests/cells/sim_netlist.py" "$netlist" "$build_dir/netlist.v" "${delay_option[@]}" ||
+    fail "cannot copy $netlist"
+  design=("$build_dir/netlist.v")
+  defines=(-DNETLIST)
+fi
 
 # Compile with Icarus
-mkdir -p "$build_dir"
 echo "fourstate: compiling with Icarus into $build_dir"
-iverilog -g2012 -DFUNCTIONAL -s salina_rb_x_tb -o "$build_dir/salina_rb_x_tb.vvp" \
-  "${packages[@]}" "${modules[@]}" "${kit_models[@]}" \
+start=$(date +%s)
+iverilog -g2012 -DFUNCTIONAL "${defines[@]}" -s salina_rb_x_tb -o "$build_dir/salina_rb_x_tb.vvp" \
+  "${design[@]}" "${kit_models[@]}" \
   "$root/tests/fourstate/salina_rb_x_tb.sv" >"$build_dir/compile.log" 2>&1
 status=$?
 echo "fourstate: $(grep -c 'sorry:' "$build_dir/compile.log") Icarus limitation notes in $build_dir/compile.log"
 grep -v 'sorry:' "$build_dir/compile.log" | head -40
 [ $status -eq 0 ] || fail "Icarus compile failed with status $status, see $build_dir/compile.log"
+echo "fourstate: compile took $(( $(date +%s) - start )) s"
 
 # Simulate with a time limit
 echo "fourstate: simulating, limit ${time_limit} s"

@@ -79,7 +79,12 @@ module salina_rb_x_tb;
   logic [7:0] scan_in;
   logic [7:0] scan_out;
 
+  // Leave the layer count to a netlist, which has no parameters
+`ifdef NETLIST
+  salina_rb dut (
+`else
   salina_rb #(.NUM_LAYERS(NUM_LAYERS)) dut (
+`endif
     .clk           (clk),
     .aclk          (aclk),
     .rst_n         (rst_n),

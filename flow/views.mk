@@ -1,0 +1,121 @@
+# Hand-off views and the pair check
+
+FINAL_ODB ?= $(FLOW_BUILD)/final.odb
+VIEWS_BUILD ?= build/views
+VIEWS_WORK ?= $(VIEWS_BUILD)/work
+PAIR_BUILD ?= build/pair
+VIEWS_THREADS ?= 3
+RCX_RULES ?= $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+
+# Corners of the views
+TYP_CORNER ?= typ_1p20V_25C
+TYP_LIBS ?= $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_$(TYP_CORNER).lib \
+            $(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_$(TYP_CORNER).lib)
+VIEW_CORNERS := slow typ fast
+VIEW_LIBS_slow = $(SLOW_LIBS)
+VIEW_LIBS_typ = $(TYP_LIBS)
+VIEW_LIBS_fast = $(FAST_LIBS)
+
+# The kit's extraction rules are nominal. Slow and fast take the capacitance spread of its other rule sets.
+RC_SCALE_slow ?= 1.12
+RC_SCALE_typ ?= 1.0
+RC_SCALE_fast ?= 0.88
+
+# Load on a share output in the functional SDC, at which the share inputs take their slew
+SHARE_LOAD_PF ?= 0.010
+
+export FINAL_ODB VIEWS_BUILD VIEWS_WORK PAIR_BUILD VIEWS_THREADS RCX_RULES TYP_CORNER TYP_LIBS SHARE_LOAD_PF
+
+OPENROAD_VIEWS = openroad -no_init -no_splash -exit -threads $(VIEWS_THREADS)
+
+VIEW_FILES := $(VIEWS_BUILD)/salina_rb.lef $(VIEWS_BUILD)/salina_rb.v $(VIEWS_BUILD)/salina_rb_pg.v \
+    $(VIEWS_BUILD)/salina_rb.func.sdc $(VIEWS_BUILD)/salina_rb.shift.sdc $(VIEWS_BUILD)/share_pin_order.csv \
+    $(VIEWS_WORK)/parasitics.txt $(foreach corner,$(VIEW_CORNERS),$(VIEWS_BUILD)/salina_rb_$(corner).lib)
+
+.PHONY: views views-lef views-netlist views-spef views-sdc views-pin-order views-liberty pair-check \
+    pair-check-bad views-clean FORCE
+
+views: $(VIEW_FILES)
+	@echo "[views] hand-off views of $(FINAL_ODB) in $(VIEWS_BUILD):"
+	@ls -l $(VIEWS_BUILD) | grep -v '^total\|work$$'
+	@cat $(VIEWS_WORK)/parasitics.txt
+
+views-lef: $(VIEWS_BUILD)/salina_rb.lef
+views-netlist: $(VIEWS_BUILD)/salina_rb.v $(VIEWS_BUILD)/salina_rb_pg.v
+views-spef: $(VIEWS_WORK)/parasitics.txt
+views-sdc: $(VIEWS_BUILD)/salina_rb.func.sdc $(VIEWS_BUILD)/salina_rb.shift.sdc
+views-pin-order: $(VIEWS_BUILD)/share_pin_order.csv
+views-liberty: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_BUILD)/salina_rb_$(corner).lib)
+
+# Run one view step with its log, and stop with the log's end on a failure.
+# Arguments: name, command.
+define run_view
+	@mkdir -p $(VIEWS_WORK)
+	@echo "[views] $(1): running, log in $(VIEWS_WORK)/$(1).log"
+	@start=$$(date +%s); \
+	if $(2) > $(VIEWS_WORK)/$(1).log 2>&1; then \
+	    echo "[views] $(1): done in $$(( $$(date +%s) - start )) s"; \
+	else \
+	    tail -n 20 $(VIEWS_WORK)/$(1).log; \
+	    echo "[views] $(1): FAILED after $$(( $$(date +%s) - start )) s, see $(VIEWS_WORK)/$(1).log"; \
+	    exit 1; \
+	fi
+endef
+
+# Name the database by path, size and time, so that the views follow a change of FINAL_ODB or of its content
+# and not the flow's always-remade stage targets
+$(VIEWS_WORK)/database.txt: FORCE | $(FINAL_ODB)
+	@mkdir -p $(@D)
+	@test -f $(FINAL_ODB) || { echo "[views] FAIL $(FINAL_ODB) does not exist"; exit 1; }
+	@echo "$(abspath $(FINAL_ODB)) $$(stat -L -c '%s %Y' $(FINAL_ODB))" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "[views] views follow $(FINAL_ODB)"; fi
+
+$(VIEWS_BUILD)/salina_rb.lef: $(VIEWS_WORK)/database.txt flow/abstract.tcl
+	$(call run_view,abstract,$(OPENROAD_VIEWS) flow/abstract.tcl)
+
+$(VIEWS_BUILD)/salina_rb_pg.v: $(VIEWS_BUILD)/salina_rb.v
+$(VIEWS_BUILD)/salina_rb.v: $(VIEWS_WORK)/database.txt flow/netlist.tcl
+	$(call run_view,netlist,$(OPENROAD_VIEWS) flow/netlist.tcl)
+
+$(VIEWS_WORK)/parasitics.txt: $(VIEWS_WORK)/database.txt flow/parasitics.tcl
+	$(call run_view,parasitics,env RC_SCALES="$(foreach corner,$(VIEW_CORNERS),$(corner) $(RC_SCALE_$(corner)))" \
+	    $(OPENROAD_VIEWS) flow/parasitics.tcl)
+
+$(VIEWS_BUILD)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_BUILD)/share_pin_order.csv: $(VIEWS_WORK)/database.txt
+	@test -f $(FLOW_BUILD)/share_pin_order.csv || { echo "[views] FAIL $(FLOW_BUILD)/share_pin_order.csv does not exist"; exit 1; }
+	cp $(FLOW_BUILD)/share_pin_order.csv $@
+
+# Write each corner's model and derated constraints in a session of its own, merge them, and read the results
+$(VIEWS_WORK)/salina_rb_%.model.lib: $(VIEWS_WORK)/database.txt $(VIEWS_WORK)/parasitics.txt flow/liberty.tcl $(SDC_FUNC)
+	$(call run_view,liberty_$*,env VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_SPEF=$(VIEWS_BUILD)/salina_rb_$*.spef \
+	    $(OPENROAD_VIEWS) flow/liberty.tcl)
+
+# back into OpenSTA. The view of minimum delays, salina_rb_CORNER_early.lib, comes with each.
+$(VIEWS_BUILD)/salina_rb_%.lib: $(VIEWS_WORK)/salina_rb_%.model.lib flow/merge_liberty.tcl flow/check_liberty.tcl
+	$(call run_view,merge_$*,tclsh flow/merge_liberty.tcl $< $(VIEWS_WORK)/salina_rb_$*.derated.tsv \
+	    $(VIEWS_WORK)/salina_rb_$*.plain.tsv $(VIEWS_WORK)/salina_rb_$*.outputs.tsv \
+	    $(VIEWS_WORK)/salina_rb_$*.conditions $@.new $(VIEWS_BUILD)/salina_rb_$*_early.lib.new)
+	$(call run_view,check_$*,env CHECK_LIBERTY=$@.new sta -no_init -no_splash -exit flow/check_liberty.tcl)
+	$(call run_view,check_$*_early,env CHECK_LIBERTY=$(VIEWS_BUILD)/salina_rb_$*_early.lib.new \
+	    sta -no_init -no_splash -exit flow/check_liberty.tcl)
+	@mv $(VIEWS_BUILD)/salina_rb_$*_early.lib.new $(VIEWS_BUILD)/salina_rb_$*_early.lib
+	@mv $@.new $@
+	@grep -h '^\[check\]' $(VIEWS_WORK)/check_$*.log $(VIEWS_WORK)/check_$*_early.log
+
+# Keep each corner's parts for the merge and for the pair check's failure case
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/salina_rb_$(corner).model.lib)
+
+# Time the abutted pair from the views and flat, at the slow and fast corners
+pair-check: $(VIEWS_BUILD)/salina_rb.v $(VIEWS_BUILD)/salina_rb_slow.lib $(VIEWS_BUILD)/salina_rb_fast.lib
+	scripts/pair_check --views $(VIEWS_BUILD) --out $(PAIR_BUILD) slow fast
+
+# Show the pair check failing on views written without the derate split
+pair-check-bad: $(VIEWS_BUILD)/salina_rb.v $(VIEWS_BUILD)/salina_rb_slow.lib $(VIEWS_BUILD)/salina_rb_fast.lib
+	tests/cases/pair_without_derate_split/run.sh
+
+views-clean:
+	rm -rf $(VIEWS_BUILD) $(PAIR_BUILD)

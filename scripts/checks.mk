@@ -1,0 +1,44 @@
+# Clock tree, utilization and idle power checks
+
+CHECK_DB ?= $(FLOW_BUILD)/final.odb
+CHECK_NETLIST ?= $(FLOW_BUILD)/final.v
+CHECK_SPEF ?=
+CHECKS_BUILD ?= build/checks
+
+.PHONY: checks clock-tree utilization idle-power checks-bad-inputs
+
+checks: clock-tree utilization idle-power
+
+# Insertion delay and skew at the slow corner, SRAM clock pins included
+clock-tree: $(CHECK_DB)
+	@mkdir -p $(CHECKS_BUILD)
+	set -o pipefail; scripts/clock_tree $(CHECK_DB) $(CHECK_SPEF) | tee $(CHECKS_BUILD)/clock_tree.log
+
+# Standard cells and macros over the core, by cell kind
+utilization: $(CHECK_DB)
+	@mkdir -p $(CHECKS_BUILD)
+	set -o pipefail; scripts/utilization $(CHECK_DB) | tee $(CHECKS_BUILD)/utilization.log
+
+# Idle against workload standard-cell power at the typical corner, from a gate-level run
+idle-power: $(CHECK_NETLIST) $(CHECK_DB)
+	@mkdir -p $(CHECKS_BUILD)
+	set -o pipefail; scripts/idle_power $(CHECK_NETLIST) $(CHECK_DB) $(CHECK_SPEF) | tee $(CHECKS_BUILD)/idle_power.log
+
+# Run each check on an input that it must reject, and fail if any of them passes. The stitched database is
+# taken as it lies, without rebuilding the flow.
+checks-bad-inputs:
+	@mkdir -p $(CHECKS_BUILD)
+	@echo "clock tree check on $(FLOW_BUILD)/stitch.odb, which has no tree"
+	@if scripts/clock_tree $(FLOW_BUILD)/stitch.odb > $(CHECKS_BUILD)/bad_clock_tree.log 2>&1; then \
+	    echo "the clock tree check passed a database without a tree"; exit 1; fi
+	@grep '^CLOCK TREE FAIL' $(CHECKS_BUILD)/bad_clock_tree.log
+	@echo "utilization check on tests/cases/utilization_overfull.def"
+	@if scripts/utilization tests/cases/utilization_overfull.def > $(CHECKS_BUILD)/bad_utilization.log 2>&1; then \
+	    echo "the utilization check passed an overfilled core"; exit 1; fi
+	@grep '^UTILIZATION FAIL' $(CHECKS_BUILD)/bad_utilization.log
+	@echo "idle power check on tests/cases/idle_power_unannotated.vcd"
+	@if POWER_VCD=tests/cases/idle_power_unannotated.vcd POWER_LOG=tests/cases/idle_power_unannotated_figures.txt \
+	    scripts/idle_power none $(FLOW_BUILD)/stitch.odb > $(CHECKS_BUILD)/bad_idle_power.log 2>&1; then \
+	    echo "the idle power check passed a dump that annotates almost nothing"; exit 1; fi
+	@grep '^IDLE POWER FAIL' $(CHECKS_BUILD)/bad_idle_power.log
+	@echo "every check rejected its bad input"
