@@ -51,7 +51,24 @@ so there is no DRC count yet.
      - 0
      - none
      - 1,236,768 um2 of cells, 49.2% utilization
+   * - p5
+     - stitch, timing-driven placement, scratch folder
+     - -2.555
+     - -1,987
+     - -0.710 (fast -0.295)
+     - 1
+     - none
+     - 1,277,989 um2 of cells, 50.5% utilization
+   * - p6
+     - stitch, RTL of ``1222b6d``
+     - -0.007
+     - -0.007
+     - -0.710 (fast -0.295)
+     - 0
+     - none
+     - 1,304,015 um2 of cells, 50.5% utilization
 
-Records: ``p1-p3-placement.rst``, ``p4-placement.rst``. p1 is the flow's first run on the RTL of commit
+Records: ``p1-p3-placement.rst``, ``p4-placement.rst``, ``p5-placement.rst``, ``p6-placement.rst``, and for the
+clock tree ``c1-clock-tree.rst``. p1 is the flow's first run on the RTL of commit
 ``023a84b``; p2 and p3 were run from the flow's scripts in scratch folders; p4 is ``make report`` at commit
 ``0d48e10``.
