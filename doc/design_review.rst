@@ -4,7 +4,7 @@ Salina-RB design review
 The plan was reviewed against the requirements by working concrete cases through it: ordinary operation, limits,
 errors and mode changes, and the budgets of area, pins, timing, clocks and power. Each finding below gives the
 failing case, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are
-named by their ``+test=`` argument. A cover marked *planned* names a run or check that does not exist yet.
+named by their ``+test=`` argument.
 
 Findings on the architecture
 ----------------------------
@@ -70,7 +70,7 @@ Findings on the architecture
      - derates applied twice or not at all in the pair check
      - serious
      - see case 5 below
-     - pair check (planned, after the clock tree)
+     - pair check (``make pair-check``)
    * - DR11
      - own and east clusters of equal E_T compete for 16th place
      - minor
@@ -85,7 +85,7 @@ Findings on the architecture
      - scan shift writes the SRAMs through their gated clocks
      - minor
      - the wrapper holds ``A_MEN`` low in ``test_mode``
-     - scan flush (planned)
+     - scan flush simulation (``make scan-flush``); it does not check the SRAM contents
    * - DR14
      - ``req_ready`` low for longer than the answer timeout retires an event early
      - minor
@@ -135,7 +135,7 @@ Findings on the architecture
      - about 1 ns of hold at the SRAM inputs at the slow corner
      - minor
      - SRAM input registers on the SRAM's own gated branch
-     - hold at sign-off (planned)
+     - hold at sign-off (``signoff`` slack check)
    * - DR24
      - constants 2 mm from lane 0 miss setup
      - minor
@@ -144,8 +144,9 @@ Findings on the architecture
    * - DR25
      - aclk flops near the pins at 1 ns, far clk flops at 2.5 ns
      - minor
-     - one insertion target for both trees, skew measured across both
-     - clock report (planned)
+     - one insertion target for both trees, the early branches of both clocks delayed at their gates, skew measured
+       across both
+     - clock tree check (``make clock-tree``)
 
 Cases from the second review
 ----------------------------
@@ -185,8 +186,8 @@ Cases from the second review
      - one Liberty arc cannot carry both the late and the early derate; 0.30 ns off at the slow corner
      - serious
      - clock-to-output arcs written underated and derated by the chip; input constraints written with the derates
-       in them
-     - pair check (planned)
+       in them; a late and an early view per corner
+     - pair check (``make pair-check``); views without the split fail it by 0.38 ns
 
 Findings on the specification
 -----------------------------
@@ -226,3 +227,21 @@ Findings on the specification
      - minor
      - none: a configuration reset must return to the reset values, and the share rules cover a disabled side
      - bench ``reset_aclk``
+   * - S6
+     - one tie cell drove both a scan output and 65 logic inputs, and stitching took the tie off the net, so those
+       inputs floated in the netlist (a table read after ``aresetn`` returned ``0x0000ffff``)
+     - serious
+     - stitching moves only the port to the chain's end and leaves the constant on its loads
+     - four-state simulation of the stitched netlist; gate-level bench at sign-off
+   * - S7
+     - chains ending on flops without reset leave ``scan_out`` unknown after reset in functional mode
+     - minor
+     - each chain ends on the nearest flop that has a reset and is no synchronizer's first stage
+     - four-state simulation of the final netlist
+   * - S8
+     - a unit's registers lie far from its single clock gate (retire word at the south edge, scoreboard in the
+       north), so the gate's tree spans the core and the skew reaches 2.3 ns
+     - serious
+     - a copy of each gate in every tile of 8 by 12 that holds at least four of its registers, and each early branch
+       delayed at its gate
+     - clock tree check (``make clock-tree``); runs ``c1``

@@ -360,6 +360,10 @@ geometry SRAMs. Both builds are far above the plan. The difference lies in the t
 (about 4,600 flops and their multiplexers, 22,500 cells), which the plan did not count, and in the scoreboard's
 per-entry timeout and tag compare on every answer port.
 
+The synthesis of the current RTL, with the long paths of every unit shortened and shared tie cells, has 57,873
+cells (1.47 mm2 including the SRAMs). The sign-off size check allows 1.5 times the planned 32,000 cells, so the
+size stays open until the queue depths are reviewed.
+
 Floorplan
 ---------
 

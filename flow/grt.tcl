@@ -53,8 +53,8 @@ check_placement -verbose
 # Route globally with the layer adjustments that keep Metal2 and Metal3 clear for the detailed router
 set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
-set_global_routing_layer_adjustment Metal4 $::env(GRT_ADJUST_UPPER)
-set_global_routing_layer_adjustment Metal5 $::env(GRT_ADJUST_UPPER)
+set_global_routing_layer_adjustment Metal4 $::env(GRT_ADJUST_METAL4)
+set_global_routing_layer_adjustment Metal5 $::env(GRT_ADJUST_METAL5)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
 global_route -congestion_report_file [file join $build grt_congestion.rpt] -verbose
 

@@ -53,10 +53,10 @@ puts [format "\[report\] %d cells, %.0f um2 of cells and %.0f um2 of macros, uti
     $cells $cell_area $macro_area $utilization]
 
 # Estimate congestion by global routing that may overflow
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4 $::env(GRT_ADJUST_METAL4)
+set_global_routing_layer_adjustment Metal5 $::env(GRT_ADJUST_METAL5)
 utl::teeStringBegin
 global_route -allow_congestion -congestion_report_file [file join $build place_congestion.rpt] -verbose
 set log [utl::teeStringEnd]

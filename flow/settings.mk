@@ -75,10 +75,12 @@ CTS_BUFFER_DISTANCE ?= 250
 HOLD_MARGIN ?= 0.05
 CLOCK_ROUTING_LAYERS ?= Metal3-Metal5
 
-# Global route
+# Global route. The lane pair channels are open only at their ends, so their horizontal capacity there decides
+# the route. Metal3 and Metal5 keep most of their tracks, and Metal2 stays clear for the detailed router.
 GRT_ADJUST_METAL2 ?= 0.65
-GRT_ADJUST_METAL3 ?= 0.5
-GRT_ADJUST_UPPER ?= 0.15
+GRT_ADJUST_METAL3 ?= 0.3
+GRT_ADJUST_METAL4 ?= 0.1
+GRT_ADJUST_METAL5 ?= 0.0
 
 # Detailed route
 DRT_END_ITERATION ?= 64
