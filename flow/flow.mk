@@ -20,15 +20,19 @@ export TMPDIR := /tmp
 
 OPENROAD_CMD = openroad -no_init -no_splash -exit -threads $(THREADS)
 
-# Settings that every stage depends on
-FLOW_COMMON := flow/settings.mk flow/flow.mk flow/common.tcl
+# Procedures that every stage depends on
+FLOW_COMMON := flow/common.tcl
 
-# Run a stage when the content of its inputs or settings has changed since its last run, or its output is missing.
+# Run a stage when its inputs, its command or a setting that its scripts read has changed since its last run, or
+# its output is missing. A stage's settings are the environment variables that its Tcl inputs read, so a change to
+# a later stage's setting leaves the earlier stages as they are.
 # Arguments: name, input files, output file, command.
 define run_stage
 	@mkdir -p $(FLOW_BUILD)
 	@stamp=$(FLOW_BUILD)/$(1).stamp; \
-	hash=$$( (cat $(2); echo '$(foreach variable,$(FLOW_VARIABLES),$(variable)=$($(variable)))') | sha256sum | cut -c1-64); \
+	settings=$$(grep -oh 'env([A-Z_0-9]*)' $(filter %.tcl,$(2)) /dev/null | sort -u | sed 's/env(\(.*\))/\1/'); \
+	hash=$$( (cat $(2); echo '$(subst ','\'',$(4))'; for name in $$settings; do echo "$$name=$$(printenv $$name)"; done) | \
+	    sha256sum | cut -c1-64); \
 	if [ -f $$stamp ] && [ -f $(3) ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
 	    echo "[flow] $(1): inputs unchanged, skipped"; \
 	else \
@@ -50,7 +54,7 @@ endef
 .PHONY: $(FLOW_STAGES) flow-clean
 
 synth:
-	$(call run_stage,synth,$(DESIGN_JSON) $(DESIGN_FILES) flow/synth.tcl flow/settings.mk flow/flow.mk,$(FLOW_BUILD)/synth.v,\
+	$(call run_stage,synth,$(DESIGN_JSON) $(DESIGN_FILES) flow/synth.tcl,$(FLOW_BUILD)/synth.v,\
 	  env DESIGN_FILES="$(DESIGN_FILES)" DESIGN_INC="$(DESIGN_INC)" yosys -c flow/synth.tcl)
 
 floorplan: synth
