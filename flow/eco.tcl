@@ -6,6 +6,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 set_routing_rules
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
 
 # Extract the routed wires in a session of its own and time them
 proc extract_routed {database} {
@@ -58,8 +59,6 @@ if {$setup_before < 0 || $hold_before < 0} {
     puts "\[flow\] [dict size $touched] nets rerouted after the repair"
     global_route -end_incremental
     detailed_route \
-        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-        -top_routing_layer $::env(MAX_ROUTING_LAYER) \
         -output_drc [file join $build eco_drc.rpt] \
         -droute_end_iter $::env(DRT_END_ITERATION) \
         -verbose 1

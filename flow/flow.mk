@@ -2,7 +2,7 @@
 
 include flow/settings.mk
 
-FLOW_STAGES := synth floorplan scan pdn place stitch report cts grt route eco fill final gds
+FLOW_STAGES := synth floorplan scan pdn place stitch report cts grt route eco fill final gds picture
 
 DESIGN_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 DESIGN_INC = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("inc") or []))')
@@ -116,6 +116,11 @@ gds: final
 	    klayout -zz -rd design_name=$(TOP) -rd in_def=$(FLOW_BUILD)/final.def -rd in_files="$(STREAM_GDS)" \
 	        -rd seal_file="" -rd out_file=$(FLOW_BUILD)/final.gds -rd tech_file=$(FLOW_BUILD)/klayout.lyt \
 	        -rd layer_map=$(KLAYOUT_MAP) -r $(FLOW_HOME)/util/def2stream.py')
+
+# Draw the routed layout
+picture: final
+	$(call run_stage,picture,$(FLOW_BUILD)/final.odb flow/picture.tcl $(FLOW_COMMON),$(FLOW_BUILD)/routed.png,\
+	  env QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final PICTURE_FILE=$(FLOW_BUILD)/routed.png $(OPENROAD_CMD) flow/picture.tcl)
 
 # Checkpoints as file targets, for rules that name them
 $(foreach stage,floorplan scan pdn place stitch cts grt route eco fill final,$(eval $(FLOW_BUILD)/$(stage).odb: $(stage) ;))

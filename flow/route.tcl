@@ -9,8 +9,6 @@ set_routing_rules
 # Route on the global routes of the previous stage
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
 detailed_route \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -output_drc [file join $build route_drc.rpt] \
     -droute_end_iter $::env(DRT_END_ITERATION) \
     -verbose 1
@@ -19,8 +17,6 @@ detailed_route \
 check_antennas -report_file [file join $build route_antenna.rpt]
 if {[repair_antennas -iterations 3 -ratio_margin 10]} {
     detailed_route \
-        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-        -top_routing_layer $::env(MAX_ROUTING_LAYER) \
         -output_drc [file join $build route_drc.rpt] \
         -droute_end_iter $::env(DRT_END_ITERATION) \
         -verbose 1
