@@ -10,8 +10,13 @@ set_clock_uncertainty -hold 0.05 [get_clocks {clk aclk}]
 
 # Mode
 # Functional mode holds test_mode low, so the reset synchronizers and the SRAM enables are in use.
-# scan_en stays free, so that the scan data paths are timed and repaired in the flow as well.
 set_case_analysis 0 [get_ports test_mode]
+
+# The flow leaves scan_en free, so that it times and repairs the scan data paths as well. Sign-off holds it low
+# here, because its shift mode times those paths with scan_en high.
+if {[info exists ::env(SIGNOFF_MODE)] || [info exists ::SIGNOFF_MODE]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95

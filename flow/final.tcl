@@ -6,6 +6,18 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 set_routing_rules
 
+# Rename any net that carries a port's name without being on that port. Scan stitching moved each scan output
+# port to its chain's end and left the constant that drove it on a net of the old name, which a netlist writer
+# would join to the port again.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    set net [$block findNet [$bterm getName]]
+    if {$net ne "NULL" && $net ne [$bterm getNet]} {
+        $net rename "[$bterm getName]_internal"
+        puts "\[flow\] renamed net [$bterm getName], which is not on its port"
+    }
+}
+
 # Write the database, DEF and netlists
 write_stage final
 write_def [file join $build final.def]

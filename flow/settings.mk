@@ -92,6 +92,8 @@ STREAM_GDS ?= $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
               $(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/sg13g2_sram/gds/$(macro).gds)
 KLAYOUT_TECH ?= $(PLATFORM_DIR)/sg13g2.lyt
 KLAYOUT_MAP ?= $(PLATFORM_DIR)/sg13g2.map
+# The SRAM LEFs also define the bit-cell kit's edge cells, which have no layout of their own and no instance here
+GDS_ALLOW_EMPTY ?= RM_IHPSG13_1P_BITKIT_.*
 CLOCK_TILE_COLUMNS ?= 8
 CLOCK_TILE_ROWS ?= 12
 CLOCK_TILE_MIN_SINKS ?= 4

@@ -187,8 +187,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       $input disconnect
       $input connect $previous_net
     } else {
-      # Move only the port. The constant that drove it before can drive logic inputs too.
+      # Move only the port, and rename the net that it leaves. The constant that drove it before can drive logic
+      # inputs too.
+      set old_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
       [$block findBTerm "scan_out\[$chain\]"] connect $previous_net
+      $old_net rename "scan_out_${chain}_constant"
     }
   } else {
     [$block findBTerm "scan_out\[$chain\]"] connect $previous_net

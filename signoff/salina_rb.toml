@@ -56,3 +56,18 @@ to_ns = "busy_end_ns"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "the lockup latch where a scan chain passes from aclk to clk flops holds the last aclk bit for half a cycle"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "every register is 32 bits wide and word aligned, so the byte address bits select nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["she_in_data[12]", "she_in_data[13]", "shw_in_data[12]", "shw_in_data[13]"]
+reason = "the two low eta bits of a shared cluster are not used: the cot-theta table is read at eta >> 2 and the windows come from it"
+
+[[allow]]
+what = "unread_input"
+names = ["she_in_data[34]", "she_in_data[35]", "she_in_data[36]", "she_in_data[37]", "she_in_data[38]", "she_in_data[39]", "shw_in_data[34]", "shw_in_data[35]", "shw_in_data[36]", "shw_in_data[37]", "shw_in_data[38]", "shw_in_data[39]"]
+reason = "the quality cut is made by the sending instance, so the receiver does not read a shared cluster's quality"
