@@ -610,6 +610,11 @@ module salina_rb_tb;
       return 1'b1;
     endfunction
 
+    // The first two edges of a run that starts in reset, before the outputs must be low
+    static function automatic bit before_first_reset();
+      return clk_reset_fall == 0 && cycle < 2;
+    endfunction
+
     // Inside a reset of the clk domain or close to one
     static function automatic bit near_clk_reset(int margin);
       if (clk_reset_fall < 0) return 1'b0;
@@ -1456,6 +1461,10 @@ module salina_rb_tb;
     endfunction
 
     static function automatic void check_outputs();
+      // Judge nothing before the reset at the start has passed its synchronizer, since a gate-level run starts
+      // from random register states
+      if (before_first_reset()) return;
+
       // Reset windows of the clk ports
       if (clk_outputs_held_low()) begin
         if (clu_ready || req_valid || ret_valid || shw_out_valid || she_out_valid || shw_in_ready || she_in_ready ||
@@ -1570,6 +1579,11 @@ module salina_rb_tb;
         hs_clu = clu_valid && clu_ready;
         for (int s = 0; s < 2; s++) hs_in[s] = share_in_valid[s] && in_ready(s);
         for (int l = 0; l < NUM_LAYERS; l++) hs_ans[l] = ans_valid[l] && ans_ready[l];
+        if (before_first_reset()) begin
+          hs_req = 1'b0;
+          hs_ret = 1'b0;
+          for (int s = 0; s < 2; s++) hs_out[s] = 1'b0;
+        end
       end
     endfunction
 
