@@ -610,9 +610,10 @@ module salina_rb_tb;
       return 1'b1;
     endfunction
 
-    // The first two edges of a run that starts in reset, before the outputs must be low
+    // The first edges of a run that starts in reset. The synchronizer's own stages start from random values in a
+    // gate-level run, so the internal reset can take one edge more than after a fall from a running state.
     static function automatic bit before_first_reset();
-      return clk_reset_fall == 0 && cycle < 2;
+      return clk_reset_fall == 0 && cycle < 4;
     endfunction
 
     // Inside a reset of the clk domain or close to one
@@ -1461,8 +1462,7 @@ module salina_rb_tb;
     endfunction
 
     static function automatic void check_outputs();
-      // Judge nothing before the reset at the start has passed its synchronizer, since a gate-level run starts
-      // from random register states
+      // Judge nothing before the reset at the start has passed its synchronizer
       if (before_first_reset()) return;
 
       // Reset windows of the clk ports
