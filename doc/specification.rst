@@ -282,9 +282,14 @@ gate over such a spread is deep on one side and shallow on the other (2.3 ns of 
 stage therefore divides the core into tiles of 8 columns by 12 rows and gives each gate a copy in every tile that
 holds at least four of its registers. A copy shares the gate's clock, enable and test enable, so every register sees
 the same gated clock as before. The tree builder then runs on the whole clock, with the kit's fanout limit of 8 on
-clock nets, sink clusters of 8 and repeaters every 250 um. The trunk that the tree builder forms from the pin to the
-gate copies is not yet replaced by a placed one, and the insertion and skew targets are not met yet. The run
-records give the figures.
+clock nets, sink clusters of 8 and repeaters every 250 um, and without the SRAMs' internal latency, so that each
+SRAM's clock pin is balanced with the registers that drive it. The stage then measures the mean arrival of every
+branch of both clocks (a gate with its registers, or a register on the trunk) at the slow corner, and delays each
+early branch at its gate's clock pin towards the latest one.
+
+The trunk that the tree builder forms from the pin to the gate copies is not yet replaced by a placed one. After
+the tree the registers of both clocks lie within 0.35 ns, but the clock routes into the lane pair channels go round
+the SRAMs, and after routing the skew is 1.7 ns and the insertion 4.4 ns. The run records give the figures.
 
 Resets
 ------

@@ -1,10 +1,12 @@
 Salina-RB runs
 ==============
 
-Each row is one run of the flow at the slow corner (1.08 V, 125 C) with 5% OCV and 0.2 ns setup uncertainty,
-parasitics estimated from placement. Setup and hold slack are for the ``clk`` and ``aclk`` groups and the reset
-recovery checks together. Overflow is from a global route allowed to congest. No run has reached detailed routing,
-so there is no DRC count yet.
+Each row is one run of the flow at the slow corner (1.08 V, 125 C) with 5% OCV and 0.2 ns setup uncertainty.
+Placement rows use parasitics estimated from placement; routed rows give the sign-off figures of ``signoff run``,
+with parasitics extracted from the routed layout. Setup and hold slack are for the ``clk`` and ``aclk`` groups and the
+reset recovery checks together. Overflow is from a global route allowed to congest at placement, and from the
+flow's own global route in routed rows. The DRC count is the router's own check; the kit's deck is in the sign-off
+record.
 
 .. list-table::
    :header-rows: 1
@@ -67,8 +69,25 @@ so there is no DRC count yet.
      - 0
      - none
      - 1,304,015 um2 of cells, 50.5% utilization
+   * - r1
+     - routed, fill, GDS; full sign-off without ECO
+     - -9.048 (``scan_en`` into clock gates)
+     - -2,724
+     - -0.400 (fast -0.218)
+     - 0
+     - 0 router violations
+     - 56.4% utilization with the tree and repair
+   * - r2
+     - r1's layout with the final stage of ``7c34afc``; full sign-off
+     - -1.235
+     - -446
+     - -0.400 (fast -0.218)
+     - 0
+     - 0 router violations
+     - 56.4% utilization
 
-Records: ``p1-p3-placement.rst``, ``p4-placement.rst``, ``p5-placement.rst``, ``p6-placement.rst``, and for the
-clock tree ``c1-clock-tree.rst``. p1 is the flow's first run on the RTL of commit
+Records: ``p1-p3-placement.rst``, ``p4-placement.rst``, ``p5-placement.rst``, ``p6-placement.rst``, for the
+clock tree ``c1-clock-tree.rst``, and for the routed runs and the sign-off ``r1-r2-signoff.rst``. The figures of each
+``signoff run --record`` are in ``signoff.csv``. p1 is the flow's first run on the RTL of commit
 ``023a84b``; p2 and p3 were run from the flow's scripts in scratch folders; p4 is ``make report`` at commit
 ``0d48e10``.

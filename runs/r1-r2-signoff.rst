@@ -1,0 +1,65 @@
+Routed runs r1 and r2 and the first full sign-off
+=================================================
+
+The first routed database was built from the placement of p6 (RTL of commit ``1222b6d``). The clock tree stage ran
+from ``make gds`` with the flow of commit ``46a9d51``. Global routing then overflowed after the tree, so the later
+stages were run one session each with the scripts and settings of commit ``f56e0d6`` onwards (global route
+adjustments), ``31c85fb`` (router layers) and, for r2, ``7c34afc`` (final stage). Both runs skip the ECO stage, which
+stops on the routed database (see below), and take the routed database straight to fill, the final stage and the
+GDS.
+
+- r1: ``signoff run --record`` on ``build/flow_route`` (``-D flow_build=build/flow_route``).
+- r2: the same database with the final stage of commit ``7c34afc``, which renames the net that a scan output port
+  left, and with the SDC, configuration and bench of commits ``7c34afc`` and ``be5fa8b``.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - stage
+     - result
+   * - clock tree
+     - 307 branches balanced in four rounds with 2,503 buffers, branch means 2.86 to 3.15 ns before repair; setup
+       -0.804 ns (17 endpoints), hold met after 1,173 hold buffers (``build/flow/cts.log``)
+   * - global route
+     - no overflow, 29.8% usage; antenna repair in four rounds to 0; setup -0.987 ns after repair at global route
+   * - detailed route
+     - 25,397 violations after the first pass, 0 after the 6th stubborn-tile pass; 61 antenna nets repaired, and 0
+       router violations after the second route, with 4 antenna nets left
+   * - ECO
+     - stops in ``repair_timing`` with RSZ-0074 (no tree from global routes for ``g_layer[2].u_lane._0143_``) after
+       ``global_route -start_incremental`` on the routed database; not run in r1 and r2
+   * - extracted timing, slow corner, nominal SPEF
+     - setup -1.113 ns, hold -0.330 ns before any routed repair
+
+Sign-off
+--------
+
+@@SIGNOFF@@
+
+Diagnosis
+---------
+
+The scan output port ``scan_out[0]`` was moved to its chain's end at stitching, and the constant that drove it
+stayed on a net of the port's name with 65 logic inputs. The database is right (LVS passes), but the netlist
+writer joined that net to the port again, so in r1 the netlist had two drivers on ``scan_out[0]``, 70 registers
+differed from the synthesis netlist and the RTL, and the gate-level bench failed. r2 renames the net and passes
+``structure``, ``equiv`` and ``rtl``. The bench also judged the clk ports from edge 0, before the reset had passed
+its synchronizer; from a random start that failed every gate-level run.
+
+In r1 the functional SDC left ``scan_en`` free, as the flow needs it, and sign-off timed it into every clock gate's
+test enable (-9.05 ns). r2 holds it low in functional sign-off.
+
+The clock reaches the geometry SRAM branches of the northern lane pair at 4.4 ns in the extracted layout, against
+about 3.0 ns in the placement estimate. The clock nets into the pair channels enter only from the channel ends and
+go round the SRAMs, which the estimate does not see. The tiles of the clock gate copies also span the SRAM edges.
+A tile row edge at every SRAM edge (one tile never holds registers on both sides of an SRAM) and a placed trunk into
+each channel are the next changes to the clock tree stage.
+
+Open after r2: setup at the slow corner (the lane's ``z_scale`` into the geometry address, 1.2 ns, with the late
+capture clock of that branch), hold on scan and lane paths (no routed repair), the reset tree's slew at the
+scoreboard (7.2 ns against 2.5 ns), the SRAM read-data loads (95 fF against 64 fF), fanout 32 at the first buffer
+of gated clock trees, port skew, clock slew at the typical corner, and 4 antenna nets.
