@@ -38,7 +38,59 @@ Stages
 Sign-off
 --------
 
-@@SIGNOFF@@
+From ``build/signoff/full_r1`` and ``full_r2`` (the lines that ``signoff`` printed)::
+
+   r1 FAIL  structure    fail drivers: 1 nets with drivers that can fight ...: scan_out[0]
+   r1 FAIL  slack        fail setup/func/slow_1p08V_125C: -9.0482 ns, scan_en to u_scoreboard.u_gate.u_cell_tile_1_11/SCE
+   r1 FAIL  equiv        fail registers: 70 of 11128 registers' next states differ from the synthesised netlist
+   r2 PASS  structure    7 of 7 items passed
+   r2 PASS  equiv        6 of 6 items passed
+   r2 FAIL  slack        fail setup/func/slow_1p08V_125C: -1.2353 ns, g_layer[2].u_lane.z_scale[4]_reg/Q to
+                         g_layer[2].u_geometry.ram_address[4]_reg/D; 1115 of 22810 endpoints miss, by 446 ns in all
+   r2 FAIL  slack        fail hold/func/slow_1p08V_125C: -0.40014 ns, g_layer[1].u_geometry.ram_wdata[19]_reg/Q to
+                         g_layer[1].u_geometry.ram_wdata[20]_reg/SCD; 51 of 22810 endpoints miss
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - check
+     - r1
+     - r2
+   * - lock, design, bench, coverage, mutants, size
+     - pass
+     - pass
+   * - structure
+     - 20 unread inputs not listed, ``scan_out[0]`` with two drivers
+     - pass
+   * - equiv, rtl
+     - 70 registers differ (the ``scan_out[0]`` net)
+     - pass
+   * - gatesim
+     - every run fails at edge 0
+     - seed 1 passes, seeds 2, 3 and all ones fail at edge 2
+   * - crossings, placement, macros, grid, routing, corners, parasitics, power, ir, lvs
+     - pass
+     - pass
+   * - antenna
+     - 4 nets
+     - 4 nets
+   * - electrical
+     - 18 of 19 items fail (slew, capacitance, fanout)
+     - the same
+   * - slack
+     - setup -9.048 ns (``scan_en``), hold -0.400 ns
+     - setup -1.235 ns at the slow corner only, hold -0.400 ns
+   * - clocks
+     - port skew 1.6 ns, clock slew 344 ps at typical
+     - the same
+   * - sdc, constrained, exceptions
+     - pass
+     - pass
+   * - drc
+     - not finished at this commit; every part but the largest found nothing
+     - not finished at this commit
+
 
 Diagnosis
 ---------
