@@ -88,7 +88,7 @@ From ``build/signoff/full_r1`` and ``full_r2`` (the lines that ``signoff`` print
      - pass
      - pass
    * - drc
-     - not finished at this commit; every part but the largest found nothing
+     - clean (3 of 3 items, 4,429 s); density not checked by the deck
      - not finished at this commit
 
 
