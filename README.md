@@ -28,7 +28,7 @@ the RTL of commit `1222b6d` with the flow of commits `46a9d51` to `7c34afc` (see
 | hold, routed, slow / typical / fast | met | -0.400 / -0.286 / -0.218 ns | r2 `slack` |
 | clock insertion, skew over both clocks | 2.7 ns, 0.6 ns | 4.413 ns, 1.719 ns routed; 3.147 ns, 0.353 ns after the tree | `scripts/clock_tree` on r2 and on the tree stage |
 | outline, utilization | 1.5:1, 53% | core 1,512 x 2,268 um (1.500), die 1,532 x 2,298 um; 52.8% planned, 50.5% placed, 56.4% routed with tree and repair | p6, `scripts/utilization` on r2 |
-| workload power | (recorded) | 160.71 mW at the typical corner | r1 `power` |
+| workload power | no bound | 160.71 mW at the typical corner | r1 `power` |
 | idle standard-cell power | at most 15% of load | 10.52% (15.8 mW idle, 149.8 mW workload, typical corner) | `scripts/idle_power` on r2 |
 | static IR drop | within 2% per rail | 0.35% (VDD) | r1 and r2 `ir` |
 | DRC, LVS | clean | DRC clean (r1, 74 minutes; the deck did not check density); LVS clean | r1 `drc`, r1 and r2 `lvs` |
