@@ -89,8 +89,10 @@ From ``build/signoff/full_r1`` and ``full_r2`` (the lines that ``signoff`` print
      - pass
    * - drc
      - clean (3 of 3 items, 4,429 s); density not checked by the deck
-     - not finished at this commit
+     - clean (3 of 3 items, 4,903 s)
 
+
+r1 ended ``SIGNOFF FAIL`` with 21 checks passed, r2 with 24 (failed: gatesim, antenna, slack, clocks, electrical).
 
 Diagnosis
 ---------

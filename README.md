@@ -31,7 +31,7 @@ the RTL of commit `1222b6d` with the flow of commits `46a9d51` to `7c34afc` (see
 | workload power | no bound | 160.71 mW at the typical corner | r1 `power` |
 | idle standard-cell power | at most 15% of load | 10.52% (15.8 mW idle, 149.8 mW workload, typical corner) | `scripts/idle_power` on r2 |
 | static IR drop | within 2% per rail | 0.35% (VDD) | r1 and r2 `ir` |
-| DRC, LVS | clean | DRC clean (r1, 74 minutes; the deck did not check density); LVS clean | r1 `drc`, r1 and r2 `lvs` |
+| DRC, LVS | clean | DRC clean in r1 and r2 (the deck did not check density); LVS clean | r1 and r2 `drc`, `lvs` |
 | routing, antennas | clean | 0 router violations; 4 antenna nets | r2 `routing`, `antenna` |
 | pair check | within 50 ps | 9 ps on the placed database; not run routed | `make pair-check` |
 | scan shift | 8 chains at 50 MHz | 8 chains of 1,390 or 1,391 flops, one lockup latch, flush passes on the final netlist | `make scan-flush` on r2 |
@@ -51,8 +51,9 @@ Closed:
   route, antenna repair, fill, GDS, hand-off views (`make views`), the pair check, own checks for clock tree,
   utilization, idle power, scan flush and four-state on netlists, and two full `signoff` runs (r1, r2);
 - sign-off checks that pass in r2: lock, design, bench, coverage, mutants, size, structure, equiv, rtl, crossings,
-  placement, macros, grid, routing, power, ir, drc (r1), lvs, corners, parasitics, sdc, constrained, exceptions,
-  goals. r1 ended SIGNOFF FAIL with 21 checks passed; its figures are in `runs/signoff.csv`.
+  placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions,
+  goals. r2 ended SIGNOFF FAIL with 24 checks passed (gatesim, antenna, slack, clocks and electrical failed); the
+  figures of r1 and r2 are in `runs/signoff.csv`.
 
 Open (each stands in `signoff/pending` with its figure):
 - setup at the slow corner after routing (-1.235 ns) and hold at every corner (-0.40 ns at worst): the ECO stage,
