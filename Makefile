@@ -4,7 +4,7 @@ SHELL := /bin/bash
 CONFIG := signoff/salina_rb.toml
 JOBS ?= 8
 
-.PHONY: all test ci bench mutants early fourstate fourstate-netlists scan-flush row floorplan-check signoff clean
+.PHONY: all test ci bench mutants early fourstate fourstate-bad fourstate-netlists scan-flush row floorplan-check signoff clean
 
 OWN_CHECKS := clock-tree utilization idle-power scan-flush fourstate-netlists pair-check
 
@@ -15,7 +15,7 @@ include flow/views.mk
 include scripts/checks.mk
 
 # Run the checks of a landing
-test ci: bench early fourstate row floorplan-check
+test ci: bench early fourstate fourstate-bad row floorplan-check
 
 # Check the lock, the design description, the testbench, its coverage and the mutants it catches
 bench:
@@ -28,6 +28,19 @@ early: build/flow/stitch.odb
 # Check that no control output is unknown after reset, on the RTL or on NETLIST
 fourstate:
 	tests/fourstate/run.sh $(NETLIST)
+
+# Show that the four-state run fails on an unreset design and on stimulus that lands on a clock edge
+fourstate-bad: $(FLOW_BUILD)/synth.v
+	@mkdir -p build/fourstate_bad
+	tests/cases/fourstate_unreset.py $(FLOW_BUILD)/synth.v build/fourstate_bad/unreset.v
+	@if tests/fourstate/run.sh build/fourstate_bad/unreset.v > build/fourstate_bad/unreset.log 2>&1; then \
+	    echo "FAIL: the four-state run passed an unreset netlist"; exit 1; fi
+	@grep -h '^FAIL' build/fourstate_bad/unreset.log | tail -n 1
+	tests/cases/fourstate_edge_stimulus.py tests/fourstate/salina_rb_x_tb.sv build/fourstate_bad/edge_tb.sv
+	@if TESTBENCH=build/fourstate_bad/edge_tb.sv tests/fourstate/run.sh > build/fourstate_bad/edge.log 2>&1; then \
+	    echo "FAIL: the four-state run passed stimulus at a clock edge"; exit 1; fi
+	@grep -h '^FAIL' build/fourstate_bad/edge.log | tail -n 1
+	@echo "the four-state run rejected both bad inputs"
 
 # Check the synthesis and final netlists after reset
 fourstate-netlists: $(FLOW_BUILD)/final.odb

@@ -5,6 +5,7 @@ set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl_dir=${RTL_DIR:-$root/rtl}
+testbench=${TESTBENCH:-$root/tests/fourstate/salina_rb_x_tb.sv}
 netlist=${1:-${NETLIST:-}}
 
 # Pick the build folder and a longer limit for a gate-level run
@@ -37,6 +38,7 @@ kit_models=(
 for model in "${kit_models[@]}"; do
   [ -f "$model" ] || fail "missing kit model $model"
 done
+[ -f "$testbench" ] || fail "missing testbench $testbench"
 
 # Clear the results of an earlier run
 mkdir -p "$build_dir"
@@ -72,7 +74,7 @@ echo "fourstate: compiling with Icarus into $build_dir"
 start=$(date +%s)
 iverilog -g2012 -DFUNCTIONAL "${defines[@]}" -s salina_rb_x_tb -o "$build_dir/salina_rb_x_tb.vvp" \
   "${design[@]}" "${kit_models[@]}" \
-  "$root/tests/fourstate/salina_rb_x_tb.sv" >"$build_dir/compile.log" 2>&1
+  "$testbench" >"$build_dir/compile.log" 2>&1
 status=$?
 echo "fourstate: $(grep -c 'sorry:' "$build_dir/compile.log") Icarus limitation notes in $build_dir/compile.log"
 grep -v 'sorry:' "$build_dir/compile.log" | head -40

@@ -277,6 +277,44 @@ module salina_rb_x_tb;
     end
   end
 
+  // Flag an input that changes in the time step of a rising clock edge.
+  // In a zero-delay netlist such a change reaches a register or clock gate before or after the edge depending on
+  // the depth of its clock tree, so every stimulus must change between edges.
+  realtime last_edge_time;
+  realtime last_stimulus_time;
+  int unsigned edge_stimulus_changes;
+
+  initial begin
+    last_edge_time = -1.0;
+    last_stimulus_time = -1.0;
+    edge_stimulus_changes = 0;
+  end
+
+  task automatic report_edge_stimulus;
+    edge_stimulus_changes = edge_stimulus_changes + 1;
+    if (edge_stimulus_changes <= REPORT_LIMIT) begin
+      $display("MISMATCH cycle %0d: an input changed at a rising clock edge at %0.3f ns", cycle, $realtime);
+    end
+  endtask
+
+  always @(posedge clk or posedge aclk) begin
+    last_edge_time = $realtime;
+    if (last_stimulus_time == $realtime) begin
+      report_edge_stimulus();
+    end
+  end
+
+  always @(rst_n or aresetn or test_mode or scan_en or scan_in or clu_valid or clu_et or clu_eta or clu_phi
+           or clu_quality or clu_tag or clu_last or ret_ready or req_ready or ans_valid or ans_tag or ans_error
+           or shw_out_ready or shw_in_valid or shw_in_data or she_out_ready or she_in_valid or she_in_data
+           or s_axi_awaddr or s_axi_awvalid or s_axi_wdata or s_axi_wstrb or s_axi_wvalid or s_axi_bready
+           or s_axi_araddr or s_axi_arvalid or s_axi_rready) begin
+    last_stimulus_time = $realtime;
+    if (last_edge_time == $realtime) begin
+      report_edge_stimulus();
+    end
+  end
+
   // Count unknown data beside a valid output, for information only
   always @(posedge clk) begin
     if (checking) begin
@@ -420,11 +458,22 @@ module salina_rb_x_tb;
 
   // AXI4-Lite master
 
+  // Start a transfer only while aresetn is high, as AXI4 asks of a master.
+  // The slave takes aresetn through two aclk edges, so a transfer started in between would be taken and then
+  // dropped without a response.
+  task automatic wait_aclk_reset_release;
+    while (aresetn !== 1'b1) begin
+      @(posedge aclk);
+      #1;
+    end
+  endtask
+
   task automatic axi_write(input logic [15:0] address, input logic [31:0] data);
     logic address_done;
     logic data_done;
     int unsigned wait_cycles;
     int unsigned resets_at_start;
+    wait_aclk_reset_release();
     resets_at_start = aclk_resets;
     address_done = 1'b0;
     data_done = 1'b0;
@@ -471,6 +520,7 @@ module salina_rb_x_tb;
   task automatic axi_read(input logic [15:0] address);
     int unsigned wait_cycles;
     int unsigned resets_at_start;
+    wait_aclk_reset_release();
     resets_at_start = aclk_resets;
     wait_cycles = 0;
     s_axi_araddr = address;
@@ -683,10 +733,55 @@ module salina_rb_x_tb;
     aresetn = 1'b1;
   endtask
 
-  // Watchdog
+  // Report the counts and the verdict
+  string stop_reason;
+
+  initial stop_reason = "";
+
+  task automatic report_results;
+    $display("SUMMARY %0d edges checked, %0d control samples, %0d unknown", edges_checked, samples_checked,
+             unknown_samples);
+    $display("SUMMARY handshakes: %0d clusters, %0d share words out, %0d requests, %0d answers, %0d retires",
+             clusters_taken, share_words_out, requests_taken, answers_taken, retires_taken);
+    $display("SUMMARY %0d events sent, %0d AXI responses", events_sent, axi_responses);
+    $display("SUMMARY %0d samples of unknown data beside a valid output (not a failure)", data_unknown_samples);
+    $display("SUMMARY %0d samples of valid and ready outputs in clk reset, %0d not low", reset_samples,
+             reset_violations);
+    $display("SUMMARY %0d handshakes did not complete", stalls);
+    $display("SUMMARY %0d input changes at a rising clock edge", edge_stimulus_changes);
+    if (stop_reason != "") begin
+      $display("FAIL %s", stop_reason);
+    end
+    else if (unknown_samples == 0 && reset_violations == 0 && stalls == 0 && edge_stimulus_changes == 0
+             && edges_checked > 0 && reset_samples > 0) begin
+      $display("PASS no control output was X or Z at %0d edges", edges_checked);
+    end
+    else begin
+      $display("FAIL %0d control samples were X or Z, %0d outputs not low in reset, %0d handshakes did not complete,",
+               unknown_samples, reset_violations, stalls, " %0d input changes at a rising clock edge",
+               edge_stimulus_changes);
+    end
+  endtask
+
+  // End the run at the report limit, since a netlist full of unknowns simulates several times slower than a
+  // clean one
+  int unsigned mismatches;
+
+  assign mismatches = unknown_samples + reset_violations + stalls + edge_stimulus_changes;
+
+  always @(posedge clk) begin
+    if (stop_reason == "" && mismatches >= REPORT_LIMIT) begin
+      stop_reason = $sformatf("stopped at cycle %0d after %0d mismatches", cycle, mismatches);
+      report_results();
+      $finish;
+    end
+  end
+
+  // End a stalled run at 60 us, over twice the length of a clean run
   initial begin
-    #500000;
-    $display("FAIL watchdog expired at cycle %0d", cycle);
+    #60000;
+    stop_reason = $sformatf("watchdog expired at cycle %0d", cycle);
+    report_results();
     $finish;
   end
 
@@ -736,8 +831,9 @@ module salina_rb_x_tb;
     rst_n = 1'b1;
     $display("PHASE both resets released at cycle %0d", cycle);
     repeat (8) @(posedge clk);
-
     traffic = 1'b1;
+    #1;
+
     $display("PHASE configuration and table words");
     configure_registers();
     configure_tables();
@@ -764,6 +860,7 @@ module salina_rb_x_tb;
       end
       begin
         repeat (14) @(posedge clk);
+        #1;
         read_registers();
       end
     join
@@ -785,22 +882,7 @@ module salina_rb_x_tb;
     read_registers();
     repeat (300) @(posedge clk);
 
-    $display("SUMMARY %0d edges checked, %0d control samples, %0d unknown", edges_checked, samples_checked,
-             unknown_samples);
-    $display("SUMMARY handshakes: %0d clusters, %0d share words out, %0d requests, %0d answers, %0d retires",
-             clusters_taken, share_words_out, requests_taken, answers_taken, retires_taken);
-    $display("SUMMARY %0d events sent, %0d AXI responses", events_sent, axi_responses);
-    $display("SUMMARY %0d samples of unknown data beside a valid output (not a failure)", data_unknown_samples);
-    $display("SUMMARY %0d samples of valid and ready outputs in clk reset, %0d not low", reset_samples,
-             reset_violations);
-    $display("SUMMARY %0d handshakes did not complete", stalls);
-    if (unknown_samples == 0 && reset_violations == 0 && stalls == 0 && edges_checked > 0 && reset_samples > 0) begin
-      $display("PASS no control output was X or Z at %0d edges", edges_checked);
-    end
-    else begin
-      $display("FAIL %0d control samples were X or Z, %0d outputs not low in reset, %0d handshakes did not complete",
-               unknown_samples, reset_violations, stalls);
-    end
+    report_results();
     $finish;
   end
 
