@@ -373,8 +373,9 @@ Floorplan
 ---------
 
 The core is a rectangle 1.5 times as tall as it is wide, at 53% utilization. The floorplan script derives the outline
-from the synthesized cell area: standard-cell area with the scan flops' extra area and 15% for the tree and repair,
-plus the six SRAMs (about 429,000 um2), divided by 0.53.
+from the synthesized cell area: standard-cell area with the scan flops' extra area and 23% for the tree and repair,
+plus the six SRAMs (about 429,000 um2), divided by 0.53. The first plan allowed 15%. The routed run r2 grew by 23%
+and ended at 56.4%, so the allowance follows that measurement.
 
 .. list-table::
    :header-rows: 1

@@ -10,10 +10,44 @@ set_routing_rules
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
 
-# Give each clock gate a copy in every tile of the core that holds its registers but not the gate.
-# A unit's registers can lie far from its gate (the retire word sits at the south edge, the scoreboard in the
-# north band), and one tree over the whole core is deep on one side and shallow on the other. Each copy shares
-# the gate's enable and test enable, so the gated clocks are unchanged.
+# Find the SRAMs. A wire cannot cross one from north to south, since it blocks Metal1 to Metal4.
+set sram_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend sram_boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+# Name the part of the core that a point lies in: the channel below an SRAM that has another SRAM under it, or the
+# open core around the SRAMs. Clock nets stay within one part, so that no clock wire has to go round an SRAM.
+proc clock_zone {x y} {
+    set above ""
+    set above_y ""
+    set below 0
+    foreach box $::sram_boxes {
+        lassign $box name x0 y0 x1 y1
+        if {$x < $x0 || $x > $x1} {
+            continue
+        }
+        if {$y0 >= $y && ($above_y eq "" || $y0 < $above_y)} {
+            set above $name
+            set above_y $y0
+        }
+        if {$y1 <= $y} {
+            set below 1
+        }
+    }
+    if {$above ne "" && $below} {
+        return "channel:$above"
+    }
+    return open
+}
+
+# Give each clock gate a copy in every tile of the core, and in every part of a tile, that holds its registers but
+# not the gate. A unit's registers can lie far from its gate (the retire word sits at the south edge, the
+# scoreboard in the north band), and one tree over the whole core is deep on one side and shallow on the other.
+# Each copy shares the gate's enable and test enable, so the gated clocks are unchanged.
 set core [$block getCoreArea]
 set tile_x [expr {[$core dx] / $::env(CLOCK_TILE_COLUMNS)}]
 set tile_y [expr {[$core dy] / $::env(CLOCK_TILE_ROWS)}]
@@ -21,10 +55,40 @@ proc clock_tile {x y} {
     set core [[ord::get_db_block] getCoreArea]
     set column [expr {min($::env(CLOCK_TILE_COLUMNS) - 1, max(0, ($x - [$core xMin]) / $::tile_x))}]
     set row [expr {min($::env(CLOCK_TILE_ROWS) - 1, max(0, ($y - [$core yMin]) / $::tile_y))}]
-    return "$column,$row"
+    return [list $column $row [clock_zone $x $y]]
 }
+
+# The point just outside an SRAM's edge beside its clock pin, which lies inside the SRAM's outline
+proc sram_pin_point {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    set box [[$iterm getInst] getBBox]
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+        set y [expr {[$box yMin] - [dbu 1]}]
+    } else {
+        set y [expr {[$box yMax] + [dbu 1]}]
+    }
+    return [list $x $y]
+}
+
+# Mean location of a list of clock pins
+proc pin_centre {sinks} {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+        if {[[[$sink getInst] getMaster] isBlock]} {
+            lassign [sram_pin_point $sink] x y
+        } else {
+            lassign [[$sink getInst] getLocation] x y
+        }
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+}
+
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
 set copies 0
+set merged 0
 foreach gate [$block getInsts] {
     if {[$gate getMaster] ne $gate_master} {
         continue
@@ -39,38 +103,80 @@ foreach gate [$block getInsts] {
         }
         lassign [[$sink getInst] getLocation] x y
         if {[[[$sink getInst] getMaster] isBlock]} {
-            set tile $home
-        } else {
-            set tile [clock_tile $x $y]
+            lassign [sram_pin_point $sink] x y
         }
-        dict lappend tiles $tile $sink
+        dict lappend tiles [clock_tile $x $y] $sink
     }
+
+    # Join a tile's few registers to the nearest tile of the same part within two tiles that gets a gate
+    set large [dict create]
+    set small [dict create]
     dict for {tile sinks} $tiles {
-        if {$tile eq $home || [llength $sinks] < $::env(CLOCK_TILE_MIN_SINKS)} {
+        if {$tile eq $home || [llength $sinks] >= $::env(CLOCK_TILE_MIN_SINKS)} {
+            dict set large $tile $sinks
+        } else {
+            dict set small $tile $sinks
+        }
+    }
+    dict for {tile sinks} $small {
+        lassign [pin_centre $sinks] x y
+        set nearest ""
+        dict for {other other_sinks} $large {
+            if {[lindex $other 2] ne [lindex $tile 2]} {
+                continue
+            }
+            lassign [pin_centre $other_sinks] other_x other_y
+            set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+            if {$distance <= 2 * max($tile_x, $tile_y) && ($nearest eq "" || $distance < $nearest_distance)} {
+                set nearest $other
+                set nearest_distance $distance
+            }
+        }
+        if {$nearest eq ""} {
+            dict set large $tile $sinks
+        } else {
+            dict set large $nearest [concat [dict get $large $nearest] $sinks]
+            incr merged [llength $sinks]
+        }
+    }
+
+    # Move the gate itself to its largest group when none of its registers lies in its own tile
+    if {![dict exists $large $home] && [dict size $large] > 0} {
+        set home [lindex [lsort -integer -decreasing -stride 2 -index 1 \
+            [concat {*}[lmap {tile sinks} $large {list $tile [llength $sinks]}]]] 0]
+        lassign [pin_centre [dict get $large $home]] x y
+        $gate setLocation $x $y
+    }
+
+    dict for {tile sinks} $large {
+        if {$tile eq $home} {
             continue
         }
-        set name "[$gate getName]_tile_[string map {, _} $tile]"
+        lassign $tile column row zone
+        set name "[$gate getName]_tile_${column}_$row"
+        if {$zone ne "open"} {
+            append name _channel
+        }
         set copy [odb::dbInst_create $block $gate_master $name]
         foreach pin {CLK GATE SCE} {
             [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
         }
         set net [odb::dbNet_create $block "${name}_gclk"]
         [$copy findITerm GCLK] connect $net
-        set sum_x 0
-        set sum_y 0
         foreach sink $sinks {
             $sink disconnect
             $sink connect $net
-            lassign [[$sink getInst] getLocation] x y
-            incr sum_x $x
-            incr sum_y $y
         }
-        $copy setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+        lassign [pin_centre $sinks] x y
+        $copy setLocation $x $y
         $copy setPlacementStatus PLACED
         incr copies
     }
 }
-puts "\[flow\] added $copies clock gate copies"
+puts "\[flow\] added $copies clock gate copies, and moved $merged registers of sparse tiles to a neighbouring copy"
+
+# Build the trunk of both clocks
+source flow/clock_trunk.tcl
 global_connect
 
 # Buffer the enable and test enable nets, which now reach the copies across the core
@@ -80,18 +186,138 @@ adopt_region_cells
 detailed_placement
 estimate_parasitics -placement
 
-# Build the trunk and the trees below it. The kit's fanout limit of 8 holds for clock nets too.
+# Build the trees below the taps and below every clock gate. The tree builder builds only the listed nets, so the
+# trunk keeps its buffers. The kit's fanout limit of 8 holds for clock nets too. The tree builder's obstruction
+# handling treats the SRAM column as one block and moves channel buffers to its outer edge, beyond an SRAM from
+# their sinks, so it is turned off and the legalizer places them in the channel.
+set tree_nets $tap_nets
+foreach gate [$block getInsts] {
+    if {[$gate getMaster] eq $gate_master} {
+        lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
+    }
+}
+set gated_nets [expr {[llength $tree_nets] - [llength $tap_nets]}]
+puts "\[flow\] building clock trees below [llength $tap_nets] taps and $gated_nets clock gates"
 clock_tree_synthesis \
+    -clk_nets [join $tree_nets " "] \
     -root_buf $::env(CTS_ROOT_BUFFER) \
     -buf_list $::env(CTS_BUFFERS) \
     -sink_clustering_enable \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
-    -balance_levels \
     -repair_clock_nets \
     -apply_ndr none \
+    -no_obstruction_aware \
     -no_insertion_delay
+
+# Split each clock net that drives more than eight pins into groups of nearby pins, each behind a buffer of its
+# own. The tree builder leaves the upper levels of a small tree unbuffered, and the root buffer of a gate's tree then
+# drives up to 16 buffers.
+proc clock_network_nets {} {
+    set block [ord::get_db_block]
+    set nets {}
+    set queue {}
+    foreach port {clk aclk} {
+        lappend queue [[$block findBTerm $port] getNet]
+    }
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[string match sg13g2_buf_* $master]} {
+                set output [[$iterm getInst] findITerm X]
+            } elseif {$master eq "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] eq "CLK"} {
+                set output [[$iterm getInst] findITerm GCLK]
+            } else {
+                continue
+            }
+            if {[$output getNet] ne "NULL"} {
+                lappend queue [$output getNet]
+            }
+        }
+    }
+    return $nets
+}
+
+# Location of a pin
+proc pin_point {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list $x $y]
+}
+
+# Groups of at most limit nearby pins, found by halving the longer side of their bounding box
+proc bisect_pins {pins limit} {
+    if {[llength $pins] <= $limit} {
+        return [list $pins]
+    }
+    set points {}
+    foreach pin $pins {
+        lappend points [concat [list $pin] [pin_point $pin]]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis 1
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$height > [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]} {
+        set axis 2
+    }
+    set points [lsort -integer -index $axis $points]
+    set half [expr {[llength $points] / 2}]
+    set first [lmap point [lrange $points 0 [expr {$half - 1}]] {lindex $point 0}]
+    set second [lmap point [lrange $points $half end] {lindex $point 0}]
+    return [concat [bisect_pins $first $limit] [bisect_pins $second $limit]]
+}
+
+set fanout_limit 8
+set split_buffers 0
+set pending [clock_network_nets]
+while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] <= $fanout_limit} {
+        continue
+    }
+    set master $::env(CTS_ROOT_BUFFER)
+    if {$driver ne "" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        set master [[[$driver getInst] getMaster] getName]
+    }
+    foreach group [bisect_pins $loads $fanout_limit] {
+        set sum_x 0
+        set sum_y 0
+        set pins {}
+        foreach iterm $group {
+            lassign [pin_point $iterm] x y
+            incr sum_x $x
+            incr sum_y $y
+            lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+        set x [um [expr {$sum_x / [llength $group]}]]
+        set y [um [expr {$sum_y / [llength $group]}]]
+        insert_buffer -buffer_cell $master -load_pins $pins -location [list $x $y] \
+            -buffer_name clock_split_$split_buffers -net_name clock_split_net_$split_buffers
+        incr split_buffers
+    }
+    lappend pending $net
+}
+puts "\[flow\] $split_buffers buffers split clock nets with more than $fanout_limit pins"
 
 # Time the built tree with propagated clocks
 set ::clock_tree_built 1

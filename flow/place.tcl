@@ -27,6 +27,80 @@ foreach group [$block getGroups] {
 # Let cells that the placer left inside a region join its group
 adopt_region_cells
 
+# Split a group of sinks in two across the longer side of their bounding box until each part has at most
+# max_loads, and return the parts
+proc split_by_location {sinks max_loads} {
+    if {[llength $sinks] <= $max_loads} {
+        return [list $sinks]
+    }
+    set points {}
+    foreach sink $sinks {
+        lassign [[$sink getInst] getLocation] x y
+        lappend points [list $sink $x $y]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $max_loads] \
+        [split_by_location [lrange $sorted $half end] $max_loads]]
+}
+
+# Give each tie cell at most eight nearby loads. Flops without a reset have their reset pin tied high, and one tie
+# cell of synthesis can drive hundreds of pins across a unit, which the resizer leaves alone as a constant net.
+set tie_copies 0
+foreach tie [$block getInsts] {
+    set master [$tie getMaster]
+    if {[$master getName] ni {sg13g2_tiehi sg13g2_tielo}} {
+        continue
+    }
+    foreach iterm [$tie getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set output $iterm
+        }
+    }
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] <= 8} {
+        continue
+    }
+    set groups [split_by_location $loads 8]
+    foreach group [lrange $groups 1 end] {
+        set name "[$tie getName]_copy_$tie_copies"
+        set copy [odb::dbInst_create $block $master $name]
+        set copy_net [odb::dbNet_create $block "${name}_net"]
+        [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+            $load disconnect
+            $load connect $copy_net
+            lassign [[$load getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $copy setPlacementStatus PLACED
+        incr tie_copies
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach load [lindex $groups 0] {
+        lassign [[$load getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $tie setLocation [expr {$sum_x / [llength [lindex $groups 0]]}] [expr {$sum_y / [llength [lindex $groups 0]]}]
+}
+global_connect
+puts "\[flow\] added $tie_copies tie cells, at most eight loads each"
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)

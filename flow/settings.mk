@@ -43,7 +43,8 @@ CORE_UTILIZATION ?= 0.53
 CORE_ASPECT ?= 1.5
 SCAN_FLOP_MAP ?= sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2 \
                  sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
-TREE_REPAIR_ALLOWANCE ?= 0.15
+# The tree and repair cells added 23% to the scan netlist's area in routed run r2 (56.4% against 53% planned)
+TREE_REPAIR_ALLOWANCE ?= 0.23
 PAIR_GAP ?= 20
 MACRO_HALO ?= 4
 REGION_MAX_DENSITY ?= 0.65
@@ -67,6 +68,9 @@ PLACE_DENSITY ?= 0.60
 
 # Clock tree
 CLOCK_WIRE_LAYER ?= Metal4
+CLOCK_TRUNK_BUFFER ?= sg13g2_buf_16
+CLOCK_TRUNK_SPACING ?= 700
+CLOCK_CHANNEL_MIN_HEIGHT ?= 50
 CTS_ROOT_BUFFER ?= sg13g2_buf_16
 CTS_BUFFERS ?= sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 CTS_CLUSTER_SIZE ?= 8
