@@ -187,7 +187,7 @@ Cases from the second review
      - serious
      - clock-to-output arcs written underated and derated by the chip; input constraints written with the derates
        in them; a late and an early view per corner
-     - pair check (``make pair-check``); views without the split fail it by 0.38 ns
+     - pair check (``make pair-check``); views without the split fail it by 0.236 ns at slow setup on the routed database of r2
 
 Findings on the specification
 -----------------------------

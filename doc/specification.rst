@@ -443,8 +443,9 @@ its underated figures equal the model's within 1 ps, and merges the derated ones
 The kit's pin capacitance ranges make the earliest clock-to-output arrival 16 to 131 ps shorter than the latest,
 which no single value reproduces. Each corner therefore has two files, ``salina_rb_<corner>.lib`` with the latest
 arrivals and ``salina_rb_<corner>_early.lib`` with the earliest, which the chip reads with ``read_liberty -max``
-and ``-min``. The share inputs are characterized with the slew of their twin share output at the 10 fF share load,
-and the other inputs with an ideal edge. The views SDC is the functional SDC without drivers, loads and port
+and ``-min``. The share inputs are characterized with the slew of their twin share output driving the share input's
+own net, as in the abutted row, and the other inputs with an ideal edge. An output pin's capacitance in the views is
+the block's own routed net, and the chip's load adds to it. The views SDC is the functional SDC without drivers, loads and port
 delays.
 
 The pair check proves the method: two abutted instances are timed once from the views and once flat from both

@@ -69,21 +69,29 @@ if {$tree} {
 }
 puts "\[views\] $corner: clocks $clocks"
 
-# Read the extracted parasitics of a routed database, or else estimate them from placement
+# Read the extracted parasitics of a routed database, or else estimate them from placement. OpenSTA keeps each
+# net's reduced parasitics when set_load changes later, so they are loaded again after every change of the loads.
 if {$::env(VIEW_SPEF) ne "" && [file exists $::env(VIEW_SPEF)]} {
-    read_spef $::env(VIEW_SPEF)
     set parasitics $::env(VIEW_SPEF)
     set parasitics_kind extracted
 } else {
     source $::env(RC_TCL)
     set parasitics [file join $work salina_rb_$corner.estimated.spef]
-    estimate_parasitics -placement -spef_file $parasitics
     set parasitics_kind "estimated from placement"
 }
+proc load_parasitics {} {
+    global parasitics parasitics_kind
+    if {$parasitics_kind eq "extracted"} {
+        read_spef $parasitics
+    } else {
+        estimate_parasitics -placement -spef_file $parasitics
+    }
+}
+load_parasitics
 puts "\[views\] $corner: parasitics $parasitics_kind, $parasitics"
 
-# Drive each share input with the slew of its twin share output at the share load of the SDC, since in the row
-# the neighbour's twin output drives it across the abutment. The other inputs keep an ideal edge.
+# Drive each share input with the slew of its twin share output while that output drives the share input's own
+# net, as the neighbour's twin output does across the abutment in the row. The other inputs keep an ideal edge.
 set share_inputs {}
 foreach port [get_ports {shw_* she_*}] {
     if {[get_property $port direction] eq "input"} {
@@ -93,7 +101,15 @@ foreach port [get_ports {shw_* she_*}] {
 set twins [lmap port $share_inputs {
     get_ports [string map {shw_in_ she_out_ she_in_ shw_out_ shw_out_ she_in_ she_out_ shw_in_} [get_full_name $port]]
 }]
-set_load $::env(SHARE_LOAD_PF) $twins
+set scene [sta::cmd_scene]
+set loads {}
+foreach port $share_inputs twin $twins {
+    set net [[[sta::get_port_pin $port] term] net]
+    set load [expr {$net eq "NULL" ? 0.0 : [$net capacitance $scene max] * 1e12}]
+    set_load $load $twin
+    lappend loads $load
+}
+load_parasitics
 set slews {}
 foreach port $share_inputs twin $twins {
     foreach side {min max} {
@@ -105,8 +121,10 @@ foreach port $share_inputs twin $twins {
     }
 }
 set_load 0 $twins
+load_parasitics
+set share_loads [format "%.4f to %.4f pF" [tcl::mathfunc::min {*}$loads] [tcl::mathfunc::max {*}$loads]]
 set share_slews [format "%.3f to %.3f ns" [tcl::mathfunc::min {*}$slews] [tcl::mathfunc::max {*}$slews]]
-puts "\[views\] $corner: [llength $share_inputs] share inputs driven at their twin outputs' slews, $share_slews"
+puts "\[views\] $corner: [llength $share_inputs] share inputs driven at their twin outputs' slews, $share_slews, into their own nets of $share_loads"
 
 # Time every input from zero against each register that it reaches, and keep the largest setup and hold
 # constraint of each clock edge, as write_timing_model does
@@ -275,6 +293,6 @@ puts $out "sdc\t$views_sdc, from $::env(SDC_FUNC) without [join $dropped {, }] a
 puts $out "clocks\t$clocks"
 puts $out "parasitics\t$parasitics"
 puts $out "parasitics_kind\t$parasitics_kind"
-puts $out "share_slews\t$share_slews at $::env(SHARE_LOAD_PF) pF"
+puts $out "share_slews\t$share_slews, with each twin output driving its share input's own net of $share_loads"
 close $out
 puts "\[views\] $corner: done"

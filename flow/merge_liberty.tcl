@@ -89,24 +89,52 @@ proc replace_constraints {group pin related check clock_edge} {
     return $result
 }
 
-# Shift a clock-to-output arc to the earliest arrival, for the view of minimum delays
-proc earliest_arc {group pin related clock_edge} {
-    global outputs outputs_used earliest_added largest_spread
+# Read a clock-to-output table at one load by linear interpolation, and give the slope there too
+proc table_at {loads delays load} {
+    set last [expr {[llength $loads] - 1}]
+    set index 1
+    while {$index < $last && [lindex $loads $index] < $load} {
+        incr index
+    }
+    set load_0 [lindex $loads [expr {$index - 1}]]
+    set load_1 [lindex $loads $index]
+    set delay_0 [lindex $delays [expr {$index - 1}]]
+    set slope [expr {([lindex $delays $index] - $delay_0) / ($load_1 - $load_0)}]
+    return [list [expr {$delay_0 + $slope * ($load - $load_0)}] $slope]
+}
+
+# Shift a clock-to-output arc to the earliest arrival, for the view of minimum delays. The model's table runs
+# over the whole load of the driver, and the pin's capacitance holds the block's own net, which the chip adds to
+# its load. The measured arrival was taken at that net alone, so it must equal the table at the pin's
+# capacitance, within the delay that the capacitance's last printed digit spans.
+proc earliest_arc {group pin pin_capacitance related clock_edge} {
+    global outputs outputs_used earliest_added largest_spread largest_arc_offset
     set twin {}
     set output_rf ""
+    set loads {}
     foreach line $group {
         if {[regexp {^\s*cell_(rise|fall)\s*\(} $line -> output_rf]} {
+            set loads {}
         } elseif {[regexp {^\s*(rise|fall)_transition\s*\(} $line]} {
             set output_rf ""
+        } elseif {$output_rf ne "" && [regexp {^\s*index_1\s*\(\s*"([-0-9.eE+, ]+)"\s*\)} $line -> axis]} {
+            set loads [split [string map {" " ""} $axis] ","]
         } elseif {$output_rf ne "" && [regexp {^(\s*values\s*\(\s*")([-0-9.eE+, ]+)("\s*\)\s*;\s*)$} $line -> head values tail]} {
             set key [list $pin $related $clock_edge $output_rf]
             if {![dict exists $outputs $key]} {
                 fail "no measured clock-to-output delay for $key"
             }
             lassign [dict get $outputs $key] latest earliest
-            set first [lindex [split $values ","] 0]
-            if {abs($first - $latest) > 0.1 || $earliest > $latest + 0.0005} {
-                fail "$key: the model starts at $first ns against a latest of $latest ns and an earliest of $earliest ns"
+            set delays [split [string map {" " ""} $values] ","]
+            if {[llength $loads] < 2 || [llength $loads] != [llength $delays]} {
+                fail "$key: the model's table has [llength $delays] delays over [llength $loads] loads"
+            }
+            lassign [table_at $loads $delays $pin_capacitance] modelled slope
+            set offset [expr {abs($modelled - $latest)}]
+            set largest_arc_offset [expr {max($largest_arc_offset, $offset)}]
+            if {$offset > 0.0005 + abs($slope) * 0.00005 || $earliest > $latest + 0.0005} {
+                fail [format "%s: the model gives %.5f ns at its pin's %.4f pF against a latest of %.5f ns and an earliest of %.5f ns" \
+                    $key $modelled $pin_capacitance $latest $earliest]
             }
             set spread [expr {$latest - $earliest}]
             set largest_spread [expr {max($largest_spread, $spread)}]
@@ -126,15 +154,20 @@ set replaced 0
 set earliest_added 0
 set largest_offset 0.0
 set largest_spread 0.0
+set largest_arc_offset 0.0
 set used {}
 set outputs_used {}
 set lines [read_lines $model_file]
 for {set index 0} {$index < [llength $lines]} {incr index} {
     set line [lindex $lines $index]
     if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+        set pin_capacitance ""
         lappend output $line
         lappend early_output $line
         continue
+    }
+    if {$pin ne ""} {
+        regexp {^\s*capacitance\s*:\s*([-0-9.eE+]+)\s*;} $line -> pin_capacitance
     }
     if {![regexp {^\s*timing\s*\(\s*\)\s*\{} $line]} {
         lappend output $line
@@ -168,7 +201,10 @@ for {set index 0} {$index < [llength $lines]} {incr index} {
     } elseif {[regexp {^(rising|falling)_edge$} $type -> edge]} {
         set clock_edge [expr {$edge eq "rising" ? "rise" : "fall"}]
         lappend output {*}$group
-        lappend early_output {*}[earliest_arc $group $pin $related $clock_edge]
+        if {![string is double -strict $pin_capacitance]} {
+            fail "$model_file gives no capacitance for the output $pin"
+        }
+        lappend early_output {*}[earliest_arc $group $pin $pin_capacitance $related $clock_edge]
     } elseif {$type in {min_clock_tree_path max_clock_tree_path}} {
         lappend output {*}$group
         lappend early_output {*}$group
@@ -229,8 +265,10 @@ proc write_view {file lines role} {
     puts $out " * a derate gives, so this view comes in two files that hold the same constraints: salina_rb_CORNER.lib with"
     puts $out " * the latest clock-to-output delays, for maximum delays, and salina_rb_CORNER_early.lib with the earliest,"
     puts $out " * for minimum delays (read_liberty -max and -min)."
-    puts $out " * Each share input was driven with the slew of its twin share output at the share load, as a neighbour"
-    puts $out " * in the row drives it, and every other input with an ideal edge."
+    puts $out " * The capacitance of each output pin is the block's own net, and its clock-to-output tables run over the"
+    puts $out " * driver's whole load, that net included, so the chip's load adds to the pin's capacitance."
+    puts $out " * Each share input was driven with the slew of its twin share output driving the share input's own net,"
+    puts $out " * as the neighbour in the row drives it, and every other input with an ideal edge."
     puts $out " *"
     puts $out " * database: [dict get $conditions database]"
     puts $out " * libraries: [dict get $conditions libraries]"
@@ -250,5 +288,7 @@ write_view $out_file $output "latest clock-to-output delays"
 write_view $early_file $early_output "earliest clock-to-output delays"
 puts [format "\[merge\] %s: %d setup and hold values replaced by derated ones, model within %.5f ns of the plain measurement" \
     $out_file $replaced $largest_offset]
+puts [format "\[merge\] %s: %d clock-to-output arcs within %.5f ns of the latest arrival at their pins' own load" \
+    $out_file $earliest_added $largest_arc_offset]
 puts [format "\[merge\] %s: %d clock-to-output arcs at the earliest arrival, up to %.3f ns before the latest" \
     $early_file $earliest_added $largest_spread]

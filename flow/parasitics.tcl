@@ -33,14 +33,12 @@ puts "\[parasitics\] $routed routed signal nets"
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 
-# Scale the capacitance to each corner and write its SPEF. adjust_rc multiplies what the database holds, so
-# each step applies the ratio to the previous corner.
-set applied 1.0
+# Scale the capacitance to each corner and write its SPEF. adjust_rc takes its factors against the extraction
+# itself and keeps track of what it applied before, so each corner passes its own scale.
 set lines {}
+set nominal {}
 foreach {corner scale} $::env(RC_SCALES) {
-    set ratio [expr {$scale / $applied}]
-    adjust_rc -res_factor 1.0 -cc_factor $ratio -gndc_factor $ratio
-    set applied $scale
+    adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
     set spef [file join $::env(VIEWS_BUILD) salina_rb_$corner.spef]
     write_spef $spef
 
@@ -53,9 +51,19 @@ foreach {corner scale} $::env(RC_SCALES) {
         }
     }
     close $in
+    lappend nominal [expr {$total / $scale}]
     lappend lines [format "\[parasitics\] %s: capacitance scaled by %.2f, %.1f pF in all nets, %s" $corner $scale $total $spef]
+}
+puts [join $lines "\n"]
+
+# Check that each SPEF holds its own scale of one extraction
+set low [tcl::mathfunc::min {*}$nominal]
+set high [tcl::mathfunc::max {*}$nominal]
+if {$high > 1.002 * $low} {
+    utl::error VIEWS 20 [format "the SPEFs hold %.1f to %.1f pF once their scales are divided out" $low $high]
 }
 set out [open $record w]
 puts $out [join $lines "\n"]
+puts $out [format "\[parasitics\] every corner holds its scale of %.1f pF extracted" $low]
 close $out
-puts [join $lines "\n"]
+puts [format "\[parasitics\] every corner holds its scale of %.1f pF extracted" $low]

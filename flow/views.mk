@@ -21,10 +21,7 @@ RC_SCALE_slow ?= 1.12
 RC_SCALE_typ ?= 1.0
 RC_SCALE_fast ?= 0.88
 
-# Load on a share output in the functional SDC, at which the share inputs take their slew
-SHARE_LOAD_PF ?= 0.010
-
-export FINAL_ODB VIEWS_BUILD VIEWS_WORK PAIR_BUILD VIEWS_THREADS RCX_RULES TYP_CORNER TYP_LIBS SHARE_LOAD_PF
+export FINAL_ODB VIEWS_BUILD VIEWS_WORK PAIR_BUILD VIEWS_THREADS RCX_RULES TYP_CORNER TYP_LIBS
 
 OPENROAD_VIEWS = openroad -no_init -no_splash -exit -threads $(VIEWS_THREADS)
 
@@ -85,9 +82,10 @@ $(VIEWS_BUILD)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
+# Take the pin order that was written with the database
 $(VIEWS_BUILD)/share_pin_order.csv: $(VIEWS_WORK)/database.txt
-	@test -f $(FLOW_BUILD)/share_pin_order.csv || { echo "[views] FAIL $(FLOW_BUILD)/share_pin_order.csv does not exist"; exit 1; }
-	cp $(FLOW_BUILD)/share_pin_order.csv $@
+	@test -f $(dir $(FINAL_ODB))share_pin_order.csv || { echo "[views] FAIL $(dir $(FINAL_ODB))share_pin_order.csv does not exist"; exit 1; }
+	cp $(dir $(FINAL_ODB))share_pin_order.csv $@
 
 # Write each corner's model and derated constraints in a session of its own, merge them, and read the results
 $(VIEWS_WORK)/salina_rb_%.model.lib: $(VIEWS_WORK)/database.txt $(VIEWS_WORK)/parasitics.txt flow/liberty.tcl $(SDC_FUNC)
