@@ -12,6 +12,7 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 # The SRAM abstract has no antenna values, so check_antennas cannot see the wires that end on its pins.
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
+set diode_loads [dict create]
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} {
         continue
@@ -37,6 +38,9 @@ foreach macro [$block getInsts] {
                 lassign [[$target getInst] getLocation] x y
             }
             set inst [odb::dbInst_create $block $diode "antenna_$diodes"]
+            if {![[[$target getInst] getMaster] isBlock]} {
+                dict set diode_loads [$inst getName] [[$target getInst] getName]
+            }
             $inst setLocation $x $y
             $inst setPlacementStatus PLACED
             [$inst findITerm A] connect $net
@@ -68,10 +72,38 @@ repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 repair_timing -setup -skip_pin_swap -repair_tns 100
 remove_rebuffer_chains
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
+
+# Move each diode back beside its gate, which repair may have moved or removed, then legalize and route what
+# moved. A diode left behind lengthens an SRAM output's wire past the pin's capacitance limit.
+global_route -start_incremental
+dict for {name load_name} $diode_loads {
+    set inst [$block findInst $name]
+    set load [$block findInst $load_name]
+    set net [[$inst findITerm A] getNet]
+    if {$load eq "NULL" || $net eq "NULL" || [lsearch -exact [lmap iterm [$net getITerms] {$iterm getInst}] $load] < 0} {
+        lassign [$inst getLocation] x y
+        set nearest ""
+        foreach iterm [$net getITerms] {
+            set candidate [$iterm getInst]
+            if {![$iterm isInputSignal] || [$candidate getMaster] eq $diode || [[$candidate getMaster] isBlock]} {
+                continue
+            }
+            lassign [$candidate getLocation] load_x load_y
+            set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+            if {$nearest eq "" || $distance < $nearest_distance} {
+                set nearest $candidate
+                set nearest_distance $distance
+            }
+        }
+        set load $nearest
+    }
+    if {$load ne ""} {
+        $inst setLocation {*}[$load getLocation]
+    }
+}
 adopt_region_cells
 detailed_placement
 check_placement -verbose
-global_route -start_incremental
 global_route -end_incremental -congestion_report_file [file join $build grt_congestion_final.rpt]
 
 estimate_parasitics -global_routing
