@@ -55,7 +55,7 @@ Findings on the architecture
      - ``rst_n`` clears a table write after its AXI handshake, and ``bvalid`` never rises
      - serious
      - each domain sees the other's reset; an access in flight gets SLVERR; constants copied at event boundaries
-     - bench ``reset_clk``, ``reset_aclk``
+     - bench ``reset_clk``, ``reset_aclk``, and ``reset_both`` (both resets in each cycle of a table write and read)
    * - DR8
      - ``rst_n`` falls just before an SRAM write edge and corrupts the word
      - serious

@@ -7,6 +7,11 @@ package rb_bench_pkg;
   localparam int SIDE_WEST = 0;
   localparam int SIDE_EAST = 1;
 
+  // Resets that a run applies together
+  localparam int RESETS_ACLK = 0;
+  localparam int RESETS_CLK = 1;
+  localparam int RESETS_BOTH = 2;
+
   function automatic int side_source(int side);
     return (side == SIDE_WEST) ? SOURCE_WEST : SOURCE_EAST;
   endfunction

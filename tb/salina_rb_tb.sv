@@ -3135,6 +3135,91 @@ module salina_rb_tb;
                              w, write_complete, read_complete, read_data[15:0], old_value, value));
       end
 
+      // The same on the cot-theta table, each write followed at once by a read of another COT word
+      $display("INFO cycle %0d: write and read of one COT word together", cycle);
+      for (int k = 0; k < 6; k++) begin
+        int w = 90 + k;
+        logic [15:0] value = $urandom();
+        logic [15:0] old_value = tables_model.cot[w];
+        logic [31:0] read_data;
+        logic [1:0] read_response;
+        bit read_done;
+        int write_complete;
+        int read_complete;
+        fork
+          axi_write(cot_address(w), {16'h0, value}, 4'hF, response, done, k / 2, k % 2);
+          axi_read(cot_address(w), read_data, read_response, read_done, (k + 2) % 3);
+        join
+        write_complete = axi_last_complete_edge;
+        read_complete = axi_read_complete_edge;
+        if (response == RESP_OKAY) begin
+          tables_model.cot[w] = value;
+          tables_changed = 1'b1;
+        end else mismatch("write of COT not answered OKAY");
+        if (!read_done || read_response != RESP_OKAY) mismatch("read of COT beside a write not answered OKAY");
+        else if (read_data != {16'h0, ((write_complete <= read_complete) ? value : old_value)})
+          mismatch($sformatf("COT[%0d] read with a write: write taken at %0d, read at %0d, got %08h (old %04h new %04h)",
+                             w, write_complete, read_complete, read_data, old_value, value));
+        table_check(1, 200 + k);
+      end
+
+      // A COT word rewritten while single-seed events stream, so that writes land between the seed reads.
+      // The slots after the seed carry no cluster and read nothing.
+      $display("INFO cycle %0d: COT word rewritten while events stream", cycle);
+      begin
+        cluster_t c = make_cluster(300, 520, 1500, 63);
+        int index = 520 >> 2;
+        candidate_t seed_candidate = make_candidate(c, SOURCE_OWN, 0);
+        logic [15:0] words[2] = '{16'hF8F8, 16'h0708};
+        rb_tables word_tables[2];
+        bench_event stream[$];
+        int readers[2] = '{0, 0};
+        bit masks_differ = 1'b0;
+        for (int v = 0; v < 2; v++) begin
+          word_tables[v] = tables_model.copy();
+          word_tables[v].cot[index] = words[v];
+        end
+        for (int l = 0; l < NUM_LAYERS; l++) begin
+          layer_constants_t constants = layer_constants(layer_value[l]);
+          mask_t first_mask = seed_mask(seed_candidate, l, constants, word_tables[0]);
+          if (first_mask != seed_mask(seed_candidate, l, constants, word_tables[1])) masks_differ = 1'b1;
+        end
+        if (!masks_differ) mismatch("bench: the two COT words give the same masks");
+        table_write(1, index, {48'h0, words[0]}, response);
+        for (int k = 0; k < 40; k++) begin
+          cluster_queue_t own;
+          bench_event ev;
+          event_variant other;
+          own.push_back(c);
+          ev = submit_own(padded(own, 22), -1, 0, "cot rewrite");
+          ev.variants[0].tables = word_tables[0];
+          other = copy_variant(ev.variants[0], "second word");
+          other.tables = word_tables[1];
+          ev.variants.push_back(other);
+          stream.push_back(ev);
+        end
+        for (int k = 0; k < 14; k++) begin
+          table_write(1, index, {48'h0, words[(k + 1) % 2]}, response);
+          if (response != RESP_OKAY) mismatch("COT write while streaming not answered OKAY");
+          table_check(1, index);
+          wait_cycles(random_range(0, 30));
+        end
+        wait_input_done();
+        drain();
+
+        // Count the events that used each word
+        foreach (stream[i]) begin
+          foreach (stream[i].candidates[k]) begin
+            if (stream[i].candidates[k].alive) begin
+              readers[stream[i].candidates[k].label == "second word"]++;
+              break;
+            end
+          end
+        end
+        $display("INFO COT rewrite: %0d events used the first word, %0d the second", readers[0], readers[1]);
+        if (readers[0] == 0 || readers[1] == 0) mismatch("bench: the streamed events did not use both COT words");
+      end
+
       // A geometry word written in two halves while single-seed events stream
       $display("INFO cycle %0d: geometry word rewritten while events stream", cycle);
       begin
@@ -3446,8 +3531,15 @@ module salina_rb_tb;
       tables_changed = 1'b1;
     endtask
 
-    // A reset that falls k clk cycles after a table access completes
-    static task automatic reset_during_write(input bit clk_domain, input int target, input int index, input int offset);
+    // Apply the resets of one domain or both at their minimum lengths
+    static task automatic apply_resets(input int domains);
+      if (domains == RESETS_CLK) clk_reset(8);
+      else if (domains == RESETS_ACLK) aclk_reset(4);
+      else both_resets();
+    endtask
+
+    // Resets that fall k clk cycles after a table access completes
+    static task automatic reset_during_write(input int domains, input int target, input int index, input int offset);
       logic [63:0] old_value = model_table_word(target, index);
       logic [63:0] value = {$urandom(), $urandom()};
       logic [1:0] response = 2'b11;
@@ -3474,13 +3566,12 @@ module salina_rb_tb;
             repeat (offset) @(negedge clk);
           end
           fall = cycle;
-          if (clk_domain) clk_reset(8);
-          else aclk_reset(4);
+          apply_resets(domains);
           rise = cycle;
         end
       join
       complete_edge = axi_last_complete_edge;
-      if (!clk_domain && done && axi_last_response_edge >= fall) done = 1'b0;
+      if (domains != RESETS_CLK && done && axi_last_response_edge >= fall) done = 1'b0;
       wait_cycles(8);
 
       // An access to another word first, which a request left over from the reset would disturb
@@ -3488,11 +3579,11 @@ module salina_rb_tb;
 
       // Completed well inside the reset of the clk domain: SLVERR at once
       settle_table_write(target, index, old_value, value, response, done,
-                         !(clk_domain && complete_edge >= fall + 8 && complete_edge <= rise),
+                         !(domains == RESETS_CLK && complete_edge >= fall + 8 && complete_edge <= rise),
                          !(complete_edge > mark && fall > axi_last_response_edge));
     endtask
 
-    static task automatic reset_during_read(input bit clk_domain, input int target, input int index, input int offset);
+    static task automatic reset_during_read(input int domains, input int target, input int index, input int offset);
       logic [31:0] data;
       logic [1:0] response;
       bit done;
@@ -3508,8 +3599,7 @@ module salina_rb_tb;
             while (axi_read_complete_edge == mark) @(negedge clk);
             repeat (offset) @(negedge clk);
           end
-          if (clk_domain) clk_reset(8);
-          else aclk_reset(4);
+          apply_resets(domains);
         end
       join
       if (done && response == RESP_OKAY && data != expected)
@@ -3589,8 +3679,9 @@ module salina_rb_tb;
 
       // rst_n in each cycle of a table write and of a table read
       $display("INFO cycle %0d: rst_n in each cycle of table writes and reads", cycle);
-      for (int k = -3; k <= 30; k++) reset_during_write(1'b1, (k % 4 == 0) ? 2 + ((k / 4 + 4) % NUM_LAYERS) : 0, 64 + k, k);
-      for (int k = -3; k <= 30; k++) reset_during_read(1'b1, (k % 3 == 0) ? 1 : 2, 100 + k, k);
+      for (int k = -3; k <= 30; k++)
+        reset_during_write(RESETS_CLK, (k % 4 == 0) ? 2 + ((k / 4 + 4) % NUM_LAYERS) : 0, 64 + k, k);
+      for (int k = -3; k <= 30; k++) reset_during_read(RESETS_CLK, (k % 3 == 0) ? 1 : 2, 100 + k, k);
       read_back_tables(all_targets());
       stream_events(4, 1'b0);
       wait_input_done();
@@ -3660,9 +3751,9 @@ module salina_rb_tb;
       $display("INFO cycle %0d: aresetn in each cycle of table writes and reads", cycle);
       for (int k = -3; k <= 30; k++) begin
         if (k % 6 == 0) stream_events(2, 1'b1, 700, 3300, 0);
-        reset_during_write(1'b0, (k % 4 == 0) ? 2 + ((k / 4 + 4) % NUM_LAYERS) : 0, 64 + k, k);
+        reset_during_write(RESETS_ACLK, (k % 4 == 0) ? 2 + ((k / 4 + 4) % NUM_LAYERS) : 0, 64 + k, k);
       end
-      for (int k = -3; k <= 30; k++) reset_during_read(1'b0, (k % 3 == 0) ? 1 : 2, 100 + k, k);
+      for (int k = -3; k <= 30; k++) reset_during_read(RESETS_ACLK, (k % 3 == 0) ? 1 : 2, 100 + k, k);
       wait_input_done();
       drain();
       read_back_tables(all_targets());
@@ -3753,6 +3844,34 @@ module salina_rb_tb;
         wait_input_done();
         drain();
       end
+
+      // Both resets in each cycle of a table write and of a table read.
+      // Load the geometry words first, since the tables start from random contents in this run.
+      $display("INFO cycle %0d: both resets in each cycle of table writes and reads", cycle);
+      begin
+        int targets[int];
+        logic [1:0] response;
+        for (int k = -3; k <= 30; k++) begin
+          targets[k] = (k % 4 == 0) ? 2 + ((k / 4 + 4) % NUM_LAYERS) : (k + 4) % 2;
+          if (targets[k] < 2) continue;
+          table_write(targets[k], 64 + k, geometry_value(64 + k, targets[k] - 2), response);
+          if (response != RESP_OKAY) mismatch($sformatf("write of %s[%0d] answered %s", target_name(targets[k]), 64 + k,
+                                                        response_text(response)));
+        end
+        for (int k = -3; k <= 30; k++) reset_during_write(RESETS_BOTH, targets[k], 64 + k, k);
+        for (int k = -3; k <= 30; k++) reset_during_read(RESETS_BOTH, (k % 3 == 0) ? 1 : 2, 100 + k, k);
+        for (int k = -3; k <= 30; k++) table_check(targets[k], 64 + k);
+
+        // Restore moderate COT words, which keep the later roads on loaded geometry bins
+        for (int k = -3; k <= 30; k++) begin
+          if (targets[k] != 1) continue;
+          table_write(1, 64 + k, {48'h0, cot_value(64 + k)}, response);
+          if (response != RESP_OKAY) mismatch($sformatf("write of COT[%0d] answered %s", 64 + k, response_text(response)));
+        end
+      end
+      configure(1'b1, 1'b0, SHARE_TIMEOUT_RESET, 8, 6);
+      stream_events(4, 1'b0);
+      wait_input_done();
       finish_run();
     endtask
 
