@@ -442,7 +442,8 @@ synchronizers are bypassed.
    * - ``rst_n``
      - 8 ``clk`` cycles
      - Clears the ``clk`` domain: ingest, queues, sorter, seed buffer, lanes and their constant copies, unions,
-       collector, scoreboard and counters. The tables keep their contents. All valid and ready outputs of the
+       collector, scoreboard and counters. The tables keep their contents. A table word that was never written
+       holds no defined value after power-up, so software must write every word that a road can reach. All valid and ready outputs of the
        ``clk`` ports are low from the second edge after ``rst_n`` falls until the second edge after it rises.
        A table access in progress is answered with SLVERR, and a table access started while the ``clk`` domain is
        in reset is answered with SLVERR at once. Register accesses go on normally. The AXI4-Lite slave sees the

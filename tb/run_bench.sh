@@ -16,7 +16,7 @@ fi
 # Extra plusargs of a run
 extra_args() {
   case "$1" in
-    reset_both) echo "+verilator+rand+reset+2" ;;
+    reset_clk | reset_aclk | reset_both) echo "+verilator+rand+reset+2" ;;
     *) echo "" ;;
   esac
 }

@@ -3630,7 +3630,9 @@ module salina_rb_tb;
       logic [31:0] data;
       logic [1:0] response;
       configure(1'b1, 1'b1, SHARE_TIMEOUT_RESET, 8, 6);
-      load_tables(1'b0);
+
+      // Load every word, since the tables have no reset and the final read-back covers all of them
+      load_tables(1'b1);
 
       // rst_n alone in mid-traffic, at its minimum length
       for (int k = 0; k < 3; k++) begin
@@ -3706,7 +3708,7 @@ module salina_rb_tb;
       window_west = 400;
       window_east = 400;
       configure(1'b1, 1'b0, SHARE_TIMEOUT_RESET, 1, 0);
-      load_tables(1'b0);
+      load_tables(1'b1);
 
       // aresetn alone in mid-traffic; windows and side enables return to reset values
       $display("INFO cycle %0d: aresetn in mid-traffic", cycle);
