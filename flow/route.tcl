@@ -15,14 +15,15 @@ detailed_route \
 
 # Repair the antennas that the detailed routes break, then route the diodes in. A rerouted net can break the rule
 # again, so repeat for a few rounds.
-check_antennas -report_file [file join $build route_antenna.rpt]
-for {set round 1} {$round <= 3 && [repair_antennas -iterations 1 -ratio_margin 10]} {incr round} {
+set antennas [check_antennas -report_file [file join $build route_antenna.rpt]]
+for {set round 1} {$round <= 3 && $antennas > 0} {incr round} {
+    repair_antennas -iterations 1 -ratio_margin 10
     detailed_route \
         -output_drc [file join $build route_drc.rpt] \
         -droute_end_iter $::env(DRT_END_ITERATION) \
         -verbose 1
-    check_antennas -report_file [file join $build route_antenna.rpt]
-    puts "\[flow\] antenna round $round done"
+    set antennas [check_antennas -report_file [file join $build route_antenna.rpt]]
+    puts "\[flow\] antenna round $round done, $antennas nets left"
 }
 
 write_stage route
