@@ -63,7 +63,7 @@ floorplan-check: build/flow/stitch.odb
 # the project's own checks. Every check runs even when an earlier one fails, and the target fails if any did.
 signoff: gds views
 	@failed=""; \
-	signoff run $(CONFIG) -j $(JOBS) --record || failed="$$failed signoff"; \
+	signoff run $(CONFIG) -j $(JOBS) -D flow_build=$(FLOW_BUILD) --record || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \

@@ -279,17 +279,38 @@ clock enters at the south centre.
 A unit's registers do not all sit near its gate. The retire word is registered at the south edge while the
 scoreboard is in the north band, and the configuration registers lie beside the lanes that read them. One tree per
 gate over such a spread is deep on one side and shallow on the other (2.3 ns of skew in the first tree). The clock tree
-stage therefore divides the core into tiles of 8 columns by 12 rows and gives each gate a copy in every tile that
-holds at least four of its registers. A copy shares the gate's clock, enable and test enable, so every register sees
-the same gated clock as before. The tree builder then runs on the whole clock, with the kit's fanout limit of 8 on
-clock nets, sink clusters of 8 and repeaters every 250 um, and without the SRAMs' internal latency, so that each
-SRAM's clock pin is balanced with the registers that drive it. The stage then measures the mean arrival of every
-branch of both clocks (a gate with its registers, or a register on the trunk) at the slow corner, and delays each
-early branch at its gate's clock pin towards the latest one.
+stage therefore divides the core into tiles of 8 columns by 12 rows, splits each tile into its lane channel part and
+its open part, and gives each gate a copy in every part that holds at least four of its registers. A copy shares the
+gate's clock, enable and test enable, so every register sees the same gated clock as before.
 
-The trunk that the tree builder forms from the pin to the gate copies is not yet replaced by a placed one. After
-the tree the registers of both clocks lie within 0.35 ns, but the clock routes into the lane pair channels go round
-the SRAMs, and after routing the skew is 1.7 ns and the insertion 4.4 ns. The run records give the figures.
+A geometry SRAM blocks Metal1 to Metal4, and only Metal5, a horizontal layer, crosses it. A clock wire from a buffer
+on one side of an SRAM to registers on the other side goes round the SRAM, and in the first routed layout such wires
+made the northern lane branches 1.4 ns late. Each clock therefore runs on a placed trunk:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - part
+     - placement
+   * - hub
+     - at the middle of the south band, fed from the clock pin at the south centre
+   * - south taps
+     - four, at the quarter points of the south band
+   * - risers
+     - one up each strip beside the SRAM column, with a strip tap and a half-channel tap at the mid-height of each
+       lane channel
+   * - north taps
+     - two, at a quarter and three quarters of the core width
+
+Every path from a clock pin to a tap has seven ``sg13g2_buf_16``, for ``aclk`` too, so both clocks reach their taps
+together. Each register, gate copy and SRAM clock pin joins the nearest tap in its own part of the core, and no clock
+net has its driver and its loads on opposite sides of an SRAM. The tree builder builds only below the taps and the
+gates, with the kit's fanout limit of 8, sink clusters of 8 and repeaters every 250 um, and without the SRAMs'
+internal latency, so that each SRAM's clock pin is balanced with the registers that drive it. A last pass splits any
+clock net that still drives more than eight pins. The stage then measures the mean arrival of every branch of both
+clocks (a gate with its registers, or a register on a tap) at the slow corner, and delays each early branch at its
+gate's clock pin towards the latest one. The run records give the figures.
 
 Resets
 ------

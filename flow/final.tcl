@@ -18,6 +18,17 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# Rename any net that carries an instance's name, as the clock trunk's nets do. A SPEF reader takes NAME:INDEX as
+# an instance pin first, and drops the coupling capacitance of such a net.
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+puts "\[flow\] renamed $renamed nets that carried an instance's name"
+
 # Write the database, DEF and netlists
 write_stage final
 write_def [file join $build final.def]
