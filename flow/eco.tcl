@@ -79,6 +79,89 @@ global_route -start_incremental
 repair_timing -setup -skip_pin_swap -skip_buffering -skip_buffer_removal -skip_gate_cloning -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 2
 
+# Find the pins over a slew or capacitance limit on the routed wires
+utl::redirectStringBegin
+report_check_types -max_slew -max_capacitance -violators
+set limit_report [utl::redirectStringEnd]
+set limit_nets [dict create]
+foreach line [split $limit_report "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+        set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
+        if {$iterm ne "NULL"} {
+            set net [$iterm getNet]
+        } elseif {[$block findBTerm $name] ne "NULL"} {
+            set net [[$block findBTerm $name] getNet]
+        } else {
+            utl::error FLW 21 "$name is over a limit but is neither a pin nor a port"
+        }
+        dict set limit_nets [$net getName] $name
+    }
+}
+puts "\[flow\] [dict size $limit_nets] nets over a slew or capacitance limit"
+
+# Mend each such net. A tie cell gets a copy beside every SRAM pin that it drives, since one tie cell along an
+# SRAM edge reaches pins hundreds of um apart. An SRAM output gets a buffer at its pin, and a gate is sized up or,
+# at its largest size, followed by a buffer.
+set mended [dict create ties 0 buffers 0 resized 0]
+dict for {name violator} $limit_nets {
+    set net [$block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} {
+        continue
+    }
+    set driver_inst [$driver getInst]
+    set driver_master [$driver_inst getMaster]
+    if {[$driver_master getName] in {sg13g2_tiehi sg13g2_tielo}} {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isBlock]} {
+                continue
+            }
+            set tie_name "eco_tie_[dict get $mended ties]"
+            set tie [odb::dbInst_create $block $driver_master $tie_name]
+            set tie_net [odb::dbNet_create $block "${tie_name}_net"]
+            [$tie findITerm [[$driver getMTerm] getName]] connect $tie_net
+            $iterm disconnect
+            $iterm connect $tie_net
+            lassign [$iterm getAvgXY] found x y
+            $tie setLocation $x $y
+            $tie setPlacementStatus PLACED
+            dict incr mended ties
+        }
+    } elseif {[$driver_master isBlock]} {
+        lassign [$driver getAvgXY] found x y
+        insert_buffer -buffer_cell $::env(ECO_BUFFER) -net [sta::find_net [string map {\\ {}} $name]] \
+            -location [list [um $x] [um $y]] -buffer_name eco_buffer_[dict get $mended buffers]
+        dict incr mended buffers
+    } else {
+        set stronger ""
+        if {[regexp {^(.*)_([0-9]+)$} [$driver_master getName] -> stem size]} {
+            foreach step {2 4 8} {
+                set candidate [[ord::get_db] findMaster ${stem}_[expr {$size * $step}]]
+                if {$candidate ne "NULL"} {
+                    set stronger $candidate
+                    break
+                }
+            }
+        }
+        if {$stronger ne ""} {
+            $driver_inst swapMaster $stronger
+            dict incr mended resized
+        } else {
+            lassign [$driver_inst getLocation] x y
+            insert_buffer -buffer_cell $::env(ECO_BUFFER) -net [sta::find_net [string map {\\ {}} $name]] \
+                -location [list [um $x] [um $y]] -buffer_name eco_buffer_[dict get $mended buffers]
+            dict incr mended buffers
+        }
+    }
+}
+puts "\[flow\] limits: [dict get $mended ties] tie cells added, [dict get $mended buffers] buffers inserted,\
+    [dict get $mended resized] drivers sized up"
+
 # Legalize the new and resized cells only
 set locked {}
 foreach inst [$block getInsts] {

@@ -77,6 +77,7 @@ CTS_CLUSTER_SIZE ?= 8
 CTS_CLUSTER_DIAMETER ?= 60
 CTS_BUFFER_DISTANCE ?= 250
 HOLD_MARGIN ?= 0.05
+ECO_BUFFER ?= sg13g2_buf_4
 CLOCK_ROUTING_LAYERS ?= Metal3-Metal5
 
 # Global route. The lane pair channels are open only at their ends, so their horizontal capacity there decides
