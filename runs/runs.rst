@@ -85,9 +85,26 @@ record.
      - 0
      - 0 router violations
      - 56.4% utilization
+   * - p7
+     - stitch, tie cells of eight loads, 23% allowance
+     - +0.008
+     - 0
+     - -0.710 (fast -0.295)
+     - 0
+     - none
+     - 1,312,123 um2 of cells, 48.2% utilization
+   * - r3
+     - ``make`` to GDS with the clock trunk and the ECO stage; full sign-off
+     - -0.302
+     - -4.15
+     - met
+     - 0
+     - 0 router violations
+     - 53.4% utilization with the tree and repair
 
 Records: ``p1-p3-placement.rst``, ``p4-placement.rst``, ``p5-placement.rst``, ``p6-placement.rst``, for the
-clock tree ``c1-clock-tree.rst``, and for the routed runs and the sign-off ``r1-r2-signoff.rst``. The figures of each
+clock tree ``c1-clock-tree.rst``, and for the routed runs and the sign-off ``r1-r2-signoff.rst`` and
+``r3-signoff.rst`` (p7 is r3's placement). The figures of each
 ``signoff run --record`` are in ``signoff.csv``. p1 is the flow's first run on the RTL of commit
 ``023a84b``; p2 and p3 were run from the flow's scripts in scratch folders; p4 is ``make report`` at commit
 ``0d48e10``.
