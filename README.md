@@ -7,67 +7,66 @@ module mask per silicon layer, plus a retire word once the layer readouts have a
 macro in IHP SG13G2 at 140 MHz, and the chip abuts four instances in an east-west row.
 
 This build serves four layers (`NUM_LAYERS` = 4, the accepted size nearest the planned cell count) with two table
-SRAMs and four geometry SRAMs. **It is not signed off.** The block is routed to GDS and `signoff` has run in full;
-the misses stand in `signoff/pending` and in the table below.
+SRAMs and four geometry SRAMs. **It is not signed off.** The block is built by `make` from synthesis to GDS and
+`signoff` has run in full; setup at the slow corner and the electrical limits at SRAM pins still miss, as listed in
+`signoff/pending` and in the table below.
 
 ![routed layout](doc/routed.png)
 
 ## Targets and results
 
-Routed figures come from the full sign-off run r2 (`signoff run --record`, figures in `runs/signoff.csv`) on the
-layout of runs r1 and r2, which skips the ECO stage. Placement figures come from run p6. The layout was built from
-the RTL of commit `1222b6d` with the flow of commits `46a9d51` to `7c34afc` (see `runs/r1-r2-signoff.rst`).
+Routed figures come from the full sign-off run r3 (`signoff run --record`, figures in `runs/signoff.csv` until a
+later run replaces them) on the layout that `make` built in one folder from the RTL of commit `1222b6d` with the flow
+of commits `d143619` to `10dc633` (see `runs/r3-signoff.rst`). Own checks ran on the same layout.
 
 | target | required | measured | run |
 |---|---|---|---|
 | throughput, `bench_throughput_pct` | at least 100 | 100.00 | bench `+test=workload` |
 | share latency, `bench_share_latency_cycles` | at most 4 | 3 | bench `+test=workload` |
 | request latency, `bench_request_latency_cycles` | at most 30 | 29 | bench `+test=workload` |
-| setup at the slow corner, placed | trial goal -0.36 ns | -0.007 ns WNS, -0.007 ns TNS | p6 |
-| setup, routed, slow / typical / fast | met | -1.235 ns (1,115 endpoints) / met / met | r2 `slack` |
-| hold, routed, slow / typical / fast | met | -0.400 / -0.286 / -0.218 ns | r2 `slack` |
-| clock insertion, skew over both clocks | 2.7 ns, 0.6 ns | 4.413 ns, 1.719 ns routed; 3.147 ns, 0.353 ns after the tree | `scripts/clock_tree` on r2 and on the tree stage |
-| outline, utilization | 1.5:1, 53% | core 1,512 x 2,268 um (1.500), die 1,532 x 2,298 um; 52.8% planned, 50.5% placed, 56.4% routed with tree and repair | p6, `scripts/utilization` on r2 |
-| workload power | no bound | 160.71 mW at the typical corner | r1 `power` |
-| idle standard-cell power | at most 15% of load | 10.52% (15.8 mW idle, 149.8 mW workload, typical corner) | `scripts/idle_power` on r2 |
-| static IR drop | within 2% per rail | 0.35% (VDD) | r1 and r2 `ir` |
-| DRC, LVS | clean | DRC clean in r1 and r2 (the deck did not check density); LVS clean | r1 and r2 `drc`, `lvs` |
-| routing, antennas | clean | 0 router violations; 4 antenna nets | r2 `routing`, `antenna` |
-| pair check | within 50 ps | 9 ps on the placed database; not run routed | `make pair-check` |
-| scan shift | 8 chains at 50 MHz | 8 chains of 1,390 or 1,391 flops, one lockup latch, flush passes on the final netlist | `make scan-flush` on r2 |
-| four-state after reset | no unknown control output | passes on RTL and synthesis netlist; final netlist has no unknown but one AXI read hangs in Icarus | `tests/fourstate` |
-| equivalence, final netlist against synthesis and RTL | proved | proved | r2 `equiv`, `rtl` |
-| coverage, mutants | 90% lines and branches, 85% / 70% | 98.8% / 98.5%; 28 of 30, 20 of 20 | `make bench` |
-| cell count | about 32,000 (ceiling 48,000 logic cells) | 57,873 cells with buffers and ties; the size check passes | synthesis, r2 `size` |
-
+| setup at the slow corner, placed | trial goal -0.36 ns | +0.008 ns WNS | p7 (`make report`) |
+| setup, routed, slow / typical / fast | met | -0.302 ns (43 endpoints) / +1.060 / +1.830 ns | r3 `slack` |
+| hold, routed, slow / typical / fast | met | +0.152 / +0.087 / +0.052 ns | r3 `slack` |
+| clock insertion, skew over both clocks | 2.7 ns, 0.6 ns | 2.393 ns, 0.280 ns routed and extracted | `scripts/clock_tree` on r3 |
+| clock slew, port skew | 150 ps at typical, 0.5 ns | 46 ps, 0.122 ns | r3 `clocks` |
+| outline, utilization | 1.5:1, 53% | core 1,552.32 x 2,328.48 um (1.500), die 1,572.48 x 2,358.72 um; 52.8% planned, 48.2% placed, 53.4% routed | floorplan, p7, `scripts/utilization` on r3 |
+| workload power | no bound | 158.19 mW at the typical corner | r3 `power` |
+| idle standard-cell power | at most 15% of load | 6.06% (8.9 mW idle, 147.2 mW workload, typical corner) | `scripts/idle_power` on r3 |
+| static IR drop | within 2% per rail | 0.131% (VDD), 0.122% (VSS) | r3 `ir` |
+| DRC, LVS | clean | DRC clean (the deck did not check density); LVS clean | r3 `drc`, `lvs` |
+| routing, antennas | clean | 0 router violations; 0 antenna nets | r3 `routing`, `antenna` |
+| slew, capacitance, fanout | Liberty limits | 16 SRAM input pins over their slew limit (0.93 ns against 0.595 ns), 49 SRAM outputs over 64 fF (99 fF); fanout met | r3 `electrical` |
+| pair check | within 50 ps | 10 / 18 ps (slow setup / hold), 8 / 10 ps (fast) | `make pair-check` on r3 |
+| scan shift | 8 chains at 50 MHz | 8 chains of 1,390 or 1,391 flops, one lockup latch, flush passes on the final netlist | `make scan-flush` on r3 |
+| four-state after reset | no unknown control output | passes on RTL, synthesis and final netlists | `make fourstate fourstate-netlists` on r3 |
+| equivalence, final netlist against synthesis and RTL | proved | proved | r3 `equiv`, `rtl` |
+| gate-level bench from random starts | pass | pass | r3 `gatesim` |
+| coverage, mutants | 90% lines and branches, 85% / 70% | 98.8% / 98.5%; 28 of 30, 20 of 20 | r3 `coverage`, `mutants` |
+| cell count | about 32,000 (ceiling 48,000 logic cells) | 57,867 cells with buffers and ties after synthesis; the size check passes | synthesis, r3 `size` |
 
 ## Status
 
-Figures are from commit `4149b2a` and earlier as named above; the README's commit adds only records.
+Figures are from commit `10dc633` (flow) and the records of `2677533`.
 
 Closed:
-- trial netlist: full-size RTL, model, testbench, flow through placement at 140 MHz, placed WNS -0.007 ns (p6);
-- the first full pass: scan stitching, clock tree with gate copies and branch balancing, global and detailed
-  route, antenna repair, fill, GDS, hand-off views (`make views`), the pair check, own checks for clock tree,
-  utilization, idle power, scan flush and four-state on netlists, and two full `signoff` runs (r1, r2);
-- sign-off checks that pass in r2: lock, design, bench, coverage, mutants, size, structure, equiv, rtl, crossings,
-  placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions,
-  goals. r2 ended SIGNOFF FAIL with 24 checks passed (gatesim, antenna, slack, clocks and electrical failed); the
-  figures of r1 and r2 are in `runs/signoff.csv`.
+- trial netlist: full-size RTL, model, testbench, flow through placement at 140 MHz;
+- the first full pass: scan stitching with a lockup latch, a placed clock trunk up the strips with gate copies per
+  tile and branch balancing, global and detailed route with antenna rounds, an ECO stage on the routed database,
+  fill, GDS, hand-off views (`make views`), and the project's own checks, each seen failing on a bad input;
+- in r3: hold at every corner and mode, clock insertion and skew, clock slew and port skew, antennas, fanout, DRC,
+  LVS, IR drop, utilization, idle power, the pair check on the routed database, the scan flush and the four-state
+  run of the final netlist.
 
 Open (each stands in `signoff/pending` with its figure):
-- setup at the slow corner after routing (-1.235 ns) and hold at every corner (-0.40 ns at worst): the ECO stage,
-  which should repair them on the routed database, stops with RSZ-0074 in `repair_timing`;
-- the clock tree: 0.35 ns of skew after the tree became 1.72 ns after routing, because the clock routes into the
-  lane pair channels go round the SRAMs; insertion is 4.4 ns against 2.7 ns;
-- electrical: the reset tree's slew at the scoreboard, the SRAM read-data loads, fanout 32 at the first buffer of
-  gated clock trees; 4 antenna nets; utilization 56.4%;
-- gatesim: fixed in the bench after r2 and checked on the synthesis netlist, not yet rerun by sign-off;
-- the pair check on the routed database, and the four-state run of the final netlist (one hanging AXI read);
-- the cell count, about twice the plan because of the three 32-word queues of the ingest.
+- setup at the slow corner, -0.302 ns at 43 endpoints: `ans_valid` into the enables of the scoreboard's clock-gate
+  copies, whose clock arrives 0.6 ns before the registers', and lane 2's long wires into its geometry address and
+  union banks; the ECO stage repairs setup by sizing only;
+- slew at 16 SRAM input pins and capacitance at 49 SRAM read-data pins; the ECO stage now mends such nets (run r4,
+  see below), and the fix has not yet had a full sign-off;
+- the cell count, about twice the plan because of the three 32-word queues of the ingest;
+- the surviving mutants 19 and 20, which change no output within the specified reset lengths.
 
 **The block is not signed off.** No run has given SIGNOFF PASS.
-
 
 RTL freeze: the RTL is frozen at commit `1222b6d`. A later RTL change needs a reason from a report, a review or a
 failing test, and is recorded in `runs/`.
@@ -82,20 +81,20 @@ The test command, which CI runs:
     make test
 
 It runs `signoff run signoff/salina_rb.toml --only lock,design,bench,mutants,coverage`, the flow through stitched
-placement, `signoff run --early` on the placed database, the four-state and row simulations, and the floorplan and
-scan check.
+placement, `signoff run --early` on the placed database, the four-state run with its two bad inputs, the row
+simulation, and the floorplan and scan check.
 
 Other targets:
 
 | target | what it does |
 |---|---|
 | `make gds` | the flow from synthesis to `build/flow/final.gds`, a stage at a time with a database after each |
-| `make report`, `make picture` | placement reports and picture, routed picture |
+| `make report`, `make picture` | placement reports and picture, routed picture (`doc/routed.png` is that picture reduced by ImageMagick's `convert -resize 640x -colors 64`) |
 | `make views` | LEF, netlists, SPEF, SDC, share-port pin order and Liberty (slow, typical, fast) in `build/views/` |
 | `make signoff` | everything above, the whole `signoff` run with `--record`, then the own checks |
 | `make clock-tree utilization idle-power` | insertion and skew, utilization, idle against workload power |
 | `make scan-flush fourstate-netlists pair-check` | scan flush, four-state on both netlists, pair check |
-| `make checks-bad-inputs pair-check-bad` | each own check on an input that it must reject |
+| `make checks-bad-inputs pair-check-bad fourstate-bad` | each own check on an input that it must reject |
 
 A flow stage reruns only when its inputs, its command, or a setting that its scripts read has changed. The thread
 count is pinned at 8 (`THREADS` in `flow/settings.mk`), and a run repeats exactly at that count.
