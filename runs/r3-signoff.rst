@@ -130,3 +130,53 @@ The electrical misses are at SRAM pins. The read-data registers lie up to 330 um
 against 64 fF), and repair at placement judged them with no margin. A tie cell that serves four BIST pins along an
 SRAM edge, and the memory enables, whose nets took antenna diodes after repair, break the SRAM inputs' 0.595 ns slew
 limit at the slow corner.
+
+Run r4: the ECO stage with slew and capacitance mending
+--------------------------------------------------------
+
+r4 takes r3's routed database into ``build/flow4`` and reruns the ECO stage of commit ``11ab174``, which also mends
+the nets that its own extraction finds over a slew or capacitance limit, then fill, final and GDS
+(``make -o route FLOW_BUILD=build/flow4 gds picture``). The stage mended 171 nets with 34 tie cells beside SRAM pins,
+67 buffers and 97 drivers sized up, and rerouted 524 nets with 0 router violations and 0 antenna nets (1,987 s).
+Sign-off: ``signoff run --record -D flow_build=build/flow4`` in ``build/signoff/full_r4``::
+
+   OPEN  electrical   slew/func/slow_1p08V_125C: 2 pins over; worst u_table_front.u_cot_ram.u_macro/A_MEN
+                      0.6207 ns (at most 0.5952)
+   OPEN  electrical   capacitance/func/slow_1p08V_125C: 15 pins over; worst
+                      g_layer[1].u_geometry.u_ram.u_macro/A_DOUT[20] 77.29 fF (at most 64)
+   OPEN  slack        setup/func/slow_1p08V_125C: -0.21879 ns, ans_valid[2] to
+                      u_scoreboard.u_gate.u_cell_tile_1_4/GATE; 19 of 22824 endpoints miss, by 1.761 ns in all
+   SIGNOFF OPEN salina_rb (not signed off): 27 passed; open: slack, electrical
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - check
+     - r3
+     - r4
+   * - setup slow / typical / fast
+     - -0.302 ns (43 endpoints) / +1.060 / +1.830 ns
+     - -0.219 ns (19 endpoints) / +1.097 / +1.845 ns
+   * - hold slow / typical / fast
+     - +0.152 / +0.087 / +0.052 ns
+     - +0.155 / +0.089 / +0.053 ns
+   * - electrical, slow corner
+     - slew 16 pins (0.93 ns), capacitance 49 pins (99 fF)
+     - slew 2 pins (0.62 ns), capacitance 15 pins (77 fF)
+   * - clocks
+     - skew 0.304 ns, port skew 0.160 ns, slew 46 ps
+     - skew 0.301 ns, port skew 0.158 ns, slew 41 ps
+   * - ir, power, drc, lvs
+     - 0.131%, 158.19 mW, clean, clean
+     - 0.131%, 158.21 mW, clean, clean
+
+``scripts/utilization`` gives 53.44% and ``scripts/clock_tree`` 2.390 ns and 0.278 ns on r4's final database. The
+scan flush, four-state, pair and idle power checks ran on r3 only.
+
+The misses left are at the margin of the ECO stage's own extraction, which reads both corners at nominal
+capacitance while sign-off adds 12% at the slow corner. A trial (r5, ``build/flow5``, not committed) wrote the
+ECO's slow and fast SPEFs with capacitance times 1.12 and 0.88: a partial sign-off (slack, electrical, antenna,
+routing, clocks) gave capacitance at 3 pins (71 fF) but slew at 10 pins (0.64 ns), and setup -0.227 ns at 14
+endpoints, so one mending pass does not converge either way. A second check and mending round after the reroute is
+the next step.

@@ -101,10 +101,18 @@ record.
      - 0
      - 0 router violations
      - 53.4% utilization with the tree and repair
+   * - r4
+     - r3's routed database, ECO stage with slew and capacitance mending; full sign-off
+     - -0.219
+     - -1.76
+     - met
+     - 0
+     - 0 router violations
+     - 53.4% utilization
 
 Records: ``p1-p3-placement.rst``, ``p4-placement.rst``, ``p5-placement.rst``, ``p6-placement.rst``, for the
 clock tree ``c1-clock-tree.rst``, and for the routed runs and the sign-off ``r1-r2-signoff.rst`` and
-``r3-signoff.rst`` (p7 is r3's placement). The figures of each
+``r3-signoff.rst`` with r4 (p7 is r3's placement). The figures of each
 ``signoff run --record`` are in ``signoff.csv``. p1 is the flow's first run on the RTL of commit
 ``023a84b``; p2 and p3 were run from the flow's scripts in scratch folders; p4 is ``make report`` at commit
 ``0d48e10``.

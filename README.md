@@ -8,16 +8,17 @@ macro in IHP SG13G2 at 140 MHz, and the chip abuts four instances in an east-wes
 
 This build serves four layers (`NUM_LAYERS` = 4, the accepted size nearest the planned cell count) with two table
 SRAMs and four geometry SRAMs. **It is not signed off.** The block is built by `make` from synthesis to GDS and
-`signoff` has run in full; setup at the slow corner and the electrical limits at SRAM pins still miss, as listed in
-`signoff/pending` and in the table below.
+`signoff` has run in full; setup at the slow corner and the electrical limits at a few SRAM pins still miss, as
+listed in `signoff/pending` and in the table below. The last run ended SIGNOFF OPEN with 27 checks passed.
 
 ![routed layout](doc/routed.png)
 
 ## Targets and results
 
-Routed figures come from the full sign-off run r3 (`signoff run --record`, figures in `runs/signoff.csv` until a
-later run replaces them) on the layout that `make` built in one folder from the RTL of commit `1222b6d` with the flow
-of commits `d143619` to `10dc633` (see `runs/r3-signoff.rst`). Own checks ran on the same layout.
+Routed figures come from the full sign-off runs r3 and r4 (`signoff run --record`; `runs/signoff.csv` holds r4's
+figures). `make` built r3 in one folder from the RTL of commit `1222b6d` with the flow of commits `d143619` to
+`10dc633`; r4 reran the ECO stage of commit `11ab174` on r3's routed database (see `runs/r3-signoff.rst`). The
+scan flush, four-state, pair and idle power checks ran on r3, the clock tree and utilization checks on both.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -25,44 +26,46 @@ of commits `d143619` to `10dc633` (see `runs/r3-signoff.rst`). Own checks ran on
 | share latency, `bench_share_latency_cycles` | at most 4 | 3 | bench `+test=workload` |
 | request latency, `bench_request_latency_cycles` | at most 30 | 29 | bench `+test=workload` |
 | setup at the slow corner, placed | trial goal -0.36 ns | +0.008 ns WNS | p7 (`make report`) |
-| setup, routed, slow / typical / fast | met | -0.302 ns (43 endpoints) / +1.060 / +1.830 ns | r3 `slack` |
-| hold, routed, slow / typical / fast | met | +0.152 / +0.087 / +0.052 ns | r3 `slack` |
-| clock insertion, skew over both clocks | 2.7 ns, 0.6 ns | 2.393 ns, 0.280 ns routed and extracted | `scripts/clock_tree` on r3 |
-| clock slew, port skew | 150 ps at typical, 0.5 ns | 46 ps, 0.122 ns | r3 `clocks` |
-| outline, utilization | 1.5:1, 53% | core 1,552.32 x 2,328.48 um (1.500), die 1,572.48 x 2,358.72 um; 52.8% planned, 48.2% placed, 53.4% routed | floorplan, p7, `scripts/utilization` on r3 |
-| workload power | no bound | 158.19 mW at the typical corner | r3 `power` |
+| setup, routed, slow / typical / fast | met | -0.219 ns (19 endpoints) / +1.097 / +1.845 ns | r4 `slack` |
+| hold, routed, slow / typical / fast | met | +0.155 / +0.089 / +0.053 ns | r4 `slack` |
+| clock insertion, skew over both clocks | 2.7 ns, 0.6 ns | 2.390 ns, 0.278 ns routed and extracted | `scripts/clock_tree` on r4 |
+| clock slew, port skew | 150 ps at typical, 0.5 ns | 41 ps, 0.158 ns | r4 `clocks` |
+| outline, utilization | 1.5:1, 53% | core 1,552.32 x 2,328.48 um (1.500), die 1,572.48 x 2,358.72 um; 52.8% planned, 48.2% placed, 53.4% routed | floorplan, p7, `scripts/utilization` on r4 |
+| workload power | no bound | 158.21 mW at the typical corner | r4 `power` |
 | idle standard-cell power | at most 15% of load | 6.06% (8.9 mW idle, 147.2 mW workload, typical corner) | `scripts/idle_power` on r3 |
-| static IR drop | within 2% per rail | 0.131% (VDD), 0.122% (VSS) | r3 `ir` |
-| DRC, LVS | clean | DRC clean (the deck did not check density); LVS clean | r3 `drc`, `lvs` |
-| routing, antennas | clean | 0 router violations; 0 antenna nets | r3 `routing`, `antenna` |
-| slew, capacitance, fanout | Liberty limits | 16 SRAM input pins over their slew limit (0.93 ns against 0.595 ns), 49 SRAM outputs over 64 fF (99 fF); fanout met | r3 `electrical` |
+| static IR drop | within 2% per rail | 0.131% (VDD), 0.122% (VSS) | r3 and r4 `ir` |
+| DRC, LVS | clean | DRC clean (the deck did not check density); LVS clean | r3 and r4 `drc`, `lvs` |
+| routing, antennas | clean | 0 router violations; 0 antenna nets | r3 and r4 `routing`, `antenna` |
+| slew, capacitance, fanout | Liberty limits | 2 SRAM enables over their slew limit (0.62 ns against 0.595 ns), 15 SRAM outputs over 64 fF (77 fF); fanout met | r4 `electrical` (r3: 16 pins, 49 pins) |
 | pair check | within 50 ps | 10 / 18 ps (slow setup / hold), 8 / 10 ps (fast) | `make pair-check` on r3 |
 | scan shift | 8 chains at 50 MHz | 8 chains of 1,390 or 1,391 flops, one lockup latch, flush passes on the final netlist | `make scan-flush` on r3 |
 | four-state after reset | no unknown control output | passes on RTL, synthesis and final netlists | `make fourstate fourstate-netlists` on r3 |
-| equivalence, final netlist against synthesis and RTL | proved | proved | r3 `equiv`, `rtl` |
-| gate-level bench from random starts | pass | pass | r3 `gatesim` |
-| coverage, mutants | 90% lines and branches, 85% / 70% | 98.8% / 98.5%; 28 of 30, 20 of 20 | r3 `coverage`, `mutants` |
-| cell count | about 32,000 (ceiling 48,000 logic cells) | 57,867 cells with buffers and ties after synthesis; the size check passes | synthesis, r3 `size` |
+| equivalence, final netlist against synthesis and RTL | proved | proved | r3 and r4 `equiv`, `rtl` |
+| gate-level bench from random starts | pass | pass | r3 and r4 `gatesim` |
+| coverage, mutants | 90% lines and branches, 85% / 70% | 98.8% / 98.5%; 28 of 30, 20 of 20 | r4 `coverage`, `mutants` |
+| cell count | about 32,000 (ceiling 48,000 logic cells) | 57,867 cells with buffers and ties after synthesis; the size check passes | synthesis, r4 `size` |
 
 ## Status
 
-Figures are from commit `10dc633` (flow) and the records of `2677533`.
+Figures are from commits `10dc633` (flow of r3) and `11ab174` (ECO stage of r4); the records follow in later
+commits that change no script.
 
 Closed:
 - trial netlist: full-size RTL, model, testbench, flow through placement at 140 MHz;
 - the first full pass: scan stitching with a lockup latch, a placed clock trunk up the strips with gate copies per
   tile and branch balancing, global and detailed route with antenna rounds, an ECO stage on the routed database,
   fill, GDS, hand-off views (`make views`), and the project's own checks, each seen failing on a bad input;
-- in r3: hold at every corner and mode, clock insertion and skew, clock slew and port skew, antennas, fanout, DRC,
-  LVS, IR drop, utilization, idle power, the pair check on the routed database, the scan flush and the four-state
-  run of the final netlist.
+- in r3 and r4: hold at every corner and mode, clock insertion and skew, clock slew and port skew, antennas,
+  fanout, DRC, LVS, IR drop, utilization, gate-level bench, idle power, the pair check on the routed database, the
+  scan flush and the four-state run of the final netlist (the last four on r3).
 
 Open (each stands in `signoff/pending` with its figure):
-- setup at the slow corner, -0.302 ns at 43 endpoints: `ans_valid` into the enables of the scoreboard's clock-gate
-  copies, whose clock arrives 0.6 ns before the registers', and lane 2's long wires into its geometry address and
-  union banks; the ECO stage repairs setup by sizing only;
-- slew at 16 SRAM input pins and capacitance at 49 SRAM read-data pins; the ECO stage now mends such nets (run r4,
-  see below), and the fix has not yet had a full sign-off;
+- setup at the slow corner, -0.219 ns at 19 endpoints (r4): `ans_valid` into the enables of the scoreboard's
+  clock-gate copies, whose clock arrives 0.6 ns before the registers', and lane 2's long wires into its geometry
+  address; the ECO stage repairs setup by sizing only;
+- slew at 2 SRAM enables (0.62 ns against 0.595 ns) and capacitance at 15 SRAM read-data pins (77 fF against
+  64 fF) in r4: the ECO stage mends such nets in one pass from its own extraction, which reads less capacitance than
+  sign-off's slow corner;
 - the cell count, about twice the plan because of the three 32-word queues of the ingest;
 - the surviving mutants 19 and 20, which change no output within the specified reset lengths.
 
