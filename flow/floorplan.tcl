@@ -123,7 +123,9 @@ puts [format "\[floorplan\] synthesized cell area %.0f um2, %d flops" $synth_are
 puts [format "\[floorplan\] scan replacement adds %.0f um2, tree and repair %.0f%%" $scan_total [expr {100 * $allowance}]]
 puts [format "\[floorplan\] planned cell area %.0f um2, macros %.0f um2" $planned_total $macro_area]
 
-# Size the core in steps that are a whole number of sites wide and of rows tall at the aspect
+# Fix the outline at the figures frozen with the RTL, so that a change of synthesis cannot move the die. The core
+# is a whole number of sites wide and rows tall, with one 10.08 x 15.12 um step of margin on each side, which
+# keeps the die at the aspect of 1.5.
 foreach lib [$db getLibs] {
     set site [$lib findSite $::env(SITE)]
     if {$site ne "NULL"} {
@@ -132,31 +134,16 @@ foreach lib [$db getLibs] {
 }
 set site_width [$site getWidth]
 set row_height [$site getHeight]
-set aspect $::env(CORE_ASPECT)
-for {set sites 1} {$sites < 1000} {incr sites} {
-    set height [expr {$sites * $site_width * $aspect}]
-    if {abs($height / $row_height - round($height / $row_height)) < 1e-6} {
-        break
-    }
+set step_x [dbu 10.08]
+set step_y [dbu 15.12]
+set core_width [dbu 1552.32]
+set core_height [dbu 2328.48]
+if {$core_width % $site_width != 0 || $core_height % $row_height != 0 || $step_x % $site_width != 0
+    || $step_y % $row_height != 0} {
+    utl::error FLW 19 "the frozen outline is off the site grid"
 }
-set step_x [expr {$sites * $site_width}]
-set step_y [expr {round($sites * $site_width * $aspect)}]
+set best_utilization [expr {($planned_total + $macro_area) / ([um $core_width] * [um $core_height])}]
 set target $::env(CORE_UTILIZATION)
-set needed [expr {($planned_total + $macro_area) / $target}]
-set steps [expr {round(sqrt($needed / ([um $step_x] * [um $step_y])))}]
-set best ""
-foreach count [list [expr {$steps - 1}] $steps [expr {$steps + 1}]] {
-    set area [expr {[um [expr {$count * $step_x}]] * [um [expr {$count * $step_y}]]}]
-    set utilization [expr {($planned_total + $macro_area) / $area}]
-    if {$best eq "" || abs($utilization - $target) < abs($best_utilization - $target)} {
-        set best $count
-        set best_utilization $utilization
-    }
-}
-set core_width [expr {$best * $step_x}]
-set core_height [expr {$best * $step_y}]
-
-# Keep one step of margin on each side so that the die has the aspect too
 set core_x0 $step_x
 set core_y0 $step_y
 set core_x1 [expr {$core_x0 + $core_width}]

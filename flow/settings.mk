@@ -40,7 +40,6 @@ SYNTH_DONT_USE ?= $(DONT_USE) sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_d
 
 # Floorplan
 CORE_UTILIZATION ?= 0.53
-CORE_ASPECT ?= 1.5
 SCAN_FLOP_MAP ?= sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2 \
                  sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
 # The tree and repair cells added 23% to the scan netlist's area in routed run r2 (56.4% against 53% planned)

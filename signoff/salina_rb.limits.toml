@@ -1,10 +1,9 @@
 # Salina-RB, the specification's targets for sign-off of the flat macro.
-# The outline joins these at RTL freeze.
 
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size is about 32,000 cells; the ceiling is twice that estimate.
+# The requirements estimate about 32,000 cells; the ceiling is twice that estimate.
 cells = 64000
 
 [limits]
@@ -79,3 +78,14 @@ max = 4
 [[goal]]
 figure = "bench_request_latency_cycles"
 max = 30
+
+# Outline fixed at RTL freeze: die 1,572.48 x 2,358.72 um, 1.5 times as tall as wide, at 53% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 3710000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_height_um / die_width_um"
+min = 1.499
+max = 1.501
