@@ -6,7 +6,7 @@ JOBS ?= 8
 
 .PHONY: all test ci bench mutants early fourstate fourstate-bad fourstate-netlists scan-flush row floorplan-check signoff clean
 
-OWN_CHECKS := clock-tree utilization idle-power scan-flush fourstate-netlists pair-check
+OWN_CHECKS := floorplan-check clock-tree utilization idle-power scan-flush fourstate-netlists pair-check
 
 all: gds views
 
@@ -59,14 +59,19 @@ row:
 floorplan-check: build/flow/stitch.odb
 	scripts/check_floorplan build/flow/stitch.odb
 
-# Build every result from the RTL to the hand-off views, run the whole sign-off and record its figures, then run
-# the project's own checks. Every check runs even when an earlier one fails, and the target fails if any did.
+# Build every result from the RTL to the hand-off views, run the whole sign-off and record its figures, and run the
+# project's own checks on the same database while sign-off runs. Every check runs even when another one fails, and
+# the target fails if any did.
 signoff: gds views
+	@mkdir -p build
 	@failed=""; \
-	signoff run $(CONFIG) -j $(JOBS) -D flow_build=$(FLOW_BUILD) --record || failed="$$failed signoff"; \
+	signoff run $(CONFIG) -j $(JOBS) -D flow_build=$(FLOW_BUILD) --record > build/signoff_run.log 2>&1 & \
+	signoff_pid=$$!; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
+	wait $$signoff_pid || failed="$$failed signoff"; \
+	tail -n 40 build/signoff_run.log; \
 	if [ -n "$$failed" ]; then echo "[signoff] failed:$$failed"; exit 1; fi; \
 	echo "[signoff] sign-off run and own checks passed"
 

@@ -108,8 +108,8 @@ $(VIEWS_BUILD)/salina_rb_%.lib: $(VIEWS_WORK)/salina_rb_%.model.lib flow/merge_l
 .SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/salina_rb_$(corner).model.lib)
 
 # Time the abutted pair from the views and flat, at the slow and fast corners
-pair-check: $(VIEWS_BUILD)/salina_rb.v $(VIEWS_BUILD)/salina_rb_slow.lib $(VIEWS_BUILD)/salina_rb_fast.lib
-	scripts/pair_check --views $(VIEWS_BUILD) --out $(PAIR_BUILD) slow fast
+pair-check: $(VIEWS_BUILD)/salina_rb.v $(foreach corner,$(VIEW_CORNERS),$(VIEWS_BUILD)/salina_rb_$(corner).lib)
+	scripts/pair_check --views $(VIEWS_BUILD) --out $(PAIR_BUILD) $(VIEW_CORNERS)
 
 # Show the pair check failing on views written without the derate split
 pair-check-bad: $(VIEWS_BUILD)/salina_rb.v $(VIEWS_BUILD)/salina_rb_slow.lib $(VIEWS_BUILD)/salina_rb_fast.lib
