@@ -91,11 +91,9 @@ module rb_scoreboard #(
   assign scoreboard_enable = event_close
                            | close_seen
                            | (|entry_valid)
-                           | (|ans_valid)
                            | (|answer_valid)
                            | (|match_valid)
                            | request_seen
-                           | ~(&ans_ready)
                            | ret_valid
                            | (inc_answers_unmatched != 3'd0)
                            | inc_events_timed_out;
@@ -108,7 +106,9 @@ module rb_scoreboard #(
   );
 
   // Take answers whenever out of reset
-  always_ff @(posedge scoreboard_clk or negedge rst_clk_n) begin
+  // The answer registers run on the free clock, so no answer port reaches the clock-gate enable. The gated clock
+  // runs from the edge after a handshake, and the tag and error values loaded between answers are never used.
+  always_ff @(posedge clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       ans_ready <= '0;
       answer_valid <= '0;
@@ -119,7 +119,7 @@ module rb_scoreboard #(
   end
 
   for (genvar p = 0; p < NUM_LAYERS; p++) begin : g_answer_register
-    always_ff @(posedge scoreboard_clk) begin
+    always_ff @(posedge clk) begin
       answer_tag[p] <= ans_tag[12*p +: 12];
       answer_error[p] <= ans_error[p];
     end
