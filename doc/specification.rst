@@ -269,6 +269,13 @@ place of a load multiplexer on every bit saves about 2,300 cells:
    * - counters
      - an increment is pending
 
+The scoreboard takes each answer port (handshake, tag and error) into registers on the free-running clock, and its
+gate opens on the registered handshake. No answer port then reaches a gate enable. A path from such a port into an
+enable has only the 3.6 ns left after the port budget, less the time by which the gate's clock arrives ahead of its
+registers' clock (0.7 ns in the routed layout). The gated clock runs from the edge after an answer is taken.
+Between answers the tag and error registers load whatever the ports carry, and the scoreboard reads them only with
+the registered handshake.
+
 Each union registers the collector's read bank select on the free-running clock, next to its read multiplexers.
 The collector flips the select after the event's last union read (layer 2 with four or five layers, layer 3 with
 six), at least one edge before the event's last request.
@@ -444,7 +451,8 @@ Power
 
 Idle standard-cell power, with clocks running and no clusters, must stay at or below 15% of the sustained workload's
 at the typical corner. With every unit group gated, the idle block clocks only the tree up to the gates, the gate
-enable logic, the reset synchronizers and the few registers that decide the enables.
+enable logic, the reset synchronizers, the few registers that decide the enables and the scoreboard's answer
+input registers (15 flops per layer).
 
 Hand-off views
 --------------
