@@ -3,7 +3,7 @@ Scoreboard answer registers on the free clock (x2)
 
 Sign-off run r4 left setup open at the slow corner by 0.219 ns, and 15 of its 19 failing endpoints were the enables
 of the scoreboard's clock-gate copies. This change takes the answer ports into registers on the free-running clock,
-so that no answer port reaches the scoreboard's gate enable. It was checked at RTL only.
+so that no answer port reaches the scoreboard's gate enable. It was checked at RTL and after synthesis only.
 
 Cause
 -----
@@ -48,7 +48,10 @@ synthesis of the unit gives the enable cone's input ports below.
      - 988
      - 988
 
-``event_close`` is a register output at the top level. The 85 flops are the 72 tag and 6 error bits, 6 handshake
+``event_close`` is a register output at the top level. The flow's synthesis of the whole design
+(``make synth``, in ``build/rtl3_flow``) reports no check problems, and in its netlist no input port reaches the
+scoreboard gate's enable, where ``build/flow3``'s netlist has ``ans_valid``. The scoreboard there has 5,836 cells
+and 88,958 um2 against 5,805 cells and 89,194 um2 in ``build/flow3``, and the design 57,791 cells against 57,873. The 85 flops are the 72 tag and 6 error bits, 6 handshake
 bits and one ``ans_ready`` flop, into which synthesis merges the six identical ones.
 
 Why the ports see no change
@@ -185,8 +188,7 @@ enables fails, so they are left as they are. The ingest gate has the least margi
 Not run
 -------
 
-Nothing after RTL was run on this change: no synthesis of the whole design by the flow, placement, clock tree,
-routing or sign-off timing, so the setup gain at the gate enables is expected but not measured. The enable paths now
+Nothing after synthesis was run on this change: no placement, clock tree, routing or sign-off timing, so the setup gain at the gate enables is expected but not measured. The enable paths now
 start at a register on the free clock instead of 3.6 ns after the edge. Gate-level simulation, equivalence, the scan
 flush and the idle power check were not run either. The answer registers now clock in idle, which adds 15 flops per
 layer to the idle load. Against r3's idle figure of 6.06% (limit 15%), this is expected to be small, but it was not
