@@ -48,11 +48,13 @@ synthesis of the unit gives the enable cone's input ports below.
      - 988
      - 988
 
-``event_close`` is a register output at the top level. The flow's synthesis of the whole design
-(``make synth``, in ``build/rtl3_flow``) reports no check problems, and in its netlist no input port reaches the
-scoreboard gate's enable, where ``build/flow3``'s netlist has ``ans_valid``. The scoreboard there has 5,836 cells
-and 88,958 um2 against 5,805 cells and 89,194 um2 in ``build/flow3``, and the design 57,791 cells against 57,873. The 85 flops are the 72 tag and 6 error bits, 6 handshake
+``event_close`` is a register output at the top level. The 85 flops are the 72 tag and 6 error bits, 6 handshake
 bits and one ``ans_ready`` flop, into which synthesis merges the six identical ones.
+
+The flow's synthesis of the whole design (``make synth``, in ``build/rtl3_flow``) reports no check problems. In its
+netlist no input port reaches the scoreboard gate's enable, while in ``build/flow3``'s netlist ``ans_valid`` does.
+The scoreboard has 5,836 cells and 88,958 um2 there, against 5,805 cells and 89,194 um2 in ``build/flow3``, and the
+design 57,791 cells against 57,873.
 
 Why the ports see no change
 ---------------------------
