@@ -65,12 +65,10 @@ if {$bend_ram eq "" || $cot_ram eq ""} {
 set pair_count [expr {$lane_count / 2}]
 puts "\[floorplan\] geometry SRAMs for lanes $lanes, tables [plain_name $bend_ram] and [plain_name $cot_ram]"
 
-# Group the cells by band, each lane pair, the north band, and the south band for the rest
+# Group the cells by lane, the north band, and the south band for the rest
 set north_prefixes {u_collector. u_scoreboard.}
-for {set pair 0} {$pair < $pair_count} {incr pair} {
-    set lane_a [expr {2 * $pair}]
-    set lane_b [expr {2 * $pair + 1}]
-    dict set pair_prefixes $pair [list g_layer\[$lane_a\]. g_layer\[$lane_b\].]
+foreach lane $lanes {
+    dict set lane_prefixes $lane [list g_layer\[$lane\].]
 }
 
 # Sum cell area and the area that scan replacement will add
@@ -81,7 +79,7 @@ foreach pair $::env(SCAN_FLOP_MAP) {
     set scan_master [$db findMaster $scan]
     dict set scan_delta $plain [expr {[master_area $scan_master] - [master_area $plain_master]}]
 }
-set groups [concat [lmap pair [dict keys $pair_prefixes] {string cat pair_$pair}] north south]
+set groups [concat [lmap lane $lanes {string cat lane_$lane}] north south]
 foreach group $groups {
     dict set cell_area $group 0.0
     dict set scan_area $group 0.0
@@ -100,9 +98,9 @@ foreach inst [$block getInsts] {
     if {[has_prefix $name $north_prefixes]} {
         set group north
     }
-    dict for {pair prefixes} $pair_prefixes {
+    dict for {lane prefixes} $lane_prefixes {
         if {[has_prefix $name $prefixes]} {
-            set group pair_$pair
+            set group lane_$lane
         }
     }
     dict lappend members $group $inst
@@ -263,36 +261,85 @@ proc snap_row {y direction} {
     return [expr {$::core_y0 + $rows * $::row_height}]
 }
 
-# Confine each lane pair's cells to its channel and the strips beside it. The region's boxes leave out the SRAMs,
-# their halos and the corridors, because the legalizer places a group's cells anywhere inside its boxes.
+# Return the side of a placed macro that faces its signal pins, from the pins' mean position in the die
+proc pin_side {inst} {
+    set box [$inst getBBox]
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pin_box [$iterm getBBox]
+        set sum_x [expr {$sum_x + ([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
+        incr count
+    }
+    if {$count == 0} {
+        utl::error FLW 20 "[plain_name $inst] has no signal pins"
+    }
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    set distances [list \
+        south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}] \
+        west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}]]
+    return [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+}
+
+# Confine each lane's cells to its SRAM's half of the pair, beside the SRAM's pin edge. The lane's logic, its
+# lookup and its union meet the SRAM at that edge, and a region over the whole pair lets the placer spread a lane
+# across both SRAMs. Each region holds the half channel on the pin side and the strips west and east of the
+# column at the SRAM's height. The boxes leave out the SRAMs, their halos and the corridors, because the legalizer
+# places a group's cells anywhere inside its boxes.
 for {set pair 0} {$pair < $pair_count} {incr pair} {
     lassign [dict get $pair_span $pair] pair_bottom pair_top
-    set y0 [snap_row $pair_bottom down]
-    set y1 [snap_row $pair_top up]
     set channel_y0 [snap_row [expr {$pair_bottom + $ram_height + $halo}] up]
     set channel_y1 [snap_row [expr {$pair_top - $ram_height - $halo}] down]
-    set region [odb::dbRegion_create $block pair_$pair]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region $core_x0 $y0 [lindex $west_corridor 0] $y1
-    odb::dbBox_create $region [lindex $east_corridor 2] $y0 $core_x1 $y1
-    odb::dbBox_create $region [expr {$column_x0 - $halo}] $channel_y0 [expr {$column_x1 + $halo}] $channel_y1
-    set group [odb::dbGroup_create $region pair_$pair]
-    foreach inst [dict get $members pair_$pair] {
-        $group addInst $inst
-    }
+    set middle [snap_row [expr {($pair_bottom + $pair_top) / 2}] down]
+    puts [format "\[floorplan\] pair %d channel (%.2f %.2f), split at %.2f" $pair [um $channel_y0] [um $channel_y1] [um $middle]]
+    foreach lane [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+        set ram [dict get $geometry_rams $lane]
+        set ram_box [$ram getBBox]
+        set side [pin_side $ram]
 
-    # Add the pair's SRAMs too, since the global placer sees only the fixed cells of a region's own group
-    $group addInst [dict get $geometry_rams [expr {2 * $pair}]]
-    $group addInst [dict get $geometry_rams [expr {2 * $pair + 1}]]
-    set region_area 0.0
-    foreach box [$region getBoundaries] {
-        set region_area [expr {$region_area + [um [$box getDX]] * [um [$box getDY]]}]
-    }
-    set region_density [expr {[dict get $planned pair_$pair] / $region_area}]
-    puts [format "\[floorplan\] region pair_%d: %d cells, %.0f um2 planned in %.0f um2, %.1f%%" \
-        $pair [llength [dict get $members pair_$pair]] [dict get $planned pair_$pair] $region_area [expr {100 * $region_density}]]
-    if {$region_density > $::env(REGION_MAX_DENSITY)} {
-        utl::error FLW 14 [format "region pair_%d would be %.1f%% full" $pair [expr {100 * $region_density}]]
+        # Take the half of the pair that the pins face
+        if {$side eq "south" && [$ram_box yMin] > $middle} {
+            set y0 $middle
+            set y1 [snap_row $pair_top up]
+            set lane_channel [list $middle $channel_y1]
+        } elseif {$side eq "north" && [$ram_box yMax] < $middle} {
+            set y0 [snap_row $pair_bottom down]
+            set y1 $middle
+            set lane_channel [list $channel_y0 $middle]
+        } else {
+            utl::error FLW 21 "[plain_name $ram] has its pins on the $side side, away from the channel"
+        }
+        set name lane_$lane
+        set region [odb::dbRegion_create $block $name]
+        $region setRegionType INCLUSIVE
+        odb::dbBox_create $region $core_x0 $y0 [lindex $west_corridor 0] $y1
+        odb::dbBox_create $region [lindex $east_corridor 2] $y0 $core_x1 $y1
+        odb::dbBox_create $region [expr {$column_x0 - $halo}] [lindex $lane_channel 0] [expr {$column_x1 + $halo}] \
+            [lindex $lane_channel 1]
+        set group [odb::dbGroup_create $region $name]
+        foreach inst [dict get $members $name] {
+            $group addInst $inst
+        }
+
+        # Add the lane's SRAM too, since the global placer sees only the fixed cells of a region's own group
+        $group addInst $ram
+        set region_area 0.0
+        foreach box [$region getBoundaries] {
+            set region_area [expr {$region_area + [um [$box getDX]] * [um [$box getDY]]}]
+        }
+        set region_density [expr {[dict get $planned $name] / $region_area}]
+        puts [format "\[floorplan\] region %s: pins face %s, rows (%.2f %.2f), %d cells, %.0f um2 planned in %.0f um2, %.1f%%" \
+            $name $side [um $y0] [um $y1] [llength [dict get $members $name]] [dict get $planned $name] $region_area \
+            [expr {100 * $region_density}]]
+        if {$region_density > $::env(REGION_MAX_DENSITY)} {
+            utl::error FLW 14 [format "region %s would be %.1f%% full" $name [expr {100 * $region_density}]]
+        }
     }
 }
 
