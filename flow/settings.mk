@@ -56,6 +56,10 @@ EDGE_PIN_LAYER ?= Metal4
 
 # Scan
 SCAN_CHAINS ?= 8
+# Before the tree, the stitch stage's repair times each clock gate's clock pin this much (ns) ahead of the
+# registers. In routed run r4 at the slow corner, the gates' early clock arrival led the registers' mean late
+# arrival by 0.71 ns on average over 234 gate copies, and by 0.72 to 0.87 ns on the failing gating checks.
+CLOCK_GATE_LEAD ?= 0.8
 
 # Power grid
 SUPPLY_LAYERS ?= Metal1 Metal5 TopMetal1

@@ -240,6 +240,56 @@ foreach net [$block getNets] {
 estimate_parasitics -placement
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 
+# Estimate the clock gates' lead. A gate drives a subtree of its own, so the tree reaches its clock pin earlier
+# than the registers, and before the tree the ideal clock hides that from the enable paths. A negative latency on
+# each gate's clock pin gives repair the enable paths' real budget, and a zero latency on its output keeps the
+# gated registers at the ideal edge.
+set lead $::env(CLOCK_GATE_LEAD)
+set gate_clocks {}
+set gate_outputs {}
+set gate_enables {}
+foreach inst [get_cells -hierarchical *] {
+  if {[string match sg13g2_*lgcp_* [get_property $inst ref_name]]} {
+    lappend gate_clocks [get_pins -of_objects $inst -filter "name == CLK"]
+    lappend gate_outputs [get_pins -of_objects $inst -filter "name == GCLK"]
+    lappend gate_enables [get_pins -of_objects $inst -filter "name == GATE"]
+  }
+}
+if {[llength $gate_clocks] == 0} {
+  puts "stitch: FAIL, no clock gates found"
+  exit 1
+}
+set_clock_latency [expr {-$lead}] $gate_clocks
+set_clock_latency 0 $gate_outputs
+puts [format "stitch: clock latency -%.3f ns on %d clock gates" $lead [llength $gate_clocks]]
+
+# Check that the worst gating check of each clock sees the lead at its clock pin
+proc check_gate_lead {enables lead} {
+  utl::redirectStringBegin
+  report_checks -through $enables -format full_clock_expanded -digits 3
+  set report [utl::redirectStringEnd]
+  puts $report
+  set paths [lrange [split [string map {Startpoint: \x01} $report] \x01] 1 end]
+  if {[llength $paths] == 0} {
+    puts "stitch: FAIL, no path through the clock gates"
+    exit 1
+  }
+  foreach path $paths {
+    set latencies [regexp -all -inline -line {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock network delay \(ideal\)} $path]
+    if {[llength $latencies] != 4 || ![string match "*gating-check end-point*" $path]} {
+      puts "stitch: FAIL, a path through the clock gates ends on no gating check"
+      exit 1
+    }
+    set capture [lindex $latencies 3]
+    if {abs($capture + $lead) > 0.0005} {
+      puts [format "stitch: FAIL, a gating check sees a clock latency of %s ns, not -%.3f ns" $capture $lead]
+      exit 1
+    }
+  }
+  puts "stitch: [llength $paths] gating checks see a clock latency of -$lead ns"
+}
+check_gate_lead $gate_enables $lead
+
 # Repair setup at the slow corner on the placed, stitched design. A second pass follows the removal of the
 # buffer chains that the first can leave on side paths.
 repair_timing -setup -skip_pin_swap -repair_tns 100
