@@ -24,6 +24,10 @@ foreach group [$block getGroups] {
     }
 }
 
+# Put the read-data registers and the input drivers at the SRAM pins, before the region groups are filled
+source flow/sram_pins.tcl
+place_sram_pin_cells
+
 # Let cells that the placer left inside a region join its group
 adopt_region_cells
 
@@ -104,10 +108,16 @@ puts "\[flow\] added $tie_copies tie cells, at most eight loads each"
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+size_sram_pin_buffers
 
 # Legalize
 adopt_region_cells
 detailed_placement
 check_placement -verbose
+
+# Report the SRAM pins at the slow corner
+estimate_parasitics -placement
+report_sram_pins
+report_check_types -max_slew -max_capacitance -violators
 
 write_stage place

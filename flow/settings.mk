@@ -64,6 +64,14 @@ SUPPLY_LAYERS ?= Metal1 Metal5 TopMetal1
 MIN_ROUTING_LAYER ?= Metal2
 MAX_ROUTING_LAYER ?= Metal5
 PLACE_DENSITY ?= 0.60
+# SRAM pin cells. The inputs' slew limit is 0.595 ns at the slow corner, and sign-off extracts about 12% more
+# capacitance there than placement estimates, so the pin buffers aim at half the limit.
+SRAM_PIN_ROWS ?= 4
+SRAM_PIN_BUFFERS ?= sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+SRAM_PIN_MAX_SLEW ?= 0.30
+SRAM_DRIVER_REACH ?= 20
+SRAM_TIE_SPAN ?= 12
+SRAM_TIE_MAX_LOADS ?= 4
 
 # Clock tree
 CLOCK_WIRE_LAYER ?= Metal4
