@@ -89,7 +89,7 @@ proc place_sram_pin_cells {} {
     set tie_span [dbu $::env(SRAM_TIE_SPAN)]
     set tie_loads $::env(SRAM_TIE_MAX_LOADS)
     set old_ties {}
-    set totals [dict create registers 0 buffers 0 ties 0 near 0 other 0]
+    set totals [dict create registers 0 unbuffered 0 buffers 0 ties 0 near 0 other 0]
 
     foreach macro [$block getInsts] {
         if {![[$macro getMaster] isBlock]} {
@@ -99,7 +99,7 @@ proc place_sram_pin_cells {} {
         set box [$macro getBBox]
         set entries {}
         set tied {}
-        set counts [dict create registers 0 buffers 0 ties 0 near 0 other 0]
+        set counts [dict create registers 0 unbuffered 0 buffers 0 ties 0 near 0 other 0]
         set facing ""
 
         foreach iterm [$macro getITerms] {
@@ -116,6 +116,24 @@ proc place_sram_pin_cells {} {
             # Read data goes to one register, which is placed at the pin
             if {[$iterm isOutputSignal]} {
                 set loads [lmap load [$net getITerms] {expr {$load eq $iterm ? [continue] : $load}}]
+
+                # Take out the buffers that timing-driven placement kept between the pin and a distant register
+                while {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "A"
+                    && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+                    set buffer [[lindex $loads 0] getInst]
+                    set buffered_net [[$buffer findITerm X] getNet]
+                    if {[llength [$buffered_net getBTerms]] > 0} {
+                        break
+                    }
+                    set loads [lmap load [$buffered_net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+                    odb::dbInst_destroy $buffer
+                    foreach load $loads {
+                        $load disconnect
+                        $load connect $net
+                    }
+                    odb::dbNet_destroy $buffered_net
+                    dict incr counts unbuffered
+                }
                 set load [lindex $loads 0]
                 if {[llength $loads] == 1 && [llength [$net getBTerms]] == 0 && [[$load getMTerm] getName] eq "D"
                     && [[$load getInst] findITerm CLK] ne "NULL"} {
@@ -198,10 +216,11 @@ proc place_sram_pin_cells {} {
 
         place_at_edge $macro $facing $entries
         dict incr totals registers [dict get $counts registers]
+        dict incr totals unbuffered [dict get $counts unbuffered]
         dict incr totals near [dict get $counts near]
         dict incr totals other [dict get $counts other]
         puts "\[sram\] $name: [dict get $counts registers] read-data registers placed at the pins,\
-            [dict get $counts buffers] input buffers, [dict get $counts ties] tie cells,\
+            [dict get $counts unbuffered] read-data buffers removed, [dict get $counts buffers] input buffers, [dict get $counts ties] tie cells,\
             [dict get $counts near] inputs kept on a driver within reach, [dict get $counts other] outputs with other loads"
     }
 
@@ -225,7 +244,8 @@ proc place_sram_pin_cells {} {
             incr removed
         }
     }
-    puts "\[sram\] [dict get $totals registers] registers placed, [dict get $totals buffers] buffers and\
+    puts "\[sram\] [dict get $totals registers] registers placed, [dict get $totals unbuffered] read-data buffers removed,\
+        [dict get $totals buffers] buffers and\
         [dict get $totals ties] tie cells added, $removed tie cells of synthesis removed"
 }
 
