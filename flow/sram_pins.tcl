@@ -1,6 +1,6 @@
 # SRAM pin cells
 
-# Return the centre of a pin shape, or of an instance for a pin without a shape
+# Return the centre of a pin's shapes
 proc pin_centre {iterm} {
     set box [$iterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
