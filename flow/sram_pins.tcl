@@ -147,15 +147,15 @@ proc place_sram_pin_cells {} {
                 continue
             }
 
-            # Leave the clock to the tree
-            if {[get_property [get_pins "[timer_name $macro]/$pin"] is_clock]} {
-                continue
-            }
-
-            # Collect tied pins, to be served by tie cells of their own
+            # Collect tied pins, the BIST clock among them, to be served by tie cells of their own
             set source [net_source $net]
             if {$source ne "" && [string match "sg13g2_tie*" [[[$source getInst] getMaster] getName]]} {
                 dict lappend tied [[$source getInst] getMaster] [list $iterm $pin_x $source]
+                continue
+            }
+
+            # Leave the clock to the tree
+            if {[get_property [get_pins "[timer_name $macro]/$pin"] is_clock]} {
                 continue
             }
 
@@ -304,7 +304,8 @@ proc report_sram_pins {} {
                     }
                 }
                 set load [expr {max($load, [[get_nets -of_objects $pin] capacitance $scene max])}]
-            } elseif {![get_property $pin is_clock] && [get_property $pin slew_max] > $slew} {
+            } elseif {[get_property $pin slew_max] > $slew && (![get_property $pin is_clock]
+                || [string match "sg13g2_tie*" [[[[net_source $net] getInst] getMaster] getName]])} {
                 set slew [get_property $pin slew_max]
                 set slew_pin [[$iterm getMTerm] getName]
             }
