@@ -114,7 +114,8 @@ Findings on the architecture
    * - DR19
      - the scoreboard waits for answers with its clock off
      - minor
-     - each gate follows its own unit's pending work
+     - each gate follows its own unit's pending work; the answer registers run on the free clock and the gate opens
+       at the edge after a handshake (C1)
      - bench ``answers``
    * - DR20
      - a late answer blocks its port
@@ -245,3 +246,63 @@ Findings on the specification
      - a copy of each gate in every tile of 8 by 12 that holds at least four of its registers, and each early branch
        delayed at its gate
      - clock tree check (``make clock-tree``); runs ``c1``
+
+Findings of the routed runs
+---------------------------
+
+These cases come from the sign-off runs of the routed block. Each fix is at the cause that the reports show, and
+the covering run is the clean build r6 with its records in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - ``ans_valid[2]`` with its 3.6 ns budget reaches the scoreboard's clock-gate copies through four gates, and the
+       gates' clock leads their registers by 0.7 ns (r4, -0.219 ns)
+     - serious
+     - answer registers on the free clock, so no port reaches the enable; pre-tree repair times every gate's clock
+       pin 0.8 ns ahead of its registers
+     - bench (record x2); stitch gating-check report; r6 ``slack``
+   * - C2
+     - lane 2's cot scale into its geometry address and the geometry edges into the union banks over long wires
+       (r4, -0.03 to 0 ns); half of a lane's union cells lay in the other lane's half of the pair
+     - serious
+     - a region per lane on its SRAM's pin side; the routed ECO rebuffers as well as sizes
+     - r6 ``slack``
+   * - C3
+     - read-data registers up to 330 um from ``A_DOUT`` (r3, 99 fF against 64 fF)
+     - serious
+     - every read-data register placed at its pin during placement
+     - r6 ``electrical``
+   * - C4
+     - ``A_MEN`` of the cot SRAM at 0.62 ns against 0.595 ns (r4)
+     - minor
+     - every SRAM input driven from a buffer or tie cell at the pin
+     - r6 ``electrical``
+   * - C5
+     - the ECO read the union and table paths 0.17 ns better than sign-off, with nominal capacitance and the kit's
+       standard-cell Liberty instead of sign-off's
+     - serious
+     - the ECO times with sign-off's Liberty and capacitance scale (within 1 ps on r4)
+     - record x1
+   * - C6
+     - one mending pass does not converge (trial r5: 3 capacitance pins, 10 slew pins)
+     - minor
+     - the ECO runs bounded check-and-mend rounds until its checks are clean or a round gains nothing
+     - record x1; r6 ``electrical``
+   * - C7
+     - the planned 32,000 cells left out the ingest queues; synthesis measures 57,785
+     - minor
+     - the specification's size is the measured synthesis, per unit
+     - synthesis of r6
+   * - C8
+     - mutants 0, 19 and 20 survive the bench
+     - minor
+     - a bench test for mutant 0; a formal port equivalence run for 19 and 20
+     - record x3

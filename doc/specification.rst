@@ -346,64 +346,83 @@ holds every SRAM disabled, so shift never writes a table.
 Size
 ----
 
-The first synthesis of the whole RTL, with the project's flow (Yosys, ABC mapped to the slow corner at the 7.142 ns
-target), gave these counts. Buffers and tie cells are counted in the totals.
+The planned size is the measured synthesis of the frozen RTL at four layers: 57,785 cells, of which 11,122 are
+flops, and six SRAMs. The requirements' estimate of about 32,000 cells left out the ingest queues. Cell counts are
+from the flow's synthesis (Yosys and ABC at the slow corner, 4.5 ns target), buffers and tie cells included, and
+each unit is counted by its instance prefix in the flat netlist.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20
+   :widths: 28 12 10 50
 
    * - unit
-     - cells, 6 layers
-     - cells, 4 layers
-   * - ingest (three 32-word queues)
-     - 22,451
-     - 22,464
+     - cells
+     - flops
+     - what sets the size
+   * - ingest
+     - 21,750
+     - 5,160
+     - two share inputs and the own FIFO, each 32 words of 48 bits (4,608 flops), sized for the share timeout
+       (see Queues), with their read multiplexers
    * - sorter
-     - 9,481
-     - 9,004
-   * - seed buffer
-     - 2,109
-     - 2,109
+     - 8,774
+     - 737
+     - 16 slots, each comparing E_T against the arriving cluster
+   * - road lanes, 4 layers
+     - 8,496
+     - 1,076
+     - window scaling by the layer constants, 2,124 cells a layer
    * - scoreboard
-     - 8,517
-     - 6,827
-   * - road lanes
-     - 13,278
-     - 8,852
-   * - geometry lookups
-     - 6,436
-     - 4,284
-   * - mask unions
-     - 5,847
-     - 3,945
+     - 5,837
+     - 852
+     - 16 entries, a timeout counter each and a tag compare on every answer port
+   * - geometry lookups, 4 layers
+     - 3,068
+     - 568
+     - 767 cells a layer
+   * - mask unions, 4 layers
+     - 2,781
+     - 1,036
+     - a 256-bit module bank a layer
+   * - seed buffer
+     - 2,066
+     - 440
+     - 16 seeds
+   * - AXI4-Lite slave
+     - 1,917
+     - 323
+     -
+   * - counters
+     - 1,330
+     - 398
+     -
    * - collector
-     - 2,140
-     - 1,596
-   * - AXI4-Lite slave, bridge, counters, table front end, resets
-     - 4,241
-     - 3,967
+     - 1,289
+     - 319
+     - request stages and retire word
+   * - table front end, bridge, resets, top level
+     - 477
+     - 213
+     -
    * - total
-     - 74,530
-     - 63,125
+     - 57,785
+     - 11,122
+     -
 
-Each layer costs about 4,300 cells (lane, geometry lookup and union). The requirements accept 4 to 6 layers, and the
-layer count is set to come nearest to the planned 32,000 cells, so ``NUM_LAYERS`` is 4: two table SRAMs and four
-geometry SRAMs. Both builds are far above the plan. The difference lies in the three 32-word queues of the ingest
-(about 4,600 flops and their multiplexers, 22,500 cells), which the plan did not count, and in the scoreboard's
-per-entry timeout and tag compare on every answer port.
-
-The synthesis of the current RTL, with the long paths of every unit shortened and shared tie cells, has 57,873
-cells (1.47 mm2 including the SRAMs). The sign-off size check allows 1.5 times the planned 32,000 cells, so the
-size stays open until the queue depths are reviewed.
+Each layer costs about 3,590 cells (lane, geometry lookup and union). The requirements accept 4 to 6 layers, and
+six layers would come to about 65,000 cells, above the ceiling of 64,000 in the sign-off limits, so ``NUM_LAYERS``
+is 4: two table SRAMs and four geometry SRAMs. The three 32-word queues are about 38% of the cells. Their depth
+follows from the share timeout and is not cut to meet the estimate.
 
 Floorplan
 ---------
 
-The core is a rectangle 1.5 times as tall as it is wide, at 53% utilization. The floorplan script derives the outline
-from the synthesized cell area: standard-cell area with the scan flops' extra area and 23% for the tree and repair,
-plus the six SRAMs (about 429,000 um2), divided by 0.53. The first plan allowed 15%. The routed run r2 grew by 23%
-and ended at 56.4%, so the allowance follows that measurement.
+The core is a rectangle 1.5 times as tall as it is wide, at 53% utilization. The outline was derived from the
+synthesized cell area (standard-cell area with the scan flops' extra area and 23% for the tree and repair, plus the
+six SRAMs of about 429,000 um2, divided by 0.53) and is fixed at RTL freeze: core 1,552.32 x 2,328.48 um and die
+1,572.48 x 2,358.72 um, with a margin of 10.08 um at the sides and 15.12 um at the top and bottom. The floorplan
+script sets these figures and no longer follows the synthesis. The 23% allowance comes from routed run r2, which
+grew by that much and ended at 56.4%. The frozen synthesis plans 52.7%.
 
 .. list-table::
    :header-rows: 1
@@ -425,10 +444,15 @@ a pair the lower SRAM is mirrored about the x axis (MX, pins up) and the upper o
 face the channel between them. Pairs sit back to back, 20 um apart, under a hard placement blockage, because rows
 784 um long between two blocked macros serve no logic. Macros are never rotated by 90 degrees.
 
-A channel alone cannot hold the logic of two lanes and their unions, so each pair's cells are placed in a region made
-of the channel and the strip segments beside it, at no more than 65% density. A Metal4 corridor free of cell pins
-runs up each strip: the west one carries the seed broadcast and the table write bus, the east one the request
-stages north and the retire word south.
+A channel alone cannot hold the logic of two lanes and their unions. Each lane's cells (lane, geometry lookup and
+union) are therefore placed in a region of their own: the half of the channel on its SRAM's pin side and the strip
+segments beside that SRAM, at no more than 65% density. The floorplan script finds the pin side from the placed
+SRAM's signal pins. A Metal4 corridor free of cell pins runs up each strip: the west one carries the seed broadcast
+and the table write bus, the east one the request stages north and the retire word south.
+
+Each SRAM's pins are served from cells at the pins. The placement stage puts every read-data register in the rows
+just outside the SRAM's halo at its pin, drives every address, data and enable pin from a buffer at the pin unless
+the driver already lies within 20 um, and gives tied pins a tie cell of their own for at most four pins within 12 um.
 
 Pins are on Metal4 on the north and south edges and on Metal3 on the west and east edges. The share pins sit in the
 lower part of the west and east edges, next to the ingest, and are mirrored: bit i of ``shw_out_data`` lies at the
