@@ -77,6 +77,23 @@ CTS_CLUSTER_DIAMETER ?= 60
 CTS_BUFFER_DISTANCE ?= 250
 HOLD_MARGIN ?= 0.05
 ECO_BUFFER ?= sg13g2_buf_4
+
+# ECO rounds. The stage times each round with sign-off's views and corners: the platform's standard-cell Liberty,
+# and the nominal extraction with every capacitance scaled by 1.12 at slow and 0.88 at fast. So timed, routed run r4
+# read within 1 ps of sign-off on its data paths, slews and loads.
+ECO_ROUNDS ?= 3
+ECO_SLOW_LIBS ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(SLOW_CORNER).lib \
+                 $(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_$(SLOW_CORNER).lib)
+ECO_FAST_LIBS ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(FAST_CORNER).lib \
+                 $(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_$(SRAM_FAST_CORNER).lib)
+ECO_RC_SCALE_SLOW ?= 1.12
+ECO_RC_SCALE_FAST ?= 0.88
+# Margins cover the change that a round's own reroute brings, which the resizer estimates from global routes.
+ECO_SETUP_MARGIN ?= 0.02
+ECO_HOLD_MARGIN ?= 0.02
+# A macro's pins are held to 97% of its slew and capacitance limits, since mending one pin's net reroutes its
+# neighbours too. The standard cells' limits (2.5 ns, 0.3 pF) stand as they are.
+ECO_LIMIT_MARGIN ?= 0.03
 CLOCK_ROUTING_LAYERS ?= Metal3-Metal5
 
 # Global route. The lane pair channels are open only at their ends, so their horizontal capacity there decides
