@@ -294,6 +294,7 @@ proc unroute_changes {cells_before pins_before} {
         }
     }
     puts "\[flow\] [dict size $changed] nets changed, $unrouted of them still had wires and lost them"
+    return [dict size $changed]
 }
 
 # Route the changed nets, repair the antennas that the new wires break, and stop on any violation left
@@ -385,7 +386,10 @@ for {set round 0} {1} {incr round} {
 
     # Legalize, reroute and write the round's database
     legalize_changes $cells_before
-    unroute_changes $cells_before $pins_before
+    if {[unroute_changes $cells_before $pins_before] == 0} {
+        puts "\[flow\] round $next changed nothing, so it is not routed"
+        break
+    }
     reroute_changes $next
     set database [file join $build eco_round${next}.odb]
     write_db $database
@@ -393,11 +397,7 @@ for {set round 0} {1} {incr round} {
 }
 
 # Keep the best database of the rounds
-if {$best_database eq $database} {
-    write_stage eco
-} else {
-    file copy -force $best_database [file join $build eco.odb]
-    puts "\[flow\] kept [file tail $best_database] as the stage's database"
-}
+file copy -force $best_database [file join $build eco.odb]
+puts "\[flow\] kept [file tail $best_database] as the stage's database"
 report_tns -digits 3
 puts "\[flow\] ECO took [expr {[clock seconds] - $start}] s"

@@ -236,9 +236,12 @@ foreach net [$block getNets] {
   }
 }
 
-# Buffer the scan enable and the chain ends
+# Buffer the scan enable, test_mode and the chain ends. Functional mode holds test_mode by case analysis, and the
+# resizer leaves a constant net alone, so the port would drive its 41 pins across the die unbuffered.
 estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+set_case_analysis 0 [get_ports test_mode]
 
 # Estimate the clock gates' lead. A gate drives a subtree of its own, so the tree reaches its clock pin earlier
 # than the registers, and before the tree the ideal clock hides that from the enable paths. A negative latency on
