@@ -210,12 +210,12 @@ if {[llength $tables] == 2} {
     }
 }
 
-# Lane pair regions: present, and at most 65% full
+# Lane regions: present, each holding its own lane only, and at most 65% full
 set max_density [dict get $settings REGION_MAX_DENSITY]
-for {set pair 0} {$pair < $pair_count} {incr pair} {
-    set group [$block findGroup pair_$pair]
+for {set lane 0} {$lane < $layer_count} {incr lane} {
+    set group [$block findGroup lane_$lane]
     if {$group eq "NULL" || [$group getRegion] eq "NULL"} {
-        report_check 0 "region pair_$pair exists"
+        report_check 0 "region lane_$lane exists"
         continue
     }
     set region_area 0.0
@@ -227,15 +227,15 @@ for {set pair 0} {$pair < $pair_count} {incr pair} {
     foreach inst [$group getInsts] {
         set master [$inst getMaster]
         set group_area [expr {$group_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-        if {[regexp {^g_layer\[(\d+)\]} [plain_name $inst] -> lane]} {
-            dict set lanes_in_group $lane 1
+        if {[regexp {^g_layer\[(\d+)\]} [plain_name $inst] -> member]} {
+            dict set lanes_in_group $member 1
         }
     }
     set density [expr {$group_area / $region_area}]
-    report_check [expr {[lsort -integer [dict keys $lanes_in_group]] eq [list [expr {2 * $pair}] [expr {2 * $pair + 1}]]}] \
-        "region pair_$pair holds lanes [lsort -integer [dict keys $lanes_in_group]]"
+    report_check [expr {[lsort -integer [dict keys $lanes_in_group]] eq [list $lane]}] \
+        "region lane_$lane holds lanes [lsort -integer [dict keys $lanes_in_group]]"
     report_check [expr {$density <= $max_density && $max_density <= 0.65}] \
-        [format "region pair_%d is %.1f%% full (at most %.0f%%)" $pair [expr {100 * $density}] [expr {100 * $max_density}]]
+        [format "region lane_%d is %.1f%% full (at most %.0f%%)" $lane [expr {100 * $density}] [expr {100 * $max_density}]]
 }
 
 # Corridors beside the column, free of cells
