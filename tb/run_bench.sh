@@ -8,7 +8,7 @@ build=${BENCH_BUILD:-$root/build/bench}
 rtl_dir=${BENCH_RTL:-rtl}
 jobs=${BENCH_JOBS:-4}
 period_ns=${PERIOD_NS:-7.142}
-tests=(workload backpressure share share_timeout share_stall tables answers reset_clk reset_aclk reset_both empty)
+tests=(workload backpressure share share_timeout share_stall tables answers reset_clk reset_aclk reset_both empty own_backlog)
 if [ $# -gt 0 ]; then
   tests=("$@")
 fi

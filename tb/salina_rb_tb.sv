@@ -3941,6 +3941,48 @@ module salina_rb_tb;
       finish_run();
     endtask
 
+    // Run 12: own words that wait in every FIFO entry
+    // An event's sixteenth place is decided by E_T bit 3 alone, between the two words of the next event that wait
+    // in FIFO entries 15 and 16 while the neighbours' end words of the event before are late. Each round pushes
+    // 32 words and drains, so the next round starts at entry 0 again.
+    static function automatic cluster_t backlog_filler();
+      return make_cluster(random_range(500, 900), random_range(400, 600), random_range(1800, 2300), 40);
+    endfunction
+
+    static task automatic test_own_backlog();
+      cluster_queue_t own;
+      bench_event ev;
+      int lateness = 30;
+      configure(1'b1, 1'b1, SHARE_TIMEOUT_RESET, 8, 6);
+      load_tables(1'b0);
+      for (int round = 0; round < 4; round++) begin
+        int first_et = (round % 2 == 0) ? 264 : 260;
+        int second_et = (round % 2 == 0) ? 260 : 264;
+
+        // Hold the close of an event of 15 words
+        own.delete();
+        for (int i = 0; i < 15; i++) own.push_back(backlog_filler());
+        ev = submit_own(own, -1, (round == 0) ? 10 : 0, "backlog front");
+        for (int s = 0; s < 2; s++) begin
+          ev.neighbour_size[s] = 0;
+          ev.sends_to_us[s] = side_on(s);
+          submit_share(s, ev, cluster_t'(0), 1'b1, 1'b1, own.size() - 1 + 4 + lateness);
+        end
+
+        // Queue 17 words behind it, the two contenders first, at column 2 and column 12
+        own.delete();
+        own.push_back(make_cluster(first_et, 500, 640, 40));
+        own.push_back(make_cluster(second_et, 500, 3200, 40));
+        for (int i = 0; i < 15; i++) own.push_back(backlog_filler());
+        $display("INFO cycle %0d: round %0d, contenders with E_T %0d and %0d in FIFO entries 15 and 16", cycle, round,
+                 first_et, second_et);
+        void'(explicit_event(own, '{}, '{}, 0, "backlog rank"));
+        wait_input_done();
+        drain();
+      end
+      finish_run();
+    endtask
+
     static task automatic main();
       engine_running = 1'b0;
       outputs_unknown = 1'b0;
@@ -3989,6 +4031,7 @@ module salina_rb_tb;
         "reset_aclk": test_reset_aclk();
         "reset_both": test_reset_both();
         "empty": test_empty();
+        "own_backlog": test_own_backlog();
         default: begin
           mismatch($sformatf("unknown test %s", test_name));
           $display("BENCH FAIL");
