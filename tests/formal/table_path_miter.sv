@@ -107,13 +107,24 @@ module table_path_miter #(
     .road_valid (road_valid_m), .road_first (road_first_m), .road_final (road_final_m), .road_mask (road_mask_m)
   );
 
-  // Compare every output in every step
+  // Compare every output in every step.
+  // A road's mask, first and final flags are compared only with its road_valid, because the union clocks its
+  // banks and the collector takes the union's final mask only then. An unkept slot carries a stale table word,
+  // so its window and mask may follow an SRAM read that never happened.
   always @* begin
     assert ({awready_o, wready_o, bvalid_o, bresp_o, arready_o} == {awready_m, wready_m, bvalid_m, bresp_m, arready_m});
     assert ({rvalid_o, rresp_o, rdata_o} == {rvalid_m, rresp_m, rdata_m});
     assert ({rst_clk_n_o, aclk_in_reset_o, cfg_o} == {rst_clk_n_m, aclk_in_reset_m, cfg_m});
-    assert ({road_valid_o, road_first_o, road_final_o} == {road_valid_m, road_first_m, road_final_m});
-    assert (road_mask_o == road_mask_m);
+    assert (road_valid_o == road_valid_m);
+  end
+
+  for (genvar l = 0; l < 4; l = l + 1) begin : g_road
+    always @* begin
+      if (road_valid_o[l]) begin
+        assert ({road_first_o[l], road_final_o[l], road_mask_o[128*l +: 128]}
+                == {road_first_m[l], road_final_m[l], road_mask_m[128*l +: 128]});
+      end
+    end
   end
 
   // Pins of each SRAM macro in both designs, connected by the proof script
