@@ -13,9 +13,10 @@ all: gds views
 include flow/flow.mk
 include flow/views.mk
 include scripts/checks.mk
+include tests/formal/formal.mk
 
 # Run the checks of a landing
-test ci: bench early fourstate fourstate-bad row floorplan-check
+test ci: bench early fourstate fourstate-bad formal-bad row floorplan-check
 
 # Check the lock, the design description, the testbench, its coverage and the mutants it catches
 bench:

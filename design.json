@@ -70,7 +70,8 @@
       "+test=reset_clk",
       "+test=reset_aclk",
       "+test=reset_both +verilator+rand+reset+2",
-      "+test=empty"
+      "+test=empty",
+      "+test=own_backlog"
     ]
   },
   "spec": "doc/specification.rst",
