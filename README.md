@@ -47,8 +47,9 @@ scan flush, four-state, pair and idle power checks ran on r3, the clock tree and
 
 ## Status
 
-Figures are from commits `10dc633` (flow of r3) and `11ab174` (ECO stage of r4); the records follow in later
-commits that change no script.
+Figures in the table are from runs r3 and r4 (flow of commits `10dc633` and `11ab174`). The closure work since
+then is in the flow of commit `7fe122b` and later, and its first full run, r6 (`make signoff` in a fresh clone with an
+empty `build/`), has not finished at the time of writing; its records replace the table's figures when it does.
 
 Closed:
 - trial netlist: full-size RTL, model, testbench, flow through placement at 140 MHz;
@@ -57,22 +58,35 @@ Closed:
   fill, GDS, hand-off views (`make views`), and the project's own checks, each seen failing on a bad input;
 - in r3 and r4: hold at every corner and mode, clock insertion and skew, clock slew and port skew, antennas,
   fanout, DRC, LVS, IR drop, utilization, gate-level bench, idle power, the pair check on the routed database, the
-  scan flush and the four-state run of the final netlist (the last four on r3).
+  scan flush and the four-state run of the final netlist (the last four on r3);
+- the outline is fixed in the floorplan script at the frozen figures, and the locked limits hold the die area and
+  aspect;
+- the scoreboard's answer registers run on the free clock, so no answer port reaches a clock-gate enable (record
+  x2: bench, latency figures and mutant verdicts unchanged), and pre-tree repair sees each clock gate 0.8 ns ahead
+  of its registers;
+- each lane's cells are placed in a region of their own on its SRAM's pin side; every read-data register is placed
+  at its SRAM pin and every SRAM input is driven from a cell at the pin (at placement: 7.8 fF at most on read data,
+  0.145 ns at most on inputs, against 64 fF and 0.595 ns);
+- the ECO stage times with sign-off's Liberty and capacitance scale, within 1 ps of sign-off on r4's database, and
+  runs bounded check-and-mend rounds (record x1);
+- mutant 0 is killed by the bench run `own_backlog`, and mutant 20 is proved to change no port of the table path
+  (`make formal-mutants`, record x3).
 
-Open (each stands in `signoff/pending` with its figure):
-- setup at the slow corner, -0.219 ns at 19 endpoints (r4): `ans_valid` into the enables of the scoreboard's
-  clock-gate copies, whose clock arrives 0.6 ns before the registers', and lane 2's long wires into its geometry
-  address; the ECO stage repairs setup by sizing only;
-- slew at 2 SRAM enables (0.62 ns against 0.595 ns) and capacitance at 15 SRAM read-data pins (77 fF against
-  64 fF) in r4: the ECO stage mends such nets in one pass from its own extraction, which reads less capacitance than
-  sign-off's slow corner;
-- the cell count, about twice the plan because of the three 32-word queues of the ingest;
-- the surviving mutants 19 and 20, which change no output within the specified reset lengths.
+Open:
+- setup at the slow corner: -0.219 ns at 19 endpoints in r4, -0.262 ns in x1 (r4's placement, so before the RTL and
+  placement fixes above); r6 will show the effect of the fixes;
+- slew and capacitance at SRAM pins (r4: 2 and 15 pins; x1: none and 1), and the slew of `test_mode` in x1, which
+  the stitch stage now buffers;
+- mutant 19 (the table request register without reset) is undecided: the formal run left it open after 3,041 s, so
+  `make formal-mutants` fails;
+- the flow's stages before the ECO read the kit's standard-cell Liberty (revision 0.1.4) while sign-off reads the
+  platform's (0.1.3); the kit's tables read the worst data paths about 0.15 ns slower, which the earlier stages
+  keep as margin.
 
 **The block is not signed off.** No run has given SIGNOFF PASS.
 
-RTL freeze: the RTL is frozen at commit `1222b6d`. A later RTL change needs a reason from a report, a review or a
-failing test, and is recorded in `runs/`.
+RTL freeze: the RTL is frozen at commit `1222b6d`. The only later change, the scoreboard's answer registers, has its
+reason and checks in `runs/x2-scoreboard-answers.rst`.
 
 ## Use
 
@@ -84,8 +98,9 @@ The test command, which CI runs:
     make test
 
 It runs `signoff run signoff/salina_rb.toml --only lock,design,bench,mutants,coverage`, the flow through stitched
-placement, `signoff run --early` on the placed database, the four-state run with its two bad inputs, the row
-simulation, and the floorplan and scan check.
+placement, `signoff run --early` on the placed database, the four-state run with its two bad inputs, the formal
+mutant run on its two bad inputs, the row simulation, and the floorplan and scan check. A local run of `.ci/run`
+with an empty `HOME` at commit `e2f467d` passed in about 41 minutes.
 
 Other targets:
 
@@ -94,10 +109,11 @@ Other targets:
 | `make gds` | the flow from synthesis to `build/flow/final.gds`, a stage at a time with a database after each |
 | `make report`, `make picture` | placement reports and picture, routed picture (`doc/routed.png` is that picture reduced by ImageMagick's `convert -resize 640x -colors 64`) |
 | `make views` | LEF, netlists, SPEF, SDC, share-port pin order and Liberty (slow, typical, fast) in `build/views/` |
-| `make signoff` | everything above, the whole `signoff` run with `--record`, then the own checks |
+| `make signoff` | everything above, the whole `signoff` run with `--record`, and beside it the own checks (floorplan, clock tree, utilization, idle power, scan flush, four-state on both netlists, pair check at three corners) |
 | `make clock-tree utilization idle-power` | insertion and skew, utilization, idle against workload power |
 | `make scan-flush fourstate-netlists pair-check` | scan flush, four-state on both netlists, pair check |
-| `make checks-bad-inputs pair-check-bad fourstate-bad` | each own check on an input that it must reject |
+| `make checks-bad-inputs pair-check-bad fourstate-bad formal-bad` | each own check on an input that it must reject |
+| `make formal-mutants` | formal port equivalence of the surviving mutants 19 and 20 against the design |
 
 A flow stage reruns only when its inputs, its command, or a setting that its scripts read has changed. The thread
 count is pinned at 8 (`THREADS` in `flow/settings.mk`), and a run repeats exactly at that count.
