@@ -1,15 +1,21 @@
 # Formal equivalence of surviving mutants
 
 FORMAL_BUILD ?= build/formal
+FORMAL_RUN = FORMAL_BUILD=$(abspath $(FORMAL_BUILD)) tests/formal/run.sh
 
 .PHONY: formal-mutants formal-bad
 
-# Prove that mutants 19 and 20 change no port of the table path
+# Prove that mutants 19 and 20 change no port of the block.
+# Mutant 19 is decided on the table port, which holds on the back units' reading of table_request only with
+# rst_clk_n. Mutant 20 acts in the cot-theta SRAM, so it needs the whole table path.
 formal-mutants:
-	FORMAL_BUILD=$(abspath $(FORMAL_BUILD)) tests/formal/run.sh 19 proved
-	FORMAL_BUILD=$(abspath $(FORMAL_BUILD)) tests/formal/run.sh 20 proved
+	CUT=table_back $(FORMAL_RUN) none proved
+	CUT=table_port $(FORMAL_RUN) 19 proved
+	CUT=table_path $(FORMAL_RUN) 20 proved
 
-# Show that the proof finds a port difference, and that it needs the specified reset length
+# Show that each cut finds a port difference, and that mutant 19 needs the specified reset length
 formal-bad:
-	FORMAL_BUILD=$(abspath $(FORMAL_BUILD)) tests/formal/run.sh read_data_bit0 differs
-	FORMAL_BUILD=$(abspath $(FORMAL_BUILD))/short_reset RESET_STEPS=4 tests/formal/run.sh 19 differs
+	CUT=table_path $(FORMAL_RUN) read_data_bit0 differs
+	CUT=table_port $(FORMAL_RUN) read_data_bit0 differs
+	CUT=table_port FORMAL_BUILD=$(abspath $(FORMAL_BUILD))/short_reset RESET_STEPS=4 tests/formal/run.sh 19 differs
+	CUT=table_back $(FORMAL_RUN) front_request_in_reset differs

@@ -1,43 +1,72 @@
 #!/usr/bin/env bash
-# Port equivalence of the table path against one mutation
+# Port equivalence of a table cut against one mutation
 
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-mutation=${1:?usage: run.sh MUTATION [proved|differs]}
+mutation=${1:?usage: [CUT=table_path|table_port|table_back] run.sh MUTATION|none [proved|differs]}
 expect=${2:-proved}
-build=${FORMAL_BUILD:-$root/build/formal}/$mutation
+cut=${CUT:-table_path}
 reset_steps=${RESET_STEPS:-16}
-patch_file=$root/tests/formal/mutants/$mutation.patch
-units=(rb_reset_sync rb_clock_gate rb_axi_slave rb_table_bridge rb_table_front rb_sram_256x16 rb_sram_256x64 rb_lane
-       rb_scale rb_geometry)
 
-if [ ! -f "$patch_file" ]; then
+# Choose the units and the miter of the cut.
+# table_back checks one RTL against itself with a request that differs during reset, so its patch, if any,
+# goes into both copies.
+case "$cut" in
+  table_path)
+    units=(rb_reset_sync rb_clock_gate rb_axi_slave rb_table_bridge rb_table_front rb_sram_256x16 rb_sram_256x64
+           rb_lane rb_scale rb_geometry)
+    build=${FORMAL_BUILD:-$root/build/formal}/$mutation
+    top=rb_table_path ; miter=table_path_miter ; srams=yes ; resets=yes ; patch_sides=mutated ;;
+  table_port)
+    units=(rb_reset_sync rb_clock_gate rb_axi_slave rb_table_bridge)
+    build=${FORMAL_BUILD:-$root/build/formal}/table_port_$mutation
+    top=rb_table_port ; miter=table_port_miter ; srams=no ; resets=yes ; patch_sides=mutated ;;
+  table_back)
+    units=(rb_clock_gate rb_table_front rb_sram_256x16 rb_sram_256x64 rb_geometry)
+    build=${FORMAL_BUILD:-$root/build/formal}/table_back_$mutation
+    top=rb_table_back ; miter=table_back_miter ; srams=yes ; resets=no ; patch_sides="original mutated" ;;
+  *)
+    echo "formal: FAIL, no cut $cut"
+    exit 1 ;;
+esac
+
+patch_file=$root/tests/formal/mutants/$mutation.patch
+if [ "$mutation" = none ] && [ "$cut" != table_back ]; then
+  echo "formal: FAIL, cut $cut compares against a mutation"
+  exit 1
+fi
+if [ "$mutation" != none ] && [ ! -f "$patch_file" ]; then
   echo "formal: FAIL, no mutation $patch_file"
   exit 1
 fi
 
 # Apply the mutation to a copy of the RTL
-echo "formal: $mutation, copying the RTL to $build"
+echo "formal: $cut $mutation, copying the RTL to $build"
 rm -rf "$build"
-mkdir -p "$build/original" "$build/mutated"
+mkdir -p "$build/original" "$build/mutated" "$build/rtl"
 for unit in "${units[@]}"; do
   cp "$root/rtl/$unit.sv" "$build/original/"
   cp "$root/rtl/$unit.sv" "$build/mutated/"
+  cp "$root/rtl/$unit.sv" "$build/rtl/"
 done
-if ! patch -s -d "$build/mutated" -p2 < "$patch_file"; then
-  echo "formal: FAIL, $mutation.patch does not apply"
-  exit 1
-fi
-if cmp -s <(cat "$build"/original/*.sv) <(cat "$build"/mutated/*.sv); then
-  echo "formal: FAIL, $mutation.patch changed nothing"
-  exit 1
+if [ "$mutation" != none ]; then
+  for side in $patch_sides; do
+    if ! patch -s -f -d "$build/$side" -p2 < "$patch_file"; then
+      echo "formal: FAIL, $mutation.patch does not apply to the $cut units"
+      exit 1
+    fi
+  done
+  if cmp -s <(cat "$build"/rtl/*.sv) <(cat "$build"/mutated/*.sv); then
+    echo "formal: FAIL, $mutation.patch changed nothing"
+    exit 1
+  fi
 fi
 
 # Write the proof task
 sources() {
   local side=$1
-  local list="formal_cells.sv rb_table_path.sv"
+  local list="formal_cells.sv $top.sv"
   for unit in "${units[@]}"; do list="$list $side/$unit.sv"; done
   echo "$list"
 }
@@ -50,25 +79,47 @@ mutated/$unit.sv $build/mutated/$unit.sv"
 done
 
 connections=""
-for side in original mutated; do
-  short=${side:0:1}
-  connections="$connections
+if [ "$srams" = yes ]; then
+  for side in original mutated; do
+    short=${side:0:1}
+    connections="$connections
 connect -set bend_pins_$short u_$side.u_table_front.u_bend_ram.u_macro.probe
 connect -set cot_pins_$short u_$side.u_table_front.u_cot_ram.u_macro.probe"
-  for layer in 0 1 2 3; do
-    connections="$connections
+    for layer in 0 1 2 3; do
+      connections="$connections
 connect -set geometry${layer}_pins_$short u_$side.u_geometry$layer.u_ram.u_macro.probe"
+    done
   done
-done
-connections="$connections
+  connections="$connections
 connect -set u_mutated.u_table_front.u_bend_ram.u_macro.shared_read u_original.u_table_front.u_bend_ram.u_macro.shared_read
 connect -set u_mutated.u_table_front.u_cot_ram.u_macro.shared_read u_original.u_table_front.u_cot_ram.u_macro.shared_read"
-for layer in 0 1 2 3; do
-  connections="$connections
+  for layer in 0 1 2 3; do
+    connections="$connections
 connect -set u_mutated.u_geometry$layer.u_ram.u_macro.shared_read u_original.u_geometry$layer.u_ram.u_macro.shared_read"
-done
+  done
+fi
 
-cat > "$build/table_path.sby" <<SBY
+# Let the registers that the mutation leaves without reset power up at any value, every other one at zero.
+# clk2fflogic holds each register in a sampling flop behind a multiplexer, so the flops are found in the cone.
+init_select="*"
+free_file=$root/tests/formal/mutants/$mutation.free
+if [ -f "$free_file" ] && [ "$cut" != table_back ]; then
+  count=0
+  while read -r register; do
+    [ -n "$register" ] || continue
+    init_select="$init_select w:u_mutated.$register %ci4 t:\$ff %i %co1"
+    count=$((count + 1))
+    [ "$count" -gt 1 ] && init_select="$init_select %u"
+  done < "$free_file"
+  [ "$count" -gt 0 ] && init_select="$init_select %d"
+fi
+
+parameters=""
+if [ "$resets" = yes ]; then
+  parameters="chparam -set RESET_STEPS $reset_steps $miter"
+fi
+
+cat > "$build/$cut.sby" <<SBY
 [options]
 mode prove
 multiclock on
@@ -78,62 +129,66 @@ timeout ${FORMAL_TIMEOUT:-3600}
 ${FORMAL_ENGINE:-abc &get; &scl; &lcorr; &scorr; &put; pdr}
 
 [script]
-read_slang --top rb_table_path --single-unit --ignore-timing $(sources original)
-hierarchy -top rb_table_path
+read_slang --top $top --single-unit --ignore-timing $(sources original)
+hierarchy -top $top
 proc
 memory_collect
 memory_map
 flatten
 setundef -zero
-rename rb_table_path original
+rename $top original
 design -stash original
-read_slang --top rb_table_path --single-unit --ignore-timing $(sources mutated)
-hierarchy -top rb_table_path
+read_slang --top $top --single-unit --ignore-timing $(sources mutated)
+hierarchy -top $top
 proc
 memory_collect
 memory_map
 flatten
 setundef -zero
-rename rb_table_path mutated
+rename $top mutated
 design -stash mutated
 design -copy-from original -as original original
 design -copy-from mutated -as mutated mutated
-read_verilog -formal -sv table_path_miter.sv
-chparam -set RESET_STEPS $reset_steps table_path_miter
-hierarchy -top table_path_miter
+read_verilog -formal -sv $miter.sv
+$parameters
+hierarchy -top $miter
 proc
 flatten
 $connections
 setundef -undriven -anyseq
 clk2fflogic
 formalff -anyinit2ff
-setundef -zero -init
+setundef -zero -init $init_select
 opt_clean
 
 [files]
 $root/tests/formal/formal_cells.sv
-$root/tests/formal/rb_table_path.sv
-$root/tests/formal/table_path_miter.sv$files
+$root/tests/formal/$top.sv
+$root/tests/formal/$miter.sv$files
 SBY
 
 # Run the proof
-echo "formal: $mutation, proving port equivalence with abc pdr (rst_n held $reset_steps half cycles)"
+if [ "$resets" = yes ]; then
+  echo "formal: $cut $mutation, proving port equivalence with abc pdr (rst_n held $reset_steps half cycles)"
+else
+  echo "formal: $cut $mutation, proving port equivalence with abc pdr"
+fi
 start=$(date +%s)
-( cd "$build" && sby -f table_path.sby > sby.log 2>&1 )
+( cd "$build" && sby -f "$cut.sby" > sby.log 2>&1 )
 seconds=$(( $(date +%s) - start ))
-status=$(cat "$build/table_path/status" 2>/dev/null | awk '{print $1}')
+status=$(cat "$build/$cut/status" 2>/dev/null | awk '{print $1}')
 grep -E "summary|Assert failed|DONE" "$build/sby.log" | tail -n 8 | sed 's/^/    /'
 case "$status" in
   PASS) verdict=proved ;;
   FAIL) verdict=differs ;;
   *) verdict=undecided ;;
 esac
-echo "formal: $mutation $verdict in $seconds s (sby status ${status:-none}, log $build/sby.log)"
+echo "formal: $cut $mutation $verdict in $seconds s (sby status ${status:-none}, log $build/sby.log)"
 
 # Judge the result against the expectation; an undecided proof is always a failure
 if [ "$verdict" = "$expect" ]; then
-  echo "formal: $mutation PASS"
+  echo "formal: $cut $mutation PASS"
   exit 0
 fi
-echo "formal: $mutation FAIL, expected $expect"
+echo "formal: $cut $mutation FAIL, expected $expect"
 exit 1
