@@ -19,3 +19,4 @@ formal-bad:
 	CUT=table_port $(FORMAL_RUN) read_data_bit0 differs
 	CUT=table_port FORMAL_BUILD=$(abspath $(FORMAL_BUILD))/short_reset RESET_STEPS=4 tests/formal/run.sh 19 differs
 	CUT=table_back $(FORMAL_RUN) front_request_in_reset differs
+	CUT=table_back $(FORMAL_RUN) geometry_done_sync_reset differs
