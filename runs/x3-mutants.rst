@@ -64,8 +64,9 @@ A mismatch from the mutant run::
     MISMATCH cycle 18380: event tag 101 (backlog rank) layer 0 mask expected 00000000000003c403c4000000000000
     got 00000000000013c013c0000000000000 (1 outcomes allowed)
 
-The run must be listed in the bench's plusargs in ``design.json`` (``+test=own_backlog``, the twelfth run) before
-the sign-off mutant check counts it. That check has not been rerun.
+The run is listed in the bench's plusargs in ``design.json`` (``+test=own_backlog``, the twelfth run). The sign-off
+mutant check of a local CI run (``make test`` at commit ``e2f467d``, ``build/signoff/bench``) then drew the same
+mutants and caught mutant 0; 19 and 20 still show as survivors there, since that check does not read the formal runs.
 
 Mutants 19 and 20: port equivalence
 -----------------------------------
