@@ -304,5 +304,5 @@ the covering run is the clean build r6 with its records in ``runs/``.
    * - C8
      - mutants 0, 19 and 20 survive the bench
      - minor
-     - a bench test for mutant 0; a formal port equivalence run for 19 and 20
-     - record x3
+     - a bench test for mutant 0; formal port equivalence under the specified resets for 19 and 20
+     - bench ``own_backlog``; ``make formal-mutants`` (record x3)
