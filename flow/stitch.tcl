@@ -236,6 +236,46 @@ foreach net [$block getNets] {
   }
 }
 
+# Put a buffer between each scan port and its chain. Placement buffered only the ports that had loads, so a port
+# that a tie cell held, or that had no load before stitching, would meet the flop directly.
+set core [$block getCoreArea]
+set port_buffers 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    set buffered 0
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match "sg13g2_buf*" $master] && [llength [$net getITerms]] == 1} {
+        set buffered 1
+      }
+    }
+    if {$buffered} {
+      continue
+    }
+    set name "scan_port_buffer_$port_buffers"
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] $name]
+    set port_side [odb::dbNet_create $block "${name}_net"]
+    $bterm disconnect
+    $bterm connect $port_side
+    if {[$bterm getIoType] == "INPUT"} {
+      [$buffer findITerm A] connect $port_side
+      [$buffer findITerm X] connect $net
+    } else {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $port_side
+    }
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr port_buffers
+  }
+}
+puts "stitch: $port_buffers scan ports buffered"
+
 # Buffer the scan enable, test_mode and the chain ends. Functional mode holds test_mode by case analysis, and the
 # resizer leaves a constant net alone, so the port would drive its 41 pins across the die unbuffered.
 estimate_parasitics -placement
