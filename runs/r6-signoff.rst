@@ -7,7 +7,18 @@ the own checks on the same final database beside it. It is the first full run wi
 registers on the free clock, the clock gates' lead in pre-tree repair, a region per lane, cells at the SRAM pins,
 and the ECO stage in rounds on sign-off's views.
 
-VERDICT_PARAGRAPH
+The run ended SIGNOFF FAIL with 26 checks passed. Setup, hold, slew and capacitance were met at every corner and
+mode, and DRC, LVS, IR drop and the rest passed. The ``slack`` and ``electrical`` checks failed only on the pending
+rows of r4, under which nothing failed any more, and on one real item::
+
+   FAIL  electrical   18 of 21 items passed, 345 s
+           fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_in[3], scan_out[0]
+   SIGNOFF FAIL salina_rb (not signed off): 26 passed; failed: slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Placement buffers only ports that have loads, and before stitching the scan ports are tied or unloaded, so a chain
+met its port directly unless repair happened to buffer that net. The stitch stage now buffers every scan port. On
+r6's placed database it buffered all 16, legalized with no failure and ended at the same setup slack, but no run has
+taken it through routing. ``signoff/pending`` now holds only that item, and the two stale rows are gone.
 
 Flow
 ----

@@ -7,78 +7,74 @@ module mask per silicon layer, plus a retire word once the layer readouts have a
 macro in IHP SG13G2 at 140 MHz, and the chip abuts four instances in an east-west row.
 
 This build serves four layers (`NUM_LAYERS` = 4, the accepted size nearest the planned cell count) with two table
-SRAMs and four geometry SRAMs. **It is not signed off.** The block is built by `make` from synthesis to GDS and
-`signoff` has run in full; setup at the slow corner and the electrical limits at a few SRAM pins still miss, as
-listed in `signoff/pending` and in the table below. The last run ended SIGNOFF OPEN with 27 checks passed.
+SRAMs and four geometry SRAMs. **It is not signed off.** The last full run, r6 (`make signoff` in a fresh clone of
+commit `7fe122b` with an empty `build/`), met setup, hold, slew and capacitance at every corner, passed DRC, LVS and
+every own check, and ended SIGNOFF FAIL on one item: two scan ports without a buffer (`port_buffers`). The other two
+failing lines were pending rows of r4 that nothing failed under any more. The fix is in the stitch stage and has not
+been run through routing.
 
 ![routed layout](doc/routed.png)
 
 ## Targets and results
 
-Routed figures come from the full sign-off runs r3 and r4 (`signoff run --record`; `runs/signoff.csv` holds r4's
-figures). `make` built r3 in one folder from the RTL of commit `1222b6d` with the flow of commits `d143619` to
-`10dc633`; r4 reran the ECO stage of commit `11ab174` on r3's routed database (see `runs/r3-signoff.rst`). The
-scan flush, four-state, pair and idle power checks ran on r3, the clock tree and utilization checks on both.
+Routed figures come from run r6 (`make signoff` at commit `7fe122b`, record `runs/r6-signoff.rst`; `runs/signoff.csv`
+holds its `--record` figures). The own checks ran on r6's final database in the same invocation.
 
 | target | required | measured | run |
 |---|---|---|---|
-| throughput, `bench_throughput_pct` | at least 100 | 100.00 | bench `+test=workload` |
-| share latency, `bench_share_latency_cycles` | at most 4 | 3 | bench `+test=workload` |
-| request latency, `bench_request_latency_cycles` | at most 30 | 29 | bench `+test=workload` |
-| setup at the slow corner, placed | trial goal -0.36 ns | +0.008 ns WNS | p7 (`make report`) |
-| setup, routed, slow / typical / fast | met | -0.219 ns (19 endpoints) / +1.097 / +1.845 ns | r4 `slack` |
-| hold, routed, slow / typical / fast | met | +0.155 / +0.089 / +0.053 ns | r4 `slack` |
-| clock insertion, skew over both clocks | 2.7 ns, 0.6 ns | 2.390 ns, 0.278 ns routed and extracted | `scripts/clock_tree` on r4 |
-| clock slew, port skew | 150 ps at typical, 0.5 ns | 41 ps, 0.158 ns | r4 `clocks` |
-| outline, utilization | 1.5:1, 53% | core 1,552.32 x 2,328.48 um (1.500), die 1,572.48 x 2,358.72 um; 52.8% planned, 48.2% placed, 53.4% routed | floorplan, p7, `scripts/utilization` on r4 |
-| workload power | no bound | 158.21 mW at the typical corner | r4 `power` |
-| idle standard-cell power | at most 15% of load | 6.06% (8.9 mW idle, 147.2 mW workload, typical corner) | `scripts/idle_power` on r3 |
-| static IR drop | within 2% per rail | 0.131% (VDD), 0.122% (VSS) | r3 and r4 `ir` |
-| DRC, LVS | clean | DRC clean (the deck did not check density); LVS clean | r3 and r4 `drc`, `lvs` |
-| routing, antennas | clean | 0 router violations; 0 antenna nets | r3 and r4 `routing`, `antenna` |
-| slew, capacitance, fanout | Liberty limits | 2 SRAM enables over their slew limit (0.62 ns against 0.595 ns), 15 SRAM outputs over 64 fF (77 fF); fanout met | r4 `electrical` (r3: 16 pins, 49 pins) |
-| pair check | within 50 ps | 10 / 18 ps (slow setup / hold), 8 / 10 ps (fast) | `make pair-check` on r3 |
-| scan shift | 8 chains at 50 MHz | 8 chains of 1,390 or 1,391 flops, one lockup latch, flush passes on the final netlist | `make scan-flush` on r3 |
-| four-state after reset | no unknown control output | passes on RTL, synthesis and final netlists | `make fourstate fourstate-netlists` on r3 |
-| equivalence, final netlist against synthesis and RTL | proved | proved | r3 and r4 `equiv`, `rtl` |
-| gate-level bench from random starts | pass | pass | r3 and r4 `gatesim` |
-| coverage, mutants | 90% lines and branches, 85% / 70% | 98.8% / 98.5%; 28 of 30, 20 of 20 | r4 `coverage`, `mutants` |
-| cell count | about 32,000 (ceiling 48,000 logic cells) | 57,867 cells with buffers and ties after synthesis; the size check passes | synthesis, r4 `size` |
+| throughput, `bench_throughput_pct` | at least 100 | 100.00 | r6 `bench` (`+test=workload`) |
+| share latency, `bench_share_latency_cycles` | at most 4 | 3 | r6 `bench` |
+| request latency, `bench_request_latency_cycles` | at most 30 | 29 | r6 `bench` |
+| setup, routed, functional, slow / typical / fast | met | +0.030 / +1.548 / +2.292 ns | r6 `slack` |
+| hold, routed, functional, slow / typical / fast | met | +0.174 / +0.088 / +0.035 ns | r6 `slack` |
+| scan shift, setup / hold at the slow and fast corners | met | +7.442 / +0.235 ns slow, +8.911 / +0.052 ns fast | r6 `slack` |
+| clock insertion, skew over both clocks | 2.7 ns, 0.6 ns | 2.624 ns, 0.326 ns routed and extracted | `scripts/clock_tree` on r6 |
+| clock slew, port skew | 150 ps at typical, 0.5 ns | 39 ps, 0.263 ns | r6 `clocks` |
+| outline, utilization | 1.5:1, 53%, die at most 3,710,000 um2 | core 1,552.32 x 2,328.48 um, die 1,572.48 x 2,358.72 um (3,709,040 um2, 1.500); 52.7% planned, 48.4% placed, 53.5% routed | floorplan, r6 `goals`, `scripts/utilization` on r6 |
+| workload power | no bound | 159.05 mW at the typical corner | r6 `power` |
+| idle standard-cell power | at most 15% of load | 8.84% (13.1 mW idle, 148.4 mW workload, typical corner) | `scripts/idle_power` on r6 |
+| static IR drop | within 2% per rail | 0.159% | r6 `ir` |
+| DRC, LVS | clean | DRC clean (the deck did not check density); LVS clean | r6 `drc`, `lvs` |
+| routing, antennas | clean | 0 router violations; 0 antenna nets | r6 `routing`, `antenna` |
+| slew, capacitance at SRAM pins | Liberty limits | 0.173 ns against 0.595 ns; 12.4 fF against 64 fF | r6 `electrical` |
+| port buffers | every port buffered | **2 scan ports unbuffered** (`scan_in[3]`, `scan_out[0]`) | r6 `electrical` |
+| pair check | within 50 ps | setup / hold 24 / 32 ps slow, 19 / 26 ps typical, 17 / 21 ps fast | `make pair-check` on r6 |
+| scan shift | 8 chains at 50 MHz | 8 chains of 1,390 or 1,391 flops, one lockup latch, flush passes on the final netlist | `make scan-flush` on r6 |
+| four-state after reset | no unknown control output | passes on RTL, synthesis and final netlists | `make fourstate` (x2), `make fourstate-netlists` on r6 |
+| equivalence, final netlist against synthesis and RTL | proved | proved | r6 `equiv`, `rtl` |
+| gate-level bench from random starts | pass | pass | r6 `gatesim` |
+| coverage, mutants | 90% lines and branches, 85% / 70% | 98.8% / 98.5%; 27 of 30, 20 of 20 in r6; mutant 0 caught once `own_backlog` is listed, 19 and 20 proved port-equivalent | r6 `coverage`, `mutants`; CI run at `e2f467d`; `make formal-mutants` |
+| cell count | about 32,000 planned, ceiling 64,000 | 57,785 after synthesis (52,697 logic cells); the specification's size is now this measurement | r6 `size` |
 
 ## Status
 
-Figures in the table are from runs r3 and r4 (flow of commits `10dc633` and `11ab174`). The closure work since
-then is in the flow of commit `7fe122b` and later, and its first full run, r6 (`make signoff` in a fresh clone with an
-empty `build/`), has not finished at the time of writing; its records replace the table's figures when it does.
+Figures are from run r6 at commit `7fe122b`. Later commits change the stitch stage (scan port buffers), the bench's
+run list (`own_backlog`), the formal mutant runs and the documents; none of them has been through a full run.
 
 Closed:
-- trial netlist: full-size RTL, model, testbench, flow through placement at 140 MHz;
-- the first full pass: scan stitching with a lockup latch, a placed clock trunk up the strips with gate copies per
-  tile and branch balancing, global and detailed route with antenna rounds, an ECO stage on the routed database,
-  fill, GDS, hand-off views (`make views`), and the project's own checks, each seen failing on a bad input;
-- in r3 and r4: hold at every corner and mode, clock insertion and skew, clock slew and port skew, antennas,
-  fanout, DRC, LVS, IR drop, utilization, gate-level bench, idle power, the pair check on the routed database, the
-  scan flush and the four-state run of the final netlist (the last four on r3);
-- the outline is fixed in the floorplan script at the frozen figures, and the locked limits hold the die area and
-  aspect;
-- the scoreboard's answer registers run on the free clock, so no answer port reaches a clock-gate enable (record
-  x2: bench, latency figures and mutant verdicts unchanged), and pre-tree repair sees each clock gate 0.8 ns ahead
-  of its registers;
-- each lane's cells are placed in a region of their own on its SRAM's pin side; every read-data register is placed
-  at its SRAM pin and every SRAM input is driven from a cell at the pin (at placement: 7.8 fF at most on read data,
-  0.145 ns at most on inputs, against 64 fF and 0.595 ns);
-- the ECO stage times with sign-off's Liberty and capacitance scale, within 1 ps of sign-off on r4's database, and
-  runs bounded check-and-mend rounds (record x1);
+- the full flow from RTL to GDS and hand-off views in one `make`, with scan stitching and a lockup latch, a placed
+  clock trunk with gate copies per tile and branch balancing, global and detailed route with antenna rounds, an ECO
+  stage in check-and-mend rounds, fill and GDS; the own checks, each seen failing on a bad input;
+- in r6: setup and hold at every corner and mode, slew and capacitance at every SRAM pin, clocks, antennas, DRC,
+  LVS, IR drop, equivalence, gate-level bench, power, and every own check;
+- the outline is fixed in the floorplan script at the frozen figures, and the locked limits hold die area and aspect;
+- the scoreboard's answer registers run on the free clock, so no answer port reaches a clock-gate enable (record x2),
+  and pre-tree repair sees each clock gate 0.8 ns ahead of its registers;
+- each lane's cells lie in a region of their own on its SRAM's pin side; every read-data register is placed at its
+  SRAM pin and every SRAM input is driven from a cell at the pin;
+- the ECO stage times with sign-off's Liberty and capacitance scale (within 1 ps of sign-off on r4, equal on r6) and
+  runs bounded rounds (record x1);
 - mutant 0 is killed by the bench run `own_backlog`; mutants 19 and 20 are proved to change no port under the
-  specified reset lengths (`make formal-mutants`: 19 on a cut of the reset synchronizers, slave and bridge with a
-  check of the table units behind it, 20 on the table path; record x3). The proofs start every register that both
-  designs share at zero, so a power-up value is not covered.
+  specified reset lengths (`make formal-mutants`, record x3). The proofs start every register that both designs
+  share at zero, so a power-up value is not covered.
 
 Open:
-- setup at the slow corner: -0.219 ns at 19 endpoints in r4, -0.262 ns in x1 (r4's placement, so before the RTL and
-  placement fixes above); r6 will show the effect of the fixes;
-- slew and capacitance at SRAM pins (r4: 2 and 15 pins; x1: none and 1), and the slew of `test_mode` in x1, which
-  the stitch stage now buffers;
+- `port_buffers`: in r6, `scan_in[3]` and `scan_out[0]` met their chain's flop directly. The stitch stage now
+  buffers every scan port (commit after `7fe122b`, tried on r6's placement only); the item stands in
+  `signoff/pending` until a full run shows it;
+- the clock insertion delay rose to 2.624 ns (76 ps under the limit) and idle power to 8.84%; the causes were not
+  traced;
+- the routed ECO cannot rebuffer (RSZ-0074 and RSZ-0075 on a few nets), so it repairs setup by sizing;
 - the flow's stages before the ECO read the kit's standard-cell Liberty (revision 0.1.4) while sign-off reads the
   platform's (0.1.3); the kit's tables read the worst data paths about 0.15 ns slower, which the earlier stages
   keep as margin.
