@@ -251,7 +251,7 @@ Findings of the routed runs
 ---------------------------
 
 These cases come from the sign-off runs of the routed block. Each fix is at the cause that the reports show, and
-the covering run is the clean build r6 with its records in ``runs/``.
+the covering run is the clean build r6 with its records in ``runs/``, except where a row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -306,3 +306,9 @@ the covering run is the clean build r6 with its records in ``runs/``.
      - minor
      - a bench test for mutant 0; formal port equivalence under the specified resets for 19 and 20
      - bench ``own_backlog``; ``make formal-mutants`` (record x3)
+   * - C9
+     - ``scan_in[3]`` and ``scan_out[0]`` meet their chain's flop with no buffer (r6): placement buffers only ports
+       with loads, and the scan ports get theirs at stitching
+     - minor
+     - the stitch stage buffers every scan port
+     - stitch stage on r6's placement; full run pending
