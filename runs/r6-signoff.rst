@@ -17,8 +17,11 @@ rows of r4, under which nothing failed any more, and on one real item::
 
 Placement buffers only ports that have loads, and before stitching the scan ports are tied or unloaded, so a chain
 met its port directly unless repair happened to buffer that net. The stitch stage now buffers every scan port. On
-r6's placed database it buffered all 16, legalized with no failure and ended at the same setup slack, but no run has
-taken it through routing. ``signoff/pending`` now holds only that item, and the two stale rows are gone.
+r6's placed database it buffered all 16, legalized with no failure and ended at the same setup slack, and after the
+tree and global route (``make grt`` from that stitch, 8 threads) every scan port still meets a buffer or a hold delay
+cell. That global route ended at -0.155 ns setup at 10 endpoints (scoreboard ``inc_answers_unmatched``), against
+-0.012 ns in r6, so the small change moved the repair result by more than r6's final margin of 0.030 ns. Detailed
+routing, the ECO and sign-off were not run on it. ``signoff/pending`` now holds only that item, and the two stale rows are gone.
 
 Flow
 ----
