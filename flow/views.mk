@@ -16,6 +16,12 @@ VIEW_LIBS_slow = $(SLOW_LIBS)
 VIEW_LIBS_typ = $(TYP_LIBS)
 VIEW_LIBS_fast = $(FAST_LIBS)
 
+# Modes of the views SDC
+VIEW_MODES := func shift
+VIEW_SDC_func = $(SDC_FUNC)
+VIEW_SDC_shift = $(SDC_SHIFT)
+VIEW_SDCS := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEWS_BUILD)/salina_rb_$(corner).$(mode).sdc))
+
 # The kit's extraction rules are nominal. Slow and fast take the capacitance spread of its other rule sets.
 RC_SCALE_slow ?= 1.12
 RC_SCALE_typ ?= 1.0
@@ -26,21 +32,33 @@ export FINAL_ODB VIEWS_BUILD VIEWS_WORK PAIR_BUILD VIEWS_THREADS RCX_RULES TYP_C
 OPENROAD_VIEWS = openroad -no_init -no_splash -exit -threads $(VIEWS_THREADS)
 
 VIEW_FILES := $(VIEWS_BUILD)/salina_rb.lef $(VIEWS_BUILD)/salina_rb.v $(VIEWS_BUILD)/salina_rb_pg.v \
-    $(VIEWS_BUILD)/salina_rb.func.sdc $(VIEWS_BUILD)/salina_rb.shift.sdc $(VIEWS_BUILD)/share_pin_order.csv \
+    $(VIEW_SDCS) $(VIEWS_BUILD)/share_pin_order.csv \
     $(VIEWS_WORK)/parasitics.txt $(foreach corner,$(VIEW_CORNERS),$(VIEWS_BUILD)/salina_rb_$(corner).lib)
 
-.PHONY: views views-lef views-netlist views-spef views-sdc views-pin-order views-liberty pair-check \
-    pair-check-bad views-clean FORCE
+# Everything handed off, with the layout from the database's own folder
+VIEWS_GDS ?= $(dir $(FINAL_ODB))final.gds
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_BUILD)/salina_rb_$(corner).spef)
+HANDOFF_FILES := $(VIEWS_BUILD)/salina_rb.lef $(VIEWS_BUILD)/salina_rb.v $(VIEWS_BUILD)/salina_rb_pg.v $(VIEW_SDCS) \
+    $(VIEWS_BUILD)/share_pin_order.csv \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_BUILD)/salina_rb_$(corner).lib $(VIEWS_BUILD)/salina_rb_$(corner)_early.lib) \
+    $(VIEWS_GDS)
 
+.PHONY: views views-lef views-netlist views-spef views-sdc views-pin-order views-liberty pair-check \
+    pair-check-bad view-budgets view-budgets-bad views-clean FORCE
+
+# List the views last. The SPEFs are left out only where the database has no routing to extract.
 views: $(VIEW_FILES)
 	@echo "[views] hand-off views of $(FINAL_ODB) in $(VIEWS_BUILD):"
 	@ls -l $(VIEWS_BUILD) | grep -v '^total\|work$$'
 	@cat $(VIEWS_WORK)/parasitics.txt
+	@spefs="$(VIEW_SPEFS)"; \
+	if grep -q '^\[parasitics\] no SPEF' $(VIEWS_WORK)/parasitics.txt; then spefs=""; fi; \
+	scripts/view_manifest $(VIEWS_BUILD)/manifest.tsv $(FINAL_ODB) $(VIEWS_BUILD) $(HANDOFF_FILES) $$spefs
 
 views-lef: $(VIEWS_BUILD)/salina_rb.lef
 views-netlist: $(VIEWS_BUILD)/salina_rb.v $(VIEWS_BUILD)/salina_rb_pg.v
 views-spef: $(VIEWS_WORK)/parasitics.txt
-views-sdc: $(VIEWS_BUILD)/salina_rb.func.sdc $(VIEWS_BUILD)/salina_rb.shift.sdc
+views-sdc: $(VIEW_SDCS)
 views-pin-order: $(VIEWS_BUILD)/share_pin_order.csv
 views-liberty: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_BUILD)/salina_rb_$(corner).lib)
 
@@ -78,14 +96,30 @@ $(VIEWS_WORK)/parasitics.txt: $(VIEWS_WORK)/database.txt flow/parasitics.tcl
 	$(call run_view,parasitics,env RC_SCALES="$(foreach corner,$(VIEW_CORNERS),$(corner) $(RC_SCALE_$(corner)))" \
 	    $(OPENROAD_VIEWS) flow/parasitics.tcl)
 
-$(VIEWS_BUILD)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# Resolve each mode's clock references on the routed block, one corner to a session as sign-off does, into an SDC
+# that needs no sign-off tool. The stem is CORNER.MODE.
+$(VIEWS_BUILD)/salina_rb_%.sdc: $(SDC_FUNC) $(SDC_SHIFT) flow/views_sdc.tcl $(VIEWS_WORK)/database.txt \
+    $(VIEWS_WORK)/parasitics.txt
+	$(call run_view,sdc_$*,env VIEW_MODE=$(subst .,,$(suffix $*)) VIEW_CORNER=$(basename $*) \
+	    VIEW_SDC_SOURCE=$(VIEW_SDC_$(subst .,,$(suffix $*))) VIEW_LIBS="$(VIEW_LIBS_$(basename $*))" \
+	    VIEW_SPEF=$(VIEWS_BUILD)/salina_rb_$(basename $*).spef $(OPENROAD_VIEWS) flow/views_sdc.tcl)
+	@grep -h '^\[views_sdc\]' $(VIEWS_WORK)/sdc_$*.log
 
-# Take the pin order that was written with the database
-$(VIEWS_BUILD)/share_pin_order.csv: $(VIEWS_WORK)/database.txt
-	@test -f $(dir $(FINAL_ODB))share_pin_order.csv || { echo "[views] FAIL $(dir $(FINAL_ODB))share_pin_order.csv does not exist"; exit 1; }
-	cp $(dir $(FINAL_ODB))share_pin_order.csv $@
+# Take the pin order that was written with the database, once each west slot is seen to hold the twin of its east
+# slot, so that abutted neighbours meet output to input. The abstract step checks the slots against the pins.
+PIN_ORDER = $(dir $(FINAL_ODB))share_pin_order.csv
+$(VIEWS_BUILD)/share_pin_order.csv: $(VIEWS_WORK)/database.txt $(VIEWS_BUILD)/salina_rb.lef
+	@test -f $(PIN_ORDER) || { echo "[views] FAIL $(PIN_ORDER) does not exist"; exit 1; }
+	@awk -F, -v layer=$(SIDE_PIN_LAYER) ' \
+	    NR == 1 { if ($$0 != "slot,y_um,west_pin,east_pin,layer") { print "header: " $$0; bad++ } next } \
+	    { twin = $$3; if (!sub(/^shw_out_/, "she_in_", twin) && !sub(/^shw_in_/, "she_out_", twin)) twin = ""; \
+	      if (NF != 5 || $$1 != NR - 2 || (NR > 2 && $$2 + 0 <= last) || twin == "" || twin != $$4 || $$5 != layer || seen[$$3]++) \
+	          { print "slot " NR - 2 ": " $$0; bad++ } \
+	      last = $$2 + 0; rows++ } \
+	    END { if (rows == 0 || bad) { print "[views] FAIL " FILENAME ": " bad + 0 " slots break the mirrored order"; exit 1 } \
+	          print "[views] " FILENAME ": " rows " share slots on " layer ", each west pin beside its twin on the east edge" }' \
+	    $(PIN_ORDER)
+	cp $(PIN_ORDER) $@
 
 # Write each corner's model and derated constraints in a session of its own, merge them, and read the results
 $(VIEWS_WORK)/salina_rb_%.model.lib: $(VIEWS_WORK)/database.txt $(VIEWS_WORK)/parasitics.txt flow/liberty.tcl $(SDC_FUNC)
@@ -107,9 +141,21 @@ $(VIEWS_BUILD)/salina_rb_%.lib: $(VIEWS_WORK)/salina_rb_%.model.lib flow/merge_l
 # Keep each corner's parts for the merge and for the pair check's failure case
 .SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/salina_rb_$(corner).model.lib)
 
-# Time the abutted pair from the views and flat, at the slow and fast corners
-pair-check: $(VIEWS_BUILD)/salina_rb.v $(foreach corner,$(VIEW_CORNERS),$(VIEWS_BUILD)/salina_rb_$(corner).lib)
+# Time the abutted pair from the views and flat, at every corner
+pair-check: $(VIEWS_BUILD)/salina_rb.v $(foreach corner,$(VIEW_CORNERS),$(VIEWS_BUILD)/salina_rb_$(corner).lib \
+    $(VIEWS_BUILD)/salina_rb_$(corner).func.sdc)
 	scripts/pair_check --views $(VIEWS_BUILD) --out $(PAIR_BUILD) $(VIEW_CORNERS)
+
+# Time every port under sign-off's SDC and under the views SDC of each mode and corner
+VIEW_BUDGETS_ENV = VIEW_LIBS_slow="$(VIEW_LIBS_slow)" VIEW_LIBS_typ="$(VIEW_LIBS_typ)" VIEW_LIBS_fast="$(VIEW_LIBS_fast)" \
+    VIEW_SDC_func=$(SDC_FUNC) VIEW_SDC_shift=$(SDC_SHIFT)
+view-budgets: $(VIEW_SDCS) $(VIEWS_WORK)/parasitics.txt
+	env $(VIEW_BUDGETS_ENV) scripts/view_budgets --views $(VIEWS_BUILD) --database $(FINAL_ODB) \
+	    --modes "$(VIEW_MODES)" --corners "$(VIEW_CORNERS)"
+
+# Show the budget check failing on a views SDC with one budget altered
+view-budgets-bad: $(VIEWS_BUILD)/salina_rb_slow.func.sdc $(VIEWS_WORK)/parasitics.txt
+	env $(VIEW_BUDGETS_ENV) tests/cases/views_altered_budget/run.sh
 
 # Show the pair check failing on views written without the derate split
 pair-check-bad: $(VIEWS_BUILD)/salina_rb.v $(VIEWS_BUILD)/salina_rb_slow.lib $(VIEWS_BUILD)/salina_rb_fast.lib
