@@ -246,11 +246,11 @@ foreach clock {clk aclk} {
         [dict get $insertion $clock early] [dict get $insertion $clock late]]
 }
 
-# Give each row port the budget of its block port, moved from the block's mean clock arrival to the row's clock
-# port. In the block's sign-off the budget counts from a register of the block's own tree, and clock reconvergence
-# takes the derate spread off the part of the tree that it shares with the capture or launch register. The row
-# does the same with the views' insertion: an input's setup counts from the early arrival, because the views'
-# constraint already holds the early capture clock, and its hold from the late one, and the reverse at an output.
+# Move each budget from the block's mean clock arrival to the row's clock port. The block's sign-off counts a
+# budget from a register of the block's own tree, and clock reconvergence takes the derate spread off the part of
+# the tree that this register shares with the port's register. The views' constraints hold the derated tree
+# already, so an input's setup counts from the early arrival and its hold from the late one, and an output's the
+# other way round.
 proc row_delay {command clock side value} {
     set early [dict get $::insertion $clock early]
     set late [dict get $::insertion $clock late]
@@ -260,6 +260,7 @@ proc row_delay {command clock side value} {
     return [expr {$value - ($side eq "max" ? $late : $early)}]
 }
 
+# Sort the row ports by budget
 set groups {}
 set row_cases {}
 set row_drivers {}

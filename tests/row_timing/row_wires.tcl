@@ -84,9 +84,10 @@ proc placed {shape index} {
     return [list $layer [expr {$x0 + $offset}] $y0 [expr {$x1 + $offset}] $y1]
 }
 
-# Find each link bit's pins in the row. The wire runs on the pins' layer from the centre of the driver's pin shape to
-# the centre of the receiver's, as wide as the narrower pin, so it includes half of each pin shape. The block's
-# extraction already holds its own part of the net, so this errs long by about one pin length.
+# Find each link bit's pins in the row and model the wire between them. The wire runs on the pins' layer from the
+# centre of the driver's pin shape to the centre of the receiver's, as wide as the narrower pin, with the kit's sheet
+# resistance and area and edge capacitance. The block's extraction already holds the pin shapes, so this errs long
+# by about one pin length. Pins that do not touch at the abutment leave the share net open, and the run stops.
 set in [open $link_file]
 gets $in header
 if {$header ne "link\tnet\tdriver\tdriver_pin\treceiver\treceiver_pin\treceiver_used"} {
