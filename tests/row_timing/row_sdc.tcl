@@ -247,17 +247,14 @@ foreach clock {clk aclk} {
 }
 
 # Move each budget from the block's mean clock arrival to the row's clock port. The block's sign-off counts a
-# budget from a register of the block's own tree, and clock reconvergence takes the derate spread off the part of
-# the tree that this register shares with the port's register. The views' constraints hold the derated tree
-# already, so an input's setup counts from the early arrival and its hold from the late one, and an output's the
-# other way round.
+# budget from the arrival at a register near the mean, late on maximum paths and early on minimum ones, with no
+# reconvergence credit, so the row does the same.
 proc row_delay {command clock side value} {
-    set early [dict get $::insertion $clock early]
-    set late [dict get $::insertion $clock late]
+    set arrival [dict get $::insertion $clock [expr {$side eq "max" ? "late" : "early"}]]
     if {$command eq "set_input_delay"} {
-        return [expr {$value + ($side eq "max" ? $early : $late)}]
+        return [expr {$value + $arrival}]
     }
-    return [expr {$value - ($side eq "max" ? $late : $early)}]
+    return [expr {$value - $arrival}]
 }
 
 # Sort the row ports by budget
