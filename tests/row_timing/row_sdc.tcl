@@ -31,6 +31,22 @@ while {[gets $in line] >= 0} {
     dict set joined $receiver $receiver_pin 1
 }
 close $in
+set edge_file [file join [file dirname $port_file] edges.tsv]
+if {![file exists $edge_file]} {
+    fail "$edge_file does not exist"
+}
+set in [open $edge_file]
+gets $in
+set edge_bits 0
+while {[gets $in line] >= 0} {
+    lassign [split $line "\t"] instance pin connection
+    dict set joined $instance $pin 1
+    incr edge_bits
+}
+close $in
+if {$edge_bits == 0} {
+    fail "$edge_file lists no share bit at the row's ends"
+}
 
 # Match an SDC port pattern against the port bits. A bus name alone stands for all of its bits.
 proc expand {pattern} {
@@ -264,7 +280,6 @@ set row_drivers {}
 set row_loads {}
 set clock_ports [lmap entry [dict values $clocks] {lindex $entry 1}]
 set unconstrained {}
-set edge_ports 0
 for {set index 0} {$index < $count} {incr index} {
     dict for {bit direction} $directions {
         if {[dict exists $joined u_sector_$index $bit] || $bit in $clock_ports} {
@@ -272,7 +287,7 @@ for {set index 0} {$index < $count} {incr index} {
         }
         set port sector_${index}_$bit
         if {[regexp {^sh[we]_} $bit]} {
-            incr edge_ports
+            fail "$bit of u_sector_$index is neither a link nor tied or open at the row's end"
         }
         if {[dict exists $case_values $bit]} {
             dict lappend row_cases [dict get $case_values $bit] $port
@@ -357,5 +372,5 @@ foreach key [lsort -index 0 [lsort -index 1 [lsort -index 2 [dict keys $groups]]
 }
 close $out
 set budgeted [llength [lsort -unique [concat {*}[dict values $groups]]]]
-puts "\[row\] $row_sdc: budgets on $budgeted row ports, $edge_ports of them share ports at the row's edges,\
+puts "\[row\] $row_sdc: budgets on $budgeted row ports, none of them share ports,\
     [llength [concat {*}[dict values $row_cases]]] row ports under case analysis"

@@ -84,10 +84,8 @@ foreach link $links {
 foreach port [get_ports sector_*] {
     set name [get_full_name $port]
     regexp {^sector_(\d+)_(.*)$} $name -> index bit
-    if {[regexp {^shw_} $bit]} {
-        set group "west edge"
-    } elseif {[regexp {^she_} $bit]} {
-        set group "east edge"
+    if {[regexp {^sh[we]_} $bit]} {
+        fail "$name is a row port, where the share ports are links or tied at the row's ends"
     } elseif {[regexp {^(req|ans)_} $bit]} {
         set group "north ports"
     } else {
@@ -105,12 +103,32 @@ foreach port [get_ports sector_*] {
     }
 }
 
+# Check that the share inputs at the row's ends are held low and their outputs drive nothing
+set edge_counts {}
+foreach edge [read_table [file join [file dirname $::env(ROW_PORTS)] edges.tsv]] {
+    set pin [get_pins [dict get $edge instance]/[dict get $edge pin]]
+    if {$pin eq ""} {
+        fail "[dict get $edge instance]/[dict get $edge pin] is not a pin of the row"
+    }
+    set connection [dict get $edge connection]
+    if {$connection eq "tied" && [sta::pin_sim_logic_value $pin] ne "0"} {
+        fail "[get_full_name $pin] is not held low at the row's end"
+    }
+    if {$connection eq "open" && [get_nets -quiet -of_objects $pin] ni {"" NULL}} {
+        fail "[get_full_name $pin] is connected at the row's end"
+    }
+    dict incr edge_counts "[dict get $edge instance] $connection"
+}
+dict for {key number} $edge_counts {
+    puts "\[row\] $corner: $key: $number share bits"
+}
+
 # Time the worst setup and hold path into every endpoint. A link pin counts as timed only on a path that the
 # neighbour launches.
 set out [open $::env(ROW_OUT) w]
 puts $out "corner\tgroup\tcheck\tendpoint\tslack_ns\tstartpoint"
 set failures {}
-foreach group {"link 01" "link 12" "link 23" "west edge" "east edge" "south ports" "north ports"} {
+foreach group {"link 01" "link 12" "link 23" "south ports" "north ports"} {
     if {![dict exists $groups $group]} {
         fail "$group has no endpoint"
     }

@@ -118,6 +118,26 @@ for {set west 0} {$west < $count - 1} {incr west} {
     }
 }
 
+# Tie the share inputs at the row's two ends low and leave their share outputs open. The end instances have no
+# neighbour on that side, and the chip keeps that side disabled.
+set edges {}
+foreach {index prefix} [list 0 shw_ [expr {$count - 1}] she_] {
+    foreach name $order {
+        if {[string match $prefix* $name]} {
+            lassign [dict get $ports $name] direction range
+            foreach bit [bits $name $range] {
+                lappend edges [list u_sector_$index $bit [expr {$direction eq "input" ? "tied" : "open"}]]
+            }
+            if {$direction eq "input"} {
+                set width [expr {$range eq "" ? 1 : [llength [bits $name $range]]}]
+                dict set joined $index $name "${width}'b0"
+            } else {
+                dict set joined $index $name ""
+            }
+        }
+    }
+}
+
 # Give every instance the row's clk and aclk, and every other port a row port of its own
 set top_ports {clk aclk}
 set declarations {" input clk;" " input aclk;"}
@@ -161,6 +181,14 @@ foreach entry $links {
     puts $out [join $entry "\t"]
 }
 close $out
+# Write the share bits at the row's ends
+set out [open [file join [file dirname $port_file] edges.tsv] w]
+puts $out "instance\tpin\tconnection"
+foreach entry $edges {
+    puts $out [join $entry "\t"]
+}
+close $out
+
 # Write the block's port bits
 set out [open $port_file w]
 puts $out "port\tdirection\tused"
@@ -176,3 +204,5 @@ set unused [llength [lsearch -all -index end $links 0]]
 puts "\[row\] $row_file: $count instances of salina_rb with [dict size $ports] ports each,\
     [llength $wires] joined share buses, [llength $top_ports] row ports"
 puts "\[row\] $link_file: [llength $links] link bits, $unused of them unused by the receiving instance's cells"
+puts "\[row\] [llength [lsearch -all -index 2 $edges tied]] share input bits at the row's ends tied low,\
+    [llength [lsearch -all -index 2 $edges open]] share output bits left open"
