@@ -38,7 +38,7 @@ Hand-off views
    * - ``share_pin_order.csv``
      - share pins by slot, with their height and their twins on the other edge
    * - ``manifest.tsv``
-     - every file above with its size and SHA-256, the commit and the database that the views were built from
+     - the files above with their size and SHA-256, the commit and the database that the views were built from
 
 Placement and abutment
 ----------------------
@@ -47,7 +47,7 @@ The outline is 1,572.48 um wide and 2,358.72 um tall, with its origin at the sou
 instances in R0 at the same height, each 1,572.48 um east of the previous one, so that the row is 6,289.92 um wide.
 Do not mirror an instance, because the share pins are already mirrored between the west and east edges.
 
-Every signal pin is a 0.2 um wide shape that reaches 1.0 um into the outline from its edge.
+A signal pin is a 0.2 um wide shape that reaches 1.0 um into the outline from its edge.
 
 .. list-table::
    :header-rows: 1
@@ -120,7 +120,7 @@ Every signal pin is a 0.2 um wide shape that reaches 1.0 um into the outline fro
      - 1.26
      - 112
 
-The LEF gives the exact position of every pin. Each share pin on the west edge has a twin at the same height on the
+The LEF gives the exact position of each pin. Each share pin on the west edge has a twin at the same height on the
 east edge, and the twin is the pin that it meets in the row:
 
 .. list-table::
@@ -177,7 +177,7 @@ to your TopMetal2 grid with TopVia2 where your straps cross it. Where two TopMet
 than 50 um and one of them is wider than 5 um, keep them 5 um apart (the kit's rule TM2.bR).
 
 The static IR drop of the block in run r6, at 1.2 V with the testbench's sustained workload (159 mW, about 133 mA
-per instance), was 1.91 mV (0.159%) on VDD and 1.51 mV (0.126%) on VSS. That analysis fed every strap along its
+per instance), was 1.91 mV (0.159%) on VDD and 1.51 mV (0.126%) on VSS. That analysis fed each strap along its
 whole length, so the drop along a strap between your vias belongs to your part. The drops of the chip grid and of
 the block add, and the limit of 2% applies to their sum. Your grid may therefore drop at most 1.84% on VDD and
 1.87% on VSS. The specification planned about 1% for each level, and the block uses less than a fifth of its part.
@@ -187,7 +187,7 @@ Clocks
 
 ``clk`` (140 MHz) and ``aclk`` (70 MHz) must come from one source. Divide ``aclk`` by two outside the block so that
 each rising edge of ``aclk`` meets a rising edge of ``clk`` at the block's pins, with both pins reached at the same
-time. The block times every path between the two clocks as a synchronous path and has no synchronizer between them.
+time. The block times the paths between the two clocks as a synchronous path and has no synchronizer between them.
 In scan shift, both pins carry the same 50 MHz tester clock, so your divider needs a bypass for that mode.
 
 Balance each clock pin of the block as a sink with an internal delay equal to the block's mean clock arrival, so
@@ -231,9 +231,9 @@ row run below. The smallest such slack in the pair check of run r6 was 0.253 ns 
 Resets
 ------
 
-Both resets are active low. Each passes two flops on its own clock, and neither flop has an asynchronous clear, so
-both the assertion and the release reach the domain on a clock edge. The clocks must therefore run while a reset is
-held.
+Both resets are active low. Each passes two flops on the clock of its domain, and neither flop has an asynchronous
+clear, so both the assertion and the release reach the domain on a clock edge. The clocks must therefore run while
+a reset is held.
 
 .. list-table::
    :header-rows: 1
@@ -257,14 +257,14 @@ held.
 
 You can assert either reset alone or both together. *Salina-RB interface*, section Resets, gives what each one
 clears. The Liberty models time each reset pin as a synchronous input of its clock, so drive it from a register on
-that clock. If your reset source is asynchronous to the clock, the two stages resolve metastability, and the path to
-the first stage needs your own exception with its reason. In ``test_mode`` the synchronizers are bypassed and the
-pins drive the internal resets directly.
+that clock. If your reset source is asynchronous to the clock, the two stages resolve metastability, and the path
+to the first stage needs an exception at chip level with its reason. In ``test_mode`` the synchronizers are
+bypassed and the pins drive the internal resets directly.
 
 Port budgets
 ------------
 
-A budget is the part of the clock period that belongs to the logic outside the block. Every input and output delay
+A budget is the part of the clock period that belongs to the logic outside the block. Each input and output delay
 of the block's constraints counts from the clock edge as it arrives at the block's registers on average, not from
 the edge at the clock pin. The hand-off SDCs state that reference as a plain ``-reference_pin`` to the one register
 clock pin whose arrival lies nearest the mean at every corner. For example, at the slow corner of run r6 a cluster
@@ -308,7 +308,7 @@ input may change as early as that average arrival and an output holds until it.
      - 25 fF
    * - resets
      - ``rst_n``, ``aresetn``
-     - own clock
+     - ``clk``, ``aclk``
      - 2.143, 4.286
      -
      -
@@ -318,7 +318,7 @@ input may change as early as that average arrival and an output holds until it.
      - 2.143
      - 2.143
      - 25 fF
-   * - every port, shift mode
+   * - all ports, shift mode
      - all but the clocks
      - tester clock
      - 6.0
@@ -334,7 +334,7 @@ the hand-off SDCs.
 Timing with the Liberty models
 ------------------------------
 
-Each Liberty model was written from the routed database and its own corner's SPEF, in a session with that corner's
+Each Liberty model was written from the routed database and the SPEF of its corner, in a session with that corner's
 Liberty files alone and with the clocks propagated. The models describe the functional mode (``test_mode`` low).
 Read both files of a corner, propagate your clocks, and give the macro's delay arcs the same cell derates as any
 other cell:
@@ -349,7 +349,7 @@ other cell:
    set_timing_derate -early -net_delay 0.95
    set_timing_derate -late -net_delay 1.05
 
-The values above are the block's own derates, which the pair check used. The models hold two kinds of arc, and
+The values above are the block's sign-off derates, which the pair check used. The models hold two kinds of arc, and
 the derates are already split between them:
 
 .. list-table::
@@ -363,7 +363,7 @@ the derates are already split between them:
      - without derates, from the clock pin through the block's tree and output register
      - your late and early cell delay derates
    * - setup and hold at inputs
-     - with the block's 5% derates, so the data path and the clock path inside each carry their own side
+     - with the block's 5% derates, so the data path and the clock path inside each carry their side
      - no derate (set no ``-cell_check`` derate on these instances)
 
 The earliest clock-to-output arrival is shorter than the latest by more than a derate gives, because of the kit's
@@ -375,7 +375,7 @@ driver, so your load adds to it. The setup and hold constraints are single value
 with the slew of its twin output driving it, as in the row (0.027 to 1.065 ns at the slow corner in run r6). The
 other inputs were measured with an ideal edge, so keep their edges sharp with the repeaters near the pins.
 
-The pair check is the proof of this method. It places two abutted instances, times every boundary path once from
+The pair check is the proof of this method. It places two abutted instances, times each boundary path once from
 these models and once flat from both netlists and their SPEF, and fails where the two differ by more than 50 ps.
 
 .. list-table::
@@ -410,10 +410,10 @@ Row timing
 
 ``make row-timing`` times four abutted instances from the views alone. It places them by the LEF outline, joins
 each instance's east share pins to its east neighbour's west share pins, and reads the Liberty models of each corner
-with their ``_early`` files as above. The row's constraints bring ``clk`` and ``aclk`` to every instance in the same
-phase, apply the block's south and north budgets at each instance's ports, and apply the share budget at the west
-edge of the first instance and the east edge of the last. It fails on negative slack, on a boundary pin of an inner
-link that is not timed, and on an input that it cannot read.
+with their ``_early`` files as above. The row's constraints bring ``clk`` and ``aclk`` to all four instances in the
+same phase, apply the block's south and north budgets at each instance's ports, and apply the share budget at the
+west edge of the first instance and the east edge of the last. It fails on negative slack, on a share input of an inner
+link that reaches a register but is not timed from the neighbour, and on a view that it cannot read.
 
 .. list-table::
    :header-rows: 1
@@ -470,13 +470,13 @@ The lockup latch is an ``sg13g2_dllrq_1`` that is open while the last ``aclk`` f
 by that flop reaches the first ``clk`` flop only after the falling edge, which gives half a cycle of hold margin
 against skew between the two trees. No chain ends on a synchronizer's first stage. In run r6 shift mode had
 +7.442 ns of setup slack at the slow corner and +0.052 ns of hold slack at the fast corner, and the flush test
-passed through every chain of the final netlist.
+passed through all eight chains of the final netlist.
 
 Known limits
 ------------
 
 - Run r6 ended SIGNOFF FAIL on one item: ``scan_in[3]`` and ``scan_out[0]`` met their chain's flop with no buffer.
-  The stitch stage now buffers every scan port, but no full run has been made with that change.
+  The stitch stage now buffers all 16 scan ports, but no full run has been made with that change.
 - The models hold no path inside the block, so the clk-aclk paths inside do not see a skew between the ``clk`` and
   ``aclk`` pins. Their tolerance was not measured. The block's worst functional setup slack in run r6 was
   +0.030 ns at the slow corner, so keep the two pins as close as your tree allows.
