@@ -412,8 +412,8 @@ Row timing
 each instance's east share pins to its east neighbour's west share pins, and reads the Liberty models of each corner
 with their ``_early`` files as above. The row's constraints bring ``clk`` and ``aclk`` to all four instances in the
 same phase, apply the block's south and north budgets at each instance's ports, and apply the share budget at the
-west edge of the first instance and the east edge of the last. It fails on negative slack, on a share input of an inner
-link that reaches a register but is not timed from the neighbour, and on a view that it cannot read.
+west edge of the first instance and the east edge of the last. It fails on negative slack, on a share input of an
+inner link that reaches a register but is not timed from the neighbour, and on a view that it cannot read.
 
 .. list-table::
    :header-rows: 1
