@@ -187,7 +187,7 @@ Clocks
 
 ``clk`` (140 MHz) and ``aclk`` (70 MHz) must come from one source. Divide ``aclk`` by two outside the block so that
 each rising edge of ``aclk`` meets a rising edge of ``clk`` at the block's pins, with both pins reached at the same
-time. The block times the paths between the two clocks as a synchronous path and has no synchronizer between them.
+time. The block times the paths between the two clocks as synchronous paths and has no synchronizer between them.
 In scan shift, both pins carry the same 50 MHz tester clock, so your divider needs a bypass for that mode.
 
 Balance each clock pin of the block as a sink with an internal delay equal to the block's mean clock arrival, so
