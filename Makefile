@@ -6,7 +6,8 @@ JOBS ?= 8
 
 .PHONY: all test ci bench mutants early fourstate fourstate-bad fourstate-netlists scan-flush row floorplan-check signoff clean
 
-OWN_CHECKS := floorplan-check clock-tree utilization idle-power scan-flush fourstate-netlists pair-check
+OWN_CHECKS := floorplan-check clock-tree utilization idle-power scan-flush fourstate-netlists pair-check view-budgets \
+    row-timing
 
 all: gds views
 
@@ -14,6 +15,7 @@ include flow/flow.mk
 include flow/views.mk
 include scripts/checks.mk
 include tests/formal/formal.mk
+include tests/row_timing/row.mk
 
 # Run the checks of a landing
 test ci: bench early fourstate fourstate-bad formal-bad row floorplan-check

@@ -8,7 +8,7 @@ ROW_TIMING_BAD := $(ROW_TIMING_BUILD)/missing_arc
 # Build the project's own views first. A views folder named on the command line is read as it lies.
 ifeq ($(VIEWS_BUILD),build/views)
 ROW_TIMING_VIEWS := $(VIEWS_BUILD)/salina_rb.v $(VIEWS_BUILD)/salina_rb.lef \
-    $(foreach corner,slow typ fast,$(VIEWS_BUILD)/salina_rb_$(corner).lib)
+    $(foreach corner,slow typ fast,$(VIEWS_BUILD)/salina_rb_$(corner).lib $(VIEWS_BUILD)/salina_rb_$(corner).func.sdc)
 endif
 
 .PHONY: row-timing row-timing-bad

@@ -64,11 +64,9 @@ proc expand {pattern} {
     return $found
 }
 
-# Read the block's SDC in an interpreter of its own, in which each SDC command records what it sets. A command
-# that is not listed here stops the run, so that no constraint of the block is left out unseen. The functional
-# mode is read as sign-off reads it.
+# Read the block's views SDC in an interpreter of its own, in which each SDC command records what it sets. A
+# command that is not listed here stops the run, so that no constraint of the block is left out unseen.
 set reader [interp create -safe]
-$reader eval {set ::SIGNOFF_MODE func}
 set clocks {}
 set uncertainty {}
 set case_values {}
@@ -106,6 +104,15 @@ proc sdc_get_ports {args} {
 }
 proc sdc_get_clocks {args} {
     return [objects clocks [concat {*}$args]]
+}
+proc sdc_get_pins {args} {
+    return [objects pins [concat {*}$args]]
+}
+proc sdc_set_propagated_clock {object} {
+    if {[lindex $object 0] ne "clocks"} {
+        fail "$::block_sdc: cannot read set_propagated_clock $object"
+    }
+    lappend ::ignored "set_propagated_clock [lindex $object 1]"
 }
 proc sdc_all_inputs {} {
     return [objects all_inputs {}]
@@ -157,14 +164,6 @@ proc sdc_set_load {value object} {
         dict set ::loads $bit $value
     }
 }
-proc sdc_source {file} {
-    if {$file ne "/opt/signoff/sdc.tcl"} {
-        fail "$::block_sdc: sources $file, which the row cannot read"
-    }
-}
-proc sdc_at_mean_arrival {clock} {
-    return [list -clock $clock -mean]
-}
 proc budget {command args} {
     set clock ""
     set mean 0
@@ -174,7 +173,14 @@ proc budget {command args} {
         set word [lindex $args $index]
         switch -- $word {
             -clock { set clock [lindex $args [incr index]] }
-            -mean { set mean 1 }
+            -reference_pin {
+                set reference [lindex $args [incr index]]
+                if {[lindex $reference 0] ne "pins" || [llength [lindex $reference 1]] != 1
+                        || ![string match */CLK [lindex $reference 1 0]]} {
+                    fail "$::block_sdc: cannot read -reference_pin $reference in $command"
+                }
+                set mean 1
+            }
             -max - -min { set side [string range $word 1 end] }
             default { lappend rest $word }
         }
@@ -187,8 +193,8 @@ proc budget {command args} {
         dict set ::budgets $bit $side [list $command $clock $value]
     }
 }
-foreach command {get_ports get_clocks all_inputs current_design create_clock set_clock_uncertainty
-    set_case_analysis set_timing_derate set_max_fanout set_driving_cell set_load source at_mean_arrival} {
+foreach command {get_ports get_clocks get_pins all_inputs current_design create_clock set_clock_uncertainty
+    set_propagated_clock set_case_analysis set_timing_derate set_max_fanout set_driving_cell set_load} {
     $reader alias $command sdc_$command
 }
 $reader alias set_input_delay budget set_input_delay
@@ -220,8 +226,8 @@ foreach side {early late} {
 puts "\[row\] $block_sdc: clocks [dict keys $clocks], [dict size $budgets] port bits with budgets,\
     [dict size $case_values] under case analysis; not carried to the row: [join $ignored {, }]"
 
-# Read the block's clock insertion from the view. The block counts its port budgets from the mean clock arrival at
-# its registers. The view gives the earliest and the latest arrival at a register of each clock, without derates,
+# Read the block's clock insertion from the view. The views SDC counts each port budget from the clock pin of a
+# register near the mean clock arrival, which the Liberty model hides. The view gives the earliest and the latest arrival at a register of each clock, without derates,
 # and their midpoint stands in for the mean. It is derated like the block's own clock tree.
 set clock_of {}
 dict for {clock entry} $clocks {
