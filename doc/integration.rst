@@ -33,8 +33,8 @@ Hand-off views
      - gate-level netlist, without and with supply connections
    * - ``salina_rb_slow.spef``, ``salina_rb_typ.spef``, ``salina_rb_fast.spef``
      - extracted parasitics of each corner
-   * - ``salina_rb.func.sdc``, ``salina_rb.shift.sdc``
-     - constraints of the functional and scan shift modes
+   * - ``salina_rb_<corner>.func.sdc``, ``salina_rb_<corner>.shift.sdc``
+     - constraints of the functional and scan shift modes at each corner, in plain SDC
    * - ``share_pin_order.csv``
      - share pins by slot, with their height and their twins on the other edge
    * - ``manifest.tsv``
@@ -160,9 +160,10 @@ In the row, the east pins of one instance touch the west pins of the next at the
 then one Metal3 shape 2 um long and needs no routing. The pin order in ``share_pin_order.csv`` and the heights
 in the LEF agree for all 112 slots of run r6.
 
-At the two ends of the row one share side has no neighbour. Unless you take those ports off the chip, tie that
-side's share inputs low and leave the side disabled in ``CONTROL`` (its reset value). A disabled side sends no
-words and drops any that arrive.
+At the two ends of the row one share side has no neighbour. Tie that side's share inputs low, leave its share
+outputs open, and keep the side disabled in ``CONTROL`` (its reset value). A disabled side sends no words and drops
+any that arrive. The models characterize each share input with its twin output as the driver, so they do not
+describe a share input that another cell drives.
 
 The LEF blocks Metal1 to TopMetal1 over the whole outline, apart from the pins. TopMetal2 is free for your routing
 and your power grid.
@@ -266,8 +267,10 @@ Port budgets
 
 A budget is the part of the clock period that belongs to the logic outside the block. Each input and output delay
 of the block's constraints counts from the clock edge as it arrives at the block's registers on average, not from
-the edge at the clock pin. The hand-off SDCs state that reference as a plain ``-reference_pin`` to the one register
-clock pin whose arrival lies nearest the mean at every corner. For example, at the slow corner of run r6 a cluster
+the edge at the clock pin. Each corner has its own hand-off SDC, which states that reference as a plain
+``-reference_pin`` to the register clock pin whose arrival lies nearest the mean at that corner. It is the register
+that sign-off chooses, and ``make view-budgets`` shows that every port has the same slack under the hand-off SDC as
+under sign-off's constraints. For example, at the slow corner of run r6 a cluster
 input may change at its pin until 2.299 + 3.2 = 5.499 ns after the clock edge at ``clk``, and an output is valid
 at its pin at least 3.2 ns before the next edge reaches the registers on average. The minimum delays are 0, so an
 input may change as early as that average arrival and an output holds until it.
@@ -411,34 +414,36 @@ Row timing
 ``make row-timing`` times four abutted instances from the views alone. It places them by the LEF outline, joins
 each instance's east share pins to its east neighbour's west share pins, and reads the Liberty models of each corner
 with their ``_early`` files as above. The row's constraints bring ``clk`` and ``aclk`` to all four instances in the
-same phase, apply the block's south and north budgets at each instance's ports, and apply the share budget at the
-west edge of the first instance and the east edge of the last. It fails on negative slack, on a share input of an
-inner link that reaches a register but is not timed from the neighbour, and on a view that it cannot read.
+same phase, and apply the block's south and north budgets from the hand-off SDC of the corner at each instance's
+ports. The share inputs at the row's two ends are tied low and their outputs left open, as described above. Since a
+model hides the register that an SDC budget counts from, the row counts each budget from the midpoint of the
+model's earliest and latest clock arrival instead. The run fails on negative slack, on a share input of an inner
+link that reaches a register but is not timed from the neighbour, and on a view that it cannot read. With one
+setup arc deleted from a model, ``make row-timing-bad`` shows it failing and naming the pin.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 21 21 21 21
+   :widths: 16 28 28 28
 
    * - corner
-     - inner links, setup (ns)
-     - inner links, hold (ns)
-     - row edges, setup (ns)
-     - row edges, hold (ns)
+     - inner links, setup / hold (ns)
+     - south ports, setup / hold (ns)
+     - north ports, setup / hold (ns)
    * - slow
-     -
-     -
-     -
-     -
+     - +1.184 / +0.792
+     - +0.144 / +0.247
+     - +0.813 / +0.391
    * - typ
-     -
-     -
-     -
-     -
+     - +3.450 / +0.450
+     - +1.454 / +0.136
+     - +1.782 / +0.217
    * - fast
-     -
-     -
-     -
-     -
+     - +4.706 / +0.253
+     - +2.218 / +0.059
+     - +2.323 / +0.117
+
+The figures are the worst slack over the three links and over the four instances' ports, from the views of run r6.
+The three links give the same figures, and they equal the pair check's figures from the models.
 
 Test mode and scan
 ------------------
