@@ -211,10 +211,73 @@ proc mend_limits {limit_nets round} {
         [dict get $mended resized] drivers sized up"
 }
 
+# Strengthen each driver on a path below the repair margin whose output edge is slower than ECO_DRIVER_SLEW. A
+# cell that comes in a larger size takes the next one, and one at its largest size gets a buffer at its output.
+# The resizer cannot rebuffer where a net has no usable global route (RSZ-0074), so without this step a gate at its
+# largest size keeps its slow edge, as a nor3_2 driving 121 fF with a 1.19 ns edge did on r7's worst path.
+proc strengthen_drivers {round} {
+    set seen [dict create]
+    set resized 0
+    set buffered 0
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+            -slack_max $::env(ECO_REPAIR_MARGIN)] {
+        set path [$path_end path]
+        set start [[$path start_path] pin]
+        set data_pins {}
+        foreach pin [$path pins] {
+            lappend data_pins $pin
+            if {$pin eq $start} {
+                break
+            }
+        }
+        foreach pin $data_pins {
+            set name [get_full_name $pin]
+            if {[dict exists $seen $name] || [get_property $pin direction] ne "output"} {
+                continue
+            }
+            dict set seen $name 1
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || [get_property $pin slew_max] < $::env(ECO_DRIVER_SLEW)} {
+                continue
+            }
+            set net [$iterm getNet]
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$master isBlock]} {
+                continue
+            }
+            set stronger ""
+            if {[regexp {^(.*)_([0-9]+)$} [$master getName] -> stem size]} {
+                foreach step {2 4 8} {
+                    set candidate [[ord::get_db] findMaster ${stem}_[expr {$size * $step}]]
+                    if {$candidate ne "NULL"} {
+                        set stronger $candidate
+                        break
+                    }
+                }
+            }
+            if {$stronger ne ""} {
+                puts [format "\[flow\]   %s (%s) edge %.3f ns: sized to %s" $name [$master getName] \
+                    [get_property $pin slew_max] [$stronger getName]]
+                $inst swapMaster $stronger
+                incr resized
+            } else {
+                puts [format "\[flow\]   %s (%s) edge %.3f ns: buffered" $name [$master getName] \
+                    [get_property $pin slew_max]]
+                lassign [$iterm getAvgXY] found x y
+                insert_buffer -buffer_cell $::env(ECO_DRIVER_BUFFER) -net [sta::find_net [string map {\\ {}} [$net getName]]] \
+                    -location [list [um $x] [um $y]] -buffer_name eco${round}_driver_$buffered
+                incr buffered
+            }
+        }
+    }
+    puts "\[flow\] drivers: $resized sized up, $buffered followed by a buffer"
+}
+
 # Repair setup, rebuffering as well as sizing. Should the resizer stop on a net whose pins lie outside its
 # global route (RSZ-0074), it repairs by sizing only.
 proc repair_setup {} {
-    set options [list -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal \
+    set options [list -setup -setup_margin $::env(ECO_REPAIR_MARGIN) -skip_pin_swap -skip_buffer_removal \
         -skip_gate_cloning -repair_tns 100]
     if {[catch {repair_timing {*}$options} message]} {
         puts "\[flow\] setup repair with rebuffering stopped ($message), so it repairs by sizing only"
@@ -379,6 +442,7 @@ for {set round 0} {1} {incr round} {
     set cells_before [cell_states]
     set pins_before [net_pins]
     global_route -start_incremental
+    strengthen_drivers $next
     repair_setup
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
         -max_buffer_percent 2

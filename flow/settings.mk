@@ -100,9 +100,15 @@ ECO_FAST_LIBS ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(FAST_CORNER).lib \
                  $(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_$(SRAM_FAST_CORNER).lib)
 ECO_RC_SCALE_SLOW ?= 1.12
 ECO_RC_SCALE_FAST ?= 0.88
-# Margins cover the change that a round's own reroute brings, which the resizer estimates from global routes.
+# A round ends clean with every endpoint above these margins. Its setup repair aims higher, because the reroute of
+# the changed nets took 0.057 ns off the resizer's estimate in r6's first round.
 ECO_SETUP_MARGIN ?= 0.02
 ECO_HOLD_MARGIN ?= 0.02
+ECO_REPAIR_MARGIN ?= 0.08
+# A driver on a failing path with a slower edge than this at the slow corner is sized up or buffered before repair.
+# On r7's worst path two drivers had edges of 1.19 and 0.66 ns, and no other stage more than 0.31 ns.
+ECO_DRIVER_SLEW ?= 0.5
+ECO_DRIVER_BUFFER ?= sg13g2_buf_8
 # A macro's pins are held to 97% of its slew and capacitance limits, since mending one pin's net reroutes its
 # neighbours too. The standard cells' limits (2.5 ns, 0.3 pF) stand as they are.
 ECO_LIMIT_MARGIN ?= 0.03
