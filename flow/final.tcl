@@ -18,6 +18,16 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# Give each port's net the port's name. The netlist writer joins an output port to a net of another name by an
+# assign, but leaves an input port unconnected, as it did with the scan inputs that stitching buffered.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getName] ne [$bterm getName] && [llength [$net getBTerms]] == 1} {
+        puts "\[flow\] renamed net [$net getName] to its port's name [$bterm getName]"
+        $net rename [$bterm getName]
+    }
+}
+
 # Rename any net that carries an instance's name, as the clock trunk's nets do. A SPEF reader takes NAME:INDEX as
 # an instance pin first, and drops the coupling capacitance of such a net.
 set renamed 0
