@@ -7,14 +7,16 @@ PAIR_BUILD ?= build/pair
 VIEWS_THREADS ?= 3
 RCX_RULES ?= $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 
-# Corners of the views
+# Corners of the views. The models are written with the standard-cell Liberty that sign-off reads, so that they time
+# the block as it was signed off. Written with the kit's newer tables, they read the ret_ready input 0.11 ns slower
+# than sign-off in run r8.
 TYP_CORNER ?= typ_1p20V_25C
-TYP_LIBS ?= $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_$(TYP_CORNER).lib \
+TYP_LIBS ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(TYP_CORNER).lib \
             $(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_$(TYP_CORNER).lib)
 VIEW_CORNERS := slow typ fast
-VIEW_LIBS_slow = $(SLOW_LIBS)
+VIEW_LIBS_slow = $(ECO_SLOW_LIBS)
 VIEW_LIBS_typ = $(TYP_LIBS)
-VIEW_LIBS_fast = $(FAST_LIBS)
+VIEW_LIBS_fast = $(ECO_FAST_LIBS)
 
 # Modes of the views SDC
 VIEW_MODES := func shift
