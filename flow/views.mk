@@ -101,7 +101,7 @@ $(VIEWS_WORK)/parasitics.txt: $(VIEWS_WORK)/database.txt flow/parasitics.tcl
 # Resolve each mode's clock references on the routed block, one corner to a session as sign-off does, into an SDC
 # that needs no sign-off tool. The stem is CORNER.MODE.
 $(VIEWS_BUILD)/salina_rb_%.sdc: $(SDC_FUNC) $(SDC_SHIFT) flow/views_sdc.tcl $(VIEWS_WORK)/database.txt \
-    $(VIEWS_WORK)/parasitics.txt
+    $(VIEWS_WORK)/parasitics.txt flow/views.mk
 	$(call run_view,sdc_$*,env VIEW_MODE=$(subst .,,$(suffix $*)) VIEW_CORNER=$(basename $*) \
 	    VIEW_SDC_SOURCE=$(VIEW_SDC_$(subst .,,$(suffix $*))) VIEW_LIBS="$(VIEW_LIBS_$(basename $*))" \
 	    VIEW_SPEF=$(VIEWS_BUILD)/salina_rb_$(basename $*).spef $(OPENROAD_VIEWS) flow/views_sdc.tcl)
@@ -124,7 +124,7 @@ $(VIEWS_BUILD)/share_pin_order.csv: $(VIEWS_WORK)/database.txt $(VIEWS_BUILD)/sa
 	cp $(PIN_ORDER) $@
 
 # Write each corner's model and derated constraints in a session of its own, merge them, and read the results
-$(VIEWS_WORK)/salina_rb_%.model.lib: $(VIEWS_WORK)/database.txt $(VIEWS_WORK)/parasitics.txt flow/liberty.tcl $(SDC_FUNC)
+$(VIEWS_WORK)/salina_rb_%.model.lib: $(VIEWS_WORK)/database.txt $(VIEWS_WORK)/parasitics.txt flow/liberty.tcl $(SDC_FUNC) flow/views.mk
 	$(call run_view,liberty_$*,env VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_SPEF=$(VIEWS_BUILD)/salina_rb_$*.spef \
 	    $(OPENROAD_VIEWS) flow/liberty.tcl)
 
