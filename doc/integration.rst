@@ -6,8 +6,8 @@ hard macro in IHP SG13G2 that runs at 140 MHz, and the chip places four instance
 where each instance exchanges share words with its neighbours over its west and east edges. You integrate it from
 the hand-off views alone: the layout abstract, the Liberty models and the constraints below.
 
-Measured figures on this page come from run r6, a clean ``make signoff`` of commit ``7fe122b``. That run is not a
-signed-off release (see Known limits), and the release run replaces its figures.
+Measured figures on this page come from release run r8, a ``make signoff`` of commit ``67cefe0``. Sign-off passed
+every check in that run, and the row timing below failed at the slow corner (see Known limits).
 
 Hand-off views
 --------------
@@ -158,7 +158,7 @@ east edge, and the twin is the pin that it meets in the row:
 
 In the row, the east pins of one instance touch the west pins of the next at the common edge. Each share link is
 then one Metal3 shape 2 um long and needs no routing. The pin order in ``share_pin_order.csv`` and the heights
-in the LEF agree for all 112 slots of run r6.
+in the LEF agree for all 112 slots of run r8.
 
 At the two ends of the row one share side has no neighbour. Tie that side's share inputs low, leave its share
 outputs open, and keep the side disabled in ``CONTROL`` (its reset value). A disabled side sends no words and drops
@@ -177,7 +177,7 @@ x = 22.58 + 75.6 k um for the 21 VSS straps (k from 0), so VDD and VSS alternate
 to your TopMetal2 grid with TopVia2 where your straps cross it. Where two TopMetal2 lines run side by side for more
 than 50 um and one of them is wider than 5 um, keep them 5 um apart (the kit's rule TM2.bR).
 
-The static IR drop of the block in run r6, at 1.2 V with the testbench's sustained workload (159 mW, about 133 mA
+The static IR drop of the block in run r8, at 1.2 V with the testbench's sustained workload (159 mW, about 133 mA
 per instance), was 1.91 mV (0.159%) on VDD and 1.51 mV (0.126%) on VSS. That analysis fed each strap along its
 whole length, so the drop along a strap between your vias belongs to your part. The drops of the chip grid and of
 the block add, and the limit of 2% applies to their sum. Your grid may therefore drop at most 1.84% on VDD and
@@ -205,29 +205,29 @@ midway between its early and late arrival with 5% derates, and leaves the SRAM c
      - ``clk`` range in Liberty (ns)
      - ``aclk`` range in Liberty (ns)
    * - slow
-     - 2.299
-     - 2.296
-     - 2.115 to 2.528
-     - 2.111 to 2.358
+     - 2.294
+     - 2.291
+     - 2.087 to 2.530
+     - 2.099 to 2.345
    * - typ
-     - 1.472
-     - 1.460
-     - 1.348 to 1.624
-     - 1.344 to 1.495
+     - 1.469
+     - 1.456
+     - 1.330 to 1.624
+     - 1.336 to 1.487
    * - fast
-     - 1.006
-     - 0.999
-     - 0.920 to 1.122
-     - 0.927 to 1.021
+     - 1.005
+     - 0.996
+     - 0.908 to 1.121
+     - 0.922 to 1.016
 
-The means are sign-off's figures of run r6. The ranges are the ``min_clock_tree_path`` and ``max_clock_tree_path``
-arcs (rising edge, without derates) of r6's views. Inside the block, the latest clock pin at the slow corner is at
-2.624 ns against a limit of 2.7 ns, and the skew over both clocks and the SRAM clock pins is 0.326 ns against
-0.6 ns (run r6).
+The means are sign-off's figures of run r8. The ranges are the ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs (rising edge, without derates) of r8's views. Inside the block, the latest clock pin at the slow corner is at
+2.626 ns against a limit of 2.7 ns, and the skew over both clocks and the SRAM clock pins is 0.353 ns against
+0.6 ns (run r8).
 
 The four instances must see the same clock phase, because each share link is timed from one instance's registers
 to its neighbour's. Any skew between the ``clk`` pins of neighbours comes directly off the share-link slack of the
-row run below. The smallest such slack in the pair check of run r6 was 0.253 ns of hold at the fast corner.
+row run below. The smallest such slack in the pair check of run r8 was 0.242 ns of hold at the fast corner.
 
 Resets
 ------
@@ -270,8 +270,8 @@ of the block's constraints counts from the clock edge as it arrives at the block
 the edge at the clock pin. Each corner has its own hand-off SDC, which states that reference as a plain
 ``-reference_pin`` to the register clock pin whose arrival lies nearest the mean at that corner. It is the register
 that sign-off chooses, and ``make view-budgets`` shows that every port has the same slack under the hand-off SDC as
-under sign-off's constraints. For example, at the slow corner of run r6 a cluster
-input may change at its pin until 2.299 + 3.2 = 5.499 ns after the clock edge at ``clk``, and an output is valid
+under sign-off's constraints. For example, at the slow corner of run r8 a cluster
+input may change at its pin until 2.294 + 3.2 = 5.494 ns after the clock edge at ``clk``, and an output is valid
 at its pin at least 3.2 ns before the next edge reaches the registers on average. The minimum delays are 0, so an
 input may change as early as that average arrival and an output holds until it.
 
@@ -328,7 +328,7 @@ input may change as early as that average arrival and an output holds until it.
      - 6.0
      - 25 fF
 
-Each input was timed as driven by ``sg13g2_buf_4``. In run r6 the block met these budgets with 0.2 ns of setup
+Each input was timed as driven by ``sg13g2_buf_4``. In run r8 sign-off met these budgets with 0.2 ns of setup
 and 50 ps of hold uncertainty and 5% derates. Place a repeater near each north and south pin so that your loads
 stay within the table. At chip level you time the block from its Liberty models, and a path across the boundary
 only needs positive slack there. The budgets matter where you time the block alone from its netlist and SPEF with
@@ -370,12 +370,12 @@ the derates are already split between them:
      - no derate (set no ``-cell_check`` derate on these instances)
 
 The earliest clock-to-output arrival is shorter than the latest by more than a derate gives, because of the kit's
-pin capacitance ranges. In run r6 the ``_early`` models are up to 95, 73 and 56 ps earlier than the others at the
+pin capacitance ranges. In run r8 the ``_early`` models are up to 95, 70 and 55 ps earlier than the others at the
 slow, typical and fast corners. The setup and hold constraints are the same in both files.
 
 The capacitance of each output pin is the block's own net, and its delay tables run over the whole load of the
 driver, so your load adds to it. The setup and hold constraints are single values. Each share input was measured
-with the slew of its twin output driving it, as in the row (0.027 to 1.065 ns at the slow corner in run r6). The
+with the slew of its twin output driving it, as in the row (0.027 to 1.068 ns at the slow corner in run r8). The
 other inputs were measured with an ideal edge, so keep their edges sharp with the repeaters near the pins.
 
 The pair check is the proof of this method. It places two abutted instances, times each boundary path once from
@@ -385,25 +385,25 @@ these models and once flat from both netlists and their SPEF, and fails where th
    :header-rows: 1
    :widths: 16 21 21 21 21
 
-   * - corner (run r6)
+   * - corner (run r8)
      - worst setup slack (ns)
      - worst hold slack (ns)
      - setup difference (ps)
      - hold difference (ps)
    * - slow
-     - 1.185
-     - 0.791
-     - 24
-     - 32
+     - 1.172
+     - 0.766
+     - 25
+     - 33
    * - typ
-     - 3.450
-     - 0.450
-     - 19
-     - 26
+     - 3.438
+     - 0.434
+     - 20
+     - 27
    * - fast
-     - 4.706
-     - 0.253
-     - 17
+     - 4.697
+     - 0.242
+     - 18
      - 21
 
 The slacks are from the models, with both instances clocked from one port.
@@ -430,20 +430,21 @@ setup arc deleted from a model, ``make row-timing-bad`` shows it failing and nam
      - south ports, setup / hold (ns)
      - north ports, setup / hold (ns)
    * - slow
-     - +1.184 / +0.792
-     - +0.144 / +0.247
-     - +0.813 / +0.391
+     - +1.171 / +0.767
+     - -0.011 / +0.293
+     - +0.805 / +0.409
    * - typ
-     - +3.450 / +0.450
-     - +1.454 / +0.136
-     - +1.782 / +0.217
+     - +3.437 / +0.434
+     - +1.371 / +0.149
+     - +1.781 / +0.225
    * - fast
-     - +4.706 / +0.253
-     - +2.218 / +0.059
-     - +2.323 / +0.117
+     - +4.696 / +0.242
+     - +2.172 / +0.059
+     - +2.324 / +0.123
 
-The figures are the worst slack over the three links and over the four instances' ports, from the views of run r6.
-The three links give the same figures, and they equal the pair check's figures from the models.
+The figures are the worst slack over the three links and over the four instances' ports, from the views of run r8.
+The three links give the same figures, and each lies within 1 ps of the pair check's figure from the models. The
+slow corner fails at ``ret_ready`` of every instance (see Known limits).
 
 Test mode and scan
 ------------------
@@ -459,7 +460,7 @@ Eight chains run from ``scan_in[i]`` to ``scan_out[i]``:
    :widths: 20 20 60
 
    * - chains
-     - flops each (run r6)
+     - flops each (run r8)
      - clock domains
    * - 0
      - 1,390
@@ -473,21 +474,24 @@ Eight chains run from ``scan_in[i]`` to ``scan_out[i]``:
 
 The lockup latch is an ``sg13g2_dllrq_1`` that is open while the last ``aclk`` flop's clock is low. A bit launched
 by that flop reaches the first ``clk`` flop only after the falling edge, which gives half a cycle of hold margin
-against skew between the two trees. No chain ends on a synchronizer's first stage. In run r6 shift mode had
-+7.442 ns of setup slack at the slow corner and +0.052 ns of hold slack at the fast corner, and the flush test
+against skew between the two trees. No chain ends on a synchronizer's first stage. In run r8 shift mode had
++7.340 ns of setup slack at the slow corner and +0.070 ns of hold slack at the fast corner, and the flush test
 passed through all eight chains of the final netlist.
 
 Known limits
 ------------
 
-- Run r6 ended SIGNOFF FAIL on one item: ``scan_in[3]`` and ``scan_out[0]`` met their chain's flop with no buffer.
-  The stitch stage now buffers all 16 scan ports, but no full run has been made with that change.
+- The row timing of run r8 fails at the slow corner with -0.011 ns of setup at ``ret_ready`` of each instance,
+  although sign-off met the block's setup at that corner. The budget comparison of the same run gives
+  ``ret_ready`` -0.007 ns of setup at the slow corner under both the hand-off SDC and sign-off's constraints. The
+  cause was not traced. Until it is, keep your path to ``ret_ready`` at least 11 ps inside its 3.2 ns budget at
+  the slow corner.
 - The models hold no path inside the block, so the clk-aclk paths inside do not see a skew between the ``clk`` and
-  ``aclk`` pins. Their tolerance was not measured. The block's worst functional setup slack in run r6 was
-  +0.030 ns at the slow corner, so keep the two pins as close as your tree allows.
+  ``aclk`` pins. Their tolerance was not measured. The block's worst functional setup slack in run r8 was
+  +0.095 ns at the slow corner, so keep the two pins as close as your tree allows.
 - Sixteen share inputs of each instance reach no register, so they have no setup or hold arc: bits 12, 13 and
   34 to 39 of ``shw_in_data`` and ``she_in_data`` (the two low eta bits and the quality). The receiver applies no
   cut to a shared cluster and reads the cot-theta table at ``eta >> 2``.
 - The kit's extraction rules are nominal. The slow and fast SPEF are that extraction with its capacitance scaled by
   1.12 and 0.88, so their figures are estimates.
-- No DRC was run on abutted instances, and the DRC of run r6 did not check metal density.
+- No DRC was run on abutted instances, and the DRC of run r8 did not check metal density.
