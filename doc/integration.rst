@@ -7,7 +7,7 @@ where each instance exchanges share words with its neighbours over its west and 
 the hand-off views alone: the layout abstract, the Liberty models and the constraints below.
 
 Measured figures on this page come from release run r8, a ``make signoff`` of commit ``67cefe0``. Sign-off passed
-every check in that run, and the row timing below failed at the slow corner (see Known limits).
+all 28 checks that applied in that run, and the row timing below failed at the slow corner (see Known limits).
 
 Hand-off views
 --------------
@@ -482,10 +482,10 @@ Known limits
 ------------
 
 - The row timing of run r8 fails at the slow corner with -0.011 ns of setup at ``ret_ready`` of each instance,
-  although sign-off met the block's setup at that corner. The budget comparison of the same run gives
-  ``ret_ready`` -0.007 ns of setup at the slow corner under both the hand-off SDC and sign-off's constraints. The
-  cause was not traced. Until it is, keep your path to ``ret_ready`` at least 11 ps inside its 3.2 ns budget at
-  the slow corner.
+  although sign-off's own timing of the block gives the path from ``ret_ready`` +0.119 ns there. The budget
+  comparison of the same run, which reads the views' SPEF, gives ``ret_ready`` -0.007 ns at the slow corner under
+  both the hand-off SDC and sign-off's constraints. The cause was not traced. Until it is, keep your path to
+  ``ret_ready`` at least 11 ps inside its 3.2 ns budget at the slow corner.
 - The models hold no path inside the block, so the clk-aclk paths inside do not see a skew between the ``clk`` and
   ``aclk`` pins. Their tolerance was not measured. The block's worst functional setup slack in run r8 was
   +0.095 ns at the slow corner, so keep the two pins as close as your tree allows.
