@@ -273,8 +273,9 @@ the covering run is the clean build r6 with its records in ``runs/``, except whe
      - lane 2's cot scale into its geometry address and the geometry edges into the union banks over long wires
        (r4, -0.03 to 0 ns); half of a lane's union cells lay in the other lane's half of the pair
      - serious
-     - a region per lane on its SRAM's pin side; the routed ECO rebuffers as well as sizes
-     - r6 ``slack``
+     - a region per lane on its SRAM's pin side; the routed ECO sizes up or buffers every slow driver on a failing
+       path before its repair
+     - r6 ``slack``; r8 ``slack``
    * - C3
      - read-data registers up to 330 um from ``A_DOUT`` (r3, 99 fF against 64 fF)
      - serious
@@ -310,5 +311,13 @@ the covering run is the clean build r6 with its records in ``runs/``, except whe
      - ``scan_in[3]`` and ``scan_out[0]`` meet their chain's flop with no buffer (r6): placement buffers only ports
        with loads, and the scan ports get theirs at stitching
      - minor
-     - the stitch stage buffers every scan port
-     - stitch stage on r6's placement; full run pending
+     - the stitch stage buffers every scan port, and the final stage names each port's net after its port so that
+       the netlist joins the buffered scan inputs to their ports
+     - r8 ``electrical`` and ``structure``; ``make scan-flush`` on r8
+   * - C10
+     - a gate at its largest size (``sg13g2_nor3_2``) drove 121 fF with a 1.19 ns edge on r7's worst routed path
+       (-0.245 ns), and the routed ECO can neither rebuffer (RSZ-0074, RSZ-0075) nor size it further
+     - serious
+     - each ECO round sizes up or buffers every driver on a failing path whose edge passes 0.5 ns, and aims its
+       repair at 0.08 ns
+     - r8 ECO rounds and ``slack``

@@ -6,8 +6,9 @@ hard macro in IHP SG13G2 that runs at 140 MHz, and the chip places four instance
 where each instance exchanges share words with its neighbours over its west and east edges. You integrate it from
 the hand-off views alone: the layout abstract, the Liberty models and the constraints below.
 
-Measured figures on this page come from release run r8, a ``make signoff`` of commit ``67cefe0``. Sign-off passed
-all 28 checks that applied in that run, and the row timing below failed at the slow corner (see Known limits).
+Measured figures on this page come from release run r8, a ``make signoff`` of commit ``67cefe0`` in which sign-off
+passed, and from the hand-off views of that database as rebuilt at the release commit ``b66e124`` with sign-off's
+standard-cell Liberty.
 
 Hand-off views
 --------------
@@ -207,18 +208,18 @@ midway between its early and late arrival with 5% derates, and leaves the SRAM c
    * - slow
      - 2.294
      - 2.291
-     - 2.087 to 2.530
-     - 2.099 to 2.345
+     - 2.121 to 2.509
+     - 2.125 to 2.322
    * - typ
      - 1.469
      - 1.456
-     - 1.330 to 1.624
-     - 1.336 to 1.487
+     - 1.357 to 1.607
+     - 1.357 to 1.470
    * - fast
      - 1.005
      - 0.996
-     - 0.908 to 1.121
-     - 0.922 to 1.016
+     - 0.929 to 1.106
+     - 0.939 to 1.002
 
 The means are sign-off's figures of run r8. The ranges are the ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs (rising edge, without derates) of r8's views. Inside the block, the latest clock pin at the slow corner is at
@@ -227,7 +228,7 @@ arcs (rising edge, without derates) of r8's views. Inside the block, the latest 
 
 The four instances must see the same clock phase, because each share link is timed from one instance's registers
 to its neighbour's. Any skew between the ``clk`` pins of neighbours comes directly off the share-link slack of the
-row run below. The smallest such slack in the pair check of run r8 was 0.242 ns of hold at the fast corner.
+row run below. The smallest such slack in the pair check of run r8 was 0.286 ns of hold at the fast corner.
 
 Resets
 ------
@@ -369,13 +370,12 @@ the derates are already split between them:
      - with the block's 5% derates, so the data path and the clock path inside each carry their side
      - no derate (set no ``-cell_check`` derate on these instances)
 
-The earliest clock-to-output arrival is shorter than the latest by more than a derate gives, because of the kit's
-pin capacitance ranges. In run r8 the ``_early`` models are up to 95, 70 and 55 ps earlier than the others at the
-slow, typical and fast corners. The setup and hold constraints are the same in both files.
+The ``_early`` model holds the earliest clock-to-output arrival of each arc. With sign-off's Liberty the two
+models of run r8 differ by at most 1 ps, and their setup and hold constraints are the same.
 
 The capacitance of each output pin is the block's own net, and its delay tables run over the whole load of the
 driver, so your load adds to it. The setup and hold constraints are single values. Each share input was measured
-with the slew of its twin output driving it, as in the row (0.027 to 1.068 ns at the slow corner in run r8). The
+with the slew of its twin output driving it, as in the row (0.028 to 1.062 ns at the slow corner in run r8). The
 other inputs were measured with an ideal edge, so keep their edges sharp with the repeaters near the pins.
 
 The pair check is the proof of this method. It places two abutted instances, times each boundary path once from
@@ -391,20 +391,20 @@ these models and once flat from both netlists and their SPEF, and fails where th
      - setup difference (ps)
      - hold difference (ps)
    * - slow
-     - 1.172
-     - 0.766
+     - 1.263
+     - 0.838
      - 25
-     - 33
+     - 25
    * - typ
-     - 3.438
-     - 0.434
+     - 3.505
+     - 0.489
      - 20
-     - 27
+     - 22
    * - fast
-     - 4.697
-     - 0.242
+     - 4.749
+     - 0.286
+     - 17
      - 18
-     - 21
 
 The slacks are from the models, with both instances clocked from one port.
 
@@ -430,21 +430,22 @@ setup arc deleted from a model, ``make row-timing-bad`` shows it failing and nam
      - south ports, setup / hold (ns)
      - north ports, setup / hold (ns)
    * - slow
-     - +1.171 / +0.767
-     - -0.011 / +0.293
-     - +0.805 / +0.409
+     - +1.263 / +0.838
+     - +0.073 / +0.320
+     - +0.834 / +0.437
    * - typ
-     - +3.437 / +0.434
-     - +1.371 / +0.149
-     - +1.781 / +0.225
+     - +3.505 / +0.490
+     - +1.431 / +0.176
+     - +1.804 / +0.250
    * - fast
-     - +4.696 / +0.242
-     - +2.172 / +0.059
-     - +2.324 / +0.123
+     - +4.749 / +0.286
+     - +2.218 / +0.080
+     - +2.344 / +0.143
 
 The figures are the worst slack over the three links and over the four instances' ports, from the views of run r8.
 The three links give the same figures, and each lies within 1 ps of the pair check's figure from the models. The
-slow corner fails at ``ret_ready`` of every instance (see Known limits).
+worst south port, ``ret_ready`` at the slow corner, reads +0.073 ns here and +0.119 ns in sign-off's flat timing of
+the block, since the row counts its budget from the models' midpoint clock arrival.
 
 Test mode and scan
 ------------------
@@ -481,11 +482,11 @@ passed through all eight chains of the final netlist.
 Known limits
 ------------
 
-- The row timing of run r8 fails at the slow corner with -0.011 ns of setup at ``ret_ready`` of each instance,
-  although sign-off's own timing of the block gives the path from ``ret_ready`` +0.119 ns there. The budget
-  comparison of the same run, which reads the views' SPEF, gives ``ret_ready`` -0.007 ns at the slow corner under
-  both the hand-off SDC and sign-off's constraints. The cause was not traced. Until it is, keep your path to
-  ``ret_ready`` at least 11 ps inside its 3.2 ns budget at the slow corner.
+- The models are written with the standard-cell Liberty that sign-off reads (the flow platform's revision
+  0.1.3). The kit's newer tables (revision 0.1.4) read the block's slowest paths about 0.1 ns slower. Views written
+  with them in run r8 gave ``ret_ready`` -0.007 ns of setup at the slow corner and the row -0.011 ns there. If your
+  chip signs off with the kit's tables, keep your path to ``ret_ready`` at least 11 ps inside its 3.2 ns budget at
+  the slow corner.
 - The models hold no path inside the block, so the clk-aclk paths inside do not see a skew between the ``clk`` and
   ``aclk`` pins. Their tolerance was not measured. The block's worst functional setup slack in run r8 was
   +0.095 ns at the slow corner, so keep the two pins as close as your tree allows.

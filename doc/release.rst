@@ -1,0 +1,89 @@
+Salina-RB release 1.0
+=====================
+
+Release 1.0 of Salina-RB is commit ``b66e124`` (tag ``v1.0``), a flat hard macro at 140 MHz in IHP SG13G2 with
+four silicon layers (``NUM_LAYERS`` = 4), two table SRAMs and four geometry SRAMs. Its database was built by run r8
+at commit ``67cefe0``, and the release commit changes only how the hand-off views are written, not the flow's
+stages. Both sign-off runs of that database passed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - run
+     - verdict
+   * - ``signoff run signoff/salina_rb.toml --release``
+     - SIGNOFF PASS, 29 checks passed, none open
+   * - ``make signoff`` at ``67cefe0`` (whole sign-off with ``--record`` and the own checks)
+     - SIGNOFF PASS, 28 checks passed; every own check passed except the row timing of views written with the
+       kit's Liberty (-0.011 ns at ``ret_ready``, slow corner)
+   * - ``make views pair-check view-budgets row-timing`` at ``b66e124`` on r8's database
+     - views written with sign-off's Liberty; all three checks passed
+
+``signoff/pending`` is empty. The run record is *Clean build r7 and release run r8* in ``runs/``, and the README
+gives every target with its measured figure.
+
+Hand-off views
+--------------
+
+``make views`` builds the views from the final database alone and lists each with its SHA-256, the commit and the
+database in ``build/views/manifest.tsv``. *Salina-RB integration notes* explains how to use them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - file
+     - content
+   * - ``build/flow/final.gds``
+     - layout with the standard cells' and SRAMs' layouts merged in
+   * - ``salina_rb.lef``
+     - abstract: pins on Metal4 north and south and on Metal3 west and east, VDD and VSS as TopMetal1 straps,
+       nothing on TopMetal2
+   * - ``salina_rb_<corner>.lib``, ``salina_rb_<corner>_early.lib``
+     - timing models at the slow, typical and fast corners, with latest and earliest clock-to-output arcs
+   * - ``salina_rb.v``, ``salina_rb_pg.v``
+     - final netlist without and with supply connections
+   * - ``salina_rb_<corner>.spef``
+     - extracted parasitics per corner
+   * - ``salina_rb_<corner>.func.sdc``, ``salina_rb_<corner>.shift.sdc``
+     - constraints per mode and corner in plain SDC, with the port budgets' clock reference as ``-reference_pin``
+   * - ``share_pin_order.csv``
+     - share-port pin order, mirrored between the west and east edges
+   * - ``manifest.tsv``
+     - the list above with sizes, SHA-256, commit and database
+
+Checks on the views
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - check
+     - result (r8's views at ``b66e124``)
+   * - pair check, two abutted instances from the views against flat timing
+     - setup / hold within 25 / 25 ps slow, 20 / 22 ps typical, 17 / 18 ps fast (limit 50 ps)
+   * - row of four instances from the views alone (``make row-timing``)
+     - links +1.263 / +0.838 ns at slow; worst port +0.073 ns setup at ``ret_ready`` (slow), +0.080 ns hold
+       (fast)
+   * - port budgets of the views SDC against sign-off's (``make view-budgets``)
+     - 0.000 ps difference at all 638 timed ports, both modes, three corners (limit 1 ps)
+
+Known limits
+------------
+
+- The release run's DRC ran the kit's main deck (590 rules); the kit's extra rules are left out of a release run
+  of over 10,000 cells, and the run of ``make signoff`` covers them. Neither checked metal density.
+- r8's flow stages from synthesis to detailed routing are those of the clean build r7, reused because their inputs
+  are identical at both commits. No single invocation from an empty ``build/`` has run the final scripts end to
+  end, and the views' checks ran apart from ``make signoff``.
+- The flow's stages before the ECO read the kit's standard-cell Liberty (revision 0.1.4), while sign-off, the ECO
+  and the views read the platform's (0.1.3). With the kit's tables the block reads ``ret_ready`` -0.007 ns of setup
+  at the slow corner.
+- Mutants 19 and 20 survive the bench. ``make formal-mutants`` proves that neither changes a port under the
+  specified reset lengths, with every shared register starting at zero.
+- The Liberty models characterize each share input with its twin output as the driver. A share input driven by any
+  other cell is outside the models, so the share sides at the row's two ends must be tied off as the integration
+  notes describe.
+- The clock insertion delay is 2.626 ns against a limit of 2.7 ns.
