@@ -136,8 +136,8 @@ record.
      - 0 router violations
      - 53.5% utilization
    * - r8
-     - ``make signoff`` in a fresh clone of ``67cefe0`` (release 1.0) on r7's stages through detailed routing: ECO
-       rounds with driver strengthening; full sign-off, ``--release`` sign-off and own checks
+     - ``make signoff`` at ``67cefe0`` on r7's stages through detailed routing: ECO rounds with driver
+       strengthening; full sign-off, ``--release`` sign-off and own checks; views rebuilt at ``b66e124`` (release 1.0)
      - +0.095
      - 0
      - met (fast +0.044)
