@@ -71,8 +71,8 @@ Open:
   `b66e124`, not on one;
 - r8 reused the stages from synthesis to detailed routing of the clean build r7, since their inputs are identical;
   no single invocation from an empty `build/` has run the final scripts end to end;
-- the clock insertion delay is 2.626 ns, 74 ps under its limit, and the idle power 8.83%; their rise since r4
-  (2.390 ns, 6.06%) was not traced;
+- the clock insertion delay is 2.626 ns, 74 ps under its limit, and the idle power 8.83%; their rise from 2.390 ns
+  in r4 and 6.06% in r3 was not traced;
 - the routed ECO cannot rebuffer (RSZ-0074, RSZ-0075) and sizes or buffers by its own step instead; its estimate
   right after a driver buffer reads pessimistic until the next extraction;
 - the flow's stages before the ECO read the kit's standard-cell Liberty (revision 0.1.4), sign-off, the ECO and the
