@@ -16,6 +16,7 @@ include flow/views.mk
 include scripts/checks.mk
 include tests/formal/formal.mk
 include tests/row_timing/row.mk
+include tests/seam/seam.mk
 
 # Run the checks of a landing
 test ci: bench early fourstate fourstate-bad formal-bad row floorplan-check
