@@ -6,6 +6,7 @@ import csv
 import os
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import threading
@@ -18,6 +19,7 @@ LABEL_PURPOSES = (25, 2, 0)
 SUPPLIES = ("VDD", "VSS")
 TWINS = (("shw_out_", "she_in_"), ("shw_in_", "she_out_"))
 STRIP_NAMES = ("seam", "east edge", "west edge")
+DECKS = {"main": "ihp-sg13g2.drc", "maximal": "rule_decks/sg13g2_maximal.drc"}
 START = time.time()
 
 
@@ -51,7 +53,9 @@ def parse_arguments():
                         help="markers wholly this close to a cut edge of the strip are set aside (um)")
     parser.add_argument("--offset", default="0,0",
                         help="move the east instance by DX,DY um from exact abutment, to make a bad input")
-    parser.add_argument("--timeout", type=int, default=1800, help="limit of the DRC run (s)")
+    parser.add_argument("--decks", default="main,maximal",
+                        help="the kit's decks to run: main, maximal (its extra rules) or both")
+    parser.add_argument("--timeout", type=int, default=1800, help="limit of each DRC run (s)")
     return parser.parse_args()
 
 
@@ -139,7 +143,13 @@ def check_connectivity(layout, top, die, offset, pin_order, report):
         west_side = layer_region(layout, top, CONDUCTOR_PURPOSES, number, west_box).merged()
         east_side = layer_region(layout, top, CONDUCTOR_PURPOSES, number, east_box).merged().transformed(east_move)
         if west_side.is_empty() or east_side.is_empty():
+            say("%s: nothing within %.1f um of %s" % (metal, window * dbu, "both edges" if west_side.is_empty()
+                                                      and east_side.is_empty() else "one edge"))
             continue
+        west_gap = die.right - west_side.bbox().right
+        east_gap = east_side.bbox().left - die.right - offset.x
+        say("%s: %.3f um from the east edge, %.3f um from the west edge, %.3f um apart across the seam" % (
+            metal, west_gap * dbu, east_gap * dbu, (west_gap + east_gap + offset.x) * dbu))
         west_labels = layer_labels(layout, top, number, west_box)
         east_labels = [(name, east_move * point) for name, point in layer_labels(layout, top, number, east_box)]
         for west_polygon in west_side.interacting(east_side).each():
@@ -208,10 +218,17 @@ def build_strips(layout, top, die, offset, half_width, path):
     return spacing * dbu
 
 
-def run_drc(deck, strip_gds, report, log, threads, timeout):
+def heartbeat(name, process, started):
+    while process.poll() is None:
+        time.sleep(60)
+        if process.poll() is None:
+            say("%s deck running for %.0f s" % (name, time.time() - started))
+
+
+def run_drc(name, deck, strip_gds, report, log, threads, timeout):
     command = ["klayout", "-b", "-r", deck, "-rd", "input=" + strip_gds, "-rd", "topcell=seam_strips",
                "-rd", "report=" + report, "-rd", "log=" + log, "-rd", "threads=%d" % threads, "-rd", "run_mode=flat"]
-    say("running the kit's main deck, %d threads: %s" % (threads, " ".join(command)))
+    say("running the kit's %s deck, %d threads: %s" % (name, threads, " ".join(command)))
     for stale in (report, log):
         if os.path.exists(stale):
             os.remove(stale)
@@ -222,30 +239,33 @@ def run_drc(deck, strip_gds, report, log, threads, timeout):
         process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     except OSError as error:
         fail("cannot start klayout: %s" % error)
-    # Stop a run that hangs without printing
+    # Stop a run past its limit, and take it down with the check
     watchdog = threading.Timer(timeout, process.kill)
+    watchdog.daemon = True
     watchdog.start()
+    signal.signal(signal.SIGTERM, lambda number, frame: (process.kill(), fail("the check was stopped")))
+    threading.Thread(target=heartbeat, args=(name, process, started), daemon=True).start()
     with open(log + ".out", "w") as output:
         for line in process.stdout:
             output.write(line)
             if " table" in line and "Starting" in line:
-                say("drc " + line.split(" : ", 1)[-1].strip())
-            if re.search(r"KLayout DRC run for tables .* completed", line):
+                say("%s: %s" % (name, line.split(" : ", 1)[-1].strip()))
+            if re.search(r"KLayout DRC run for .* completed", line):
                 completed = True
             if line.startswith("ERROR"):
                 errors.append(line.strip())
     status = process.wait()
     watchdog.cancel()
     if time.time() - started >= timeout:
-        fail("the DRC run passed its limit of %d s" % timeout)
+        fail("the %s deck passed its limit of %d s" % (name, timeout))
     if errors:
-        fail("the DRC run reported %s" % errors[0])
+        fail("the %s deck reported %s" % (name, errors[0]))
     if status != 0 or not completed:
-        fail("the DRC run ended with status %d%s, see %s.out" % (
-            status, "" if completed else " before its completion line", log))
+        fail("the %s deck ended with status %d%s, see %s.out" % (
+            name, status, "" if completed else " before its completion line", log))
     if not os.path.exists(report):
-        fail("the DRC run wrote no report %s" % report)
-    say("DRC run finished in %.0f s" % (time.time() - started))
+        fail("the %s deck wrote no report %s" % (name, report))
+    say("%s deck finished in %.0f s" % (name, time.time() - started))
 
 
 def marker_box(item):
@@ -317,10 +337,14 @@ def main():
         fail("the clip band must be narrower than the strip's half width")
     if shutil.which("klayout") is None:
         fail("klayout is not on PATH")
-    deck = os.path.join(os.environ.get("PDK_ROOT") or "/nonexistent",
-                        "ihp-sg13g2/libs.tech/klayout/tech/drc/ihp-sg13g2.drc")
-    if not os.path.isfile(deck):
-        fail("the kit's DRC deck %s does not exist (is PDK_ROOT set?)" % deck)
+    drc_folder = os.path.join(os.environ.get("PDK_ROOT") or "/nonexistent", "ihp-sg13g2/libs.tech/klayout/tech/drc")
+    decks = [name for name in arguments.decks.split(",") if name]
+    if not decks or any(name not in DECKS for name in decks):
+        fail("--decks takes a list of %s, not %s" % (" and ".join(DECKS), arguments.decks))
+    for name in decks:
+        DECKS[name] = os.path.join(drc_folder, DECKS[name])
+        if not os.path.isfile(DECKS[name]):
+            fail("the kit's DRC deck %s does not exist (is PDK_ROOT set?)" % DECKS[name])
     os.makedirs(arguments.out, exist_ok=True)
     arguments.out = os.path.abspath(arguments.out)
 
@@ -347,40 +371,47 @@ def main():
         wrong, missing = check_connectivity(layout, top, die, offset, pin_order, pairs_report)
     say("touching pairs written to %s" % pairs_path)
 
-    # DRC of the strips
+    # DRC of the strips, one deck after the other
     strip_gds = os.path.join(arguments.out, "strips.gds")
     spacing = build_strips(layout, top, die, offset, arguments.half_width, strip_gds)
-    report = os.path.join(arguments.out, "strips.lyrdb")
-    run_drc(deck, strip_gds, report, os.path.join(arguments.out, "drc.log"), arguments.threads, arguments.timeout)
-    categories, counts, reach = read_markers(report, spacing, arguments.half_width, arguments.clip_band)
-
-    # Markers by rule
     zone_width = arguments.half_width - arguments.clip_band
-    say("%d rule categories in the report, seam zone within %.1f um of the seam, markers wholly within %.1f um of a "
-        "cut edge set aside" % (categories, zone_width, arguments.clip_band))
-    rules = sorted({rule for rule, _, _ in counts})
-    print("%-24s %8s %8s %8s %10s %10s %10s" % ("rule", "seam", "east", "west", "seam clip", "east clip", "west clip"))
-    for rule in rules:
-        print("%-24s %8d %8d %8d %10d %10d %10d" % ((rule,) + tuple(
-            len(counts.get((rule, strip, zone), [])) for zone in ("zone", "clip") for strip in STRIP_NAMES)))
-    if not rules:
-        print("(no markers)")
-    in_zone = {strip: sum(len(found) for (rule, where, zone), found in counts.items() if where == strip and
-                          zone == "zone") for strip in STRIP_NAMES}
-    set_aside = sum(len(found) for (rule, where, zone), found in counts.items() if zone == "clip")
-    say("markers in the seam zone: %d at the seam, %d at the east edge alone, %d at the west edge alone; "
-        "%d set aside at the cut edges, reaching at most %.3f um from a cut" % (
-            in_zone["seam"], in_zone["east edge"], in_zone["west edge"], set_aside, reach))
-    for (rule, where, zone), found in sorted(counts.items()):
-        if zone == "zone":
-            for text in found[:5]:
-                say("  %s: %s" % (where, text))
+    in_zone = {}
+    for name in decks:
+        report = os.path.join(arguments.out, "strips_%s.lyrdb" % name)
+        run_drc(name, DECKS[name], strip_gds, report, os.path.join(arguments.out, "drc_%s.log" % name),
+                arguments.threads, arguments.timeout)
+        categories, counts, reach = read_markers(report, spacing, arguments.half_width, arguments.clip_band)
+
+        # Print the markers by rule
+        say("%s deck: %d rule categories in the report, seam zone within %.1f um of the seam, markers wholly "
+            "within %.1f um of a cut edge set aside" % (name, categories, zone_width, arguments.clip_band))
+        rules = sorted({rule for rule, _, _ in counts})
+        print("%-24s %8s %8s %8s %10s %10s %10s" % ("rule", "seam", "east", "west", "seam clip", "east clip",
+                                                     "west clip"))
+        for rule in rules:
+            print("%-24s %8d %8d %8d %10d %10d %10d" % ((rule,) + tuple(
+                len(counts.get((rule, strip, zone), [])) for zone in ("zone", "clip") for strip in STRIP_NAMES)))
+        if not rules:
+            print("(no markers)")
+        found_in_zone = {strip: sum(len(found) for (rule, where, zone), found in counts.items()
+                                    if where == strip and zone == "zone") for strip in STRIP_NAMES}
+        set_aside = sum(len(found) for (rule, where, zone), found in counts.items() if zone == "clip")
+        say("%s deck: markers in the seam zone: %d at the seam, %d at the east edge alone, %d at the west edge "
+            "alone; %d set aside at the cut edges, reaching at most %.3f um from a cut" % (
+                name, found_in_zone["seam"], found_in_zone["east edge"], found_in_zone["west edge"], set_aside,
+                reach))
+        for (rule, where, zone), found in sorted(counts.items()):
+            if zone == "zone":
+                for text in found[:5]:
+                    say("  %s: %s" % (where, text))
+        for strip, count in found_in_zone.items():
+            in_zone[(name, strip)] = count
 
     # Verdict
     problems = []
-    for strip in STRIP_NAMES:
-        if in_zone[strip]:
-            problems.append("%d DRC markers in the %s zone" % (in_zone[strip], strip))
+    for (name, strip), count in in_zone.items():
+        if count:
+            problems.append("%d DRC markers of the %s deck in the %s zone" % (count, name, strip))
     problems += wrong
     if missing:
         problems.append("%d share links do not meet their twin exactly once: %s" % (
