@@ -7,7 +7,7 @@ JOBS ?= 8
 .PHONY: all test ci bench mutants early fourstate fourstate-bad fourstate-netlists scan-flush row floorplan-check signoff clean
 
 OWN_CHECKS := floorplan-check clock-tree utilization idle-power scan-flush fourstate-netlists pair-check view-budgets \
-    row-timing
+    row-timing seam-check
 
 all: gds views
 

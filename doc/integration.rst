@@ -48,6 +48,9 @@ The outline is 1,572.48 um wide and 2,358.72 um tall, with its origin at the sou
 instances in R0 at the same height, each 1,572.48 um east of the previous one, so that the row is 6,289.92 um wide.
 Do not mirror an instance, because the share pins are already mirrored between the west and east edges.
 
+Only the Metal3 share pins reach the west and east edges. At abutment each one touches its twin on the
+neighbour, and the nearest other metal of two neighbours lies 2.2 um apart (Metal2 and Metal4, record s1).
+
 A signal pin is a 0.2 um wide shape that reaches 1.0 um into the outline from its edge.
 
 .. list-table::
@@ -495,4 +498,6 @@ Known limits
   cut to a shared cluster and reads the cot-theta table at ``eta >> 2``.
 - The kit's extraction rules are nominal. The slow and fast SPEF are that extraction with its capacitance scaled by
   1.12 and 0.88, so their figures are estimates.
-- No DRC was run on abutted instances, and the DRC of run r8 did not check metal density.
+- The DRC of run r8 did not check metal density. Where two instances abut, ``make seam-check`` runs the kit's
+  main and extra decks on an 80 um strip around the seam and lists every shape that touches across it (record s1),
+  but it does not run density or antenna rules there, and it does not see your own shapes over the outline.
