@@ -4,10 +4,11 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-mutation=${1:?usage: [CUT=table_path|table_port|table_back] run.sh MUTATION|none [proved|differs]}
+mutation=${1:?usage: [CUT=table_path|table_port|table_back] [INIT=shared|zero] run.sh MUTATION|none [proved|differs|unpaired]}
 expect=${2:-proved}
 cut=${CUT:-table_path}
 reset_steps=${RESET_STEPS:-16}
+init=${INIT:-shared}
 
 # Choose the units and the miter of the cut.
 # table_back checks one RTL against itself with a request that differs during reset, so its patch, if any,
@@ -28,6 +29,13 @@ case "$cut" in
     top=rb_table_back ; miter=table_back_miter ; srams=yes ; resets=no ; patch_sides="original mutated" ;;
   *)
     echo "formal: FAIL, no cut $cut"
+    exit 1 ;;
+esac
+
+case "$init" in
+  shared|zero) ;;
+  *)
+    echo "formal: FAIL, no power-up model $init"
     exit 1 ;;
 esac
 
@@ -99,11 +107,18 @@ connect -set u_mutated.u_geometry$layer.u_ram.u_macro.shared_read u_original.u_g
   done
 fi
 
-# Let the registers that the mutation leaves without reset power up at any value, every other one at zero.
-# clk2fflogic holds each register in a sampling flop behind a multiplexer, so the flops are found in the cone.
+# Choose the power-up values.
+# shared: every register starts at one free value that both copies share, except the registers in the free
+# list, which start at values of their own in each copy.
+# zero: every register starts at zero, except the free registers of the mutated copy. clk2fflogic holds each
+# register in a sampling flop behind a multiplexer, so the flops are found in the cone.
+free_file=${FREE_LIST:-$root/tests/formal/mutants/$mutation.free}
+[ "$cut" = table_back ] && free_file=/dev/null
+free_copy=""
+[ -s "$free_file" ] && free_copy="free.txt $free_file"
+
 init_select="*"
-free_file=$root/tests/formal/mutants/$mutation.free
-if [ -f "$free_file" ] && [ "$cut" != table_back ]; then
+if [ "$init" = zero ] && [ -s "$free_file" ]; then
   count=0
   while read -r register; do
     [ -n "$register" ] || continue
@@ -112,6 +127,13 @@ if [ -f "$free_file" ] && [ "$cut" != table_back ]; then
     [ "$count" -gt 1 ] && init_select="$init_select %u"
   done < "$free_file"
   [ "$count" -gt 0 ] && init_select="$init_select %d"
+fi
+
+if [ "$init" = shared ]; then
+  power_up="tcl power_up.tcl ${free_copy:+free.txt}
+setundef -zero -init"
+else
+  power_up="setundef -zero -init $init_select"
 fi
 
 parameters=""
@@ -158,31 +180,37 @@ $connections
 setundef -undriven -anyseq
 clk2fflogic
 formalff -anyinit2ff
-setundef -zero -init $init_select
+$power_up
 opt_clean
 
 [files]
 $root/tests/formal/formal_cells.sv
 $root/tests/formal/$top.sv
-$root/tests/formal/$miter.sv$files
+$root/tests/formal/$miter.sv
+$root/tests/formal/power_up.tcl
+$free_copy$files
 SBY
 
 # Run the proof
 if [ "$resets" = yes ]; then
-  echo "formal: $cut $mutation, proving port equivalence with abc pdr (rst_n held $reset_steps half cycles)"
+  echo "formal: $cut $mutation, proving port equivalence with abc pdr, $init power-up (rst_n held $reset_steps half cycles)"
 else
-  echo "formal: $cut $mutation, proving port equivalence with abc pdr"
+  echo "formal: $cut $mutation, proving port equivalence with abc pdr, $init power-up"
 fi
 start=$(date +%s)
 ( cd "$build" && sby -f "$cut.sby" > sby.log 2>&1 )
 seconds=$(( $(date +%s) - start ))
 status=$(cat "$build/$cut/status" 2>/dev/null | awk '{print $1}')
+grep -h "power-up:" "$build/$cut/model/design.log" 2>/dev/null | sed 's/^/    /'
 grep -E "summary|Assert failed|DONE" "$build/sby.log" | tail -n 8 | sed 's/^/    /'
 case "$status" in
   PASS) verdict=proved ;;
   FAIL) verdict=differs ;;
   *) verdict=undecided ;;
 esac
+if grep -q "power-up: FAIL" "$build/$cut/model/design.log" 2>/dev/null; then
+  verdict=unpaired
+fi
 echo "formal: $cut $mutation $verdict in $seconds s (sby status ${status:-none}, log $build/sby.log)"
 
 # Judge the result against the expectation; an undecided proof is always a failure
