@@ -138,7 +138,7 @@ fi
 
 parameters=""
 if [ "$resets" = yes ]; then
-  parameters="chparam -set RESET_STEPS $reset_steps $miter"
+  parameters="chparam -set RESET_STEPS $reset_steps ${SETTLE_STEPS:+-set SETTLE_STEPS $SETTLE_STEPS }$miter"
 fi
 
 cat > "$build/$cut.sby" <<SBY

@@ -2,7 +2,8 @@
 
 module table_port_miter #(
   parameter integer RESET_STEPS = 16,
-  parameter integer ARESET_STEPS = 16
+  parameter integer ARESET_STEPS = 16,
+  parameter integer SETTLE_STEPS = 0
 ) (
   input wire          reset_request,
   input wire          areset_request,
@@ -106,15 +107,29 @@ module table_port_miter #(
     assume (rst_clk_n_o || !table_done);
   end
 
+  // Count steps from power-up.
+  // SETTLE_STEPS above 0 leaves the first steps unchecked, which only serves to locate a difference at power-up.
+  reg [3:0] power_up_steps = 4'd0;
+
+  always @($global_clock) begin
+    if (power_up_steps != 4'd15) begin
+      power_up_steps <= power_up_steps + 4'd1;
+    end
+  end
+
+  wire compare = power_up_steps >= SETTLE_STEPS;
+
   // Compare every output in every step.
   // table_request is compared only while rst_clk_n is high, because the front end and the geometry lookups
   // read it only together with rst_clk_n (shown by the table_back check).
   always @* begin
-    assert ({awready_o, wready_o, bvalid_o, bresp_o, arready_o} == {awready_m, wready_m, bvalid_m, bresp_m, arready_m});
-    assert ({rvalid_o, rresp_o, rdata_o} == {rvalid_m, rresp_m, rdata_m});
-    assert ({rst_clk_n_o, aclk_in_reset_o, cfg_o, cfg_layer_o} == {rst_clk_n_m, aclk_in_reset_m, cfg_m, cfg_layer_m});
-    assert ({target_o, write_o, index_o, wdata_o} == {target_m, write_m, index_m, wdata_m});
-    assert ((rst_clk_n_o && request_o) == (rst_clk_n_m && request_m));
+    if (compare) begin
+      assert ({awready_o, wready_o, bvalid_o, bresp_o, arready_o} == {awready_m, wready_m, bvalid_m, bresp_m, arready_m});
+      assert ({rvalid_o, rresp_o, rdata_o} == {rvalid_m, rresp_m, rdata_m});
+      assert ({rst_clk_n_o, aclk_in_reset_o, cfg_o, cfg_layer_o} == {rst_clk_n_m, aclk_in_reset_m, cfg_m, cfg_layer_m});
+      assert ({target_o, write_o, index_o, wdata_o} == {target_m, write_m, index_m, wdata_m});
+      assert ((rst_clk_n_o && request_o) == (rst_clk_n_m && request_m));
+    end
   end
 
 endmodule
