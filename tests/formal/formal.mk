@@ -8,11 +8,12 @@ FORMAL_RUN = FORMAL_BUILD=$(abspath $(FORMAL_BUILD)) tests/formal/run.sh
 # Prove that mutants 19 and 20 change no port of the block, from any power-up state (INIT=zero repeats the
 # earlier runs, in which every register starts at zero).
 # Mutant 19 is decided on the table port, which holds on the back units' reading of table_request only with
-# rst_clk_n. Mutant 20 acts in the cot-theta SRAM, so it needs the whole table path.
+# rst_clk_n. Mutant 20 acts in the cot-theta SRAM, so it needs the whole table path, which takes close to two
+# hours from a free power-up state and gets that time-out.
 formal-mutants:
 	CUT=table_back $(FORMAL_RUN) none proved
 	CUT=table_port $(FORMAL_RUN) 19 proved
-	CUT=table_path $(FORMAL_RUN) 20 proved
+	CUT=table_path FORMAL_TIMEOUT=7200 $(FORMAL_RUN) 20 proved
 
 # Show that each cut finds a port difference, that mutant 19 needs the specified reset length, that a power-up
 # value reaching a port is found, and that a register without a partner stops the run.
