@@ -95,9 +95,10 @@ miter (``tests/formal/table_path_miter.sv``) that SBY proves with ABC (``&scl``,
 - ``rst_n`` and ``aresetn`` come from free requests through a counter that holds each low for 16 steps at least
   (8 ``clk`` cycles and 4 ``aclk`` cycles, the minimum lengths of the specification's reset section), and both
   are asserted at power-up. ``test_mode`` and ``scan_en`` are low.
-- Every register starts at zero in both designs, except the registers listed in
-  ``tests/formal/mutants/NAME.free``, which start at any value in the mutated copy. Unknown constants are read as
-  zero in both.
+- In the runs of this section every register starts at zero in both designs (now ``INIT=zero``), except the
+  registers listed in ``tests/formal/mutants/NAME.free``, which start at any value in the mutated copy. The
+  section "Power-up state" repeats the runs from a free power-up state. Unknown constants are read as zero in
+  both.
 - An SRAM macro is reduced to its output register. One free value per macro and step stands for the stored word
   and serves both designs, and the miter asserts that both designs give each macro the same clock, enable, write,
   address and written bits, and the same read enable on a read. A write with ``A_REN`` high passes the written
@@ -154,8 +155,8 @@ still holds its request, and the mutant presents ``table_request`` one cycle ear
 Results
 ~~~~~~~
 
-Every run used SBY's ``abc pdr`` engine after ``&scl; &lcorr; &scorr``, one thread each, on the frozen RTL. The
-table path miter has 14 properties, the table port miter 5 and the table back miter 10.
+Every run used SBY's ``abc pdr`` engine after ``&scl; &lcorr; &scorr``, one thread each, on the frozen RTL, with
+the zero power-up state. The table path miter has 14 properties, the table port miter 5 and the table back miter 10.
 
 .. list-table::
    :header-rows: 1
@@ -210,15 +211,213 @@ one run. PDR may report a different step in another run.
      - counterexample at step 5, ``table_done`` is high while ``rst_clk_n`` is low
      - 14 s
 
-Mutants 19 and 20 are therefore shown to change no port of the block under the specified reset lengths. The table
+Mutants 19 and 20 are therefore shown to change no port of the block under the specified reset lengths, when
+every register powers up at zero. The table
 path miter was run with both designs from the unpatched RTL only on an earlier revision that compared the road
 masks in every cycle (proved in 60 s). Its short-reset run of mutant 19 (counterexample at step 37, 153 s) was made
 before ``19.free`` existed and is no longer a step of ``make formal-bad``, because the table port shows the same
 dependence on the reset length.
 
 What was not run: the sign-off mutant check with ``own_backlog`` in the plusargs, and the table path with the
-mutant's ``table_request`` at any power-up value. The power-up values of the registers that both designs share
-are taken as zero in every check.
+mutant's ``table_request`` at any power-up value. In these runs the registers that both designs share power up
+at zero.
+
+Power-up state
+--------------
+
+The runs above start every register at zero, which also starts both reset synchronizers asserted. A register
+without a reset (a synchronizer stage, a datapath or SRAM read register, a clock-gate enable) can power up at any
+value, so ``tests/formal/run.sh`` now starts every register at a free value that is the same in both designs
+(``INIT=shared``, the default). ``INIT=zero`` repeats the runs above.
+
+How the values are paired
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After ``clk2fflogic`` the state of each register and latch is one ``$ff`` cell marked ``clk2fflogic``, whose D
+input is the register's output. ``tests/formal/power_up.tcl`` writes the prepared model out, pairs the state flops
+of ``u_original`` and ``u_mutated`` by the name of that output, and reads the model back with one ``$anyconst``
+per pair. A multiplexer on each state flop's output passes the ``$anyconst`` in the first step, selected by a flag
+that starts at 1 and then stays at 0, so every reader of the register, its own hold path included, sees the same
+value in both designs. A reset that is asserted in the first step still overrides the value.
+
+The registers listed in ``NAME.free`` get an ``$anyconst`` of their own in each design. The run stops with
+``power-up: FAIL`` and the verdict ``unpaired`` if a state flop has no partner and is not listed, if the two flops
+of a pair differ in width, if a flop belongs to neither design, or if a listed name matches no register. Otherwise
+it prints its count::
+
+    power-up: 304 pairs share a value, 0 state flops start independently
+
+The proof models of ``tests/formal/formal_cells.sv`` need nothing of their own. The state of an SRAM reduction is
+its output register, which is paired like any other register, and the stored word is still one free value per
+read, shared by both designs. ``clk2fflogic`` rewrites each clock-gate latch as a flop on the falling clock edge.
+That flop's output gets a name derived from the gated clock (``autoname``) and is paired, and its first-step value
+decides whether the first rising edge passes the gate, which covers every value that the latch can hold at
+power-up. The latch is still paired, but nothing reads it after the rewrite. The miters' own registers are
+unchanged, so both clocks are low in the first step and both resets are asserted from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - cut
+     - pairs
+     - state flops with a value of their own
+   * - table back
+     - 89
+     - none (the patch goes into both copies, and ``NAME.free`` is not read)
+   * - table port
+     - 55, or 54 with mutant 19
+     - with mutant 19, ``u_table_bridge.table_request`` in each design; with ``reset_stage_copy``,
+       ``stage2_copy`` of both synchronizers in the mutated design
+   * - table path
+     - 304
+     - none
+
+Results from a free power-up state
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every run used the same engine, one thread each, with the default power-up model unless the table says
+otherwise. The bounded run of mutant 20 was made from the table path task that ``run.sh`` writes, with ``mode
+bmc``, ``depth 40`` and the engine ``abc bmc3``, before the proof had ended.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 44 18
+
+   * - run
+     - result
+     - time
+   * - ``make formal-mutants``, table back, unpatched RTL
+     - proved, all 10 properties
+     - 9 s
+   * - ``make formal-mutants``, table port, mutant 19
+     - differs, counterexample at step 0, the ``table_request`` comparison fails
+     - 6 s
+   * - ``make formal-mutants``, table path, mutant 20
+     - proved, all 14 properties (``DONE (PASS)``), with ``FORMAL_TIMEOUT=7200``
+     - 7,131 s
+   * - table path, mutant 20, ``abc bmc3`` to 40 steps (not a make target)
+     - no assertion fails within 40 steps
+     - 605 s
+   * - table path, mutant 20, ``INIT=zero``
+     - proved, all 14 properties, as recorded above
+     - 1,325 s
+   * - table port, mutant 19 with ``table_request`` paired (``FREE_LIST=/dev/null``)
+     - differs, counterexample at step 1, the same comparison fails
+     - 6 s
+   * - table port, mutant 19, outputs compared from step 5 on (``SETTLE_STEPS=5``)
+     - proved, all 5 properties
+     - 287 s (875 s in an earlier run)
+   * - table path, mutant 19 (not a make target)
+     - differs, counterexample at step 1, the bend-table SRAM pin comparison fails
+     - 39 s
+   * - table port, mutant 19, ``INIT=zero``
+     - proved, all 5 properties, as recorded above
+     - 101 s
+   * - table back, unpatched RTL, ``INIT=zero``
+     - proved, all 10 properties
+     - 8 s
+
+The bad inputs, with the figures of one run of ``make formal-bad`` (seven steps, all as expected, 2 minutes in
+all) and two further runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 30 14
+
+   * - cut
+     - input
+     - result
+     - time
+   * - table path
+     - ``read_data_bit0.patch``
+     - counterexample at step 57, the ``s_axi_rdata`` comparison fails
+     - 51 s
+   * - table port
+     - ``read_data_bit0.patch``
+     - counterexample at step 41, the same comparison fails
+     - 9 s
+   * - table port
+     - mutant 19 with ``RESET_STEPS=4``, ``INIT=zero``
+     - counterexample at step 35, the ``table_request`` comparison fails
+     - 25 s
+   * - table port
+     - mutant 19 with ``RESET_STEPS=4``
+     - counterexample at step 0, as with the full reset; not a step of ``make formal-bad``
+     - 5 s
+   * - table back
+     - ``front_request_in_reset.patch``
+     - counterexample at step 1, the slot broadcast comparison fails
+     - 11 s
+   * - table back
+     - ``geometry_done_sync_reset.patch``
+     - counterexample at step 0, ``table_done`` is high while ``rst_clk_n`` is low
+     - 11 s
+   * - table port
+     - ``reset_stage_copy.patch`` with ``reset_stage_copy.free``
+     - counterexample at step 0, the ``rst_clk_n`` and ``aclk_in_reset`` comparison fails
+     - 8 s
+   * - table port
+     - ``reset_stage_copy.patch`` without a free list (``FREE_LIST=/dev/null``)
+     - ``unpaired``, ``u_reset_clk.stage2_copy of u_mutated has no partner and is not listed as free``
+     - 1 s
+   * - table port
+     - ``reset_stage_copy.patch`` without a free list, ``INIT=zero``; not a step of ``make formal-bad``
+     - proved
+     - 4 s
+
+``reset_stage_copy.patch`` drives each synchronizer's output from a copy of its second stage, as a tool may
+duplicate a flop for fanout. The copy has no reset and no partner in the design. From zero it always equals the
+second stage, so the zero model proves the patch equivalent unless the copy is listed. From a free power-up
+state the copy can differ from the second stage until the first clock edge, and ``rst_clk_n`` or
+``aclk_in_reset`` differs in step 0. The shared model also refuses to run until the copy is listed.
+
+The two table back inputs now fail at steps 1 and 0, against step 5 from zero.
+
+Mutant 20 is proved from a free power-up state, but only 69 s inside the time-out of 7,200 s, which is the
+longest that the table path is given (``make formal-mutants`` sets it for that step). PDR's run time varies from
+run to run (1,225 to 1,813 s for the same proof from zero, and 287 to 875 s for the table port diagnostic below),
+so another run can end undecided, which fails the target.
+
+Mutant 19 from a free power-up state
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 19 is not proved from a free power-up state, and ``make formal-mutants`` fails on it. The two stages of
+each reset synchronizer have no reset. When ``u_reset_clk`` powers up with ``stage1`` high and ``stage2`` low,
+``rst_clk_n`` is low in step 0 and high for one ``clk`` cycle from step 1, before the asserted ``rst_n`` reaches
+it in step 3. The design's ``table_request`` is cleared by the low step, while the mutant's keeps its power-up
+value, so in the released cycle the mutant presents a request to the back units and the design does not. The
+counterexample with ``table_request`` paired (``FREE_LIST=/dev/null``) shows it::
+
+    step               0  1
+    reset_low          1  1
+    stage1             1  0
+    stage2             0  1
+    rst_clk_n (both)   0  1
+    request_o          0  0
+    request_m          1  1
+
+With ``19.free`` the two designs hold different ``table_request`` values already in step 0, which is seen
+whenever ``stage2`` powers up high.
+
+The asserted resets reach ``rst_clk_n`` by step 3 and ``rst_aclk_n`` by step 5. With the outputs compared from step
+5 on (``SETTLE_STEPS=5``) the table port is proved with ``19.free``, so the mutant differs at the table port only
+before the power-up reset has passed both synchronizers. That run is a diagnostic, not a target, and it leaves out
+exactly the interval in which the mutant differs. In that interval the back units can start a table access in the
+mutated design only, while ``rst_clk_n`` is high. The table path with mutant 19 shows it: the bend-table SRAM
+receives an access in step 1 in the mutated design only. Because the SRAM reduction keeps no stored words, the table
+path cannot tell whether such an access changes a port after the reset, other than through an SRAM word that is
+undefined until it is written.
+
+Not proved, and weak points
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Mutant 19 from a free power-up state, as described above.
+- Mutant 20 from a free power-up state is proved, with a margin of 69 s to its time-out.
+- A power-up with a clock high, or with ``aclk`` in another phase to ``clk``. The miters start both clocks low
+  and assert both resets from step 0.
+- The table path with mutant 19 under either model: undecided from zero (above), and from a free state it fails
+  on the SRAM pin comparison in step 1.
 
 Files and commands
 ------------------
@@ -239,12 +438,17 @@ Files and commands
      - the back units, with the check of their reading of ``table_request``
    * - ``tests/formal/formal_cells.sv``
      - proof models of the clock gate and the two SRAM macros
-   * - ``tests/formal/mutants/*.patch``, ``tests/formal/mutants/19.free``
-     - mutants 19 and 20, the bad inputs, and the register that mutant 19 leaves without reset
+   * - ``tests/formal/mutants/*.patch``, ``tests/formal/mutants/*.free``
+     - mutants 19 and 20, the bad inputs, and the registers that start at a value of their own
+   * - ``tests/formal/power_up.tcl``
+     - pairing of the state flops and their shared power-up values
    * - ``tests/formal/run.sh``, ``tests/formal/formal.mk``
-     - ``make formal-mutants`` (expects all three proved) and ``make formal-bad`` (expects five counterexamples);
-       ``CUT`` (``table_path`` by default), ``FORMAL_TIMEOUT`` (seconds, default 3,600), ``FORMAL_BUILD`` (default
-       ``build/formal``) and ``RESET_STEPS``
+     - ``make formal-mutants`` (expects all three proved) and ``make formal-bad`` (expects six counterexamples
+       and one ``unpaired``); ``CUT`` (``table_path`` by default), ``INIT`` (``shared`` by default, or ``zero``),
+       ``FORMAL_TIMEOUT`` (seconds, default 3,600, and 7,200 for the table path step of ``make formal-mutants``),
+       ``FORMAL_BUILD`` (default ``build/formal``), ``RESET_STEPS``,
+       ``FREE_LIST`` (default ``tests/formal/mutants/NAME.free``) and, for the table port only,
+       ``SETTLE_STEPS``
 
 A single run is started as ``CUT=table_port tests/formal/run.sh 19 proved``. A proof that ends without a result, by
 time-out or an unknown status, fails its target.
