@@ -334,6 +334,11 @@ stages, the edge at which every register takes the reset, and at least one edge 
 internal reset is asserted, so that the other side of a table access sees it. What each reset does alone is in
 *Salina-RB interface*, section Resets.
 
+Both resets must be asserted at power-up. The synchronizer flops have no reset of their own, so from power-up
+until the asserted reset has passed both stages (the second rising edge of each clock) the internal resets follow
+the flops' power-up values, and no port value is defined in that interval. The table memories are not cleared,
+and a table word is undefined from power-up until it is written.
+
 Test
 ----
 
