@@ -138,7 +138,10 @@ fi
 
 parameters=""
 if [ "$resets" = yes ]; then
-  parameters="chparam -set RESET_STEPS $reset_steps ${SETTLE_STEPS:+-set SETTLE_STEPS $SETTLE_STEPS }$miter"
+  parameters="chparam -set RESET_STEPS $reset_steps ${SETTLE_STEPS:+-set SETTLE_STEPS $SETTLE_STEPS }"
+  parameters="$parameters${SYNC_RESET_STEP:+-set SYNC_RESET_STEP $SYNC_RESET_STEP }$miter"
+elif [ -n "${WINDOW_STEPS:-}" ]; then
+  parameters="chparam -set WINDOW_STEPS $WINDOW_STEPS $miter"
 fi
 
 cat > "$build/$cut.sby" <<SBY
@@ -194,6 +197,8 @@ SBY
 # Run the proof
 if [ "$resets" = yes ]; then
   echo "formal: $cut $mutation, proving port equivalence with abc pdr, $init power-up (rst_n held $reset_steps half cycles)"
+elif [ -n "${WINDOW_STEPS:-}" ]; then
+  echo "formal: $cut $mutation, proving port equivalence with abc pdr, $init power-up (request free for $WINDOW_STEPS steps)"
 else
   echo "formal: $cut $mutation, proving port equivalence with abc pdr, $init power-up"
 fi

@@ -3,7 +3,8 @@
 module table_port_miter #(
   parameter integer RESET_STEPS = 16,
   parameter integer ARESET_STEPS = 16,
-  parameter integer SETTLE_STEPS = 0
+  parameter integer SETTLE_STEPS = 0,
+  parameter integer SYNC_RESET_STEP = 3
 ) (
   input wire          reset_request,
   input wire          areset_request,
@@ -19,7 +20,8 @@ module table_port_miter #(
   input wire          status_event_open,
   input wire [383:0]  counter_values,
   input wire          table_done,
-  input wire [63:0]   table_rdata
+  input wire [63:0]   table_rdata,
+  input wire [63:0]   table_rdata_on_write
 );
 
   // Derive both clocks from the proof step: clk toggles every step, aclk rises with every other clk edge
@@ -89,6 +91,22 @@ module table_port_miter #(
     .rst_clk_n (rst_clk_n_o), .aclk_in_reset (aclk_in_reset_o), .cfg_shared (cfg_o), .cfg_layer (cfg_layer_o)
   );
 
+  // Give the mutated copy its own read data on the answer to a write, which the table back check leaves free.
+  // The write flag is also kept from the rise of table_request, because aresetn clears table_write while
+  // the back units may still complete the write.
+  reg request_was_high = 1'b0;
+  reg request_write = 1'b0;
+
+  always @($global_clock) begin
+    request_was_high <= request_o;
+    if (request_o && !request_was_high) begin
+      request_write <= write_o;
+    end
+  end
+
+  wire answer_to_write = table_done && (write_o || request_write);
+  wire [63:0] table_rdata_m = answer_to_write ? table_rdata_on_write : table_rdata;
+
   mutated u_mutated (
     .clk (clk), .aclk (aclk), .rst_n (rst_n), .aresetn (aresetn), .test_mode (test_mode), .scan_en (scan_en),
     .s_axi_awaddr (s_axi_awaddr), .s_axi_awvalid (s_axi_awvalid), .s_axi_awready (awready_m),
@@ -98,7 +116,7 @@ module table_port_miter #(
     .s_axi_rdata (rdata_m), .s_axi_rresp (rresp_m), .s_axi_rvalid (rvalid_m), .s_axi_rready (s_axi_rready),
     .status_event_open (status_event_open), .counter_values (counter_values),
     .table_request (request_m), .table_target (target_m), .table_write (write_m), .table_index (index_m),
-    .table_wdata (wdata_m), .table_done (table_done), .table_rdata (table_rdata),
+    .table_wdata (wdata_m), .table_done (table_done), .table_rdata (table_rdata_m),
     .rst_clk_n (rst_clk_n_m), .aclk_in_reset (aclk_in_reset_m), .cfg_shared (cfg_m), .cfg_layer (cfg_layer_m)
   );
 
@@ -107,8 +125,7 @@ module table_port_miter #(
     assume (rst_clk_n_o || !table_done);
   end
 
-  // Count steps from power-up.
-  // SETTLE_STEPS above 0 leaves the first steps unchecked, which only serves to locate a difference at power-up.
+  // Count steps from power-up
   reg [3:0] power_up_steps = 4'd0;
 
   always @($global_clock) begin
@@ -117,18 +134,27 @@ module table_port_miter #(
     end
   end
 
-  wire compare = power_up_steps >= SETTLE_STEPS;
-
   // Compare every output in every step.
   // table_request is compared only while rst_clk_n is high, because the front end and the geometry lookups
   // read it only together with rst_clk_n (shown by the table_back check).
   always @* begin
-    if (compare) begin
-      assert ({awready_o, wready_o, bvalid_o, bresp_o, arready_o} == {awready_m, wready_m, bvalid_m, bresp_m, arready_m});
-      assert ({rvalid_o, rresp_o, rdata_o} == {rvalid_m, rresp_m, rdata_m});
-      assert ({rst_clk_n_o, aclk_in_reset_o, cfg_o, cfg_layer_o} == {rst_clk_n_m, aclk_in_reset_m, cfg_m, cfg_layer_m});
-      assert ({target_o, write_o, index_o, wdata_o} == {target_m, write_m, index_m, wdata_m});
+    assert ({awready_o, wready_o, bvalid_o, bresp_o, arready_o} == {awready_m, wready_m, bvalid_m, bresp_m, arready_m});
+    assert ({rvalid_o, rresp_o, rdata_o} == {rvalid_m, rresp_m, rdata_m});
+    assert ({rst_clk_n_o, aclk_in_reset_o, cfg_o, cfg_layer_o} == {rst_clk_n_m, aclk_in_reset_m, cfg_m, cfg_layer_m});
+    assert ({target_o, write_o, index_o, wdata_o} == {target_m, write_m, index_m, wdata_m});
+  end
+
+  // Leave table_request unchecked before step SETTLE_STEPS.
+  // Until the asserted rst_n has passed both synchronizer stages, rst_clk_n follows their power-up values and a
+  // request without reset can differ while it reads high. The table back check with a power-up window of the
+  // same length covers what the back units do with such a request, and assumes rst_clk_n low from step
+  // SYNC_RESET_STEP to the end of the window, which is asserted here.
+  always @* begin
+    if (power_up_steps >= SETTLE_STEPS) begin
       assert ((rst_clk_n_o && request_o) == (rst_clk_n_m && request_m));
+    end
+    if (power_up_steps >= SYNC_RESET_STEP && power_up_steps < SETTLE_STEPS) begin
+      assert (!rst_clk_n_o && !rst_clk_n_m);
     end
   end
 
