@@ -19,10 +19,11 @@ formal-mutants:
 	CUT=table_port SETTLE_STEPS=5 $(FORMAL_RUN) 19 proved
 	CUT=table_path FORMAL_TIMEOUT=7200 $(FORMAL_RUN) 20 proved
 
-# Show that each cut finds a port difference, that mutant 19 needs the specified reset length, that a power-up
-# value reaching a port is found, and that a register without a partner stops the run.
+# Show that each cut finds a port difference, that mutant 19 needs the specified reset length and the power-up
+# window, that the windowed table back check finds a stray access kept through reset, that a power-up value
+# reaching a port is found, and that a register without a partner stops the run.
 # The reset length is shown from zero, because from an arbitrary power-up state mutant 19 already differs
-# with the full reset. The strict comparison of mutant 19 from step 0 keeps that difference shown.
+# with the full reset when it is compared from step 0.
 formal-bad:
 	CUT=table_path $(FORMAL_RUN) read_data_bit0 differs
 	CUT=table_port $(FORMAL_RUN) read_data_bit0 differs
