@@ -382,7 +382,7 @@ so another run can end undecided, which fails the target.
 Mutant 19 from a free power-up state
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Mutant 19 is not proved from a free power-up state, and ``make formal-mutants`` fails on it. The two stages of
+With every output compared from step 0, mutant 19 differs from a free power-up state. The two stages of
 each reset synchronizer have no reset. When ``u_reset_clk`` powers up with ``stage1`` high and ``stage2`` low,
 ``rst_clk_n`` is low in step 0 and high for one ``clk`` cycle from step 1, before the asserted ``rst_n`` reaches
 it in step 3. The design's ``table_request`` is cleared by the low step, while the mutant's keeps its power-up
@@ -400,24 +400,135 @@ counterexample with ``table_request`` paired (``FREE_LIST=/dev/null``) shows it:
 With ``19.free`` the two designs hold different ``table_request`` values already in step 0, which is seen
 whenever ``stage2`` powers up high.
 
-The asserted resets reach ``rst_clk_n`` by step 3 and ``rst_aclk_n`` by step 5. With the outputs compared from step
-5 on (``SETTLE_STEPS=5``) the table port is proved with ``19.free``, so the mutant differs at the table port only
-before the power-up reset has passed both synchronizers. That run is a diagnostic, not a target, and it leaves out
-exactly the interval in which the mutant differs. In that interval the back units can start a table access in the
-mutated design only, while ``rst_clk_n`` is high. The table path with mutant 19 shows it: the bend-table SRAM
-receives an access in step 1 in the mutated design only. Because the SRAM reduction keeps no stored words, the table
-path cannot tell whether such an access changes a port after the reset, other than through an SRAM word that is
-undefined until it is written.
+The specification now defines no port value from power-up until the asserted reset has passed both synchronizer
+stages, and a table word is undefined from power-up until it is written (*Salina-RB specification*, section
+Resets). In the miters ``clk`` rises at steps 1, 3, 5 and so on, and ``aclk`` at steps 1, 5, 9. The asserted
+``rst_n`` reaches ``rst_clk_n`` at the second rising edge of ``clk`` (step 3), and ``aresetn`` reaches
+``rst_aclk_n`` at the second rising edge of ``aclk`` (step 5). Mutant 19 is therefore compared from step 5 on.
+The runs of the table above with ``SETTLE_STEPS=5`` used the earlier table port miter, which left every output
+unchecked before that step, and its ``make formal-mutants`` row of mutant 19 is the strict comparison from step
+0, now a step of ``make formal-bad``.
+
+Mutant 19 after the power-up window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table port miter now leaves only ``table_request`` unchecked before step ``SETTLE_STEPS``, which is 5 for
+mutant 19 in ``make formal-mutants``. Every other output is compared in every step. The miter also asserts that
+``rst_clk_n`` is low in both designs from step ``SYNC_RESET_STEP`` (3 by default) to the end of that window,
+which the table back check below assumes. The strict comparison from step 0 is kept in ``make formal-bad``, where
+it is expected to differ.
+
+In steps 0 to 2 the mutant can present ``table_request`` while ``rst_clk_n`` reads high, so its back units can
+start an SRAM access that the design's units do not. The table back check therefore has a power-up window
+(``WINDOW_STEPS=5``), run in addition to the check without one:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - check
+     - stimulus
+     - assertions
+   * - table back with a window (``CUT=table_back WINDOW_STEPS=5``)
+     - as without a window, and in steps 0 to 4 the second copy's ``table_request`` is free, and so is its
+       ``geometry_read``, because the lanes read the slot broadcast before their own reset; ``rst_clk_n`` is
+       assumed low in steps 3 and 4
+     - ``table_done`` equal and low while ``rst_clk_n`` is low, and ``table_rdata`` equal except on the answer to an
+       SRAM write, in every step; from step 5 on, the SRAM pin comparison, ``slot_valid``, the slot flags with
+       ``slot_valid``, the slot words with a kept slot, and each road mask three cycles after its lane's geometry
+       read with ``rst_clk_n`` high in between
+
+The comparisons after the window follow the readers of each output. A stray access opens the gated clocks of the
+front end or a geometry lookup in the second copy only, and their unreset data registers shift there or load an
+SRAM output word. The first run compared every output from step 5 on and failed in step 5: ``slot_phi`` differed
+while ``slot_valid`` was low in both copies, because the front clock had shifted the slot pipeline of the second
+copy alone. A lane uses the slot flags only together with ``slot_valid``, a slot's words lead to a geometry read
+or a set module only when the slot is kept, and the union takes a road mask only with ``road_valid``, which comes
+three cycles after the geometry read that loaded the mask's word (``rtl/rb_lane.sv``). A run with these
+comparisons failed on a road mask, because the first version of the read marker kept a geometry read made while
+``rst_clk_n`` was low. The next two runs failed in step 11 on ``table_rdata``: the answer to a geometry write
+carried the SRAM output word that a stray geometry read in step 0 had loaded in the second copy. The AXI4-Lite
+slave loads table data into ``s_axi_rdata`` only for a read, so the check leaves out the read data of an answer
+to a write. The first version took the write from ``table_write`` in the answer step, which is free in every
+step of this check, so the write is now taken from the first copy's SRAM pins two ``clk`` edges before the
+answer. The table port miter gives the mutated design a read data value of its own on the answer to a write
+(``table_write`` high in the answer, or when ``table_request`` rose, since ``aresetn`` clears ``table_write``
+while a started write completes).
+
+The SRAM reduction keeps no stored words. A stray read in the window returns a free value, as any read does. A
+stray write changes no word of the model, and the check covers it only because a table word is undefined from
+power-up until it is written, so the word that it changes has no defined value in either design.
+
+The table back miter now has 16 properties with or without a window, and the table port miter 6. Every run below
+used the shared power-up model, one thread each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 44 18
+
+   * - run
+     - result
+     - time
+   * - ``make formal-mutants``, table back, unpatched RTL
+     - proved, all 16 properties
+     - 17 s
+   * - ``make formal-mutants``, table back with a window, unpatched RTL
+     - proved, all 16 properties
+     - 1,288 s (1,327 s in an earlier run)
+   * - ``make formal-mutants``, table port, mutant 19, ``SETTLE_STEPS=5``
+     - proved, all 6 properties
+     - 1,003 s (516 s in an earlier run)
+   * - table back, ``front_access_without_reset.patch``, no window (not a step of ``make formal-bad``)
+     - proved
+     - 16 s
+
+The window adds about 22 minutes to ``make formal-mutants``, and the table port step now takes 9 to 17 minutes.
+The table path proof of mutant 20 was not run again. Its miter and its RTL are unchanged, and the result above
+(7,131 s) stands.
+
+New bad inputs, each a step of ``make formal-bad``, with the figures of one run of the target (ten steps, all as
+expected, 230 s of proofs in all):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 30 14
+
+   * - cut
+     - input
+     - result
+     - time
+   * - table port
+     - mutant 19, every output compared from step 0
+     - counterexample at step 0, the ``table_request`` comparison fails
+     - 10 s
+   * - table port
+     - mutant 19, ``SETTLE_STEPS=5`` with ``rst_clk_n`` claimed low from step 1 (``SYNC_RESET_STEP=1``)
+     - counterexample at step 1, the ``rst_clk_n`` assertion fails
+     - 9 s
+   * - table back with a window
+     - ``front_access_without_reset.patch`` in both copies (the front end's ``access_loaded`` and
+       ``access_sampled`` lose their reset)
+     - counterexample at step 7, the ``table_done`` and bend-table SRAM pin comparisons fail
+     - 23 s
+
+In the last input a stray request in the window sets ``access_loaded`` of the second copy, which the reset in
+steps 3 and 4 no longer clears. The front end then stays busy and does not take a later table access that the
+first copy takes (in a separate run, the cot-theta access of step 6). The check without a window proves the same
+patch, because there the request differs only while ``rst_clk_n`` is low.
 
 Not proved, and weak points
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Mutant 19 from a free power-up state, as described above.
+- The comparisons of the windowed table back check rest on what the lanes read, which is taken from
+  ``rtl/rb_lane.sv`` and not proved. The table path would prove it, but it does not finish for mutant 19.
+- The windowed check marks an answer to a write from any SRAM write two edges earlier. If two units answered
+  at once, which the bridge's single request never causes, the read data of a read could go unchecked.
+- A power-up with a clock high, or with ``aclk`` in another phase to ``clk``. The miters start both clocks low,
+  with their first rising edges in step 1, and assert both resets from step 0. With another phase the second
+  rising edges fall in other steps, and the window of 5 steps is not checked for it.
 - Mutant 20 from a free power-up state is proved, with a margin of 69 s to its time-out.
-- A power-up with a clock high, or with ``aclk`` in another phase to ``clk``. The miters start both clocks low
-  and assert both resets from step 0.
 - The table path with mutant 19 under either model: undecided from zero (above), and from a free state it fails
-  on the SRAM pin comparison in step 1.
+  on the SRAM pin comparison in step 1. It has no power-up window.
 
 Files and commands
 ------------------
@@ -443,12 +554,13 @@ Files and commands
    * - ``tests/formal/power_up.tcl``
      - pairing of the state flops and their shared power-up values
    * - ``tests/formal/run.sh``, ``tests/formal/formal.mk``
-     - ``make formal-mutants`` (expects all three proved) and ``make formal-bad`` (expects six counterexamples
+     - ``make formal-mutants`` (expects all four proved) and ``make formal-bad`` (expects nine counterexamples
        and one ``unpaired``); ``CUT`` (``table_path`` by default), ``INIT`` (``shared`` by default, or ``zero``),
        ``FORMAL_TIMEOUT`` (seconds, default 3,600, and 7,200 for the table path step of ``make formal-mutants``),
        ``FORMAL_BUILD`` (default ``build/formal``), ``RESET_STEPS``,
-       ``FREE_LIST`` (default ``tests/formal/mutants/NAME.free``) and, for the table port only,
-       ``SETTLE_STEPS``
+       ``FREE_LIST`` (default ``tests/formal/mutants/NAME.free``), for the table port only ``SETTLE_STEPS``
+       (default 0) and ``SYNC_RESET_STEP`` (default 3), and for the table back check only ``WINDOW_STEPS``
+       (default none, no window)
 
 A single run is started as ``CUT=table_port tests/formal/run.sh 19 proved``. A proof that ends without a result, by
 time-out or an unknown status, fails its target.
