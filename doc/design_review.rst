@@ -321,3 +321,27 @@ the covering run is the clean build r6 with its records in ``runs/``, except whe
      - each ECO round sizes up or buffers every driver on a failing path whose edge passes 0.5 ns, and aims its
        repair at 0.08 ns
      - r8 ECO rounds and ``slack``
+   * - C11
+     - sign-off runs the kit's DRC on one instance, so nothing checked the shapes where two abutted instances meet,
+       or which pins touch there
+     - minor
+     - the seam check runs the kit's main and extra decks on a strip around the seam and lists every shape that
+       touches across it
+     - ``make seam-check`` on r8 and r10 (record s1)
+   * - C12
+     - the insertion delay rose from 2.393 ns (r3) to 2.626 ns and idle power from 6.06% to 8.83%, because the
+       free-running answer registers joined a trunk tap with the scoreboard's gate copies and raised the balancing
+       target by 0.19 ns
+     - minor
+     - none in the flow yet; a buffer of their own for the free-running registers at each mixed tap gave 2.313 ns
+       at the tree stage
+     - record c2
+   * - C13
+     - the formal mutant runs started every register at zero, so a power-up value was never covered; from a free
+       power-up state mutant 19 differs in the first ``clk`` cycle, before the asserted reset has passed the
+       synchronizers
+     - minor
+     - every register powers up at a free value shared by both designs; the specification states that no port
+       value is defined until the power-up reset has passed both synchronizer stages, and mutant 19 is compared
+       from there, with the back units checked through that window
+     - ``make formal-mutants``, ``make formal-bad`` (record x3)

@@ -8,7 +8,8 @@ the hand-off views alone: the layout abstract, the Liberty models and the constr
 
 Measured figures on this page come from release run r8, a ``make signoff`` of commit ``67cefe0`` in which sign-off
 passed, and from the hand-off views of that database as rebuilt at the release commit ``b66e124`` with sign-off's
-standard-cell Liberty.
+standard-cell Liberty. Run r10, one ``make signoff`` from an empty build at commit ``a920c9d``, rebuilt the block and
+its views byte for byte (the GDS equal under KLayout's layout comparison) and gave the same figures.
 
 Hand-off views
 --------------

@@ -2,9 +2,10 @@ Salina-RB release 1.0
 =====================
 
 Release 1.0 of Salina-RB is commit ``b66e124`` (tag ``v1.0``), a flat hard macro at 140 MHz in IHP SG13G2 with
-four silicon layers (``NUM_LAYERS`` = 4), two table SRAMs and four geometry SRAMs. Its database was built by run r8
-at commit ``67cefe0``, and the release commit changes only how the hand-off views are written, not the flow's
-stages. Both sign-off runs of that database passed:
+four silicon layers (``NUM_LAYERS`` = 4), two table SRAMs and four geometry SRAMs. Run r10 built the release in one
+``make signoff`` from a fresh clone of commit ``a920c9d`` with an empty ``build/``. That commit differs from the tag
+only in documents and run records. The run repeated the earlier release run r8 exactly: the netlists, DEF, LEF and
+Liberty views are byte-identical, and the two GDS files are equal under KLayout's layout comparison.
 
 .. list-table::
    :header-rows: 1
@@ -12,16 +13,16 @@ stages. Both sign-off runs of that database passed:
 
    * - run
      - verdict
-   * - ``signoff run signoff/salina_rb.toml --release``
+   * - ``make signoff`` at ``a920c9d``, from synthesis to the views, the whole sign-off with ``--record`` and the
+       own checks (r10)
+     - SIGNOFF_MAKE_VERDICT
+   * - ``signoff run signoff/salina_rb.toml --release`` on r10's database
      - SIGNOFF PASS, 29 checks passed, none open
-   * - ``make signoff`` at ``67cefe0`` (whole sign-off with ``--record`` and the own checks)
-     - SIGNOFF PASS, 28 checks passed; every own check passed except the row timing of views written with the
-       kit's Liberty (-0.011 ns at ``ret_ready``, slow corner)
-   * - ``make views pair-check view-budgets row-timing`` at ``b66e124`` on r8's database
-     - views written with sign-off's Liberty; all three checks passed
+   * - ``make seam-check`` on r10's GDS, from commit ``3592637``
+     - SEAM CHECK PASSED: no DRC marker at the seam of two abutted instances, and only the 112 share pins touch
 
-``signoff/pending`` is empty. The run record is *Clean build r7 and release run r8* in ``runs/``, and the README
-gives every target with its measured figure.
+``signoff/pending`` is empty. The run record is *Clean run r10* in ``runs/`` (r8 is in *Clean build r7 and
+release run r8*), and the README gives every target with its measured figure.
 
 Hand-off views
 --------------
@@ -61,7 +62,7 @@ Checks on the views
    :widths: 40 60
 
    * - check
-     - result (r8's views at ``b66e124``)
+     - result (r10's views, equal to r8's at ``b66e124``)
    * - pair check, two abutted instances from the views against flat timing
      - setup / hold within 25 / 25 ps slow, 20 / 22 ps typical, 17 / 18 ps fast (limit 50 ps)
    * - row of four instances from the views alone (``make row-timing``)
@@ -75,15 +76,16 @@ Known limits
 
 - The release run's DRC ran the kit's main deck (590 rules); the kit's extra rules are left out of a release run
   of over 10,000 cells, and the run of ``make signoff`` covers them. Neither checked metal density.
-- r8's flow stages from synthesis to detailed routing are those of the clean build r7, reused because their inputs
-  are identical at both commits. No single invocation from an empty ``build/`` has run the final scripts end to
-  end, and the views' checks ran apart from ``make signoff``.
+  The seam check runs no density or antenna rules.
 - The flow's stages before the ECO read the kit's standard-cell Liberty (revision 0.1.4), while sign-off, the ECO
   and the views read the platform's (0.1.3). With the kit's tables the block reads ``ret_ready`` -0.007 ns of setup
   at the slow corner.
-- Mutants 19 and 20 survive the bench. ``make formal-mutants`` proves that neither changes a port under the
-  specified reset lengths, with every shared register starting at zero.
+- Mutants 19 and 20 survive the bench. ``make formal-mutants`` proves that neither changes a port from a free
+  power-up state, the same in both designs. Mutant 19 is compared from the point at which both synchronizers hold
+  the power-up reset, since no port value is defined before it (record x3). The longest proof, the table path of
+  mutant 20, took 7,131 s against its 7,200 s time-out, so a repeat can end undecided.
 - The Liberty models characterize each share input with its twin output as the driver. A share input driven by any
   other cell is outside the models, so the share sides at the row's two ends must be tied off as the integration
   notes describe.
-- The clock insertion delay is 2.626 ns against a limit of 2.7 ns.
+- The clock insertion delay is 2.626 ns against a limit of 2.7 ns. Its rise since run r3 comes from the
+  free-running answer registers of the scoreboard (record c2).

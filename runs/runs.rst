@@ -144,13 +144,23 @@ record.
      - 0
      - 0 router violations
      - 53.5% utilization
+   * - r10
+     - one ``make signoff`` in a fresh clone of ``a920c9d`` with an empty ``build/``: every stage, the views, the
+       whole sign-off with ``--record``, ``--release`` sign-off and the own checks; repeats r8 exactly
+     - +0.095
+     - 0
+     - met (fast +0.044)
+     - 0
+     - 0 router violations
+     - 53.5% utilization
 
 Records: ``p1-p3-placement.rst``, ``p4-placement.rst``, ``p5-placement.rst``, ``p6-placement.rst``, for the
 clock tree ``c1-clock-tree.rst``, and for the routed runs and the sign-off ``r1-r2-signoff.rst`` and
 ``r3-signoff.rst`` with r4 (p7 is r3's placement), for the ECO stage's correlation ``x1-eco-correlation.rst``,
 for the scoreboard's answer registers ``x2-scoreboard-answers.rst``, and for the surviving mutants
 ``x3-mutants.rst``, for the clean build ``r6-signoff.rst``, and for the clean build r7 with the release run r8
-``r7-r8-signoff.rst``. The figures of each
+``r7-r8-signoff.rst``, for the clean run r10 ``r10-signoff.rst``, for the rise of the insertion delay and idle
+power ``c2-insertion-idle-power.rst``, and for the abutment seam ``s1-seam.rst``. The figures of each
 ``signoff run --record`` are in ``signoff.csv``. p1 is the flow's first run on the RTL of commit
 ``023a84b``; p2 and p3 were run from the flow's scripts in scratch folders; p4 is ``make report`` at commit
 ``0d48e10``.
