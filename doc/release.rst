@@ -15,7 +15,7 @@ Liberty views are byte-identical, and the two GDS files are equal under KLayout'
      - verdict
    * - ``make signoff`` at ``a920c9d``, from synthesis to the views, the whole sign-off with ``--record`` and the
        own checks (r10)
-     - SIGNOFF_MAKE_VERDICT
+     - SIGNOFF PASS, 28 checks passed, with the kit's extra DRC rules; every own check passed
    * - ``signoff run signoff/salina_rb.toml --release`` on r10's database
      - SIGNOFF PASS, 29 checks passed, none open
    * - ``make seam-check`` on r10's GDS, from commit ``3592637``

@@ -54,7 +54,12 @@ Sign-off
 
 ``make signoff`` ran the sign-off with ``--record``, with the kit's extra DRC rules::
 
-SIGNOFF_MAKE_LINES
+   PASS  slack        42 of 42 items passed, 296 s
+   PASS  mutants      2 of 2 items passed, 1382 s
+   PASS  drc          3 of 3 items passed, 4493 s
+           note: density was not checked
+   SIGNOFF PASS salina_rb: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   [signoff] sign-off run and own checks passed
 
 The release run left out the extra rules, as sign-off does for a release of over 10,000 cells::
 
