@@ -106,7 +106,7 @@ The test command, which CI runs:
 It runs `signoff run signoff/salina_rb.toml --only lock,design,bench,mutants,coverage`, the flow through stitched
 placement, `signoff run --early` on the placed database, the four-state run with its two bad inputs, the formal
 runs on their ten bad inputs, the row simulation, and the floorplan and scan check. A local run of `.ci/run`
-with an empty `HOME` at commit `b66e124` passed in about 25 minutes.
+with an empty `HOME` at commit `a74acf2` passed in 1,809 s (about 30 minutes).
 
 Other targets:
 
