@@ -333,8 +333,8 @@ the covering run is the clean build r6 with its records in ``runs/``, except whe
        free-running answer registers joined a trunk tap with the scoreboard's gate copies and raised the balancing
        target by 0.19 ns
      - minor
-     - none in the flow yet; a buffer of their own for the free-running registers at each mixed tap gave 2.313 ns
-       at the tree stage
+     - none in the flow yet; a buffer of their own for the free-running registers at each mixed tap gave 2.355 ns
+       and 0.234 ns of skew in a routed trial
      - record c2
    * - C13
      - the formal mutant runs started every register at zero, so a power-up value was never covered; from a free

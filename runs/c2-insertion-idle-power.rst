@@ -339,6 +339,46 @@ to be expected routed, against 2.626 ns. With 1,336 fewer balancing buffers, the
 3.9 mW less, which would put idle power near 9.2 mW, about 6.4% of the workload's. Neither figure has been measured
 on a routed layout, and the change is not in the flow.
 
+Routed trial of the register buffer
+-----------------------------------
+
+The register buffer was then taken through routing in a scratch build, with the patch
+``runs/c2-register-buffer.patch`` applied to ``flow/clock_trunk.tcl`` and ``flow/clock_balance.tcl`` and r10's
+stages up to stitching reused (their inputs are unchanged). Every later stage ran at the pinned 8 threads with the
+flow's settings. The figures are the flow's own and those of ``scripts/clock_tree`` on the trial's final database
+and SPEF. No sign-off run judged the trial, and the patch is not in the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - r10
+     - trial
+   * - balancing buffers
+     - 1,747
+     - 411
+   * - setup after global route (flow's estimate)
+     - -0.248 ns
+     - -0.162 ns
+   * - detailed route
+     - 3,457 s, 0 violations
+     - 3,470 s, 0 violations
+   * - ECO rounds, setup WNS
+     - -0.245, -0.031, +0.095 ns
+     - -0.270, -0.183, +0.098 ns
+   * - ECO hold WNS after the last round
+     - +0.044 ns
+     - +0.046 ns
+   * - insertion, skew (``scripts/clock_tree`` on the final database)
+     - 2.626, 0.353 ns
+     - 2.355, 0.234 ns
+
+The routed insertion fell by 0.271 ns, a little more than the tree stage promised, and the ECO closed in the same
+three rounds. Its round-1 miss sat in the scoreboard's answer counters (``inc_answers_unmatched``), whose
+registers now take their clock from the new buffer. The idle power check was started on the trial, but its
+time-out of 20 minutes ended it before the idle window was analysed, so the trial's idle power was not measured.
+
 Commands
 --------
 
@@ -359,8 +399,7 @@ and stay in ``build/insertion``.
 Not covered
 -----------
 
-Neither trial went past the clock tree stage, so the routed insertion, skew, hold and idle power of the register
-buffer are estimates from the tree stage, not measurements. The trial with the answer registers on the gate undoes
-record x2's fix and serves only to isolate the cause. The chains at single registers overshoot because a
-``sg13g2_buf_2`` with one load takes more than the 0.12 ns that the balancing step counts. No trial of that setting
-was run.
+Only the register buffer was routed (above), and no sign-off run has judged it, so its figures are the flow's. The
+trial with the answer registers on the gate undoes record x2's fix and serves only to isolate the cause. The chains
+at single registers overshoot because a ``sg13g2_buf_2`` with one load takes more than the 0.12 ns that the
+balancing step counts. No trial of that setting was run.

@@ -78,8 +78,9 @@ Closed:
 
 Open:
 - the insertion delay is 2.626 ns, 74 ps under its limit. A buffer of its own for the free-running registers at each
-  mixed trunk tap gave 2.313 ns and 411 instead of 1,747 balancing buffers at the tree stage (record c2); it is not
-  in the flow, and no routed run has measured it;
+  mixed trunk tap (`runs/c2-register-buffer.patch`) gave 2.355 ns and 0.234 ns of skew in a routed trial whose ECO
+  closed at +0.098 ns, with 411 instead of 1,747 balancing buffers (record c2); it is not in the flow, and no
+  sign-off run has judged it;
 - the routed ECO cannot rebuffer (RSZ-0074, RSZ-0075) and sizes or buffers by its own step instead; its estimate
   right after a driver buffer reads pessimistic until the next extraction;
 - the flow's stages before the ECO read the kit's standard-cell Liberty (revision 0.1.4), sign-off, the ECO and the
