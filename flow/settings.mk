@@ -17,9 +17,12 @@ SRAM_LEFS ?= $(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/sg13g2_sram/lef/$(macro).
 SLOW_CORNER ?= slow_1p08V_125C
 FAST_CORNER ?= fast_1p32V_m40C
 SRAM_FAST_CORNER ?= fast_1p32V_m55C
-SLOW_LIBS ?= $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_$(SLOW_CORNER).lib \
+# Standard cells: the platform's Liberty, which sign-off, the ECO and the views read too, so that every stage
+# repairs against the tables that sign off. The kit's own copy is a later revision (0.1.4) with other tables.
+CELL_LIB_DIR ?= $(PLATFORM_DIR)/lib
+SLOW_LIBS ?= $(CELL_LIB_DIR)/sg13g2_stdcell_$(SLOW_CORNER).lib \
              $(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_$(SLOW_CORNER).lib)
-FAST_LIBS ?= $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_$(FAST_CORNER).lib \
+FAST_LIBS ?= $(CELL_LIB_DIR)/sg13g2_stdcell_$(FAST_CORNER).lib \
              $(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_$(SRAM_FAST_CORNER).lib)
 RC_TCL ?= $(PLATFORM_DIR)/setRC.tcl
 
@@ -90,14 +93,12 @@ CTS_BUFFER_DISTANCE ?= 250
 HOLD_MARGIN ?= 0.05
 ECO_BUFFER ?= sg13g2_buf_4
 
-# ECO rounds. The stage times each round with sign-off's views and corners: the platform's standard-cell Liberty,
+# ECO rounds. The stage times each round with sign-off's views and corners: the same Liberty as every other stage,
 # and the nominal extraction with every capacitance scaled by 1.12 at slow and 0.88 at fast. So timed, routed run r4
 # read within 1 ps of sign-off on its data paths, slews and loads.
 ECO_ROUNDS ?= 3
-ECO_SLOW_LIBS ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(SLOW_CORNER).lib \
-                 $(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_$(SLOW_CORNER).lib)
-ECO_FAST_LIBS ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(FAST_CORNER).lib \
-                 $(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_$(SRAM_FAST_CORNER).lib)
+ECO_SLOW_LIBS ?= $(SLOW_LIBS)
+ECO_FAST_LIBS ?= $(FAST_LIBS)
 ECO_RC_SCALE_SLOW ?= 1.12
 ECO_RC_SCALE_FAST ?= 0.88
 # A round ends clean with every endpoint above these margins. Its setup repair aims higher, because the reroute of

@@ -89,3 +89,8 @@ figure = "die_aspect"
 value = "die_height_um / die_width_um"
 min = 1.499
 max = 1.501
+
+# Release 1.1, clock power recovery: workload power at the typical corner, 3 mW under release 1.0's 159.04 mW.
+[[goal]]
+figure = "power_mw"
+max = 156.0
