@@ -2,7 +2,7 @@
 
 package require json
 
-# Read the kit at the typical corner
+# Read the cells, with the Liberty that every stage and sign-off read, and the SRAMs at the typical corner
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set corner typ_1p20V_25C
 read_lef $::env(TECH_LEF)
@@ -10,7 +10,7 @@ read_lef $::env(CELL_LEF)
 foreach lef $::env(SRAM_LEFS) {
     read_lef $lef
 }
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+read_liberty $::env(CELL_LIB_DIR)/sg13g2_stdcell_$corner.lib
 foreach macro $::env(SRAM_MACROS) {
     read_liberty $kit/sg13g2_sram/lib/${macro}_$corner.lib
 }
