@@ -16,8 +16,8 @@ proc slow_rise_arrival {pin} {
     return $arrival
 }
 
-# The clock gate above a clock sink, found by walking up through the tree's buffers, or "" for a sink that the
-# trunk drives directly
+# The clock gate or register buffer above a clock sink, found by walking up through the tree's buffers, or "" for a
+# sink that the trunk drives directly
 proc branch_gate {iterm} {
     set net [$iterm getNet]
     while {$net ne "NULL"} {
@@ -33,7 +33,7 @@ proc branch_gate {iterm} {
         }
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
-        if {$master eq "sg13g2_slgcp_1"} {
+        if {$master eq "sg13g2_slgcp_1" || [odb::dbBoolProperty_find $inst clock_register_buffer] ne "NULL"} {
             return $inst
         }
         if {![string match sg13g2_buf_* $master]} {
@@ -59,7 +59,9 @@ proc clock_branches {} {
                 continue
             }
             set gate [branch_gate $iterm]
-            if {$gate ne ""} {
+            if {$gate ne "" && [odb::dbBoolProperty_find $gate clock_register_buffer] ne "NULL"} {
+                set key "[$gate getName]/A"
+            } elseif {$gate ne ""} {
                 set key "[$gate getName]/CLK"
             } else {
                 set key "[$inst getName]/[$mterm getName]"
@@ -104,23 +106,111 @@ if {[llength $delay_buffers] > 0} {
 }
 estimate_parasitics -placement
 
-# Delay each early branch at its gate, or at its register, towards the latest branch of both clocks as the tree
-# builder left it. Each round inserts the buffers that the measured gap asks for, beside the pin, and measures again.
+# The instances that start a path to an output port or end a path from an input port. The test ports are left out:
+# the flow leaves scan_en free, so that it would reach every scan flop, and shift mode is timed on its own.
+proc port_registers {} {
+    set names [dict create]
+    set pins {}
+    set test_ports [get_ports {test_mode scan_en scan_in[*] scan_out[*]}]
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {[lsearch -exact $test_ports $port] < 0} {
+            lappend inputs $port
+        }
+    }
+    set outputs {}
+    foreach port [all_outputs] {
+        if {[lsearch -exact $test_ports $port] < 0} {
+            lappend outputs $port
+        }
+    }
+    foreach path_end [find_timing_paths -from $inputs -group_path_count 1000000 \
+                          -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        lappend pins [[$path_end path] pin]
+    }
+    # A path lists its pins from its end back to its start
+    foreach path_end [find_timing_paths -to $outputs -group_path_count 1000000 \
+                          -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        lappend pins [lindex [[$path_end path] pins] end]
+    }
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL" && $iterm ne ""} {
+            dict set names [[$iterm getInst] getName] 1
+        }
+    }
+    return $names
+}
+
+# The lead that each branch may keep on the latest branch, in ns, as the specification's clocking section derives
+# it: the full CLOCK_BALANCE_LEAD where every data input of the branch's sinks has that much setup slack and
+# CLOCK_BALANCE_SETUP_RESERVE more, and none where a sink is a port register, since the port budgets and the share
+# ports' twins assume the latest branch there. The slack is taken with ideal clocks, which is what a tree balanced to
+# one target gives: the unbalanced tree would flatter a path whose launching branch is still early.
+proc branch_leads {branches} {
+    set lead $::env(CLOCK_BALANCE_LEAD)
+    set needed [expr {$lead + $::env(CLOCK_BALANCE_SETUP_RESERVE)}]
+    set ports [port_registers]
+    unset_propagated_clock [all_clocks]
+    set leads [dict create]
+    set port_branches 0
+    set tight_branches 0
+    dict for {key sinks} $branches {
+        set allowed $lead
+        foreach name $sinks {
+            set inst [[[ord::get_db_block] findITerm $name] getInst]
+            set inst_name [$inst getName]
+            if {[dict exists $ports $inst_name]} {
+                set allowed 0.0
+                incr port_branches
+                break
+            }
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+                    continue
+                }
+                set pin [sta::find_pin $inst_name/[[$iterm getMTerm] getName]]
+                if {$pin eq "NULL"} {
+                    continue
+                }
+                set slack [get_property $pin slack_max]
+                if {$slack ne "" && $slack < $needed} {
+                    set allowed 0.0
+                    break
+                }
+            }
+            if {$allowed == 0.0} {
+                incr tight_branches
+                break
+            }
+        }
+        dict set leads $key $allowed
+    }
+    set_propagated_clock [all_clocks]
+    puts [format "\[flow\] %d branches may lead by %.3f ns, %d hold port registers, %d have less setup slack than %.3f ns" \
+        [expr {[dict size $branches] - $port_branches - $tight_branches}] $lead $port_branches $tight_branches $needed]
+    return $leads
+}
+
+# Delay each early branch at its gate, or at its register buffer or register, towards the latest branch of both
+# clocks as the tree builder left it, less the lead that the branch may keep. Each round inserts the buffers that
+# the measured gap asks for, beside the pin, and measures again.
 set branches [clock_branches]
 puts "\[flow\] [dict size $branches] clock branches"
+set leads [branch_leads $branches]
 set inserted 0
-set target ""
+set latest ""
 for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
     set means [branch_arrivals $branches]
     set values [dict values $means]
-    if {$target eq ""} {
-        set target [tcl::mathfunc::max {*}$values]
+    if {$latest eq ""} {
+        set latest [tcl::mathfunc::max {*}$values]
     }
-    puts [format "\[flow\] round %d: branch means from %.3f to %.3f ns, target %.3f ns" $round \
-        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $target]
+    puts [format "\[flow\] round %d: branch means from %.3f to %.3f ns, latest branch %.3f ns" $round \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $latest]
     set added 0
     dict for {key mean} $means {
-        set gap [expr {$target - $mean}]
+        set gap [expr {$latest - [dict get $leads $key] - $mean}]
         if {$gap < $::env(CLOCK_BALANCE_STEP)} {
             continue
         }

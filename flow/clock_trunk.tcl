@@ -188,6 +188,9 @@ foreach clock {clk aclk} {
 puts "\[flow\] clock trunk: $trunk_depth buffers from each clock pin to each tap"
 
 # Build the trunks. A tap drives the net that the tree builder builds below, named after the clock and the tap.
+# Where a tap would drive clock gates and registers together, the registers hang on a buffer of their own (a register
+# buffer, marked by the property clock_register_buffer), so that their tree is built and balanced as one branch and
+# does not deepen the tree above the gates.
 set trunk_buffer $::env(CLOCK_TRUNK_BUFFER)
 set trunk_master [[ord::get_db] findMaster $trunk_buffer]
 set tap_nets {}
@@ -235,12 +238,44 @@ foreach clock {clk aclk} {
         }
         dict set driven $name $input
         if {[dict exists $loads $name]} {
+            set gate_pins {}
+            set register_pins {}
             foreach iterm [dict get $loads $name] {
+                if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+                    lappend gate_pins $iterm
+                } else {
+                    lappend register_pins $iterm
+                }
+            }
+            foreach iterm $gate_pins {
                 $iterm disconnect
                 $iterm connect $input
             }
             lappend tap_nets [$input getName]
-            puts "\[flow\] clock trunk: tap [$input getName] drives [llength [dict get $loads $name]] clock pins"
+            if {[llength $register_pins] > 0 && [llength $gate_pins] > 0} {
+                set group_name clock_${clock}_${name}_registers
+                set group_inst [odb::dbInst_create $block $trunk_master $group_name]
+                lassign [pin_centre $register_pins] group_x group_y
+                $group_inst setLocation $group_x $group_y
+                $group_inst setPlacementStatus PLACED
+                [$group_inst findITerm A] connect $input
+                odb::dbBoolProperty_create $group_inst clock_register_buffer 1
+                set group_net [odb::dbNet_create $block $group_name]
+                $group_net setSigType CLOCK
+                [$group_inst findITerm X] connect $group_net
+                foreach iterm $register_pins {
+                    $iterm disconnect
+                    $iterm connect $group_net
+                }
+                lappend tap_nets $group_name
+                incr trunk_buffers
+            } else {
+                foreach iterm $register_pins {
+                    $iterm disconnect
+                    $iterm connect $input
+                }
+            }
+            puts "\[flow\] clock trunk: tap [$input getName] drives [llength $gate_pins] gates and [llength $register_pins] registers"
         }
     }
     [$root findITerm A] connect $pin_net
