@@ -312,12 +312,51 @@ made the northern lane branches 1.4 ns late. Each clock therefore runs on a plac
 
 Every path from a clock pin to a tap has seven ``sg13g2_buf_16``, for ``aclk`` too, so both clocks reach their taps
 together. Each register, gate copy and SRAM clock pin joins the nearest tap in its own part of the core, and no clock
-net has its driver and its loads on opposite sides of an SRAM. The tree builder builds only below the taps and the
-gates, with the kit's fanout limit of 8, sink clusters of 8 and repeaters every 250 um, and without the SRAMs'
-internal latency, so that each SRAM's clock pin is balanced with the registers that drive it. A last pass splits any
-clock net that still drives more than eight pins. The stage then measures the mean arrival of every branch of both
-clocks (a gate with its registers, or a register on a tap) at the slow corner, and delays each early branch at its
-gate's clock pin towards the latest one. The run records give the figures.
+net has its driver and its loads on opposite sides of an SRAM. Where a tap would drive gates and registers together,
+the registers hang on a register buffer (one more ``sg13g2_buf_16``, at their centre). Their tree is then built below
+that buffer, and the tap's tree above the gates stays shallow. Without it, the north-west tap drove seven gate copies
+and the scoreboard's 57 answer registers through a tree three levels deep, and that branch set the balancing target
+for both clocks. The tree builder builds only below the taps, the register buffers and the gates, with the kit's
+fanout limit of 8, sink clusters of 8 and repeaters every 250 um, and without the SRAMs' internal latency, so that
+each SRAM's clock pin is balanced with the registers that drive it. A last pass splits any clock net that still
+drives more than eight pins.
+
+The stage then measures the mean arrival of every branch of both clocks at the slow corner. A branch is a gate with
+its registers, a register buffer with its registers, or a register on a tap. Each early branch is delayed by
+``sg13g2_buf_2`` chains at its gate's clock pin (or the register buffer's input) towards the latest branch, less the
+lead that the branch may keep. A branch within 0.15 ns of its target gets no buffer.
+
+The lead is 0.15 ns, or zero, and follows from skew, setup, hold and the port budgets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - limit
+     - what it allows
+   * - skew
+     - Release 1.0 aimed every branch at the latest one and had 0.353 ns of skew at sign-off: the 0.15 ns step and
+       the spread of the sinks inside each branch. A lead adds to that at most its own size, so 0.15 ns gives at
+       most 0.503 ns against the limit of 0.6 ns.
+   * - setup
+     - A branch that keeps its lead captures up to 0.15 ns earlier. It keeps it only where every data input of its
+       sinks (SRAM address, data and enable pins included) has 0.65 ns of setup slack at the slow corner with ideal
+       clocks, which is the slack of a tree aimed at one target. The 0.5 ns above the lead covers the global
+       route's pessimism over the tree stage (0.16 ns in release 1.0) and leaves the rest to the repairs after the
+       tree and the ECO. Its launches move earlier too, which only helps setup.
+   * - hold
+     - A path from a branch that keeps its lead into a later one loses the lead in hold, about half of it at the
+       fast corner where hold binds. The hold repair after the tree, at global route and in the ECO pads such
+       paths to the flow's hold margin (0.05 ns after the tree, 0.02 ns in the ECO), in both modes, since the flow
+       leaves ``scan_en`` free.
+   * - port budgets
+     - A branch with a port register keeps no lead. A port register ends a path from a data input or starts a
+       path to an output (the test ports are left out). The port registers then stay on the latest branch, each
+       share port keeps its twin's clock, and the row of four sees the same links. The budgets in the SDC count
+       from the mean register arrival, which falls a little as other branches keep their lead. The views give each
+       port its own latency, so the row and the budget checks follow.
+
+The stage's log gives the number of branches that keep the lead, hold port registers, or lack the setup slack.
 
 Resets
 ------
