@@ -24,6 +24,12 @@ SLOW_LIBS ?= $(CELL_LIB_DIR)/sg13g2_stdcell_$(SLOW_CORNER).lib \
              $(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_$(SLOW_CORNER).lib)
 FAST_LIBS ?= $(CELL_LIB_DIR)/sg13g2_stdcell_$(FAST_CORNER).lib \
              $(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_$(SRAM_FAST_CORNER).lib)
+# Synthesis and placement, up to the stitched database, still read the kit's copy. With the platform's Liberty
+# there, global placement drew the scoreboard's timeout compare into the west strip (placed slack -2.225 ns against
+# -0.221 ns for release 1.0's placement timed with the same Liberty), and the stitch stage's repair did not converge.
+PLACE_CELL_LIB_DIR ?= $(KIT_DIR)/sg13g2_stdcell/lib
+PLACE_SLOW_LIBS ?= $(PLACE_CELL_LIB_DIR)/sg13g2_stdcell_$(SLOW_CORNER).lib $(wordlist 2,100,$(SLOW_LIBS))
+PLACE_FAST_LIBS ?= $(PLACE_CELL_LIB_DIR)/sg13g2_stdcell_$(FAST_CORNER).lib $(wordlist 2,100,$(FAST_LIBS))
 RC_TCL ?= $(PLATFORM_DIR)/setRC.tcl
 
 # Constraints

@@ -54,6 +54,10 @@ proc stage_of {name master} {
     if {[string match clock_split_* $name]} {
         return "split"
     }
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst ne "NULL" && [odb::dbBoolProperty_find $inst clock_register_buffer] ne "NULL"} {
+        return "register buffer"
+    }
     if {[string match clock_* $name]} {
         return "trunk"
     }
@@ -117,7 +121,7 @@ proc clock_path {sink} {
 }
 
 # Print one path with its stages, then the delay of each stage
-set stage_names {"port buffer" "trunk root" trunk gate "gate copy" balancing "leaf tree" split other wire}
+set stage_names {"port buffer" "trunk root" trunk "register buffer" gate "gate copy" balancing "leaf tree" split other wire}
 proc report_path {label sink} {
     set sink_arrival [late_arrival $sink]
     puts ""
