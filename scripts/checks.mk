@@ -5,7 +5,7 @@ CHECK_NETLIST ?= $(FLOW_BUILD)/final.v
 CHECK_SPEF ?=
 CHECKS_BUILD ?= build/checks
 
-.PHONY: checks clock-tree utilization idle-power checks-bad-inputs
+.PHONY: checks clock-tree utilization idle-power checks-bad-inputs unit-power unit-power-bad-inputs
 
 checks: clock-tree utilization idle-power
 
@@ -42,3 +42,28 @@ checks-bad-inputs:
 	    echo "the idle power check passed a dump that annotates almost nothing"; exit 1; fi
 	@grep '^IDLE POWER FAIL' $(CHECKS_BUILD)/bad_idle_power.log
 	@echo "every check rejected its bad input"
+
+# Workload and idle power by clock network stage and by unit, on the dump that the idle power check simulated
+CHECK_DUMP ?= build/tests/power/$(basename $(notdir $(CHECK_NETLIST)))/workload.vcd
+
+unit-power: $(CHECK_DB)
+	@mkdir -p $(CHECKS_BUILD)
+	set -o pipefail; scripts/unit_power $(CHECK_DB) $(CHECK_DUMP) $(CHECK_DUMP:.vcd=.log) $(CHECK_SPEF) | \
+	    tee $(CHECKS_BUILD)/unit_power.log
+
+# Run the breakdown on an empty dump and on the routed database, which has no SPEF beside it, and fail if either
+# passes. The databases are taken as they lie, without rebuilding the flow.
+unit-power-bad-inputs:
+	@mkdir -p $(CHECKS_BUILD)
+	@: > $(CHECKS_BUILD)/empty_workload.vcd
+	@echo "unit power breakdown on an empty dump"
+	@if scripts/unit_power $(CHECK_DB) $(CHECKS_BUILD)/empty_workload.vcd $(CHECK_DUMP:.vcd=.log) \
+	    > $(CHECKS_BUILD)/bad_unit_power_dump.log 2>&1; then \
+	    echo "the unit power breakdown passed an empty dump"; exit 1; fi
+	@grep -E '^(FAIL|UNIT POWER FAIL)' $(CHECKS_BUILD)/bad_unit_power_dump.log
+	@echo "unit power breakdown on $(dir $(CHECK_DB))route.odb without a SPEF"
+	@if scripts/unit_power $(dir $(CHECK_DB))route.odb $(CHECK_DUMP) $(CHECK_DUMP:.vcd=.log) \
+	    > $(CHECKS_BUILD)/bad_unit_power_spef.log 2>&1; then \
+	    echo "the unit power breakdown passed a routed database without its SPEF"; exit 1; fi
+	@grep -E '^(FAIL|UNIT POWER FAIL)|needs its SPEF' $(CHECKS_BUILD)/bad_unit_power_spef.log
+	@echo "the unit power breakdown rejected both bad inputs"

@@ -1,4 +1,6 @@
-# Clock network power by stage
+# Clock network power by stage and by unit
+
+package require json
 
 # Read the cells, with the Liberty that every stage and sign-off read, and the SRAMs at the typical corner
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -43,6 +45,27 @@ set_propagated_clock [all_clocks]
 if {$::env(POWER_VCD) ne ""} {
     read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
     puts "activity: $::env(POWER_VCD)"
+    utl::redirectStringBegin
+    report_activity_annotation
+    set annotation [utl::redirectStringEnd]
+    set annotated 0
+    set unannotated 0
+    foreach line [split $annotation "\n"] {
+        if {[regexp {^\s*(\S+)\s+(\d+)\s*$} $line -> source count]} {
+            if {$source eq "unannotated"} {
+                incr unannotated $count
+            } else {
+                incr annotated $count
+            }
+        } elseif {[string trim $line] ne ""} {
+            error "unparsed line of the annotation report: $line"
+        }
+    }
+    if {$annotated + $unannotated == 0} {
+        error "the annotation report counts no pins"
+    }
+    puts [format "ACTIVITY annotated %d of %d pins, annotated_pct %.2f" $annotated \
+        [expr {$annotated + $unannotated}] [expr {100.0 * $annotated / ($annotated + $unannotated)}]]
 } else {
     set_power_activity -input -activity 0
     puts "activity: data inputs still, clocks running"
@@ -58,8 +81,8 @@ foreach clock [all_clocks] {
     }
 }
 
-# Return 1 when no clock gate lies between a clock pin and the clock port
-proc free_running {iterm} {
+# Return what drives a clock pin through buffers alone: a clock gate, a register buffer or the clock port
+proc clock_source {iterm} {
     set net [$iterm getNet]
     while {$net ne "NULL"} {
         set driver ""
@@ -69,15 +92,18 @@ proc free_running {iterm} {
             }
         }
         if {$driver eq ""} {
-            return 1
+            return port
         }
         set inst [$driver getInst]
+        if {[odb::dbBoolProperty_find $inst clock_register_buffer] ne "NULL"} {
+            return "register buffer"
+        }
         if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            return 0
+            return gate
         }
         set net [[$inst findITerm A] getNet]
     }
-    return 1
+    return port
 }
 
 # Return the kind of pin that a balancing chain delays
@@ -103,37 +129,150 @@ proc balanced_pin {inst} {
     }
 }
 
-# Sort every instance into a group and add up its power
-set group_names {
-    "trunk buffers" "tree buffers above the gates" "balancing buffers before gates"
-    "balancing buffers before registers" "clock gates" "tree buffers below the gates" "free-running registers"
-    "gated registers" "other cells" "SRAM macros"
+# Units by hierarchy prefix. The SRAM macros and the clock network cells have rows of their own.
+set unit_patterns {
+    {^u_ingest\.} ingest
+    {^u_sorter\.} sorter
+    {^u_seed_buffer\.} "seed buffer"
+    {^u_table_front\.} "table front end"
+    {^u_table_bridge\.} "table bridge"
+    {^g_layer\[\d+\]\.u_lane\.} "road lanes"
+    {^g_layer\[\d+\]\.u_geometry\.} "geometry lookups"
+    {^g_layer\[\d+\]\.u_union\.} "mask unions"
+    {^u_collector\.} "request collector"
+    {^u_scoreboard\.} scoreboard
+    {^u_axi\.} "AXI4-Lite slave"
+    {^u_counters\.} counters
+    {^u_reset_(clk|aclk)\.} "reset synchronizers"
+    {^clk_in_reset_reg$} "reset synchronizers"
 }
-set power [dict create]
-set counts [dict create]
-foreach name $group_names {
-    dict set power $name 0.0
-    dict set counts $name 0
+
+proc unit_of {name} {
+    set name [string map {\\ {}} $name]
+    foreach {pattern unit} $::unit_patterns {
+        if {[regexp $pattern $name]} {
+            return $unit
+        }
+    }
+    return ""
+}
+
+# Return 1 for a top-level buffer, inverter or delay cell that placement, repair or the ports added
+set repeater_masters [dict create]
+foreach lib_cell [get_lib_cells */*] {
+    if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+        dict set repeater_masters [get_name $lib_cell] 1
+    }
+}
+
+proc top_repeater {inst} {
+    return [expr {[dict exists $::repeater_masters [[$inst getMaster] getName]]
+        && [string first . [$inst getName]] < 0}]
+}
+
+# Give a top-level repeater the unit of the cell that drives its chain, since repair buffers a unit's nets
+# outside its hierarchy. A chain from an input port counts as a port buffer.
+set traced [dict create]
+proc repeater_unit {inst} {
+    set chain {}
+    set unit ""
+    while {$unit eq ""} {
+        set name [$inst getName]
+        if {[dict exists $::traced $name]} {
+            set unit [dict get $::traced $name]
+            break
+        }
+        lappend chain $name
+        set input ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                set input $iterm
+            }
+        }
+        set net [expr {$input eq "" ? "NULL" : [$input getNet]}]
+        if {$net eq "NULL"} {
+            set unit "other top-level cells"
+            break
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            set unit "other top-level cells"
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "INPUT"} {
+                    set unit "port input buffers"
+                }
+            }
+            break
+        }
+        set unit [unit_of [$driver getName]]
+        if {$unit eq ""} {
+            if {![top_repeater $driver] || [llength $chain] > 100} {
+                set unit "other top-level cells"
+                break
+            }
+            set inst $driver
+        }
+    }
+    foreach name $chain {
+        dict set ::traced $name $unit
+    }
+    return $unit
+}
+
+# Sort every instance into a stage group and a unit, and add up its power
+set stage_names {
+    "trunk buffers" "register buffers" "tree buffers above the gates" "tree buffers below the register buffers"
+    "balancing buffers before gates" "balancing buffers before registers" "clock gates"
+    "tree buffers below the gates" "tree dummy loads" "free-running registers" "gated registers" "other cells"
+    "SRAM macros"
+}
+set clock_network_stages {
+    "trunk buffers" "register buffers" "tree buffers above the gates" "tree buffers below the register buffers"
+    "balancing buffers before gates" "balancing buffers before registers" "clock gates"
+    "tree buffers below the gates" "tree dummy loads"
+}
+set unit_names {
+    ingest sorter "seed buffer" "table front end" "table bridge" "road lanes" "geometry lookups" "mask unions"
+    "request collector" scoreboard "AXI4-Lite slave" counters "reset synchronizers" "port input buffers"
+    "other top-level cells" "clock network" "SRAM macros"
+}
+foreach kind {stage unit} {
+    foreach name [set ${kind}_names] {
+        dict set power $kind $name 0.0
+        dict set counts $kind $name 0
+    }
 }
 set scene [sta::cmd_scene]
+set cell_total 0.0
 foreach cell [get_cells *] {
     set inst [sta::sta_to_db_inst $cell]
     set name [$inst getName]
     set master [[$inst getMaster] getName]
+    set output [$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]]
+    set input [$inst findITerm A]
     if {[[$inst getMaster] isBlock]} {
-        set group "SRAM macros"
+        set stage "SRAM macros"
+    } elseif {[odb::dbBoolProperty_find $inst clock_register_buffer] ne "NULL"} {
+        set stage "register buffers"
     } elseif {$master eq "sg13g2_slgcp_1"} {
-        set group "clock gates"
+        set stage "clock gates"
     } elseif {[string match clock_balance_* $name]} {
-        set group "balancing buffers before [balanced_pin $inst]s"
+        set stage "balancing buffers before [balanced_pin $inst]s"
     } elseif {[string match clock_split_* $name] || [string match clkbuf_* $name]} {
-        if {[free_running [$inst findITerm A]]} {
-            set group "tree buffers above the gates"
-        } else {
-            set group "tree buffers below the gates"
-        }
+        set stage [dict get {
+            port "tree buffers above the gates" "register buffer" "tree buffers below the register buffers"
+            gate "tree buffers below the gates"
+        } [clock_source [$inst findITerm A]]]
     } elseif {[string match clock_* $name] && [string match sg13g2_buf_* $master]} {
-        set group "trunk buffers"
+        set stage "trunk buffers"
+    } elseif {[dict exists $repeater_masters $master] && $input ne "NULL" && [$input getNet] ne "NULL"
+            && [[$input getNet] getSigType] eq "CLOCK" && ($output eq "NULL" || [$output getNet] eq "NULL")} {
+        set stage "tree dummy loads"
     } else {
         set clock_pin ""
         foreach iterm [$inst getITerms] {
@@ -142,32 +281,74 @@ foreach cell [get_cells *] {
             }
         }
         if {$clock_pin eq ""} {
-            set group "other cells"
-        } elseif {[free_running $clock_pin]} {
-            set group "free-running registers"
+            set stage "other cells"
+        } elseif {[clock_source $clock_pin] ne "gate"} {
+            set stage "free-running registers"
         } else {
-            set group "gated registers"
+            set stage "gated registers"
         }
     }
+
+    if {$stage in $clock_network_stages} {
+        set unit "clock network"
+    } elseif {$stage eq "SRAM macros"} {
+        set unit "SRAM macros"
+    } else {
+        set unit [unit_of $name]
+        if {$unit eq "" && [top_repeater $inst]} {
+            set unit [repeater_unit $inst]
+        } elseif {$unit eq "" && [string first . $name] < 0} {
+            set unit "other top-level cells"
+        } elseif {$unit eq ""} {
+            error "$name lies in no known unit"
+        }
+    }
+
     set total [lindex [sta::instance_power $cell $scene] 3]
-    dict set power $group [expr {[dict get $power $group] + $total}]
-    dict incr counts $group
+    set cell_total [expr {$cell_total + $total}]
+    foreach {kind group} [list stage $stage unit $unit] {
+        dict set power $kind $group [expr {[dict get $power $kind $group] + $total}]
+        dict set counts $kind $group [expr {[dict get $counts $kind $group] + 1}]
+    }
 }
 
-# Report each group, the free-running clock network and the standard cells
-set free_running 0.0
-set standard_cells 0.0
-foreach name $group_names {
-    set milliwatts [expr {1000 * [dict get $power $name]}]
-    puts [format "POWER %-36s %6d cells %9.4f mW" $name [dict get $counts $name] $milliwatts]
-    if {$name in {"trunk buffers" "tree buffers above the gates" "balancing buffers before gates"
-        "balancing buffers before registers"}} {
-        set free_running [expr {$free_running + $milliwatts}]
+# Report each stage and each unit
+foreach {kind label} {stage STAGE unit UNIT} {
+    set sum 0.0
+    foreach name [set ${kind}_names] {
+        set milliwatts [expr {1000 * [dict get $power $kind $name]}]
+        puts [format "%s %-40s %6d cells %9.4f mW" $label $name [dict get $counts $kind $name] $milliwatts]
+        set sum [expr {$sum + $milliwatts}]
     }
-    if {$name ne "SRAM macros"} {
-        set standard_cells [expr {$standard_cells + $milliwatts}]
+    dict set sums $kind $sum
+}
+
+# Report the free-running clock network and the standard cells, as the clock power trials compare them
+set free_running 0.0
+foreach name {"trunk buffers" "register buffers" "tree buffers above the gates" "tree buffers below the register buffers"
+        "balancing buffers before gates" "balancing buffers before registers"} {
+    set free_running [expr {$free_running + 1000 * [dict get $power stage $name]}]
+}
+set sram [expr {1000 * [dict get $power stage "SRAM macros"]}]
+puts [format "free_running_clock_buffers_mw %.4f" $free_running]
+puts [format "standard_cells_mw %.4f" [expr {1000 * $cell_total - $sram}]]
+puts [format "sram_macros_mw %.4f" $sram]
+
+# Check both splits against the sum of the instances, and that sum against the power report's total. The report
+# adds in single precision, which over 230,000 instances drifts by about 2 uW in 160 mW, so it is held to 0.01%.
+utl::redirectStringBegin
+report_power -format json -digits 9
+set report [utl::redirectStringEnd]
+set design_total [expr {1000 * [dict get [json::json2dict $report] Total total]}]
+set instances [expr {1000 * $cell_total}]
+puts [format "TOTAL instances %.4f mW, report_power %.4f mW, stages %.4f mW, units %.4f mW" $instances \
+    $design_total [dict get $sums stage] [dict get $sums unit]]
+foreach kind {stage unit} {
+    if {abs([dict get $sums $kind] - $instances) > 0.0005} {
+        error [format "the %ss add up to %.4f mW, not the instances' %.4f mW" $kind [dict get $sums $kind] $instances]
     }
 }
-puts [format "free_running_clock_buffers_mw %.4f" $free_running]
-puts [format "standard_cells_mw %.4f" $standard_cells]
+if {abs($instances - $design_total) > 1e-4 * $design_total} {
+    error [format "the instances add up to %.4f mW, not the power report's %.4f mW" $instances $design_total]
+}
 puts "CLOCK POWER DONE"
