@@ -324,6 +324,51 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 estimate_parasitics -placement
 
+# Size the tree and split buffers down, leaves first, each to the smallest that keeps its output edge within
+# CLOCK_TREE_MAX_SLEW at the slow corner. The tree builder gives every one of them sg13g2_buf_16, and in release 1.0
+# those trees took 63.5 of the 158.6 mW of workload power. Balancing follows, so it measures the sized tree.
+set tree_loads [dict create]
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]] || [string match clock_split_* [$inst getName]]} {
+        dict set tree_loads [$inst getName] {}
+    }
+}
+dict for {name loads} $tree_loads {
+    foreach iterm [[[[$block findInst $name] findITerm X] getNet] getITerms] {
+        set load [[$iterm getInst] getName]
+        if {[$iterm isInputSignal] && [dict exists $tree_loads $load]} {
+            dict lappend tree_loads $name $load
+        }
+    }
+}
+proc tree_height {name} {
+    if {![dict exists $::tree_heights $name]} {
+        set height 0
+        foreach load [dict get $::tree_loads $name] {
+            set height [expr {max($height, [tree_height $load] + 1)}]
+        }
+        dict set ::tree_heights $name $height
+    }
+    return [dict get $::tree_heights $name]
+}
+set tree_heights [dict create]
+set tree_order [lsort -integer -index 1 [lmap name [dict keys $tree_loads] {list $name [tree_height $name]}]]
+set sized [dict create]
+foreach entry $tree_order {
+    set inst [$block findInst [lindex $entry 0]]
+    set original [[$inst getMaster] getName]
+    set output [sta::find_pin "[lindex $entry 0]/X"]
+    foreach size $::env(CTS_BUFFERS) {
+        $inst swapMaster [[ord::get_db] findMaster $size]
+        if {$size eq $original || [get_property $output slew_max] <= $::env(CLOCK_TREE_MAX_SLEW)} {
+            break
+        }
+    }
+    dict incr sized $size
+}
+puts "\[flow\] [llength $tree_order] tree buffers sized to an edge of $::env(CLOCK_TREE_MAX_SLEW) ns: $sized"
+estimate_parasitics -placement
+
 # Balance the branches of both clocks
 source flow/clock_balance.tcl
 

@@ -93,6 +93,9 @@ CLOCK_TRUNK_SPACING ?= 700
 CLOCK_CHANNEL_MIN_HEIGHT ?= 50
 CTS_ROOT_BUFFER ?= sg13g2_buf_16
 CTS_BUFFERS ?= sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# Tree buffers are sized down to this edge at the slow corner (ns). The clock slew limit is 0.15 ns at typical, and
+# release 1.0's slowest clock pin had 0.064 ns at slow.
+CLOCK_TREE_MAX_SLEW ?= 0.10
 CTS_CLUSTER_SIZE ?= 8
 CTS_CLUSTER_DIAMETER ?= 60
 CTS_BUFFER_DISTANCE ?= 250
