@@ -324,9 +324,11 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 estimate_parasitics -placement
 
-# Size the tree and split buffers down, leaves first, each to the smallest that keeps its output edge within
-# CLOCK_TREE_MAX_SLEW at the slow corner. The tree builder gives every one of them sg13g2_buf_16, and in release 1.0
-# those trees took 63.5 of the 158.6 mW of workload power. Balancing follows, so it measures the sized tree.
+# Size the leaf buffers of the trees down, each to the smallest that keeps its output edge within
+# CLOCK_TREE_MAX_SLEW at the slow corner. The tree builder gives every buffer sg13g2_buf_16, and in release 1.0 those
+# trees took 63.5 of the 158.6 mW of workload power, four fifths of their buffers being leaves. The upper levels keep
+# their size: they drive the long wires, and sized down too they moved the latest branch from 2.254 to 2.548 ns.
+# Balancing follows, so it measures the sized tree.
 set tree_loads [dict create]
 foreach inst [$block getInsts] {
     if {[string match clkbuf_* [$inst getName]] || [string match clock_split_* [$inst getName]]} {
@@ -355,6 +357,9 @@ set tree_heights [dict create]
 set tree_order [lsort -integer -index 1 [lmap name [dict keys $tree_loads] {list $name [tree_height $name]}]]
 set sized [dict create]
 foreach entry $tree_order {
+    if {[lindex $entry 1] > 0} {
+        continue
+    }
     set inst [$block findInst [lindex $entry 0]]
     set original [[$inst getMaster] getName]
     set output [sta::find_pin "[lindex $entry 0]/X"]
@@ -366,7 +371,7 @@ foreach entry $tree_order {
     }
     dict incr sized $size
 }
-puts "\[flow\] [llength $tree_order] tree buffers sized to an edge of $::env(CLOCK_TREE_MAX_SLEW) ns: $sized"
+puts "\[flow\] [dict size $tree_loads] tree buffers, leaves sized to an edge of $::env(CLOCK_TREE_MAX_SLEW) ns: $sized"
 estimate_parasitics -placement
 
 # Balance the branches of both clocks
