@@ -106,11 +106,9 @@ if {[llength $delay_buffers] > 0} {
 }
 estimate_parasitics -placement
 
-# The instances that start a path to an output port or end a path from an input port. The test ports are left out:
+# The instances that end a path from an input port or start a path to an output port. The test ports are left out:
 # the flow leaves scan_en free, so that it would reach every scan flop, and shift mode is timed on its own.
 proc port_registers {} {
-    set names [dict create]
-    set pins {}
     set test_ports [get_ports {test_mode scan_en scan_in[*] scan_out[*]}]
     set inputs {}
     foreach port [all_inputs -no_clocks] {
@@ -124,71 +122,89 @@ proc port_registers {} {
             lappend outputs $port
         }
     }
-    foreach path_end [find_timing_paths -from $inputs -group_path_count 1000000 \
-                          -endpoint_path_count 1 -unique_paths_to_endpoint] {
-        lappend pins [[$path_end path] pin]
-    }
-    # A path lists its pins from its end back to its start
-    foreach path_end [find_timing_paths -to $outputs -group_path_count 1000000 \
-                          -endpoint_path_count 1 -unique_paths_to_endpoint] {
-        lappend pins [lindex [[$path_end path] pins] end]
-    }
-    foreach pin $pins {
-        set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm ne "NULL" && $iterm ne ""} {
-            dict set names [[$iterm getInst] getName] 1
+    set names [dict create]
+    foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+                      [get_fanin -to $outputs -startpoints_only -only_cells]] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst ne "NULL" && $inst ne ""} {
+            dict set names [$inst getName] 1
         }
     }
+    puts "\[flow\] [dict size $names] port registers and gates"
     return $names
 }
 
 # The lead that each branch may keep on the latest branch, in ns, as the specification's clocking section derives
-# it: the full CLOCK_BALANCE_LEAD where every data input of the branch's sinks has that much setup slack and
-# CLOCK_BALANCE_SETUP_RESERVE more, and none where a sink is a port register, since the port budgets and the share
-# ports' twins assume the latest branch there. The slack is taken with ideal clocks, which is what a tree balanced to
-# one target gives: the unbalanced tree would flatter a path whose launching branch is still early.
+# it. A branch gets CLOCK_BALANCE_LEAD where every data input of its sinks has that much setup slack with ideal clocks
+# and CLOCK_BALANCE_SETUP_RESERVE more, and where its gate's enable has the same with propagated clocks, since ideal
+# clocks hide the gate's lead over its registers. A branch with a port register or a gate that a port drives keeps
+# no lead, since the port budgets and the share ports' twins assume the latest branch there.
+proc data_slack_short {inst needed} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            continue
+        }
+        set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq "NULL"} {
+            continue
+        }
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $needed} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc branch_leads {branches} {
+    set block [ord::get_db_block]
     set lead $::env(CLOCK_BALANCE_LEAD)
     set needed [expr {$lead + $::env(CLOCK_BALANCE_SETUP_RESERVE)}]
     set ports [port_registers]
-    unset_propagated_clock [all_clocks]
     set leads [dict create]
-    set port_branches 0
-    set tight_branches 0
+    set held [dict create port 0 enable 0 data 0]
+
+    # Gates and register buffers first, with the tree's own clocks
     dict for {key sinks} $branches {
-        set allowed $lead
+        set head [[$block findITerm $key] getInst]
+        dict set leads $key $lead
+        if {[[$head getMaster] getName] ne "sg13g2_slgcp_1"} {
+            continue
+        }
+        if {[dict exists $ports [$head getName]]} {
+            dict set leads $key 0.0
+            dict incr held port
+        } elseif {[data_slack_short $head $needed]} {
+            dict set leads $key 0.0
+            dict incr held enable
+        }
+    }
+
+    # Then the sinks, with ideal clocks
+    unset_propagated_clock [all_clocks]
+    dict for {key sinks} $branches {
+        if {[dict get $leads $key] == 0.0} {
+            continue
+        }
         foreach name $sinks {
-            set inst [[[ord::get_db_block] findITerm $name] getInst]
-            set inst_name [$inst getName]
-            if {[dict exists $ports $inst_name]} {
-                set allowed 0.0
-                incr port_branches
+            set inst [[$block findITerm $name] getInst]
+            if {[dict exists $ports [$inst getName]]} {
+                dict set leads $key 0.0
+                dict incr held port
                 break
             }
-            foreach iterm [$inst getITerms] {
-                if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-                    continue
-                }
-                set pin [sta::find_pin $inst_name/[[$iterm getMTerm] getName]]
-                if {$pin eq "NULL"} {
-                    continue
-                }
-                set slack [get_property $pin slack_max]
-                if {$slack ne "" && $slack < $needed} {
-                    set allowed 0.0
-                    break
-                }
-            }
-            if {$allowed == 0.0} {
-                incr tight_branches
+            if {[data_slack_short $inst $needed]} {
+                dict set leads $key 0.0
+                dict incr held data
                 break
             }
         }
-        dict set leads $key $allowed
     }
     set_propagated_clock [all_clocks]
-    puts [format "\[flow\] %d branches may lead by %.3f ns, %d hold port registers, %d have less setup slack than %.3f ns" \
-        [expr {[dict size $branches] - $port_branches - $tight_branches}] $lead $port_branches $tight_branches $needed]
+    puts [format "\[flow\] %d branches may lead by %.3f ns; no lead for %d with a port register or gate, %d with a\
+        gate enable and %d with a data input under %.3f ns of setup slack" \
+        [expr {[dict size $branches] - [dict get $held port] - [dict get $held enable] - [dict get $held data]}] \
+        $lead [dict get $held port] [dict get $held enable] [dict get $held data] $needed]
     return $leads
 }
 

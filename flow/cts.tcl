@@ -319,9 +319,9 @@ while {[llength $pending] > 0} {
 }
 puts "\[flow\] $split_buffers buffers split clock nets with more than $fanout_limit pins"
 
-# Time the built tree with propagated clocks
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC)
+# Time the built tree with propagated clocks. The SDC is read again only after balancing, since its port budgets
+# take as reference the register nearest the mean clock arrival when it is read.
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Size the leaf buffers of the trees down, each to the smallest that keeps its output edge within
@@ -376,6 +376,9 @@ estimate_parasitics -placement
 
 # Balance the branches of both clocks
 source flow/clock_balance.tcl
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+estimate_parasitics -placement
 
 # Mean rising-edge arrival of a clock at its registers and SRAMs, at the slow corner
 proc mean_sink_arrival {clock} {

@@ -8,8 +8,6 @@ set ::env(FAST_LIBS) $::env(ECO_FAST_LIBS)
 set start [clock seconds]
 read_stage route
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC)
 set_routing_rules
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
 
@@ -401,6 +399,13 @@ set previous {}
 for {set round 0} {1} {incr round} {
     set round_start [clock seconds]
     time_extracted $database [file join $build eco${round}.spef]
+
+    # Read the SDC once the first extraction is in, since its port budgets take as reference the register nearest
+    # the mean clock arrival when it is read
+    if {$round == 0} {
+        set ::clock_tree_built 1
+        read_constraints $::env(SDC_FUNC)
+    }
     set setup_wns [sta::worst_slack -max]
     set setup_tns [sta::total_negative_slack -max]
     set hold_wns [sta::worst_slack -min]

@@ -3,8 +3,6 @@ source flow/common.tcl
 
 read_stage cts
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC)
 set_routing_rules
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
@@ -66,8 +64,11 @@ global_route -congestion_report_file [file join $build grt_congestion.rpt] -verb
 repair_antennas -iterations 5 -ratio_margin 30
 check_antennas
 
-# Repair what the routed wires changed
+# Repair what the routed wires changed. The SDC is read once the wires are estimated, since its port budgets take as
+# reference the register nearest the mean clock arrival when it is read.
 estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 repair_timing -setup -skip_pin_swap -repair_tns 100
 remove_rebuffer_chains

@@ -155,11 +155,11 @@ CLOCK_BALANCE_STEP ?= 0.15
 # Balancing aims each branch at the latest branch less the lead that it may keep (specification, Clocks). The skew
 # limit is 0.6 ns; release 1.0 signed off at 0.353 ns with every branch aimed at the latest one, which is the
 # branch step above and the spread inside the branches. A lead of 0.15 ns keeps 0.097 ns of that limit. A branch
-# keeps the lead only where each data input of its sinks had the lead and 0.5 ns more of setup slack when the tree
-# was built: global routing read 0.16 ns worse than the tree stage in release 1.0, and the repair after the tree
-# and the ECO need the rest.
+# keeps the lead only where each data input of its sinks has the lead and 0.85 ns more of setup slack with ideal
+# clocks when the tree is built: propagated clocks took up to 0.32 ns of that from a balanced tree, global routing
+# read 0.16 ns worse than the tree stage in release 1.0, and the repair after the tree and the ECO need the rest.
 CLOCK_BALANCE_LEAD ?= 0.15
-CLOCK_BALANCE_SETUP_RESERVE ?= 0.5
+CLOCK_BALANCE_SETUP_RESERVE ?= 0.85
 # Repair buffers long wires only past this length. A buffer that repair puts on a net's straight line across an SRAM
 # lands at the SRAM's edge, and global routing then cannot take the net around the SRAM.
 MAX_WIRE_LENGTH ?= 1500
