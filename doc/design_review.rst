@@ -345,3 +345,59 @@ the covering run is the clean build r6 with its records in ``runs/``, except whe
        value is defined until the power-up reset has passed both synchronizer stages, and mutant 19 is compared
        from there, with the back units checked through that window
      - ``make formal-mutants``, ``make formal-bad`` (record x3)
+
+Review of the release 1.1 clock plan
+------------------------------------
+
+Release 1.1 changed the clock plan: a register buffer at each mixed trunk tap, the leaf buffers of the trees sized
+down, and balancing aimed at the latest branch less a lead of 0.15 ns (specification, Clocks). A review that had no
+part in the change took the requirements and the changed clocking section first, then the flow scripts. It ran the
+tree stage of that plan on release 1.0's stitched database, once as planned and once with no lead, and worked
+four cases through it: hold at the fast corner, the share ports against their twins, the SRAM clock pins, and scan
+shift. It found the faults below, and no fault in the other cases. Hold paths from a leading branch are seen and
+padded by the repair after the tree in both modes, since the flow leaves ``scan_en`` free (464 hold endpoints, 729
+hold buffers, against 407 and 678 without the lead). Every SRAM address, data and enable pin is among the data
+inputs that the lead rule reads, and an earlier SRAM clock only adds to its input hold. The scan flush runs with
+no delays and so does not see the lead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - the port register search took the last pin of each path to an output as its start, which with propagated
+       clocks is the clock port, so no register that drives an output was found; 21 output registers
+       (``req_tag``, ``s_axi_rdata``) kept the lead, and each share output register stayed on the latest branch
+       only because a share input register shared its gate copy
+     - serious
+     - port registers and gates are the fan-out of the data inputs and the fan-in of the outputs (709 on release
+       1.0's stitched database, against 527)
+     - tree stage of run r11 (its log gives the count); r11 ``make row-timing`` and ``make pair-check``
+   * - K2
+     - a gate branch that keeps its lead also moves its own enable check 0.15 ns earlier, and the rule read only the
+       data inputs of the registers; six ingest gate copies fed from ``she_in_valid`` ended the tree stage at
+       -0.054 ns, against +0.029 ns or better without the lead
+     - serious
+     - a gate branch keeps no lead where a port drives its gate, or where its enable lacks the lead and the
+       reserve of setup slack with propagated clocks
+     - tree stage of run r11; r11 ``slack``
+   * - K3
+     - the rule took ideal-clock slack as that of a tree aimed at one target, but propagated clocks took a median
+       0.176 ns and up to 0.318 ns from it on a balanced tree, and up to 0.424 ns in leading branches, so little of
+       the 0.5 ns reserve was left for repair
+     - minor
+     - the reserve is 0.85 ns, and the derivation counts the 0.32 ns
+     - tree stage and ECO rounds of run r11
+   * - K4
+     - the tree, global-route and ECO stages read the SDC before the tree was balanced or the wires estimated, so
+       the register that the port budgets take as reference sat up to 109 ps from the mean at slow when their
+       repair ran; hold repair at fast saw input paths 58 ps better than sign-off
+     - minor
+     - the tree stage reads the SDC after balancing, global route after estimating its wires, and the ECO after
+       its first extraction
+     - run r11's stages and ``slack``
