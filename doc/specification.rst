@@ -340,21 +340,25 @@ The lead is 0.15 ns, or zero, and follows from skew, setup, hold and the port bu
        most 0.503 ns against the limit of 0.6 ns.
    * - setup
      - A branch that keeps its lead captures up to 0.15 ns earlier. It keeps it only where every data input of its
-       sinks (SRAM address, data and enable pins included) has 0.65 ns of setup slack at the slow corner with ideal
-       clocks, which is the slack of a tree aimed at one target. The 0.5 ns above the lead covers the global
-       route's pessimism over the tree stage (0.16 ns in release 1.0) and leaves the rest to the repairs after the
-       tree and the ECO. Its launches move earlier too, which only helps setup.
+       sinks (SRAM address, data and enable pins included) has 1.0 ns of setup slack at the slow corner with ideal
+       clocks. Of the 0.85 ns above the lead, propagated clocks take up to 0.32 ns (the derate past the common
+       point and the spread inside a branch), global routing read 0.16 ns worse than the tree stage in release 1.0,
+       and the rest is left to the repairs after the tree and the ECO. A gate branch also moves its gate's enable
+       check, so it keeps the lead only where that enable has 1.0 ns of setup slack with propagated clocks, which
+       show the gate's lead over its registers. Its launches move earlier too, which only helps setup.
    * - hold
      - A path from a branch that keeps its lead into a later one loses the lead in hold, about half of it at the
        fast corner where hold binds. The hold repair after the tree, at global route and in the ECO pads such
        paths to the flow's hold margin (0.05 ns after the tree, 0.02 ns in the ECO), in both modes, since the flow
        leaves ``scan_en`` free.
    * - port budgets
-     - A branch with a port register keeps no lead. A port register ends a path from a data input or starts a
-       path to an output (the test ports are left out). The port registers then stay on the latest branch, each
-       share port keeps its twin's clock, and the row of four sees the same links. The budgets in the SDC count
-       from the mean register arrival, which falls a little as other branches keep their lead. The views give each
-       port its own latency, so the row and the budget checks follow.
+     - A branch with a port register, or whose gate a port drives, keeps no lead. A port register is in the fan-out
+       of a data input or the fan-in of an output (the test ports are left out). The port registers then stay on
+       the latest branch, each share port keeps its twin's clock, and the row of four sees the same links. The
+       budgets in the SDC count from the register nearest the mean register arrival when the SDC is read, so each
+       stage reads it once its tree is balanced and its wires are estimated or extracted. The mean falls a little
+       as other branches keep their lead, and the views give each port its own latency, so the row and the budget
+       checks follow.
 
 The stage's log gives the number of branches that keep the lead, hold port registers, or lack the setup slack.
 
