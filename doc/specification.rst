@@ -319,7 +319,10 @@ and the scoreboard's 57 answer registers through a tree three levels deep, and t
 for both clocks. The tree builder builds only below the taps, the register buffers and the gates, with the kit's
 fanout limit of 8, sink clusters of 8 and repeaters every 250 um, and without the SRAMs' internal latency, so that
 each SRAM's clock pin is balanced with the registers that drive it. A last pass splits any clock net that still
-drives more than eight pins.
+drives more than eight pins. The tree builder gives every buffer ``sg13g2_buf_16``. Each leaf buffer, which drives
+only registers and SRAM clock pins, is then sized down to the smallest of ``sg13g2_buf_4``, ``_8`` and ``_16`` that
+keeps its edge within 0.10 ns at the slow corner. The upper levels keep their size, since they drive the long wires
+and smaller buffers there would add to the insertion delay.
 
 The stage then measures the mean arrival of every branch of both clocks at the slow corner. A branch is a gate with
 its registers, a register buffer with its registers, or a register on a tap. Each early branch is delayed by
