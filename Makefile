@@ -4,7 +4,8 @@ SHELL := /bin/bash
 CONFIG := signoff/salina_rb.toml
 JOBS ?= 8
 
-.PHONY: all test ci bench mutants early fourstate fourstate-bad fourstate-netlists scan-flush row floorplan-check signoff clean
+.PHONY: all test ci bench mutants early fourstate fourstate-bad fourstate-netlists scan-flush scan-flush-bad row \
+    floorplan-check floorplan-check-bad bad-inputs signoff clean
 
 OWN_CHECKS := floorplan-check clock-tree utilization idle-power scan-flush fourstate-netlists pair-check view-budgets \
     row-timing seam-check
@@ -60,6 +61,29 @@ fourstate-netlists: $(FLOW_BUILD)/final.odb
 scan-flush: $(FLOW_BUILD)/final.odb
 	tests/scan/run.sh $(FLOW_BUILD)/final.v
 
+# Show the scan flush failing on chain 3 of the final netlist with two neighbours' scan inputs swapped, with one
+# scan input tied low, and with one scan enable tied low. The swap only shortens the chain, so the flow's chain
+# report is given to the trace.
+SCAN_BAD := build/scan_bad
+scan-flush-bad:
+	@mkdir -p $(SCAN_BAD)
+	@for mode in swap tie enable; do \
+	    tests/cases/scan_break.py $(FLOW_BUILD)/final.v $(SCAN_BAD)/$$mode.v --mode $$mode --chain 3 || exit 1; \
+	    echo "scan flush on $(SCAN_BAD)/$$mode.v, log in $(SCAN_BAD)/$$mode.log"; \
+	    if SCAN_REPORT=$(FLOW_BUILD)/scan_chains.txt BUILD_DIR=$(SCAN_BAD)/$$mode tests/scan/run.sh $(SCAN_BAD)/$$mode.v \
+	        > $(SCAN_BAD)/$$mode.log 2>&1; then \
+	        echo "FAIL: the scan flush passed chain 3 with its $$mode fault"; exit 1; fi; \
+	    grep -h '^SCAN FLUSH FAIL' $(SCAN_BAD)/$$mode.log; \
+	done
+	@grep -h 'trace: ERROR chain 3: [0-9]* flops in the netlist' $(SCAN_BAD)/swap.log || \
+	    { echo "FAIL: the scan flush failed the swap without a length error on chain 3"; exit 1; }
+	@grep -h 'trace: ERROR chain 3: broken after' $(SCAN_BAD)/tie.log || \
+	    { echo "FAIL: the scan flush failed the tied scan input without a break in chain 3"; exit 1; }
+	@grep -h '^CHAIN 3 FAIL' $(SCAN_BAD)/enable.log || \
+	    { echo "FAIL: the scan flush failed the tied scan enable without a flush failure of chain 3"; exit 1; }
+	@rm -f $(SCAN_BAD)/swap.v $(SCAN_BAD)/tie.v $(SCAN_BAD)/enable.v
+	@echo "the scan flush rejected all three broken chains"
+
 # Simulate four abutted instances
 row:
 	tests/row/run.sh
@@ -67,6 +91,65 @@ row:
 # Hold the placed design to the floorplan and scan targets
 floorplan-check: $(PLACED_DB)
 	scripts/check_floorplan $(PLACED_DB)
+
+# Show the floorplan check failing on the placed database with one geometry SRAM turned by 90 degrees. The check
+# reads the floorplan figures and the scan configuration beside the database, so they are copied with it.
+FLOORPLAN_BAD := build/floorplan_bad
+floorplan-check-bad:
+	@mkdir -p $(FLOORPLAN_BAD)
+	cp $(FLOW_BUILD)/floorplan.json $(FLOW_BUILD)/scan_config.txt $(FLOORPLAN_BAD)/
+	set -o pipefail; env CASE_DB=$(PLACED_DB) CASE_OUT=$(FLOORPLAN_BAD)/placed.odb \
+	    openroad -no_init -no_splash -exit -threads 1 tests/cases/floorplan_turned_sram.tcl | grep '^case:'
+	@if scripts/check_floorplan $(FLOORPLAN_BAD)/placed.odb > $(FLOORPLAN_BAD)/check.log 2>&1; then \
+	    echo "FAIL: the floorplan check passed a geometry SRAM turned by 90 degrees"; exit 1; fi
+	@grep -E '^FAIL .* orientation R90 is not turned by 90 degrees' $(FLOORPLAN_BAD)/check.log || \
+	    { echo "FAIL: the floorplan check failed without naming the turned SRAM"; exit 1; }
+	@grep -E '^[0-9]+ checks, [0-9]+ passed, [0-9]+ failed' $(FLOORPLAN_BAD)/check.log
+	@rm -f $(FLOORPLAN_BAD)/placed.odb
+	@echo "the floorplan check rejected the turned SRAM"
+
+# Files that each bad input reads from the flow and the views
+BAD_INPUTS := fourstate-bad formal-bad checks-bad-inputs floorplan-check-bad liberty-check-bad scan-flush-bad \
+    pair-check-bad view-budgets-bad row-timing-bad seam-check-bad
+BAD_NEEDS_fourstate-bad = $(FLOW_BUILD)/synth.v
+BAD_NEEDS_checks-bad-inputs = $(FLOW_BUILD)/stitch.odb
+BAD_NEEDS_floorplan-check-bad = $(PLACED_DB) $(FLOW_BUILD)/floorplan.json $(FLOW_BUILD)/scan_config.txt
+BAD_NEEDS_scan-flush-bad = $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_chains.txt
+BAD_NEEDS_pair-check-bad = $(VIEWS_BUILD)/salina_rb.v $(foreach corner,slow fast,$(VIEWS_BUILD)/salina_rb_$(corner).lib \
+    $(VIEWS_BUILD)/salina_rb_$(corner).func.sdc $(VIEWS_BUILD)/salina_rb_$(corner).spef \
+    $(foreach part,model.lib plain.tsv outputs.tsv conditions,$(VIEWS_WORK)/salina_rb_$(corner).$(part)))
+BAD_NEEDS_view-budgets-bad = $(FINAL_ODB) $(VIEWS_WORK)/parasitics.txt $(VIEWS_BUILD)/salina_rb_slow.func.sdc \
+    $(VIEWS_BUILD)/salina_rb_slow.spef
+BAD_NEEDS_row-timing-bad = $(VIEWS_BUILD)/salina_rb.v $(VIEWS_BUILD)/salina_rb.lef $(VIEWS_BUILD)/salina_rb_slow.lib \
+    $(VIEWS_BUILD)/salina_rb_slow_early.lib $(VIEWS_BUILD)/salina_rb_slow.func.sdc
+BAD_NEEDS_seam-check-bad = $(SEAM_GDS) $(SEAM_PIN_ORDER) $(SEAM_LEF)
+
+# The flow's results and the views are read as they lie, never rebuilt, so that a routed build of another commit
+# can be named in FLOW_BUILD and VIEWS_BUILD.
+BAD_KEEP = $(addprefix -o ,$(FLOW_BUILD)/synth.v $(PLACED_DB) $(FINAL_ODB) $(VIEWS_WORK)/database.txt $(VIEW_FILES))
+
+# Run one bad input unless a file that it reads is missing, and note a failure.
+# Arguments: target.
+define run_bad_input
+	missing=""; \
+	for file in $(BAD_NEEDS_$(1)); do [ -e $$file ] || missing="$$missing $$file"; done; \
+	if [ -n "$$missing" ]; then \
+	    echo "[bad-inputs] $(1): cannot run, missing$$missing"; \
+	    failed="$$failed $(1)"; \
+	else \
+	    echo "[bad-inputs] $(1): running"; \
+	    $(MAKE) --no-print-directory $(BAD_KEEP) $(1) || failed="$$failed $(1)"; \
+	fi; \
+
+endef
+
+# Run every own check on the inputs that it must reject, each even when another fails, and fail if any check
+# passed a bad input or could not run
+bad-inputs:
+	@+failed=""; \
+	$(foreach target,$(BAD_INPUTS),$(call run_bad_input,$(target))) \
+	if [ -n "$$failed" ]; then echo "[bad-inputs] failed:$$failed"; exit 1; fi; \
+	echo "[bad-inputs] every own check rejected its bad inputs"
 
 # Build every result from the RTL to the hand-off views, run the whole sign-off and record its figures, and run the
 # project's own checks on the same database while sign-off runs. Every check runs even when another one fails, and

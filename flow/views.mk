@@ -45,7 +45,7 @@ HANDOFF_FILES := $(VIEWS_BUILD)/salina_rb.lef $(VIEWS_BUILD)/salina_rb.v $(VIEWS
     $(foreach corner,$(VIEW_CORNERS),$(VIEWS_BUILD)/salina_rb_$(corner).lib $(VIEWS_BUILD)/salina_rb_$(corner)_early.lib) \
     $(VIEWS_GDS)
 
-.PHONY: views views-lef views-netlist views-spef views-sdc views-pin-order views-liberty pair-check \
+.PHONY: views views-lef views-netlist views-spef views-sdc views-pin-order views-liberty liberty-check-bad pair-check \
     pair-check-bad view-budgets view-budgets-bad views-clean FORCE
 
 # List the views last. The SPEFs are left out only where the database has no routing to extract.
@@ -139,6 +139,18 @@ $(VIEWS_BUILD)/salina_rb_%.lib: $(VIEWS_WORK)/salina_rb_%.model.lib flow/merge_l
 	@mv $(VIEWS_BUILD)/salina_rb_$*_early.lib.new $(VIEWS_BUILD)/salina_rb_$*_early.lib
 	@mv $@.new $@
 	@grep -h '^\[check\]' $(VIEWS_WORK)/check_$*.log $(VIEWS_WORK)/check_$*_early.log
+
+# Show the Liberty read check failing on a view with a misspelt timing type
+LIBERTY_BAD := build/liberty_bad
+liberty-check-bad:
+	@mkdir -p $(LIBERTY_BAD)
+	@if env CHECK_LIBERTY=tests/cases/liberty_unknown_timing_type.lib sta -no_init -no_splash -exit flow/check_liberty.tcl \
+	    > $(LIBERTY_BAD)/check.log 2>&1; then \
+	    echo "FAIL: the Liberty check passed a view with an unknown timing type"; exit 1; fi
+	@grep -F 'unknown timing_type setup_risin' $(LIBERTY_BAD)/check.log || \
+	    { echo "FAIL: the Liberty check failed without naming the unknown timing type"; exit 1; }
+	@grep -F '[check] FAIL' $(LIBERTY_BAD)/check.log
+	@echo "the Liberty check rejected the unknown timing type"
 
 # Keep each corner's parts for the merge and for the pair check's failure case
 .SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/salina_rb_$(corner).model.lib)
