@@ -104,10 +104,25 @@ The test command, which CI runs:
 
     make test
 
-It runs `signoff run signoff/salina_rb.toml --only lock,design,bench,mutants,coverage`, the flow through stitched
-placement, `signoff run --early` on the placed database, the four-state run with its two bad inputs, the formal
-runs on their ten bad inputs, the row simulation, and the floorplan and scan check. A local run of `.ci/run`
-with an empty `HOME` at commit `a74acf2` passed in 1,809 s (about 30 minutes).
+It runs `signoff run signoff/salina_rb.toml --only lock,design,bench,mutants,coverage`, the flow through
+placement, `signoff run --early` on the placed database, the four-state run with its two bad inputs, the row
+simulation, and the floorplan and scan check on the placed database. The scan chains are stitched in the next
+stage, which CI leaves out, so the early run finds their scan pins undriven and leaves them untimed. `.ci/run` calls
+`make -j2 test JOBS=7`, so that the bench and the simulations run while the flow places the design, and seven
+`signoff` jobs beside the flow's eight threads fit a machine of 15 cores. A local run of `.ci/run` with an empty
+`HOME` at commit `COMMIT` passed in N s.
+
+The bad inputs of the own checks run outside CI, because most need a routed database and the formal and scan
+cases take minutes:
+
+    make bad-inputs
+
+It runs each own check on the inputs that it must reject, every one even when another fails, and fails if a check
+passes a bad input or cannot run. It reads the flow's results and the views as they lie and rebuilds neither, so
+run it after `make signoff`, or name a routed build in `FLOW_BUILD` and `VIEWS_BUILD`. The four-state, formal,
+clock tree, utilization, idle power, floorplan and Liberty cases need only the synthesized netlist and the placed
+and stitched databases. The scan flush, pair check, views budget, row timing and seam cases need the final
+netlist, the GDS and the views.
 
 Other targets:
 
@@ -120,7 +135,7 @@ Other targets:
 | `make clock-tree utilization idle-power` | insertion and skew, utilization, idle against workload power |
 | `make scan-flush fourstate-netlists pair-check` | scan flush, four-state on both netlists, pair check |
 | `make view-budgets row-timing` | port budgets of the views SDC against sign-off's, four abutted instances timed from the views |
-| `make checks-bad-inputs pair-check-bad fourstate-bad formal-bad view-budgets-bad row-timing-bad seam-check-bad` | each own check on an input that it must reject |
+| `make bad-inputs` | each own check on the inputs that it must reject, by the targets `fourstate-bad formal-bad checks-bad-inputs floorplan-check-bad liberty-check-bad scan-flush-bad pair-check-bad view-budgets-bad row-timing-bad seam-check-bad`, each of which also runs alone |
 | `make formal-mutants` | formal port equivalence of the surviving mutants 19 and 20 against the design, from a free power-up state (about 2.6 hours) |
 | `make seam-check` | the kit's DRC decks on the seam of two abutted instances, and the shapes that touch across it |
 
