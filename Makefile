@@ -62,8 +62,8 @@ scan-flush: $(FLOW_BUILD)/final.odb
 	tests/scan/run.sh $(FLOW_BUILD)/final.v
 
 # Show the scan flush failing on chain 3 of the final netlist with two neighbours' scan inputs swapped, with one
-# scan input tied low, and with one scan enable tied low. The swap only shortens the chain, so the flow's chain
-# report is given to the trace.
+# scan input tied low, and with one scan enable tied low. The swap leaves a chain one flop short that still shifts
+# the pattern, so only the trace finds it, against the flow's chain report.
 SCAN_BAD := build/scan_bad
 scan-flush-bad:
 	@mkdir -p $(SCAN_BAD)
