@@ -39,16 +39,21 @@ early: $(PLACED_DB)
 fourstate:
 	tests/fourstate/run.sh $(NETLIST)
 
-# Show that the four-state run fails on an unreset design and on stimulus that lands on a clock edge
+# Show that the four-state run fails on an unreset design and on stimulus that lands on a clock edge, each for
+# its own reason and not for a failed compile or a time-out
 fourstate-bad: $(FLOW_BUILD)/synth.v
 	@mkdir -p build/fourstate_bad
 	tests/cases/fourstate_unreset.py $(FLOW_BUILD)/synth.v build/fourstate_bad/unreset.v
 	@if tests/fourstate/run.sh build/fourstate_bad/unreset.v > build/fourstate_bad/unreset.log 2>&1; then \
 	    echo "FAIL: the four-state run passed an unreset netlist"; exit 1; fi
+	@grep -m 1 '^MISMATCH .*: req_valid = [01]*x' build/fourstate_bad/unreset.log || \
+	    { echo "FAIL: the four-state run failed the unreset netlist without an unknown req_valid"; exit 1; }
 	@grep -h '^FAIL' build/fourstate_bad/unreset.log | tail -n 1
 	tests/cases/fourstate_edge_stimulus.py tests/fourstate/salina_rb_x_tb.sv build/fourstate_bad/edge_tb.sv
 	@if TESTBENCH=build/fourstate_bad/edge_tb.sv tests/fourstate/run.sh > build/fourstate_bad/edge.log 2>&1; then \
 	    echo "FAIL: the four-state run passed stimulus at a clock edge"; exit 1; fi
+	@grep -m 1 '^MISMATCH .*an input changed at a rising clock edge' build/fourstate_bad/edge.log || \
+	    { echo "FAIL: the four-state run failed the edge stimulus without finding the input change"; exit 1; }
 	@grep -h '^FAIL' build/fourstate_bad/edge.log | tail -n 1
 	@echo "the four-state run rejected both bad inputs"
 
