@@ -21,7 +21,15 @@ include tests/seam/seam.mk
 
 # Run the checks of a landing. The bench and the simulations need no placed database, so a second make job
 # (make -j2) runs them beside the flow.
-test ci: bench early fourstate fourstate-bad row floorplan-check
+test ci: early floorplan-check bench fourstate fourstate-bad row
+
+# Chain the checks beside the flow in a test run. Make commits to the next ready job that it finds and waits for a
+# free slot, so a second ready check would take the slot of the next flow stage.
+ifneq ($(filter test ci,$(MAKECMDGOALS)),)
+fourstate: | bench
+fourstate-bad: | fourstate
+row: | fourstate-bad
+endif
 
 # Check the lock, the design description, the testbench, its coverage and the mutants it catches
 bench:
