@@ -165,7 +165,8 @@ bad-inputs:
 	echo "[bad-inputs] every own check rejected its bad inputs"
 
 # Build every result from the RTL to the hand-off views, run the whole sign-off and record its figures, and run the
-# project's own checks on the same database while sign-off runs. Every check runs even when another one fails, and
+# project's own checks on the same database while sign-off runs. The floorplan check judges the stitched database
+# here, which CI stops short of. Every check runs even when another one fails, and
 # the target fails if any did.
 signoff: gds views
 	@mkdir -p build
@@ -173,7 +174,7 @@ signoff: gds views
 	signoff run $(CONFIG) -j $(JOBS) -D flow_build=$(FLOW_BUILD) --record > build/signoff_run.log 2>&1 & \
 	signoff_pid=$$!; \
 	for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	    $(MAKE) --no-print-directory PLACED_DB=$(FLOW_BUILD)/stitch.odb $$check || failed="$$failed $$check"; \
 	done; \
 	wait $$signoff_pid || failed="$$failed signoff"; \
 	tail -n 40 build/signoff_run.log; \
