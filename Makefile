@@ -166,8 +166,7 @@ bad-inputs:
 
 # Build every result from the RTL to the hand-off views, run the whole sign-off and record its figures, and run the
 # project's own checks on the same database while sign-off runs. The floorplan check judges the stitched database
-# here, which CI stops short of. Every check runs even when another one fails, and
-# the target fails if any did.
+# here, which CI stops short of. Every check runs even when another one fails, and the target fails if any did.
 signoff: gds views
 	@mkdir -p build
 	@failed=""; \
