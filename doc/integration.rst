@@ -6,10 +6,9 @@ hard macro in IHP SG13G2 that runs at 140 MHz, and the chip places four instance
 where each instance exchanges share words with its neighbours over its west and east edges. You integrate it from
 the hand-off views alone: the layout abstract, the Liberty models and the constraints below.
 
-Measured figures on this page come from release run r8, a ``make signoff`` of commit ``67cefe0`` in which sign-off
-passed, and from the hand-off views of that database as rebuilt at the release commit ``b66e124`` with sign-off's
-standard-cell Liberty. Run r10, one ``make signoff`` from an empty build at commit ``a920c9d``, rebuilt the block and
-its views byte for byte (the GDS equal under KLayout's layout comparison) and gave the same figures.
+Measured figures on this page come from run r11, the clean ``make signoff`` of release 1.1 (commit ``5e964e2``),
+and from its hand-off views, unless a line names release 1.0's runs r8 or r10. Release 1.1 changed the clock tree
+only, so the outline, pins, supply straps and scan chains are those of release 1.0.
 
 Hand-off views
 --------------
@@ -210,29 +209,31 @@ midway between its early and late arrival with 5% derates, and leaves the SRAM c
      - ``clk`` range in Liberty (ns)
      - ``aclk`` range in Liberty (ns)
    * - slow
-     - 2.294
-     - 2.291
-     - 2.121 to 2.509
-     - 2.125 to 2.322
+     - 2.111
+     - 2.101
+     - 1.833 to 2.167
+     - 1.953 to 2.133
    * - typ
-     - 1.469
-     - 1.456
-     - 1.357 to 1.607
-     - 1.357 to 1.470
+     - 1.348
+     - 1.336
+     - 1.175 to 1.382
+     - 1.240 to 1.352
    * - fast
-     - 1.005
-     - 0.996
-     - 0.929 to 1.106
-     - 0.939 to 1.002
+     - 0.919
+     - 0.915
+     - 0.804 to 0.947
+     - 0.859 to 0.923
 
-The means are sign-off's figures of run r8. The ranges are the ``min_clock_tree_path`` and ``max_clock_tree_path``
-arcs (rising edge, without derates) of r8's views. Inside the block, the latest clock pin at the slow corner is at
-2.626 ns against a limit of 2.7 ns, and the skew over both clocks and the SRAM clock pins is 0.353 ns against
-0.6 ns (run r8).
+The means are those of run r11's views SDC, taken as sign-off takes the port budgets' reference. They are 0.18 ns
+(slow) to 0.09 ns (fast) earlier than in release 1.0, so rebalance your tree to them. The ranges are the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (rising edge, without derates) of r11's views. Inside the
+block, the latest clock pin at the slow corner is at 2.280 ns against a limit of 2.7 ns, and the skew over both
+clocks and the SRAM clock pins is 0.347 ns against 0.6 ns (``scripts/clock_tree`` on r11). Release 1.0 read
+2.626 ns and 0.353 ns.
 
 The four instances must see the same clock phase, because each share link is timed from one instance's registers
 to its neighbour's. Any skew between the ``clk`` pins of neighbours comes directly off the share-link slack of the
-row run below. The smallest such slack in the pair check of run r8 was 0.286 ns of hold at the fast corner.
+row run below. The smallest such slack in the pair check of run r11 was 0.220 ns of hold at the fast corner.
 
 Resets
 ------
@@ -275,8 +276,8 @@ of the block's constraints counts from the clock edge as it arrives at the block
 the edge at the clock pin. Each corner has its own hand-off SDC, which states that reference as a plain
 ``-reference_pin`` to the register clock pin whose arrival lies nearest the mean at that corner. It is the register
 that sign-off chooses, and ``make view-budgets`` shows that every port has the same slack under the hand-off SDC as
-under sign-off's constraints. For example, at the slow corner of run r8 a cluster
-input may change at its pin until 2.294 + 3.2 = 5.494 ns after the clock edge at ``clk``, and an output is valid
+under sign-off's constraints. For example, at the slow corner of run r11 a cluster
+input may change at its pin until 2.111 + 3.2 = 5.311 ns after the clock edge at ``clk``, and an output is valid
 at its pin at least 3.2 ns before the next edge reaches the registers on average. The minimum delays are 0, so an
 input may change as early as that average arrival and an output holds until it.
 
@@ -333,7 +334,7 @@ input may change as early as that average arrival and an output holds until it.
      - 6.0
      - 25 fF
 
-Each input was timed as driven by ``sg13g2_buf_4``. In run r8 sign-off met these budgets with 0.2 ns of setup
+Each input was timed as driven by ``sg13g2_buf_4``. In runs r8 and r11 sign-off met these budgets with 0.2 ns of setup
 and 50 ps of hold uncertainty and 5% derates. Place a repeater near each north and south pin so that your loads
 stay within the table. At chip level you time the block from its Liberty models, and a path across the boundary
 only needs positive slack there. The budgets matter where you time the block alone from its netlist and SPEF with
@@ -375,7 +376,7 @@ the derates are already split between them:
      - no derate (set no ``-cell_check`` derate on these instances)
 
 The ``_early`` model holds the earliest clock-to-output arrival of each arc. With sign-off's Liberty the two
-models of run r8 differ by at most 1 ps, and their setup and hold constraints are the same.
+models of run r11 differ by at most 1 ps, and their setup and hold constraints are the same.
 
 The capacitance of each output pin is the block's own net, and its delay tables run over the whole load of the
 driver, so your load adds to it. The setup and hold constraints are single values. Each share input was measured
@@ -389,26 +390,26 @@ these models and once flat from both netlists and their SPEF, and fails where th
    :header-rows: 1
    :widths: 16 21 21 21 21
 
-   * - corner (run r8)
+   * - corner (run r11)
      - worst setup slack (ns)
      - worst hold slack (ns)
      - setup difference (ps)
      - hold difference (ps)
    * - slow
-     - 1.263
-     - 0.838
-     - 25
-     - 25
+     - 1.339
+     - 0.643
+     - 19
+     - 19
    * - typ
-     - 3.505
-     - 0.489
-     - 20
-     - 22
-   * - fast
-     - 4.749
-     - 0.286
-     - 17
+     - 3.559
+     - 0.367
+     - 14
      - 18
+   * - fast
+     - 4.775
+     - 0.220
+     - 12
+     - 14
 
 The slacks are from the models, with both instances clocked from one port.
 
@@ -434,22 +435,23 @@ setup arc deleted from a model, ``make row-timing-bad`` shows it failing and nam
      - south ports, setup / hold (ns)
      - north ports, setup / hold (ns)
    * - slow
-     - +1.263 / +0.838
-     - +0.073 / +0.320
-     - +0.834 / +0.437
+     - +1.339 / +0.643
+     - +0.355 / +0.172
+     - +0.838 / +0.472
    * - typ
-     - +3.505 / +0.490
-     - +1.431 / +0.176
-     - +1.804 / +0.250
+     - +3.559 / +0.367
+     - +1.661 / +0.075
+     - +1.802 / +0.261
    * - fast
-     - +4.749 / +0.286
-     - +2.218 / +0.080
-     - +2.344 / +0.143
+     - +4.775 / +0.221
+     - +2.384 / +0.029
+     - +2.345 / +0.152
 
-The figures are the worst slack over the three links and over the four instances' ports, from the views of run r8.
+The figures are the worst slack over the three links and over the four instances' ports, from the views of run r11.
 The three links give the same figures, and each lies within 1 ps of the pair check's figure from the models. The
-worst south port, ``ret_ready`` at the slow corner, reads +0.073 ns here and +0.119 ns in sign-off's flat timing of
-the block, since the row counts its budget from the models' midpoint clock arrival.
+row counts each budget from the models' midpoint clock arrival, not from sign-off's reference register, so a port
+can read a little differently here than in sign-off's flat timing. The least margin is the hold of the south port
+``clu_tag[1]`` at the fast corner (+0.029 ns, against +0.080 ns at ``s_axi_awaddr[12]`` in release 1.0).
 
 Test mode and scan
 ------------------
@@ -465,7 +467,7 @@ Eight chains run from ``scan_in[i]`` to ``scan_out[i]``:
    :widths: 20 20 60
 
    * - chains
-     - flops each (run r8)
+     - flops each (runs r8 and r11)
      - clock domains
    * - 0
      - 1,390

@@ -1,11 +1,56 @@
-Salina-RB release 1.0
-=====================
+Salina-RB releases
+==================
 
-Release 1.0 of Salina-RB is commit ``b66e124`` (tag ``v1.0``), a flat hard macro at 140 MHz in IHP SG13G2 with
-four silicon layers (``NUM_LAYERS`` = 4), two table SRAMs and four geometry SRAMs. Run r10 built the release in one
-``make signoff`` from a fresh clone of commit ``a920c9d`` with an empty ``build/``. That commit differs from the tag
-only in documents and run records. The run repeated the earlier release run r8 exactly: the netlists, DEF, LEF and
-Liberty views are byte-identical, and the two GDS files are equal under KLayout's layout comparison.
+Salina-RB is a flat hard macro at 140 MHz in IHP SG13G2 with four silicon layers (``NUM_LAYERS`` = 4), two table
+SRAMs and four geometry SRAMs. A release is named by the commit that its clean run built. Later commits on the same
+line change only documents, run records and test targets outside the flow.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``5e964e2``. Run r11 built it in one ``make signoff`` from a fresh clone with an empty
+``build/``. It keeps release 1.0's RTL, outline, pins, testbench and reference model, and takes back clock power
+and insertion margin:
+
+- each trunk tap that drove gates and registers together now drives the registers through a buffer of their own,
+  so the scoreboard's free-running answer registers no longer set the balancing target;
+- the leaf buffers of the clock trees are sized down from ``sg13g2_buf_16`` to the smallest that keeps a 0.10 ns
+  edge at the slow corner;
+- balancing aims each branch at the latest branch less a lead of 0.15 ns, where the branch's setup slack and the
+  port budgets allow it (specification, Clocks);
+- the stages from the clock tree onwards time with the same standard-cell Liberty as sign-off (the platform's
+  0.1.3), and each stage reads the SDC once its tree is balanced and its wires are known.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - run
+     - verdict
+   * - ``make signoff`` at ``5e964e2``, from synthesis to the views, the whole sign-off with ``--record`` and the
+       own checks (r11)
+     - @@R11VERDICT@@
+   * - ``signoff run signoff/salina_rb.toml --release`` on r11's database
+     - @@R11RELEASE@@
+
+``signoff/pending`` is empty. The run record is *Release run r11* in ``runs/``.
+
+.. list-table:: Release 1.0 (run r10) against release 1.1 (run r11)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - 1.0
+     - 1.1
+@@R11TABLE@@
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``b66e124``. Run r10 built it in one ``make signoff`` from a fresh clone of commit
+``a920c9d`` with an empty ``build/``. That commit differs from ``b66e124`` only in documents and run records. The
+run repeated the earlier release run r8 exactly: the netlists, DEF, LEF and Liberty views are byte-identical, and
+the two GDS files are equal under KLayout's layout comparison.
 
 .. list-table::
    :header-rows: 1
@@ -21,11 +66,10 @@ Liberty views are byte-identical, and the two GDS files are equal under KLayout'
    * - ``make seam-check`` on r10's GDS, from commit ``3592637``
      - SEAM CHECK PASSED: no DRC marker at the seam of two abutted instances, and only the 112 share pins touch
 
-``signoff/pending`` is empty. The run record is *Clean run r10* in ``runs/`` (r8 is in *Clean build r7 and
-release run r8*), and the README gives every target with its measured figure.
+The run record is *Clean run r10* in ``runs/`` (r8 is in *Clean build r7 and release run r8*).
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make views`` builds the views from the final database alone and lists each with its SHA-256, the commit and the
 database in ``build/views/manifest.tsv``. *Salina-RB integration notes* explains how to use them.
@@ -54,8 +98,8 @@ database in ``build/views/manifest.tsv``. *Salina-RB integration notes* explains
    * - ``manifest.tsv``
      - the list above with sizes, SHA-256, commit and database
 
-Checks on the views
--------------------
+Checks on the views of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -71,8 +115,8 @@ Checks on the views
    * - port budgets of the views SDC against sign-off's (``make view-budgets``)
      - 0.000 ps difference at all 638 timed ports, both modes, three corners (limit 1 ps)
 
-Known limits
-------------
+Known limits of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The release run's DRC ran the kit's main deck (590 rules); the kit's extra rules are left out of a release run
   of over 10,000 cells, and the run of ``make signoff`` covers them. Neither checked metal density.
