@@ -333,9 +333,9 @@ the covering run is the clean build r6 with its records in ``runs/``, except whe
        free-running answer registers joined a trunk tap with the scoreboard's gate copies and raised the balancing
        target by 0.19 ns
      - minor
-     - none in the flow yet; a buffer of their own for the free-running registers at each mixed tap gave 2.355 ns
-       and 0.234 ns of skew in a routed trial
-     - record c2
+     - a buffer of their own for the registers at each mixed tap (release 1.1), with the leaf buffers sized and
+       balancing aimed at the latest branch less its lead
+     - record c2; run r11 (2.280 ns, 0.347 ns of skew, 280 balancing buffers)
    * - C13
      - the formal mutant runs started every register at zero, so a power-up value was never covered; from a free
        power-up state mutant 19 differs in the first ``clk`` cycle, before the asserted reset has passed the

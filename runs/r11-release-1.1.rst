@@ -38,7 +38,49 @@ What changed
 Flow
 ----
 
-@@FLOW@@
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - stage
+     - time (s)
+     - result
+   * - synth to stitch
+     - 1,142
+     - 57,785 cells after synthesis, as in r10; the same Liberty and inputs as r10 up to the stitched database
+   * - cts
+     - 496
+     - 8 register buffers, 2,287 leaf buffers sized, 73 of 241 branches keep the lead, 280 balancing buffers;
+       setup -0.004 ns, hold +0.051 ns after the stage's repair (r10: -0.089, +0.050)
+   * - grt
+     - 716
+     - no overflow; -0.395 ns after repair (r10: -0.248)
+   * - route
+     - 3,443
+     - 0 router violations, 0 antenna violations
+   * - eco
+     - 2,212
+     - rounds -1.046, -0.104, +0.050 ns; checks clean after round 2
+   * - fill, final, gds
+     - 132
+     -
+   * - views
+     - about 780
+     - LEF, Liberty at three corners with their minimum-delay views, SPEF, SDC per mode and corner, manifest
+
+The ECO rounds, as the stage logged them::
+
+   [flow] round 0 timed: setup WNS -1.046 ns, TNS -28.922 ns, 140 endpoints below 0.020 ns; hold WNS -0.003 ns, 1 endpoints below 0.020 ns; 1 nets over a slew or capacitance limit
+   [flow] round 1 timed: setup WNS -0.104 ns, TNS -0.104 ns, 3 endpoints below 0.020 ns; hold WNS 0.021 ns, 0 endpoints below 0.020 ns; 0 nets over a slew or capacitance limit
+   [flow] round 2 timed: setup WNS 0.050 ns, TNS 0.000 ns, 0 endpoints below 0.020 ns; hold WNS 0.021 ns, 0 endpoints below 0.020 ns; 0 nets over a slew or capacitance limit
+   [flow] round 2: checks clean
+
+Round 0 failed on the scoreboard gate's enables: a ``sg13g2_nor4_2`` in the sorter-to-scoreboard enable path drove
+a 0.230 pF net with a 2.98 ns edge (-1.045 ns at ``u_scoreboard.u_gate.u_cell/GATE``). The round's driver step
+sized up or buffered ten drivers with edges over 0.5 ns, which took the path to -0.104 ns, and round 2 closed.
+The global-route stage's worst path was another scoreboard path, ``request_count[2]`` to
+``inc_answers_unmatched[1]``, whose capture branch kept the lead and was clocked 0.285 ns ahead of its launch.
+
 
 Sign-off
 --------
@@ -48,7 +90,48 @@ Sign-off
 Own checks on the same database
 -------------------------------
 
-@@OWN@@
+Each own check ran in the same invocation, on r11's final database and views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 12 63
+
+   * - check
+     - result
+     - figures (r10 in brackets)
+   * - floorplan and scan
+     - PASS
+     - 74 checks
+   * - clock tree
+     - PASS
+     - insertion 2.280 ns (2.626), skew 0.347 ns (0.353); limits 2.7 and 0.6 ns
+   * - utilization
+     - PASS
+     - 51.22% (53.54%)
+   * - idle power
+     - PASS
+     - 6.93% of the workload's, 7.50 of 108.28 mW of standard cells (8.83%)
+   * - scan flush
+     - PASS
+     - 8 chains, 11,122 scan flops
+   * - four-state
+     - PASS
+     - synthesis and final netlists, 7,173 edges each
+   * - pair check
+     - PASS
+     - setup / hold difference 19 / 19 ps slow, 14 / 18 ps typical, 12 / 14 ps fast (25 / 25, 20 / 22, 17 / 18)
+   * - views budgets
+     - PASS
+     - 0.000 ps at all 638 timed ports, both modes, three corners
+   * - row timing
+     - PASS
+     - links +1.339 / +0.643 ns slow, +4.775 / +0.221 ns fast (+1.263 / +0.838, +4.749 / +0.286); south ports
+       +0.355 ns setup (``clu_valid``, slow), +0.029 ns hold (``clu_tag[1]``, fast) (+0.073 at ``ret_ready``,
+       +0.080 at ``s_axi_awaddr[12]``)
+   * - seam
+     - PASS
+     - no marker of the main or extra deck in the seam zone; 112 touching pairs, each a share pin and its twin
+
 
 Clock tree
 ----------
@@ -307,7 +390,7 @@ The saving is in the clock network: 38.1 of the 38.6 mW of workload. The leaf si
 the gates), and the balancing 5.5 mW (balancing buffers, 6.473 to 0.986 mW). The register buffers and the trees
 below them take 1.1 mW, about what the shallower trees above the gates give back. The units' own cells moved by at most 0.22 mW, where the ECO sized
 differently. Idle power fell from 12.96 to 7.51 mW, and its share of the standard-cell workload from 8.83% to
-@@IDLEPCT@@.
+6.93%.
 
 Sign-off's workload figure, from its own simulation and analysis, is @@POWERMW@@ mW against 159.04 mW for r10
 and the goal of at most 156.0 mW.
@@ -359,7 +442,7 @@ placement up to the stitched database therefore keep the kit's copy (0.1.4).
      -
      - the stage's own figure
    * - r11 global route, platform's
-     - @@GRT@@
+     - -0.395 ns
      -
      - the stage's own figure, with the new tree
 

@@ -153,6 +153,24 @@ record.
      - 0
      - 0 router violations
      - 53.5% utilization
+   * - dev11
+     - release 1.1 trial with every stage on the platform's Liberty, stopped in the stitch stage
+     - -2.225 (place)
+     - -78.3
+     - not read
+     - not read
+     - none
+     - placement only
+   * - r11
+     - release 1.1: one ``make signoff`` in a fresh clone of ``5e964e2`` with an empty ``build/``: register buffers,
+       sized leaf buffers, balancing lead; every stage, the views, the whole sign-off with ``--record`` and the own
+       checks, then ``--release`` sign-off
+     - @@R11SETUP@@
+     - 0
+     - @@R11HOLD@@
+     - 0
+     - 0 router violations
+     - 51.2% utilization
 
 Records: ``p1-p3-placement.rst``, ``p4-placement.rst``, ``p5-placement.rst``, ``p6-placement.rst``, for the
 clock tree ``c1-clock-tree.rst``, and for the routed runs and the sign-off ``r1-r2-signoff.rst`` and
@@ -160,7 +178,8 @@ clock tree ``c1-clock-tree.rst``, and for the routed runs and the sign-off ``r1-
 for the scoreboard's answer registers ``x2-scoreboard-answers.rst``, and for the surviving mutants
 ``x3-mutants.rst``, for the clean build ``r6-signoff.rst``, and for the clean build r7 with the release run r8
 ``r7-r8-signoff.rst``, for the clean run r10 ``r10-signoff.rst``, for the rise of the insertion delay and idle
-power ``c2-insertion-idle-power.rst``, and for the abutment seam ``s1-seam.rst``. The figures of each
+power ``c2-insertion-idle-power.rst``, for the abutment seam ``s1-seam.rst``, for the power by clock network stage and unit ``p11-power-breakdown.rst``,
+and for release 1.1 ``r11-release-1.1.rst``. The figures of each
 ``signoff run --record`` are in ``signoff.csv``. p1 is the flow's first run on the RTL of commit
 ``023a84b``; p2 and p3 were run from the flow's scripts in scratch folders; p4 is ``make report`` at commit
 ``0d48e10``.

@@ -7,93 +7,93 @@ module mask per silicon layer, plus a retire word once the layer readouts have a
 macro in IHP SG13G2 at 140 MHz, and the chip abuts four instances in an east-west row.
 
 This build serves four layers (`NUM_LAYERS` = 4, the accepted size nearest the planned cell count) with two table
-SRAMs and four geometry SRAMs. **Release 1.0 passed sign-off.** Run r10 built it in one `make signoff` from a fresh
-clone of commit `a920c9d` with an empty `build/`: every stage from synthesis to the hand-off views, SIGNOFF PASS
-(28 checks, with the kit's extra DRC rules) and every own check passed in that invocation, and
-`signoff run signoff/salina_rb.toml --release` on the same database gave SIGNOFF PASS (29 checks, nothing open).
-Commit `a920c9d` differs from the release tag `v1.0` (`b66e124`) only in documents and run records, and r10 repeats
-the release run r8 exactly (the same netlist, DEF, views and GDS). The release note is `doc/release.rst`, and the
-chip team's guide is `doc/integration.rst`.
+SRAMs and four geometry SRAMs. **Release 1.1 (commit `5e964e2`) passed sign-off.** Run r11 built it in one
+`make signoff` from a fresh clone of that commit with an empty `build/`: every stage from synthesis to the hand-off
+views, {R11VERDICT} and every own check passed in that invocation, and
+`signoff run signoff/salina_rb.toml --release` on the same database gave {R11RELEASE}. Release 1.1 keeps release
+1.0's RTL, outline, pins and testbench and rebuilds the clock tree: register buffers at the mixed trunk taps, leaf
+buffers sized down, and balancing to the latest branch less a lead that the clocking section derives. Workload
+power fell from 159.04 to {POWER} mW and the clock insertion delay from 2.626 to 2.280 ns. Release 1.0 is commit
+`b66e124` (run r10). Later commits change only documents, run records and test targets outside the flow. The
+release note is `doc/release.rst`, and the chip team's guide is `doc/integration.rst`.
 
 ![routed layout](doc/routed.png)
 
 ## Targets and results
 
-Figures come from run r10 at commit `a920c9d` (record `runs/r10-signoff.rst`; `runs/signoff.csv` holds its
-`--record` figures). Every figure below, the own checks included, comes from that one invocation, except the seam
-check, which joined the own checks later and ran on r10's GDS from commit `3592637`.
+Figures come from run r11 at commit `5e964e2` (record `runs/r11-release-1.1.rst`; `runs/signoff.csv` holds its
+`--record` figures), every one from that one invocation, own checks included. Release 1.0's figures are in
+`runs/r10-signoff.rst`.
 
 | target | required | measured | run |
 |---|---|---|---|
-| throughput, `bench_throughput_pct` | at least 100 | 100.00 | r10 `bench` (`+test=workload`) |
-| share latency, `bench_share_latency_cycles` | at most 4 | 3 | r10 `bench` |
-| request latency, `bench_request_latency_cycles` | at most 30 | 29 | r10 `bench` |
-| setup, routed, functional, slow / typical / fast | met | +0.095 / +1.460 / +2.241 ns | r10 `slack` |
-| hold, routed, functional, slow / typical / fast | met | +0.181 / +0.092 / +0.044 ns | r10 `slack` |
-| scan shift, setup / hold at the slow and fast corners | met | +7.340 / +0.256 ns slow, +8.919 / +0.070 ns fast | r10 `slack` |
-| clock insertion, skew over both clocks | 2.7 ns, 0.6 ns | 2.626 ns, 0.353 ns routed and extracted | `scripts/clock_tree` on r10 |
-| clock slew, port skew | 150 ps at typical, 0.5 ns | 39 ps, 0.270 ns | r10 `clocks` |
-| outline, utilization | 1.5:1, 53%, die at most 3,710,000 um2 | core 1,552.32 x 2,328.48 um, die 1,572.48 x 2,358.72 um (3,709,040 um2, 1.500); 53.54% routed | floorplan, r10 `goals`, `scripts/utilization` on r10 |
-| workload power | no bound | 159.04 mW at the typical corner | r10 `power` |
-| idle standard-cell power | at most 15% of load | 8.83% (13.1 mW idle, typical corner) | `scripts/idle_power` on r10 |
-| static IR drop | within 2% per rail | 0.159% (VDD), 0.126% (VSS) | r10 `ir` |
-| DRC, LVS | clean | DRC clean (density not checked); LVS clean, 230,161 instances | r10 `drc`, `lvs` |
-| routing, antennas | clean | 0 router violations, 0 opens, 0 shorts; 0 antenna nets | r10 `routing`, `antenna` |
-| slew and capacitance | Liberty limits | 0 pins over; SRAM input slew 0.170 ns against 0.595 ns | r10 `electrical` |
-| port buffers | every port buffered | every port, scan ports included | r10 `electrical` |
-| pair check from the views | within 50 ps of flat | setup / hold 25 / 25 ps slow, 20 / 22 ps typical, 17 / 18 ps fast | `make pair-check` on r10 |
-| row of four from the views | no negative slack | links +1.263 / +0.838 ns slow; worst port +0.073 ns setup (`ret_ready`, slow), +0.080 ns hold (fast) | `make row-timing` on r10 |
-| abutment seam | no DRC marker, only share twins touch | 0 markers of the main and extra decks within 20 um of the seam; 112 touching pairs, each a share pin and its twin | `make seam-check` on r10's GDS (record s1) |
-| views SDC against sign-off's budgets | within 1 ps | 0.000 ps at all 638 timed ports, both modes, three corners | `make view-budgets` on r10 |
-| scan shift | 8 chains at 50 MHz | 8 chains, 11,122 scan flops, one lockup latch, flush passes on the final netlist | `make scan-flush` on r10 |
-| four-state after reset | no unknown control output | passes on RTL, synthesis and final netlists | `make fourstate`, `make fourstate-netlists` on r10 |
-| equivalence, final netlist against synthesis and RTL | proved | proved; 6 of 35,188 RTL compare points rest on 20,000 random cycles | r10 `equiv`, `rtl` |
-| gate-level bench from random starts | pass | pass | r10 `gatesim` |
-| coverage, mutants | 90% lines and branches, 85% / 70% | 98.8% / 98.5%; 28 of 30 (93.3%), 20 of 20; 19 and 20 survive and are proved port-equivalent from a free power-up state (19 once the power-up reset has passed the synchronizers) | r10 `coverage`, `mutants`; `make formal-mutants` |
-| cell count | about 32,000 planned, ceiling 64,000 | 57,785 after synthesis (52,697 logic cells); the specification's size is this measurement | r10 `size` |
+| throughput, `bench_throughput_pct` | at least 100 | {THR} | r11 `bench` (`+test=workload`) |
+| share latency, `bench_share_latency_cycles` | at most 4 | {SHARE} | r11 `bench` |
+| request latency, `bench_request_latency_cycles` | at most 30 | {REQ} | r11 `bench` |
+| setup, routed, functional, slow / typical / fast | met | {SETUP} | r11 `slack` |
+| hold, routed, functional, slow / typical / fast | met | {HOLD} | r11 `slack` |
+| scan shift, setup / hold at the slow and fast corners | met | {SHIFT} | r11 `slack` |
+| clock insertion, skew over both clocks | 2.7 ns, 0.6 ns | 2.280 ns, 0.347 ns routed and extracted | `scripts/clock_tree` on r11 |
+| clock slew, port skew | 150 ps at typical, 0.5 ns | {CLKSLEW} ps, {PORTSKEW} ns | r11 `clocks` |
+| outline, utilization | 1.5:1, 53%, die at most 3,710,000 um2 | core 1,552.32 x 2,328.48 um, die 1,572.48 x 2,358.72 um (3,709,040 um2, 1.500); 51.22% routed | floorplan, r11 `goals`, `scripts/utilization` on r11 |
+| workload power | at most 156.0 mW (release 1.1 goal) | {POWER} mW at the typical corner (159.04 mW in release 1.0) | r11 `power` |
+| idle standard-cell power | at most 15% of load | 6.93% (7.50 of 108.28 mW, typical corner) | `scripts/idle_power` on r11 |
+| static IR drop | within 2% per rail | {IR} | r11 `ir` |
+| DRC, LVS | clean | DRC clean (density not checked); LVS clean{LVS} | r11 `drc`, `lvs` |
+| routing, antennas | clean | {ROUTING} | r11 `routing`, `antenna` |
+| slew and capacitance | Liberty limits | 0 pins over | r11 `electrical` |
+| port buffers | every port buffered | every port, scan ports included | r11 `electrical` |
+| pair check from the views | within 50 ps of flat | setup / hold 19 / 19 ps slow, 14 / 18 ps typical, 12 / 14 ps fast | `make pair-check` on r11 |
+| row of four from the views | no negative slack | links +1.339 / +0.643 ns slow; worst port +0.355 ns setup (`clu_valid`, slow), +0.029 ns hold (`clu_tag[1]`, fast) | `make row-timing` on r11 |
+| abutment seam | no DRC marker, only share twins touch | 0 markers of the main and extra decks in the seam zone; 112 touching pairs, each a share pin and its twin | `make seam-check` on r11 |
+| views SDC against sign-off's budgets | within 1 ps | 0.000 ps at all 638 timed ports, both modes, three corners | `make view-budgets` on r11 |
+| scan shift | 8 chains at 50 MHz | 8 chains, 11,122 scan flops, one lockup latch, flush passes on the final netlist | `make scan-flush` on r11 |
+| four-state after reset | no unknown control output | passes on RTL, synthesis and final netlists | `make fourstate`, `make fourstate-netlists` on r11 |
+| equivalence, final netlist against synthesis and RTL | proved | {EQUIV} | r11 `equiv`, `rtl` |
+| gate-level bench from random starts | pass | pass | r11 `gatesim` |
+| coverage, mutants | 90% lines and branches, 85% / 70% | {COV}; {MUT}; 19 and 20 survive and are proved port-equivalent from a free power-up state (19 once the power-up reset has passed the synchronizers) | r11 `coverage`, `mutants`; `make formal-mutants` (record x3) |
+| cell count | about 32,000 planned, ceiling 64,000 | {CELLS} | r11 `size` |
 
 ## Status
 
 Closed:
 - the full flow from RTL to GDS and hand-off views in one `make`, with scan stitching and a lockup latch, a placed
-  clock trunk with gate copies per tile and branch balancing, global and detailed route with antenna rounds, an ECO
-  stage in check-and-mend rounds, fill and GDS; the own checks, each seen failing on a bad input;
-- sign-off: one `make signoff` from an empty `build/` (r10) gave SIGNOFF PASS with every own check passing on the
-  same database, and `--release` gave SIGNOFF PASS; `signoff/pending` is empty; the run repeats r8 exactly;
-- setup at the lanes' long paths: each ECO round sizes up or buffers every driver on a failing path whose edge
-  passes 0.5 ns, and the rounds went from -0.245 ns to +0.095 ns (records r7-r8, r10); the clock-gate enables, SRAM
-  pins and ECO correlation as closed in records x1, x2 and r6;
-- every scan port is buffered, and the final stage names each port's net after its port so that the netlist keeps
-  the buffered scan inputs on their ports;
-- hand-off: views SDC per mode and corner in plain SDC with the same port budgets as sign-off's, a manifest, the
-  pair check on exactly the handed-off files, a timing run of four abutted instances, the seam check of two abutted
-  layouts, and the integration notes;
-- the rise of the clock insertion delay (2.393 ns in r3 to 2.626 ns) and of the idle power (6.06% to 8.83%) is
-  traced to the scoreboard's answer registers on the free-running clock, which deepened one trunk tap's tree and
-  raised the balancing target by 0.19 ns (record c2);
-- the formal mutant runs start every register at a free value shared by both designs: mutant 20 is proved on the
-  table path, and mutant 19 on the table port from the point at which both synchronizers hold the power-up reset,
-  with the table back units checked through that window (record x3); the strict comparison from power-up shows
-  mutant 19 differing in the first `clk` cycle, where the specification defines no port value.
+  clock trunk with gate copies per tile, register buffers at mixed taps, sized leaf buffers and branch balancing,
+  global and detailed route with antenna rounds, an ECO stage in check-and-mend rounds, fill and GDS; the own
+  checks, each seen failing on a bad input (`make bad-inputs`);
+- sign-off of release 1.1: one `make signoff` from an empty `build/` (r11) gave {R11VERDICT_SHORT} with every own
+  check passing on the same database, and `--release` gave {R11RELEASE_SHORT}; `signoff/pending` is empty;
+- clock power and insertion margin (release 1.1, record r11): workload power {POWER} mW against 159.04 mW and the
+  goal of 156.0 mW, idle power 7.50 mW against 12.96 mW, insertion 2.280 ns against 2.626 ns with the skew at
+  0.347 ns, and 280 balancing buffers against 1,747. Records p11 and r11 give the power by clock network stage and
+  by unit before and after, and the clocking section of the specification derives the balancing lead;
+- the changed clock plan was reviewed by working hold at the fast corner, the share ports' twins, the SRAM clock
+  pins and scan shift through it; its four faults (K1 to K4 in the design review) were fixed before r11;
+- the stages from the clock tree onwards, the ECO, sign-off and the views time with one standard-cell Liberty
+  (the platform's 0.1.3), and each stage reads the SDC once its tree is balanced and its wires are known;
+- CI runs the `--only` checks, the flow through global placement with `--early`, the floorplan and scan check, the
+  RTL four-state run with its bad inputs and the row simulation; the other bad inputs run in `make bad-inputs`,
+  each seen failing once (see Use);
+- setup at the lanes' long paths and the ECO's driver step (records r7-r8, r10, r11), the clock-gate enables, SRAM
+  pins and ECO correlation (records x1, x2, r6), scan port buffering, the hand-off views with the pair check, row
+  timing, views budgets and seam check, and the formal mutant runs from a free power-up state (record x3).
 
 Open:
-- the insertion delay is 2.626 ns, 74 ps under its limit. A buffer of its own for the free-running registers at each
-  mixed trunk tap (`runs/c2-register-buffer.patch`) gave 2.355 ns and 0.234 ns of skew in a routed trial whose ECO
-  closed at +0.098 ns, with 411 instead of 1,747 balancing buffers (record c2); it is not in the flow, and no
-  sign-off run has judged it;
-- the routed ECO cannot rebuffer (RSZ-0074, RSZ-0075) and sizes or buffers by its own step instead; its estimate
-  right after a driver buffer reads pessimistic until the next extraction;
-- the flow's stages before the ECO read the kit's standard-cell Liberty (revision 0.1.4), sign-off, the ECO and the
-  hand-off views the platform's (0.1.3); timed with the kit's tables, the block reads `ret_ready` -0.007 ns of
-  setup at the slow corner, which `doc/integration.rst` tells the chip team;
-- DRC did not check metal density; the release run left out the kit's extra rules, which the `make signoff` run
+- synthesis and placement up to the stitched database still read the kit's standard-cell Liberty (0.1.4). With the
+  platform's there, global placement drew a third of the scoreboard into the lane band (placed setup -2.225 ns
+  against -0.221 ns) and the stitch stage's repair did not converge (record r11, *One library*). A region for the
+  north band, or placement weights that keep the scoreboard together, is the next step;
+- the 482 upper tree buffers keep `sg13g2_buf_16`; sized down with the leaves in a tree-stage trial, they moved the
+  latest branch by 0.29 ns;
+- the south port `clu_tag[1]` has +0.029 ns of hold at the fast corner in the row of four (release 1.0's least was
+  +0.080 ns);
+- the routed ECO cannot rebuffer (RSZ-0074, RSZ-0075) and sizes or buffers by its own step instead; r11's first
+  round started at -1.046 ns and closed in two rounds;
+- DRC did not check metal density; the release run leaves out the kit's extra rules, which the `make signoff` run
   covers; the seam check runs no density or antenna rules;
 - the formal power-up window's table back check compares slot words, road masks and read data only where the lanes
   and the slave read them, a reading of the RTL that is not itself proved; only a power-up with both clocks low and
   in phase is checked; the table path proof of mutant 20 took 7,131 s against its 7,200 s time-out.
-
-RTL freeze: the RTL is frozen at commit `1222b6d`. The only later change, the scoreboard's answer registers, has its
-reason and checks in `runs/x2-scoreboard-answers.rst`.
 
 ## Use
 
