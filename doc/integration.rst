@@ -181,11 +181,12 @@ x = 22.58 + 75.6 k um for the 21 VSS straps (k from 0), so VDD and VSS alternate
 to your TopMetal2 grid with TopVia2 where your straps cross it. Where two TopMetal2 lines run side by side for more
 than 50 um and one of them is wider than 5 um, keep them 5 um apart (the kit's rule TM2.bR).
 
-The static IR drop of the block in run r8, at 1.2 V with the testbench's sustained workload (159 mW, about 133 mA
-per instance), was 1.91 mV (0.159%) on VDD and 1.51 mV (0.126%) on VSS. That analysis fed each strap along its
-whole length, so the drop along a strap between your vias belongs to your part. The drops of the chip grid and of
-the block add, and the limit of 2% applies to their sum. Your grid may therefore drop at most 1.84% on VDD and
-1.87% on VSS. The specification planned about 1% for each level, and the block uses less than a fifth of its part.
+The static IR drop of the block in run r11, at 1.2 V with the testbench's sustained workload (120 mW, about
+100 mA per instance), was 1.31 mV (0.109%) on VDD and 1.04 mV (0.087%) on VSS. That analysis fed each strap along
+its whole length, so the drop along a strap between your vias belongs to your part. The drops of the chip grid and
+of the block add, and the limit of 2% applies to their sum. Your grid may therefore drop at most 1.89% on VDD and
+1.91% on VSS. The specification planned about 1% for each level, and the block uses about a tenth of its part.
+Release 1.0 drew 159 mW and dropped 0.159% and 0.126%.
 
 Clocks
 ------
@@ -481,8 +482,8 @@ Eight chains run from ``scan_in[i]`` to ``scan_out[i]``:
 
 The lockup latch is an ``sg13g2_dllrq_1`` that is open while the last ``aclk`` flop's clock is low. A bit launched
 by that flop reaches the first ``clk`` flop only after the falling edge, which gives half a cycle of hold margin
-against skew between the two trees. No chain ends on a synchronizer's first stage. In run r8 shift mode had
-+7.340 ns of setup slack at the slow corner and +0.070 ns of hold slack at the fast corner, and the flush test
+against skew between the two trees. No chain ends on a synchronizer's first stage. In run r11 shift mode had
++7.215 ns of setup slack at the slow corner and +0.021 ns of hold slack at the fast corner, and the flush test
 passed through all eight chains of the final netlist.
 
 Known limits
@@ -494,13 +495,13 @@ Known limits
   chip signs off with the kit's tables, keep your path to ``ret_ready`` at least 11 ps inside its 3.2 ns budget at
   the slow corner.
 - The models hold no path inside the block, so the clk-aclk paths inside do not see a skew between the ``clk`` and
-  ``aclk`` pins. Their tolerance was not measured. The block's worst functional setup slack in run r8 was
-  +0.095 ns at the slow corner, so keep the two pins as close as your tree allows.
+  ``aclk`` pins. Their tolerance was not measured. The block's worst functional setup slack in run r11 was
+  +0.050 ns at the slow corner, so keep the two pins as close as your tree allows.
 - Sixteen share inputs of each instance reach no register, so they have no setup or hold arc: bits 12, 13 and
   34 to 39 of ``shw_in_data`` and ``she_in_data`` (the two low eta bits and the quality). The receiver applies no
   cut to a shared cluster and reads the cot-theta table at ``eta >> 2``.
 - The kit's extraction rules are nominal. The slow and fast SPEF are that extraction with its capacitance scaled by
   1.12 and 0.88, so their figures are estimates.
-- The DRC of run r8 did not check metal density. Where two instances abut, ``make seam-check`` runs the kit's
+- The DRC of runs r8 and r11 did not check metal density. Where two instances abut, ``make seam-check`` runs the kit's
   main and extra decks on an 80 um strip around the seam and lists every shape that touches across it (record s1),
   but it does not run density or antenna rules there, and it does not see your own shapes over the outline.

@@ -29,11 +29,46 @@ and insertion margin:
      - verdict
    * - ``make signoff`` at ``5e964e2``, from synthesis to the views, the whole sign-off with ``--record`` and the
        own checks (r11)
-     - @@R11VERDICT@@
+     - SIGNOFF PASS, 28 checks passed, with the kit's extra DRC rules; every own check passed
    * - ``signoff run signoff/salina_rb.toml --release`` on r11's database
      - @@R11RELEASE@@
 
-``signoff/pending`` is empty. The run record is *Release run r11* in ``runs/``.
+``signoff/pending`` is empty. The run record is *Release run r11* in ``runs/``. The hand-off views are those listed
+under release 1.0 below, rebuilt from r11's database by ``make views``.
+
+Checks on the views of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - check
+     - result (r11's views)
+   * - pair check, two abutted instances from the views against flat timing
+     - setup / hold within 19 / 19 ps slow, 14 / 18 ps typical, 12 / 14 ps fast (limit 50 ps)
+   * - row of four instances from the views alone (``make row-timing``)
+     - links +1.339 / +0.643 ns at slow; worst port +0.355 ns setup at ``clu_valid`` (slow), +0.029 ns hold at
+       ``clu_tag[1]`` (fast)
+   * - port budgets of the views SDC against sign-off's (``make view-budgets``)
+     - 0.000 ps difference at all 638 timed ports, both modes, three corners (limit 1 ps)
+   * - seam of two abutted instances (``make seam-check``)
+     - no DRC marker of the main or extra deck in the seam zone; only the 112 share pins touch
+
+The mean clock arrival at the registers is 0.09 to 0.18 ns earlier than in release 1.0 (integration notes,
+Clocks), so a chip tree balanced to release 1.0's views must be balanced again.
+
+Known limits of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Synthesis and placement up to the stitched database still read the kit's standard-cell Liberty (0.1.4). Every
+  later stage, sign-off and the views read the platform's (0.1.3). Moved to the platform's, placement scattered the
+  scoreboard and its stitch stage did not converge (record r11).
+- The 482 upper clock tree buffers keep ``sg13g2_buf_16``.
+- The row of four has +0.029 ns of hold at the south port ``clu_tag[1]`` at the fast corner.
+- The DRC checked no metal density, the release run leaves out the kit's extra rules that ``make signoff`` runs,
+  and the seam check runs no density or antenna rules.
+- Mutants 19 and 20 survive the bench and are answered by ``make formal-mutants`` as in release 1.0.
 
 .. list-table:: Release 1.0 (run r10) against release 1.1 (run r11)
    :header-rows: 1
@@ -42,7 +77,48 @@ and insertion margin:
    * - figure
      - 1.0
      - 1.1
-@@R11TABLE@@
+   * - setup, functional, slow / typical / fast (ns)
+     - +0.095 / +1.460 / +2.241
+     - +0.050 / +1.600 / +2.308
+   * - hold, functional, slow / typical / fast (ns)
+     - +0.181 / +0.092 / +0.044
+     - +0.074 / +0.035 / +0.021
+   * - shift setup / hold at slow and fast (ns)
+     - +7.340 / +0.256, +8.919 / +0.070
+     - +7.215 / +0.168, +8.934 / +0.021
+   * - clock insertion, skew (``scripts/clock_tree``, slow)
+     - 2.626 ns, 0.353 ns
+     - 2.280 ns, 0.347 ns
+   * - balancing buffers, register buffers
+     - 1,747, none
+     - 280, 8
+   * - clock slew at typical, port skew
+     - 39 ps, 0.270 ns
+     - 76 ps, 0.215 ns
+   * - mean register clock arrival, ``clk``, slow / typical / fast (ns)
+     - 2.294 / 1.469 / 1.005
+     - 2.110 / 1.348 / 0.919
+   * - workload power, typical (sign-off)
+     - 159.04 mW
+     - 120.47 mW (goal at most 156.0)
+   * - idle standard-cell power, and its share of the workload's
+     - 12.96 mW, 8.83%
+     - 7.50 mW, 6.93%
+   * - clock network power in the workload (record p11, ``scripts/unit_power``)
+     - 77.35 mW
+     - 39.24 mW
+   * - utilization, cell area
+     - 53.54%, 1,506,382 um2
+     - 51.22%, 1,422,432 um2
+   * - IR drop VDD / VSS
+     - 0.159% / 0.126%
+     - 0.109% / 0.087%
+   * - pair check, largest setup / hold difference, slow
+     - 25 / 25 ps
+     - 19 / 19 ps
+   * - row of four, links at slow; least port hold (fast)
+     - +1.263 / +0.838 ns; +0.080 ns
+     - +1.339 / +0.643 ns; +0.029 ns
 
 Release 1.0
 -----------

@@ -85,7 +85,78 @@ The global-route stage's worst path was another scoreboard path, ``request_count
 Sign-off
 --------
 
-@@SIGNOFF@@
+``make signoff`` ran the sign-off with ``--record``, with the kit's extra DRC rules::
+
+   PASS  slack        42 of 42 items passed, 266 s
+   PASS  power        4 of 4 items passed, 986 s
+   PASS  mutants      2 of 2 items passed, 1247 s
+   PASS  lvs          11 of 11 items passed, 1338 s
+   PASS  drc          3 of 3 items passed, 3973 s
+           note: density was not checked
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS salina_rb: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   [signoff] sign-off run and own checks passed
+
+The first release run started beside ``make signoff`` and ended before that run had written its ``--record``
+figures, so its ``record`` check compared r11 with r10's figures in ``runs/signoff.csv`` and failed::
+
+   FAIL  record       20 of 22 items passed, 0 s
+           fail cell_area_um2: 1.4224e+06, recorded as 1.5064e+06 (within 3.01e+04)
+           fail power_mw: 120.47, recorded as 159.04 (within 3.18)
+
+The release run was repeated once ``make signoff`` had ended, on the same database::
+
+@@RELEASELINES@@
+
+The lock check reads N/A in the clone, which has no locked limits beside it. ``signoff lock`` in the project gave
+``LOCK PASS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (sign-off)
+     - r10
+     - r11
+   * - setup, functional, slow / typical / fast
+     - +0.095 / +1.460 / +2.241 ns
+     - +0.050 / +1.600 / +2.308 ns
+   * - hold, functional, slow / typical / fast
+     - +0.181 / +0.092 / +0.044 ns
+     - +0.074 / +0.035 / +0.021 ns
+   * - shift setup / hold, slow / typical / fast
+     - +7.340 / +0.256, +8.414 / +0.145, +8.919 / +0.070 ns
+     - +7.215 / +0.168, +8.442 / +0.074, +8.934 / +0.021 ns
+   * - clock slew at typical, port skew
+     - 39 ps, 0.270 ns
+     - 76 ps, 0.215 ns
+   * - mean register clock arrival, ``clk`` slow / typical / fast
+     - 2.294 / 1.469 / 1.005 ns
+     - 2.110 / 1.348 / 0.919 ns
+   * - workload power (typical), of it the clock network
+     - 159.04 mW, 77.35 mW
+     - 120.47 mW, 39.24 mW
+   * - IR drop VDD / VSS
+     - 0.159% / 0.126%
+     - 0.109% / 0.087%
+   * - cell area, placed cells (fill excluded)
+     - 1,506,382 um2, 78,462
+     - 1,422,432 um2, 76,666
+   * - wire length, vias
+     - 5,614,482 um, 623,603
+     - 5,571,789 um, 614,198
+   * - LVS
+     - 230,161 instances, 77,147 nets, 644 ports
+     - 235,090 instances, 75,353 nets, 644 ports
+   * - mutants, all / control; coverage lines / branches
+     - 28 of 30, 20 of 20; 98.8% / 98.5%
+     - 28 of 30, 20 of 20; 98.8% / 98.5%
+
+Hold fell at every corner, to +0.021 ns at fast in both modes. The hold repair after the tree, at global route and
+in the ECO pads to its own margins (0.05 ns after the tree, 0.02 ns in the ECO), and the leading branches and the
+slower leaf edges leave less above them than release 1.0's fully balanced tree did. The clock slew doubled with
+the ``sg13g2_buf_4`` leaves and stays at half its limit.
+
 
 Own checks on the same database
 -------------------------------
@@ -392,7 +463,7 @@ below them take 1.1 mW, about what the shallower trees above the gates give back
 differently. Idle power fell from 12.96 to 7.51 mW, and its share of the standard-cell workload from 8.83% to
 6.93%.
 
-Sign-off's workload figure, from its own simulation and analysis, is @@POWERMW@@ mW against 159.04 mW for r10
+Sign-off's workload figure, from its own simulation and analysis, is 120.47 mW against 159.04 mW for r10
 and the goal of at most 156.0 mW.
 
 The breakdown leaves two more savings that this release does not take. The 482 upper tree buffers stay at
@@ -446,7 +517,8 @@ placement up to the stitched database therefore keep the kit's copy (0.1.4).
      -
      - the stage's own figure, with the new tree
 
-The placed figures of r11 equal r10's, since both stages up to stitching read the same Liberty and inputs.
+r11's synthesized netlist and stitched database are byte-identical to r10's, since every stage up to stitching
+reads the same Liberty and inputs.
 
 Review of the clock plan
 ------------------------
@@ -466,4 +538,8 @@ tree stage of r11 logged::
 Not covered
 -----------
 
-@@NOTCOVERED@@
+Metal density was not checked. The sign-off mutant check lists mutants 19 and 20 as survivors, which record x3
+answers with formal runs that were not repeated on r11 (the RTL is unchanged). The placement report picture
+``doc/placed.png`` is r10's, whose placement r11 repeats. The upper tree levels were not sized, and the platform's
+Liberty does not yet reach synthesis and placement (see *One library*). ``make bad-inputs`` was run on r10's and
+on the development builds, not on r11's database.

@@ -165,9 +165,9 @@ record.
      - release 1.1: one ``make signoff`` in a fresh clone of ``5e964e2`` with an empty ``build/``: register buffers,
        sized leaf buffers, balancing lead; every stage, the views, the whole sign-off with ``--record`` and the own
        checks, then ``--release`` sign-off
-     - @@R11SETUP@@
+     - +0.050
      - 0
-     - @@R11HOLD@@
+     - met (fast +0.021)
      - 0
      - 0 router violations
      - 51.2% utilization

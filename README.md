@@ -9,11 +9,11 @@ macro in IHP SG13G2 at 140 MHz, and the chip abuts four instances in an east-wes
 This build serves four layers (`NUM_LAYERS` = 4, the accepted size nearest the planned cell count) with two table
 SRAMs and four geometry SRAMs. **Release 1.1 (commit `5e964e2`) passed sign-off.** Run r11 built it in one
 `make signoff` from a fresh clone of that commit with an empty `build/`: every stage from synthesis to the hand-off
-views, {R11VERDICT} and every own check passed in that invocation, and
+views, SIGNOFF PASS (28 checks, with the kit's extra DRC rules) and every own check passed in that invocation, and
 `signoff run signoff/salina_rb.toml --release` on the same database gave {R11RELEASE}. Release 1.1 keeps release
 1.0's RTL, outline, pins and testbench and rebuilds the clock tree: register buffers at the mixed trunk taps, leaf
 buffers sized down, and balancing to the latest branch less a lead that the clocking section derives. Workload
-power fell from 159.04 to {POWER} mW and the clock insertion delay from 2.626 to 2.280 ns. Release 1.0 is commit
+power fell from 159.04 to 120.47 mW and the clock insertion delay from 2.626 to 2.280 ns. Release 1.0 is commit
 `b66e124` (run r10). Later commits change only documents, run records and test targets outside the flow. The
 release note is `doc/release.rst`, and the chip team's guide is `doc/integration.rst`.
 
@@ -27,20 +27,20 @@ Figures come from run r11 at commit `5e964e2` (record `runs/r11-release-1.1.rst`
 
 | target | required | measured | run |
 |---|---|---|---|
-| throughput, `bench_throughput_pct` | at least 100 | {THR} | r11 `bench` (`+test=workload`) |
-| share latency, `bench_share_latency_cycles` | at most 4 | {SHARE} | r11 `bench` |
-| request latency, `bench_request_latency_cycles` | at most 30 | {REQ} | r11 `bench` |
-| setup, routed, functional, slow / typical / fast | met | {SETUP} | r11 `slack` |
-| hold, routed, functional, slow / typical / fast | met | {HOLD} | r11 `slack` |
-| scan shift, setup / hold at the slow and fast corners | met | {SHIFT} | r11 `slack` |
+| throughput, `bench_throughput_pct` | at least 100 | 100.00 | r11 `bench` (`+test=workload`) |
+| share latency, `bench_share_latency_cycles` | at most 4 | 3 | r11 `bench` |
+| request latency, `bench_request_latency_cycles` | at most 30 | 29 | r11 `bench` |
+| setup, routed, functional, slow / typical / fast | met | +0.050 / +1.600 / +2.308 ns | r11 `slack` |
+| hold, routed, functional, slow / typical / fast | met | +0.074 / +0.035 / +0.021 ns | r11 `slack` |
+| scan shift, setup / hold at the slow and fast corners | met | +7.215 / +0.168 ns slow, +8.934 / +0.021 ns fast | r11 `slack` |
 | clock insertion, skew over both clocks | 2.7 ns, 0.6 ns | 2.280 ns, 0.347 ns routed and extracted | `scripts/clock_tree` on r11 |
-| clock slew, port skew | 150 ps at typical, 0.5 ns | {CLKSLEW} ps, {PORTSKEW} ns | r11 `clocks` |
+| clock slew, port skew | 150 ps at typical, 0.5 ns | 76 ps, 0.215 ns | r11 `clocks` |
 | outline, utilization | 1.5:1, 53%, die at most 3,710,000 um2 | core 1,552.32 x 2,328.48 um, die 1,572.48 x 2,358.72 um (3,709,040 um2, 1.500); 51.22% routed | floorplan, r11 `goals`, `scripts/utilization` on r11 |
-| workload power | at most 156.0 mW (release 1.1 goal) | {POWER} mW at the typical corner (159.04 mW in release 1.0) | r11 `power` |
+| workload power | at most 156.0 mW (release 1.1 goal) | 120.47 mW at the typical corner (159.04 mW in release 1.0) | r11 `power` |
 | idle standard-cell power | at most 15% of load | 6.93% (7.50 of 108.28 mW, typical corner) | `scripts/idle_power` on r11 |
-| static IR drop | within 2% per rail | {IR} | r11 `ir` |
-| DRC, LVS | clean | DRC clean (density not checked); LVS clean{LVS} | r11 `drc`, `lvs` |
-| routing, antennas | clean | {ROUTING} | r11 `routing`, `antenna` |
+| static IR drop | within 2% per rail | 0.109% (VDD), 0.087% (VSS) | r11 `ir` |
+| DRC, LVS | clean | DRC clean (density not checked); LVS clean, 235,090 instances | r11 `drc`, `lvs` |
+| routing, antennas | clean | 0 router violations, 0 opens, 0 shorts; 0 antenna nets | r11 `routing`, `antenna` |
 | slew and capacitance | Liberty limits | 0 pins over | r11 `electrical` |
 | port buffers | every port buffered | every port, scan ports included | r11 `electrical` |
 | pair check from the views | within 50 ps of flat | setup / hold 19 / 19 ps slow, 14 / 18 ps typical, 12 / 14 ps fast | `make pair-check` on r11 |
@@ -49,10 +49,10 @@ Figures come from run r11 at commit `5e964e2` (record `runs/r11-release-1.1.rst`
 | views SDC against sign-off's budgets | within 1 ps | 0.000 ps at all 638 timed ports, both modes, three corners | `make view-budgets` on r11 |
 | scan shift | 8 chains at 50 MHz | 8 chains, 11,122 scan flops, one lockup latch, flush passes on the final netlist | `make scan-flush` on r11 |
 | four-state after reset | no unknown control output | passes on RTL, synthesis and final netlists | `make fourstate`, `make fourstate-netlists` on r11 |
-| equivalence, final netlist against synthesis and RTL | proved | {EQUIV} | r11 `equiv`, `rtl` |
+| equivalence, final netlist against synthesis and RTL | proved | proved; 6 of 35,188 RTL compare points rest on 20,000 random cycles | r11 `equiv`, `rtl` |
 | gate-level bench from random starts | pass | pass | r11 `gatesim` |
-| coverage, mutants | 90% lines and branches, 85% / 70% | {COV}; {MUT}; 19 and 20 survive and are proved port-equivalent from a free power-up state (19 once the power-up reset has passed the synchronizers) | r11 `coverage`, `mutants`; `make formal-mutants` (record x3) |
-| cell count | about 32,000 planned, ceiling 64,000 | {CELLS} | r11 `size` |
+| coverage, mutants | 90% lines and branches, 85% / 70% | 98.8% / 98.5%; 28 of 30 (93.3%), 20 of 20; 19 and 20 survive and are proved port-equivalent from a free power-up state (19 once the power-up reset has passed the synchronizers) | r11 `coverage`, `mutants`; `make formal-mutants` (record x3) |
+| cell count | about 32,000 planned, ceiling 64,000 | 57,785 after synthesis (52,697 logic cells), as in release 1.0; the specification's size is this measurement | r11 `size` |
 
 ## Status
 
@@ -61,9 +61,9 @@ Closed:
   clock trunk with gate copies per tile, register buffers at mixed taps, sized leaf buffers and branch balancing,
   global and detailed route with antenna rounds, an ECO stage in check-and-mend rounds, fill and GDS; the own
   checks, each seen failing on a bad input (`make bad-inputs`);
-- sign-off of release 1.1: one `make signoff` from an empty `build/` (r11) gave {R11VERDICT_SHORT} with every own
+- sign-off of release 1.1: one `make signoff` from an empty `build/` (r11) gave SIGNOFF PASS (28 checks) with every own
   check passing on the same database, and `--release` gave {R11RELEASE_SHORT}; `signoff/pending` is empty;
-- clock power and insertion margin (release 1.1, record r11): workload power {POWER} mW against 159.04 mW and the
+- clock power and insertion margin (release 1.1, record r11): workload power 120.47 mW against 159.04 mW and the
   goal of 156.0 mW, idle power 7.50 mW against 12.96 mW, insertion 2.280 ns against 2.626 ns with the skew at
   0.347 ns, and 280 balancing buffers against 1,747. Records p11 and r11 give the power by clock network stage and
   by unit before and after, and the clocking section of the specification derives the balancing lead;
@@ -110,7 +110,9 @@ simulation, and the floorplan and scan check on the placed database. The scan ch
 stage, which CI leaves out, so the early run finds their scan pins undriven and leaves them untimed. `.ci/run` calls
 `make -j2 test JOBS=7`, so that the bench and the simulations run while the flow places the design, and seven
 `signoff` jobs beside the flow's eight threads fit a machine of 15 cores. A local run of `.ci/run` with an empty
-`HOME` at commit `COMMIT` passed in N s.
+`HOME`, in a fresh clone of commit `975f43b` with `JOBS=2 THREADS=2` (four threads at a time, beside sign-off runs
+on the same machine), passed in 899 s. Commit `a74acf2`'s CI, which stitched the design and ran the formal bad
+inputs, took 1,809 s at eight threads.
 
 The bad inputs of the own checks run outside CI, because most need a routed database and the formal and scan
 cases take minutes:
