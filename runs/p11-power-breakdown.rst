@@ -267,6 +267,9 @@ rerouted. The tree builder's own ``-tree_buf`` and ``-sink_clustering_buffer`` o
 were not tried. As a post-route ECO step it would reroute about 2,700 clock nets at their pins and keep a balance
 that was computed for the old sizes, and here r10's setup margin at the slow corner fell by 0.07 ns.
 
+Release 1.1 took the sizing into the clock tree stage for the leaf buffers only. Sized at every level there, the
+tree's latest branch moved from 2.254 to 2.548 ns. Record r11 gives the routed and signed-off result.
+
 Bad inputs
 ----------
 
