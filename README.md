@@ -135,6 +135,7 @@ Other targets:
 | `make views` | LEF, netlists, SPEF, SDC per mode and corner, share-port pin order, Liberty (slow, typical, fast) and the manifest in `build/views/` |
 | `make signoff` | everything above, the whole `signoff` run with `--record`, and beside it the own checks (floorplan, clock tree, utilization, idle power, scan flush, four-state on both netlists, pair check at three corners, views budgets, row timing, abutment seam) |
 | `make clock-tree utilization idle-power` | insertion and skew, utilization, idle against workload power |
+| `make unit-power` | workload and idle power by clock network stage and by unit, from the idle-power check's dump |
 | `make scan-flush fourstate-netlists pair-check` | scan flush, four-state on both netlists, pair check |
 | `make view-budgets row-timing` | port budgets of the views SDC against sign-off's, four abutted instances timed from the views |
 | `make bad-inputs` | each own check on the inputs that it must reject, by the targets `fourstate-bad formal-bad checks-bad-inputs floorplan-check-bad liberty-check-bad scan-flush-bad pair-check-bad view-budgets-bad row-timing-bad seam-check-bad`, each of which also runs alone |
