@@ -4,7 +4,7 @@ Clean run r10
 Run r10 is one ``make signoff`` in a fresh clone of commit ``a920c9d`` with an empty ``build/``, at the pinned 8
 threads. It built every stage from synthesis to the hand-off views, ran the whole sign-off with ``--record`` and
 the own checks in that one invocation. Beside it, ``signoff run signoff/salina_rb.toml --release -j 4`` judged the
-same database. Commit ``a920c9d`` differs from the release tag ``v1.0`` (``b66e124``) only in the README, the
+same database. Commit ``a920c9d`` differs from release 1.0's commit ``b66e124`` only in the README, the
 documents in ``doc/`` and the run records, so r10 builds release 1.0 from its committed files alone.
 
 Flow
