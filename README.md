@@ -14,7 +14,7 @@ views, SIGNOFF PASS (28 checks, with the kit's extra DRC rules) and every own ch
 1.0's RTL, outline, pins and testbench and rebuilds the clock tree: register buffers at the mixed trunk taps, leaf
 buffers sized down, and balancing to the latest branch less a lead that the clocking section derives. Workload
 power fell from 159.04 to 120.47 mW and the clock insertion delay from 2.626 to 2.280 ns. Release 1.0 is commit
-`b66e124` (run r10). Later commits change only documents, run records and test targets outside the flow. The
+`b66e124` (run r10). Later commits change only documents, run records, CI and check targets, not the flow. The
 release note is `doc/release.rst`, and the chip team's guide is `doc/integration.rst`.
 
 ![routed layout](doc/routed.png)
