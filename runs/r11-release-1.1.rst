@@ -541,5 +541,6 @@ Not covered
 Metal density was not checked. The sign-off mutant check lists mutants 19 and 20 as survivors, which record x3
 answers with formal runs that were not repeated on r11 (the RTL is unchanged). The placement report picture
 ``doc/placed.png`` is r10's, whose placement r11 repeats. The upper tree levels were not sized, and the platform's
-Liberty does not yet reach synthesis and placement (see *One library*). ``make bad-inputs`` was run on r10's and
-on the development builds, not on r11's database.
+Liberty does not yet reach synthesis and placement (see *One library*). ``make bad-inputs`` ran on r10's and on the
+development builds; on r11's database it ran the scan flush, pair check, row timing and seam cases, and every one
+rejected its bad input (``[bad-inputs] every own check rejected its bad inputs``).
