@@ -31,7 +31,7 @@ and insertion margin:
        own checks (r11)
      - SIGNOFF PASS, 28 checks passed, with the kit's extra DRC rules; every own check passed
    * - ``signoff run signoff/salina_rb.toml --release`` on r11's database
-     - @@R11RELEASE@@
+     - SIGNOFF PASS, 29 checks passed, none open (run after ``make signoff`` had written its ``--record`` figures)
 
 ``signoff/pending`` is empty. The run record is *Release run r11* in ``runs/``. The hand-off views are those listed
 under release 1.0 below, rebuilt from r11's database by ``make views``.

@@ -106,7 +106,11 @@ figures, so its ``record`` check compared r11 with r10's figures in ``runs/signo
 
 The release run was repeated once ``make signoff`` had ended, on the same database::
 
-@@RELEASELINES@@
+   PASS  drc          3 of 3 items passed, 1282 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS salina_rb: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
 The lock check reads N/A in the clone, which has no locked limits beside it. ``signoff lock`` in the project gave
 ``LOCK PASS``.

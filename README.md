@@ -10,7 +10,7 @@ This build serves four layers (`NUM_LAYERS` = 4, the accepted size nearest the p
 SRAMs and four geometry SRAMs. **Release 1.1 (commit `5e964e2`) passed sign-off.** Run r11 built it in one
 `make signoff` from a fresh clone of that commit with an empty `build/`: every stage from synthesis to the hand-off
 views, SIGNOFF PASS (28 checks, with the kit's extra DRC rules) and every own check passed in that invocation, and
-`signoff run signoff/salina_rb.toml --release` on the same database gave {R11RELEASE}. Release 1.1 keeps release
+`signoff run signoff/salina_rb.toml --release` on the same database gave SIGNOFF PASS (29 checks, nothing open). Release 1.1 keeps release
 1.0's RTL, outline, pins and testbench and rebuilds the clock tree: register buffers at the mixed trunk taps, leaf
 buffers sized down, and balancing to the latest branch less a lead that the clocking section derives. Workload
 power fell from 159.04 to 120.47 mW and the clock insertion delay from 2.626 to 2.280 ns. Release 1.0 is commit
@@ -62,7 +62,7 @@ Closed:
   global and detailed route with antenna rounds, an ECO stage in check-and-mend rounds, fill and GDS; the own
   checks, each seen failing on a bad input (`make bad-inputs`);
 - sign-off of release 1.1: one `make signoff` from an empty `build/` (r11) gave SIGNOFF PASS (28 checks) with every own
-  check passing on the same database, and `--release` gave {R11RELEASE_SHORT}; `signoff/pending` is empty;
+  check passing on the same database, and `--release` gave SIGNOFF PASS (29 checks); `signoff/pending` is empty;
 - clock power and insertion margin (release 1.1, record r11): workload power 120.47 mW against 159.04 mW and the
   goal of 156.0 mW, idle power 7.50 mW against 12.96 mW, insertion 2.280 ns against 2.626 ns with the skew at
   0.347 ns, and 280 balancing buffers against 1,747. Records p11 and r11 give the power by clock network stage and
