@@ -365,6 +365,30 @@ The lead is 0.15 ns, or zero, and follows from skew, setup, hold and the port bu
 
 The stage's log gives the number of branches that keep the lead, hold port registers, or lack the setup slack.
 
+The insertion delay of the latest ``clk`` register pin in the routed layout of release 1.1 (run r11, slow corner)
+splits as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
+
+   * - stage
+     - delay (ns)
+   * - trunk, from the clock pin to the tap (7 ``sg13g2_buf_16``)
+     - 0.911
+   * - tree above the gate (2 levels)
+     - 0.273
+   * - balancing (3 ``sg13g2_buf_2``)
+     - 0.374
+   * - gate copy
+     - 0.212
+   * - tree below the gate (2 levels, ``sg13g2_buf_4`` leaf)
+     - 0.373
+   * - wires
+     - 0.136
+   * - total, against the 2.7 ns target
+     - 2.280
+
 Resets
 ------
 
