@@ -4,8 +4,8 @@ Release run r11 (release 1.1)
 Release 1.1 keeps release 1.0's RTL, outline, pins, testbench and reference model, and changes the clock tree and the
 flow around it. Run r11 is one ``make signoff`` in a fresh clone of commit ``5e964e2`` with an empty ``build/``, at
 the pinned 8 threads: every stage from synthesis to the hand-off views, the whole sign-off with ``--record`` and the
-own checks in that one invocation. Beside it, ``signoff run signoff/salina_rb.toml --release -j 4`` judged the same
-database.
+own checks in that one invocation. After it, ``signoff run signoff/salina_rb.toml --release -j 8`` judged the same
+database (a first release run, started beside it, ended too early, as *Sign-off* explains).
 
 What changed
 ------------
