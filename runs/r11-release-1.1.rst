@@ -546,5 +546,5 @@ Metal density was not checked. The sign-off mutant check lists mutants 19 and 20
 answers with formal runs that were not repeated on r11 (the RTL is unchanged). The placement report picture
 ``doc/placed.png`` is r10's, whose placement r11 repeats. The upper tree levels were not sized, and the platform's
 Liberty does not yet reach synthesis and placement (see *One library*). ``make bad-inputs`` ran on r10's and on the
-development builds; on r11's database it ran the scan flush, pair check, row timing and seam cases, and every one
-rejected its bad input (``[bad-inputs] every own check rejected its bad inputs``).
+development builds; on r11's database it ran the scan flush, pair check, row timing, seam and views budget cases, and
+every one rejected its bad input (``[bad-inputs] every own check rejected its bad inputs``).
