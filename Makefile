@@ -18,10 +18,11 @@ include scripts/checks.mk
 include tests/formal/formal.mk
 include tests/row_timing/row.mk
 include tests/seam/seam.mk
+include eco/eco.mk
 
-# Run the checks of a landing. The bench and the simulations need no placed database, so a second make job
-# (make -j2) runs them beside the flow.
-test ci: early floorplan-check bench fourstate fourstate-bad row
+# Run the checks of a landing at both levels. The bench and the simulations need no placed database, so a second
+# make job (make -j2) runs them beside the flow.
+test ci: early floorplan-check bench fourstate fourstate-bad row eco-bench eco-early
 
 # Chain the checks beside the flow in a test run. Make commits to the next ready job that it finds and waits for a
 # free slot, so a second ready check would take the slot of the next flow stage.
@@ -29,6 +30,8 @@ ifneq ($(filter test ci,$(MAKECMDGOALS)),)
 fourstate: | bench
 fourstate-bad: | fourstate
 row: | fourstate-bad
+eco-bench: | row
+eco-early: | floorplan-check
 endif
 
 # Check the lock, the design description, the testbench, its coverage and the mutants it catches
@@ -164,21 +167,29 @@ bad-inputs:
 	if [ -n "$$failed" ]; then echo "[bad-inputs] failed:$$failed"; exit 1; fi; \
 	echo "[bad-inputs] every own check rejected its bad inputs"
 
-# Build every result from the RTL to the hand-off views, run the whole sign-off and record its figures, and run the
-# project's own checks on the same database while sign-off runs. The floorplan check judges the stitched database
-# here, which CI stops short of. Every check runs even when another one fails, and the target fails if any did.
-signoff: gds views
+# Build every result of both levels from the RTL to the hand-off views: release 1.1's database and the release
+# 1.2 ECO on it. Run the whole sign-off of each level with --record, and the project's own checks on each level's
+# database and views while sign-off runs. The floorplan check judges the stitched database here, which CI stops
+# short of. Every check runs even when another one fails, and the target fails if any did.
+SIGNOFF_JOBS ?= 6
+
+signoff: gds views eco-gds eco-views
 	@mkdir -p build
 	@failed=""; \
-	signoff run $(CONFIG) -j $(JOBS) -D flow_build=$(FLOW_BUILD) --record > build/signoff_run.log 2>&1 & \
-	signoff_pid=$$!; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) -D flow_build=$(FLOW_BUILD) --record > build/signoff_run.log 2>&1 & \
+	release_pid=$$!; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --record > build/signoff_eco_run.log 2>&1 & \
+	eco_pid=$$!; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory PLACED_DB=$(FLOW_BUILD)/stitch.odb $$check || failed="$$failed $$check"; \
 	done; \
-	wait $$signoff_pid || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
+	wait $$release_pid || failed="$$failed signoff"; \
+	wait $$eco_pid || failed="$$failed signoff-eco"; \
 	tail -n 40 build/signoff_run.log; \
+	tail -n 40 build/signoff_eco_run.log; \
 	if [ -n "$$failed" ]; then echo "[signoff] failed:$$failed"; exit 1; fi; \
-	echo "[signoff] sign-off run and own checks passed"
+	echo "[signoff] sign-off runs of both levels and own checks passed"
 
 clean:
-	rm -rf build/flow build/signoff build/tests
+	rm -rf build/flow build/signoff build/tests build/eco

@@ -265,14 +265,20 @@ with no seed has all-zero masks.
 Requests
 --------
 
-Each closed event gives ``NUM_LAYERS`` requests, in ascending layer order, each with the event's tag. Requests of
-one event are never interleaved with another event's. Events leave in close order.
+Each closed event gives one request for each of its enabled layers (all ``NUM_LAYERS`` while ``LAYER_DISABLE`` is
+0, see *Layers out of service* below), in ascending layer order, each with the event's tag. Requests of one event
+are never interleaved with another event's. Events leave in close order.
 
 For an event whose close edge is ``c``, the layer 0 request is taken at ``c + 23`` when ``req_ready`` is high, and
-the other layers follow on consecutive edges. Measured from the architecture's edge 0 (the latest of
+the other layers follow on consecutive edges. With layer 0 disabled, the first enabled layer's request is taken at
+``c + 24``, and the other enabled layers follow on consecutive edges. Under backpressure the next event's first
+request follows the last request of an event with a disabled layer one edge later than back to back, so that the
+unions' read bank has changed over before it is read. Measured from the architecture's edge 0 (the latest of
 this sector's last own word and, for each enabled neighbour, its last word at its own input), the first request of
 an event is taken at edge 29 or earlier when the bench models each share path at four edges, and at edge 26 when no
-side is enabled.
+side is enabled. With layer 0 disabled each of these is one edge later (30 and 27), which still meets the bound of
+30 edges. This holds for the built ``NUM_LAYERS`` of 4, where lanes 2 and 3 can load the request register directly;
+a build with five or six layers would need the same for lanes 4 and 5.
 
 Answers and retire
 ------------------
@@ -288,17 +294,76 @@ at an edge up to and including ``r + ANSWER_TIMEOUT`` is recorded; one taken lat
 
 Entries retire in close order. The oldest entry retires once every layer is answered, or once it has timed out
 (counted in ``EVENTS_TIMED_OUT``). Its retire word carries the tag and, per layer, ``00`` for OKAY, ``01`` for
-ERROR, ``10`` for no answer. The status is taken when the retire word is loaded into the output register. The
+ERROR, ``10`` for no answer and ``11`` for not requested (a disabled layer, from release 1.2). The status is taken when the retire word is loaded into the output register. The
 scoreboard matches an answer against a registered copy of its input, so the retire word follows an entry's last
 answer one edge later, and an entry that times out while an answer taken at or before its timeout edge is being
 recorded retires one edge later, with that answer recorded.
+
+Layers out of service
+---------------------
+
+From release 1.2, a layer whose readout is out of service can be disabled in ``LAYER_DISABLE``, so that no event
+waits ``ANSWER_TIMEOUT`` cycles for it. With the register at its reset value of 0 the block behaves exactly as
+release 1.1, apart from ``ID`` and the access to ``LAYER_DISABLE`` itself (release 1.1 answers SLVERR at ``0x001C``).
+
+Each event takes its *disable set* from ``LAYER_DISABLE`` at its close edge, as the lanes take ``LAYER_l``. For an
+event closed with layer ``l`` in its disable set:
+
+- no request is sent for layer ``l``; the requests of the enabled layers keep ascending order on consecutive edges
+  (see Requests above for the first one);
+- the scoreboard entry starts with layer ``l`` settled, and the retire word gives layer ``l`` the status ``11``;
+- an answer taken on port ``l`` with the event's tag is dropped and counted in ``ANSWERS_UNMATCHED``, since no
+  layer ``l`` request of that entry was taken, and it never delays the entry's retire;
+- the entry times out ``ANSWER_TIMEOUT`` cycles after the handshake edge of its last request, which is the request
+  of its highest enabled layer.
+
+An event with every layer disabled sends no request and never times out. Its entry retires in close order: when it
+is the oldest entry and the retire output is free, its retire word is valid after edge ``c + 2``, with ``11`` for
+every layer. The request collector ends such an event when its unions are final, as it would load its first
+request. Events with every layer disabled can follow each other at the full rate of one close every 20 cycles.
+
+The masks of a disabled layer are still computed and dropped, so tables and ``LAYER_l`` keep their meaning. Each
+event keeps its own disable set from close to retire, whatever is written to ``LAYER_DISABLE`` in between.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - outcome
+   * - ``LAYER_DISABLE`` updated at the close edge of an event
+     - the event uses the value held before that edge; the update applies from the next event
+   * - ``LAYER_DISABLE`` updated between two closes
+     - applies to every event closed after the update edge
+   * - layer ``l`` disabled while an older entry waits for its layer ``l`` answer
+     - the older entry keeps layer ``l`` enabled; its answer is recorded, or the entry times out, as in release 1.1
+   * - layer ``l`` enabled again while an entry with ``l`` disabled waits
+     - that entry keeps layer ``l`` disabled, and an answer on port ``l`` with its tag is dropped and counted
+   * - an answer on a disabled port at the edge at which another entry times out
+     - the answer is dropped and counted; the other entry retires by timeout, unaffected
+   * - an answer on port ``l`` whose tag matches an entry with ``l`` disabled and another entry whose layer ``l``
+       request was taken (only after a tag error)
+     - recorded in the entry whose request was taken, if that entry has no layer ``l`` answer yet and has not timed
+       out; otherwise dropped and counted
+   * - an answer on an enabled port of an event with another layer disabled
+     - recorded as in release 1.1; the retire word follows the last enabled layer's answer
+   * - ``aresetn`` alone
+     - ``LAYER_DISABLE`` returns to 0, so events closed while the internal ``aclk`` reset is asserted and after it
+       have every layer enabled; events closed before keep their disable sets. A close between the fall of
+       ``aresetn`` and the assertion of the internal reset still takes the old value
+   * - ``rst_n`` alone
+     - the waiting events and entries are cleared as in release 1.1; ``LAYER_DISABLE`` keeps its value and applies
+       to the first event closed after the reset
+   * - a read or write of ``LAYER_DISABLE``
+     - bits ``[NUM_LAYERS-1:0]`` read back as written, the bits above read 0, and ``wstrb[0]`` selects the write
 
 Throughput
 ----------
 
 The input takes one word a cycle. Events close at least 20 cycles apart, so an event of N clusters takes max(N, 20)
 cycles when its neighbours' events are no larger. The figure that the requirements set, one event every
-max(N, 22) cycles, therefore holds with margin.
+max(N, 22) cycles, therefore holds with margin. It holds with any set of layers disabled, since a disabled layer's
+readout is never waited for.
 
 AXI4-Lite slave
 ---------------
@@ -319,7 +384,7 @@ A table write ignores ``wstrb`` and writes the whole word. Responses are OKAY, o
    * - ``0x0000``
      - ``ID``
      - RO
-     - ``0x5242_0100 + NUM_LAYERS``
+     - ``0x5242_0200 + NUM_LAYERS`` from release 1.2 (``0x5242_0100 + NUM_LAYERS`` in releases 1.0 and 1.1)
    * - ``0x0004``
      - ``CONTROL``
      - RW
@@ -344,6 +409,10 @@ A table write ignores ``wstrb`` and writes the whole word. Responses are OKAY, o
      - ``STATUS``
      - RO
      - ``[0]`` ``clk`` domain in reset, ``[1]`` an event is open
+   * - ``0x001C``
+     - ``LAYER_DISABLE``
+     - RW
+     - ``[NUM_LAYERS-1:0]``, bit ``l`` takes layer ``l`` out of service (0), from release 1.2
    * - ``0x0020 + 4l``
      - ``LAYER_l``
      - RW
@@ -420,8 +489,10 @@ defined result.
 that the register holds just before that edge, so a write whose register update is at a close edge applies from the
 next event. The ingest copies ``CUTS`` and ``SHARE_WINDOW`` at every edge at which it is not inside an event (the
 last word it classified was a last word, or none since ``rst_n``). It reads the registers through a ``clk`` register
-stage, so its copy takes the value that the register held one ``clk`` cycle before that edge. No copy is taken while
-``aresetn`` holds the ``aclk`` domain in reset. ``CONTROL``, ``SHARE_TIMEOUT`` and ``ANSWER_TIMEOUT`` act one ``clk``
+stage, so its copy takes the value that the register held one ``clk`` cycle before that edge. Neither copy is taken
+while ``aresetn`` holds the ``aclk`` domain in reset. From release 1.2 the collector and the scoreboard copy
+``LAYER_DISABLE`` at each close edge as the lanes copy ``LAYER_l``, but also while the ``aclk`` domain is in reset,
+when the register reads 0. ``CONTROL``, ``SHARE_TIMEOUT`` and ``ANSWER_TIMEOUT`` act one ``clk``
 cycle after their register update, because the sorter, the share outputs and the scoreboard compare against
 registered copies.
 
@@ -452,7 +523,7 @@ synchronizers are bypassed.
    * - ``aresetn``
      - 4 ``aclk`` cycles
      - Clears the AXI4-Lite slave and the configuration registers to their reset values, so both sides are
-       disabled. A table access in progress is cancelled in both domains; the SRAM access, if it had started,
+       disabled and every layer is in service. A table access in progress is cancelled in both domains; the SRAM access, if it had started,
        completes. The ``clk`` domain keeps its constant copies and goes on processing events.
 
 The minimum lengths cover the two synchronizer stages, one edge to reach every register, and a whole cycle of the

@@ -580,6 +580,63 @@ The pair check proves the method: two abutted instances are timed once from the 
 netlists with their parasitics, and every boundary path must agree within 50 ps for setup and hold at the slow and
 fast corners.
 
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds ``LAYER_DISABLE`` (*Salina-RB interface*, Layers out of service) as an ECO on release 1.1's routed
+database. The RTL, reference model, testbench and flow scripts of release 1.1 stay as they are, so ``make`` still
+rebuilds release 1.1's database. The change is one patch, ``eco/layer_disable.patch``, which make applies to a copy of
+the sources under ``build/eco/src``.
+
+**Units.** The patch changes three units and the top level's wiring.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 58 12 12
+
+   * - unit
+     - change
+     - flops
+     - cells
+   * - AXI4-Lite slave
+     - ``LAYER_DISABLE`` register at ``0x001C`` (``aclk``, cleared by ``aresetn``), its write and read decode, and the
+       new ``ID`` constant
+     - 4
+     - 30
+   * - request collector
+     - copy of the disable set at close for each of the two waiting events; the next enabled layer in place of the
+       next layer; the first enabled layer waits for the final union and consumes it, as layer 0 does; the event's
+       end (waiting count, event slot, union bank) at its highest enabled layer, or at its final union when no
+       layer is enabled; the union bank flips once per event after its last union read, and a bank read in the
+       edge after a flip waits one edge; lane 2 loads the request register directly when layer 1 is disabled, and
+       lane 3 when layer 2 is disabled
+     - 12
+     - 700
+   * - scoreboard
+     - copy of the disable set at close, loaded into the entry's error bits at allocation, so that a disabled layer
+       is error set and answered clear and every enabled layer starts with its error bit clear; settled (answered
+       or disabled) in place of answered for retire, timeout counting and the timeout counter; no answer is
+       recorded for a disabled layer, and a dropped answer does not hold a retire; the last request of an entry is
+       its highest enabled layer's, and the request pointer passes over an entry with no enabled layer
+     - 4
+     - 400
+   * - top level
+     - ``LAYER_DISABLE`` from the slave to the collector and the scoreboard
+     - 0
+     - 0
+
+The cell figures are estimates made before the patch was written. The collector's comes from a synthesis of its
+request register input with two more 128-bit inputs (516 cells before, 1,107 after) plus its control. The
+scoreboard's comes from a synthesis of a sketch of the change at four layers (5,485 cells before, 5,881 after); the
+change is spread over 16 entries (64 error bits loaded at allocation, 64 record terms, 16 settled terms and a
+lookup at the request pointer). The scoreboard's encoding adds no flop to its entries, since a layer can be settled
+without an answer only by a timeout, which the existing expired bit already records.
+
+**Scan.** The new flops are scan flops. Each is stitched into the chain of its own clock domain that passes nearest
+to it, between two flops of that domain, so the four ``aclk`` flops join a chain's ``aclk`` section ahead of its
+lockup latch and no new crossing arises. The chains' lengths may spread by the number of new flops that one chain
+takes, and the scan flush reads the lengths that the ECO reports.
+
 Verification
 ------------
 

@@ -17,9 +17,12 @@ mkdir -p "$out/models"
 python3 tests/power/cell_models.py "$cells/sg13g2_stdcell.v" "$out/models/sg13g2_stdcell_zero_delay.v" || exit 1
 
 # Build the bench around the netlist unless the same sources were built before
+# The bench and the model come from TB_ROOT, a patched copy of the sources, when one is given
+tb_root=${TB_ROOT:-.}
 sources=(tests/power/primitives.v "$out/models/sg13g2_stdcell_zero_delay.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
          "$sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
-         model/rb_model_pkg.sv tb/rb_bench_pkg.sv "$netlist" tb/salina_rb_tb.sv tests/power/salina_rb_power_tb.sv)
+         "$tb_root/model/rb_model_pkg.sv" "$tb_root/tb/rb_bench_pkg.sv" "$netlist" "$tb_root/tb/salina_rb_tb.sv"
+         tests/power/salina_rb_power_tb.sv)
 hash=$(cat tests/power/trace.vlt tests/power/cell_models.py "$0" "${sources[@]}" | sha256sum | cut -c1-64)
 if [ -x "$out/obj/sim" ] && [ "$(cat "$out/build.hash" 2>/dev/null)" = "$hash" ]; then
     echo "simulate: $netlist already built in $out/obj"

@@ -1,0 +1,151 @@
+# Release 1.2 ECO on release 1.1's routed database
+
+ECO_BUILD ?= build/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_FLOW := $(ECO_BUILD)/flow
+ECO_VIEWS := $(ECO_BUILD)/views
+ECO_PATCH := eco/layer_disable.patch
+ECO_DESIGN_JSON := $(ECO_BUILD)/design.json
+ECO_CONFIG := signoff/salina_rb_eco.toml
+
+# Release 1.1's results that the ECO starts from. They are named apart from FLOW_BUILD and VIEWS_BUILD, which the
+# ECO's own checks set to the ECO's folders.
+RELEASE_FLOW ?= build/flow
+RELEASE_VIEWS ?= build/views
+RELEASE_ODB := $(RELEASE_FLOW)/final.odb
+RELEASE_NETLIST := $(RELEASE_FLOW)/synth.v
+
+RELEASED_SOURCES := $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/*.sh))
+ECO_DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN_JSON)"))["files"]))')
+
+.PHONY: eco-src eco-synth eco-import eco-route eco-repair eco-fill eco-final eco-gds eco-picture eco eco-views \
+    eco-views-unchanged eco-bench eco-early eco-silent-before eco-checks
+
+# Run an ECO stage as the flow runs its stages, with its stamp and log in the ECO's folder.
+# Arguments: name, input files, output file, command.
+define run_eco_stage
+	@mkdir -p $(ECO_FLOW)
+	@stamp=$(ECO_FLOW)/$(1).stamp; \
+	settings=$$(grep -oh 'env([A-Z_0-9]*)' $(filter %.tcl,$(2)) /dev/null | sort -u | sed 's/env(\(.*\))/\1/'); \
+	hash=$$( (cat $(2); echo '$(subst ','\'',$(4))'; for name in $$settings; do echo "$$name=$$(printenv $$name)"; done) | \
+	    sha256sum | cut -c1-64); \
+	if [ -f $$stamp ] && [ -f $(3) ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
+	    echo "[eco] $(1): inputs unchanged, skipped"; \
+	else \
+	    rm -f $$stamp; \
+	    echo "[eco] $(1): running, log in $(ECO_FLOW)/$(1).log"; \
+	    start=$$(date +%s); \
+	    if $(4) > $(ECO_FLOW)/$(1).log 2>&1; then \
+	        echo $$hash > $$stamp; \
+	        echo "$(1) $$(( $$(date +%s) - start ))" > $(ECO_FLOW)/$(1).seconds; \
+	        echo "[eco] $(1): done in $$(( $$(date +%s) - start )) s"; \
+	    else \
+	        tail -n 30 $(ECO_FLOW)/$(1).log; \
+	        echo "[eco] $(1): FAILED after $$(( $$(date +%s) - start )) s, see $(ECO_FLOW)/$(1).log"; \
+	        exit 1; \
+	    fi; \
+	fi
+endef
+
+# Copy the released sources and apply the patch, and describe the patched design for sign-off
+eco-src:
+	$(call run_eco_stage,src,$(ECO_PATCH) $(RELEASED_SOURCES) $(DESIGN_JSON) eco/design_json.py,$(ECO_DESIGN_JSON),\
+	  bash -c 'set -e; rm -rf $(ECO_SRC); mkdir -p $(ECO_SRC); cp -r rtl model tb $(ECO_SRC)/; \
+	    patch -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $(ECO_PATCH); \
+	    python3 eco/design_json.py $(DESIGN_JSON) $(ECO_SRC) $(ECO_DESIGN_JSON)')
+
+# Synthesize the patched RTL with the released script and settings
+eco-synth: eco-src
+	$(call run_eco_stage,synth,$(ECO_DESIGN_JSON) $(ECO_DESIGN_FILES) flow/synth.tcl,$(ECO_FLOW)/synth.v,\
+	  $(PLACE_LIBS_ENV) FLOW_BUILD=$(ECO_FLOW) DESIGN_FILES="$(ECO_DESIGN_FILES)" DESIGN_INC="" yosys -c flow/synth.tcl)
+
+# Copy the changed registers' fan-in cones into release 1.1's routed database, stitch and place the new cells
+eco-import: eco-synth $(RELEASE_ODB)
+	$(call run_eco_stage,import,$(RELEASE_ODB) $(RELEASE_NETLIST) $(ECO_FLOW)/synth.v eco/import.tcl eco/cones.py \
+	  $(FLOW_COMMON),$(ECO_FLOW)/import.odb,\
+	  env FLOW_BUILD=$(ECO_FLOW) ECO_BUILD=$(ECO_FLOW) ECO_START_ODB=$(RELEASE_ODB) ECO_BASE_NETLIST=$(RELEASE_NETLIST) \
+	    ECO_NETLIST=$(ECO_FLOW)/synth.v $(OPENROAD_CMD) eco/import.tcl)
+
+# Route the nets that the import changed
+eco-route: eco-import
+	$(call run_eco_stage,route,$(ECO_FLOW)/import.odb eco/route.tcl $(FLOW_COMMON),$(ECO_FLOW)/route.odb,\
+	  env FLOW_BUILD=$(ECO_FLOW) $(OPENROAD_CMD) eco/route.tcl)
+
+# Check and mend timing, fill and write the final database with the released scripts
+eco-repair: eco-route
+	$(call run_eco_stage,eco,$(ECO_FLOW)/route.odb flow/eco.tcl flow/extract.tcl $(ECO_SLOW_LIBS) $(ECO_FAST_LIBS) \
+	  $(SDC_FUNC) $(FLOW_COMMON),$(ECO_FLOW)/eco.odb,\
+	  env FLOW_BUILD=$(ECO_FLOW) $(OPENROAD_CMD) flow/eco.tcl)
+
+eco-fill: eco-repair
+	$(call run_eco_stage,fill,$(ECO_FLOW)/eco.odb flow/fill.tcl $(FLOW_COMMON),$(ECO_FLOW)/fill.odb,\
+	  env FLOW_BUILD=$(ECO_FLOW) $(OPENROAD_CMD) flow/fill.tcl)
+
+# The pin order and the floorplan figures are release 1.1's, since the ports and pins are frozen
+eco-final: eco-fill
+	$(call run_eco_stage,final,$(ECO_FLOW)/fill.odb flow/final.tcl $(SDC_FUNC) $(FLOW_COMMON),$(ECO_FLOW)/final.odb,\
+	  env FLOW_BUILD=$(ECO_FLOW) $(OPENROAD_CMD) flow/final.tcl)
+	@cmp -s $(RELEASE_FLOW)/share_pin_order.csv $(ECO_FLOW)/share_pin_order.csv || \
+	    cp $(RELEASE_FLOW)/share_pin_order.csv $(RELEASE_FLOW)/floorplan.json $(ECO_FLOW)/
+
+eco-gds: eco-final
+	$(call run_eco_stage,gds,$(ECO_FLOW)/final.odb $(FLOW_COMMON),$(ECO_FLOW)/final.gds,\
+	  bash -c 'set -e; \
+	    python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+	        --output $(ECO_FLOW)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) \
+	        --reference-dir $(ECO_FLOW) --map-files $(KLAYOUT_MAP); \
+	    klayout -zz -rd design_name=$(TOP) -rd in_def=$(ECO_FLOW)/final.def -rd in_files="$(STREAM_GDS)" \
+	        -rd seal_file="" -rd out_file=$(ECO_FLOW)/final.gds -rd tech_file=$(ECO_FLOW)/klayout.lyt \
+	        -rd layer_map=$(KLAYOUT_MAP) -r $(FLOW_HOME)/util/def2stream.py')
+
+eco-picture: eco-final
+	$(call run_eco_stage,picture,$(ECO_FLOW)/final.odb flow/picture.tcl $(FLOW_COMMON),$(ECO_FLOW)/routed.png,\
+	  env FLOW_BUILD=$(ECO_FLOW) QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final PICTURE_FILE=$(ECO_FLOW)/routed.png \
+	    $(OPENROAD_CMD) flow/picture.tcl)
+
+eco: eco-gds
+
+# The ECO's results, read as they lie by the view and check targets of the released makefiles
+ECO_KEEP = $(addprefix -o ,$(ECO_FLOW)/synth.v $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.v $(ECO_FLOW)/final.gds)
+ECO_LEVEL = FLOW_BUILD=$(ECO_FLOW) VIEWS_BUILD=$(ECO_VIEWS) PAIR_BUILD=$(ECO_BUILD)/pair CHECKS_BUILD=$(ECO_BUILD)/checks \
+    ROW_TIMING_BUILD=$(ECO_BUILD)/row_timing SEAM_BUILD=$(ECO_BUILD)/seam CONFIG=$(ECO_CONFIG)
+
+# Write the hand-off views of the ECO's database
+eco-views: eco-gds
+	+$(MAKE) --no-print-directory $(ECO_KEEP) $(ECO_LEVEL) views
+
+# Show that the ECO left the LEF and the share-port pin order as release 1.1 handed them off
+eco-views-unchanged:
+	@for file in salina_rb.lef share_pin_order.csv; do \
+	    if cmp $(RELEASE_VIEWS)/$$file $(ECO_VIEWS)/$$file; then \
+	        echo "[eco] $$file is unchanged from release 1.1"; \
+	    else \
+	        echo "[eco] FAIL $(ECO_VIEWS)/$$file differs from release 1.1's $(RELEASE_VIEWS)/$$file"; exit 1; \
+	    fi; \
+	done
+
+# Check the lock, the patched design, its testbench, coverage and mutants
+eco-bench: eco-src
+	signoff run $(ECO_CONFIG) -j $(JOBS) --only lock,design,bench,mutants,coverage --out $(ECO_BUILD)/signoff/bench
+
+# Judge the constraints on the patched synthesis
+eco-early: eco-synth
+	signoff run $(ECO_CONFIG) -j $(JOBS) --early $(ECO_FLOW)/synth.v --out $(ECO_BUILD)/signoff/early
+
+# Throughput of the released RTL with one readout silent and no layer disabled
+eco-silent-before: eco-src
+	eco/silent_before
+
+# The project's own checks on the ECO's database and views
+ECO_OWN_CHECKS := clock-tree utilization idle-power scan-flush fourstate-netlists pair-check view-budgets row-timing \
+    seam-check
+
+eco-checks: eco-views views
+	@failed=""; \
+	$(MAKE) --no-print-directory eco-views-unchanged || failed="$$failed eco-views-unchanged"; \
+	for check in $(ECO_OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $(ECO_KEEP) $(ECO_LEVEL) TB_ROOT=$(ECO_SRC) RTL_DIR=$(ECO_SRC)/rtl $$check || \
+	        failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "[eco] own checks failed:$$failed"; exit 1; fi; \
+	echo "[eco] own checks passed on $(ECO_FLOW)/final.odb and $(ECO_VIEWS)"

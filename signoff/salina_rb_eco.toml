@@ -1,0 +1,21 @@
+# Salina-RB release 1.2 ECO sign-off configuration
+include = ["signoff/salina_rb.limits.toml", "signoff/salina_rb.common.toml"]
+name = "salina_rb-eco"
+design = "build/eco/design.json"
+patience = 4
+
+# The ECO's build folder, and release 1.1's final database that it starts from
+[vars]
+eco_build = "build/eco/flow"
+release_build = "build/flow"
+
+[files]
+synth = "$eco_build/synth.v"
+odb = "$eco_build/final.odb"
+gds = "$eco_build/final.gds"
+
+[frozen]
+start = "$release_build/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_axi.layer_disable*", "u_collector.*disable*", "u_scoreboard.*disable*"]
+reason = "the patch's new flops join leaves of their own clock and gate branches as added sinks; no tree cell is added, moved or removed"
