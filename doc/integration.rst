@@ -486,6 +486,39 @@ against skew between the two trees. No chain ends on a synchronizer's first stag
 +7.215 ns of setup slack at the slow corner and +0.021 ns of hold slack at the fast corner, and the flush test
 passed through all eight chains of the final netlist.
 
+Layers out of service
+---------------------
+
+From release 1.2 a layer whose readout is out of service can be taken out of the event flow, so that the sector
+keeps its full rate. Without it every event waits ``ANSWER_TIMEOUT`` cycles (1,024 after reset) for the silent
+readout, the 16 scoreboard entries fill and ``clu_ready`` falls. In the testbench's workload with the layer 0
+readout silent, release 1.1 kept 39.94% of the events' rate, and release 1.2 with layer 0 disabled keeps 100%
+(``eco/silent_before`` and the run ``+test=answers``).
+
+Read ``ID`` first. ``0x5242_0204`` means that ``LAYER_DISABLE`` exists; releases 1.0 and 1.1 read
+``0x5242_0104`` and answer SLVERR at ``0x001C``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - step
+     - what the block does
+   * - set bit ``l`` of ``LAYER_DISABLE``
+     - every event closed after the register update sends no request for layer ``l``, and its retire word gives
+       layer ``l`` the status ``11``; events closed before still wait for layer ``l`` or time out
+   * - readout ``l`` answers anyway
+     - the answer is dropped and counted in ``ANSWERS_UNMATCHED``
+   * - clear bit ``l``
+     - events closed after the update request layer ``l`` again; events closed before keep it disabled
+   * - ``aresetn``
+     - the register returns to 0, so write it again after the reset; ``rst_n`` alone keeps it
+
+With layer 0 disabled the first request of an event comes one edge later, at the bound of 30 edges in the
+testbench's timing. An event with every layer disabled sends no request and retires with ``11`` for every layer.
+The register takes effect at an event boundary, so you can write it at any time, and *Salina-RB interface*,
+section Layers out of service, gives the outcome of each case.
+
 Known limits
 ------------
 

@@ -271,9 +271,11 @@ are never interleaved with another event's. Events leave in close order.
 
 For an event whose close edge is ``c``, the layer 0 request is taken at ``c + 23`` when ``req_ready`` is high, and
 the other layers follow on consecutive edges. With layer 0 disabled, the first enabled layer's request is taken at
-``c + 24``, and the other enabled layers follow on consecutive edges. Under backpressure the next event's first
-request follows the last request of an event with a disabled layer one edge later than back to back, so that the
-unions' read bank has changed over before it is read. Measured from the architecture's edge 0 (the latest of
+``c + 24``, and the other enabled layers follow on consecutive edges. Under backpressure, when requests of
+successive events are waiting, the next event's first request can come one edge later than back to back in two
+cases: when that event has layer 0 disabled, and when the previous event's last request was loaded straight from
+its lane, so that the unions change their read bank before they are read again. A request is loaded straight from
+its lane for layers 0 and 1, for layer 2 when layer 1 is disabled, and for layer 3 when layer 2 is disabled. Measured from the architecture's edge 0 (the latest of
 this sector's last own word and, for each enabled neighbour, its last word at its own input), the first request of
 an event is taken at edge 29 or earlier when the bench models each share path at four edges, and at edge 26 when no
 side is enabled. With layer 0 disabled each of these is one edge later (30 and 27), which still meets the bound of
@@ -287,7 +289,8 @@ Answers and retire
 per closed event, from its close until its retire word is taken. The answer taken on port ``l`` is *recorded* when
 an entry with the answer's tag has had its layer ``l`` request taken at or before the answer's handshake edge, has
 no answer yet for layer ``l``, and has not timed out. Otherwise it is dropped and counted (``ANSWERS_UNMATCHED``).
-Two answers for one entry on different ports in one cycle are both recorded.
+Two answers for one entry on different ports in one cycle are both recorded. Where two entries can record an
+answer (only after a tag error), the older one records it.
 
 An entry times out ``ANSWER_TIMEOUT`` cycles after the handshake edge ``r`` of its last request. An answer taken
 at an edge up to and including ``r + ANSWER_TIMEOUT`` is recorded; one taken later is dropped and counted.
@@ -319,8 +322,10 @@ event closed with layer ``l`` in its disable set:
 
 An event with every layer disabled sends no request and never times out. Its entry retires in close order: when it
 is the oldest entry and the retire output is free, its retire word is valid after edge ``c + 2``, with ``11`` for
-every layer. The request collector ends such an event when its unions are final, as it would load its first
-request. Events with every layer disabled can follow each other at the full rate of one close every 20 cycles.
+every layer. The request collector ends such an event at the edge at which it would load the event's first
+request, once the unions are final and the request output is free, and until then it counts among the closed
+events that wait for their requests. Events with every layer disabled can follow each other at the full rate of one
+close every 20 cycles.
 
 The masks of a disabled layer are still computed and dropped, so tables and ``LAYER_l`` keep their meaning. Each
 event keeps its own disable set from close to retire, whatever is written to ``LAYER_DISABLE`` in between.
@@ -339,8 +344,10 @@ event keeps its own disable set from close to retire, whatever is written to ``L
      - the older entry keeps layer ``l`` enabled; its answer is recorded, or the entry times out, as in release 1.1
    * - layer ``l`` enabled again while an entry with ``l`` disabled waits
      - that entry keeps layer ``l`` disabled, and an answer on port ``l`` with its tag is dropped and counted
-   * - an answer on a disabled port at the edge at which another entry times out
-     - the answer is dropped and counted; the other entry retires by timeout, unaffected
+   * - an answer on a disabled port at edge ``r + ANSWER_TIMEOUT`` or ``r + ANSWER_TIMEOUT + 1`` of another entry
+       (the last edge at which that entry records an answer, and the first at which it does not)
+     - the answer is dropped and counted; the other entry records its own answers and retires by timeout as it
+       would without this answer
    * - an answer on port ``l`` whose tag matches an entry with ``l`` disabled and another entry whose layer ``l``
        request was taken (only after a tag error)
      - recorded in the entry whose request was taken, if that entry has no layer ``l`` answer yet and has not timed
@@ -533,5 +540,6 @@ Test mode
 ---------
 
 With ``test_mode`` high the SRAMs are never enabled, the reset synchronizers are bypassed, and ``scan_en`` opens
-every clock gate. In shift mode both clock ports carry one tester clock and eight chains of equal length run from
-``scan_in[i]`` to ``scan_out[i]``.
+every clock gate. In shift mode both clock ports carry one tester clock and eight chains run from ``scan_in[i]`` to
+``scan_out[i]``. Their lengths are within one flop of each other in releases 1.0 and 1.1 (1,390 or 1,391 flops);
+the release 1.2 ECO adds its 24 flops where they lie, so its chains hold 1,390 to 1,407 flops.

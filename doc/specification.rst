@@ -632,10 +632,58 @@ change is spread over 16 entries (64 error bits loaded at allocation, 64 record 
 lookup at the request pointer). The scoreboard's encoding adds no flop to its entries, since a layer can be settled
 without an answer only by a timeout, which the existing expired bit already records.
 
-**Scan.** The new flops are scan flops. Each is stitched into the chain of its own clock domain that passes nearest
-to it, between two flops of that domain, so the four ``aclk`` flops join a chain's ``aclk`` section ahead of its
-lockup latch and no new crossing arises. The chains' lengths may spread by the number of new flops that one chain
-takes, and the scan flush reads the lengths that the ECO reports.
+The patch, synthesized with the released script, adds 24 flops (11,122 to 11,146): 4 in the slave, 15 in the
+collector and 5 in the scoreboard. The collector's three more than planned are the flags of the bank wait, of the
+direct load and of the event's last request; the scoreboard registers that last flag, which the collector passes
+on a new wire (``request_final``) in place of a lookup at the request pointer. Cells grow by 512 in the collector
+and 280 in the scoreboard. The unchanged sorter, ingest and counters map to a different structure once other
+modules change (585, -5 and -5 cells), which the ECO does not take over: it copies only the fan-in of registers
+whose function changed.
+
+The direct loads exist for lanes 2 and 3 only, which is what the built four layers need. A build with five or six
+layers would have to add them for lanes 4 and 5 before a layer of that build can be disabled.
+
+**Import.** The released synthesis script maps every changed module afresh, so 2,227 endpoints of the patched
+netlist differ from release 1.1's in structure. A random simulation on shared leaves, then a SAT proof of the rest,
+finds the 636 whose function changed and the 24 new flops; the other 1,591 keep their released cones. Each changed
+cone is copied from the patched netlist down to the nearest released net of the same structure or of a proved
+equal function (or its complement, behind a new inverter). The 256 ``entry_elapsed`` counter bits are copied whole,
+because their count condition changed. That gives the patch's size in the layout: 3,307 cells added, 3,004 cells
+removed (37 of them antenna diodes on swept nets), 5,675 nets touched and no released cell moved.
+
+**Targets.** The ECO's targets follow from that size with an allowance for the repair rounds, which size and
+buffer the imported cells (synthesis gives them the smallest drive) and reroute what they touch. Release 1.1's own
+ECO stage added 8 cells and resized 86 on a design placed and repaired as a whole; the imported cones had no
+placement repair, so 20% of their cells are allowed as repair buffers and half of them as resizes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - figure
+     - target
+     - derivation
+   * - ``cells_added``
+     - at most 4,000
+     - 3,307 imported, plus 20% (661) for repair buffers and antenna diodes
+   * - ``cells_removed``
+     - at most 3,100
+     - 3,004 swept, plus diodes that the antenna rounds take off rerouted nets
+   * - ``cells_resized``
+     - at most 1,700
+     - half of the imported cells
+   * - ``cells_moved``
+     - 0
+     - every released cell is locked while the new cells are legalized
+   * - ``nets_rerouted``
+     - at most 7,000
+     - 5,675 touched, plus two nets for each repair buffer and resize allowed above
+
+**Scan.** The new flops are scan flops. Each is stitched between the two flops of its own clock domain that lengthen
+the chain least, so the four ``aclk`` flops join chain 0's ``aclk`` section ahead of its lockup latch and no new
+crossing arises. The chains' lengths may then spread by the number of new flops that one chain takes, 17 here
+(1,390 to 1,407 flops), which lengthens a shift by 1.2%. Keeping them within one flop of each other put three
+scan links of 1.4 to 3.5 mm across the die. The scan flush reads the lengths that the ECO reports.
 
 Verification
 ------------

@@ -18,7 +18,7 @@ RELEASE_NETLIST := $(RELEASE_FLOW)/synth.v
 RELEASED_SOURCES := $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/*.sh))
 ECO_DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN_JSON)"))["files"]))')
 
-.PHONY: eco-src eco-synth eco-import eco-route eco-repair eco-fill eco-final eco-gds eco-picture eco eco-views \
+.PHONY: eco-src eco-synth eco-import eco-route eco-repair eco-fill eco-final eco-gds eco-picture eco-views \
     eco-views-unchanged eco-bench eco-early eco-silent-before eco-checks
 
 # Run an ECO stage as the flow runs its stages, with its stamp and log in the ECO's folder.
@@ -103,7 +103,6 @@ eco-picture: eco-final
 	  env FLOW_BUILD=$(ECO_FLOW) QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final PICTURE_FILE=$(ECO_FLOW)/routed.png \
 	    $(OPENROAD_CMD) flow/picture.tcl)
 
-eco: eco-gds
 
 # The ECO's results, read as they lie by the view and check targets of the released makefiles
 ECO_KEEP = $(addprefix -o ,$(ECO_FLOW)/synth.v $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.v $(ECO_FLOW)/final.gds)
