@@ -423,70 +423,73 @@ faults below, and none in the copy at the close edge, the older entry's answer o
      - fix
      - covered by
    * - L1
-     - with the top layer disabled, an event's last union read is on its last request load; under backpressure the
-       next event's first request is loaded in the next edge from the union bank that the unions still select, so it
-       carries the earlier event's layer 0 mask under its own tag
+     - when an event's last request is loaded straight from its lane (layers 0 and 1 only, or layer 3 after a
+       disabled layer 2), its last union read is on that load; under backpressure the next event's first request is
+       loaded in the next edge from the union bank that the unions still select, so it carries the earlier event's
+       layer 0 mask under its own tag
      - serious
      - the union bank flips once per event after its last union read, and a bank read in the edge after a flip
        waits one edge (a one-edge gap between events, only under backpressure)
-     - TBD
+     - ``+test=backpressure``, held pairs of events (fails on a copy without the bank wait, 13 of 90 pairs)
    * - L2
      - an answer on a disabled port was recorded once a later layer's request was taken, since the record
        condition tested only the request count, so the status became ``00`` and the counter missed it
      - serious
      - no answer is recorded for a disabled layer; retire, timeout counting and the timeout counter use settled
        (answered or disabled) in place of answered
-     - TBD
+     - ``+test=answers`` (fails on a copy that records answers on disabled ports)
    * - L3
      - the error bits are not cleared at allocation, so a slot whose earlier event had an ERROR answer reports ``11``
        for a later event's silent layer, with ``LAYER_DISABLE`` at 0
      - serious
      - the entry's error bits are loaded from the disable set at allocation
-     - TBD
+     - ten of the twelve runs, ``+test=workload`` among them, fail on a copy without the load at allocation
    * - L4
      - the collector's waiting count, final union and pair stages follow fixed layer numbers, so with the top layer
        disabled the count never falls and closes stop, and with layer 2 disabled lane 2's mask goes out as layer 3
      - serious
      - the event ends at its highest enabled layer or, with none enabled, at its final union; the first enabled
        layer takes the final union; lanes 2 and 3 load the request register directly
-     - TBD
+     - ``+test=backpressure``, ``+test=answers`` and the reset runs fail on a copy with the fixed-layer count and on
+       one that takes lane 3 from the pair stage
    * - L5
      - the copy rule said that no copy is taken while ``aresetn`` holds the ``aclk`` domain in reset, against the
        ``aresetn`` row, which enables every layer of events closed then
      - minor
      - the disable set is copied at every close and reads 0 during the internal ``aclk`` reset
-     - TBD
+     - ``+test=reset_aclk`` (fails on a copy that keeps the old set during the internal reset)
    * - L6
      - "exactly as release 1.1 apart from ID" was false at ``0x001C``, which release 1.1 answers with SLVERR
      - minor
      - the interface names the access to ``LAYER_DISABLE`` as the second difference
-     - TBD
+     - ``+test=tables`` (reset value, read-back, strobes; ``0x001C`` left the unmapped list)
    * - L7
      - the plan did not say how the new flops join the scan chains; appended ``aclk`` flops after ``clk`` flops
        would make a crossing without a lockup latch
      - minor
      - the new flops are scan flops stitched between two flops of their own domain
-     - TBD
+     - the ECO import stage's chain report, and ``make scan-flush`` on the ECO's final netlist
    * - L8
      - the cell estimates left out two 128-bit inputs of the request register and the spread of the scoreboard
        change over 16 entries
      - minor
      - 700 cells for the collector and 400 for the scoreboard, from syntheses of the two parts
-     - TBD
+     - the patch's size measured by synthesis and by the import stage (specification, Release 1.2 ECO)
    * - L9
      - an answer on a disabled port of the entry that is timing out held its retire for one edge, which the
        interface allows only with the answer recorded
      - minor
      - a match on a disabled layer holds no retire
-     - TBD
+     - ``+test=answers`` (fails on a copy with release 1.1's hold condition)
    * - L10
      - the first request at ``c + 24`` meets the latency bound only at four layers; at five or six layers a lane
        behind the pair stages would come later
      - minor
      - the interface limits the statement to the built four layers
-     - TBD
+     - ``+test=answers`` measures the first request at ``c + 24`` with layer 0 disabled; the silent workload's
+       request latency is 30
    * - L11
      - the row for two entries with one tag left out that the older one may already be answered or timed out
      - minor
      - the row is qualified
-     - TBD
+     - ``+test=empty`` (two entries with one tag after a tag error)
