@@ -1,0 +1,63 @@
+ECO import and routing of release 1.2 (e1, e2)
+==============================================
+
+Release 1.2's patch (``eco/layer_disable.patch``) was taken into a copy of release 1.1's routed database
+(``build/flow/final.odb`` of the development build, whose synthesis netlist and stitched database are byte-identical
+to run r11's) by ``make eco-import``, at commit ``cd24b1c`` with the scan rule of ``383d176``. These runs decided
+how the ECO is routed.
+
+Import
+------
+
+``eco/cones.py`` compared the patched synthesis with release 1.1's. The released synthesis script maps every
+changed module afresh, so 2,227 endpoints differ in structure. Random simulation on shared leaves and a SAT proof of
+the rest left 636 whose function changed; the other 1,591 keep their released cones. From
+``build/eco/flow/import_report.txt``:
+
+.. code-block:: text
+
+   changed endpoints 684
+   new flops 24
+   removed flops 0
+   cells added 3307
+   cells removed 3004, and 158418 filler cells before the edit
+   nets touched 5675
+   chain spread 17 flops
+   released cells moved 0
+
+The first version of the stitching rule kept the chains within three flops of each other, which put three scan
+links of 1.4, 2.1 and 3.5 mm across the die for the four ``aclk`` flops. The rule now takes the link that lengthens
+a chain least, and the chains hold 1,390 to 1,407 flops.
+
+e1: incremental route of the touched nets
+-----------------------------------------
+
+The first routing stage marked the 5,675 touched nets for an incremental global route (their pins taken off and put
+back inside ``global_route -start_incremental`` / ``-end_incremental``, 2,368 of them losing released wires) and
+ran the detailed router on them. The router did not converge:
+
+.. code-block:: text
+
+   [eco] 5675 nets to route
+   [INFO DRT-0199]   Number of violations = 599.      (16th optimization iteration)
+   Viol/Layer      Metal4   Via4 Metal5
+   Short              561      0      8
+   [INFO DRT-0199]   Number of violations = 797.      (17th)
+
+It was stopped after 2,858 s. A second run of the same stage with two iterations wrote the router's report: 3,017
+violations, 2,532 of them shorts (1,508 on Metal2, 909 on Metal4). 858 of the Metal4 shorts are signal wires across
+the supply via stacks, and they lie in the scoreboard's band (x 600 to 1,200 um, y 1,400 to 2,200 um), where the
+import put most of its 3,307 cells. For example ``net27627``, a released repair net driven by a ``sg13g2_buf_1`` at
+y = 2,283 um, took 12 new loads spread from y = 1,882 to 2,124 um.
+
+The incremental router routes the touched nets around the released wires, which it keeps in place, and the band
+has no Metal4 tracks left for them. The import's size is set by the patch (the 256 ``entry_elapsed`` counter bits
+are copied whole, since their count condition changed), so it cannot shrink without a different patch.
+
+e2: every signal net routed again
+---------------------------------
+
+The routing stage now takes the wires off every signal net and routes the whole design from a fresh global route
+with the flow's layer adjustments, as the flow's own route stage does. Every released cell keeps its place and
+size, so the ECO still moves no released cell, but every net is rerouted, which misses the specification's target
+of at most 7,000 rerouted nets. The result of e2 is in the record of the ECO's sign-off run.
