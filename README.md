@@ -10,12 +10,16 @@ This build serves four layers (`NUM_LAYERS` = 4, the accepted size nearest the p
 SRAMs and four geometry SRAMs. **Release 1.1 (commit `5e964e2`) passed sign-off.** Run r11 built it in one
 `make signoff` from a fresh clone of that commit with an empty `build/`: every stage from synthesis to the hand-off
 views, SIGNOFF PASS (28 checks, with the kit's extra DRC rules) and every own check passed in that invocation, and
-`signoff run signoff/salina_rb.toml --release` on the same database gave SIGNOFF PASS (29 checks, nothing open). Release 1.1 keeps release
-1.0's RTL, outline, pins and testbench and rebuilds the clock tree: register buffers at the mixed trunk taps, leaf
-buffers sized down, and balancing to the latest branch less a lead that the clocking section derives. Workload
-power fell from 159.04 to 120.47 mW and the clock insertion delay from 2.626 to 2.280 ns. Release 1.0 is commit
-`b66e124` (run r10). Later commits change only documents, run records, CI and check targets, not the flow. The
-release note is `doc/release.rst`, and the chip team's guide is `doc/integration.rst`.
+`signoff run signoff/salina_rb.toml --release` on the same database gave SIGNOFF PASS (29 checks, nothing open).
+Release 1.0 is commit `b66e124` (run r10). The release note is `doc/release.rst`, and the chip team's guide is
+`doc/integration.rst`.
+
+**Release 1.2 is in progress and not signed off.** It adds the register `LAYER_DISABLE`, which takes a layer whose
+readout is out of service out of the event flow, as a functional ECO on release 1.1's routed database: the RTL,
+model, testbench and flow of release 1.1 stay as they are, and `eco/layer_disable.patch` is applied to a copy under
+`build/eco/` (specification, *Release 1.2 ECO*). The interface, the review, the patch, its testbench and the ECO's
+stages are in place, and the ECO level passes its bench, coverage, mutants and early checks. Its routed database
+and its sign-off are open (see Status).
 
 ![routed layout](doc/routed.png)
 
@@ -54,9 +58,34 @@ Figures come from run r11 at commit `5e964e2` (record `runs/r11-release-1.1.rst`
 | coverage, mutants | 90% lines and branches, 85% / 70% | 98.8% / 98.5%; 28 of 30 (93.3%), 20 of 20; 19 and 20 survive and are proved port-equivalent from a free power-up state (19 once the power-up reset has passed the synchronizers) | r11 `coverage`, `mutants`; `make formal-mutants` (record x3) |
 | cell count | about 32,000 planned, ceiling 64,000 | 57,785 after synthesis (52,697 logic cells), as in release 1.0; the specification's size is this measurement | r11 `size` |
 
+### Release 1.2 so far
+
+These figures come from the ECO level (`signoff/salina_rb_eco.toml`) on the patched sources at commit `383d176`,
+and from the import stage on the development build's release 1.1 database (record e1). None is from a clean run.
+
+| target | required | measured | run |
+|---|---|---|---|
+| workload with one readout silent and its layer disabled | throughput 100%, share 4, request 30 cycles | 100.00%, 3, 30 (layer 0 silent, the worst case) | `bench` (`+test=answers`), ECO level |
+| the same workload on release 1.1's RTL, readout silent, nothing disabled | figure before | 39.94%, share 659, request 739 cycles | `make eco-silent-before` |
+| workload run, `LAYER_DISABLE` at 0 | as release 1.1 | 100.00%, 3, 29, same busy and idle windows | `bench`, ECO level |
+| coverage, mutants | 90%, 85% / 70% | 98.9% lines, 99.0% branches; 28 of 30 (93.3%), 20 of 20; survivors 19 and 20 as in release 1.1 | `coverage`, `mutants`, ECO level |
+| constraints on the patched synthesis | `--early` passes | PASS (lock, exceptions, constrained, sdc) | `make eco-early` |
+| patch size | specification, *Release 1.2 ECO* | 24 flops; 3,307 cells added, 3,004 removed, 5,675 nets touched, no released cell moved | `make eco-import` (record e1) |
+| rerouted nets | at most 7,000 | every signal net (open, `signoff/pending`) | record e1 |
+
 ## Status
 
 Closed:
+- release 1.2's plan: `LAYER_DISABLE` in the interface with every same-edge case, and the ECO section of the
+  specification with its size and targets; a review that had no part in it found eleven faults (L1 to L11 in the
+  design review), three of them wrong function, all fixed before the patch was written, each with the run that
+  fails on a copy without its fix;
+- release 1.2's patch and testbench: the ECO level passes lock, design, bench, coverage, mutants and `--early`;
+  the silent-readout workload runs at 100% with the layer disabled, against 39.94% on release 1.1;
+- the ECO's import stage (`eco/import.tcl`, `eco/cones.py`): it proves which of the 2,227 restructured endpoints
+  changed function (636), copies only those cones into release 1.1's routed database, hangs the 24 new scan flops
+  on leaves of their own gate branches, stitches them into the nearest chain links and legalizes the new cells with
+  every released cell locked; the written netlist was proved equal to the patched synthesis, endpoint by endpoint;
 - the full flow from RTL to GDS and hand-off views in one `make`, with scan stitching and a lockup latch, a placed
   clock trunk with gate copies per tile, register buffers at mixed taps, sized leaf buffers and branch balancing,
   global and detailed route with antenna rounds, an ECO stage in check-and-mend rounds, fill and GDS; the own
@@ -79,6 +108,14 @@ Closed:
   timing, views budgets and seam check, and the formal mutant runs from a free power-up state (record x3).
 
 Open:
+- release 1.2's routed database and sign-off: the ECO routes every signal net again (record e1), and its timing
+  repair rounds, views, own checks and the `signoff/salina_rb_eco.toml` run have not finished in this session; no
+  clean `make signoff` of both levels has run yet, and release 1.2 is not released;
+- the ECO's rerouted-net target of 7,000: an incremental route of the 5,675 touched nets stopped at 599 to 797
+  violations (Metal4 shorts against the supply vias in the scoreboard's band), so every net is routed again
+  (`signoff/pending`, one attempt of three);
+- the ECO copies the 256 `entry_elapsed` counter bits whole, because only a patch at their count condition would
+  keep them, which the import stage cannot find;
 - synthesis and placement up to the stitched database still read the kit's standard-cell Liberty (0.1.4). With the
   platform's there, global placement drew a third of the scoreboard into the lane band (placed setup -2.225 ns
   against -0.221 ns) and the stitch stage's repair did not converge (record r11, *One library*). A region for the
@@ -106,13 +143,14 @@ The test command, which CI runs:
 
 It runs `signoff run signoff/salina_rb.toml --only lock,design,bench,mutants,coverage`, the flow through
 placement, `signoff run --early` on the placed database, the four-state run with its two bad inputs, the row
-simulation, and the floorplan and scan check on the placed database. The scan chains are stitched in the next
-stage, which CI leaves out, so the early run finds their scan pins undriven and leaves them untimed. `.ci/run` calls
-`make -j2 test JOBS=7`, so that the bench and the simulations run while the flow places the design, and seven
+simulation, and the floorplan and scan check on the placed database. For the release 1.2 ECO it applies the patch,
+synthesizes it and runs `signoff run signoff/salina_rb_eco.toml` with `--only lock,design,bench,mutants,coverage`
+on the patched sources and with `--early` on the patched synthesis. The scan chains are stitched in the next
+stage, which CI leaves out, so the early run finds their scan pins undriven and leaves them untimed. `.ci/run`
+calls `make -j2 test JOBS=7`, so that the bench and the simulations run while the flow places the design, and seven
 `signoff` jobs beside the flow's eight threads fit a machine of 15 cores. A local run of `.ci/run` with an empty
-`HOME`, in a fresh clone of commit `975f43b` with `JOBS=2 THREADS=2` (four threads at a time, beside sign-off runs
-on the same machine), passed in 899 s. Commit `a74acf2`'s CI, which stitched the design and ran the formal bad
-inputs, took 1,809 s at eight threads.
+`HOME`, in a fresh clone of commit `383d176` with `JOBS=4 THREADS=3` beside the ECO's route on the same machine,
+passed in 905 s. The landing of commit `9593afe`, before the ECO level, passed CI in 602 s.
 
 The bad inputs of the own checks run outside CI, because most need a routed database and the formal and scan
 cases take minutes:
@@ -133,12 +171,15 @@ Other targets:
 | `make gds` | the flow from synthesis to `build/flow/final.gds`, a stage at a time with a database after each |
 | `make report`, `make picture` | placement reports and picture, routed picture (`doc/routed.png` is that picture reduced by ImageMagick's `convert -resize 640x -colors 64`) |
 | `make views` | LEF, netlists, SPEF, SDC per mode and corner, share-port pin order, Liberty (slow, typical, fast) and the manifest in `build/views/` |
-| `make signoff` | everything above, the whole `signoff` run with `--record`, and beside it the own checks (floorplan, clock tree, utilization, idle power, scan flush, four-state on both netlists, pair check at three corners, views budgets, row timing, abutment seam) |
+| `make signoff` | everything above for both levels, release 1.1 and the release 1.2 ECO: the whole `signoff` run of each with `--record`, and beside them the own checks of each (floorplan at release 1.1 only, clock tree, utilization, idle power, scan flush, four-state on both netlists, pair check at three corners, views budgets, row timing, abutment seam, and the ECO's unchanged LEF and pin order) |
 | `make clock-tree utilization idle-power` | insertion and skew, utilization, idle against workload power |
 | `make unit-power` | workload and idle power by clock network stage and by unit, from the idle-power check's dump |
 | `make scan-flush fourstate-netlists pair-check` | scan flush, four-state on both netlists, pair check |
 | `make view-budgets row-timing` | port budgets of the views SDC against sign-off's, four abutted instances timed from the views |
 | `make bad-inputs` | each own check on the inputs that it must reject, by the targets `fourstate-bad formal-bad checks-bad-inputs floorplan-check-bad liberty-check-bad scan-flush-bad pair-check-bad view-budgets-bad row-timing-bad seam-check-bad`, each of which also runs alone |
+| `make eco-src eco-synth eco-import eco-route eco-repair eco-fill eco-final eco-gds` | the release 1.2 ECO, a stage at a time in `build/eco/flow/`: the patched copy of the sources, its synthesis, the cone import into release 1.1's `build/flow/final.odb`, routing, the released timing repair, fill and final stages, and the GDS |
+| `make eco-views eco-checks eco-views-unchanged` | the ECO's hand-off views in `build/eco/views/`, the own checks on the ECO's database and views, and the comparison of its LEF and pin order with release 1.1's |
+| `make eco-bench eco-early eco-silent-before` | the ECO level's bench, coverage and mutants, its early run, and the silent-readout workload on release 1.1's RTL |
 | `make formal-mutants` | formal port equivalence of the surviving mutants 19 and 20 against the design, from a free power-up state (about 2.6 hours) |
 | `make seam-check` | the kit's DRC decks on the seam of two abutted instances, and the shapes that touch across it |
 
@@ -156,7 +197,8 @@ plain SDC and need no part of the sign-off tool.
 | `tests/` | row simulation and row timing, four-state, scan flush, pair, power and formal runs, and the project's test inputs |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | synthesis and physical flow, one script per stage, and the hand-off views |
-| `signoff/` | sign-off configuration, locked limits and pending items |
+| `signoff/` | sign-off configurations of release 1.1 and of the ECO, their shared settings, locked limits and pending items |
+| `eco/` | the release 1.2 patch and the ECO's stages |
 | `scripts/` | floorplan, clock tree, utilization, idle power, pair, views budget and manifest scripts |
 | `doc/` | specification, interface, design review, integration notes, release note |
 | `runs/` | run table, run records and `signoff.csv` |
