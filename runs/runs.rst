@@ -171,6 +171,23 @@ record.
      - 0
      - 0 router violations
      - 51.2% utilization
+   * - e1
+     - release 1.2 ECO on the development build's release 1.1 database: import of 3,307 cells, then an incremental
+       route of the 5,675 touched nets, stopped in its 18th router iteration
+     - not read
+     - not read
+     - not read
+     - not read
+     - 599 to 797 router violations (Metal4 shorts against supply vias)
+     - +3,307 / -3,004 cells
+   * - e2
+     - the same import, every signal net routed again from a fresh global route
+     - not read
+     - not read
+     - not read
+     - 0
+     - see its record
+     - +3,307 / -3,004 cells
 
 Records: ``p1-p3-placement.rst``, ``p4-placement.rst``, ``p5-placement.rst``, ``p6-placement.rst``, for the
 clock tree ``c1-clock-tree.rst``, and for the routed runs and the sign-off ``r1-r2-signoff.rst`` and
@@ -179,7 +196,7 @@ for the scoreboard's answer registers ``x2-scoreboard-answers.rst``, and for the
 ``x3-mutants.rst``, for the clean build ``r6-signoff.rst``, and for the clean build r7 with the release run r8
 ``r7-r8-signoff.rst``, for the clean run r10 ``r10-signoff.rst``, for the rise of the insertion delay and idle
 power ``c2-insertion-idle-power.rst``, for the abutment seam ``s1-seam.rst``, for the power by clock network stage and unit ``p11-power-breakdown.rst``,
-and for release 1.1 ``r11-release-1.1.rst``. The figures of each
+for release 1.1 ``r11-release-1.1.rst``, and for the release 1.2 ECO's import and routing ``e1-eco-import-route.rst``. The figures of each
 ``signoff run --record`` are in ``signoff.csv``. p1 is the flow's first run on the RTL of commit
 ``023a84b``; p2 and p3 were run from the flow's scripts in scratch folders; p4 is ``make report`` at commit
 ``0d48e10``.
