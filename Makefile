@@ -126,7 +126,7 @@ floorplan-check-bad:
 
 # Files that each bad input reads from the flow and the views
 BAD_INPUTS := fourstate-bad formal-bad checks-bad-inputs floorplan-check-bad liberty-check-bad scan-flush-bad \
-    pair-check-bad view-budgets-bad row-timing-bad seam-check-bad
+    pair-check-bad view-budgets-bad row-timing-bad seam-check-bad eco-views-unchanged-bad
 BAD_NEEDS_fourstate-bad = $(FLOW_BUILD)/synth.v
 BAD_NEEDS_checks-bad-inputs = $(FLOW_BUILD)/stitch.odb
 BAD_NEEDS_floorplan-check-bad = $(PLACED_DB) $(FLOW_BUILD)/floorplan.json $(FLOW_BUILD)/scan_config.txt
@@ -139,6 +139,7 @@ BAD_NEEDS_view-budgets-bad = $(FINAL_ODB) $(VIEWS_WORK)/parasitics.txt $(VIEWS_B
 BAD_NEEDS_row-timing-bad = $(VIEWS_BUILD)/salina_rb.v $(VIEWS_BUILD)/salina_rb.lef $(VIEWS_BUILD)/salina_rb_slow.lib \
     $(VIEWS_BUILD)/salina_rb_slow_early.lib $(VIEWS_BUILD)/salina_rb_slow.func.sdc
 BAD_NEEDS_seam-check-bad = $(SEAM_GDS) $(SEAM_PIN_ORDER) $(SEAM_LEF)
+BAD_NEEDS_eco-views-unchanged-bad = $(RELEASE_VIEWS)/salina_rb.lef $(RELEASE_VIEWS)/share_pin_order.csv
 
 # The flow's results and the views are read as they lie, never rebuilt, so that a routed build of another commit
 # can be named in FLOW_BUILD and VIEWS_BUILD.

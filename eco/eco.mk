@@ -19,7 +19,7 @@ RELEASED_SOURCES := $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/*.sh))
 ECO_DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN_JSON)"))["files"]))')
 
 .PHONY: eco-src eco-synth eco-import eco-route eco-repair eco-fill eco-final eco-gds eco-picture eco-views \
-    eco-views-unchanged eco-bench eco-early eco-silent-before eco-checks
+    eco-views-unchanged eco-views-unchanged-bad eco-bench eco-early eco-silent-before eco-checks
 
 # Run an ECO stage as the flow runs its stages, with its stamp and log in the ECO's folder.
 # Arguments: name, input files, output file, command.
@@ -148,3 +148,16 @@ eco-checks: eco-views views
 	done; \
 	if [ -n "$$failed" ]; then echo "[eco] own checks failed:$$failed"; exit 1; fi; \
 	echo "[eco] own checks passed on $(ECO_FLOW)/final.odb and $(ECO_VIEWS)"
+
+# Show the comparison failing on a LEF whose first pin shape is moved by 0.01 um, with the released pin order
+ECO_VIEWS_BAD := $(ECO_BUILD)/views_bad
+eco-views-unchanged-bad:
+	@mkdir -p $(ECO_VIEWS_BAD)
+	cp $(RELEASE_VIEWS)/share_pin_order.csv $(ECO_VIEWS_BAD)/
+	awk '!moved && $$1 == "RECT" { $$2 = sprintf("%.3f", $$2 + 0.01); moved = 1 } { print }' \
+	    $(RELEASE_VIEWS)/salina_rb.lef > $(ECO_VIEWS_BAD)/salina_rb.lef
+	@if $(MAKE) --no-print-directory eco-views-unchanged ECO_VIEWS=$(ECO_VIEWS_BAD) > $(ECO_VIEWS_BAD)/check.log 2>&1; then \
+	    echo "FAIL: the comparison passed a LEF with a pin moved"; exit 1; fi
+	@grep -F '[eco] FAIL $(ECO_VIEWS_BAD)/salina_rb.lef differs' $(ECO_VIEWS_BAD)/check.log || \
+	    { echo "FAIL: the comparison failed without naming the LEF"; exit 1; }
+	@echo "the comparison rejected the LEF with a pin moved"
