@@ -176,7 +176,7 @@ Other targets:
 | `make unit-power` | workload and idle power by clock network stage and by unit, from the idle-power check's dump |
 | `make scan-flush fourstate-netlists pair-check` | scan flush, four-state on both netlists, pair check |
 | `make view-budgets row-timing` | port budgets of the views SDC against sign-off's, four abutted instances timed from the views |
-| `make bad-inputs` | each own check on the inputs that it must reject, by the targets `fourstate-bad formal-bad checks-bad-inputs floorplan-check-bad liberty-check-bad scan-flush-bad pair-check-bad view-budgets-bad row-timing-bad seam-check-bad`, each of which also runs alone |
+| `make bad-inputs` | each own check on the inputs that it must reject, by the targets `fourstate-bad formal-bad checks-bad-inputs floorplan-check-bad liberty-check-bad scan-flush-bad pair-check-bad view-budgets-bad row-timing-bad seam-check-bad eco-views-unchanged-bad`, each of which also runs alone |
 | `make eco-src eco-synth eco-import eco-route eco-repair eco-fill eco-final eco-gds` | the release 1.2 ECO, a stage at a time in `build/eco/flow/`: the patched copy of the sources, its synthesis, the cone import into release 1.1's `build/flow/final.odb`, routing, the released timing repair, fill and final stages, and the GDS |
 | `make eco-views eco-checks eco-views-unchanged` | the ECO's hand-off views in `build/eco/views/`, the own checks on the ECO's database and views, and the comparison of its LEF and pin order with release 1.1's |
 | `make eco-bench eco-early eco-silent-before` | the ECO level's bench, coverage and mutants, its early run, and the silent-readout workload on release 1.1's RTL |
