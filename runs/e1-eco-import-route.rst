@@ -60,4 +60,64 @@ e2: every signal net routed again
 The routing stage now takes the wires off every signal net and routes the whole design from a fresh global route
 with the flow's layer adjustments, as the flow's own route stage does. Every released cell keeps its place and
 size, so the ECO still moves no released cell, but every net is rerouted, which misses the specification's target
-of at most 7,000 rerouted nets. The result of e2 is in the record of the ECO's sign-off run.
+of at most 7,000 rerouted nets.
+
+The global route found no overflow, with 9% more wire than release 1.1's (7,978,968 against 7,300,144 um). The
+detailed router converges much more slowly than release 1.1's route stage, which was clean after its fourth
+iteration:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - router iteration
+     - release 1.1 (r11)
+     - e2
+   * - 0th
+     - 23,361 (8 min)
+     - 26,675 (20 min)
+   * - 1st
+     - 5,047
+     - 7,872
+   * - 2nd
+     - 4,264
+     - 7,014
+   * - 3rd
+     - 151
+     - 2,356
+   * - 4th
+     - 0
+     - 2,010 (25 min)
+
+The session ended its landing with e2 still routing. The cell density by 100 um tile shows where the import put
+its cells (standard-cell area over tile area, with the new cells in each tile):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - tile (x, y in um)
+     - release 1.1
+     - ECO
+     - new cells
+   * - 900 to 1,000, 2,200 to 2,300
+     - 0.468
+     - 0.797
+     - 550
+   * - 1,400 to 1,500, 1,500 to 1,600
+     - 0.717
+     - 0.780
+     - 51
+   * - 1,300 to 1,400, 1,900 to 2,000
+     - 0.757
+     - 0.744
+     - 43
+   * - 1,400 to 1,500, 1,800 to 1,900
+     - 0.725
+     - 0.726
+     - 52
+
+The import's cells crowd the tiles that release 1.1 already filled most, and one tile next to the scoreboard takes 550
+of them, from 47% to 80% of its area. The next
+attempts are to legalize the new cells under a density limit per tile, and to cut the import itself by patching
+the counters' count condition in place of copying the 256 counter bits whole.

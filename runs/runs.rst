@@ -181,12 +181,13 @@ record.
      - 599 to 797 router violations (Metal4 shorts against supply vias)
      - +3,307 / -3,004 cells
    * - e2
-     - the same import, every signal net routed again from a fresh global route
+     - the same import, every signal net routed again from a fresh global route; still routing when the session
+       landed
      - not read
      - not read
      - not read
      - 0
-     - see its record
+     - 2,010 router violations after the 4th iteration
      - +3,307 / -3,004 cells
 
 Records: ``p1-p3-placement.rst``, ``p4-placement.rst``, ``p5-placement.rst``, ``p6-placement.rst``, for the

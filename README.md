@@ -108,9 +108,13 @@ Closed:
   timing, views budgets and seam check, and the formal mutant runs from a free power-up state (record x3).
 
 Open:
-- release 1.2's routed database and sign-off: the ECO routes every signal net again (record e1), and its timing
-  repair rounds, views, own checks and the `signoff/salina_rb_eco.toml` run have not finished in this session; no
-  clean `make signoff` of both levels has run yet, and release 1.2 is not released;
+- release 1.2's routed database and sign-off: the ECO now routes every signal net again (run e2), whose detailed
+  router still had 2,010 violations after its fourth iteration, where release 1.1's route was clean; the import
+  put 550 new cells into one 100 um tile beside the scoreboard (47% to 80% of its area) and 30 to 70 into each of
+  the tiles that release 1.1 already filled most (record e1). The timing repair rounds, views, own checks and the
+  `signoff/salina_rb_eco.toml` run follow the route, so no clean `make signoff` of both levels has run and release
+  1.2 is not released. The next attempts: legalize the new cells under a density limit per tile, and cut the
+  import by patching the counters' count condition in place;
 - the ECO's rerouted-net target of 7,000: an incremental route of the 5,675 touched nets stopped at 599 to 797
   violations (Metal4 shorts against the supply vias in the scoreboard's band), so every net is routed again
   (`signoff/pending`, one attempt of three);
