@@ -118,6 +118,9 @@ its cells (standard-cell area over tile area, with the new cells in each tile):
      - 52
 
 The import's cells crowd the tiles that release 1.1 already filled most, and one tile next to the scoreboard takes 550
-of them, from 47% to 80% of its area. The next
-attempts are to legalize the new cells under a density limit per tile, and to cut the import itself by patching
-the counters' count condition in place of copying the 256 counter bits whole.
+of them, from 47% to 80% of its area. The next attempts are to legalize the new cells under a density limit per
+tile, and to cut the import itself by patching the counters' count condition in place of copying the 256 counter
+bits whole. A first try at the density limit, a scratch copy of the import stage that padded every new cell by
+three sites on each side (``set_placement_padding -instances``) before legalizing, stopped the detailed placer with
+signal 11, so the limit needs another way, such as moving each new cell to the least filled tile near its pins
+before legalizing.
