@@ -489,8 +489,8 @@ passed through all eight chains of the final netlist.
 Layers out of service
 ---------------------
 
-From release 1.2 a layer whose readout is out of service can be taken out of the event flow, so that the sector
-keeps its full rate. Without it every event waits ``ANSWER_TIMEOUT`` cycles (1,024 after reset) for the silent
+From release 1.2, which is not yet released (see the release note), a layer whose readout is out of service can be
+taken out of the event flow, so that the sector keeps its full rate. Without it every event waits ``ANSWER_TIMEOUT`` cycles (1,024 after reset) for the silent
 readout, the 16 scoreboard entries fill and ``clu_ready`` falls. In the testbench's workload with the layer 0
 readout silent, release 1.1 kept 39.94% of the events' rate, and release 1.2 with layer 0 disabled keeps 100%
 (``eco/silent_before`` and the run ``+test=answers``).
