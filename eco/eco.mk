@@ -59,7 +59,13 @@ eco-synth: eco-src
 	$(call run_eco_stage,synth,$(ECO_DESIGN_JSON) $(ECO_DESIGN_FILES) flow/synth.tcl,$(ECO_FLOW)/synth.v,\
 	  $(PLACE_LIBS_ENV) FLOW_BUILD=$(ECO_FLOW) DESIGN_FILES="$(ECO_DESIGN_FILES)" DESIGN_INC="" yosys -c flow/synth.tcl)
 
-# Copy the changed registers' fan-in cones into release 1.1's routed database, stitch and place the new cells
+# Copy the changed registers' fan-in cones into release 1.1's routed database, stitch and place the new cells. A new
+# cell's target moves out of a 50 um tile that would pass 65% cell area, so that the cones do not crowd the tiles
+# that release 1.1 filled most (record e1).
+ECO_TILE_UM ?= 50
+ECO_TILE_DENSITY ?= 0.65
+export ECO_TILE_UM ECO_TILE_DENSITY
+
 eco-import: eco-synth $(RELEASE_ODB)
 	$(call run_eco_stage,import,$(RELEASE_ODB) $(RELEASE_NETLIST) $(ECO_FLOW)/synth.v eco/import.tcl eco/cones.py \
 	  $(FLOW_COMMON),$(ECO_FLOW)/import.odb,\

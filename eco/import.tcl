@@ -990,6 +990,85 @@ foreach inst $new_cells {
     }
 }
 
+# Move each new cell's target out of a tile that would pass the density limit, to the nearest tile with room. The
+# targets cluster where the cones' pins lie, and a full tile leaves the router no tracks.
+set tile [dbu $::env(ECO_TILE_UM)]
+set limit $::env(ECO_TILE_DENSITY)
+set die [$block getDieArea]
+set columns [expr {[$die xMax] / $tile + 1}]
+set rows [expr {[$die yMax] / $tile + 1}]
+set used [dict create]
+set blocked [dict create]
+set is_new [dict create]
+foreach inst $new_cells {
+    dict set is_new [$inst getName] 1
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    if {[$master getType] eq "BLOCK"} {
+        for {set column [expr {[$box xMin] / $tile}]} {$column <= [$box xMax] / $tile} {incr column} {
+            for {set row [expr {[$box yMin] / $tile}]} {$row <= [$box yMax] / $tile} {incr row} {
+                set overlap_x [expr {min([$box xMax], ($column + 1) * $tile) - max([$box xMin], $column * $tile)}]
+                set overlap_y [expr {min([$box yMax], ($row + 1) * $tile) - max([$box yMin], $row * $tile)}]
+                dict incr blocked "$column $row" [expr {$overlap_x * $overlap_y}]
+            }
+        }
+    } elseif {[$master getType] eq "CORE" && ![dict exists $is_new [$inst getName]]} {
+        dict incr used "[expr {[$box xMin] / $tile}] [expr {[$box yMin] / $tile}]" [expr {[$master getWidth] * [$master getHeight]}]
+    }
+}
+proc tile_room {key area} {
+    upvar tile tile limit limit used used blocked blocked
+    set free [expr {double($tile) * $tile - ([dict exists $blocked $key] ? [dict get $blocked $key] : 0)}]
+    set taken [expr {[dict exists $used $key] ? [dict get $used $key] : 0}]
+    return [expr {$free > 0 && ($taken + $area) <= $limit * $free}]
+}
+set spread 0
+foreach inst $new_cells {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight]}]
+    lassign [dict get $position [$inst getName]] x y
+    set column [expr {$x / $tile}]
+    set row [expr {$y / $tile}]
+    set chosen ""
+    for {set ring 0} {$ring < 12 && $chosen eq ""} {incr ring} {
+        set best ""
+        for {set dx -$ring} {$dx <= $ring} {incr dx} {
+            for {set dy -$ring} {$dy <= $ring} {incr dy} {
+                if {max(abs($dx), abs($dy)) != $ring} {
+                    continue
+                }
+                set key "[expr {$column + $dx}] [expr {$row + $dy}]"
+                if {[lindex $key 0] < 0 || [lindex $key 1] < 0 || [lindex $key 0] >= $columns || [lindex $key 1] >= $rows} {
+                    continue
+                }
+                if {[tile_room $key $area]} {
+                    set cost [expr {abs($dx) + abs($dy)}]
+                    if {$best eq "" || $cost < [lindex $best 0]} {
+                        set best [list $cost $key]
+                    }
+                }
+            }
+        }
+        if {$best ne ""} {
+            set chosen [lindex $best 1]
+        }
+    }
+    if {$chosen eq ""} {
+        utl::error FLW 133 "no tile within 12 of [$inst getName]'s target has room under a density of $limit"
+    }
+    dict incr used $chosen $area
+    if {$chosen ne "$column $row"} {
+        lassign $chosen new_column new_row
+        set x [expr {min(max($x, $new_column * $tile + $tile / 10), ($new_column + 1) * $tile - $tile / 10)}]
+        set y [expr {min(max($y, $new_row * $tile + $tile / 10), ($new_row + 1) * $tile - $tile / 10)}]
+        dict set position [$inst getName] [list $x $y]
+        incr spread
+    }
+}
+say "moved the targets of $spread new cells to tiles under a density of $limit"
+
 # Place the new cells and legalize them alone, the released cells locked
 foreach inst $new_cells {
     lassign [dict get $position [$inst getName]] x y

@@ -124,3 +124,35 @@ bits whole. A first try at the density limit, a scratch copy of the import stage
 three sites on each side (``set_placement_padding -instances``) before legalizing, stopped the detailed placer with
 signal 11, so the limit needs another way, such as moving each new cell to the least filled tile near its pins
 before legalizing.
+
+Density limit for the new cells
+-------------------------------
+
+The import stage now moves a new cell's target out of a 50 um tile that would pass 65% cell area (macros' overlap
+left out of the tile's area), to the nearest tile with room, before it legalizes (``ECO_TILE_UM``,
+``ECO_TILE_DENSITY`` in ``eco/eco.mk``). A scratch run of that stage on the same patch moved the targets of 1,263
+of the 3,307 new cells; every other figure of the import report stayed as above. By 100 um tile:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - tile (x, y in um)
+     - e1 and e2 import
+     - with the limit
+     - new cells, e1 / with the limit
+   * - 900 to 1,000, 2,200 to 2,300
+     - 0.797
+     - 0.688
+     - 550 / 437
+   * - 1,400 to 1,500, 1,500 to 1,600
+     - 0.780
+     - 0.707
+     - 51 / 1
+   * - densest tile
+     - 0.797
+     - 0.721 (1,300 to 1,400, 1,900 to 2,000)
+     -
+
+That database has not been routed yet; e2 runs on the import without the limit.
+
