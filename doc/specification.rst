@@ -649,7 +649,9 @@ finds the 636 whose function changed and the 24 new flops; the other 1,591 keep 
 cone is copied from the patched netlist down to the nearest released net of the same structure or of a proved
 equal function (or its complement, behind a new inverter). The 256 ``entry_elapsed`` counter bits are copied whole,
 because their count condition changed. That gives the patch's size in the layout: 3,307 cells added, 3,004 cells
-removed (37 of them antenna diodes on swept nets), 5,675 nets touched and no released cell moved.
+removed (37 of them antenna diodes on swept nets), 5,675 nets touched and no released cell moved. Each new cell
+is first aimed at the centre of its pins, then moved out of any 50 um tile that it would take past 65% cell area,
+and the new cells are legalized with every released cell locked.
 
 **Targets.** The ECO's targets follow from that size with an allowance for the repair rounds, which size and
 buffer the imported cells (synthesis gives them the smallest drive) and reroute what they touch. Release 1.1's own

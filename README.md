@@ -113,8 +113,9 @@ Open:
   put 550 new cells into one 100 um tile beside the scoreboard (47% to 80% of its area) and 30 to 70 into each of
   the tiles that release 1.1 already filled most (record e1). The timing repair rounds, views, own checks and the
   `signoff/salina_rb_eco.toml` run follow the route, so no clean `make signoff` of both levels has run and release
-  1.2 is not released. The next attempts: legalize the new cells under a density limit per tile, and cut the
-  import by patching the counters' count condition in place;
+  1.2 is not released. The import now moves new cells out of tiles past 65% cell area before legalizing, which
+  took the densest 100 um tile from 0.797 to 0.721 in a scratch run, not yet routed; cutting the import by
+  patching the counters' count condition in place is the other next step;
 - the ECO's rerouted-net target of 7,000: an incremental route of the 5,675 touched nets stopped at 599 to 797
   violations (Metal4 shorts against the supply vias in the scoreboard's band), so every net is routed again
   (`signoff/pending`, one attempt of three);
