@@ -1,5 +1,5 @@
-ECO import and routing of release 1.2 (e1, e2)
-==============================================
+ECO import and routing of release 1.2 (e1 to e3)
+================================================
 
 Release 1.2's patch (``eco/layer_disable.patch``) was taken into a copy of release 1.1's routed database
 (``build/flow/final.odb`` of the development build, whose synthesis netlist and stitched database are byte-identical
@@ -154,5 +154,21 @@ of the 3,307 new cells; every other figure of the import report stayed as above.
      - 0.721 (1,300 to 1,400, 1,900 to 2,000)
      -
 
-That database has not been routed yet; e2 runs on the import without the limit.
+e3: incremental route of the limited import
+-------------------------------------------
+
+The incremental route of e1 was run again, in a scratch folder, on the import with the limit. It stalled as e1 did,
+at 586 violations from its 11th to its 13th iteration, 559 of them Metal4 shorts, and was stopped:
+
+.. code-block:: text
+
+   violations by iteration: 14220 3009 2701 1010 949 894 804 765 748 708 703 586 586 586
+   Viol/Layer      Metal4 Metal5
+   Short              559      9
+
+So the Metal4 shorts of the incremental route do not come from the tiles' fill. They stay near 560 with and
+without the limit, which points at the incremental global route's guides rather than at the placement; the
+incremental window was opened without the flow's layer adjustments, which the next attempt should set first. e2,
+on the import without the limit, had 1,646 violations after its sixth iteration (mostly Metal2 and Metal3 shorts)
+when the session ended.
 

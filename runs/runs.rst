@@ -182,12 +182,21 @@ record.
      - +3,307 / -3,004 cells
    * - e2
      - the same import, every signal net routed again from a fresh global route; still routing when the session
-       landed
+       ended
      - not read
      - not read
      - not read
      - 0
-     - 2,010 router violations after the 4th iteration
+     - 1,646 router violations after the 6th iteration
+     - +3,307 / -3,004 cells
+   * - e3
+     - the import with new cells kept out of tiles past 65% cell area, then e1's incremental route, stopped in its
+       14th router iteration
+     - not read
+     - not read
+     - not read
+     - not read
+     - 586 router violations (559 Metal4 shorts) from the 11th iteration on
      - +3,307 / -3,004 cells
 
 Records: ``p1-p3-placement.rst``, ``p4-placement.rst``, ``p5-placement.rst``, ``p6-placement.rst``, for the
