@@ -1,4 +1,4 @@
-ECO import and routing of release 1.2 (e1 to e3)
+ECO import and routing of release 1.2 (e1 to e4)
 ================================================
 
 Release 1.2's patch (``eco/layer_disable.patch``) was taken into a copy of release 1.1's routed database
@@ -167,8 +167,16 @@ at 586 violations from its 11th to its 13th iteration, 559 of them Metal4 shorts
    Short              559      9
 
 So the Metal4 shorts of the incremental route do not come from the tiles' fill. They stay near 560 with and
-without the limit, which points at the incremental global route's guides rather than at the placement; the
-incremental window was opened without the flow's layer adjustments, which the next attempt should set first. e2,
-on the import without the limit, had 1,646 violations after its sixth iteration (mostly Metal2 and Metal3 shorts)
-when the session ended.
+without the limit, which points at the incremental global route's guides rather than at the placement.
+
+e4: the same, with the flow's layer adjustments
+-----------------------------------------------
+
+e3's route was run once more with the flow's global-route layer adjustments set before the incremental window
+opened, since e1 and e3 had opened it without them. The router's counts were e3's to the violation (14,220 after
+the 0th iteration, 3,009 after the 1st), so the adjustments did not change the incremental guides, and the run was
+stopped there. That is the third attempt at the rerouted-net target, which stays open with e1's and e3's cause.
+
+e2, on the import without the limit, had 1,424 violations after its seventh iteration (mostly Metal2 and Metal3
+shorts) when the session ended.
 

@@ -187,7 +187,7 @@ record.
      - not read
      - not read
      - 0
-     - 1,646 router violations after the 6th iteration
+     - 1,424 router violations after the 7th iteration
      - +3,307 / -3,004 cells
    * - e3
      - the import with new cells kept out of tiles past 65% cell area, then e1's incremental route, stopped in its
@@ -198,6 +198,15 @@ record.
      - not read
      - 586 router violations (559 Metal4 shorts) from the 11th iteration on
      - +3,307 / -3,004 cells
+   * - e4
+     - e3 with the flow's layer adjustments set before the incremental window, stopped after its 1st router
+       iteration, whose counts equalled e3's
+     - not read
+     - not read
+     - not read
+     - not read
+     - 14,220 and 3,009, as e3
+     - +3,307 / -3,004 cells
 
 Records: ``p1-p3-placement.rst``, ``p4-placement.rst``, ``p5-placement.rst``, ``p6-placement.rst``, for the
 clock tree ``c1-clock-tree.rst``, and for the routed runs and the sign-off ``r1-r2-signoff.rst`` and
@@ -206,7 +215,7 @@ for the scoreboard's answer registers ``x2-scoreboard-answers.rst``, and for the
 ``x3-mutants.rst``, for the clean build ``r6-signoff.rst``, and for the clean build r7 with the release run r8
 ``r7-r8-signoff.rst``, for the clean run r10 ``r10-signoff.rst``, for the rise of the insertion delay and idle
 power ``c2-insertion-idle-power.rst``, for the abutment seam ``s1-seam.rst``, for the power by clock network stage and unit ``p11-power-breakdown.rst``,
-for release 1.1 ``r11-release-1.1.rst``, and for the release 1.2 ECO's import and routing ``e1-eco-import-route.rst``. The figures of each
+for release 1.1 ``r11-release-1.1.rst``, and for the release 1.2 ECO's import and routing (e1 to e4) ``e1-eco-import-route.rst``. The figures of each
 ``signoff run --record`` are in ``signoff.csv``. p1 is the flow's first run on the RTL of commit
 ``023a84b``; p2 and p3 were run from the flow's scripts in scratch folders; p4 is ``make report`` at commit
 ``0d48e10``.

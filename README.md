@@ -109,7 +109,7 @@ Closed:
 
 Open:
 - release 1.2's routed database and sign-off: the ECO now routes every signal net again (run e2), whose detailed
-  router still had 1,646 violations after its sixth iteration when the session ended, where release 1.1's route
+  router still had 1,424 violations after its seventh iteration when the session ended, where release 1.1's route
   was clean after its fourth; the import had put 550 new cells into one 100 um tile beside the scoreboard (47% to
   80% of its area) and 30 to 70 into each of the tiles that release 1.1 filled most (record e1). The import now
   keeps new cells out of 50 um tiles past 65% cell area (densest 100 um tile 0.721 in a scratch run), which has not
@@ -117,8 +117,8 @@ Open:
   the route, so no clean `make signoff` of both levels has run and release 1.2 is not released;
 - the ECO's rerouted-net target of 7,000: an incremental route of the 5,675 touched nets stalled at 586 to 797
   violations, about 560 of them Metal4 shorts against the supply vias, both on the import as it was (e1) and with
-  the density limit (e3), so the stage routes every net again (`signoff/pending`, two attempts of three; the next
-  sets the flow's layer adjustments before the incremental window);
+  the density limit (e3), and the flow's layer adjustments set before the incremental window gave e3's counts
+  again (e4), so the stage routes every net again (`signoff/pending`, three attempts);
 - the ECO copies the 256 `entry_elapsed` counter bits whole, because only a patch at their count condition would
   keep them, which the import stage cannot find;
 - synthesis and placement up to the stitched database still read the kit's standard-cell Liberty (0.1.4). With the
