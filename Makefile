@@ -169,26 +169,35 @@ bad-inputs:
 	echo "[bad-inputs] every own check rejected its bad inputs"
 
 # Build every result of both levels from the RTL to the hand-off views: release 1.1's database and the release
-# 1.2 ECO on it. Run the whole sign-off of each level with --record, and the project's own checks on each level's
-# database and views while sign-off runs. The floorplan check judges the stitched database here, which CI stops
-# short of. Every check runs even when another one fails, and the target fails if any did.
+# 1.2 ECO on it. Run the whole sign-off of each level with --record: release 1.1's starts once its views are
+# written and runs while the ECO's stages build, and the ECO's starts once the ECO's views are written. The project's
+# own checks on each level's database and views run while sign-off runs. The floorplan check judges the stitched
+# database here, which CI stops short of. Every check runs even when another one fails, and the target fails if
+# any did.
 SIGNOFF_JOBS ?= 6
 
-signoff: gds views eco-gds eco-views
+signoff: gds views
 	@mkdir -p build
 	@failed=""; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) -D flow_build=$(FLOW_BUILD) --record > build/signoff_run.log 2>&1 & \
 	release_pid=$$!; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --record > build/signoff_eco_run.log 2>&1 & \
-	eco_pid=$$!; \
+	eco_pid=""; \
+	if $(MAKE) --no-print-directory eco-gds eco-views; then \
+	    signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --record > build/signoff_eco_run.log 2>&1 & \
+	    eco_pid=$$!; \
+	else \
+	    failed="$$failed eco-flow"; \
+	fi; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory PLACED_DB=$(FLOW_BUILD)/stitch.odb $$check || failed="$$failed $$check"; \
 	done; \
-	$(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
+	if [ -n "$$eco_pid" ]; then \
+	    $(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
+	fi; \
 	wait $$release_pid || failed="$$failed signoff"; \
-	wait $$eco_pid || failed="$$failed signoff-eco"; \
+	if [ -n "$$eco_pid" ]; then wait $$eco_pid || failed="$$failed signoff-eco"; fi; \
 	tail -n 40 build/signoff_run.log; \
-	tail -n 40 build/signoff_eco_run.log; \
+	[ ! -f build/signoff_eco_run.log ] || tail -n 40 build/signoff_eco_run.log; \
 	if [ -n "$$failed" ]; then echo "[signoff] failed:$$failed"; exit 1; fi; \
 	echo "[signoff] sign-off runs of both levels and own checks passed"
 

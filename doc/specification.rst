@@ -651,7 +651,9 @@ equal function (or its complement, behind a new inverter). The 256 ``entry_elaps
 because their count condition changed. That gives the patch's size in the layout: 3,307 cells added, 3,004 cells
 removed (37 of them antenna diodes on swept nets), 5,675 nets touched and no released cell moved. Each new cell
 is first aimed at the centre of its pins, then moved out of any 50 um tile that it would take past 65% cell area,
-and the new cells are legalized with every released cell locked.
+and legalized. The global placer then places the new cells again at a target density of 0.85, since aiming each
+cell at its pins strings a copied cone along the line between its far ends, and they are legalized once more. Every
+released cell stays locked throughout.
 
 **Targets.** The ECO's targets follow from that size with an allowance for the repair rounds, which size and
 buffer the imported cells (synthesis gives them the smallest drive) and reroute what they touch. Release 1.1's own

@@ -61,10 +61,12 @@ eco-synth: eco-src
 
 # Copy the changed registers' fan-in cones into release 1.1's routed database, stitch and place the new cells. A new
 # cell's target moves out of a 50 um tile that would pass 65% cell area, so that the cones do not crowd the tiles
-# that release 1.1 filled most (record e1).
+# that release 1.1 filled most (record e1). The global placer then places the new cells again at a target density
+# of 0.85 with every released cell locked (record e5).
 ECO_TILE_UM ?= 50
 ECO_TILE_DENSITY ?= 0.65
-export ECO_TILE_UM ECO_TILE_DENSITY
+ECO_PLACE_DENSITY ?= 0.85
+export ECO_TILE_UM ECO_TILE_DENSITY ECO_PLACE_DENSITY
 
 eco-import: eco-synth $(RELEASE_ODB)
 	$(call run_eco_stage,import,$(RELEASE_ODB) $(RELEASE_NETLIST) $(ECO_FLOW)/synth.v eco/import.tcl eco/cones.py \

@@ -1024,7 +1024,7 @@ proc tile_room {key area} {
     set taken [expr {[dict exists $used $key] ? [dict get $used $key] : 0}]
     return [expr {$free > 0 && ($taken + $area) <= $limit * $free}]
 }
-set spread 0
+set retargeted 0
 foreach inst $new_cells {
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * [$master getHeight]}]
@@ -1064,10 +1064,10 @@ foreach inst $new_cells {
         set x [expr {min(max($x, $new_column * $tile + $tile / 10), ($new_column + 1) * $tile - $tile / 10)}]
         set y [expr {min(max($y, $new_row * $tile + $tile / 10), ($new_row + 1) * $tile - $tile / 10)}]
         dict set position [$inst getName] [list $x $y]
-        incr spread
+        incr retargeted
     }
 }
-say "moved the targets of $spread new cells to tiles under a density of $limit"
+say "moved the targets of $retargeted new cells to tiles under a density of $limit"
 
 # Place the new cells and legalize them alone, the released cells locked
 foreach inst $new_cells {
@@ -1083,6 +1083,17 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
+}
+adopt_region_cells
+detailed_placement
+
+# Place the new cells again with the global placer, every released cell still locked, and legalize them. The
+# targets above pull each cell to the mean of its neighbours, which strings a copied cone along the line between
+# its far pins: the nets of the 3,307 new cells then had 539 mm of half-perimeter wire against 260 mm for the
+# 3,004 cells that they replace (record e5). The placer minimizes the wire of all nets at once and gave 309 mm.
+global_placement -density $::env(ECO_PLACE_DENSITY) -pad_left 1 -pad_right 1
+foreach inst $new_cells {
+    dict set position [$inst getName] [location $inst]
 }
 adopt_region_cells
 detailed_placement
