@@ -1,4 +1,4 @@
-ECO import and routing of release 1.2 (e1 to e4)
+ECO import and routing of release 1.2 (e1 to e5)
 ================================================
 
 Release 1.2's patch (``eco/layer_disable.patch``) was taken into a copy of release 1.1's routed database
@@ -179,4 +179,57 @@ stopped there. That is the third attempt at the rerouted-net target, which stays
 
 e2, on the import without the limit, had 1,424 violations after its seventh iteration (mostly Metal2 and Metal3
 shorts) when the session ended.
+
+e5: the new cells placed by the global placer
+---------------------------------------------
+
+The half-perimeter wire of every net, from cell origins, in release 1.1's database and in e3's import showed
+where the extra wire of e2's global route came from (5,290 mm in release 1.1, 5,766 mm after the import):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - nets
+     - release 1.1
+     - e3's import
+     - e5's import
+   * - nets that the import removed (2,967) or added (3,307)
+     - 260 mm
+     - 539 mm
+     - 309 mm
+   * - released nets whose pins changed, growth
+     -
+     - +197 mm
+     - +125 mm
+   * - median of a new net
+     - 17.7 um (removed nets)
+     - 106.9 um
+     -
+
+The import aimed each new cell at the mean of its neighbours. That strings a copied cone along the line between
+its far pins: a two-pin net between two new cells spanned 1,427 um, and a released two-pin net grew from 34 to
+1,175 um. The import stage now places the new cells again with the global placer (``global_placement -density
+0.85 -pad_left 1 -pad_right 1``), every released cell locked, and legalizes them again. The placer moved only the
+3,307 new cells (2,338 at the top level and the rest inside the lane regions whose groups they had joined), in
+47 s. A density of 0.70 gave 310.7 mm for the new nets against 309.4 mm at 0.85. In ``make eco-import`` at
+``b1a8a06`` the legalized half-perimeter wire matched the scratch run's to the unit (5,067,707 um from pins), 57
+new cells moved over 20 um in the last legalization (the largest 141.5 um), and no released cell moved.
+
+The global route of every net on this import (scratch run g2, at four threads) had no overflow and 7,613,841 um
+of wire, against 7,978,968 um for e2 and 7,300,144 um for release 1.1.
+
+e5 then ran e3's incremental route of the 5,675 touched nets on this import, in a scratch folder at eight
+threads. It stalled as e1 and e3 did, and was stopped after its 7th iteration:
+
+.. code-block:: text
+
+   violations by iteration: 11401 2694 2573 1096 1059 1037 927 887
+   Viol/Layer      Metal4   Via4 Metal5
+   Cut Spacing          0      7      0
+   Metal Spacing       54      0     12
+   Short              786      0     28
+
+The shorter wire did not change the incremental route's Metal4 shorts. That is the fourth attempt at the
+rerouted-net target; the routing stage stays the full route of e2, now on e5's import.
 
