@@ -17,8 +17,9 @@ gds = "$eco_build/final.gds"
 [frozen]
 start = "$release_build/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_axi.layer_disable*", "u_collector.*disable*", "u_scoreboard.*disable*"]
-reason = "the patch's new flops join leaves of their own clock and gate branches as added sinks; no tree cell is added, moved or removed"
+except = ["u_axi.cfg_layer_disable*", "u_collector.*disable*", "u_scoreboard.*disable*", "u_collector.bank_settling_reg",
+          "u_collector.direct_load_reg", "u_collector.request_final_reg", "u_scoreboard.request_seen_final_reg"]
+reason = "the patch's 24 new flops join leaves of their own clock and gate branches as added sinks; no tree cell is added, moved or removed"
 
 # The workload with one readout silent and its layer disabled, from the bench's run +test=answers
 [[goal]]
