@@ -687,7 +687,8 @@ placement repair, so 20% of their cells are allowed as repair buffers and half o
 the chain least, so the four ``aclk`` flops join chain 0's ``aclk`` section ahead of its lockup latch and no new
 crossing arises. The chains' lengths may then spread by the number of new flops that one chain takes, 17 here
 (1,390 to 1,407 flops), which lengthens a shift by 1.2%. Keeping them within one flop of each other put three
-scan links of 1.4 to 3.5 mm across the die. The scan flush reads the lengths that the ECO reports.
+scan links of 1.4 to 3.5 mm across the die. The scan flush reads the lengths that the ECO reports, and lets the
+ECO's chains differ by up to 25 flops: release 1.1's one, plus the 24 new flops should one chain take them all.
 
 Verification
 ------------

@@ -143,7 +143,10 @@ eco-early: eco-synth
 eco-silent-before: eco-src
 	eco/silent_before
 
-# The project's own checks on the ECO's database and views
+# The project's own checks on the ECO's database and views. The scan flush lets the ECO's chains differ by up to
+# 25 flops: release 1.1's one, plus the 24 new flops should one chain take them all (specification, Release 1.2
+# ECO, Scan).
+ECO_SCAN_SPREAD := 25
 ECO_OWN_CHECKS := clock-tree utilization idle-power scan-flush fourstate-netlists pair-check view-budgets row-timing \
     seam-check
 
@@ -151,7 +154,8 @@ eco-checks: eco-views views
 	@failed=""; \
 	$(MAKE) --no-print-directory eco-views-unchanged || failed="$$failed eco-views-unchanged"; \
 	for check in $(ECO_OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $(ECO_KEEP) $(ECO_LEVEL) TB_ROOT=$(ECO_SRC) RTL_DIR=$(ECO_SRC)/rtl $$check || \
+	    SCAN_MAX_SPREAD=$(ECO_SCAN_SPREAD) $(MAKE) --no-print-directory $(ECO_KEEP) $(ECO_LEVEL) TB_ROOT=$(ECO_SRC) \
+	        RTL_DIR=$(ECO_SRC)/rtl $$check || \
 	        failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "[eco] own checks failed:$$failed"; exit 1; fi; \

@@ -8,6 +8,8 @@ netlist=${1:-${NETLIST:-$root/build/flow/final.v}}
 build_dir=${BUILD_DIR:-$root/build/tests/scan}
 time_limit=${TIME_LIMIT:-300}
 compare_bits=${COMPARE_BITS:-256}
+# Most flops by which the chains may differ: one for the flow's chains, more for an ECO's stitched flops
+max_spread=${SCAN_MAX_SPREAD:-1}
 whole_netlist=${WHOLE_NETLIST:-0}
 clock_to_q=${CLOCK_TO_Q:-0.01}
 chain_count=8
@@ -59,7 +61,7 @@ delay_option=()
 [ "$clock_to_q" != 0 ] && delay_option=(--clock-to-q "$clock_to_q")
 echo "scan: tracing $chain_count chains in $netlist"
 start=$(date +%s)
-python3 "$root/tests/scan/trace_chains.py" "$netlist" --chains "$chain_count" "${report_option[@]}" \
+python3 "$root/tests/scan/trace_chains.py" "$netlist" --chains "$chain_count" --max-spread "$max_spread" "${report_option[@]}" \
   --lengths "$build_dir/lengths.txt" --copy "$build_dir/netlist.v" "${cone_option[@]}" "${delay_option[@]}" \
   2>&1 | tee "$build_dir/trace.log"
 trace_status=$?

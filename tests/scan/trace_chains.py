@@ -111,6 +111,8 @@ def main():
     parser.add_argument("--top", default="salina_rb")
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--report", help="the flow's scan chain report, checked against the netlist")
+    parser.add_argument("--max-spread", type=int, default=1,
+                        help="most flops by which the complete chains' lengths may differ (1 for a flow's chains)")
     parser.add_argument("--lengths", help="file to write one expected chain length a line")
     parser.add_argument("--copy", help="file to write a simulation copy of the netlist to")
     parser.add_argument("--cone", action="store_true", help="copy only the cells that the shift path depends on")
@@ -155,8 +157,9 @@ def main():
 
     # Check that the complete chains are balanced
     complete = [length for length in lengths if length > 0]
-    if complete and max(complete) - min(complete) > 1:
-        errors.append("chain lengths %d to %d differ by more than one" % (min(complete), max(complete)))
+    if complete and max(complete) - min(complete) > arguments.max_spread:
+        errors.append("chain lengths %d to %d differ by more than %d"
+                      % (min(complete), max(complete), arguments.max_spread))
 
     # Compare with the flow's report
     if arguments.report:
