@@ -613,7 +613,10 @@ proc sweepable {inst} {
     return 1
 }
 
-# Remove a net that has neither driver nor load left, with its antenna diodes
+# Remove a net that has neither driver nor load left, with its antenna diodes. A diode that the router's antenna
+# repair inserted (ANTENNA_<n>) stays in place and is parked for a new net instead: the repair names each new diode
+# from the first free number up, without looking again, so a freed number below the highest makes it create a name
+# that exists, and openroad stops with signal 11 (run e6).
 proc destroy_dead_net {net} {
     if {[net_driver $net] ne "" || [llength [net_loads $net]] > 0 || [llength [$net getBTerms]] > 0} {
         return
@@ -621,6 +624,11 @@ proc destroy_dead_net {net} {
     foreach iterm [$net getITerms] {
         if {[is_diode $iterm]} {
             set diode [$iterm getInst]
+            if {[regexp {^ANTENNA_[0-9]+$} [$diode getName]]} {
+                detach $iterm
+                lappend ::parked $diode
+                continue
+            }
             dict incr ::swept [master_name $diode]
             odb::dbInst_destroy $diode
             incr ::diodes
@@ -634,6 +642,8 @@ proc destroy_dead_net {net} {
 set swept [dict create]
 set dead_nets 0
 set diodes 0
+set parked {}
+set parked_report {}
 while {[llength $seeds] > 0} {
     set inst [$block findInst [lindex $seeds 0]]
     set seeds [lrange $seeds 1 end]
@@ -678,7 +688,7 @@ set swept_count 0
 dict for {master count} $swept {
     incr swept_count $count
 }
-say "swept $swept_count cells of the old cones ($diodes antenna diodes) and $dead_nets nets"
+say "swept $swept_count cells of the old cones ($diodes antenna diodes) and $dead_nets nets, parked [llength $parked] diodes"
 
 # Place each new cell at the centre of its pins' other ends, new neighbours included, over a few rounds. Nets with
 # more than 16 pins, such as resets and the scan enable, are left out of the pull. A new flop follows its loads
@@ -1101,6 +1111,35 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Connect each parked diode, where it stands, to the net of the nearest data input of a new cell
+set new_inputs {}
+foreach inst $new_cells {
+    if {[regexp {^sg13g2_(sdf|df|dll|dlh|.*lgcp|antenna|tie)} [master_name $inst]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+            lappend new_inputs [list $iterm [location $inst]]
+        }
+    }
+}
+foreach diode $parked {
+    set point [location $diode]
+    set best ""
+    foreach entry $new_inputs {
+        set length [distance $point [lindex $entry 1]]
+        if {$best eq "" || $length < [lindex $best 1]} {
+            set best [list [lindex $entry 0] $length]
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 134 "no new cell's input can take the parked diode [$diode getName]"
+    }
+    attach [$diode findITerm A] [[lindex $best 0] getNet]
+    lappend parked_report [list [$diode getName] [[[lindex $best 0] getNet] getName] [um [lindex $best 1]]]
+}
+say "connected [llength $parked] parked diodes to the nearest new cells' inputs"
 set moved 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -1214,6 +1253,14 @@ puts $file "\[chain lengths\]"
 puts $file [format "%-6s %8s %8s" chain before after]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     puts $file [format "%-6d %8d %8d" $chain [lindex $lengths_before $chain] [lindex $lengths_after $chain]]
+}
+puts $file ""
+
+puts $file "\[parked diodes\]"
+puts $file "diode, new net, distance to the new cell (um)"
+foreach entry $parked_report {
+    lassign $entry name net_name length
+    puts $file [format "%-16s %-50s %8.1f" $name $net_name $length]
 }
 puts $file ""
 
