@@ -648,8 +648,10 @@ netlist differ from release 1.1's in structure. A random simulation on shared le
 finds the 636 whose function changed and the 24 new flops; the other 1,591 keep their released cones. Each changed
 cone is copied from the patched netlist down to the nearest released net of the same structure or of a proved
 equal function (or its complement, behind a new inverter). The 256 ``entry_elapsed`` counter bits are copied whole,
-because their count condition changed. That gives the patch's size in the layout: 3,307 cells added, 3,004 cells
-removed (37 of them antenna diodes on swept nets), 5,675 nets touched and no released cell moved. Each new cell
+because their count condition changed. That gives the patch's size in the layout: 3,307 cells added, 2,967 cells
+removed, 5,675 nets touched and no released cell moved. The 37 antenna diodes of swept nets stay where they are
+and each joins the net of the nearest new cell's input, since the router's antenna repair cannot name new diodes
+while numbers below its highest diode are free. Each new cell
 is first aimed at the centre of its pins, then moved out of any 50 um tile that it would take past 65% cell area,
 and legalized. The global placer then places the new cells again at a target density of 0.85, since aiming each
 cell at its pins strings a copied cone along the line between its far ends, and they are legalized once more. Every
@@ -672,7 +674,8 @@ placement repair, so 20% of their cells are allowed as repair buffers and half o
      - 3,307 imported, plus 20% (661) for repair buffers and antenna diodes
    * - ``cells_removed``
      - at most 3,100
-     - 3,004 swept, plus diodes that the antenna rounds take off rerouted nets
+     - 2,967 swept (3,004 before the diodes were kept), plus diodes that the antenna rounds take off rerouted
+       nets
    * - ``cells_resized``
      - at most 1,700
      - half of the imported cells

@@ -1,4 +1,4 @@
-ECO import and routing of release 1.2 (e1 to e5)
+ECO import and routing of release 1.2 (e1 to e6)
 ================================================
 
 Release 1.2's patch (``eco/layer_disable.patch``) was taken into a copy of release 1.1's routed database
@@ -232,4 +232,27 @@ threads. It stalled as e1 and e3 did, and was stopped after its 7th iteration:
 
 The shorter wire did not change the incremental route's Metal4 shorts. That is the fourth attempt at the
 rerouted-net target; the routing stage stays the full route of e2, now on e5's import.
+
+e6: the full route on e5's import
+---------------------------------
+
+``make eco-route`` at ``b1a8a06`` (development build, eight threads) took the wires off 71,200 signal nets and
+routed every net again on e5's import. The detailed router converged much as release 1.1's route stage did:
+
+.. code-block:: text
+
+   violations by iteration: 24388 5446 4758 263 ...
+
+After the detailed route, ``check_antennas`` found violations, and the first ``repair_antennas`` (192 nets
+reported by the global router's check) stopped openroad with signal 11 in ``RepairAntennas::setDiodeLoc``, after
+2,948 s. The router's antenna repair names a new diode ``ANTENNA_<n>`` from the first free number, found once a
+session, and counts up from there without looking again. Release 1.1's diodes are ``ANTENNA_1`` to ``ANTENNA_318``;
+the import had removed 37 of them with the swept nets (``ANTENNA_78``, ``ANTENNA_80`` to ``ANTENNA_87`` and others),
+so the repair began at 78 and its second diode took the name ``ANTENNA_79``, which exists. The instance was not
+created and the next call read it.
+
+The import now keeps those 37 diodes where they stand and connects each to the net of the nearest new cell's
+data input (3.8 to 55.3 um away), so no number below the highest is free. Cells removed fall from 3,004 to 2,967.
+The run's log was overwritten when the stage was started again, so its later router iterations and its DRC report
+are not kept; the counts above come from the session's reading of the log while it ran.
 
