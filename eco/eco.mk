@@ -70,6 +70,7 @@ export ECO_TILE_UM ECO_TILE_DENSITY ECO_PLACE_DENSITY
 
 eco-import: eco-synth $(RELEASE_ODB)
 	$(call run_eco_stage,import,$(RELEASE_ODB) $(RELEASE_NETLIST) $(ECO_FLOW)/synth.v eco/import.tcl eco/cones.py \
+	  $(SDC_FUNC) $(ECO_SLOW_LIBS) $(ECO_FAST_LIBS) \
 	  $(FLOW_COMMON),$(ECO_FLOW)/import.odb,\
 	  env FLOW_BUILD=$(ECO_FLOW) ECO_BUILD=$(ECO_FLOW) ECO_START_ODB=$(RELEASE_ODB) ECO_BASE_NETLIST=$(RELEASE_NETLIST) \
 	    ECO_NETLIST=$(ECO_FLOW)/synth.v $(OPENROAD_CMD) eco/import.tcl)

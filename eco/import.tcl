@@ -13,7 +13,10 @@ proc say {message} {
     flush stdout
 }
 
-# Read the released database
+# Read the released database, with the standard-cell views that the flow's stages from the clock tree onwards
+# and sign-off read
+set ::env(SLOW_LIBS) $::env(ECO_SLOW_LIBS)
+set ::env(FAST_LIBS) $::env(ECO_FAST_LIBS)
 read_kit
 read_db $::env(ECO_START_ODB)
 set block [ord::get_db_block]
@@ -1101,7 +1104,39 @@ detailed_placement
 # targets above pull each cell to the mean of its neighbours, which strings a copied cone along the line between
 # its far pins: the nets of the 3,307 new cells then had 539 mm of half-perimeter wire against 260 mm for the
 # 3,004 cells that they replace (record e5). The placer minimizes the wire of all nets at once and gave 309 mm.
+# The patch changes no lane, so a new cell belongs to no lane's region: take the new cells out of the groups that
+# the first legalization gave them by position, or the placer keeps each inside its lane region, up to millimetres
+# from the rest of its cone (run e7). They join a region's group again only where the placer leaves them inside it.
+# The placer stops on a region with no cell to move (GPL-0304), so the lane regions and their groups are taken off
+# while it runs and made again after it, with the same boxes and released members; those are locked in place anyway.
+set saved_regions {}
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    set boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+    set names {}
+    foreach inst [$group getInsts] {
+        if {[dict exists $released [$inst getName]]} {
+            lappend names [$inst getName]
+        }
+    }
+    lappend saved_regions [list [$group getName] [$region getName] $boxes $names]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
 global_placement -density $::env(ECO_PLACE_DENSITY) -pad_left 1 -pad_right 1
+foreach entry $saved_regions {
+    lassign $entry group_name region_name boxes names
+    set region [odb::dbRegion_create $block $region_name]
+    $region setRegionType INCLUSIVE
+    foreach box $boxes {
+        odb::dbBox_create $region {*}$box
+    }
+    set group [odb::dbGroup_create $region $group_name]
+    foreach name $names {
+        $group addInst [$block findInst $name]
+    }
+}
+say "placed the new cells again with the global placer; [llength $saved_regions] regions made again"
 foreach inst $new_cells {
     dict set position [$inst getName] [location $inst]
 }
@@ -1140,15 +1175,84 @@ foreach diode $parked {
     lappend parked_report [list [$diode getName] [[[lindex $best 0] getNet] getName] [um [lindex $best 1]]]
 }
 say "connected [llength $parked] parked diodes to the nearest new cells' inputs"
+
+# Repair the design before routing, as the flow's placement and global-route stages do. The imported cones come
+# from synthesis without fanout buffers and take released nets as sources, so single cells drove up to 258 pins
+# and the worst setup path missed by 12.5 ns with placement parasitics (run e7). Repair buffers and sizes new and
+# released cells. The new and the resized cells are then legalized with every other released cell locked, as the
+# flow's ECO stage legalizes its changes.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+set_routing_rules
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [master_name $inst]
+}
+estimate_parasitics -placement
+say [format "before repair: setup %.3f ns, hold %.3f ns" [expr {[sta::worst_slack_cmd max] * 1e9}] \
+    [expr {[sta::worst_slack_cmd min] * 1e9}]]
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+repair_timing -setup -setup_margin $::env(ECO_REPAIR_MARGIN) -skip_pin_swap -skip_buffer_removal -repair_tns 100
+remove_rebuffer_chains
+set resized_released [dict create]
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $released $name]} {
+        continue
+    }
+    if {[master_name $inst] ne [dict get $masters_before $name]} {
+        dict set resized_released $name 1
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+adopt_region_cells
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+estimate_parasitics -placement
+set imported [dict create]
+foreach inst $new_cells {
+    dict set imported [$inst getName] 1
+}
+set repair_buffers 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set repaired [expr {![dict exists $released $name] && ![dict exists $imported $name]}]
+    if {$repaired} {
+        incr repair_buffers
+    }
+    # The nets of a repair buffer and of a resized cell, whose pins changed, are routed again
+    if {$repaired || [dict exists $resized_released $name]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] 1
+            }
+        }
+    }
+}
+say [format "after repair: setup %.3f ns, hold %.3f ns; %d repair buffers, %d released cells resized" \
+    [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}] $repair_buffers \
+    [dict size $resized_released]]
 set moved 0
+set moved_resized 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $released $name] && [$inst getLocation] ne [dict get $released $name]} {
-        incr moved
+        if {[dict exists $resized_released $name]} {
+            incr moved_resized
+        } else {
+            incr moved
+        }
     }
 }
 if {$moved > 0} {
-    utl::error FLW 131 "$moved released cells moved in legalization"
+    utl::error FLW 131 "$moved released cells that kept their size moved in legalization"
 }
 set displacement 0.0
 set far_moves 0
@@ -1159,7 +1263,7 @@ foreach inst $new_cells {
         incr far_moves
     }
 }
-say [format "legalized %d new cells, %d moved over 20 um, largest move %.1f um, 0 released cells moved" \
+say [format "legalized %d new cells, %d moved over 20 um, largest move %.1f um, $moved_resized resized released cells moved" \
     [llength $new_cells] $far_moves $displacement]
 
 # Write the database and the scan files
@@ -1193,7 +1297,9 @@ puts $file "cells added $added_total"
 puts $file "cells removed $removed_total, and $fillers filler cells before the edit"
 puts $file "nets touched [llength $touched_nets]"
 puts $file "chain spread $spread flops"
-puts $file "released cells moved $moved"
+puts $file "released cells moved $moved, and $moved_resized resized released cells"
+puts $file "repair buffers $repair_buffers"
+puts $file "released cells resized [dict size $resized_released]"
 puts $file ""
 
 puts $file "\[cone comparison\]"
@@ -1266,7 +1372,7 @@ puts $file ""
 
 puts $file "\[placement\]"
 puts $file "new cells legalized [llength $new_cells]"
-puts $file "released cells moved $moved"
+puts $file "released cells moved $moved, and $moved_resized resized released cells"
 puts $file "new cells moved over 20 um in legalization $far_moves"
 puts $file [format "largest legalization move of a new cell %.1f um" $displacement]
 puts $file ""
