@@ -654,7 +654,10 @@ and each joins the net of the nearest new cell's input, since the router's anten
 while numbers below its highest diode are free. Each new cell
 is first aimed at the centre of its pins, then moved out of any 50 um tile that it would take past 65% cell area,
 and legalized. The global placer then places the new cells again at a target density of 0.85, since aiming each
-cell at its pins strings a copied cone along the line between its far ends, and they are legalized once more. Every
+cell at its pins strings a copied cone along the line between its far ends, with the lane regions taken off while
+it runs (the patch changes no lane), and they are legalized once more. The imported cones come as synthesis
+leaves them, without fanout buffers, so the import then repairs the placed design as the flow's placement stage
+does (``repair_design``, then ``repair_timing`` for setup) and legalizes the new and the resized cells; every other
 released cell stays locked throughout.
 
 **Targets.** The ECO's targets follow from that size with an allowance for the repair rounds, which size and

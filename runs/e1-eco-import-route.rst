@@ -1,4 +1,4 @@
-ECO import and routing of release 1.2 (e1 to e6)
+ECO import and routing of release 1.2 (e1 to e7)
 ================================================
 
 Release 1.2's patch (``eco/layer_disable.patch``) was taken into a copy of release 1.1's routed database
@@ -255,4 +255,54 @@ The import now keeps those 37 diodes where they stand and connects each to the n
 data input (3.8 to 55.3 um away), so no number below the highest is free. Cells removed fall from 3,004 to 2,967.
 The run's log was overwritten when the stage was started again, so its later router iterations and its DRC report
 are not kept; the counts above come from the session's reading of the log while it ran.
+
+e7: repair before routing
+-------------------------
+
+Static timing of e6's import (``estimate_parasitics -placement``, slow corner, the flow's SDC) gave a setup slack
+of -12.504 ns, a total of -2,600 ns and 4,218 slew, capacitance and fanout violators. The imported cones come as
+synthesis leaves them, without the fanout buffers that the flow's placement stage adds, and they take released
+nets as sources: on the worst path a released ``sg13g2_buf_1`` drove 134 pins and a new ``sg13g2_inv_1`` 258, with
+edges of 5.6 to 7.5 ns.
+
+A scratch run repaired the placed import with the released cells set ``dont_touch``; ``repair_design`` stopped
+with RSZ-3006 on the first new net with released loads, since it may not reconnect them. Without ``dont_touch``,
+``repair_design`` inserted 1,116 buffers in 563 nets and resized 316 cells (setup -3.282 ns), and
+``repair_timing -setup`` took it to -0.087 ns; 98 released cells were resized, and 42 of them overlapped a neighbour
+once the rest stayed locked.
+
+The import stage now repairs the placed cones as the flow's placement and global-route stages do
+(``repair_design -max_wire_length 1500``, then ``repair_timing -setup`` with the flow's ECO margin of 0.08 ns and
+without buffer removal), and legalizes the new and the resized cells with every other released cell locked, as
+the flow's ECO stage does. Two more findings went into the same stage:
+
+- The lane regions are ``INCLUSIVE`` groups, and the first legalization had put each new cell in the group of the
+  region where its target lay (in e5, 334 new cells in ``lane_0``, 183 in ``lane_1`` and more). The global placer
+  then kept those cells inside their lane's region, far from the rest of their cones: after repair the worst path
+  crossed eight ``wire*`` buffers between two gates of one counter cone (setup -0.916 ns). The patch changes no
+  lane, so the regions and their groups are now taken off while the placer runs and made again after it, with the
+  same boxes and released members (the placer stops with GPL-0304 on a region with no cell to move), and a new
+  cell joins a group only where the placer left it inside the region.
+- The stage reads the standard-cell views that the flow's stages from the clock tree onwards read.
+
+``make eco-import`` at ``ed18d71``:
+
+.. code-block:: text
+
+   [eco] placed the new cells again with the global placer; 4 regions made again
+   [eco] before repair: setup -12.307 ns, hold -0.071 ns
+   [INFO RSZ-0038] Inserted 966 buffers in 497 nets.
+   [INFO RSZ-0040] Inserted 100 buffers.
+   [INFO RSZ-0051] Resized 455 instances: 448 up, 7 up match, 0 down, 0 VT
+   [eco] after repair: setup -0.674 ns, hold -0.071 ns; 1018 repair buffers, 119 released cells resized
+   [eco] legalized 3307 new cells, 6 moved over 20 um, largest move 39.1 um, 57 resized released cells moved
+
+The worst path left runs from the input ``ret_ready`` (3.2 ns of external delay) through the released input
+buffers and a new ``o21ai`` gate, then 13 ``wire*`` buffers, to ``u_scoreboard.ret_status[4]_reg``: the patch's
+retire-status logic lies on the path from ``ret_ready`` to the retire registers, across the die from the port.
+The eight worst endpoints are the eight ``ret_status`` bits (-0.470 to -0.674 ns).
+
+What this means for the specification's targets: the repair adds 1,018 cells to the 3,307 imported, so
+``cells_added`` will pass 4,000 (the derivation allowed 20% for repair and assumed buffered cones), and 57 resized
+released cells move in legalization, so ``cells_moved`` will not be 0. Both are measured by the ECO's sign-off run.
 
