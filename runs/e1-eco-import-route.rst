@@ -1,4 +1,4 @@
-ECO import and routing of release 1.2 (e1 to e7)
+ECO import and routing of release 1.2 (e1 to e8)
 ================================================
 
 Release 1.2's patch (``eco/layer_disable.patch``) was taken into a copy of release 1.1's routed database
@@ -305,4 +305,34 @@ The eight worst endpoints are the eight ``ret_status`` bits (-0.470 to -0.674 ns
 What this means for the specification's targets: the repair adds 1,018 cells to the 3,307 imported, so
 ``cells_added`` will pass 4,000 (the derivation allowed 20% for repair and assumed buffered cones), and 57 resized
 released cells move in legalization, so ``cells_moved`` will not be 0. Both are measured by the ECO's sign-off run.
+
+e8: both routes on the repaired import
+--------------------------------------
+
+Both routes ran side by side at eight threads on e7's import (``ed18d71``).
+
+The routing stage, ``make eco-route`` in the development build, took the wires off every signal net and routed
+the whole design again. Its detailed router was clean after its fifth iteration, as release 1.1's route stage was
+after its fourth:
+
+.. code-block:: text
+
+   violations by iteration: 23960 5292 4498 247 4 0
+
+The incremental route of e3 (``route_incremental.tcl``, scratch folder), on the 6,909 nets that the import and its
+repair touched, started far lower than on the unrepaired imports (5,394 after its 0th iteration, against 11,401 in
+e5 and 14,220 in e3) and came down to 18 violations, where it stayed for its last 17 of 64 iterations (51 min):
+
+.. code-block:: text
+
+   violations by iteration: 5394 1176 1139 132 123 119 96 96 81 ... 57 19 ... 18 (x17)
+   Viol/Layer      Metal5
+   Short               18
+
+All 18 are Metal5 shorts of two released repair nets, ``net27115`` and ``net24858``, that the router took upright
+across the lane SRAMs on Metal5 (x = 454 to 549 um, y = 1,387 to 2,108 um), where they cross the SRAM grid's
+horizontal VDD and VSS straps every 20 um. The unbuffered cones had caused the Metal4 shorts of e1 to e5; what is
+left is the incremental global route's path for two nets over the SRAMs. Keeping the rerouted nets' guides off
+the SRAMs (a global-route capacity adjustment over the macros before the incremental window) is the next attempt
+at the rerouted-net target. The routing stage stays the full route.
 
