@@ -18,8 +18,9 @@ Release 1.0 is commit `b66e124` (run r10). The release note is `doc/release.rst`
 readout is out of service out of the event flow, as a functional ECO on release 1.1's routed database: the RTL,
 model, testbench and flow of release 1.1 stay as they are, and `eco/layer_disable.patch` is applied to a copy under
 `build/eco/` (specification, *Release 1.2 ECO*). The interface, the review, the patch, its testbench and the ECO's
-stages are in place, and the ECO level passes its bench, coverage, mutants and early checks. Its routed database
-and its sign-off are open (see Status).
+stages are in place, and the ECO level passes its bench, coverage, mutants and early checks. The ECO's import is
+placed, repaired and routed clean in the development build; its timing rounds and its sign-off are open, and no
+clean run of both levels has been made (see Status).
 
 ![routed layout](doc/routed.png)
 
@@ -61,7 +62,8 @@ Figures come from run r11 at commit `5e964e2` (record `runs/r11-release-1.1.rst`
 ### Release 1.2 so far
 
 These figures come from the ECO level (`signoff/salina_rb_eco.toml`) on the patched sources at commit `383d176`,
-and from the import stage on the development build's release 1.1 database (record e1). None is from a clean run.
+and from the ECO's stages in the development build, whose release 1.1 database is run r11's (records e1 to e8).
+None is from a clean run.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -70,8 +72,10 @@ and from the import stage on the development build's release 1.1 database (recor
 | workload run, `LAYER_DISABLE` at 0 | as release 1.1 | 100.00%, 3, 29, same busy and idle windows | `bench`, ECO level |
 | coverage, mutants | 90%, 85% / 70% | 98.9% lines, 99.0% branches; 28 of 30 (93.3%), 20 of 20; survivors 19 and 20 as in release 1.1 | `coverage`, `mutants`, ECO level |
 | constraints on the patched synthesis | `--early` passes | PASS (lock, exceptions, constrained, sdc) | `make eco-early` |
-| patch size | specification, *Release 1.2 ECO* | 24 flops; 3,307 cells added, 3,004 removed, 5,675 nets touched, no released cell moved | `make eco-import` (record e1) |
-| rerouted nets | at most 7,000 | every signal net (open, `signoff/pending`) | record e1 |
+| patch size in the layout | specification, *Release 1.2 ECO*: at most 4,000 cells added, 3,100 removed, none moved | 24 flops; 3,307 cells imported and 1,018 repair buffers, 2,967 removed, 119 released cells resized and 57 of them moved, 6,909 nets touched | `make eco-import` at `ed18d71` (record e7) |
+| timing of the placed import | repaired before routing | setup -0.674 ns (`ret_ready` to `ret_status`), hold -0.071 ns, placement parasitics | record e7 |
+| routing | no router violation | full route clean after 5 router iterations | `make eco-route` (record e8) |
+| rerouted nets | at most 7,000 | every signal net (open, `signoff/pending`) | records e1 to e8 |
 
 ## Status
 
@@ -84,8 +88,12 @@ Closed:
   the silent-readout workload runs at 100% with the layer disabled, against 39.94% on release 1.1;
 - the ECO's import stage (`eco/import.tcl`, `eco/cones.py`): it proves which of the 2,227 restructured endpoints
   changed function (636), copies only those cones into release 1.1's routed database, hangs the 24 new scan flops
-  on leaves of their own gate branches, stitches them into the nearest chain links and legalizes the new cells with
-  every released cell locked; the written netlist was proved equal to the patched synthesis, endpoint by endpoint;
+  on leaves of their own gate branches, stitches them into the nearest chain links, places the new cells with the
+  global placer around the locked released cells and repairs the placed design before routing (records e5, e7);
+  a sign-off frozen, equiv, structure and crossings run on an earlier import passed, and so did the scan flush of
+  its netlist;
+- the ECO's full route: on the repaired import the detailed router is clean after five iterations, as release
+  1.1's route stage was after four (record e8);
 - the full flow from RTL to GDS and hand-off views in one `make`, with scan stitching and a lockup latch, a placed
   clock trunk with gate copies per tile, register buffers at mixed taps, sized leaf buffers and branch balancing,
   global and detailed route with antenna rounds, an ECO stage in check-and-mend rounds, fill and GDS; the own
@@ -108,17 +116,18 @@ Closed:
   timing, views budgets and seam check, and the formal mutant runs from a free power-up state (record x3).
 
 Open:
-- release 1.2's routed database and sign-off: the ECO now routes every signal net again (run e2), whose detailed
-  router still had 1,424 violations after its seventh iteration when the session ended, where release 1.1's route
-  was clean after its fourth; the import had put 550 new cells into one 100 um tile beside the scoreboard (47% to
-  80% of its area) and 30 to 70 into each of the tiles that release 1.1 filled most (record e1). The import now
-  keeps new cells out of 50 um tiles past 65% cell area (densest 100 um tile 0.721 in a scratch run), which has not
-  been routed in full. The timing repair rounds, views, own checks and the `signoff/salina_rb_eco.toml` run follow
-  the route, so no clean `make signoff` of both levels has run and release 1.2 is not released;
-- the ECO's rerouted-net target of 7,000: an incremental route of the 5,675 touched nets stalled at 586 to 797
-  violations, about 560 of them Metal4 shorts against the supply vias, both on the import as it was (e1) and with
-  the density limit (e3), and the flow's layer adjustments set before the incremental window gave e3's counts
-  again (e4), so the stage routes every net again (`signoff/pending`, three attempts);
+- release 1.2's sign-off: the ECO's check-and-mend rounds, fill, views, own checks and the
+  `signoff/salina_rb_eco.toml` run follow the route in the development build; no clean `make signoff` of both
+  levels has run, and release 1.2 is not released. The placed import misses setup by 0.674 ns on the eight
+  `ret_status` bits, whose new retire-status logic lies between the input `ret_ready` (3.2 ns of external delay)
+  and the retire registers across the die (record e7), which the rounds after routing must take back;
+- the ECO's size targets: the imported cones come without fanout buffers, so the repair adds 1,018 buffers to the
+  3,307 imported cells, past the 4,000 cells that the specification allowed, and 57 released cells that the
+  repair resized move in legalization, against a target of none (record e7). The sign-off run measures both;
+- the ECO's rerouted-net target of 7,000: the incremental route of the touched nets stalled on Metal4 shorts on
+  the unrepaired imports (e1 to e5) and on 18 Metal5 shorts of two nets across the SRAMs on the repaired one (e8),
+  so the stage routes every net again (`signoff/pending`, five attempts); the next attempt keeps the rerouted
+  nets' global routes off the SRAMs;
 - the ECO copies the 256 `entry_elapsed` counter bits whole, because only a patch at their count condition would
   keep them, which the import stage cannot find;
 - synthesis and placement up to the stitched database still read the kit's standard-cell Liberty (0.1.4). With the
