@@ -336,3 +336,8 @@ left is the incremental global route's path for two nets over the SRAMs. Keeping
 the SRAMs (a global-route capacity adjustment over the macros before the incremental window) is the next attempt
 at the rerouted-net target. The routing stage stays the full route.
 
+The routing stage then ran its three antenna rounds (267, 5 and 1 diodes inserted; the router clean after each)
+and ended with every net routed, no router violation and no net breaking an antenna rule, in 6,764 s: 55 minutes
+to the first clean route, then about 15 minutes a round, since each round starts the detailed router over the
+whole die.
+

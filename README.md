@@ -74,7 +74,7 @@ None is from a clean run.
 | constraints on the patched synthesis | `--early` passes | PASS (lock, exceptions, constrained, sdc) | `make eco-early` |
 | patch size in the layout | specification, *Release 1.2 ECO*: at most 4,000 cells added, 3,100 removed, none moved | 24 flops; 3,307 cells imported and 1,018 repair buffers, 2,967 removed, 119 released cells resized and 57 of them moved, 6,909 nets touched | `make eco-import` at `ed18d71` (record e7) |
 | timing of the placed import | repaired before routing | setup -0.674 ns (`ret_ready` to `ret_status`), hold -0.071 ns, placement parasitics | record e7 |
-| routing | no router violation | full route clean after 5 router iterations | `make eco-route` (record e8) |
+| routing | no router violation, no antenna break | full route clean after 5 router iterations; 273 diodes in three antenna rounds, none left; 6,764 s | `make eco-route` (record e8) |
 | rerouted nets | at most 7,000 | every signal net (open, `signoff/pending`) | records e1 to e8 |
 
 ## Status
