@@ -1,4 +1,4 @@
-ECO import and routing of release 1.2 (e1 to e8)
+ECO import and routing of release 1.2 (e1 to e9)
 ================================================
 
 Release 1.2's patch (``eco/layer_disable.patch``) was taken into a copy of release 1.1's routed database
@@ -340,4 +340,25 @@ The routing stage then ran its three antenna rounds (267, 5 and 1 diodes inserte
 and ended with every net routed, no router violation and no net breaking an antenna rule, in 6,764 s: 55 minutes
 to the first clean route, then about 15 minutes a round, since each round starts the detailed router over the
 whole die.
+
+e9: the check-and-mend rounds, and the retire-status paths
+----------------------------------------------------------
+
+``make eco-views`` in the development build ran the released ECO stage (``flow/eco.tcl``) on e8's routed
+database. Its first extraction timed setup at -1.516 ns (TNS -18.055 ns, 74 endpoints under the 0.020 ns margin)
+and hold at +0.018 ns (two endpoints under the margin), with no net over a slew or capacitance limit. The first
+repair sized 134 cells and added 24 (22 driver buffers, 2 hold buffers); ``repair_timing`` left the worst endpoint,
+``u_scoreboard.ret_status[4]_reg/D``, at -1.402 ns.
+
+The import's placement shows why. The retire registers ``ret_status`` stand by the south ports (``eco_u_scoreboard
+._08331_``, which drives bit 4, at y = 389 um; the port ``ret_ready`` at y = 0), and the scoreboard's skid
+registers in the north band. The input ``ret_ready`` climbs through the released input buffers to the skid logic
+(``u_scoreboard._7563_`` at y = 2,158 um), and the patched retire-status cone joins it there with
+``skid_status[4]`` (``eco_u_scoreboard._08329_`` at y = 2,155 um), then runs 1.8 mm back south to the register
+through 13 ``wire*`` buffers. Release 1.1's worst path to the same register (placement parasitics, slow corner)
+started at ``u_scoreboard.head[1]_reg`` and arrived at 8.543 ns, 0.189 ns early, with four buffers on its way
+south. The sizing of the ECO's first round took 0.1 ns back on this path. The ways left are in the patch: to
+take ``ret_ready`` into the retire-status logic near the retire registers, or to register the skid status before
+it goes south (each a change of the patch, with its review row and tests), or in the import, to place the joining
+gate by the registers, which moves the long wire onto the ``ret_ready`` side of the path and has not been timed.
 
