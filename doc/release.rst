@@ -9,8 +9,9 @@ Release 1.2 (in progress)
 -------------------------
 
 Release 1.2 adds ``LAYER_DISABLE`` (*Salina-RB interface*, Layers out of service) as a functional ECO on release
-1.1's routed database. It is not released: its routed database and its sign-off are open, and no clean
-``make signoff`` of both levels has run. Once it is released, the chip team replaces the netlist, the Liberty
+1.1's routed database. It is not released: the ECO's database is routed clean in the development build, but its
+setup timing (the retire-status paths from ``ret_ready``) and its sign-off are open, and no clean ``make signoff``
+of both levels has run. Once it is released, the chip team replaces the netlist, the Liberty
 models, the SPEF, the views SDC (written again from the ECO's database, whose clock arrivals set their port
 references) and the GDS, since the ECO changes cells and wires inside the outline. The LEF and the share-port pin
 order stay those of release 1.1, which ``make eco-views-unchanged`` compares byte for byte, and so do the outline,
