@@ -357,7 +357,9 @@ registers in the north band. The input ``ret_ready`` climbs through the released
 ``skid_status[4]`` (``eco_u_scoreboard._08329_`` at y = 2,155 um), then runs 1.8 mm back south to the register
 through 13 ``wire*`` buffers. Release 1.1's worst path to the same register (placement parasitics, slow corner)
 started at ``u_scoreboard.head[1]_reg`` and arrived at 8.543 ns, 0.189 ns early, with four buffers on its way
-south. The sizing of the ECO's first round took 0.1 ns back on this path. The ways left are in the patch: to
+south. After the first round's repair and reroute (2,099 s), the second extraction timed setup at -0.522 ns (TNS
+-3.237 ns, 8 endpoints under the margin) and hold at +0.035 ns, with no slew or capacitance break; the second
+repair found one cell to size. The ways left are in the patch: to
 take ``ret_ready`` into the retire-status logic near the retire registers, or to register the skid status before
 it goes south (each a change of the patch, with its review row and tests), or in the import, to place the joining
 gate by the registers, which moves the long wire onto the ``ret_ready`` side of the path and has not been timed.

@@ -75,6 +75,7 @@ None is from a clean run.
 | patch size in the layout | specification, *Release 1.2 ECO*: at most 4,000 cells added, 3,100 removed, none moved | 24 flops; 3,307 cells imported and 1,018 repair buffers, 2,967 removed, 119 released cells resized and 57 of them moved, 6,909 nets touched | `make eco-import` at `ed18d71` (record e7) |
 | timing of the placed import | repaired before routing | setup -0.674 ns (`ret_ready` to `ret_status`), hold -0.071 ns, placement parasitics | record e7 |
 | routing | no router violation, no antenna break | full route clean after 5 router iterations; 273 diodes in three antenna rounds, none left; 6,764 s | `make eco-route` (record e8) |
+| timing after the first check-and-mend round | setup and hold met | setup -0.522 ns (8 endpoints under the 0.020 ns margin, the retire-status paths), hold +0.035 ns, extracted, slow and fast corners | `flow/eco.tcl` on the ECO (record e9) |
 | rerouted nets | at most 7,000 | every signal net (open, `signoff/pending`) | records e1 to e8 |
 
 ## Status
@@ -118,9 +119,11 @@ Closed:
 Open:
 - release 1.2's sign-off: the ECO's check-and-mend rounds, fill, views, own checks and the
   `signoff/salina_rb_eco.toml` run follow the route in the development build; no clean `make signoff` of both
-  levels has run, and release 1.2 is not released. The placed import misses setup by 0.674 ns on the eight
-  `ret_status` bits, whose new retire-status logic lies between the input `ret_ready` (3.2 ns of external delay)
-  and the retire registers across the die (record e7), which the rounds after routing must take back;
+  levels has run, and release 1.2 is not released. After the first check-and-mend round the routed ECO misses
+  setup by 0.522 ns at 8 endpoints (record e9): the patched retire-status logic joins `ret_ready` (3.2 ns of
+  external delay, south port) with the skid status in the north band and runs 1.8 mm back to the south retire
+  registers. Taking `ret_ready` into that logic by the registers is a change of the patch, with its review row and
+  tests;
 - the ECO's size targets: the imported cones come without fanout buffers, so the repair adds 1,018 buffers to the
   3,307 imported cells, past the 4,000 cells that the specification allowed, and 57 released cells that the
   repair resized move in legalization, against a target of none (record e7). The sign-off run measures both;
