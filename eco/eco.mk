@@ -80,11 +80,14 @@ eco-route: eco-import
 	$(call run_eco_stage,route,$(ECO_FLOW)/import.odb eco/route.tcl $(FLOW_COMMON),$(ECO_FLOW)/route.odb,\
 	  env FLOW_BUILD=$(ECO_FLOW) $(OPENROAD_CMD) eco/route.tcl)
 
-# Check and mend timing, fill and write the final database with the released scripts
+# Check and mend timing, fill and write the final database with the released scripts. The ECO runs one round: the
+# second round's incremental global route stopped with GRT-0116 after it could not restore two nets from their
+# guides (GRT-0304), and the first round's repair had left only one cell to size (record e9).
+ECO_LEVEL_ROUNDS ?= 1
 eco-repair: eco-route
 	$(call run_eco_stage,eco,$(ECO_FLOW)/route.odb flow/eco.tcl flow/extract.tcl $(ECO_SLOW_LIBS) $(ECO_FAST_LIBS) \
 	  $(SDC_FUNC) $(FLOW_COMMON),$(ECO_FLOW)/eco.odb,\
-	  env FLOW_BUILD=$(ECO_FLOW) $(OPENROAD_CMD) flow/eco.tcl)
+	  env FLOW_BUILD=$(ECO_FLOW) ECO_ROUNDS=$(ECO_LEVEL_ROUNDS) $(OPENROAD_CMD) flow/eco.tcl)
 
 eco-fill: eco-repair
 	$(call run_eco_stage,fill,$(ECO_FLOW)/eco.odb flow/fill.tcl $(FLOW_COMMON),$(ECO_FLOW)/fill.odb,\
