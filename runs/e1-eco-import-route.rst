@@ -359,7 +359,11 @@ through 13 ``wire*`` buffers. Release 1.1's worst path to the same register (pla
 started at ``u_scoreboard.head[1]_reg`` and arrived at 8.543 ns, 0.189 ns early, with four buffers on its way
 south. After the first round's repair and reroute (2,099 s), the second extraction timed setup at -0.522 ns (TNS
 -3.237 ns, 8 endpoints under the margin) and hold at +0.035 ns, with no slew or capacitance break; the second
-repair found one cell to size. The ways left are in the patch: to
+repair found one cell to size. Its incremental global route then stopped the stage with GRT-0116 (congestion),
+after warning that it could not restore two nets from their guides (GRT-0304, ``u_scoreboard._1246_`` and
+``u_scoreboard._4886_``, a pin not covered), so the stage wrote no database after 2,343 s. The ECO level now runs
+the released stage with one round (``ECO_ROUNDS=1`` on its command line, the script unchanged), which keeps the
+first round's database, the better of the two. The ways left are in the patch: to
 take ``ret_ready`` into the retire-status logic near the retire registers, or to register the skid status before
 it goes south (each a change of the patch, with its review row and tests), or in the import, to place the joining
 gate by the registers, which moves the long wire onto the ``ret_ready`` side of the path and has not been timed.
