@@ -166,8 +166,9 @@ on the patched sources and with `--early` on the patched synthesis. The scan cha
 stage, which CI leaves out, so the early run finds their scan pins undriven and leaves them untimed. `.ci/run`
 calls `make -j2 test JOBS=7`, so that the bench and the simulations run while the flow places the design, and seven
 `signoff` jobs beside the flow's eight threads fit a machine of 15 cores. A local run of `.ci/run` with an empty
-`HOME`, in a fresh clone of commit `383d176` with `JOBS=4 THREADS=3` beside the ECO's route on the same machine,
-passed in 905 s. The landing of commit `9593afe`, before the ECO level, passed CI in 602 s.
+`HOME`, in a fresh clone of commit `b030ab2` with `JOBS=4 THREADS=3` beside the ECO's timing stage (eight threads)
+on the same machine, passed in 1,408 s; at `383d176` the same kind of run took 905 s. The last session's landing
+passed CI in 1,064 s.
 
 The bad inputs of the own checks run outside CI, because most need a routed database and the formal and scan
 cases take minutes:
