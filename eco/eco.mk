@@ -116,9 +116,11 @@ eco-picture: eco-final
 	    $(OPENROAD_CMD) flow/picture.tcl)
 
 
-# The ECO's results, read as they lie by the view and check targets of the released makefiles
+# The ECO's results, read as they lie by the view and check targets of the released makefiles. The database and
+# the views' work folder are named too, since the released makefile exports its own to the sub-make.
 ECO_KEEP = $(addprefix -o ,$(ECO_FLOW)/synth.v $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.v $(ECO_FLOW)/final.gds)
-ECO_LEVEL = FLOW_BUILD=$(ECO_FLOW) VIEWS_BUILD=$(ECO_VIEWS) PAIR_BUILD=$(ECO_BUILD)/pair CHECKS_BUILD=$(ECO_BUILD)/checks \
+ECO_LEVEL = FLOW_BUILD=$(ECO_FLOW) FINAL_ODB=$(ECO_FLOW)/final.odb VIEWS_BUILD=$(ECO_VIEWS) VIEWS_WORK=$(ECO_VIEWS)/work \
+    PAIR_BUILD=$(ECO_BUILD)/pair CHECKS_BUILD=$(ECO_BUILD)/checks \
     ROW_TIMING_BUILD=$(ECO_BUILD)/row_timing SEAM_BUILD=$(ECO_BUILD)/seam CONFIG=$(ECO_CONFIG)
 
 # Write the hand-off views of the ECO's database
