@@ -1,5 +1,5 @@
-ECO import and routing of release 1.2 (e1 to e9)
-================================================
+ECO import and routing of release 1.2 (e1 to e10)
+=================================================
 
 Release 1.2's patch (``eco/layer_disable.patch``) was taken into a copy of release 1.1's routed database
 (``build/flow/final.odb`` of the development build, whose synthesis netlist and stitched database are byte-identical
@@ -367,4 +367,29 @@ first round's database, the better of the two. The ways left are in the patch: t
 take ``ret_ready`` into the retire-status logic near the retire registers, or to register the skid status before
 it goes south (each a change of the patch, with its review row and tests), or in the import, to place the joining
 gate by the registers, which moves the long wire onto the ``ret_ready`` side of the path and has not been timed.
+
+e10: views, own checks and the ECO's sign-off in the development build
+-----------------------------------------------------------------------
+
+``make eco-views`` at ``962c23c`` reran the ECO stage with one round (2,183 s; round 1 timed setup at -0.522 ns
+and hold at +0.035 ns, as in e9), filled, wrote the final database and GDS, and wrote the ECO's views. Its first
+try failed on the LEF: the views sub-make took the released database and work folder from the parent make's
+exports, which ``eco/eco.mk`` now names.
+
+``signoff run signoff/salina_rb_eco.toml -j 8 --record`` on that database, started at 10:12:
+
+.. code-block:: text
+
+   FAIL  slack        41 of 42 items passed, 480 s
+           fail setup/func/slow_1p08V_125C: -0.52103 ns (at least 0), ret_ready to u_scoreboard.ret_status[4]_reg/D;
+           8 of 22865 endpoints miss, by 3.232 ns in all
+   PASS  frozen       6 of 6 items passed, 738 s
+   PASS  equiv        6 of 6 items passed, 1010 s
+   PASS  lvs          11 of 11 items passed, 1939 s
+
+Every other check that had ended by 11:08 passed (lock, design, bench, structure, placement, grid, antenna,
+crossings, coverage, macros, parasitics, electrical, corners, exceptions, clocks, constrained, sdc, power, routing,
+gatesim, rtl, ir, mutants). The sign-off's setup slack agrees with the ECO stage's last timing (-0.522 ns).
+``make eco-checks`` found the LEF and the share-port pin order byte-identical to release 1.1's, the clock tree
+within its limits (insertion 2.316 ns, skew 0.367 ns) and utilization at 51.90%.
 

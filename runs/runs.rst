@@ -244,6 +244,15 @@ record.
      - 0
      - full route: 0 router violations after the 5th iteration; incremental: 18 Metal5 shorts on two nets
      - +3,307 and 1,018 repair buffers / -2,967 cells
+   * - e10
+     - the ECO's check-and-mend stage (one round), fill, views, own checks and ``signoff/salina_rb_eco.toml`` in the
+       development build at ``962c23c``
+     - -0.521 (sign-off, slow corner)
+     - -3.232
+     - +0.035 (ECO stage)
+     - 0
+     - 0 router violations; sign-off DRC had not ended at the record
+     - 51.90% utilization
 
 Records: ``p1-p3-placement.rst``, ``p4-placement.rst``, ``p5-placement.rst``, ``p6-placement.rst``, for the
 clock tree ``c1-clock-tree.rst``, and for the routed runs and the sign-off ``r1-r2-signoff.rst`` and
@@ -252,7 +261,7 @@ for the scoreboard's answer registers ``x2-scoreboard-answers.rst``, and for the
 ``x3-mutants.rst``, for the clean build ``r6-signoff.rst``, and for the clean build r7 with the release run r8
 ``r7-r8-signoff.rst``, for the clean run r10 ``r10-signoff.rst``, for the rise of the insertion delay and idle
 power ``c2-insertion-idle-power.rst``, for the abutment seam ``s1-seam.rst``, for the power by clock network stage and unit ``p11-power-breakdown.rst``,
-for release 1.1 ``r11-release-1.1.rst``, and for the release 1.2 ECO's import and routing (e1 to e8) ``e1-eco-import-route.rst``. The figures of each
+for release 1.1 ``r11-release-1.1.rst``, and for the release 1.2 ECO's import and routing (e1 to e10) ``e1-eco-import-route.rst``. The figures of each
 ``signoff run --record`` are in ``signoff.csv``. p1 is the flow's first run on the RTL of commit
 ``023a84b``; p2 and p3 were run from the flow's scripts in scratch folders; p4 is ``make report`` at commit
 ``0d48e10``.
