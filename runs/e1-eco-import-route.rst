@@ -391,5 +391,7 @@ Every other check that had ended by 11:08 passed (lock, design, bench, structure
 crossings, coverage, macros, parasitics, electrical, corners, exceptions, clocks, constrained, sdc, power, routing,
 gatesim, rtl, ir, mutants). The sign-off's setup slack agrees with the ECO stage's last timing (-0.522 ns).
 ``make eco-checks`` found the LEF and the share-port pin order byte-identical to release 1.1's, the clock tree
-within its limits (insertion 2.316 ns, skew 0.367 ns) and utilization at 51.90%.
+within its limits (insertion 2.316 ns, skew 0.367 ns), utilization at 51.90%, idle standard-cell power at
+7.533 mW (6.92% of the workload's), and the scan trace of 8 chains and 11,146 scan flops passing; the flush and
+the later own checks had not ended at 11:23.
 

@@ -77,7 +77,7 @@ None is from a clean run.
 | routing | no router violation, no antenna break | full route clean after 5 router iterations; 273 diodes in three antenna rounds, none left; 6,764 s | `make eco-route` (record e8) |
 | timing after the first check-and-mend round | setup and hold met | setup -0.522 ns (8 endpoints under the 0.020 ns margin, the retire-status paths), hold +0.035 ns, extracted, slow and fast corners | `flow/eco.tcl` on the ECO (record e9) |
 | ECO sign-off (`signoff run signoff/salina_rb_eco.toml -j 8 --record`, development build at `962c23c`, run e10) | every check passes | slack FAILS: setup -0.521 ns at the slow corner, `ret_ready` to `u_scoreboard.ret_status[4]_reg/D`, 8 of 22,865 endpoints; lock, design, bench, structure, placement, grid, antenna, crossings, coverage, macros, parasitics, electrical, corners, frozen (6 of 6), exceptions, clocks, constrained, sdc, equiv, power, routing, gatesim, rtl, ir, mutants and lvs pass; drc, goals and record had not ended at this commit | run e10 |
-| own checks on the ECO's database and views | as release 1.1 | LEF and share-port pin order byte-identical to release 1.1's; clock tree: insertion 2.316 ns, skew 0.367 ns (limits 2.7 and 0.6); utilization 51.90%; the other own checks had not ended at this commit | `make eco-checks`, run e10 |
+| own checks on the ECO's database and views | as release 1.1 | LEF and share-port pin order byte-identical to release 1.1's; clock tree: insertion 2.316 ns, skew 0.367 ns (limits 2.7 and 0.6); utilization 51.90%; idle power 7.533 mW, 6.92% of the workload's standard-cell power (limit 15%); scan trace of 8 chains and 11,146 scan flops passes; the other own checks had not ended at this commit | `make eco-checks`, run e10 |
 | rerouted nets | at most 7,000 | every signal net (open, `signoff/pending`) | records e1 to e8 |
 
 ## Status
