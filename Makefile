@@ -169,17 +169,23 @@ bad-inputs:
 	echo "[bad-inputs] every own check rejected its bad inputs"
 
 # Build every result of both levels from the RTL to the hand-off views: release 1.1's database and the release
-# 1.2 ECO on it. Run the whole sign-off of each level with --record: release 1.1's starts once its views are
-# written and runs while the ECO's stages build, and the ECO's starts once the ECO's views are written. The project's
-# own checks on each level's database and views run while sign-off runs. The floorplan check judges the stitched
-# database here, which CI stops short of. Every check runs even when another one fails, and the target fails if
-# any did.
+# 1.2 ECO on it. Once release 1.1's final database is written, its GDS and views and then its whole sign-off with
+# --record run while the ECO's stages build, since the ECO starts from that database alone; the ECO's sign-off
+# starts once the ECO's views are written. The project's own checks on each level's database and views run while
+# sign-off runs. The floorplan check judges the stitched database here, which CI stops short of. Every check runs
+# even when another one fails, and the target fails if any did.
 SIGNOFF_JOBS ?= 6
 
-signoff: gds views
+signoff: final
 	@mkdir -p build
 	@failed=""; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) -D flow_build=$(FLOW_BUILD) --record > build/signoff_run.log 2>&1 & \
+	rm -f build/release_views.status; \
+	( if $(MAKE) --no-print-directory gds views > build/release_views.log 2>&1; then \
+	      echo 0 > build/release_views.status; \
+	  else \
+	      echo 1 > build/release_views.status; tail -n 30 build/release_views.log; exit 1; \
+	  fi; \
+	  signoff run $(CONFIG) -j $(SIGNOFF_JOBS) -D flow_build=$(FLOW_BUILD) --record > build/signoff_run.log 2>&1 ) & \
 	release_pid=$$!; \
 	eco_pid=""; \
 	if $(MAKE) --no-print-directory eco-gds eco-views; then \
@@ -188,6 +194,7 @@ signoff: gds views
 	else \
 	    failed="$$failed eco-flow"; \
 	fi; \
+	while [ ! -f build/release_views.status ]; do sleep 20; done; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory PLACED_DB=$(FLOW_BUILD)/stitch.odb $$check || failed="$$failed $$check"; \
 	done; \

@@ -614,6 +614,9 @@ def main():
     parser.add_argument("--edits", required=True)
     parser.add_argument("--summary", required=True)
     parser.add_argument("--inverter", default="sg13g2_inv_1")
+    parser.add_argument("--fresh-ports", nargs="*", default=[],
+                        help="input ports whose fan-out logic in the new cones is built afresh, never reused")
+    parser.add_argument("--fresh-cells", help="file that takes the names of the cells built afresh")
     arguments = parser.parse_args()
     sys.setrecursionlimit(200000)
 
@@ -755,6 +758,35 @@ def main():
     say(f"{len(reuse)} of {len(pairs)} patched nets matched by value proved equal to a released net "
         f"({inverted_count} of them to its complement)")
 
+    # Patched logic that a late input port feeds is built afresh. A released net of the same function stands where
+    # the released logic needed it: the released retire handshake gate (ret_ready with ret_valid) stands in the
+    # scoreboard's north band, so that the changed retire-status cone, reusing it, took ret_ready 1.8 mm north and
+    # back to the retire registers beside the port (8 endpoints missed setup by up to 0.521 ns, record e10). Each
+    # changed endpoint gets a copy of its own, since a shared copy feeds registers on both sides of the die (the
+    # retire tag in the north band, the retire status by the south ports) and stands far from some of them wherever
+    # it goes (record e11). The import places each copy at the register that it feeds.
+    fresh_ports = set(arguments.fresh_ports)
+    for port in fresh_ports:
+        if patched.netlist.ports.get(port) != "input":
+            fail(f"--fresh-ports names {port}, which is no input port of the patched netlist")
+    late = {}
+
+    def is_late(net):
+        source = patched.source(net)
+        if source[0] == "port":
+            return source[1] in fresh_ports
+        if source[0] != "logic":
+            return False
+        key = (source[1], source[2])
+        if key not in late:
+            late[key] = False
+            master, pins = patched.netlist.instances[source[1]]
+            late[key] = any(is_late(pins.get(pin)) for pin, direction in cells[master].directions.items()
+                            if direction == "input" and pins.get(pin) is not None)
+        return late[key]
+
+    fresh = set()
+
     # Build the new cones from the patched netlist, reusing released nets of the same structure or proved function
     lines = []
     created = {}
@@ -768,7 +800,7 @@ def main():
     inverter_input = [pin for pin, direction in cells[inverter_master].directions.items() if direction == "input"][0]
     inverter_output = list(cells[inverter_master].functions)[0]
 
-    def source_of(net):
+    def source_of(net, scope=None):
         source = patched.source(net)
         if source[0] == "const":
             return ("const", source[1])
@@ -780,6 +812,8 @@ def main():
             if source[1] not in base_registers and source[1] not in added:
                 fail(f"unknown leaf {source[1]}/{source[2]}")
             return ("pin", db_name(source[1]), source[2])
+        if fresh_ports and is_late(net):
+            return ("net", db_name(build(source[1], source[2], scope)))
         signature = patched.signature(net, interned)
         if signature in by_structure:
             name, pin, base_net = by_structure[signature]
@@ -801,24 +835,27 @@ def main():
             return ("net", inverters[(name, pin)])
         return ("net", db_name(build(source[1], source[2])))
 
-    def build(name, output):
-        if name in created:
-            return created[name][output]
+    def build(name, output, scope=None):
+        if (name, scope) in created:
+            return created[(name, scope)][output]
         master, pins = patched.netlist.instances[name]
         cell = cells[master]
-        instance = "eco_" + name
+        suffix = "" if scope is None else f"_late{scope}"
+        instance = "eco_" + name + suffix
         outputs = {}
         for pin in sorted(cell.directions):
             if cell.directions[pin] == "output" and pins.get(pin) is not None:
-                net = "eco_" + pins[pin]
+                net = "eco_" + pins[pin] + suffix
                 if net in used_names or net == instance:
                     net += "_net"
                 outputs[pin] = net
-        created[name] = outputs
+        created[(name, scope)] = outputs
+        if scope is not None:
+            fresh.add(db_name(instance))
         inputs = []
         for pin in sorted(cell.directions):
             if cell.directions[pin] == "input":
-                inputs.append((pin, source_of(pins.get(pin))))
+                inputs.append((pin, source_of(pins.get(pin), scope)))
         lines.append(quote("cell", db_name(instance), master))
         for pin, net in outputs.items():
             lines.append(quote("output", db_name(instance), pin, db_name(net)))
@@ -836,8 +873,8 @@ def main():
         lines.append(quote("flop", db_name(name), scan_map[master], db_name(root)))
 
     # Changed endpoints and the data pins of new flops
-    for key in changed + sorted(key for key in patched_endpoints if key[0] in added):
-        source = source_of(patched_endpoints[key]) if patched_endpoints[key] is not None else ("open",)
+    for scope, key in enumerate(changed + sorted(key for key in patched_endpoints if key[0] in added)):
+        source = source_of(patched_endpoints[key], scope) if patched_endpoints[key] is not None else ("open",)
         target = ("port", key[1]) if key[0] == "port" else ("pin", db_name(key[0]), key[1])
         lines.append(quote("endpoint", *target, reasons[key].replace(" ", "_"), *source))
 
@@ -847,10 +884,14 @@ def main():
 
     with open(arguments.edits, "w") as handle:
         handle.write("\n".join(lines) + "\n")
+    if arguments.fresh_cells:
+        with open(arguments.fresh_cells, "w") as handle:
+            for name in sorted(fresh):
+                handle.write(name + "\n")
 
     # Summary for the report
     masters = {inverter_master: len(inverters)} if inverters else {}
-    for name in created:
+    for name, scope in created:
         master = patched.netlist.instances[name][0]
         masters[master] = masters.get(master, 0) + 1
     groups = {}
@@ -865,11 +906,16 @@ def main():
         handle.write(f"released nets reused by structure or proved function: {len(reused)}\n")
         handle.write(f"patched nets proved equal to a released net: {len(reuse)} of {len(pairs)} tried, "
                      f"{inverted_count} of them to its complement behind a new inverter\n")
+        handle.write(f"cells built afresh behind the late ports {' '.join(sorted(fresh_ports)) or '(none)'}, a copy "
+                     f"for each endpoint: {len(fresh)}\n")
         handle.write("kept endpoints by register group:\n")
         for group, count in sorted(groups.items()):
             handle.write(f"{count:6d} {group}\n")
     say(f"{len(created) + len(inverters)} cells to create, {len(new_nets)} nets, {len(reused)} released nets reused; " +
         ", ".join(f"{master} {count}" for master, count in sorted(masters.items())))
+    if fresh_ports:
+        say(f"{len(fresh)} cells behind the late ports {' '.join(sorted(fresh_ports))} built afresh, a copy for each "
+            "endpoint")
     say(f"wrote {arguments.edits}")
 
 

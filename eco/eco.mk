@@ -66,7 +66,12 @@ eco-synth: eco-src
 ECO_TILE_UM ?= 50
 ECO_TILE_DENSITY ?= 0.65
 ECO_PLACE_DENSITY ?= 0.85
-export ECO_TILE_UM ECO_TILE_DENSITY ECO_PLACE_DENSITY
+# The logic that ret_ready feeds is built afresh rather than reused from the released cells, and placed at the
+# registers that it feeds: ret_ready comes 3.2 ns into the cycle (integration notes, Port budgets), and the released
+# gate that joins it with ret_valid stands 1.8 mm from the retire registers of the changed cone (records e10, e11).
+ECO_FRESH_PORTS ?= ret_ready
+ECO_RESIZE_RELEASED ?= 1
+export ECO_TILE_UM ECO_TILE_DENSITY ECO_PLACE_DENSITY ECO_FRESH_PORTS ECO_RESIZE_RELEASED
 
 eco-import: eco-synth $(RELEASE_ODB)
 	$(call run_eco_stage,import,$(RELEASE_ODB) $(RELEASE_NETLIST) $(ECO_FLOW)/synth.v eco/import.tcl eco/cones.py \
