@@ -646,24 +646,29 @@ layers would have to add them for lanes 4 and 5 before a layer of that build can
 **Import.** The released synthesis script maps every changed module afresh, so 2,227 endpoints of the patched
 netlist differ from release 1.1's in structure. A random simulation on shared leaves, then a SAT proof of the rest,
 finds the 636 whose function changed and the 24 new flops; the other 1,591 keep their released cones. Each changed
-cone is copied from the patched netlist down to the nearest released net of the same structure or of a proved
-equal function (or its complement, behind a new inverter). The 256 ``entry_elapsed`` counter bits are copied whole,
-because their count condition changed. That gives the patch's size in the layout: 3,307 cells added, 2,967 cells
-removed, 5,675 nets touched and no released cell moved. The 37 antenna diodes of swept nets stay where they are
+cone is copied from the patched netlist down to the nearest released net of the same structure or of a proved equal
+function (or its complement, behind a new inverter). The 256 ``entry_elapsed`` counter bits are copied whole,
+because their count condition changed. The logic whose fan-in holds ``ret_ready`` is the exception: that input comes
+3.2 ns into the cycle, and the released gate that joins it with ``ret_valid`` stands in the scoreboard's north band,
+1.8 mm from the retire-status registers by the south ports. That logic is built afresh, one copy for each changed
+endpoint, takes ``ret_ready`` from the port's input buffer and is placed at the register that it feeds (124 cells,
+record e11). That gives the patch's size in the layout: 3,378 cells added (24 of them flops), 3,022 cells removed,
+6,987 nets touched and no released cell moved before repair. The 37 antenna diodes of swept nets stay where they are
 and each joins the net of the nearest new cell's input, since the router's antenna repair cannot name new diodes
-while numbers below its highest diode are free. Each new cell
-is first aimed at the centre of its pins, then moved out of any 50 um tile that it would take past 65% cell area,
-and legalized. The global placer then places the new cells again at a target density of 0.85, since aiming each
-cell at its pins strings a copied cone along the line between its far ends, with the lane regions taken off while
-it runs (the patch changes no lane), and they are legalized once more. The imported cones come as synthesis
-leaves them, without fanout buffers, so the import then repairs the placed design as the flow's placement stage
-does (``repair_design``, then ``repair_timing`` for setup) and legalizes the new and the resized cells; every other
-released cell stays locked throughout.
+while numbers below its highest diode are free. Each new cell is first aimed at the centre of its pins, then moved
+out of any 50 um tile that it would take past 65% cell area, and legalized. The global placer then places the new
+cells again at a target density of 0.85, since aiming each cell at its pins strings a copied cone along the line
+between its far ends, with the lane regions taken off while it runs (the patch changes no lane), and they are
+legalized once more. The imported cones come as synthesis leaves them, without fanout buffers, so the import then
+repairs the placed design as the flow's placement stage does (``repair_design``, then ``repair_timing`` for setup)
+and legalizes the new and the resized cells; every other released cell stays locked throughout.
 
-**Targets.** The ECO's targets follow from that size with an allowance for the repair rounds, which size and
-buffer the imported cells (synthesis gives them the smallest drive) and reroute what they touch. Release 1.1's own
-ECO stage added 8 cells and resized 86 on a design placed and repaired as a whole; the imported cones had no
-placement repair, so 20% of their cells are allowed as repair buffers and half of them as resizes.
+**Targets.** The ECO's targets follow from the import's size as it stood when they were set (3,307 cells added,
+2,967 removed, 5,675 nets touched; records e5 and e6), and they stay as set, with an allowance for the repair
+rounds, which size and buffer the imported cells (synthesis gives them the smallest drive) and reroute what they
+touch. Release 1.1's own ECO stage added 8 cells and resized 86 on a design placed and repaired as a whole; the
+imported cones had no placement repair, so 20% of their cells are allowed as repair buffers and half of them as
+resizes.
 
 .. list-table::
    :header-rows: 1

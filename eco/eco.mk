@@ -69,7 +69,10 @@ ECO_PLACE_DENSITY ?= 0.85
 # The logic that ret_ready feeds is built afresh rather than reused from the released cells, and placed at the
 # registers that it feeds: ret_ready comes 3.2 ns into the cycle (integration notes, Port budgets), and the released
 # gate that joins it with ret_valid stands 1.8 mm from the retire registers of the changed cone (records e10, e11).
+# Each changed endpoint gets its own copy of that logic, placed at its register.
 ECO_FRESH_PORTS ?= ret_ready
+# The import's repair may resize released cells. With 0 they are set dont_touch while it runs, which stops
+# repair_design with RSZ-3006 on the first new net whose loads are released registers (records e7, e11).
 ECO_RESIZE_RELEASED ?= 1
 export ECO_TILE_UM ECO_TILE_DENSITY ECO_PLACE_DENSITY ECO_FRESH_PORTS ECO_RESIZE_RELEASED
 

@@ -1,4 +1,4 @@
-ECO import and routing of release 1.2 (e1 to e10)
+ECO import and routing of release 1.2 (e1 to e11)
 =================================================
 
 Release 1.2's patch (``eco/layer_disable.patch``) was taken into a copy of release 1.1's routed database
@@ -395,3 +395,78 @@ within its limits (insertion 2.316 ns, skew 0.367 ns), utilization at 51.90%, id
 7.533 mW (6.92% of the workload's), and the scan trace of 8 chains and 11,146 scan flops passing; the flush and
 the later own checks had not ended at 11:23.
 
+
+e11: the logic behind ``ret_ready`` built afresh at its registers
+------------------------------------------------------------------
+
+e10's setup miss is a placement of the patch's retire logic, not a fault of the patch. ``ret_ready`` is a south
+input with 3.2 ns of external delay (integration notes, *Port budgets*). Release 1.1 joins it with ``ret_valid`` in a
+gate (``u_scoreboard._7563_``) in the scoreboard's north band, beside the skid registers, because the released
+head and occupancy logic needs it there. The cone comparison proved the patched retire-status cone's handshake net
+equal to that gate's output and reused it, so the new logic sat in the north band and ran 1.8 mm back south to the
+``ret_status`` registers by the ports: 13 ``wire*`` buffers, 1.96 ns (e10's worst path). Release 1.1's own path to
+those registers already made that round trip, with 0.19 ns to spare at placement (e9); the patch adds two gate
+levels to it.
+
+Every import below ran by ``make eco-import`` in a scratch folder, with release 1.1's database of the development
+build, at the pinned 8 threads, and was timed at placement (``estimate_parasitics -placement``, slow corner, the
+flow's SDC) after the import's repair:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 42
+
+   * - import
+     - setup
+     - worst path
+   * - e7 (``ed18d71``), as e10's database
+     - -0.674 ns
+     - ``ret_ready`` to ``ret_status``, through the reused north gate
+   * - the logic behind ``ret_ready`` built afresh (63 cells), placed by the global placer
+     - -0.932 ns
+     - ``ret_ready`` to ``ret_status``: the new handshake gate took ``ret_ready`` from the far end of its released
+       buffer tree, in the north band, and stayed there
+   * - the same, with the timing-driven global placer (its repair kept virtual)
+     - -1.165 ns
+     - as above; the placer's repair, kept as in the flow's placement, had removed 746 buffers and resized 278
+       cells, released ones among them, so it ran virtual; the import took 1,761 s
+   * - new inputs from ``ret_ready`` kept on the port's own net, and each new cell at the centre of the registers
+       that it feeds
+     - -0.411 ns
+     - ``ret_ready`` to ``ret_status``: the shared load-enable gate feeds both the north ``ret_tag`` registers and
+       the south ``ret_status`` registers, and its centre lay midway
+   * - the same, but a cell whose loads lie on both sides of the die at the port
+     - -0.468 ns
+     - ``head[0]`` to ``ret_tag[10]``: the north retire signal now ran south to the gate by the port and back
+   * - each changed endpoint with its own copy of the logic behind ``ret_ready`` (124 cells), at its register
+     - -0.123 ns
+     - ``request_entry[1]`` to ``inc_answers_unmatched[1]``, which does not pass ``ret_ready``; the twelve worst
+       endpoints hold no ``ret_ready`` path
+
+The last is what the import now does (commit ``cee6427``): ``eco/cones.py --fresh-ports ret_ready`` builds the
+patched logic whose fan-in holds ``ret_ready`` afresh for each changed endpoint instead of reusing released nets,
+the import keeps those cells' ``ret_ready`` inputs on the port buffer's net (43 inputs), and places each copy at
+the register that it feeds before legalization and repair. Its report:
+
+.. code-block:: text
+
+   cells added 3378
+   cells removed 3022, and 158418 filler cells before the edit
+   nets touched 6987
+   chain spread 17 flops
+   released cells moved 0, and 60 resized released cells
+   repair buffers 1040
+   released cells resized 135
+
+   [eco] before repair: setup -13.723 ns, hold -0.071 ns
+   [eco] after repair: setup -0.123 ns, hold -0.071 ns; 1040 repair buffers, 135 released cells resized
+   [eco] legalized 3378 new cells, 4 moved over 20 um, largest move 32.4 um, 60 resized released cells moved
+
+The copies add 61 cells to the 63 that one shared copy needed, and 18 more released cells are swept (3,022 against
+3,004 before the diodes were kept), since the new logic no longer holds the released gates that it reused. The
+ingest clock-gate enables that follow at -0.09 to -0.01 ns at placement were there in e7's import too; release
+1.1's sign-off met them after extraction.
+
+A repeat of e7's scratch repair with the released cells set ``dont_touch`` stopped the same way (RSZ-3006 on
+``eco_u_collector.next_mask[9]``, whose loads are released registers), so resized released cells still move in
+legalization (60) and ``cells_moved`` stays above its target of none.
