@@ -71,10 +71,11 @@ ECO_PLACE_DENSITY ?= 0.85
 # gate that joins it with ret_valid stands 1.8 mm from the retire registers of the changed cone (records e10, e11).
 # Each changed endpoint gets its own copy of that logic, placed at its register.
 ECO_FRESH_PORTS ?= ret_ready
-# The import's repair may resize released cells. With 0 they are set dont_touch while it runs, which stops
-# repair_design with RSZ-3006 on the first new net whose loads are released registers (records e7, e11).
-ECO_RESIZE_RELEASED ?= 1
-export ECO_TILE_UM ECO_TILE_DENSITY ECO_PLACE_DENSITY ECO_FRESH_PORTS ECO_RESIZE_RELEASED
+# The import's timing repair works only on endpoints behind new logic or a net whose pins the import changed
+# (changed); with all, it also worked on release 1.1's own paths, and two of them missed setup after the reroute
+# (record e11).
+ECO_REPAIR_RELEASED ?= changed
+export ECO_TILE_UM ECO_TILE_DENSITY ECO_PLACE_DENSITY ECO_FRESH_PORTS ECO_REPAIR_RELEASED
 
 eco-import: eco-synth $(RELEASE_ODB)
 	$(call run_eco_stage,import,$(RELEASE_ODB) $(RELEASE_NETLIST) $(ECO_FLOW)/synth.v eco/import.tcl eco/cones.py \

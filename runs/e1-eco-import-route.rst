@@ -470,3 +470,72 @@ ingest clock-gate enables that follow at -0.09 to -0.01 ns at placement were the
 A repeat of e7's scratch repair with the released cells set ``dont_touch`` stopped the same way (RSZ-3006 on
 ``eco_u_collector.next_mask[9]``, whose loads are released registers), so resized released cells still move in
 legalization (60) and ``cells_moved`` stays above its target of none.
+
+The ECO's stages on that import
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-views`` at ``cee6427`` in the development build took the import above through the ECO's full route,
+the released check-and-mend stage with one round, fill, GDS and views:
+
+.. code-block:: text
+
+   [eco] import: done in 303 s
+   [INFO DRT-0199]   Number of violations = 23941.   (then 5415, 4434, 171, 0)
+   [INFO GRT-0015] Inserted 224 diodes.               (then 7 and 1; no antenna net left)
+   [eco] route: done in 5331 s
+   [flow] round 0 timed: setup WNS -1.822 ns, TNS -25.452 ns, 162 endpoints below 0.020 ns; hold WNS 0.022 ns
+   [flow] repair added 16 cells (eco1_driver 16), resized 138, moved 0 others and removed 0
+   [flow] round 1 timed: setup WNS -0.042 ns, TNS -0.064 ns, 3 endpoints below 0.020 ns; hold WNS 0.022 ns,
+          0 endpoints below 0.020 ns; 0 nets over a slew or capacitance limit
+   [flow] ECO took 1465 s
+
+``signoff run signoff/salina_rb_eco.toml -j 6`` on that database (without ``--record``, started at 15:47):
+
+.. code-block:: text
+
+   FAIL  slack        41 of 42 items passed, 382 s
+           fail setup/func/slow_1p08V_125C: -0.042503 ns (at least 0), she_in_valid to
+           u_ingest.u_clock_gate.u_cell_tile_7_4/GATE; 2 of 22865 endpoints miss, by 0.06496 ns in all
+   PASS  frozen       6 of 6 items passed, 444 s
+   PASS  equiv        6 of 6 items passed, 716 s
+   PASS  lvs          11 of 11 items passed, 1275 s
+
+Lock, design, size, structure, bench, antenna, coverage, crossings, grid, placement, parasitics, electrical,
+corners, macros, exceptions, clocks, constrained, sdc, routing, power, gatesim, ir, rtl and mutants passed too.
+The two failing endpoints are release 1.1's logic alone: ``she_in_valid`` (2.5 ns of external delay) through the
+ingest's valid decode and its fanout tree to two clock-gate enables, which release 1.1 met with +0.050 ns. On that
+path the import's timing repair had added ``rebuffer40366`` and resized and moved ``rebuffer38266``
+(``sg13g2_buf_8`` to ``_16``), working on a path that placement parasitics showed 0.09 ns short, and the full
+reroute changed its wires. ``make eco-checks`` on the same database: LEF and share-port pin order unchanged from
+release 1.1, insertion 2.332 ns and skew 0.372 ns, utilization 51.81%, idle standard-cell power 7.535 mW (6.92%
+of the workload's 108.903 mW), scan trace and flush of 8 chains and 11,146 scan flops, four-state on both
+netlists, pair check (setup and hold within 2 ps of flat at all three corners), views budgets, row timing and
+the seam check passed: every own check of the ECO level.
+
+A second check-and-mend round, run on a copy of the routed database with ``ECO_ROUNDS=2`` (the released stage
+unchanged), routed without the GRT-0116 stop of e9, resized 10 cells and left setup at -0.042 ns: its rebuffering
+of the fanout net on that path stopped with RSZ-0074 (a global route to 2 of its 3 pins).
+
+The import's timing repair now works only on endpoints behind new logic or behind a net whose pins the import
+changed (``ECO_REPAIR_RELEASED=changed``): a forward search from the new cells and from the drivers of the touched
+nets finds them (11,530 endpoint pins), the other 35,010 are set aside by false paths while ``repair_timing``
+runs, and ``repair_design`` still runs on every net first. Three narrower ways failed on the way, each in a
+scratch import at ``cee6427`` plus the change:
+
+- every released cell held (``dont_touch``): ``repair_design`` stops with RSZ-3006 on the first new net whose
+  loads are released registers, as in e7;
+- only the released cells that share no net with a new cell held: ``repair_design`` stopped with RSZ-3006 on a
+  net that feeds a released clock-gate enable; with the hold after ``repair_design``, the released part of the new
+  paths went unrepaired (setup -0.844 ns at placement, ``answer_timeout[2]`` through released gates to
+  ``entry_expired[14]``);
+- only endpoints that new cells feed: released paths whose nets had gained new loads went unrepaired (-0.864 ns at
+  placement, ``scoreboard_full`` and ``occupancy``, behind the ``ret_ready`` port buffer that now drives 43 more
+  pins).
+
+With the touched nets included, the placed import reads setup -0.278 ns. The worst endpoints are the ingest
+clock-gate enables, which the repair now leaves as release 1.1 placed and sized them (``rebuffer38266`` stays
+``sg13g2_buf_8`` and no buffer joins their fanout tree); they read -0.28 ns with placement parasitics here, where
+release 1.1's sign-off gave them +0.050 ns. The worst path through new logic is ``request_entry[1]`` to ``inc_answers_unmatched[1]`` at -0.12 ns,
+as before. 1,035 repair buffers, 130 released cells resized and 56 of them moved. Whether the ingest enables come
+back to release 1.1's +0.050 ns after the reroute is the next run's question (the route, the check-and-mend round
+and sign-off's slack on this import).

@@ -253,6 +253,15 @@ record.
      - 0
      - 0 router violations; sign-off DRC had not ended at the record
      - 51.90% utilization
+   * - e11
+     - the logic behind ``ret_ready`` built per endpoint at its register; import, full route, one check-and-mend
+       round, views, own checks and ``signoff/salina_rb_eco.toml`` in the development build at ``cee6427``
+     - -0.0425 (sign-off, slow corner; ``she_in_valid`` to two ingest clock-gate enables)
+     - -0.065
+     - +0.022 (ECO stage)
+     - 0
+     - 0 router violations after the 5th iteration, 232 diodes; sign-off DRC had not ended at the record
+     - +3,378 and 1,040 repair buffers / -3,022 cells; 51.81% utilization
 
 Records: ``p1-p3-placement.rst``, ``p4-placement.rst``, ``p5-placement.rst``, ``p6-placement.rst``, for the
 clock tree ``c1-clock-tree.rst``, and for the routed runs and the sign-off ``r1-r2-signoff.rst`` and
@@ -261,7 +270,7 @@ for the scoreboard's answer registers ``x2-scoreboard-answers.rst``, and for the
 ``x3-mutants.rst``, for the clean build ``r6-signoff.rst``, and for the clean build r7 with the release run r8
 ``r7-r8-signoff.rst``, for the clean run r10 ``r10-signoff.rst``, for the rise of the insertion delay and idle
 power ``c2-insertion-idle-power.rst``, for the abutment seam ``s1-seam.rst``, for the power by clock network stage and unit ``p11-power-breakdown.rst``,
-for release 1.1 ``r11-release-1.1.rst``, and for the release 1.2 ECO's import and routing (e1 to e10) ``e1-eco-import-route.rst``. The figures of each
+for release 1.1 ``r11-release-1.1.rst``, and for the release 1.2 ECO's import and routing (e1 to e11) ``e1-eco-import-route.rst``. The figures of each
 ``signoff run --record`` are in ``signoff.csv``. p1 is the flow's first run on the RTL of commit
 ``023a84b``; p2 and p3 were run from the flow's scripts in scratch folders; p4 is ``make report`` at commit
 ``0d48e10``.

@@ -18,9 +18,9 @@ Release 1.0 is commit `b66e124` (run r10). The release note is `doc/release.rst`
 readout is out of service out of the event flow, as a functional ECO on release 1.1's routed database: the RTL,
 model, testbench and flow of release 1.1 stay as they are, and `eco/layer_disable.patch` is applied to a copy under
 `build/eco/` (specification, *Release 1.2 ECO*). The interface, the review, the patch, its testbench and the ECO's
-stages are in place, and the ECO level passes its bench, coverage, mutants and early checks. The ECO's import is
-placed, repaired and routed clean in the development build; its timing rounds and its sign-off are open, and no
-clean run of both levels has been made (see Status).
+stages are in place, and the ECO level passes its bench, coverage, mutants and early checks. In the development
+build the ECO's database passes every own check and every sign-off check that has ended but slack, which it misses
+by 0.0425 ns on release 1.1's own logic; no clean run of both levels has been made (see Status).
 
 ![routed layout](doc/routed.png)
 
@@ -61,9 +61,10 @@ Figures come from run r11 at commit `5e964e2` (record `runs/r11-release-1.1.rst`
 
 ### Release 1.2 so far
 
-These figures come from the ECO level (`signoff/salina_rb_eco.toml`) on the patched sources at commit `383d176`,
-and from the ECO's stages in the development build, whose release 1.1 database is run r11's (records e1 to e8).
-None is from a clean run.
+These figures come from the ECO level (`signoff/salina_rb_eco.toml`) on the patched sources, and from the ECO's
+stages in the development build, whose release 1.1 database is run r11's (records e1 to e11). None is from a clean
+run. The ECO's database rows come from `make eco-views` at `cee6427` (record e11): the import as it stands now,
+its full route, one check-and-mend round, fill, GDS and views.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -72,12 +73,12 @@ None is from a clean run.
 | workload run, `LAYER_DISABLE` at 0 | as release 1.1 | 100.00%, 3, 29, same busy and idle windows | `bench`, ECO level |
 | coverage, mutants | 90%, 85% / 70% | 98.9% lines, 99.0% branches; 28 of 30 (93.3%), 20 of 20; survivors 19 and 20 as in release 1.1 | `coverage`, `mutants`, ECO level |
 | constraints on the patched synthesis | `--early` passes | PASS (lock, exceptions, constrained, sdc) | `make eco-early` |
-| patch size in the layout | specification, *Release 1.2 ECO*: at most 4,000 cells added, 3,100 removed, none moved | 24 flops; 3,307 cells imported and 1,018 repair buffers, 2,967 removed, 119 released cells resized and 57 of them moved, 6,909 nets touched | `make eco-import` at `ed18d71` (record e7) |
-| timing of the placed import | repaired before routing | setup -0.674 ns (`ret_ready` to `ret_status`), hold -0.071 ns, placement parasitics | record e7 |
-| routing | no router violation, no antenna break | full route clean after 5 router iterations; 273 diodes in three antenna rounds, none left; 6,764 s | `make eco-route` (record e8) |
-| timing after the first check-and-mend round | setup and hold met | setup -0.522 ns (8 endpoints under the 0.020 ns margin, the retire-status paths), hold +0.035 ns, extracted, slow and fast corners | `flow/eco.tcl` on the ECO (record e9) |
-| ECO sign-off (`signoff run signoff/salina_rb_eco.toml -j 8 --record`, development build at `962c23c`, run e10) | every check passes | slack FAILS: setup -0.521 ns at the slow corner, `ret_ready` to `u_scoreboard.ret_status[4]_reg/D`, 8 of 22,865 endpoints; lock, design, bench, structure, placement, grid, antenna, crossings, coverage, macros, parasitics, electrical, corners, frozen (6 of 6), exceptions, clocks, constrained, sdc, equiv, power, routing, gatesim, rtl, ir, mutants and lvs pass; drc, goals and record had not ended at this commit | run e10 |
-| own checks on the ECO's database and views | as release 1.1 | LEF and share-port pin order byte-identical to release 1.1's; clock tree: insertion 2.316 ns, skew 0.367 ns (limits 2.7 and 0.6); utilization 51.90%; idle power 7.533 mW, 6.92% of the workload's standard-cell power (limit 15%); scan trace of 8 chains and 11,146 scan flops passes; the other own checks had not ended at this commit | `make eco-checks`, run e10 |
+| patch size in the layout | specification, *Release 1.2 ECO*: at most 4,000 cells added, 3,100 removed, none moved | 24 flops; 3,378 cells imported (124 of them the logic behind `ret_ready`, a copy per endpoint) and 1,040 repair buffers, 3,022 removed, 135 released cells resized and 60 of them moved, 6,987 nets touched | `make eco-import` at `cee6427` (record e11) |
+| timing of the placed import | repaired before routing | setup -0.123 ns (`request_entry[1]` to `inc_answers_unmatched[1]`), no `ret_ready` path among the twelve worst; hold -0.071 ns; placement parasitics | record e11 (e7: -0.674 ns) |
+| routing | no router violation, no antenna break | every signal net routed again, clean after 5 router iterations; 232 diodes in three antenna rounds, none left; 5,331 s | `make eco-route` at `cee6427` |
+| timing after the first check-and-mend round | setup and hold met | setup -0.042 ns, TNS -0.064 ns (3 endpoints under the 0.020 ns margin: `she_in_valid` to two ingest clock-gate enables, released logic only), hold +0.022 ns, extracted, slow and fast corners; round 0 read -1.822 ns | `flow/eco.tcl` at `cee6427`, 1,469 s |
+| ECO sign-off (`signoff run signoff/salina_rb_eco.toml -j 6`, development build at `cee6427`, without `--record`) | every check passes | slack FAILS: setup -0.0425 ns at the slow corner, `she_in_valid` to `u_ingest.u_clock_gate.u_cell_tile_7_4/GATE`, 2 of 22,865 endpoints, released logic only; lock, design, size, structure, bench, antenna, coverage, crossings, grid, placement, parasitics, electrical, corners, frozen (6 of 6), macros, equiv, exceptions, clocks, constrained, sdc, routing, power, lvs, gatesim, ir, rtl and mutants pass; drc and goals had not ended at this commit | record e11 |
+| own checks on the ECO's database and views | as release 1.1 | LEF and share-port pin order byte-identical to release 1.1's; insertion 2.332 ns, skew 0.372 ns; utilization 51.81%; workload standard-cell power 108.903 mW, idle 7.535 mW (6.92%); scan trace and flush of 8 chains, 11,146 scan flops; four-state on both netlists; pair check within 2 ps of flat at all three corners; views budgets 0.000 ps; row timing and seam check pass: every own check passed | `make eco-checks` at `cee6427` (record e11) |
 | rerouted nets | at most 7,000 | every signal net (open, `signoff/pending`) | records e1 to e8 |
 
 ## Status
@@ -92,7 +93,8 @@ Closed:
 - the ECO's import stage (`eco/import.tcl`, `eco/cones.py`): it proves which of the 2,227 restructured endpoints
   changed function (636), copies only those cones into release 1.1's routed database, hangs the 24 new scan flops
   on leaves of their own gate branches, stitches them into the nearest chain links, places the new cells with the
-  global placer around the locked released cells and repairs the placed design before routing (records e5, e7);
+  global placer around the locked released cells, builds the logic behind the late input `ret_ready` once for
+  each endpoint at its register, and repairs the placed design before routing (records e5, e7, e11);
   a sign-off frozen, equiv, structure and crossings run on an earlier import passed, and so did the scan flush of
   its netlist;
 - the ECO's full route: on the repaired import the detailed router is clean after five iterations, as release
@@ -119,16 +121,19 @@ Closed:
   timing, views budgets and seam check, and the formal mutant runs from a free power-up state (record x3).
 
 Open:
-- release 1.2's sign-off: the ECO's check-and-mend rounds, fill, views, own checks and the
-  `signoff/salina_rb_eco.toml` run follow the route in the development build; no clean `make signoff` of both
-  levels has run, and release 1.2 is not released. After the first check-and-mend round the routed ECO misses
-  setup by 0.522 ns at 8 endpoints (record e9): the patched retire-status logic joins `ret_ready` (3.2 ns of
-  external delay, south port) with the skid status in the north band and runs 1.8 mm back to the south retire
-  registers. Taking `ret_ready` into that logic by the registers is a change of the patch, with its review row and
-  tests;
-- the ECO's size targets: the imported cones come without fanout buffers, so the repair adds 1,018 buffers to the
-  3,307 imported cells, past the 4,000 cells that the specification allowed, and 57 released cells that the
-  repair resized move in legalization, against a target of none (record e7). The sign-off run measures both;
+- release 1.2's sign-off: no clean `make signoff` of both levels has run, and release 1.2 is not released. In the
+  development build at `cee6427` (record e11) the ECO's sign-off fails only on setup, by 0.0425 ns at two ingest
+  clock-gate enables fed by `she_in_valid`: release 1.1's own logic, which it met with +0.050 ns, and on which the
+  import's timing repair had added a buffer and resized another before the reroute. e10's retire-status miss
+  (-0.521 ns) is gone, since the logic behind `ret_ready` is now built at its registers. A second check-and-mend
+  round left the miss as it was (RSZ-0074). The import's timing repair now leaves endpoints that neither new logic
+  nor a changed net feeds as release 1.1 has them; that import's route, round and slack are not yet run through
+  (record e11). Sign-off DRC and goals had not ended on the development database at this commit;
+- the ECO's size targets: the imported cones come without fanout buffers, so the repair adds 1,040 buffers to the
+  3,378 imported cells, past the 4,000 cells that the specification allowed, and 60 released cells that the
+  repair resized move in legalization, against a target of none (records e7, e11). Keeping the released cells'
+  sizes stops the repair (RSZ-3006, twice). Both goals fail in the ECO's sign-off, and neither is in
+  `signoff/pending`: the three attempts that the plan asks for before a target is set aside have not been made;
 - the ECO's rerouted-net target of 7,000: the incremental route of the touched nets stalled on Metal4 shorts on
   the unrepaired imports (e1 to e5) and on 18 Metal5 shorts of two nets across the SRAMs on the repaired one (e8),
   so the stage routes every net again (`signoff/pending`, five attempts); the next attempt keeps the rerouted
@@ -168,9 +173,9 @@ on the patched sources and with `--early` on the patched synthesis. The scan cha
 stage, which CI leaves out, so the early run finds their scan pins undriven and leaves them untimed. `.ci/run`
 calls `make -j2 test JOBS=7`, so that the bench and the simulations run while the flow places the design, and seven
 `signoff` jobs beside the flow's eight threads fit a machine of 15 cores. A local run of `.ci/run` with an empty
-`HOME`, in a fresh clone of commit `b030ab2` with `JOBS=4 THREADS=3` beside the ECO's timing stage (eight threads)
-on the same machine, passed in 1,408 s; at `383d176` the same kind of run took 905 s. The last session's landing
-passed CI in 1,064 s.
+`HOME`, in a fresh clone of commit `cee6427` with `JOBS=4 THREADS=3` beside the ECO's route (eight threads) on the
+same machine, passed in 1,253 s; at `b030ab2` the same kind of run took 1,408 s. The last session's landing passed
+CI in 1,419 s.
 
 The bad inputs of the own checks run outside CI, because most need a routed database and the formal and scan
 cases take minutes:
