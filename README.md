@@ -194,7 +194,7 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make gds` | the flow from synthesis to `build/flow/final.gds`, a stage at a time with a database after each |
-| `make report`, `make picture`, `make eco-picture` | placement reports and picture, routed picture (`doc/routed.png` is that picture reduced by ImageMagick's `convert -resize 640x -colors 64`; `doc/routed_eco.png` is the ECO's, from `make eco-picture` at `962c23c`, reduced the same way) |
+| `make report`, `make picture`, `make eco-picture` | placement reports and picture, routed picture (`doc/routed.png` is that picture reduced by ImageMagick's `convert -resize 640x -colors 64`; `doc/routed_eco.png` is the ECO's database of the development build at `cee6427`, drawn by `flow/picture.tcl` as `make eco-picture` draws it, reduced the same way) |
 | `make views` | LEF, netlists, SPEF, SDC per mode and corner, share-port pin order, Liberty (slow, typical, fast) and the manifest in `build/views/` |
 | `make signoff` | everything above for both levels, release 1.1 and the release 1.2 ECO: the whole `signoff` run of each with `--record`, and beside them the own checks of each (floorplan at release 1.1 only, clock tree, utilization, idle power, scan flush, four-state on both netlists, pair check at three corners, views budgets, row timing, abutment seam, and the ECO's unchanged LEF and pin order) |
 | `make clock-tree utilization idle-power` | insertion and skew, utilization, idle against workload power |
