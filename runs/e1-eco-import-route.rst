@@ -499,9 +499,20 @@ the released check-and-mend stage with one round, fill, GDS and views:
    PASS  frozen       6 of 6 items passed, 444 s
    PASS  equiv        6 of 6 items passed, 716 s
    PASS  lvs          11 of 11 items passed, 1275 s
+   PASS  drc          3 of 3 items passed, 3352 s
+   FAIL  goals        12 of 15 items passed, 0 s
+           fail cells_added: 4434 (at most 4000)
+           fail cells_moved: 89 (at most 0)
+           fail nets_rerouted: 56650 (at most 7000) [open: ...]
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for salina_rb-eco: run once with --record, and commit it
+   SIGNOFF FAIL salina_rb-eco (not signed off): 28 passed; failed: slack, goals, record
 
 Lock, design, size, structure, bench, antenna, coverage, crossings, grid, placement, parasitics, electrical,
-corners, macros, exceptions, clocks, constrained, sdc, routing, power, gatesim, ir, rtl and mutants passed too.
+corners, macros, exceptions, clocks, constrained, sdc, routing, power (121.09 mW), gatesim, ir, rtl and mutants
+passed too; cells_removed (3,022) and cells_resized (177) met their goals. The record check wants the row that a
+``--record`` run writes, which this development run left out on purpose.
+
 The two failing endpoints are release 1.1's logic alone: ``she_in_valid`` (2.5 ns of external delay) through the
 ingest's valid decode and its fanout tree to two clock-gate enables, which release 1.1 met with +0.050 ns. On that
 path the import's timing repair had added ``rebuffer40366`` and resized and moved ``rebuffer38266``

@@ -77,7 +77,7 @@ its full route, one check-and-mend round, fill, GDS and views.
 | timing of the placed import | repaired before routing | setup -0.123 ns (`request_entry[1]` to `inc_answers_unmatched[1]`), no `ret_ready` path among the twelve worst; hold -0.071 ns; placement parasitics | record e11 (e7: -0.674 ns) |
 | routing | no router violation, no antenna break | every signal net routed again, clean after 5 router iterations; 232 diodes in three antenna rounds, none left; 5,331 s | `make eco-route` at `cee6427` |
 | timing after the first check-and-mend round | setup and hold met | setup -0.042 ns, TNS -0.064 ns (3 endpoints under the 0.020 ns margin: `she_in_valid` to two ingest clock-gate enables, released logic only), hold +0.022 ns, extracted, slow and fast corners; round 0 read -1.822 ns | `flow/eco.tcl` at `cee6427`, 1,469 s |
-| ECO sign-off (`signoff run signoff/salina_rb_eco.toml -j 6`, development build at `cee6427`, without `--record`) | every check passes | slack FAILS: setup -0.0425 ns at the slow corner, `she_in_valid` to `u_ingest.u_clock_gate.u_cell_tile_7_4/GATE`, 2 of 22,865 endpoints, released logic only; lock, design, size, structure, bench, antenna, coverage, crossings, grid, placement, parasitics, electrical, corners, frozen (6 of 6), macros, equiv, exceptions, clocks, constrained, sdc, routing, power, lvs, gatesim, ir, rtl and mutants pass; drc and goals had not ended at this commit | record e11 |
+| ECO sign-off (`signoff run signoff/salina_rb_eco.toml -j 6`, development build at `cee6427`, without `--record`) | every check passes | slack FAILS: setup -0.0425 ns at the slow corner, `she_in_valid` to `u_ingest.u_clock_gate.u_cell_tile_7_4/GATE`, 2 of 22,865 endpoints, released logic only; lock, design, size, structure, bench, antenna, coverage, crossings, grid, placement, parasitics, electrical, corners, frozen (6 of 6), macros, equiv, exceptions, clocks, constrained, sdc, routing, power (121.09 mW), lvs, gatesim, ir, rtl, mutants and drc pass; goals FAIL (cells_added 4,434 of at most 4,000, cells_moved 89 of 0, nets_rerouted 56,650 pending; cells_removed 3,022 and cells_resized 177 pass); record has no ECO row without `--record`; SIGNOFF FAIL | record e11 |
 | own checks on the ECO's database and views | as release 1.1 | LEF and share-port pin order byte-identical to release 1.1's; insertion 2.332 ns, skew 0.372 ns; utilization 51.81%; workload standard-cell power 108.903 mW, idle 7.535 mW (6.92%); scan trace and flush of 8 chains, 11,146 scan flops; four-state on both netlists; pair check within 2 ps of flat at all three corners; views budgets 0.000 ps; row timing and seam check pass: every own check passed | `make eco-checks` at `cee6427` (record e11) |
 | rerouted nets | at most 7,000 | every signal net (open, `signoff/pending`) | records e1 to e8 |
 
@@ -128,10 +128,11 @@ Open:
   (-0.521 ns) is gone, since the logic behind `ret_ready` is now built at its registers. A second check-and-mend
   round left the miss as it was (RSZ-0074). The import's timing repair now leaves endpoints that neither new logic
   nor a changed net feeds as release 1.1 has them; that import's route, round and slack are not yet run through
-  (record e11). Sign-off DRC and goals had not ended on the development database at this commit;
+  (record e11). Sign-off DRC passed on the development database;
 - the ECO's size targets: the imported cones come without fanout buffers, so the repair adds 1,040 buffers to the
-  3,378 imported cells, past the 4,000 cells that the specification allowed, and 60 released cells that the
-  repair resized move in legalization, against a target of none (records e7, e11). Keeping the released cells'
+  3,378 imported cells, past the 4,000 cells that the specification allowed (sign-off counts 4,434 with the
+  diodes and the round's buffers), and released cells that the repair resized move in legalization (60 in the
+  import, 89 at sign-off), against a target of none (records e7, e11). Keeping the released cells'
   sizes stops the repair (RSZ-3006, twice). Both goals fail in the ECO's sign-off, and neither is in
   `signoff/pending`: the three attempts that the plan asks for before a target is set aside have not been made;
 - the ECO's rerouted-net target of 7,000: the incremental route of the touched nets stalled on Metal4 shorts on
