@@ -174,8 +174,8 @@ on the patched sources and with `--early` on the patched synthesis. The scan cha
 stage, which CI leaves out, so the early run finds their scan pins undriven and leaves them untimed. `.ci/run`
 calls `make -j2 test JOBS=7`, so that the bench and the simulations run while the flow places the design, and seven
 `signoff` jobs beside the flow's eight threads fit a machine of 15 cores. A local run of `.ci/run` with an empty
-`HOME`, in a fresh clone of commit `cee6427` with `JOBS=4 THREADS=3` beside the ECO's route (eight threads) on the
-same machine, passed in 1,253 s; at `b030ab2` the same kind of run took 1,408 s. The last session's landing passed
+`HOME`, in a fresh clone of commit `17723b3` with `JOBS=4 THREADS=3` beside an ECO route (eight threads) on the
+same machine, passed in 787 s; at `cee6427` the same kind of run took 1,253 s. The last session's landing passed
 CI in 1,419 s.
 
 The bad inputs of the own checks run outside CI, because most need a routed database and the formal and scan
