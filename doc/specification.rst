@@ -661,7 +661,9 @@ cells again at a target density of 0.85, since aiming each cell at its pins stri
 between its far ends, with the lane regions taken off while it runs (the patch changes no lane), and they are
 legalized once more. The imported cones come as synthesis leaves them, without fanout buffers, so the import then
 repairs the placed design as the flow's placement stage does (``repair_design``, then ``repair_timing`` for setup)
-and legalizes the new and the resized cells; every other released cell stays locked throughout.
+and legalizes the new and the resized cells; every other released cell stays locked throughout. The timing repair
+works only on endpoints behind new logic or behind a net whose pins the import changed; release 1.1's other paths
+stay as it built them (record e11).
 
 **Targets.** The ECO's targets follow from the import's size as it stood when they were set (3,307 cells added,
 2,967 removed, 5,675 nets touched; records e5 and e6), and they stay as set, with an allowance for the repair

@@ -550,3 +550,66 @@ release 1.1's sign-off gave them +0.050 ns. The worst path through new logic is 
 as before. 1,035 repair buffers, 130 released cells resized and 56 of them moved. Whether the ingest enables come
 back to release 1.1's +0.050 ns after the reroute is the next run's question (the route, the check-and-mend round
 and sign-off's slack on this import).
+
+That import through the route, the round and sign-off's slack
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-final ECO_BUILD=/var/cache/salina_rb/eco_e11a`` (a scratch build folder, the pinned 8 threads) at
+``dd91bdd`` (whose ``eco/``, ``flow/``, ``Makefile`` and ``signoff/`` later commits leave as they are) took that
+import through the full route, the released check-and-mend stage with one round, fill and the final database:
+
+.. code-block:: text
+
+   [eco] import: done in 243 s
+   cells added 3378, cells removed 3022, nets touched 6975, 1035 repair buffers, 130 released cells resized
+   [INFO DRT-0199]   Number of violations = 23742.   (then 5556, 4633, 192, 10, 0)
+   [INFO GRT-0015] Inserted 237 diodes.               (then 9; no antenna net left after two rounds)
+   [eco] route: done in 2853 s
+   [flow] round 0 timed: setup WNS -1.804 ns, TNS -22.227 ns, 143 endpoints below 0.020 ns; hold WNS 0.018 ns
+   [flow] repair added 25 cells (eco1_driver 24 hold 1), resized 161, moved 0 others and removed 0
+   [flow] round 1 timed: setup WNS 0.044 ns, TNS 0.000 ns, 0 endpoints below 0.020 ns; hold WNS 0.036 ns,
+          0 endpoints below 0.020 ns; 0 nets over a slew or capacitance limit
+   [flow] round 1: checks clean
+
+``signoff run signoff/salina_rb_eco.toml -j 8 -D eco_build=/var/cache/salina_rb/eco_e11a/flow --only
+slack,frozen,goals --out ...`` on that database:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 127 s
+   PASS  slack        42 of 42 items passed, 150 s
+   FAIL  goals        2 of 14 items passed, 0 s
+           (nine goals unmeasured in a run of three checks)
+           fail cells_added: 4438 (at most 4000)
+           fail cells_moved: 88 (at most 0)
+           fail nets_rerouted: 56520 (at most 7000) [open: ...]
+
+.. list-table:: Slack of that database in sign-off (ns)
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - mode, check
+     - slow
+     - typical
+     - fast
+   * - functional, setup
+     - +0.044
+     - +1.496
+     - +2.199
+   * - functional, hold
+     - +0.104
+     - +0.060
+     - +0.036
+   * - shift, setup
+     - +7.084
+     - +8.397
+     - +8.905
+   * - shift, hold
+     - +0.183
+     - +0.081
+     - +0.035
+
+The worst setup path at the slow corner runs from ``u_scoreboard.head[0]_reg`` through ten of the patch's cells to
+``u_scoreboard.ret_status[3]_reg``. Release 1.1's sign-off had +0.050 / +1.600 / +2.308 ns of functional setup and
++0.074 / +0.035 / +0.021 ns of functional hold (run r11). This database had only these three checks; its other
+checks, own checks included, run in the clean run.
