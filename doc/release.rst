@@ -9,14 +9,13 @@ Release 1.2 (in progress)
 -------------------------
 
 Release 1.2 adds ``LAYER_DISABLE`` (*Salina-RB interface*, Layers out of service) as a functional ECO on release
-1.1's routed database. It is not released: no clean ``make signoff`` of both levels has run. In the development
-build the ECO's database passed every own check and every sign-off check but slack, goals and record, and the import
-as it now stands passes sign-off's slack and frozen checks in a scratch build (record e11). Once it is released, the
-chip team replaces the netlist, the Liberty models, the SPEF, the views SDC (written again from the ECO's database,
-whose clock arrivals set their port references) and the GDS, since the ECO changes cells and wires inside the
-outline. The LEF and the share-port pin order stay those of release 1.1, which ``make eco-views-unchanged`` compares
-byte for byte, and so do the outline, the pins and the supply straps. ``ID`` reads ``0x5242_0204`` from release 1.2
-on.
+1.1's routed database. It is not released: no clean ``make signoff`` of both levels has run. In a scratch build the
+import as it now stands passes every own check and every sign-off check but the ECO's size goals and the record
+(record e11). Once it is released, the chip team replaces the netlist, the Liberty models, the SPEF, the views SDC
+(written again from the ECO's database, whose clock arrivals set their port references) and the GDS, since the ECO
+changes cells and wires inside the outline. The LEF and the share-port pin order stay those of release 1.1, which
+``make eco-views-unchanged`` compares byte for byte, and so do the outline, the pins and the supply straps. ``ID``
+reads ``0x5242_0204`` from release 1.2 on.
 
 Release 1.1 stays buildable: its RTL, model, testbench and flow scripts are unchanged, and ``make`` at any later
 commit rebuilds its database in ``build/flow/``.

@@ -611,5 +611,43 @@ slack,frozen,goals --out ...`` on that database:
 
 The worst setup path at the slow corner runs from ``u_scoreboard.head[0]_reg`` through ten of the patch's cells to
 ``u_scoreboard.ret_status[3]_reg``. Release 1.1's sign-off had +0.050 / +1.600 / +2.308 ns of functional setup and
-+0.074 / +0.035 / +0.021 ns of functional hold (run r11). This database had only these three checks; its other
-checks, own checks included, run in the clean run.
++0.074 / +0.035 / +0.021 ns of functional hold (run r11).
+
+``make eco-views`` and then the whole sign-off (``signoff run signoff/salina_rb_eco.toml -j 8 -D
+eco_build=/var/cache/salina_rb/eco_e11a/flow``, without ``--record``) and ``make eco-checks`` on the same scratch
+build, at ``c0c3635``:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 294 s
+   PASS  frozen       6 of 6 items passed, 362 s
+   PASS  lvs          11 of 11 items passed, 1227 s
+   PASS  drc          3 of 3 items passed, 3079 s
+   FAIL  goals        12 of 15 items passed, 0 s
+           fail cells_added: 4438 (at most 4000)
+           fail cells_moved: 88 (at most 0)
+           fail nets_rerouted: 56520 (at most 7000) [open: ...]
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for salina_rb-eco: run once with --record, and commit it
+   SIGNOFF FAIL salina_rb-eco (not signed off): 29 passed; failed: goals, record; not applicable: rebuilt, levels,
+   faults
+
+   [eco] salina_rb.lef is unchanged from release 1.1
+   [eco] share_pin_order.csv is unchanged from release 1.1
+   PASS insertion delay 2.314 ns, limit 2.7 ns
+   PASS skew over clk and aclk 0.352 ns, limit 0.6 ns
+   UTILIZATION PASS 51.82% is within 2 points of 53%
+   PASS idle standard-cell power is 6.92% of the workload's (limit 15%)   (7.531 of 108.877 mW)
+   SCAN FLUSH PASS
+   PAIR CHECK PASSED   (worst setup and hold within 2 ps of flat at slow, typical and fast)
+   VIEW BUDGETS PASSED
+   ROW TIMING PASSED
+   SEAM CHECK PASSED
+   [eco] own checks passed on /var/cache/salina_rb/eco_e11a/flow/final.odb and /var/cache/salina_rb/eco_e11a/views
+
+Every other sign-off check passed too (lock, design, size, bench, structure, antenna, crossings, grid, placement,
+macros, parasitics, electrical, corners, coverage, power at 121.07 mW, equiv, exceptions, clocks, constrained, sdc,
+routing, ir, gatesim, mutants, rtl), and so did the four-state runs on both netlists. What fails is the two size
+goals and the rerouted-net goal that is pending, and the record check, which a ``--record`` run satisfies. This is
+the database that a clean run of ``c0c3635`` or later, whose ``eco/``, ``flow/``, ``Makefile`` and ``signoff/`` are
+unchanged, should rebuild at the pinned 8 threads; that is not shown until the clean run.

@@ -263,13 +263,14 @@ record.
      - 0 router violations after the 5th iteration, 232 diodes; sign-off DRC had not ended at the record
      - +3,378 and 1,040 repair buffers / -3,022 cells; 51.81% utilization
    * - e11, scratch
-     - the import with its timing repair behind new logic and changed nets only; full route, one round and
-       sign-off's slack, frozen and goals in a scratch build at ``dd91bdd``
+     - the import with its timing repair behind new logic and changed nets only; full route, one round, views,
+       own checks and the whole sign-off in a scratch build at ``dd91bdd``
      - +0.044 (sign-off, slow corner)
      - 0
      - +0.035 (sign-off, shift mode, fast corner)
      - 0
-     - 0 router violations after the 5th iteration, 246 diodes; no DRC run
+     - 0 router violations after the 5th iteration, 246 diodes; sign-off DRC and LVS clean (whole sign-off at
+       ``c0c3635``: 29 checks pass, goals and record fail)
      - +4,438 / -3,022 cells at sign-off; 88 moved
 
 Records: ``p1-p3-placement.rst``, ``p4-placement.rst``, ``p5-placement.rst``, ``p6-placement.rst``, for the

@@ -19,9 +19,8 @@ readout is out of service out of the event flow, as a functional ECO on release 
 model, testbench and flow of release 1.1 stay as they are, and `eco/layer_disable.patch` is applied to a copy under
 `build/eco/` (specification, *Release 1.2 ECO*). The interface, the review, the patch, its testbench and the ECO's
 stages are in place, and the ECO level passes its bench, coverage, mutants and early checks. In the development
-build the ECO's database passed every own check and every sign-off check but slack, goals and record; the import
-as it now stands passes sign-off's slack in a scratch build; no clean run of both levels has been made (see
-Status).
+build the import as it now stands passes every own check and every sign-off check but the ECO's size goals and
+the record (no `--record` there); no clean run of both levels has been made (see Status).
 
 ![routed layout](doc/routed.png)
 
@@ -80,7 +79,7 @@ its full route, one check-and-mend round, fill, GDS and views.
 | timing after the first check-and-mend round | setup and hold met | setup -0.042 ns, TNS -0.064 ns (3 endpoints under the 0.020 ns margin: `she_in_valid` to two ingest clock-gate enables, released logic only), hold +0.022 ns, extracted, slow and fast corners; round 0 read -1.822 ns | `flow/eco.tcl` at `cee6427`, 1,469 s |
 | ECO sign-off (`signoff run signoff/salina_rb_eco.toml -j 6`, development build at `cee6427`, without `--record`) | every check passes | slack FAILS: setup -0.0425 ns at the slow corner, `she_in_valid` to `u_ingest.u_clock_gate.u_cell_tile_7_4/GATE`, 2 of 22,865 endpoints, released logic only; lock, design, size, structure, bench, antenna, coverage, crossings, grid, placement, parasitics, electrical, corners, frozen (6 of 6), macros, equiv, exceptions, clocks, constrained, sdc, routing, power (121.09 mW), lvs, gatesim, ir, rtl, mutants and drc pass; goals FAIL (cells_added 4,434 of at most 4,000, cells_moved 89 of 0, nets_rerouted 56,650 pending; cells_removed 3,022 and cells_resized 177 pass); record has no ECO row without `--record`; SIGNOFF FAIL | record e11 |
 | own checks on the ECO's database and views | as release 1.1 | LEF and share-port pin order byte-identical to release 1.1's; insertion 2.332 ns, skew 0.372 ns; utilization 51.81%; workload standard-cell power 108.903 mW, idle 7.535 mW (6.92%); scan trace and flush of 8 chains, 11,146 scan flops; four-state on both netlists; pair check within 2 ps of flat at all three corners; views budgets 0.000 ps; row timing and seam check pass: every own check passed | `make eco-checks` at `cee6427` (record e11) |
-| the import as it now stands (timing repair only behind new logic or changed nets), routed, one round | sign-off's slack passes | setup +0.044 / +1.496 / +2.199 ns, hold +0.104 / +0.060 / +0.036 ns (functional, slow / typical / fast); shift setup +7.084, hold +0.035 ns at least; slack 42 of 42, frozen 6 of 6; goals cells_added 4,438, cells_moved 88 (fail); route 2,853 s, 246 diodes | `make eco-final` in a scratch build at `dd91bdd`, then `signoff run ... --only slack,frozen,goals` (record e11); not the full sign-off |
+| the import as it now stands (timing repair only behind new logic or changed nets), routed, one round, views | every check passes | sign-off: 29 checks pass, slack among them (setup +0.044 / +1.496 / +2.199 ns, hold +0.104 / +0.060 / +0.036 ns, functional, slow / typical / fast; shift hold +0.035 ns), frozen 6 of 6, drc, lvs, equiv, rtl, power 121.07 mW; goals FAIL (cells_added 4,438, cells_moved 88, nets_rerouted 56,520 pending), record has no ECO row without `--record`: SIGNOFF FAIL. Own checks all pass: LEF and pin order unchanged, insertion 2.314 ns, skew 0.352 ns, utilization 51.82%, idle 7.531 mW (6.92%), scan flush, four-state, pair check, views budgets, row timing, seam check | scratch build at `dd91bdd`, sign-off and `make eco-checks` at `c0c3635` (record e11); not a clean run |
 | rerouted nets | at most 7,000 | every signal net (open, `signoff/pending`) | records e1 to e8 |
 
 ## Status
@@ -127,9 +126,10 @@ Open:
   development build at `cee6427` (record e11) the ECO's sign-off failed only on slack (-0.0425 ns at two of
   release 1.1's ingest clock-gate enables, on which the import's timing repair had added a buffer and resized
   another), goals and record; every own check passed. The import's timing repair now leaves endpoints that neither
-  new logic nor a changed net feeds as release 1.1 has them, and that import, routed and through one round in a
-  scratch build at `dd91bdd`, passes sign-off's slack (+0.044 ns setup, +0.035 ns hold) and frozen checks; its
-  other checks run in the clean run. e10's retire-status miss (-0.521 ns) is gone since the logic behind
+  new logic nor a changed net feeds as release 1.1 has them. That import, routed and through one round in a
+  scratch build at `dd91bdd`, passes every sign-off check but the goals (two size goals, and the pending
+  rerouted-net goal) and record (no `--record` in a scratch run), with +0.044 ns of setup and +0.035 ns of hold,
+  and every own check. e10's retire-status miss (-0.521 ns) is gone since the logic behind
   `ret_ready` is built at its registers. A clean run of both levels takes about 6.3 hours here, so none was
   started after these fixes;
 - the ECO's size targets: the imported cones come without fanout buffers, so the repair adds 1,040 buffers to the
