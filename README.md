@@ -18,7 +18,7 @@ Release 1.0 is commit `b66e124` (run r10). The release note is `doc/release.rst`
 readout is out of service out of the event flow, as a functional ECO on release 1.1's routed database: the RTL,
 model, testbench and flow of release 1.1 stay as they are, and `eco/layer_disable.patch` is applied to a copy under
 `build/eco/` (specification, *Release 1.2 ECO*). The interface, the review, the patch, its testbench and the ECO's
-stages are in place, and the ECO level passes its bench, coverage, mutants and early checks. In the development
+stages are in place, and the ECO level passes its bench, coverage, mutants and early checks. In a scratch
 build the import as it now stands passes every own check and every sign-off check but the ECO's size goals and
 the record (no `--record` there); no clean run of both levels has been made (see Status).
 
