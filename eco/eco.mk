@@ -75,7 +75,10 @@ ECO_FRESH_PORTS ?= ret_ready
 # (changed); with all, it also worked on release 1.1's own paths, and two of them missed setup after the reroute
 # (record e11).
 ECO_REPAIR_RELEASED ?= changed
-export ECO_TILE_UM ECO_TILE_DENSITY ECO_PLACE_DENSITY ECO_FRESH_PORTS ECO_REPAIR_RELEASED
+# A released cell that the repair resized is legalized like a new cell and may move (move), or takes the largest
+# size that fits its site and stays (in_place).
+ECO_RELEASED_SIZES ?= move
+export ECO_TILE_UM ECO_TILE_DENSITY ECO_PLACE_DENSITY ECO_FRESH_PORTS ECO_REPAIR_RELEASED ECO_RELEASED_SIZES
 
 eco-import: eco-synth $(RELEASE_ODB)
 	$(call run_eco_stage,import,$(RELEASE_ODB) $(RELEASE_NETLIST) $(ECO_FLOW)/synth.v eco/import.tcl eco/cones.py \

@@ -651,3 +651,58 @@ routing, ir, gatesim, mutants, rtl), and so did the four-state runs on both netl
 goals and the rerouted-net goal that is pending, and the record check, which a ``--record`` run satisfies. This is
 the database that a clean run of ``c0c3635`` or later, whose ``eco/``, ``flow/``, ``Makefile`` and ``signoff/`` are
 unchanged, should rebuild at the pinned 8 threads; that is not shown until the clean run.
+
+e12: attempts at the size goals
+-------------------------------
+
+The scratch sign-off of e11 missed two of the ECO's size goals: cells_added 4,438 against 4,000 and
+cells_moved 88 against 0. Four scratch imports ran at ``d8c2411`` plus the change below (``make eco-import
+ECO_BUILD=...`` at the pinned 8 threads, each about 4 minutes); the figures are the import's own report, with
+placement parasitics. The import as it stands (e11) reads setup -0.278 ns, 1,035 repair buffers, 130 released
+cells resized and 56 of them moved.
+
+Where the cells come from. Of the 4,413 cells that the e11 import added (3,378 imported, 1,035 repair), 1,003
+buffers come from ``repair_design`` (442 slew, 148 fanout, 27 long-wire and 1 capacitance violation on 522
+nets). In the import's database 444 repair buffers are named ``fanout*`` (the kit's Liberty fanout limit of 8,
+which the constraints repeat), 533 ``wire*`` (slew on long nets) and 32 ``rebuffer*``. The route adds 246 antenna diodes,
+which sign-off does not count, and the round 25 cells. Where released cells move. A position dump of release 1.1's
+final database and of each e11 stage gives 56 released cells moved by the import, 0 by the route and 34 by the
+check-and-mend round (two of the import's went back), 88 in all: every one of them a cell that a repair resized,
+which the legalization then moves where its new size overlaps a neighbour.
+
+``cells_added``:
+
+- new cells' targets spread only above 85% cell area in a tile (``ECO_TILE_DENSITY=0.85``, from 0.65), for
+  shorter wires: 991 design-repair buffers, 1,025 repair buffers in all (-10), setup -0.278 ns;
+- that and the global placer's target density for the new cells at 0.95 (``ECO_PLACE_DENSITY=0.95``, from
+  0.85): 992 and 1,029 (-6), setup -0.278 ns;
+- gain-based buffering ahead of the design repair (``repair_design -buffer_gain 4``), for fewer fanout buffers:
+  the installed OpenROAD warns that the option is deprecated (RSZ-0149) and stops with EST-0104 (inconsistent
+  parasitics state), so it gave no figure.
+
+Neither placement setting moves the figure by more than a dozen cells, since most repair buffers serve the fanout
+limit and nets whose ends lie far apart. The goal stays missed at 4,438 (e11 scratch sign-off) and goes to the
+pending list.
+
+``cells_moved``: e7 and e11 had held every released cell (``dont_touch``: ``repair_design`` stops with
+RSZ-3006) and only the released cells that share no net with a new cell (RSZ-3006, or setup -0.844 ns with the hold
+after the design repair). The third attempt keeps the released cells in place and lets the repair size them
+where the size fits (``ECO_RELEASED_SIZES=in_place``, added to ``eco/import.tcl``; the default stays
+``move``): after the timing repair, each resized released cell takes the largest size of its function up to
+the repair's choice that fits between its released neighbours in its row, or else its released size; a second
+timing repair runs with those cells ``dont_touch``, its sizes are fitted the same way, and every released cell
+is locked in the legalization:
+
+.. code-block:: text
+
+   [eco] released cells resized: 80 keep the repair's size in place, 4 take a smaller one that fits, 46 keep their released size
+   [eco] after fitting the sizes in place: setup -0.462 ns
+   [eco] released cells resized: 84 keep the repair's size in place, 3 take a smaller one that fits, 2 keep their released size
+   [eco] after repair: setup -0.305 ns, hold -0.071 ns; 1047 repair buffers, 87 released cells resized
+   [eco] legalized 3378 new cells, 4 moved over 20 um, largest move 32.4 um, 0 resized released cells moved
+
+The import then moves no released cell, for 0.027 ns of setup at placement and 12 more repair buffers. The
+check-and-mend round is release 1.1's ``flow/eco.tcl``, which stays as released and legalizes the cells that it
+resizes like new ones; it moved 34 in e11, so the goal can't reach 0 without a round of the ECO's own. That attempt
+was not routed, and the import keeps ``move``, whose database passed every other sign-off check in e11. The goal
+stays missed at 88 and goes to the pending list.

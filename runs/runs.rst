@@ -272,6 +272,15 @@ record.
      - 0 router violations after the 5th iteration, 246 diodes; sign-off DRC and LVS clean (whole sign-off at
        ``c0c3635``: 29 checks pass, goals and record fail)
      - +4,438 / -3,022 cells at sign-off; 88 moved
+   * - e12
+     - attempts at the size goals ``cells_added`` and ``cells_moved``: four scratch imports (tile density 0.85,
+       placer density 0.95, gain-based buffering, released sizes fitted in place)
+     - -0.278 to -0.305 (import, placement parasitics)
+     - not read
+     - -0.071 (import)
+     - 0
+     - not routed
+     - 1,025 to 1,047 repair buffers; 0 released cells moved by the import with sizes in place
 
 Records: ``p1-p3-placement.rst``, ``p4-placement.rst``, ``p5-placement.rst``, ``p6-placement.rst``, for the
 clock tree ``c1-clock-tree.rst``, and for the routed runs and the sign-off ``r1-r2-signoff.rst`` and
@@ -280,7 +289,7 @@ for the scoreboard's answer registers ``x2-scoreboard-answers.rst``, and for the
 ``x3-mutants.rst``, for the clean build ``r6-signoff.rst``, and for the clean build r7 with the release run r8
 ``r7-r8-signoff.rst``, for the clean run r10 ``r10-signoff.rst``, for the rise of the insertion delay and idle
 power ``c2-insertion-idle-power.rst``, for the abutment seam ``s1-seam.rst``, for the power by clock network stage and unit ``p11-power-breakdown.rst``,
-for release 1.1 ``r11-release-1.1.rst``, and for the release 1.2 ECO's import and routing (e1 to e11) ``e1-eco-import-route.rst``. The figures of each
+for release 1.1 ``r11-release-1.1.rst``, and for the release 1.2 ECO's import and routing (e1 to e11) and the size goals' attempts (e12) ``e1-eco-import-route.rst``. The figures of each
 ``signoff run --record`` are in ``signoff.csv``. p1 is the flow's first run on the RTL of commit
 ``023a84b``; p2 and p3 were run from the flow's scripts in scratch folders; p4 is ``make report`` at commit
 ``0d48e10``.

@@ -81,6 +81,7 @@ its full route, one check-and-mend round, fill, GDS and views.
 | own checks on the ECO's database and views | as release 1.1 | LEF and share-port pin order byte-identical to release 1.1's; insertion 2.332 ns, skew 0.372 ns; utilization 51.81%; workload standard-cell power 108.903 mW, idle 7.535 mW (6.92%); scan trace and flush of 8 chains, 11,146 scan flops; four-state on both netlists; pair check within 2 ps of flat at all three corners; views budgets 0.000 ps; row timing and seam check pass: every own check passed | `make eco-checks` at `cee6427` (record e11) |
 | the import as it now stands (timing repair only behind new logic or changed nets), routed, one round, views | every check passes | sign-off: 29 checks pass, slack among them (setup +0.044 / +1.496 / +2.199 ns, hold +0.104 / +0.060 / +0.036 ns, functional, slow / typical / fast; shift hold +0.035 ns), frozen 6 of 6, drc, lvs, equiv, rtl, power 121.07 mW; goals FAIL (cells_added 4,438, cells_moved 88, nets_rerouted 56,520 pending), record has no ECO row without `--record`: SIGNOFF FAIL. Own checks all pass: LEF and pin order unchanged, insertion 2.314 ns, skew 0.352 ns, utilization 51.82%, idle 7.531 mW (6.92%), scan flush, four-state, pair check, views budgets, row timing, seam check | scratch build at `dd91bdd`, sign-off and `make eco-checks` at `c0c3635` (record e11); not a clean run |
 | rerouted nets | at most 7,000 | every signal net (open, `signoff/pending`) | records e1 to e8 |
+| cells added, cells moved | at most 4,000; none | 4,438; 88, every one a released cell that a repair resized (open, `signoff/pending`, three attempts each; sizes fitted in place moved none in the import, but the released check-and-mend round moved 34) | records e11, e12 |
 
 ## Status
 
@@ -132,12 +133,14 @@ Open:
   and every own check. e10's retire-status miss (-0.521 ns) is gone since the logic behind
   `ret_ready` is built at its registers. A clean run of both levels takes about 6.3 hours here, so none was
   started after these fixes;
-- the ECO's size targets: the imported cones come without fanout buffers, so the repair adds 1,040 buffers to the
-  3,378 imported cells, past the 4,000 cells that the specification allowed (sign-off counts 4,434 with the
-  diodes and the round's buffers), and released cells that the repair resized move in legalization (60 in the
-  import, 89 at sign-off), against a target of none (records e7, e11). Keeping the released cells'
-  sizes stops the repair (RSZ-3006, twice). Both goals fail in the ECO's sign-off, and neither is in
-  `signoff/pending`: the three attempts that the plan asks for before a target is set aside have not been made;
+- the ECO's size targets: the imported cones come without fanout buffers, so the repair adds about 1,000 buffers
+  (444 for the kit's fanout limit of 8, 533 for slew on long nets) to the 3,378 imported cells, past the 4,000
+  cells that the specification allowed (sign-off counts 4,438 in the scratch build), and released cells that a
+  repair resized move in legalization (56 in the import, 34 in the released check-and-mend round, 88 at
+  sign-off), against a target of none (records e7, e11, e12). Three attempts each were made (e12: denser new-cell
+  placement, gain buffering; holding the released cells, holding those apart from new cells, sizes fitted in
+  place), and both goals are in `signoff/pending` with their figures. Sizes fitted in place move no released cell
+  in the import; the round that moves 34 is release 1.1's, which the ECO runs as released;
 - the ECO's rerouted-net target of 7,000: the incremental route of the touched nets stalled on Metal4 shorts on
   the unrepaired imports (e1 to e5) and on 18 Metal5 shorts of two nets across the SRAMs on the repaired one (e8),
   so the stage routes every net again (`signoff/pending`, five attempts); the next attempt keeps the rerouted
