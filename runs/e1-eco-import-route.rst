@@ -703,6 +703,20 @@ is locked in the legalization:
 
 The import then moves no released cell, for 0.027 ns of setup at placement and 12 more repair buffers. The
 check-and-mend round is release 1.1's ``flow/eco.tcl``, which stays as released and legalizes the cells that it
-resizes like new ones; it moved 34 in e11, so the goal can't reach 0 without a round of the ECO's own. That attempt
-was not routed, and the import keeps ``move``, whose database passed every other sign-off check in e11. The goal
-stays missed at 88 and goes to the pending list.
+resizes like new ones; it moved 34 in e11, so the goal can't reach 0 without a round of the ECO's own.
+
+That import was then routed and taken through one round in its scratch build (``make eco-route`` and ``make
+eco-repair`` with ``ECO_RELEASED_SIZES=in_place`` at ``cd377ec``, 8 threads on six cores beside the clean run
+r13): the route ended with no violation and no antenna break after 3,794 s, and the round read
+
+.. code-block:: text
+
+   [flow] round 0 timed: setup WNS -2.031 ns, TNS -19.103 ns, 112 endpoints below 0.020 ns; hold WNS 0.020 ns, 0 endpoints below 0.020 ns; 0 nets over a slew or capacitance limit
+   [flow] repair added 13 cells (eco1_driver 13), resized 118, moved 0 others and removed 0
+   [flow] round 1 timed: setup WNS 0.051 ns, TNS 0.000 ns, 0 endpoints below 0.020 ns; hold WNS 0.021 ns, 0 endpoints below 0.020 ns; 0 nets over a slew or capacitance limit
+
+against +0.044 and +0.036 ns for e11's import. A position dump against release 1.1's final database counts 0
+released cells moved after the import and 37 after the round, all of them moved by the released round's
+legalization. No sign-off ran on it. The import keeps ``move`` for the clean run r13, whose database is e11's
+(sign-off passed on it apart from the goals); the goal stays missed at 88 and goes to the pending list. With the
+sizes in place, the next step is a round that fits its own resizes in place too.

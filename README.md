@@ -81,7 +81,7 @@ its full route, one check-and-mend round, fill, GDS and views.
 | own checks on the ECO's database and views | as release 1.1 | LEF and share-port pin order byte-identical to release 1.1's; insertion 2.332 ns, skew 0.372 ns; utilization 51.81%; workload standard-cell power 108.903 mW, idle 7.535 mW (6.92%); scan trace and flush of 8 chains, 11,146 scan flops; four-state on both netlists; pair check within 2 ps of flat at all three corners; views budgets 0.000 ps; row timing and seam check pass: every own check passed | `make eco-checks` at `cee6427` (record e11) |
 | the import as it now stands (timing repair only behind new logic or changed nets), routed, one round, views | every check passes | sign-off: 29 checks pass, slack among them (setup +0.044 / +1.496 / +2.199 ns, hold +0.104 / +0.060 / +0.036 ns, functional, slow / typical / fast; shift hold +0.035 ns), frozen 6 of 6, drc, lvs, equiv, rtl, power 121.07 mW; goals FAIL (cells_added 4,438, cells_moved 88, nets_rerouted 56,520 pending), record has no ECO row without `--record`: SIGNOFF FAIL. Own checks all pass: LEF and pin order unchanged, insertion 2.314 ns, skew 0.352 ns, utilization 51.82%, idle 7.531 mW (6.92%), scan flush, four-state, pair check, views budgets, row timing, seam check | scratch build at `dd91bdd`, sign-off and `make eco-checks` at `c0c3635` (record e11); not a clean run |
 | rerouted nets | at most 7,000 | every signal net (open, `signoff/pending`) | records e1 to e8 |
-| cells added, cells moved | at most 4,000; none | 4,438; 88, every one a released cell that a repair resized (open, `signoff/pending`, three attempts each; sizes fitted in place moved none in the import, but the released check-and-mend round moved 34) | records e11, e12 |
+| cells added, cells moved | at most 4,000; none | 4,438; 88, every one a released cell that a repair resized (open, `signoff/pending`, three attempts each; sizes fitted in place moved none in the import and 37 after the released check-and-mend round) | records e11, e12 |
 
 ## Status
 
@@ -140,7 +140,9 @@ Open:
   sign-off), against a target of none (records e7, e11, e12). Three attempts each were made (e12: denser new-cell
   placement, gain buffering; holding the released cells, holding those apart from new cells, sizes fitted in
   place), and both goals are in `signoff/pending` with their figures. Sizes fitted in place move no released cell
-  in the import; the round that moves 34 is release 1.1's, which the ECO runs as released;
+  in the import, and 37 after the round, which is release 1.1's and which the ECO runs as released (routed in a
+  scratch build, setup +0.051 ns after the round, no sign-off run); the next step is a round that keeps its own
+  resizes in place;
 - the ECO's rerouted-net target of 7,000: the incremental route of the touched nets stalled on Metal4 shorts on
   the unrepaired imports (e1 to e5) and on 18 Metal5 shorts of two nets across the SRAMs on the repaired one (e8),
   so the stage routes every net again (`signoff/pending`, five attempts); the next attempt keeps the rerouted
