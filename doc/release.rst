@@ -5,17 +5,81 @@ Salina-RB is a flat hard macro at 140 MHz in IHP SG13G2 with four silicon layers
 SRAMs and four geometry SRAMs. A release is named by the commit that its clean run built. Later commits on the same
 line change only documents, run records and test targets outside the flow.
 
-Release 1.2 (in progress)
--------------------------
+Release 1.2
+-----------
 
 Release 1.2 adds ``LAYER_DISABLE`` (*Salina-RB interface*, Layers out of service) as a functional ECO on release
-1.1's routed database. It is not released: no clean ``make signoff`` of both levels has run. In a scratch build the
-import as it now stands passes every own check and every sign-off check but the ECO's size goals and the record
-(record e11). Once it is released, the chip team replaces the netlist, the Liberty models, the SPEF, the views SDC
-(written again from the ECO's database, whose clock arrivals set their port references) and the GDS, since the ECO
-changes cells and wires inside the outline. The LEF and the share-port pin order stay those of release 1.1, which
-``make eco-views-unchanged`` compares byte for byte, and so do the outline, the pins and the supply straps. ``ID``
+1.1's routed database. It is the ECO's database of run r13, one ``make signoff`` from a fresh clone of commit
+``cd377ec`` with an empty ``build/``, which rebuilt release 1.1's database byte for byte and the ECO on it. ``ID``
 reads ``0x5242_0204`` from release 1.2 on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - run
+     - verdict
+   * - ``make signoff`` at ``cd377ec``, release 1.1's level with ``--record`` (r13)
+     - SIGNOFF PASS, 28 checks passed, with the kit's extra DRC rules; every own check passed
+   * - the same invocation, the ECO level with ``--record`` (r13)
+     - SIGNOFF OPEN, 28 checks passed; open: the goals ``cells_added``, ``cells_moved`` and ``nets_rerouted``;
+       every own check passed
+   * - ``signoff run signoff/salina_rb_eco.toml --release`` on r13's ECO database
+     - had not ended at this commit
+
+The three open goals stand in ``signoff/pending`` with their figures, causes and attempts (records e1 to e8, e11,
+e12), and release 1.2 goes on from r13's ECO database with them, as the ECO's plan allows for a target missed after
+three well-founded attempts. The run record is *Clean run r13* in ``runs/``.
+
+The chip team replaces the netlist, the three Liberty models with their minimum-delay views, the SPEF, the views
+SDC (written again from the ECO's database, whose clock arrivals set their port references) and the GDS, since the
+ECO changes cells and wires inside the outline. The LEF and the share-port pin order stay those of release 1.1,
+which ``make eco-views-unchanged`` compared byte for byte in r13, and so do the outline, the pins and the supply
+straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (r13 sign-off and own checks)
+     - release 1.1
+     - release 1.2
+   * - setup, functional, slow / typical / fast
+     - +0.050 / +1.600 / +2.308 ns
+     - +0.044 / +1.496 / +2.199 ns
+   * - hold, functional, slow / typical / fast
+     - +0.074 / +0.035 / +0.021 ns
+     - +0.104 / +0.060 / +0.036 ns
+   * - shift setup / hold, slow / typical / fast
+     - +7.215 / +0.168, +8.442 / +0.074, +8.934 / +0.021 ns
+     - +7.084 / +0.183, +8.397 / +0.081, +8.905 / +0.035 ns
+   * - throughput with one readout silent
+     - 39.94% (nothing can be disabled)
+     - 100% with its layer disabled; share 3, request 30 cycles
+   * - workload power (typical), of it the clock network
+     - 120.47 mW, 39.24 mW
+     - 121.07 mW, 39.36 mW
+   * - idle standard-cell power
+     - 7.504 of 108.280 mW (6.93%)
+     - 7.531 of 108.877 mW (6.92%)
+   * - clock insertion, skew
+     - 2.280 ns, 0.347 ns
+     - 2.314 ns, 0.352 ns
+   * - utilization
+     - 51.22%
+     - 51.82%
+   * - IR drop (sign-off's worst rail)
+     - 0.109%
+     - 0.108%
+   * - cells after synthesis; without buffers and ties (sign-off's ``size``)
+     - 57,785; 52,697
+     - 59,115; 53,976
+   * - scan flops, chains
+     - 11,122 in 8 chains
+     - 11,146 in 8 chains of 1,390 to 1,407
+   * - pair check, largest difference setup / hold at slow
+     - 19 / 19 ps
+     - 29 / 31 ps (limit 50 ps)
 
 Release 1.1 stays buildable: its RTL, model, testbench and flow scripts are unchanged, and ``make`` at any later
 commit rebuilds its database in ``build/flow/``.

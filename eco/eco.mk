@@ -19,7 +19,7 @@ RELEASED_SOURCES := $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/*.sh))
 ECO_DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN_JSON)"))["files"]))')
 
 .PHONY: eco-src eco-synth eco-import eco-route eco-repair eco-fill eco-final eco-gds eco-picture eco-views \
-    eco-views-unchanged eco-views-unchanged-bad eco-bench eco-early eco-silent-before eco-checks
+    eco-views-unchanged eco-views-unchanged-bad eco-bench eco-early eco-silent-before eco-checks eco-paths
 
 # Run an ECO stage as the flow runs its stages, with its stamp and log in the ECO's folder.
 # Arguments: name, input files, output file, command.
@@ -81,7 +81,7 @@ ECO_RELEASED_SIZES ?= move
 export ECO_TILE_UM ECO_TILE_DENSITY ECO_PLACE_DENSITY ECO_FRESH_PORTS ECO_REPAIR_RELEASED ECO_RELEASED_SIZES
 
 eco-import: eco-synth $(RELEASE_ODB)
-	$(call run_eco_stage,import,$(RELEASE_ODB) $(RELEASE_NETLIST) $(ECO_FLOW)/synth.v eco/import.tcl eco/cones.py \
+	$(call run_eco_stage,import,$(RELEASE_ODB) $(RELEASE_NETLIST) $(ECO_FLOW)/synth.v eco/import.tcl eco/sizes.tcl eco/cones.py \
 	  $(SDC_FUNC) $(ECO_SLOW_LIBS) $(ECO_FAST_LIBS) \
 	  $(FLOW_COMMON),$(ECO_FLOW)/import.odb,\
 	  env FLOW_BUILD=$(ECO_FLOW) ECO_BUILD=$(ECO_FLOW) ECO_START_ODB=$(RELEASE_ODB) ECO_BASE_NETLIST=$(RELEASE_NETLIST) \
@@ -94,12 +94,13 @@ eco-route: eco-import
 
 # Check and mend timing, fill and write the final database with the released scripts. The ECO runs one round: the
 # second round's incremental global route stopped with GRT-0116 after it could not restore two nets from their
-# guides (GRT-0304), and the first round's repair had left only one cell to size (record e9).
+# guides (GRT-0304), and the first round's repair had left only one cell to size (record e9). eco/round.tcl runs
+# the released round, and with ECO_RELEASED_SIZES=in_place fits the sizes that it changes in place.
 ECO_LEVEL_ROUNDS ?= 1
 eco-repair: eco-route
-	$(call run_eco_stage,eco,$(ECO_FLOW)/route.odb flow/eco.tcl flow/extract.tcl $(ECO_SLOW_LIBS) $(ECO_FAST_LIBS) \
-	  $(SDC_FUNC) $(FLOW_COMMON),$(ECO_FLOW)/eco.odb,\
-	  env FLOW_BUILD=$(ECO_FLOW) ECO_ROUNDS=$(ECO_LEVEL_ROUNDS) $(OPENROAD_CMD) flow/eco.tcl)
+	$(call run_eco_stage,eco,$(ECO_FLOW)/route.odb eco/round.tcl eco/sizes.tcl flow/eco.tcl flow/extract.tcl \
+	  $(ECO_SLOW_LIBS) $(ECO_FAST_LIBS) $(SDC_FUNC) $(FLOW_COMMON),$(ECO_FLOW)/eco.odb,\
+	  env FLOW_BUILD=$(ECO_FLOW) ECO_ROUNDS=$(ECO_LEVEL_ROUNDS) $(OPENROAD_CMD) eco/round.tcl)
 
 eco-fill: eco-repair
 	$(call run_eco_stage,fill,$(ECO_FLOW)/eco.odb flow/fill.tcl $(FLOW_COMMON),$(ECO_FLOW)/fill.odb,\
@@ -191,3 +192,17 @@ eco-views-unchanged-bad:
 	@grep -F '[eco] FAIL $(ECO_VIEWS_BAD)/salina_rb.lef differs' $(ECO_VIEWS_BAD)/check.log || \
 	    { echo "FAIL: the comparison failed without naming the LEF"; exit 1; }
 	@echo "the comparison rejected the LEF with a pin moved"
+
+# The worst setup and hold paths through the ECO's new cells at each corner, for the run record: functional mode,
+# the views' SPEF of the corner, one session a corner
+eco-paths:
+	@mkdir -p $(ECO_BUILD)/paths
+	@for corner in slow typ fast; do \
+	    case $$corner in slow) libs="$(ECO_SLOW_LIBS)" ;; typ) libs="$(TYP_LIBS)" ;; fast) libs="$(ECO_FAST_LIBS)" ;; esac; \
+	    if ! env PATHS_ODB=$(ECO_FLOW)/final.odb PATHS_SPEF=$(ECO_VIEWS)/salina_rb_$$corner.spef PATHS_LIBS="$$libs" \
+	        PATHS_RELEASED=$(ECO_FLOW)/db_cells.txt PATHS_CORNER=$$corner PATHS_COUNT=5 \
+	        $(OPENROAD_CMD) eco/paths.tcl > $(ECO_BUILD)/paths/$$corner.log 2>&1; then \
+	        tail -n 20 $(ECO_BUILD)/paths/$$corner.log; echo "[eco] paths at $$corner FAILED"; exit 1; \
+	    fi; \
+	    grep '^\[paths\]' $(ECO_BUILD)/paths/$$corner.log; \
+	done

@@ -520,7 +520,8 @@ path the import's timing repair had added ``rebuffer40366`` and resized and move
 reroute changed its wires. ``make eco-checks`` on the same database: LEF and share-port pin order unchanged from
 release 1.1, insertion 2.332 ns and skew 0.372 ns, utilization 51.81%, idle standard-cell power 7.535 mW (6.92%
 of the workload's 108.903 mW), scan trace and flush of 8 chains and 11,146 scan flops, four-state on both
-netlists, pair check (setup and hold within 2 ps of flat at all three corners), views budgets, row timing and
+netlists, pair check (worst boundary slack within 2 ps of flat at all three corners; the largest difference of one
+path, 29 to 31 ps, is the figure that the check holds to 50 ps), views budgets, row timing and
 the seam check passed: every own check of the ECO level.
 
 A second check-and-mend round, run on a copy of the routed database with ``ECO_ROUNDS=2`` (the released stage
@@ -639,7 +640,7 @@ build, at ``c0c3635``:
    UTILIZATION PASS 51.82% is within 2 points of 53%
    PASS idle standard-cell power is 6.92% of the workload's (limit 15%)   (7.531 of 108.877 mW)
    SCAN FLUSH PASS
-   PAIR CHECK PASSED   (worst setup and hold within 2 ps of flat at slow, typical and fast)
+   PAIR CHECK PASSED   (largest difference of one path: setup / hold 29 / 31 ps slow, 24 / 29 typical, 22 / 22 fast)
    VIEW BUDGETS PASSED
    ROW TIMING PASSED
    SEAM CHECK PASSED
@@ -718,5 +719,22 @@ r13): the route ended with no violation and no antenna break after 3,794 s, and 
 against +0.044 and +0.036 ns for e11's import. A position dump against release 1.1's final database counts 0
 released cells moved after the import and 37 after the round, all of them moved by the released round's
 legalization. No sign-off ran on it. The import keeps ``move`` for the clean run r13, whose database is e11's
-(sign-off passed on it apart from the goals); the goal stays missed at 88 and goes to the pending list. With the
-sizes in place, the next step is a round that fits its own resizes in place too.
+(sign-off passed on it apart from the goals); the goal stays missed at 88 and goes to the pending list.
+
+A fourth attempt fits the round's own resizes in place too. ``eco/round.tcl`` runs release 1.1's
+``flow/eco.tcl`` as released, and with ``ECO_RELEASED_SIZES=in_place`` it wraps ``detailed_placement``: before
+the round's legalization, each released cell that the round resized takes the largest size that fits its site,
+from its size before the round (``eco/sizes.tcl``, shared with the import), and is locked. On the routed
+in-place import above (a copy of its scratch build, 8 threads on four cores):
+
+- fitted only: 13 of 51 resized cells kept the round's size, 2 a smaller one and 36 their former one; the round
+  then read setup -0.390 ns (TNS -1.266 ns, 16 endpoints under the margin) where the released round reads
+  +0.051 ns;
+- with the round's setup repair run again while the 36 are held ``dont_touch`` (a cell that this second repair
+  resized but that the round had locked as unchanged is freed first; without that, legalization stopped with
+  DPL-0033 on 15 overlaps): 55 kept, 1 smaller, 7 former; setup -0.358 ns (TNS -0.735 ns, 6 endpoints), hold
+  +0.020 ns. A position dump against release 1.1 counts 0 released cells moved and 107 resized.
+
+So ``cells_moved`` can reach 0 only by giving up about 0.4 ns of setup in the ECO's one round; the second round
+that would mend it stopped with GRT-0116 in e9. Neither database went further than the round. The ECO keeps
+``move`` in both stages.

@@ -281,6 +281,16 @@ record.
      - 0
      - not routed
      - 1,025 to 1,047 repair buffers; 0 released cells moved by the import with sizes in place
+   * - r13
+     - ``make signoff`` in a fresh clone of ``cd377ec`` with an empty ``build/``: release 1.1 rebuilt (byte-identical
+       final database) and signed off, the ECO built on it and signed off, both with ``--record``, and every own
+       check of both levels
+     - +0.044 (ECO, slow corner; release 1.1: +0.050)
+     - 0
+     - +0.036 (ECO, fast corner; release 1.1: +0.021)
+     - 0
+     - ECO: every net routed again, clean; DRC and LVS clean at both levels
+     - ECO +4,438 / -3,022 cells, 88 moved; release 1.1: SIGNOFF PASS; ECO: SIGNOFF OPEN (three size goals pending)
 
 Records: ``p1-p3-placement.rst``, ``p4-placement.rst``, ``p5-placement.rst``, ``p6-placement.rst``, for the
 clock tree ``c1-clock-tree.rst``, and for the routed runs and the sign-off ``r1-r2-signoff.rst`` and
@@ -289,7 +299,7 @@ for the scoreboard's answer registers ``x2-scoreboard-answers.rst``, and for the
 ``x3-mutants.rst``, for the clean build ``r6-signoff.rst``, and for the clean build r7 with the release run r8
 ``r7-r8-signoff.rst``, for the clean run r10 ``r10-signoff.rst``, for the rise of the insertion delay and idle
 power ``c2-insertion-idle-power.rst``, for the abutment seam ``s1-seam.rst``, for the power by clock network stage and unit ``p11-power-breakdown.rst``,
-for release 1.1 ``r11-release-1.1.rst``, and for the release 1.2 ECO's import and routing (e1 to e11) and the size goals' attempts (e12) ``e1-eco-import-route.rst``. The figures of each
+for release 1.1 ``r11-release-1.1.rst``, and for the release 1.2 ECO's import and routing (e1 to e11) and the size goals' attempts (e12) ``e1-eco-import-route.rst``, and for release 1.2's clean run ``r13-release-1.2.rst``. The figures of each
 ``signoff run --record`` are in ``signoff.csv``. p1 is the flow's first run on the RTL of commit
 ``023a84b``; p2 and p3 were run from the flow's scripts in scratch folders; p4 is ``make report`` at commit
 ``0d48e10``.

@@ -14,13 +14,14 @@ views, SIGNOFF PASS (28 checks, with the kit's extra DRC rules) and every own ch
 Release 1.0 is commit `b66e124` (run r10). The release note is `doc/release.rst`, and the chip team's guide is
 `doc/integration.rst`.
 
-**Release 1.2 is in progress and not signed off.** It adds the register `LAYER_DISABLE`, which takes a layer whose
-readout is out of service out of the event flow, as a functional ECO on release 1.1's routed database: the RTL,
-model, testbench and flow of release 1.1 stay as they are, and `eco/layer_disable.patch` is applied to a copy under
-`build/eco/` (specification, *Release 1.2 ECO*). The interface, the review, the patch, its testbench and the ECO's
-stages are in place, and the ECO level passes its bench, coverage, mutants and early checks. In a scratch
-build the import as it now stands passes every own check and every sign-off check but the ECO's size goals and
-the record (no `--record` there); no clean run of both levels has been made (see Status).
+**Release 1.2 is the ECO of clean run r13 (commit `cd377ec`), with three size goals open.** It adds the
+register `LAYER_DISABLE`, which takes a layer whose readout is out of service out of the event flow, as a
+functional ECO on release 1.1's routed database: the RTL, model, testbench and flow of release 1.1 stay as they
+are, and `eco/layer_disable.patch` is applied to a copy under `build/eco/` (specification, *Release 1.2 ECO*). Run
+r13 rebuilt release 1.1 (SIGNOFF PASS, byte-identical database) and the ECO in one `make signoff` from an empty
+`build/`; the ECO level gave SIGNOFF OPEN: every check passed but the goals on cells added (4,438 of 4,000), cells
+moved (88 of none) and nets rerouted (56,520 of 7,000), which stand in `signoff/pending` with their attempts, and
+every own check passed.
 
 ![routed layout](doc/routed.png)
 
@@ -59,29 +60,37 @@ Figures come from run r11 at commit `5e964e2` (record `runs/r11-release-1.1.rst`
 | coverage, mutants | 90% lines and branches, 85% / 70% | 98.8% / 98.5%; 28 of 30 (93.3%), 20 of 20; 19 and 20 survive and are proved port-equivalent from a free power-up state (19 once the power-up reset has passed the synchronizers) | r11 `coverage`, `mutants`; `make formal-mutants` (record x3) |
 | cell count | about 32,000 planned, ceiling 64,000 | 57,785 after synthesis (52,697 logic cells), as in release 1.0; the specification's size is this measurement | r11 `size` |
 
-### Release 1.2 so far
+### Release 1.2 (clean run r13)
 
-These figures come from the ECO level (`signoff/salina_rb_eco.toml`) on the patched sources, and from the ECO's
-stages in the development build, whose release 1.1 database is run r11's (records e1 to e11). None is from a clean
-run. The ECO's database rows come from `make eco-views` at `cee6427` (record e11): the import as it stands now,
-its full route, one check-and-mend round, fill, GDS and views.
+These figures come from run r13: one `make signoff` in a fresh clone of `cd377ec` with an empty `build/`, which
+rebuilt release 1.1's database, ran the ECO on it and signed off both levels with `--record` (record
+`runs/r13-release-1.2.rst`; `runs/signoff.csv` holds both levels' figures). Release 1.2 is the ECO's database,
+`build/eco/flow/final.odb`, and its views in `build/eco/views/`.
 
 | target | required | measured | run |
 |---|---|---|---|
-| workload with one readout silent and its layer disabled | throughput 100%, share 4, request 30 cycles | 100.00%, 3, 30 (layer 0 silent, the worst case) | `bench` (`+test=answers`), ECO level |
-| the same workload on release 1.1's RTL, readout silent, nothing disabled | figure before | 39.94%, share 659, request 739 cycles | `make eco-silent-before` |
-| workload run, `LAYER_DISABLE` at 0 | as release 1.1 | 100.00%, 3, 29, same busy and idle windows | `bench`, ECO level |
-| coverage, mutants | 90%, 85% / 70% | 98.9% lines, 99.0% branches; 28 of 30 (93.3%), 20 of 20; survivors 19 and 20 as in release 1.1 | `coverage`, `mutants`, ECO level |
-| constraints on the patched synthesis | `--early` passes | PASS (lock, exceptions, constrained, sdc) | `make eco-early` |
-| patch size in the layout | specification, *Release 1.2 ECO*: at most 4,000 cells added, 3,100 removed, none moved | 24 flops; 3,378 cells imported (124 of them the logic behind `ret_ready`, a copy per endpoint) and 1,040 repair buffers, 3,022 removed, 135 released cells resized and 60 of them moved, 6,987 nets touched | `make eco-import` at `cee6427` (record e11) |
-| timing of the placed import | repaired before routing | setup -0.123 ns (`request_entry[1]` to `inc_answers_unmatched[1]`), no `ret_ready` path among the twelve worst; hold -0.071 ns; placement parasitics | record e11 (e7: -0.674 ns) |
-| routing | no router violation, no antenna break | every signal net routed again, clean after 5 router iterations; 232 diodes in three antenna rounds, none left; 5,331 s | `make eco-route` at `cee6427` |
-| timing after the first check-and-mend round | setup and hold met | setup -0.042 ns, TNS -0.064 ns (3 endpoints under the 0.020 ns margin: `she_in_valid` to two ingest clock-gate enables, released logic only), hold +0.022 ns, extracted, slow and fast corners; round 0 read -1.822 ns | `flow/eco.tcl` at `cee6427`, 1,469 s |
-| ECO sign-off (`signoff run signoff/salina_rb_eco.toml -j 6`, development build at `cee6427`, without `--record`) | every check passes | slack FAILS: setup -0.0425 ns at the slow corner, `she_in_valid` to `u_ingest.u_clock_gate.u_cell_tile_7_4/GATE`, 2 of 22,865 endpoints, released logic only; lock, design, size, structure, bench, antenna, coverage, crossings, grid, placement, parasitics, electrical, corners, frozen (6 of 6), macros, equiv, exceptions, clocks, constrained, sdc, routing, power (121.09 mW), lvs, gatesim, ir, rtl, mutants and drc pass; goals FAIL (cells_added 4,434 of at most 4,000, cells_moved 89 of 0, nets_rerouted 56,650 pending; cells_removed 3,022 and cells_resized 177 pass); record has no ECO row without `--record`; SIGNOFF FAIL | record e11 |
-| own checks on the ECO's database and views | as release 1.1 | LEF and share-port pin order byte-identical to release 1.1's; insertion 2.332 ns, skew 0.372 ns; utilization 51.81%; workload standard-cell power 108.903 mW, idle 7.535 mW (6.92%); scan trace and flush of 8 chains, 11,146 scan flops; four-state on both netlists; pair check within 2 ps of flat at all three corners; views budgets 0.000 ps; row timing and seam check pass: every own check passed | `make eco-checks` at `cee6427` (record e11) |
-| the import as it now stands (timing repair only behind new logic or changed nets), routed, one round, views | every check passes | sign-off: 29 checks pass, slack among them (setup +0.044 / +1.496 / +2.199 ns, hold +0.104 / +0.060 / +0.036 ns, functional, slow / typical / fast; shift hold +0.035 ns), frozen 6 of 6, drc, lvs, equiv, rtl, power 121.07 mW; goals FAIL (cells_added 4,438, cells_moved 88, nets_rerouted 56,520 pending), record has no ECO row without `--record`: SIGNOFF FAIL. Own checks all pass: LEF and pin order unchanged, insertion 2.314 ns, skew 0.352 ns, utilization 51.82%, idle 7.531 mW (6.92%), scan flush, four-state, pair check, views budgets, row timing, seam check | scratch build at `dd91bdd`, sign-off and `make eco-checks` at `c0c3635` (record e11); not a clean run |
-| rerouted nets | at most 7,000 | every signal net (open, `signoff/pending`) | records e1 to e8 |
-| cells added, cells moved | at most 4,000; none | 4,438; 88, every one a released cell that a repair resized (open, `signoff/pending`, three attempts each; sizes fitted in place moved none in the import and 37 after the released check-and-mend round) | records e11, e12 |
+| release 1.1's level | SIGNOFF PASS | SIGNOFF PASS, 28 checks; final database byte-identical to r11's; figures as r11's | r13 `signoff/salina_rb.toml --record` |
+| ECO level | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass (drc, lvs, equiv, rtl, frozen 6 of 6, slack, power, mutants, coverage, gatesim and the rest); open only the three size goals in `signoff/pending` | r13 `signoff/salina_rb_eco.toml --record` |
+| ECO level, release bars | nothing open | running at this commit | `signoff run signoff/salina_rb_eco.toml --release` on r13 |
+| workload with one readout silent and its layer disabled | throughput 100%, share 4, request 30 cycles | 100.00%, 3, 30 (layer 0 silent, the worst case) | r13 ECO `bench` (`+test=answers`) |
+| the same workload on release 1.1's RTL, readout silent, nothing disabled | figure before | 39.94%, share 659, request 739 cycles | `make eco-silent-before` (record e11) |
+| workload run, `LAYER_DISABLE` at 0 | as release 1.1 | 100.00%, 3, 29 | r13 ECO `bench` |
+| setup, functional, slow / typical / fast | met | +0.044 / +1.496 / +2.199 ns (release 1.1: +0.050 / +1.600 / +2.308) | r13 ECO `slack` |
+| hold, functional, slow / typical / fast | met | +0.104 / +0.060 / +0.036 ns (+0.074 / +0.035 / +0.021) | r13 ECO `slack` |
+| scan shift, setup / hold, slow / typical / fast | met | +7.084 / +0.183, +8.397 / +0.081, +8.905 / +0.035 ns | r13 ECO `slack` |
+| worst path through new logic | met | setup +0.044 ns slow, `head[0]` to `ret_status[3]`; hold +0.154 ns fast, a scan link of a new flop | `make eco-paths` on r13 |
+| patch size | specification, *Release 1.2 ECO* | 24 flops; 4,438 cells added (at most 4,000, pending), 3,022 removed (3,100), 182 resized (1,700), 88 released cells moved (none, pending), 56,520 nets rerouted (7,000, pending) | r13 ECO `frozen` |
+| frozen | ports, pins, pin order, outline, clock tree | 0 changes each; the 24 new flops are the tree's listed exception | r13 ECO `frozen` |
+| clock insertion, skew | 2.7 ns, 0.6 ns | 2.314 ns, 0.352 ns | `scripts/clock_tree` in r13 |
+| utilization | within 2 points of 53% | 51.82% | `scripts/utilization` in r13 |
+| workload power, idle standard-cell power | 156.0 mW; 15% | 121.07 mW (120.47); 6.92%, 7.531 of 108.877 mW | r13 ECO `power`, `scripts/idle_power` |
+| LEF, share-port pin order | unchanged from release 1.1 | byte-identical | `make eco-views-unchanged` in r13 |
+| scan flush, four-state, pair check, views budgets, row timing, seam check | pass | all pass; 8 chains, 11,146 scan flops; pair check within 31 ps of flat (limit 50 ps) | `make eco-checks` in r13 |
+| coverage, mutants | 90%, 85% / 70% | pass (survivors 19 and 20, as in release 1.1) | r13 ECO `coverage`, `mutants` |
+
+The chip team replaces the netlist, the three Liberty models with their minimum-delay views, the SPEF, the views
+SDC and the GDS with release 1.2's; the LEF, the share-port pin order, the outline, the pins and the supply straps
+are release 1.1's (`doc/release.rst`, `doc/integration.rst` for `LAYER_DISABLE`).
 
 ## Status
 
@@ -123,16 +132,9 @@ Closed:
   timing, views budgets and seam check, and the formal mutant runs from a free power-up state (record x3).
 
 Open:
-- release 1.2's sign-off: no clean `make signoff` of both levels has run, and release 1.2 is not released. In the
-  development build at `cee6427` (record e11) the ECO's sign-off failed only on slack (-0.0425 ns at two of
-  release 1.1's ingest clock-gate enables, on which the import's timing repair had added a buffer and resized
-  another), goals and record; every own check passed. The import's timing repair now leaves endpoints that neither
-  new logic nor a changed net feeds as release 1.1 has them. That import, routed and through one round in a
-  scratch build at `dd91bdd`, passes every sign-off check but the goals (two size goals, and the pending
-  rerouted-net goal) and record (no `--record` in a scratch run), with +0.044 ns of setup and +0.035 ns of hold,
-  and every own check. e10's retire-status miss (-0.521 ns) is gone since the logic behind
-  `ret_ready` is built at its registers. A clean run of both levels takes about 6.3 hours here, so none was
-  started after these fixes;
+- release 1.2's sign-off: the clean run r13 at `cd377ec` gave SIGNOFF PASS at release 1.1's level and SIGNOFF
+  OPEN at the ECO level, whose only open items are the three size goals below; the `--release` run on r13's ECO database had not ended at this commit. Release 1.2 goes on
+  from r13's ECO database with those goals pending, as the plan allows for a target missed after three attempts;
 - the ECO's size targets: the imported cones come without fanout buffers, so the repair adds about 1,000 buffers
   (444 for the kit's fanout limit of 8, 533 for slew on long nets) to the 3,378 imported cells, past the 4,000
   cells that the specification allowed (sign-off counts 4,438 in the scratch build), and released cells that a
@@ -141,8 +143,9 @@ Open:
   placement, gain buffering; holding the released cells, holding those apart from new cells, sizes fitted in
   place), and both goals are in `signoff/pending` with their figures. Sizes fitted in place move no released cell
   in the import, and 37 after the round, which is release 1.1's and which the ECO runs as released (routed in a
-  scratch build, setup +0.051 ns after the round, no sign-off run); the next step is a round that keeps its own
-  resizes in place;
+  scratch build, setup +0.051 ns after the round, no sign-off run). A round that fits its own resizes in place
+  too (`eco/round.tcl` with `ECO_RELEASED_SIZES=in_place`) moved none, but left setup at -0.358 ns after its one
+  round (record e12); a second round, which stopped with GRT-0116 in e9, would be needed;
 - the ECO's rerouted-net target of 7,000: the incremental route of the touched nets stalled on Metal4 shorts on
   the unrepaired imports (e1 to e5) and on 18 Metal5 shorts of two nets across the SRAMs on the repaired one (e8),
   so the stage routes every net again (`signoff/pending`, five attempts); the next attempt keeps the rerouted
