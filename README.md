@@ -185,9 +185,9 @@ on the patched sources and with `--early` on the patched synthesis. The scan cha
 stage, which CI leaves out, so the early run finds their scan pins undriven and leaves them untimed. `.ci/run`
 calls `make -j2 test JOBS=7`, so that the bench and the simulations run while the flow places the design, and seven
 `signoff` jobs beside the flow's eight threads fit a machine of 15 cores. A local run of `.ci/run` with an empty
-`HOME`, in a fresh clone of commit `17723b3` with `JOBS=4 THREADS=3` beside an ECO route (eight threads) on the
-same machine, passed in 787 s; at `cee6427` the same kind of run took 1,253 s. The last session's landing passed
-CI in 1,419 s.
+`HOME`, in a fresh clone of commit `cd377ec` with `JOBS=4 THREADS=3` beside the clean run r13 (eight threads) on
+the same machine, passed in 684 s; at `17723b3` the same kind of run took 787 s. The last session's landing passed
+CI in 610 s.
 
 The bad inputs of the own checks run outside CI, because most need a routed database and the formal and scan
 cases take minutes:
@@ -206,7 +206,7 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make gds` | the flow from synthesis to `build/flow/final.gds`, a stage at a time with a database after each |
-| `make report`, `make picture`, `make eco-picture` | placement reports and picture, routed picture (`doc/routed.png` is that picture reduced by ImageMagick's `convert -resize 640x -colors 64`; `doc/routed_eco.png` is the ECO's database of the development build at `cee6427`, drawn by `flow/picture.tcl` as `make eco-picture` draws it, reduced the same way) |
+| `make report`, `make picture`, `make eco-picture` | placement reports and picture, routed picture (`doc/routed.png` is that picture reduced by ImageMagick's `convert -resize 640x -colors 64`; `doc/routed_eco.png` is the ECO's database of clean run r13 at `cd377ec`, drawn by `flow/picture.tcl` as `make eco-picture` draws it, reduced the same way) |
 | `make views` | LEF, netlists, SPEF, SDC per mode and corner, share-port pin order, Liberty (slow, typical, fast) and the manifest in `build/views/` |
 | `make signoff` | everything above for both levels, release 1.1 and the release 1.2 ECO: the whole `signoff` run of each with `--record`, and beside them the own checks of each (floorplan at release 1.1 only, clock tree, utilization, idle power, scan flush, four-state on both netlists, pair check at three corners, views budgets, row timing, abutment seam, and the ECO's unchanged LEF and pin order) |
 | `make clock-tree utilization idle-power` | insertion and skew, utilization, idle against workload power |
