@@ -25,7 +25,8 @@ reads ``0x5242_0204`` from release 1.2 on.
      - SIGNOFF OPEN, 28 checks passed; open: the goals ``cells_added``, ``cells_moved`` and ``nets_rerouted``;
        every own check passed
    * - ``signoff run signoff/salina_rb_eco.toml --release`` on r13's ECO database
-     - had not ended at this commit
+     - SIGNOFF FAIL, 29 checks passed, record 25 of 25; failed: goals, the three pending ones, since a release
+       admits no open item
 
 The three open goals stand in ``signoff/pending`` with their figures, causes and attempts (records e1 to e8, e11,
 e12), and release 1.2 goes on from r13's ECO database with them, as the ECO's plan allows for a target missed after
@@ -112,7 +113,7 @@ and insertion margin:
    * - ``signoff run signoff/salina_rb.toml --release`` on r11's database
      - SIGNOFF PASS, 29 checks passed, none open (run after ``make signoff`` had written its ``--record`` figures)
 
-``signoff/pending`` is empty. The run record is *Release run r11* in ``runs/``. The hand-off views are those listed
+``signoff/pending`` held no row then. The run record is *Release run r11* in ``runs/``. The hand-off views are those listed
 under release 1.0 below, rebuilt from r11's database by ``make views``.
 
 Checks on the views of release 1.1

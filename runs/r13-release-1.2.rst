@@ -222,4 +222,18 @@ Power and drop from sign-off: workload power 121.07 mW (120.47), of it the clock
 Release run
 -----------
 
-Pending at this record's first commit; see the README's table.
+``signoff run signoff/salina_rb_eco.toml --release -j 8 --out build/signoff/salina_rb-eco-release`` in the r13
+clone, started when ``make signoff`` had ended at 23:38 and so after the ``--record`` figures were written::
+
+   PASS  drc          3 of 3 items passed, 1033 s
+   PASS  lvs          11 of 11 items passed, 1106 s
+   FAIL  goals        12 of 15 items passed, 0 s
+           fail cells_added: 4438 (at most 4000) [open: ...]
+           fail cells_moved: 88 (at most 0) [open: ...]
+           fail nets_rerouted: 56520 (at most 7000) [open: ...]
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF FAIL salina_rb-eco (not signed off): 29 passed; failed: goals; not applicable: lock, rebuilt, levels, faults
+
+A release admits no open item, so the three pending goals fail it; every other check passed, and the record check
+found r13's figures as recorded. The release run's DRC leaves out the kit's extra rules (over 10,000 cells); the
+``--record`` run above ran them.

@@ -21,7 +21,8 @@ are, and `eco/layer_disable.patch` is applied to a copy under `build/eco/` (spec
 r13 rebuilt release 1.1 (SIGNOFF PASS, byte-identical database) and the ECO in one `make signoff` from an empty
 `build/`; the ECO level gave SIGNOFF OPEN: every check passed but the goals on cells added (4,438 of 4,000), cells
 moved (88 of none) and nets rerouted (56,520 of 7,000), which stand in `signoff/pending` with their attempts, and
-every own check passed.
+every own check passed. `--release` on the ECO's database fails on those three goals alone, since a release admits
+no open item.
 
 ![routed layout](doc/routed.png)
 
@@ -71,7 +72,7 @@ rebuilt release 1.1's database, ran the ECO on it and signed off both levels wit
 |---|---|---|---|
 | release 1.1's level | SIGNOFF PASS | SIGNOFF PASS, 28 checks; final database byte-identical to r11's; figures as r11's | r13 `signoff/salina_rb.toml --record` |
 | ECO level | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass (drc, lvs, equiv, rtl, frozen 6 of 6, slack, power, mutants, coverage, gatesim and the rest); open only the three size goals in `signoff/pending` | r13 `signoff/salina_rb_eco.toml --record` |
-| ECO level, release bars | nothing open | running at this commit | `signoff run signoff/salina_rb_eco.toml --release` on r13 |
+| ECO level, release bars | nothing open | SIGNOFF FAIL: 29 checks pass (record 25 of 25 against r13's figures, drc without the kit's extra rules); goals fail, since a release admits no pending item | `signoff run signoff/salina_rb_eco.toml --release` on r13 |
 | workload with one readout silent and its layer disabled | throughput 100%, share 4, request 30 cycles | 100.00%, 3, 30 (layer 0 silent, the worst case) | r13 ECO `bench` (`+test=answers`) |
 | the same workload on release 1.1's RTL, readout silent, nothing disabled | figure before | 39.94%, share 659, request 739 cycles | `make eco-silent-before` (record e11) |
 | workload run, `LAYER_DISABLE` at 0 | as release 1.1 | 100.00%, 3, 29 | r13 ECO `bench` |
@@ -115,7 +116,7 @@ Closed:
   global and detailed route with antenna rounds, an ECO stage in check-and-mend rounds, fill and GDS; the own
   checks, each seen failing on a bad input (`make bad-inputs`);
 - sign-off of release 1.1: one `make signoff` from an empty `build/` (r11) gave SIGNOFF PASS (28 checks) with every own
-  check passing on the same database, and `--release` gave SIGNOFF PASS (29 checks); `signoff/pending` is empty;
+  check passing on the same database, and `--release` gave SIGNOFF PASS (29 checks); no row of `signoff/pending` names release 1.1's level;
 - clock power and insertion margin (release 1.1, record r11): workload power 120.47 mW against 159.04 mW and the
   goal of 156.0 mW, idle power 7.50 mW against 12.96 mW, insertion 2.280 ns against 2.626 ns with the skew at
   0.347 ns, and 280 balancing buffers against 1,747. Records p11 and r11 give the power by clock network stage and
@@ -133,11 +134,12 @@ Closed:
 
 Open:
 - release 1.2's sign-off: the clean run r13 at `cd377ec` gave SIGNOFF PASS at release 1.1's level and SIGNOFF
-  OPEN at the ECO level, whose only open items are the three size goals below; the `--release` run on r13's ECO database had not ended at this commit. Release 1.2 goes on
-  from r13's ECO database with those goals pending, as the plan allows for a target missed after three attempts;
+  OPEN at the ECO level, whose only open items are the three size goals below; `--release` on r13's ECO database
+  failed on those goals alone (29 checks passed). Release 1.2 goes on from r13's ECO database with those goals
+  pending, as the plan allows for a target missed after three attempts;
 - the ECO's size targets: the imported cones come without fanout buffers, so the repair adds about 1,000 buffers
   (444 for the kit's fanout limit of 8, 533 for slew on long nets) to the 3,378 imported cells, past the 4,000
-  cells that the specification allowed (sign-off counts 4,438 in the scratch build), and released cells that a
+  cells that the specification allowed (sign-off counts 4,438 in r13), and released cells that a
   repair resized move in legalization (56 in the import, 34 in the released check-and-mend round, 88 at
   sign-off), against a target of none (records e7, e11, e12). Three attempts each were made (e12: denser new-cell
   placement, gain buffering; holding the released cells, holding those apart from new cells, sizes fitted in
@@ -214,9 +216,10 @@ Other targets:
 | `make scan-flush fourstate-netlists pair-check` | scan flush, four-state on both netlists, pair check |
 | `make view-budgets row-timing` | port budgets of the views SDC against sign-off's, four abutted instances timed from the views |
 | `make bad-inputs` | each own check on the inputs that it must reject, by the targets `fourstate-bad formal-bad checks-bad-inputs floorplan-check-bad liberty-check-bad scan-flush-bad pair-check-bad view-budgets-bad row-timing-bad seam-check-bad eco-views-unchanged-bad`, each of which also runs alone |
-| `make eco-src eco-synth eco-import eco-route eco-repair eco-fill eco-final eco-gds` | the release 1.2 ECO, a stage at a time in `build/eco/flow/`: the patched copy of the sources, its synthesis, the cone import into release 1.1's `build/flow/final.odb`, routing, the released timing repair, fill and final stages, and the GDS |
+| `make eco-src eco-synth eco-import eco-route eco-repair eco-fill eco-final eco-gds` | the release 1.2 ECO, a stage at a time in `build/eco/flow/`: the patched copy of the sources, its synthesis, the cone import into release 1.1's `build/flow/final.odb`, routing, the released timing repair (`eco/round.tcl` runs `flow/eco.tcl` as released; `ECO_RELEASED_SIZES=in_place` keeps released cells in place in the import and the round, record e12), fill and final stages, and the GDS |
 | `make eco-views eco-checks eco-views-unchanged` | the ECO's hand-off views in `build/eco/views/`, the own checks on the ECO's database and views, and the comparison of its LEF and pin order with release 1.1's |
 | `make eco-bench eco-early eco-silent-before` | the ECO level's bench, coverage and mutants, its early run, and the silent-readout workload on release 1.1's RTL |
+| `make eco-paths` | the worst setup and hold paths through the ECO's new cells at each corner, functional mode, from the ECO's final database and the views' SPEF (`build/eco/paths/`) |
 | `make formal-mutants` | formal port equivalence of the surviving mutants 19 and 20 against the design, from a free power-up state (about 2.6 hours) |
 | `make seam-check` | the kit's DRC decks on the seam of two abutted instances, and the shapes that touch across it |
 
