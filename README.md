@@ -187,8 +187,8 @@ on the patched sources and with `--early` on the patched synthesis. The scan cha
 stage, which CI leaves out, so the early run finds their scan pins undriven and leaves them untimed. `.ci/run`
 calls `make -j2 test JOBS=7`, so that the bench and the simulations run while the flow places the design, and seven
 `signoff` jobs beside the flow's eight threads fit a machine of 15 cores. A local run of `.ci/run` with an empty
-`HOME`, in a fresh clone of commit `cd377ec` with `JOBS=4 THREADS=3` beside the clean run r13 (eight threads) on
-the same machine, passed in 684 s; at `17723b3` the same kind of run took 787 s. The last session's landing passed
+`HOME`, in a fresh clone of commit `ce4ef3d` with its own defaults on an otherwise idle machine, passed in 593 s;
+at `cd377ec`, with `JOBS=4 THREADS=3` beside the clean run r13 (eight threads), it passed in 684 s. The last session's landing passed
 CI in 610 s.
 
 The bad inputs of the own checks run outside CI, because most need a routed database and the formal and scan
