@@ -739,3 +739,5 @@ So ``cells_moved`` can reach 0 only by giving up about 0.4 ns of setup in the EC
 that would mend it stopped with GRT-0116 in e9. Neither database went further than the round. The ECO keeps
 ``move`` in both stages. With ``move``, ``eco/round.tcl`` only sources ``flow/eco.tcl``: run on a copy of e11's
 scratch route, it wrote an ``eco.odb`` byte-identical to the one that ``flow/eco.tcl`` wrote there (and r13's).
+The import at ``ce4ef3d`` with the default ``move`` (``make eco-import`` in a scratch build) wrote an
+``import.odb`` byte-identical to r13's.

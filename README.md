@@ -66,7 +66,10 @@ Figures come from run r11 at commit `5e964e2` (record `runs/r11-release-1.1.rst`
 These figures come from run r13: one `make signoff` in a fresh clone of `cd377ec` with an empty `build/`, which
 rebuilt release 1.1's database, ran the ECO on it and signed off both levels with `--record` (record
 `runs/r13-release-1.2.rst`; `runs/signoff.csv` holds both levels' figures). Release 1.2 is the ECO's database,
-`build/eco/flow/final.odb`, and its views in `build/eco/views/`.
+`build/eco/flow/final.odb`, and its views in `build/eco/views/`. Later commits change `eco/` only by the option
+`ECO_RELEASED_SIZES=in_place`, which is off by default: at `ce4ef3d` the import wrote an `import.odb` byte-identical
+to r13's, and `eco/round.tcl` an `eco.odb` byte-identical to the released round's on the same route (record e12); no
+whole run has been made at a later commit.
 
 | target | required | measured | run |
 |---|---|---|---|
