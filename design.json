@@ -1,5 +1,5 @@
 {
-  "top": "salina_rb",
+  "top": "salina_rb6",
   "files": [
     "rtl/rb_axi_slave.sv",
     "rtl/rb_candidate_slots.sv",
@@ -22,7 +22,7 @@
     "rtl/rb_table_bridge.sv",
     "rtl/rb_table_front.sv",
     "rtl/rb_union.sv",
-    "rtl/salina_rb.sv"
+    "rtl/salina_rb6.sv"
   ],
   "inc": [],
   "clocks": [
@@ -50,11 +50,11 @@
     }
   ],
   "bench": {
-    "top": "salina_rb_tb",
+    "top": "salina_rb6_tb",
     "files": [
       "model/rb_model_pkg.sv",
       "tb/rb_bench_pkg.sv",
-      "tb/salina_rb_tb.sv"
+      "tb/salina_rb6_tb.sv"
     ],
     "inc": [],
     "data": [],

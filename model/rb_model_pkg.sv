@@ -3,7 +3,7 @@
 package rb_model_pkg;
 
   // Sizes
-  localparam int NUM_LAYERS = 4;
+  localparam int NUM_LAYERS = 6;
   localparam int NUM_SEEDS = 16;
   localparam int TABLE_WORDS = 256;
   localparam int SHARE_WIDTH = 54;
@@ -26,6 +26,7 @@ package rb_model_pkg;
   localparam int ADDR_SHARE_TIMEOUT = 'h0010;
   localparam int ADDR_ANSWER_TIMEOUT = 'h0014;
   localparam int ADDR_STATUS = 'h0018;
+  localparam int ADDR_LAYER_DISABLE = 'h001C;
   localparam int ADDR_LAYER = 'h0020;
   localparam int ADDR_CLUSTERS_IN = 'h0040;
   localparam int ADDR_CLUSTERS_CUT = 'h0044;
@@ -60,7 +61,7 @@ package rb_model_pkg;
   localparam int COUNTER_TAG_ERRORS = 11;
 
   // Reset values
-  localparam logic [31:0] ID_VALUE = 32'h5242_0100 + NUM_LAYERS;
+  localparam logic [31:0] ID_VALUE = 32'h5242_0300 + NUM_LAYERS;
   localparam logic [31:0] CUTS_RESET = 32'h0000_0001;
   localparam logic [31:0] SHARE_TIMEOUT_RESET = 32'd48;
   localparam logic [31:0] ANSWER_TIMEOUT_RESET = 32'd1024;
@@ -69,6 +70,7 @@ package rb_model_pkg;
   localparam logic [1:0] STATUS_OKAY = 2'b00;
   localparam logic [1:0] STATUS_ERROR = 2'b01;
   localparam logic [1:0] STATUS_NO_ANSWER = 2'b10;
+  localparam logic [1:0] STATUS_NOT_REQUESTED = 2'b11;
 
   // AXI responses
   localparam logic [1:0] RESP_OKAY = 2'b00;
@@ -511,6 +513,12 @@ package rb_model_pkg;
   function automatic logic [1:0] layer_status(bit answered, bit error_flag);
     if (!answered) return STATUS_NO_ANSWER;
     return error_flag ? STATUS_ERROR : STATUS_OKAY;
+  endfunction
+
+  // Retire status of a layer that may be out of service
+  function automatic logic [1:0] retire_code(bit disabled, bit answered, bit error);
+    if (disabled) return STATUS_NOT_REQUESTED;
+    return layer_status(answered, error);
   endfunction
 
 endpackage

@@ -35,6 +35,7 @@ module rb_axi_slave #(
   output logic [10:0]             cfg_east_window,
   output logic [5:0]              cfg_share_timeout,
   output logic [15:0]             cfg_answer_timeout,
+  output logic [NUM_LAYERS-1:0]   cfg_layer_disable,
   output logic [8*NUM_LAYERS-1:0] cfg_layer_phi_scale,
   output logic [8*NUM_LAYERS-1:0] cfg_layer_z_scale,
   output logic [8*NUM_LAYERS-1:0] cfg_layer_z_half,
@@ -56,7 +57,7 @@ module rb_axi_slave #(
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
-  localparam logic [31:0] ID_VALUE = 32'h5242_0100 + 32'(NUM_LAYERS);
+  localparam logic [31:0] ID_VALUE = 32'h5242_0300 + 32'(NUM_LAYERS);
 
   typedef enum logic [1:0] {
     CHANNEL_IDLE,
@@ -84,7 +85,7 @@ module rb_axi_slave #(
 
     // Registers and counters
     if (address[15:7] == 9'd0) begin
-      if (address[6:2] <= 5'd6) begin
+      if (address[6:2] <= 5'd7) begin
         result.mapped = 1'b1;
       end
       if (address[6:2] >= 5'd8 && address[6:2] < 5'(8 + NUM_LAYERS)) begin
@@ -422,6 +423,7 @@ module rb_axi_slave #(
       5'd4: register_value = {26'd0, cfg_share_timeout};
       5'd5: register_value = {16'd0, cfg_answer_timeout};
       5'd6: register_value = {30'd0, status_event_open, clk_in_reset};
+      5'd7: register_value = 32'(cfg_layer_disable);
       default: register_value = 32'd0;
     endcase
     for (int l = 0; l < NUM_LAYERS; l++) begin
@@ -464,6 +466,10 @@ module rb_axi_slave #(
         register_writable = 1'b1;
         write_current = {11'd0, cfg_answer_timeout};
       end
+      5'd7: begin
+        register_writable = 1'b1;
+        write_current = 27'(cfg_layer_disable);
+      end
       default: begin
       end
     endcase
@@ -495,6 +501,7 @@ module rb_axi_slave #(
       cfg_east_window <= 11'd0;
       cfg_share_timeout <= 6'd48;
       cfg_answer_timeout <= 16'd1024;
+      cfg_layer_disable <= '0;
       for (int l = 0; l < NUM_LAYERS; l++) begin
         phi_scale[l] <= 8'd0;
         z_scale[l] <= 8'd0;
@@ -519,6 +526,9 @@ module rb_axi_slave #(
         end
         5'd5: begin
           cfg_answer_timeout <= write_merged[15:0];
+        end
+        5'd7: begin
+          cfg_layer_disable <= write_merged[NUM_LAYERS-1:0];
         end
         default: begin
         end

@@ -10,6 +10,7 @@ module rb_collector #(
   // Event close
   input  logic                      event_close,
   input  logic [11:0]               event_tag,
+  input  logic [NUM_LAYERS-1:0]     cfg_layer_disable,
   input  logic                      scoreboard_free,
   output logic                      close_allowed,
 
@@ -25,11 +26,9 @@ module rb_collector #(
   output logic [11:0]               req_tag,
   output logic [2:0]                req_layer,
   output logic [127:0]              req_mask,
-  output logic                      request_taken
+  output logic                      request_taken,
+  output logic                      request_final
 );
-
-  localparam logic [2:0] LAST_LAYER = 3'(NUM_LAYERS - 1);
-  localparam logic [2:0] LAST_READ_LAYER = (NUM_LAYERS > 5) ? 3'd3 : 3'd2;
 
   logic         collector_clk;
   logic         collector_enable;
@@ -43,23 +42,44 @@ module rb_collector #(
   logic [11:0]  close_tag;
   logic         close_parity;
   logic [11:0]  event_tags [2];
+  logic [NUM_LAYERS-1:0] close_disable;
+  logic [NUM_LAYERS-1:0] event_disable [2];
+  logic [NUM_LAYERS-1:0] current_disable;
 
   logic [1:0]   waiting;
   logic [1:0]   waiting_grown;
+  logic [1:0]   waiting_held;
+  logic [1:0]   waiting_taken;
   logic [1:0]   waiting_next;
   logic         waiting_full;
   logic [1:0]   finished;
   logic [1:0]   finished_next;
 
   logic [2:0]   next_layer;
+  logic [NUM_LAYERS-1:0] enabled_above;
+  logic [2:0]   distance;
+  logic [2:0]   final_layer;
+  logic [2:0]   flip_layer;
+  logic [2:0]   target_layer;
+  logic [7:0]   staged;
+  logic         final_staged;
+  logic         final_load;
+  logic         start_disabled;
+  logic         direct_load;
   logic         next_parity;
   logic         read_parity;
+  logic         bank_settling;
+  logic         bank_wait;
   logic         next_ready;
   logic         output_free;
+  logic         step;
   logic         advance;
+  logic         passing;
   logic         last_in_output;
   logic         take_final;
+  logic         req_final;
   logic [127:0] stored_mask;
+  logic [127:0] direct_mask;
   logic [127:0] next_mask;
 
   logic [127:0] lane_mask [6];
@@ -85,12 +105,64 @@ module rb_collector #(
     .gated_clk   (collector_clk)
   );
 
+  // Find the distance to the next enabled layer and the last enabled layer of the event being sent
+  assign current_disable = event_disable[next_parity];
+  assign enabled_above = ~current_disable >> (next_layer + 3'd1);
+
+  // A layer from 2 on comes through the pair stages only when every stage on its way was loaded in this event:
+  // lanes 2 and 3 need the layer below enabled, lanes 4 and 5 the two layers below.
+  always_comb begin
+    staged = '0;
+    for (int l = 2; l < NUM_LAYERS; l++) begin
+      staged[l] = !current_disable[l-1] && (l < 4 || !current_disable[l-2]);
+    end
+  end
+
+  always_comb begin
+    distance = 3'd1;
+    final_layer = 3'd0;
+    final_staged = 1'b0;
+    for (int d = NUM_LAYERS - 1; d >= 1; d--) begin
+      if (enabled_above[d-1]) begin
+        distance = 3'(d);
+      end
+    end
+    for (int l = 0; l < NUM_LAYERS; l++) begin
+      if (!current_disable[l]) begin
+        final_layer = 3'(l);
+        final_staged = staged[l];
+      end
+    end
+  end
+
+  assign target_layer = next_layer + distance;
+
+  assign final_load = (next_layer == final_layer);
+  assign start_disabled = (next_layer == 3'd0) & current_disable[0];
+
   // Decide the next request
+  // A step at the start of an event with layer 0 disabled loads nothing. It takes the final union and moves on to
+  // the first enabled layer, or ends an event that has no enabled layer. The unions register the read bank select,
+  // so a start load from the banks waits one edge after a flip.
   assign request_taken = req_valid & req_ready;
-  assign last_in_output = req_valid & (req_layer == LAST_LAYER);
-  assign next_ready = (next_layer != 3'd0) | (finished != 2'd0) | union_final;
+  assign request_final = req_final;
+  assign last_in_output = req_valid & req_final;
+  assign bank_wait = bank_settling & (finished != 2'd0) & ~current_disable[0];
+  assign next_ready = (next_layer != 3'd0) | (((finished != 2'd0) | union_final) & ~bank_wait);
   assign output_free = ~req_valid | req_ready;
-  assign advance = output_free & next_ready;
+  assign step = output_free & next_ready;
+  assign advance = step & ~start_disabled;
+  assign passing = next_ready & start_disabled & final_load;
+
+  // Load lanes 2 to 5 directly when the pair stages do not hold them
+  always_comb begin
+    case (next_layer)
+      3'd2:    direct_mask = lane_mask[2];
+      3'd3:    direct_mask = lane_mask[3];
+      3'd4:    direct_mask = lane_mask[4];
+      default: direct_mask = lane_mask[5];
+    endcase
+  end
 
   // Layer 0 comes straight from the final union value when no finished event waits
   // The final value arrives late in the cycle, so it passes one multiplexer whose select is ready early.
@@ -103,15 +175,18 @@ module rb_collector #(
   end
 
   assign take_final = (next_layer == 3'd0) & (finished == 2'd0);
-  assign next_mask = take_final ? union_final_mask : stored_mask;
+  assign next_mask = take_final ? union_final_mask : (direct_load ? direct_mask : stored_mask);
 
   // Count events between close and their last request
   // A close is counted one edge after it, so that event_close from the sorter only reaches a register. Closes are
   // at least 20 cycles apart, so close_allowed is exact again long before the next one. req_ready arrives late
   // from the north port, so it only picks between two counts formed from registers.
+  // An event with no enabled layer is counted out when its step passes over it.
   assign waiting_grown = waiting + {1'b0, close_seen};
-  assign waiting_next = (last_in_output & req_ready) ? (waiting_grown - 2'd1) : waiting_grown;
-  assign finished_next = finished + {1'b0, union_final} - {1'b0, advance && (next_layer == 3'd0)};
+  assign waiting_held = waiting_grown - {1'b0, passing & ~req_valid};
+  assign waiting_taken = waiting_grown - {1'b0, last_in_output} - {1'b0, passing};
+  assign waiting_next = req_ready ? waiting_taken : waiting_held;
+  assign finished_next = finished + {1'b0, union_final} - {1'b0, step && (next_layer == 3'd0)};
 
   always_ff @(posedge collector_clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
@@ -143,33 +218,65 @@ module rb_collector #(
     end
   end
 
-  // Step through the layers of an event
+  // Keep the disable sets of the waiting events
+  // The copy is taken at every close, also while the aclk domain is in reset, when the register reads 0.
+  always_ff @(posedge collector_clk or negedge rst_clk_n) begin
+    if (!rst_clk_n) begin
+      close_disable <= '0;
+      event_disable[0] <= '0;
+      event_disable[1] <= '0;
+    end else begin
+      if (event_close) begin
+        close_disable <= cfg_layer_disable;
+      end
+      if (close_seen) begin
+        event_disable[close_parity] <= close_disable;
+      end
+    end
+  end
+
+  // Step through the enabled layers of an event
   always_ff @(posedge collector_clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       next_layer <= 3'd0;
       next_parity <= 1'b0;
       req_valid <= 1'b0;
-    end else if (advance) begin
-      req_valid <= 1'b1;
-      if (next_layer == LAST_LAYER) begin
+    end else if (step) begin
+      req_valid <= ~start_disabled;
+      if (final_load) begin
         next_layer <= 3'd0;
         next_parity <= ~next_parity;
       end else begin
-        next_layer <= next_layer + 3'd1;
+        next_layer <= next_layer + distance;
       end
     end else if (req_ready) begin
       req_valid <= 1'b0;
     end
   end
 
+  // Note a load of a layer that the pair stages do not hold
+  always_ff @(posedge collector_clk or negedge rst_clk_n) begin
+    if (!rst_clk_n) begin
+      direct_load <= 1'b0;
+    end else if (step) begin
+      direct_load <= ~final_load & (target_layer >= 3'd2) & ~staged[target_layer];
+    end
+  end
+
   // Flip the union read bank after the last union read of an event
-  // With four to six layers the last read comes at least one edge before the event's last request, so the copy
-  // of the select that each union registers is current before the next event's first read.
+  // That read loads the last enabled layer into the pair stage when the layer below it is enabled, and into the
+  // request register otherwise. An event with no enabled layer flips on its step.
+  assign flip_layer = final_staged ? (final_layer - 3'd1) : final_layer;
+
   always_ff @(posedge collector_clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       read_parity <= 1'b0;
-    end else if (advance && (next_layer == LAST_READ_LAYER)) begin
-      read_parity <= ~read_parity;
+      bank_settling <= 1'b0;
+    end else begin
+      bank_settling <= step && (next_layer == flip_layer);
+      if (step && (next_layer == flip_layer)) begin
+        read_parity <= ~read_parity;
+      end
     end
   end
 
@@ -206,6 +313,15 @@ module rb_collector #(
     req_layer <= next_layer;
     req_tag <= event_tags[next_parity];
     req_mask <= next_mask;
+  end
+
+  // Mark the last request of an event
+  always_ff @(posedge request_clk or negedge rst_clk_n) begin
+    if (!rst_clk_n) begin
+      req_final <= 1'b0;
+    end else begin
+      req_final <= final_load;
+    end
   end
 
   // Move lanes 2 to 5 through the pair stages

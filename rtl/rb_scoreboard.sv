@@ -7,6 +7,7 @@ module rb_scoreboard #(
   input  logic                     rst_clk_n,
   input  logic                     scan_en,
   input  logic [15:0]              cfg_answer_timeout,
+  input  logic [NUM_LAYERS-1:0]    cfg_layer_disable,
 
   // Events and requests
   input  logic                     event_close,
@@ -14,6 +15,7 @@ module rb_scoreboard #(
   output logic                     scoreboard_free,
   input  logic                     request_taken,
   input  logic [2:0]               request_layer,
+  input  logic                     request_final,
 
   // Answers
   input  logic [NUM_LAYERS-1:0]    ans_valid,
@@ -33,18 +35,20 @@ module rb_scoreboard #(
 );
 
   localparam int ENTRIES = 16;
-  localparam logic [2:0] LAST_LAYER = 3'(NUM_LAYERS - 1);
 
   logic                        scoreboard_clk;
   logic                        scoreboard_enable;
 
   logic                        close_seen;
   logic [11:0]                 close_tag;
+  logic [NUM_LAYERS-1:0]       close_disable;
   logic [3:0]                  head;
   logic [3:0]                  tail;
   logic                        request_seen;
   logic [2:0]                  request_seen_layer;
+  logic                        request_seen_final;
   logic                        request_last;
+  logic                        request_passing;
   logic [3:0]                  request_entry;
   logic [2:0]                  request_count;
   logic [4:0]                  occupancy;
@@ -57,6 +61,8 @@ module rb_scoreboard #(
   logic [11:0]                 entry_tag [ENTRIES];
   logic [NUM_LAYERS-1:0]       entry_answered [ENTRIES];
   logic [NUM_LAYERS-1:0]       entry_error [ENTRIES];
+  logic [NUM_LAYERS-1:0]       entry_settled [ENTRIES];
+  logic [ENTRIES-1:0]          entry_unrequested;
   logic [15:0]                 entry_elapsed [ENTRIES];
   logic [ENTRIES-1:0]          entry_counting;
   logic [ENTRIES-1:0]          entry_closing;
@@ -77,7 +83,7 @@ module rb_scoreboard #(
   logic [2:0]                  unmatched_count;
   logic [ENTRIES-1:0]          from_head;
 
-  logic                        head_answered;
+  logic                        head_settled;
   logic                        head_recording;
   logic                        head_done;
   logic                        retire;
@@ -130,8 +136,10 @@ module rb_scoreboard #(
   always_ff @(posedge scoreboard_clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       request_seen <= 1'b0;
+      request_seen_final <= 1'b0;
     end else begin
       request_seen <= request_taken;
+      request_seen_final <= request_final;
     end
   end
 
@@ -139,7 +147,15 @@ module rb_scoreboard #(
     request_seen_layer <= request_layer;
   end
 
-  assign request_last = request_seen & (request_seen_layer == LAST_LAYER);
+  assign request_last = request_seen & request_seen_final;
+
+  // Mark the settled layers, answered or disabled
+  // A disabled layer holds its error bit set and its answered bit clear from allocation on, and no answer is ever
+  // recorded for it.
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_settled
+    assign entry_settled[i] = entry_answered[i] | entry_error[i];
+    assign entry_unrequested[i] = entry_valid[i] & (&(entry_error[i] & ~entry_answered[i]));
+  end
 
   // Mark the layers whose request was taken before the current edge
   for (genvar p = 0; p < NUM_LAYERS; p++) begin : g_requested
@@ -184,7 +200,8 @@ module rb_scoreboard #(
     logic [ENTRIES-1:0] hit_from_head;
 
     for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
-      assign answer_hit[p][i] = match_entries[p][i] & entry_requested[p][i] & ~entry_answered[i][p];
+      assign answer_hit[p][i] = match_entries[p][i] & entry_requested[p][i] & ~entry_answered[i][p]
+                              & ~entry_error[i][p];
     end
 
     assign hit_from_head = answer_hit[p] & from_head;
@@ -202,21 +219,23 @@ module rb_scoreboard #(
   end
 
   // Pick the retire word
-  assign head_answered = &entry_answered[head];
+  assign head_settled = &entry_settled[head];
 
   // Hold a timed-out entry while an answer taken before its timeout is still being recorded
+  // An answer on a layer that the entry has disabled is dropped, so it holds nothing.
   always_comb begin
     head_recording = 1'b0;
     for (int p = 0; p < NUM_LAYERS; p++) begin
-      head_recording = head_recording | match_entries[p][head];
+      head_recording = head_recording
+                     | (match_entries[p][head] & (entry_answered[head][p] | ~entry_error[head][p]));
     end
   end
 
-  assign head_done = entry_valid[head] & (head_answered | (entry_expired[head] & ~head_recording));
+  assign head_done = entry_valid[head] & (head_settled | (entry_expired[head] & ~head_recording));
   assign retire = head_done & ~(ret_valid & skid_valid);
 
   for (genvar l = 0; l < NUM_LAYERS; l++) begin : g_status
-    assign retire_status[2*l +: 2] = entry_answered[head][l] ? {1'b0, entry_error[head][l]} : 2'b10;
+    assign retire_status[2*l +: 2] = {~entry_answered[head][l], entry_error[head][l]};
   end
 
   // Copy the answer timeout next to its comparators
@@ -234,7 +253,7 @@ module rb_scoreboard #(
   // An entry is marked sent one edge after its last request's handshake, and that edge already counts one cycle,
   // so it times out on the same edge as if it had been marked at the handshake. A timeout of zero expires it there.
   for (genvar i = 0; i < ENTRIES; i++) begin : g_counting
-    assign entry_counting[i] = entry_valid[i] & entry_sent[i] & ~entry_expired[i] & ~(&entry_answered[i]);
+    assign entry_counting[i] = entry_valid[i] & entry_sent[i] & ~entry_expired[i] & ~(&entry_settled[i]);
     assign entry_closing[i] = request_last & (request_entry == 4'(i));
   end
 
@@ -285,6 +304,7 @@ module rb_scoreboard #(
     end
     if (close_seen) begin
       entry_tag[tail] <= close_tag;
+      entry_error[tail] <= close_disable;
     end
     for (int i = 0; i < ENTRIES; i++) begin
       for (int p = 0; p < NUM_LAYERS; p++) begin
@@ -295,7 +315,21 @@ module rb_scoreboard #(
     end
   end
 
+  // Copy the disable set at close
+  // The copy is taken at every close, also while the aclk domain is in reset, when the register reads 0.
+  always_ff @(posedge scoreboard_clk or negedge rst_clk_n) begin
+    if (!rst_clk_n) begin
+      close_disable <= '0;
+    end else if (event_close) begin
+      close_disable <= cfg_layer_disable;
+    end
+  end
+
   // Move the pointers
+  // The request pointer passes over an entry with no enabled layer one edge after it reaches it, which is before
+  // the next event's first request is seen, because the collector ends such an event only with its output free.
+  assign request_passing = entry_unrequested[request_entry];
+
   always_ff @(posedge scoreboard_clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       close_seen <= 1'b0;
@@ -312,12 +346,14 @@ module rb_scoreboard #(
         head <= head + 4'd1;
       end
       if (request_seen) begin
-        if (request_seen_layer == LAST_LAYER) begin
+        if (request_seen_final) begin
           request_entry <= request_entry + 4'd1;
           request_count <= 3'd0;
         end else begin
           request_count <= request_seen_layer + 3'd1;
         end
+      end else if (request_passing) begin
+        request_entry <= request_entry + 4'd1;
       end
     end
   end
@@ -380,7 +416,7 @@ module rb_scoreboard #(
       inc_events_timed_out <= 1'b0;
     end else begin
       inc_answers_unmatched <= unmatched_count;
-      inc_events_timed_out <= retire & ~head_answered;
+      inc_events_timed_out <= retire & ~head_settled;
     end
   end
 

@@ -7,6 +7,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/bench}
 rtl_dir=${BENCH_RTL:-rtl}
 jobs=${BENCH_JOBS:-4}
+defines=${BENCH_DEFINES:-}
 period_ns=${PERIOD_NS:-7.142}
 tests=(workload backpressure share share_timeout share_stall tables answers reset_clk reset_aclk reset_both empty own_backlog)
 if [ $# -gt 0 ]; then
@@ -29,12 +30,13 @@ cd "$root" || exit 1
 # Build
 echo "bench: building with Verilator in $build"
 start=$(date +%s)
+# shellcheck disable=SC2086
 verilator --binary --timing -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-TIMESCALEMOD \
-  --x-initial unique --x-assign unique -O1 -j "$jobs" --Mdir "$build/obj" --top-module salina_rb_tb -o bench \
+  --x-initial unique --x-assign unique -O1 -j "$jobs" $defines --Mdir "$build/obj" --top-module salina_rb6_tb -o bench \
   "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
-  model/rb_model_pkg.sv tb/rb_bench_pkg.sv "$rtl_dir"/*.sv tb/salina_rb_tb.sv > "$build/build.log" 2>&1
+  model/rb_model_pkg.sv tb/rb_bench_pkg.sv "$rtl_dir"/*.sv tb/salina_rb6_tb.sv > "$build/build.log" 2>&1
 status=$?
 if [ $status -ne 0 ] || [ ! -x "$build/obj/bench" ]; then
   grep -m 5 "%Error" "$build/build.log"

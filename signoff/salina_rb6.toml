@@ -1,7 +1,19 @@
-# Salina-RB sign-off settings shared by release 1.1 and the release 1.2 ECO
+# Salina-RB six-layer sign-off configuration
+include = "signoff/salina_rb6.limits.toml"
+design = "design.json"
+patience = 4
 
 # clk and aclk come from one source, aclk divided by two outside the block
 related_clocks = [["clk", "aclk"]]
+
+# The flow's build folder; a run on another folder of the same flow gives -D flow_build=FOLDER
+[vars]
+flow_build = "build/flow"
+
+[files]
+synth = "$flow_build/synth.v"
+odb = "$flow_build/final.odb"
+gds = "$flow_build/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
@@ -59,3 +71,16 @@ reason = "the two low eta bits of a shared cluster are not used: the cot-theta t
 what = "unread_input"
 names = ["she_in_data[34]", "she_in_data[35]", "she_in_data[36]", "she_in_data[37]", "she_in_data[38]", "she_in_data[39]", "shw_in_data[34]", "shw_in_data[35]", "shw_in_data[36]", "shw_in_data[37]", "shw_in_data[38]", "shw_in_data[39]"]
 reason = "the quality cut is made by the sending instance, so the receiver does not read a shared cluster's quality"
+
+# The workload with one readout silent and its layer disabled, from the bench's run +test=answers
+[[goal]]
+figure = "bench_silent_throughput_pct"
+min = 100
+
+[[goal]]
+figure = "bench_silent_share_latency_cycles"
+max = 4
+
+[[goal]]
+figure = "bench_silent_request_latency_cycles"
+max = 30

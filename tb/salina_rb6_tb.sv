@@ -2,7 +2,7 @@
 
 `timescale 1ns / 1ps
 
-module salina_rb_tb;
+module salina_rb6_tb;
   import rb_model_pkg::*;
   import rb_bench_pkg::*;
 
@@ -79,7 +79,7 @@ module salina_rb_tb;
   logic [7:0] scan_in;
   wire [7:0] scan_out;
 
-  salina_rb dut (
+  salina_rb6 dut (
     .clk(clk),
     .aclk(aclk),
     .rst_n(design_rst_n),
@@ -263,6 +263,7 @@ module salina_rb_tb;
   logic [31:0] share_timeout_value;
   logic [31:0] answer_timeout_value;
   logic [31:0] layer_value[NUM_LAYERS];
+  logic [31:0] layer_disable_value;
   logic [31:0] geometry_stage;
   rb_tables tables_model;
   rb_tables tables_snapshot;
@@ -298,6 +299,8 @@ module salina_rb_tb;
   share_send share_current[2];
   share_send share_received[2][$];
   share_expect share_expected[2][$];
+  // A queue in an array of six is changed through a copy. Verilator builds a queue method on such an element
+  // against a scratch queue when the index is a variable, so the element never changes.
   answer_send answer_queue[NUM_LAYERS][$];
   answer_send answer_current[NUM_LAYERS];
   bench_event request_queue[$];
@@ -311,6 +314,8 @@ module salina_rb_tb;
   // Ready policies: percentage of cycles with ready high, and forced low
   int req_ready_percent;
   bit req_ready_low;
+  int req_held_from;
+  int req_held_until;
   int ret_ready_percent;
   bit ret_ready_low;
   int share_ready_percent[2];
@@ -322,9 +327,11 @@ module salina_rb_tb;
 
   // Answer plans by tag: 0 prompt, 1 withheld, 2 after the last request, 3 on the request edge, 4 repeated,
   // 5 prompt with an answer for the last layer before its request
-  int plan_mode[int][NUM_LAYERS];
-  int plan_delay[int][NUM_LAYERS];
-  bit plan_error[int][NUM_LAYERS];
+  // The layer index is a key too, since Verilator builds no assignable element of a six-entry array inside an
+  // associative array when the index is a variable.
+  int plan_mode[int][int];
+  int plan_delay[int][int];
+  bit plan_error[int][int];
 
   // Timing checks and figures
   bit timing_checks;
@@ -338,6 +345,10 @@ module salina_rb_tb;
   int share_latency_max;
   int request_latency_max;
   int request_latency_bound;
+  string figure_prefix;
+  string figure_label;
+  bit figures_reported_only;
+  int silent_layer;
   int last_share_stall;
   bench_event previous_event;
   bench_event previous_previous_event;
@@ -396,6 +407,8 @@ module salina_rb_tb;
   // Requests
 
   int last_request_edge;
+  bit last_request_direct;
+  int last_retire_edge;
   int requests_checked;
   int requests_with_bits;
   int events_closed_total;
@@ -476,8 +489,8 @@ module salina_rb_tb;
 
     static function automatic void mismatch(string what);
       errors++;
-      if (reported < 200) $display("MISMATCH cycle %0d: %s", cycle, what);
-      if (reported == 200) $display("MISMATCH further mismatches are counted without printing");
+      if (reported < 200000) $display("MISMATCH cycle %0d: %s", cycle, what);
+      if (reported == 200000) $display("MISMATCH further mismatches are counted without printing");
       reported++;
     endfunction
 
@@ -492,6 +505,7 @@ module salina_rb_tb;
       share_timeout_value = SHARE_TIMEOUT_RESET;
       answer_timeout_value = ANSWER_TIMEOUT_RESET;
       for (int l = 0; l < NUM_LAYERS; l++) layer_value[l] = 32'h0;
+      layer_disable_value = 32'h0;
     endfunction
 
     static function automatic logic [31:0] register_model_value(int address);
@@ -502,6 +516,7 @@ module salina_rb_tb;
         ADDR_SHARE_WINDOW: return window_value;
         ADDR_SHARE_TIMEOUT: return share_timeout_value;
         ADDR_ANSWER_TIMEOUT: return answer_timeout_value;
+        ADDR_LAYER_DISABLE: return layer_disable_value;
         default: begin
           if (is_layer_register(address)) return layer_value[(address - ADDR_LAYER) >> 2];
           return 32'h0;
@@ -516,8 +531,26 @@ module salina_rb_tb;
         ADDR_SHARE_WINDOW: window_value = value;
         ADDR_SHARE_TIMEOUT: share_timeout_value = value;
         ADDR_ANSWER_TIMEOUT: answer_timeout_value = value;
+        ADDR_LAYER_DISABLE: layer_disable_value = value;
         default: if (is_layer_register(address)) layer_value[(address - ADDR_LAYER) >> 2] = value;
       endcase
+    endfunction
+
+    // LAYER_DISABLE joins the register map in release 1.2, whatever the model's map functions say
+    static function automatic bit known_register(int address);
+      return is_register(address) || address == ADDR_LAYER_DISABLE;
+    endfunction
+
+    static function automatic bit writable_register(int address);
+      return is_writable_register(address) || address == ADDR_LAYER_DISABLE;
+    endfunction
+
+    static function automatic logic [31:0] value_after_write(int address, logic [31:0] old_value, logic [31:0] data,
+                                                             logic [3:0] strobe);
+      logic [31:0] merged = old_value;
+      if (address != ADDR_LAYER_DISABLE) return register_after_write(address, old_value, data, strobe);
+      if (strobe[0]) merged[7:0] = data[7:0];
+      return merged & 32'(ALL_LAYERS);
     endfunction
 
     static function automatic cuts_t current_cuts();
@@ -671,6 +704,8 @@ module salina_rb_tb;
       end
       req_ready_percent = 100;
       req_ready_low = 1'b0;
+      req_held_from = -1;
+      req_held_until = -1;
       ret_ready_percent = 100;
       ret_ready_low = 1'b0;
       answer_delay_low = 1;
@@ -686,6 +721,11 @@ module salina_rb_tb;
       share_latency_max = 0;
       request_latency_max = 0;
       request_latency_bound = 29;
+      figure_prefix = "";
+      figure_label = "FIGURE";
+      figures_reported_only = 1'b0;
+      silent_layer = -1;
+      last_retire_edge = -1000;
       last_share_stall = -1000;
       previous_event = null;
       previous_previous_event = null;
@@ -777,9 +817,9 @@ module salina_rb_tb;
       end
       busy_end_ns = $realtime;
       percent = 100.0 * real'(measured_sum) / real'(cycles);
-      $display("FIGURE throughput_pct %0.2f", percent);
+      $display("%s %sthroughput_pct %0.2f", figure_label, figure_prefix, percent);
       $display("INFO throughput over %0d events: %0d cycles against %0d", measured_events, cycles, measured_sum);
-      if (percent < 100.0) mismatch($sformatf("throughput %0.2f%% is below 100%%", percent));
+      if (percent < 100.0 && !figures_reported_only) mismatch($sformatf("throughput %0.2f%% is below 100%%", percent));
     endfunction
 
     static function automatic void share_in_taken(int side);
@@ -789,18 +829,22 @@ module salina_rb_tb;
       share_received[side].push_back(item);
       while (share_received[side].size() > 4000) void'(share_received[side].pop_front());
 
-      // A disabled side drops every word
+      // A disabled side drops every word. A word taken within a few cycles of an enable change may be dropped or
+      // inserted, so it is settled as either.
       if (!side_on(side) || (cycle - side_disabled_at[side]) < 6 || (cycle - side_enabled_at[side]) < 6) begin
-        if (!side_on(side) && (cycle - side_enabled_at[side]) >= 6 && (cycle - side_disabled_at[side]) >= 6)
+        if (!side_on(side) && (cycle - side_enabled_at[side]) >= 6 && (cycle - side_disabled_at[side]) >= 6) begin
           count(COUNTER_SHARE_STALE_W + side);
-        else count_maybe(COUNTER_SHARE_STALE_W + side);
-        item.dropped = 1'b1;
-        return;
+          item.dropped = 1'b1;
+          return;
+        end
+        item.uncertain = 1'b1;
+        item.owner.uncertain_share = 1'b1;
       end
 
       // A word of a lost event or of an event already closed is stale
       if (item.owner.lost || item.owner.close_edge >= 0) begin
-        count(COUNTER_SHARE_STALE_W + side);
+        if (item.uncertain) count_maybe(COUNTER_SHARE_STALE_W + side);
+        else count(COUNTER_SHARE_STALE_W + side);
         item.dropped = 1'b1;
         return;
       end
@@ -818,7 +862,10 @@ module salina_rb_tb;
           if (item.owner != ev) continue;
           share_unsettled[s].delete(i);
           i--;
-          if (item.handshake_edge + 2 <= close_low) begin
+          if (item.uncertain) begin
+            count_maybe(COUNTER_SHARE_STALE_W + s);
+            if (share_last(item.word) && item.handshake_edge + 2 <= close_high) seen_maybe = 1'b1;
+          end else if (item.handshake_edge + 2 <= close_low) begin
             if (share_last(item.word)) seen_sure = 1'b1;
           end else if (item.handshake_edge + 2 > close_high) begin
             count(COUNTER_SHARE_STALE_W + s);
@@ -844,7 +891,9 @@ module salina_rb_tb;
       foreach (share_received[side][i]) begin
         share_send item = share_received[side][i];
         if (item.owner != ev || item.cluster_index < 0 || item.dropped) continue;
-        if (item.handshake_edge + 2 <= close_low) sure.push_back(share_cluster(item.word));
+        if (item.uncertain) begin
+          if (item.handshake_edge + 2 <= close_high) maybe.push_back(share_cluster(item.word));
+        end else if (item.handshake_edge + 2 <= close_low) sure.push_back(share_cluster(item.word));
         else if (item.handshake_edge + 2 <= close_high) maybe.push_back(share_cluster(item.word));
       end
     endfunction
@@ -939,7 +988,7 @@ module salina_rb_tb;
             end
             seeds = top_seeds(event_candidates(ev.own, candidate.cuts, shared[SIDE_WEST], shared[SIDE_EAST]));
             for (int l = 0; l < NUM_LAYERS; l++) begin
-              candidate.option_masks[l].delete();
+              mask_t masks[$];
               foreach (layer_options[l][o]) begin
                 mask_t mask = '0;
                 layer_constants_t constants = layer_constants(layer_options[l][o]);
@@ -950,8 +999,9 @@ module salina_rb_tb;
                     mismatch($sformatf("bench uses geometry word %0d of layer %0d that it never loaded", r.address, l));
                   mask |= seed_mask(seeds[i], l, constants, candidate.tables);
                 end
-                candidate.option_masks[l].push_back(mask);
+                masks.push_back(mask);
               end
+              candidate.option_masks[l] = masks;
             end
             ev.candidates.push_back(candidate);
           end
@@ -971,27 +1021,181 @@ module salina_rb_tb;
       end
     endfunction
 
-    static function automatic void first_request(bench_event ev);
+    // A request that comes straight from its lane, and not through the pair stages. Lane l passes one stage for each
+    // pair between it and the north port (l / 2 of them), and the stages carry it only where every layer whose
+    // request loads one of them (l - l / 2 to l - 1) is enabled.
+    static function automatic bit loaded_direct(logic [NUM_LAYERS-1:0] set, int layer);
+      if (layer / 2 == 0) return 1'b1;
+      for (int l = layer - layer / 2; l < layer; l++) if (set[l]) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // Lowest enabled layer above a layer, NUM_LAYERS where there is none
+    static function automatic int next_enabled(logic [NUM_LAYERS-1:0] set, int after);
+      for (int l = after + 1; l < NUM_LAYERS; l++) if (!set[l]) return l;
+      return NUM_LAYERS;
+    endfunction
+
+    static function automatic string sets_text(logic [NUM_LAYERS-1:0] sets[$]);
+      string text = "";
+      foreach (sets[i]) text = {text, (i > 0) ? " " : "", $sformatf("%b", sets[i])};
+      return text;
+    endfunction
+
+    // Disable sets that a close inside a range of edges may take
+    static function automatic void disable_options(int low_edge, int high_edge, output logic [NUM_LAYERS-1:0] options[$]);
+      logic [31:0] early;
+      logic [31:0] late;
+      logic [31:0] values[$];
+      options.delete();
+      void'(value_at(ADDR_LAYER_DISABLE, low_edge, early, late));
+      values.push_back(early);
+      values.push_back(late);
+      foreach (changes[i])
+        if (changes[i].address == ADDR_LAYER_DISABLE && changes[i].start <= high_edge && changes[i].finish >= low_edge)
+          values.push_back(changes[i].value);
+      foreach (values[i]) begin
+        bit known = 1'b0;
+        foreach (options[j]) if (options[j] == values[i][NUM_LAYERS-1:0]) known = 1'b1;
+        if (!known) options.push_back(values[i][NUM_LAYERS-1:0]);
+      end
+    endfunction
+
+    // An event that closed by an edge with every layer disabled, whatever its close edge was
+    static function automatic bit surely_all_disabled(bench_event ev, int high_edge);
+      logic [NUM_LAYERS-1:0] options[$];
+      if (ev.closed_by >= 0 && ev.closed_by < high_edge) high_edge = ev.closed_by;
+      if (ev.last_edge < 0 || high_edge < ev.last_edge + 3) return 1'b0;
+      disable_options(ev.last_edge + 3, high_edge, options);
+      foreach (options[i]) if (options[i] != ALL_LAYERS) return 1'b0;
+      return 1'b1;
+    endfunction
+
+    static function automatic void event_closed(bench_event ev, bit with_requests);
       bit enabled[2];
       bit maybe[2];
-      ev.fresh_close = ev.request_load_edge >= 0 && ev.request_load_edge > last_request_edge;
-      if (ev.fresh_close) begin
-        ev.close_edge = ev.request_load_edge - 22;
-        ev.close_low = ev.close_edge;
-      end else begin
-        ev.close_edge = cycle - 23;
-        ev.close_low = ev.last_edge + 3;
-        if (ev.close_low > ev.close_edge) ev.close_low = ev.close_edge;
-      end
       count(COUNTER_EVENTS_CLOSED);
       events_closed_total++;
       if (events_closed_total % 50 == 0) $display("INFO cycle %0d: %0d events closed", cycle, events_closed_total);
-      build_candidates(ev);
+      if (with_requests) build_candidates(ev);
       sides_at_close(ev, enabled, maybe);
       settle_share_words(ev, ev.close_low, ev.close_edge, enabled, maybe);
-      check_close_timing(ev, enabled, maybe);
+      check_close_timing(ev, enabled, maybe, with_requests);
       previous_previous_event = previous_event;
       previous_event = ev;
+    endfunction
+
+    // Disable sets of the close that start with this layer. A close inside the window of a write may take either
+    // value, and the bench notes which one it took.
+    static function automatic void take_disable_set(bench_event ev, int layer);
+      logic [NUM_LAYERS-1:0] options[$];
+      logic [31:0] early;
+      logic [31:0] late;
+      disable_options(ev.close_low, ev.close_edge, options);
+      ev.disable_options.delete();
+      foreach (options[i]) if (next_enabled(options[i], -1) == layer) ev.disable_options.push_back(options[i]);
+      if (ev.disable_options.size() == 0) begin
+        mismatch($sformatf("event tag %0d: first request of layer %0d for a close at edge %0d, LAYER_DISABLE allows %s",
+                           ev.tag, layer, ev.close_edge, sets_text(options)));
+        ev.disable_options = options;
+      end
+      if (ev.fresh_close && value_at(ADDR_LAYER_DISABLE, ev.close_edge, early, late)) begin
+        ev.disable_in_window = 1'b1;
+        ev.disable_took_new = ev.disable_options.size() == 1 && ev.disable_options[0] == late[NUM_LAYERS-1:0];
+        foreach (changes[i])
+          if (changes[i].address == ADDR_LAYER_DISABLE && changes[i].start <= ev.close_edge &&
+              changes[i].finish >= ev.close_edge)
+            ev.disable_change = i;
+      end
+    endfunction
+
+    // The first request is taken at c + 23, or at c + 24 with layer 0 disabled. A request waiting behind the previous
+    // event's may be loaded one edge after that event's last handshake, so such a load does not date the close.
+    static function automatic void first_request(bench_event ev, int layer);
+      int load_to_close = (layer == 0) ? 22 : 23;
+      int gap = (layer != 0 || last_request_direct) ? 1 : 0;
+      ev.fresh_close = ev.request_load_edge >= 0 && ev.request_load_edge > last_request_edge + gap;
+      if (ev.fresh_close) begin
+        ev.close_edge = ev.request_load_edge - load_to_close;
+        ev.close_low = ev.close_edge;
+      end else begin
+        ev.close_edge = cycle - load_to_close - 1;
+        ev.close_low = ev.last_edge + 3;
+        if (ev.close_low > ev.close_edge) ev.close_low = ev.close_edge;
+      end
+      take_disable_set(ev, layer);
+      event_closed(ev, 1'b1);
+    endfunction
+
+    // Close of an event with every layer disabled, known from its retire word or from a later event's request
+    static function automatic void close_without_requests(bench_event ev, int low_edge, int high_edge, bit exact);
+      ev.close_edge = high_edge;
+      ev.close_low = exact ? high_edge : low_edge;
+      ev.fresh_close = exact;
+      ev.disable_options.delete();
+      ev.disable_options.push_back(ALL_LAYERS);
+      ev.disabled = ALL_LAYERS;
+      ev.requests_done = 1'b1;
+      void'(request_queue.pop_front());
+      event_closed(ev, 1'b0);
+      scoreboard.push_back(ev);
+      if (scoreboard.size() > 16) mismatch($sformatf("%0d events between close and retire, at most 16", scoreboard.size()));
+    endfunction
+
+    static function automatic void settle_disabled_heads(int high_edge);
+      while (request_queue.size() > 0 && request_queue[0].requests_taken == 0 &&
+             surely_all_disabled(request_queue[0], high_edge))
+        close_without_requests(request_queue[0], request_queue[0].last_edge + 3, high_edge, 1'b0);
+    endfunction
+
+    static function automatic bit continues_with(bench_event ev, int layer);
+      foreach (ev.disable_options[i]) if (next_enabled(ev.disable_options[i], ev.previous_layer) == layer) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    static function automatic bit may_continue(bench_event ev);
+      foreach (ev.disable_options[i]) if (next_enabled(ev.disable_options[i], ev.previous_layer) < NUM_LAYERS) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    static function automatic bit surely_continues(bench_event ev);
+      foreach (ev.disable_options[i]) if (next_enabled(ev.disable_options[i], ev.previous_layer) == NUM_LAYERS) return 1'b0;
+      return 1'b1;
+    endfunction
+
+    // End an event's requests, keeping the disable sets that have no further layer
+    static function automatic void end_requests(bench_event ev);
+      logic [NUM_LAYERS-1:0] kept[$];
+      foreach (ev.disable_options[i])
+        if (next_enabled(ev.disable_options[i], ev.previous_layer) == NUM_LAYERS) kept.push_back(ev.disable_options[i]);
+      if (kept.size() == 0) begin
+        logic [NUM_LAYERS-1:0] requested = '1;
+        mismatch($sformatf("event tag %0d: requests ended after layer %0d, expected layer %0d", ev.tag,
+                           ev.previous_layer, next_enabled(ev.disable_options[0], ev.previous_layer)));
+        for (int l = 0; l < NUM_LAYERS; l++) if (ev.request_edges[l] >= 0) requested[l] = 1'b0;
+        kept.push_back(requested);
+      end
+      ev.disable_options = kept;
+      ev.disabled = kept[0];
+      ev.requests_done = 1'b1;
+      if (request_queue.size() > 0 && request_queue[0] == ev) void'(request_queue.pop_front());
+      if (ev.previous_layer >= 0) begin
+        last_request_edge = ev.request_edges[ev.previous_layer];
+        last_request_direct = loaded_direct(ev.disabled, ev.previous_layer);
+      end
+      for (int l = 0; l < NUM_LAYERS; l++) if (!ev.disabled[l]) plan_late_answer(ev, l);
+    endfunction
+
+    // Event that a request word on the port belongs to, past events with every layer disabled
+    static function automatic bench_event request_owner(int tag, int layer, int edge_number);
+      int index = 0;
+      if (request_queue.size() > 0 && request_queue[0].requests_taken > 0 &&
+          !(tag == request_queue[0].tag && continues_with(request_queue[0], layer)))
+        index = 1;
+      while (index < request_queue.size() && request_queue[index].requests_taken == 0 &&
+             surely_all_disabled(request_queue[index], edge_number - 42))
+        index++;
+      return (index < request_queue.size()) ? request_queue[index] : null;
     endfunction
 
     // Edge at which the first own word, empty or not, reaches the sorter and opens the event
@@ -1000,7 +1204,7 @@ module salina_rb_tb;
     endfunction
 
     // Close edge against the rules of the specification
-    static function automatic void check_close_timing(bench_event ev, bit enabled[2], bit maybe[2]);
+    static function automatic void check_close_timing(bench_event ev, bit enabled[2], bit maybe[2], bit with_requests);
       int timeout = share_timeout();
       int own_last = ev.last_edge;
       int lower = own_last + 3;
@@ -1016,15 +1220,16 @@ module salina_rb_tb;
         int end_edge = side_end_edge(ev, s);
         if (enabled[s] && end_edge >= 0 && end_edge - 4 > edge0) edge0 = end_edge - 4;
       end
-      ev.latency = cycle - edge0;
-      if (ev.measured) begin
+      ev.latency = with_requests ? cycle - edge0 : -1;
+      if (ev.measured && with_requests) begin
         if (ev.latency > request_latency_max) request_latency_max = ev.latency;
-        if (ev.latency > request_latency_bound)
+        if (ev.latency > request_latency_bound && !figures_reported_only)
           mismatch($sformatf("event tag %0d first request %0d edges after edge 0, bound %0d", ev.tag, ev.latency,
                              request_latency_bound));
       end
 
       if (!timing_checks || maybe[0] || maybe[1]) return;
+      if (ev.uncertain_share) return;
 
       // Previous close
       if (previous_event != null) begin
@@ -1067,10 +1272,10 @@ module salina_rb_tb;
       if (ev.fresh_close && ev.close_edge < lower)
         mismatch($sformatf("event tag %0d closed at edge %0d, earliest allowed %0d", ev.tag, ev.close_edge, lower));
       if (!ev.fresh_close && ev.close_edge < lower)
-        mismatch($sformatf("event tag %0d first request at edge %0d, earliest allowed %0d", ev.tag, cycle, lower + 23));
+        mismatch($sformatf("event tag %0d closed by edge %0d, earliest allowed %0d", ev.tag, ev.close_edge, lower));
       clean = previous_known && ev.fresh_close && scoreboard.size() < 12 && last_share_stall < ev.first_edge - 4 &&
               !near_clk_reset(60) && (previous_previous_event == null ||
-              previous_previous_event.request_edges[NUM_LAYERS-1] < ev.close_edge);
+              (previous_previous_event.requests_done && previous_previous_event.last_request() < ev.close_edge));
       if (clean && ev.close_edge > upper)
         mismatch($sformatf("event tag %0d closed at edge %0d, latest allowed %0d (last own word at %0d)", ev.tag,
                            ev.close_edge, upper, own_last));
@@ -1098,43 +1303,60 @@ module salina_rb_tb;
 
     static function automatic void request_taken();
       bench_event ev;
-      int layer;
+      int layer = int'(cap_req_layer);
+      logic [NUM_LAYERS-1:0] kept[$];
+
+      // Events before it with every layer disabled have closed, and a request that the head cannot continue ends it
+      settle_disabled_heads(cycle - 43);
+      if (request_queue.size() > 0 && request_queue[0].requests_taken > 0 &&
+          !(cap_req_tag == request_queue[0].tag[11:0] && continues_with(request_queue[0], layer))) begin
+        end_requests(request_queue[0]);
+        settle_disabled_heads(cycle - 43);
+      end
       if (request_queue.size() == 0) begin
         mismatch($sformatf("request tag %0d layer %0d with no event expected", cap_req_tag, cap_req_layer));
         return;
       end
       ev = request_queue[0];
-      layer = ev.next_layer;
-      if (layer == 0) first_request(ev);
-      if (cap_req_tag != ev.tag[11:0] || cap_req_layer != layer[2:0])
-        mismatch($sformatf("request expected tag %0d layer %0d got tag %0d layer %0d", ev.tag, layer, cap_req_tag,
-                           cap_req_layer));
+      if (layer >= NUM_LAYERS) begin
+        mismatch($sformatf("request tag %0d of layer %0d, which does not exist", cap_req_tag, layer));
+        return;
+      end
+      if (ev.requests_taken == 0) first_request(ev, layer);
+      if (cap_req_tag != ev.tag[11:0] || !continues_with(ev, layer)) begin
+        mismatch($sformatf("request expected tag %0d layer %0d got tag %0d layer %0d", ev.tag,
+                           next_enabled(ev.disable_options[0], ev.previous_layer), cap_req_tag, cap_req_layer));
+      end else begin
+        foreach (ev.disable_options[i])
+          if (next_enabled(ev.disable_options[i], ev.previous_layer) == layer) kept.push_back(ev.disable_options[i]);
+        ev.disable_options = kept;
+      end
       check_mask(ev, layer, cap_req_mask);
+      ev.request_masks[layer] = cap_req_mask;
       ev.request_edges[layer] = cycle;
-      ev.next_layer++;
-      if (layer == 0) begin
+      ev.previous_layer = layer;
+      ev.requests_taken++;
+      if (ev.requests_taken == 1) begin
         scoreboard.push_back(ev);
         if (scoreboard.size() > 16)
           mismatch($sformatf("%0d events between close and retire, at most 16", scoreboard.size()));
       end
       plan_answer(ev, layer);
-      if (layer == NUM_LAYERS - 1) begin
-        void'(request_queue.pop_front());
-        last_request_edge = cycle;
-        for (int l = 0; l < NUM_LAYERS; l++) plan_late_answer(ev, l);
-      end
+      if (!may_continue(ev)) end_requests(ev);
     endfunction
 
     static function automatic void queue_answer(int port, int tag, bit error_flag, int earliest);
       answer_send item = new();
+      answer_send waiting[$] = answer_queue[port];
       int position;
       item.port = port;
       item.tag = tag;
       item.error_flag = error_flag;
       item.earliest_edge = earliest;
-      position = answer_queue[port].size();
-      while (position > 0 && answer_queue[port][position-1].earliest_edge > earliest) position--;
-      answer_queue[port].insert(position, item);
+      position = waiting.size();
+      while (position > 0 && waiting[position-1].earliest_edge > earliest) position--;
+      waiting.insert(position, item);
+      answer_queue[port] = waiting;
     endfunction
 
     static function automatic int random_range(int low, int high);
@@ -1149,14 +1371,14 @@ module salina_rb_tb;
 
     static function automatic void plan_answer(bench_event ev, int layer);
       int mode = plan_mode.exists(ev.tag) ? plan_mode[ev.tag][layer] : 0;
-      if (!answers_enabled) return;
+      if (!answers_enabled || layer == silent_layer) return;
       if (mode == 0) begin
         int delay = plan_mode.exists(ev.tag) ? plan_delay[ev.tag][layer] : random_range(answer_delay_low, answer_delay_high);
         queue_answer(layer, ev.tag, planned_error(ev.tag, layer), cycle + delay);
       end
       if (mode == 5) begin
         queue_answer(layer, ev.tag, planned_error(ev.tag, layer), cycle + 2);
-        queue_answer(NUM_LAYERS - 1, ev.tag, 1'b0, cycle + 1);
+        if (silent_layer != NUM_LAYERS - 1) queue_answer(NUM_LAYERS - 1, ev.tag, 1'b0, cycle + 1);
       end
       if (mode == 4) begin
         queue_answer(layer, ev.tag, planned_error(ev.tag, layer), cycle + 1);
@@ -1165,25 +1387,25 @@ module salina_rb_tb;
     endfunction
 
     static function automatic void plan_late_answer(bench_event ev, int layer);
-      if (!answers_enabled || !plan_mode.exists(ev.tag) || plan_mode[ev.tag][layer] != 2) return;
-      queue_answer(layer, ev.tag, planned_error(ev.tag, layer), cycle + plan_delay[ev.tag][layer]);
+      if (!answers_enabled || layer == silent_layer || !plan_mode.exists(ev.tag) || plan_mode[ev.tag][layer] != 2) return;
+      queue_answer(layer, ev.tag, planned_error(ev.tag, layer), ev.last_request() + plan_delay[ev.tag][layer]);
     endfunction
 
     static function automatic void apply_answer(int port, int tag, bit error_flag, int edge_number);
       bench_event entry = null;
       int last_request;
+
+      // The oldest entry of the tag that can take the answer records it. An entry with the port's layer disabled
+      // never had that request taken, so a later entry of the same tag may take it.
       foreach (scoreboard[i]) begin
-        if (scoreboard[i].tag == tag && !scoreboard[i].retired) begin
-          entry = scoreboard[i];
-          break;
-        end
-      end
-      if (entry != null) begin
-        last_request = entry.request_edges[NUM_LAYERS-1];
-        if (entry.request_edges[port] >= 0 && entry.request_edges[port] <= edge_number && !entry.answered[port] &&
+        entry = scoreboard[i];
+        last_request = entry.last_request();
+        if (entry.tag == tag && !entry.retired && entry.request_edges[port] >= 0 &&
+            entry.request_edges[port] <= edge_number && !entry.answered[port] &&
             !(last_request >= 0 && edge_number > last_request + answer_timeout())) begin
           entry.answered[port] = 1'b1;
           entry.error_flag[port] = error_flag;
+          if (edge_number > entry.complete_edge) entry.complete_edge = edge_number;
           return;
         end
       end
@@ -1198,7 +1420,8 @@ module salina_rb_tb;
     endfunction
 
     static function automatic bit entry_complete(bench_event ev);
-      for (int l = 0; l < NUM_LAYERS; l++) if (!ev.answered[l]) return 1'b0;
+      if (!ev.requests_done) return 1'b0;
+      for (int l = 0; l < NUM_LAYERS; l++) if (!ev.answered[l] && !ev.disabled[l]) return 1'b0;
       return 1'b1;
     endfunction
 
@@ -1210,18 +1433,42 @@ module salina_rb_tb;
         return;
       end
       ev = scoreboard[0];
-      for (int l = 0; l < NUM_LAYERS; l++) expected[2*l +: 2] = layer_status(ev.answered[l], ev.error_flag[l]);
+      if (!ev.requests_done) end_requests(ev);
+      for (int l = 0; l < NUM_LAYERS; l++)
+        expected[2*l +: 2] = retire_code(ev.disabled[l], ev.answered[l], ev.error_flag[l]);
       if (cap_ret_tag != ev.tag[11:0] || cap_ret_status != expected)
-        mismatch($sformatf("retire expected tag %0d status %03h got tag %0d status %03h", ev.tag, expected, cap_ret_tag,
+        mismatch($sformatf("retire expected tag %0d status %b got tag %0d status %b", ev.tag, expected, cap_ret_tag,
                            cap_ret_status));
       if (!entry_complete(ev)) begin
         count(COUNTER_EVENTS_TIMED_OUT);
-        if (ev.request_edges[NUM_LAYERS-1] < 0 || cycle <= ev.request_edges[NUM_LAYERS-1] + answer_timeout())
+        if (ev.last_request() < 0 || cycle <= ev.last_request() + answer_timeout())
           mismatch($sformatf("event tag %0d retired at edge %0d before its timeout", ev.tag, cycle));
       end
+      last_retire_edge = cycle;
       ev.retired = 1'b1;
       ev.retire_edge = cycle;
       void'(scoreboard.pop_front());
+    endfunction
+
+    // Release 1.1 loads the retire word three edges after the last answer or the timeout edge, once the entry is the
+    // oldest and the output is free. A disabled layer must not add to that.
+    static function automatic void check_retire_delay(bench_event ev);
+      int ready;
+      string cause;
+      if (ev.all_disabled() || !ev.requests_done) return;
+      if (entry_complete(ev)) begin
+        ready = ev.complete_edge;
+        cause = "last answer";
+      end else begin
+        ready = ev.last_request() + answer_timeout();
+        cause = "timeout";
+      end
+      if (last_retire_edge > ready) begin
+        ready = last_retire_edge;
+        cause = "previous retire";
+      end
+      if (cycle > ready + 3)
+        mismatch($sformatf("retire of tag %0d loaded at edge %0d, %s at %0d", ev.tag, cycle, cause, ready));
     endfunction
 
     static function automatic void share_out_taken(int side);
@@ -1337,6 +1584,8 @@ module salina_rb_tb;
       previous_event = null;
       previous_previous_event = null;
       last_request_edge = -1;
+      last_request_direct = 1'b0;
+      last_retire_edge = -1000;
       previous_req_valid = 1'b0;
       previous_ret_valid = 1'b0;
     endfunction
@@ -1430,26 +1679,31 @@ module salina_rb_tb;
     endfunction
 
     static function automatic void drive_readies();
-      req_ready = !req_ready_low && random_ready(req_ready_percent);
+      // Hold req_ready low at the edges from req_held_from up to req_held_until
+      req_ready = !req_ready_low && !(cycle + 1 >= req_held_from && cycle + 1 < req_held_until) &&
+                  random_ready(req_ready_percent);
       ret_ready = !ret_ready_low && random_ready(ret_ready_percent);
       for (int s = 0; s < 2; s++) share_out_ready[s] = !share_ready_low[s] && random_ready(share_ready_percent[s]);
     endfunction
 
     static function automatic void drive_answers();
       for (int l = 0; l < NUM_LAYERS; l++) begin
-        if (answer_current[l] == null && answer_queue[l].size() > 0 && answer_queue[l][0].earliest_edge <= cycle + 1)
-          answer_current[l] = answer_queue[l].pop_front();
+        if (answer_current[l] == null && answer_queue[l].size() > 0 && answer_queue[l][0].earliest_edge <= cycle + 1) begin
+          answer_send waiting[$] = answer_queue[l];
+          answer_current[l] = waiting.pop_front();
+          answer_queue[l] = waiting;
+        end
       end
 
       // Answer in the same edge as the request where the plan says so
-      if (hs_req && request_queue.size() > 0) begin
-        bench_event ev = request_queue[0];
-        int layer = ev.next_layer;
-        if (layer < NUM_LAYERS && plan_mode.exists(ev.tag) && plan_mode[ev.tag][layer] == 3 && answer_current[layer] == null) begin
+      if (hs_req && int'(cap_req_layer) < NUM_LAYERS && int'(cap_req_layer) != silent_layer) begin
+        int tag = int'(cap_req_tag);
+        int layer = int'(cap_req_layer);
+        if (plan_mode.exists(tag) && plan_mode[tag][layer] == 3 && answer_current[layer] == null) begin
           answer_send item = new();
           item.port = layer;
-          item.tag = ev.tag;
-          item.error_flag = planned_error(ev.tag, layer);
+          item.tag = tag;
+          item.error_flag = planned_error(tag, layer);
           item.earliest_edge = cycle + 1;
           answer_current[layer] = item;
         end
@@ -1482,9 +1736,10 @@ module salina_rb_tb;
       if (req_valid) begin
         bit fresh_word = !previous_req_valid || hs_req;
         if (fresh_word) begin
-          if (request_queue.size() == 0) mismatch($sformatf("request tag %0d layer %0d presented with no event expected",
-                                                            req_tag, req_layer));
-          else if (request_queue[0].next_layer == 0) request_queue[0].request_load_edge = cycle;
+          bench_event owner = request_owner(int'(req_tag), int'(req_layer), cycle);
+          if (owner == null) mismatch($sformatf("request tag %0d layer %0d presented with no event expected", req_tag,
+                                                req_layer));
+          else if (owner.requests_taken == 0) owner.request_load_edge = cycle;
         end else if (req_tag != previous_req_tag || req_layer != previous_req_layer || req_mask != previous_req_mask) begin
           mismatch("request changed before its handshake");
         end
@@ -1500,14 +1755,24 @@ module salina_rb_tb;
       if (ret_valid) begin
         bit fresh_word = !previous_ret_valid || hs_ret;
         if (fresh_word) begin
+          // An event with every layer disabled shows its close first by its retire word, valid after edge c + 2
+          if (scoreboard.size() == 0 && request_queue.size() > 0 && request_queue[0].requests_taken == 0 &&
+              surely_all_disabled(request_queue[0], cycle - 2))
+            close_without_requests(request_queue[0], request_queue[0].last_edge + 3, cycle - 2,
+                                   last_retire_edge <= cycle - 4);
           if (scoreboard.size() == 0) mismatch($sformatf("retire tag %0d presented with no event waiting", ret_tag));
           else begin
             bench_event ev = scoreboard[0];
-            int last_request = ev.request_edges[NUM_LAYERS-1];
-            if (last_request < 0) mismatch($sformatf("retire of tag %0d before its last request", ev.tag));
+            int last_request;
+            if (!ev.requests_done) end_requests(ev);
+            last_request = ev.last_request();
+            ev.retire_load_edge = cycle;
+            if (ev.all_disabled()) ;
+            else if (last_request < 0) mismatch($sformatf("retire of tag %0d before its last request", ev.tag));
             else if (!entry_complete(ev) && cycle <= last_request + answer_timeout())
               mismatch($sformatf("retire of tag %0d loaded at edge %0d, unanswered and timeout at %0d", ev.tag, cycle,
                                  last_request + answer_timeout()));
+            check_retire_delay(ev);
           end
         end else if (ret_tag != previous_ret_tag || ret_status != previous_ret_status) begin
           mismatch("retire word changed before its handshake");
@@ -1548,7 +1813,8 @@ module salina_rb_tb;
         for (int s = 0; s < 2; s++) if (hs_in[s]) share_in_taken(s);
         if (hs_req) begin
           request_taken();
-          if (request_queue.size() > 0 && request_queue[0].next_layer > 0) request_continues = 1'b1;
+          if (request_queue.size() > 0 && request_queue[0].requests_taken > 0 && surely_continues(request_queue[0]))
+            request_continues = 1'b1;
         end
         for (int l = 0; l < NUM_LAYERS; l++) if (hs_ans[l]) answer_taken(l);
         if (hs_ret) retire_taken();
@@ -1932,15 +2198,15 @@ module salina_rb_tb;
       logic [31:0] updated;
       axi_write(address, data, strobe, response, done, address_delay, data_delay);
       if (!done) return;
-      if (is_writable_register(address)) begin
+      if (writable_register(address)) begin
         if (response != RESP_OKAY) begin
           mismatch($sformatf("write of register %04h answered %s", address, response_text(response)));
           return;
         end
-        updated = register_after_write(address, register_model_value(address), data, strobe);
+        updated = value_after_write(address, register_model_value(address), data, strobe);
         record_change(axi_last_complete_edge, axi_last_response_edge, address, updated);
         set_register_model(address, updated);
-      end else if (is_register(address)) begin
+      end else if (known_register(address)) begin
         if (response != RESP_OKAY && response != RESP_SLVERR)
           mismatch($sformatf("write of read-only register %04h answered %s", address, response_text(response)));
       end else begin
@@ -1959,7 +2225,7 @@ module salina_rb_tb;
       bit done;
       axi_read(address, data, response, done, address_delay);
       if (!done) return;
-      if (!is_register(address)) begin
+      if (!known_register(address)) begin
         if (response != RESP_SLVERR)
           mismatch($sformatf("read of unmapped address %04h answered %s", address, response_text(response)));
         return;
@@ -2255,6 +2521,7 @@ module salina_rb_tb;
       item.offset = offset;
       item.absolute_edge = absolute_edge;
       item.dropped = 1'b0;
+      item.uncertain = 1'b0;
       if (!end_flag) owner.shared[side].push_back(c);
       share_queue[side].push_back(item);
     endfunction
@@ -2351,7 +2618,7 @@ module salina_rb_tb;
           request_queue.delete();
           scoreboard.delete();
           for (int l = 0; l < NUM_LAYERS; l++) begin
-            answer_queue[l].delete();
+            answer_queue[l] = '{};
             answer_current[l] = null;
           end
           break;
@@ -2409,6 +2676,7 @@ module salina_rb_tb;
       for (int s = 0; s < 2; s++) if (side_on(s)) side_disabled(s);
       for (int a = ADDR_CONTROL; a <= ADDR_ANSWER_TIMEOUT; a += 4)
         record_change(cycle, cycle + 8, a, register_reset_value(a));
+      record_change(cycle, cycle + 8, ADDR_LAYER_DISABLE, 32'h0);
       reset_register_model();
       s_axi_awvalid = 1'b0;
       s_axi_wvalid = 1'b0;
@@ -2665,6 +2933,8 @@ module salina_rb_tb;
       ret_ready_percent = 100;
       share_ready_percent[SIDE_WEST] = 100;
       share_ready_percent[SIDE_EAST] = 100;
+      disable_under_backpressure();
+      requests_behind_held_event();
       finish_run();
     endtask
 
@@ -2884,6 +3154,42 @@ module salina_rb_tb;
         wait_input_done();
         drain();
       end
+
+      // An east neighbour a whole event ahead: its end word of one event and 36 clusters of the next arrive while
+      // this sector still sends the first event, so the east queue fills and its ready falls until the next opens.
+      // The longest share timeout lets the queue drain into the next event before that event closes.
+      $display("INFO cycle %0d: east neighbour a whole event ahead", cycle);
+      register_write(ADDR_SHARE_TIMEOUT, 63);
+      begin
+        bench_event ahead;
+        int waiting;
+        plan = default_plan();
+        plan.length = 60;
+        plan.gap = 30;
+        plan.skip[SIDE_EAST] = 1'b1;
+        ev = build_event(plan);
+        ev.neighbour_size[SIDE_EAST] = 0;
+        ev.sends_to_us[SIDE_EAST] = 1'b1;
+        submit_share(SIDE_EAST, ev, cluster_t'(0), 1'b1, 1'b1, 4);
+        plan.length = 22;
+        plan.gap = 0;
+        ahead = build_event(plan);
+        ahead.neighbour_size[SIDE_EAST] = 36;
+        ahead.sends_to_us[SIDE_EAST] = 1'b1;
+        for (int i = 0; i < 36; i++) submit_share(SIDE_EAST, ahead, neighbour_cluster(SIDE_EAST), 1'b0, 1'b0, 5 + i, ev);
+        submit_share(SIDE_EAST, ahead, cluster_t'(0), 1'b1, 1'b1, 41, ev);
+        wait_input_done();
+        drain();
+
+        // The input register and the 32-word queue take words of the next event until it opens
+        waiting = 0;
+        foreach (share_received[SIDE_EAST][i])
+          if (share_received[SIDE_EAST][i].owner == ahead && share_received[SIDE_EAST][i].handshake_edge <= ev.close_edge)
+            waiting++;
+        $display("INFO east words of the next event taken before the close: %0d", waiting);
+        if (waiting < 32 || waiting > 33)
+          mismatch($sformatf("east input took %0d words of the next event before the close, 32 or 33 expected", waiting));
+      end
       finish_run();
     endtask
 
@@ -3045,12 +3351,15 @@ module salina_rb_tb;
       logic [31:0] data;
       logic [1:0] response;
       bit done;
+
+      // LAYER_DISABLE at its reset value before any write
+      register_check(ADDR_LAYER_DISABLE);
       configure(1'b0, 1'b0, SHARE_TIMEOUT_RESET, 8, 6);
       load_tables(1'b1);
 
       // Registers with every byte strobe pattern
       $display("INFO cycle %0d: register writes with byte strobes", cycle);
-      writable = '{ADDR_CONTROL, ADDR_CUTS, ADDR_SHARE_WINDOW, ADDR_SHARE_TIMEOUT, ADDR_ANSWER_TIMEOUT};
+      writable = '{ADDR_CONTROL, ADDR_CUTS, ADDR_SHARE_WINDOW, ADDR_SHARE_TIMEOUT, ADDR_ANSWER_TIMEOUT, ADDR_LAYER_DISABLE};
       for (int l = 0; l < NUM_LAYERS; l++) writable.push_back(ADDR_LAYER + 4 * l);
       foreach (writable[i]) begin
         register_write(writable[i], $urandom());
@@ -3073,9 +3382,8 @@ module salina_rb_tb;
 
       // Unmapped addresses answer SLVERR and change nothing
       $display("INFO cycle %0d: unmapped addresses", cycle);
-      unmapped = '{'h001C, 'h0030, 'h0038, 'h003C, 'h0070, 'h0100, 'h0FFC, 'h1800, 'h1FFC, 'h4000, 'h4FFC, 'h5000,
-                   'h57FC, 'h6000, 'h8004,
-                   'hFFFC};
+      unmapped = '{'h0030, 'h0038, 'h003C, 'h0070, 'h0100, 'h0FFC, 'h1800, 'h1FFC, GEOMETRY_END, GEOMETRY_END + 'hFFC,
+                   GEOMETRY_END + 'h1000, GEOMETRY_END + 'h17FC, 'h8004, 'hFFFC};
       foreach (unmapped[i]) begin
         register_write(unmapped[i], $urandom());
         register_check(unmapped[i]);
@@ -3084,6 +3392,7 @@ module salina_rb_tb;
       register_check(ADDR_ID);
       configure(1'b0, 1'b0, SHARE_TIMEOUT_RESET, 8, 6);
       register_write(ADDR_ANSWER_TIMEOUT, ANSWER_TIMEOUT_RESET);
+      register_write(ADDR_LAYER_DISABLE, 32'h0);
 
       // Every table word reads back
       $display("INFO cycle %0d: read back of every table", cycle);
@@ -3353,6 +3662,7 @@ module salina_rb_tb;
           drain();
         end
       end
+      disable_at_close_edges();
       finish_run();
     endtask
 
@@ -3369,7 +3679,7 @@ module salina_rb_tb;
     endfunction
 
     static task automatic answer_all(input bench_event ev, input int delay);
-      for (int l = 0; l < NUM_LAYERS; l++) queue_answer(l, ev.tag, $urandom_range(1), cycle + delay);
+      for (int l = 0; l < NUM_LAYERS; l++) if (l != silent_layer) queue_answer(l, ev.tag, $urandom_range(1), cycle + delay);
     endtask
 
     // Run 7: answers and retire
@@ -3414,6 +3724,7 @@ module salina_rb_tb;
       end
       wait_input_done();
       drain();
+      answers_at_timeout_edge();
       timeout = 37;
       register_write(ADDR_ANSWER_TIMEOUT, timeout);
       plan.gap = 40;
@@ -3475,12 +3786,67 @@ module salina_rb_tb;
       end
       drain();
 
+      // Retire words of four entries answered together while ret_ready is low, then taken back to back
+      $display("INFO cycle %0d: retire words held back by ret_ready", cycle);
+      held.delete();
+      for (int k = 0; k < 4; k++) begin
+        plan.gap = (k == 0) ? 30 : 0;
+        plan_all(next_tag(), 1, 0);
+        held.push_back(build_event(plan));
+      end
+      wait_requests_done(held[3]);
+      ret_ready_low = 1'b1;
+      foreach (held[k]) answer_all(held[k], 1);
+      wait_cycles(30);
+      ret_ready_low = 1'b0;
+      wait_input_done();
+      drain();
+      $display("INFO retire handshakes at edges %0d %0d %0d %0d", held[0].retire_edge, held[1].retire_edge,
+               held[2].retire_edge, held[3].retire_edge);
+
+      // ANSWER_TIMEOUT of 0: answers on the edges of their requests are recorded, and one edge after the last
+      // request is too late
+      $display("INFO cycle %0d: answer timeout of 0", cycle);
+      register_write(ADDR_ANSWER_TIMEOUT, 0);
+      plan.gap = 30;
+      plan_all(next_tag(), 3, 0);
+      void'(build_event(plan));
+      plan_all(next_tag(), 0, 1);
+      void'(build_event(plan));
+      wait_input_done();
+      drain();
+      plan.gap = 40;
+
       // End on a timeout, so that its count is the last one before the counters are read
       register_write(ADDR_ANSWER_TIMEOUT, 29);
       plan_all(next_tag(), 1, 0);
       void'(build_event(plan));
       wait_input_done();
       drain();
+
+      // Layers out of service
+      timing_checks = 1'b1;
+      register_write(ADDR_ANSWER_TIMEOUT, 200);
+      first_request_latency(NUM_LAYERS'(1), "layer 0 disabled");
+      first_request_latency(ALL_LAYERS >> 1, "only the top layer enabled");
+      first_request_latency(ALL_LAYERS >> 2, "only the two top layers enabled");
+      $display("INFO cycle %0d: timeouts from the highest enabled layer's request", cycle);
+      register_write(ADDR_ANSWER_TIMEOUT, 60);
+      timeout_from_highest_layer(NUM_LAYERS'(8));
+      timeout_from_highest_layer(NUM_LAYERS'(10));
+      answers_across_disable_changes();
+      disabled_answer_at_timeout();
+      every_layer_disabled();
+      silent_workload(1'b1);
+
+      // Six layers: the southmost pair's readouts silent, the southmost pair alone in service, and requests of
+      // events that follow each other at the full rate
+      silent_workload(1'b1, 4, 60, "silent_layer_4_", "INFO");
+      silent_workload(1'b1, 5, 60, "silent_layer_5_", "INFO");
+      layers_workload(ALL_LAYERS >> 1, 60, $sformatf("layer_%0d_alone_", NUM_LAYERS - 1));
+      layers_workload(ALL_LAYERS >> 2, 60, $sformatf("layers_%0d_%0d_alone_", NUM_LAYERS - 2, NUM_LAYERS - 1));
+      requests_back_to_back();
+      disable_layers('0);
       finish_run();
     endtask
 
@@ -3529,6 +3895,83 @@ module salina_rb_tb;
       else if (target == 1) tables_model.cot[index] = now[15:0];
       else tables_model.geometry[target - 2][index] = now;
       tables_changed = 1'b1;
+    endtask
+
+    // A table write whose handshake falls just after an event closes waits while the 16 seeds read the tables. rst_n
+    // then clears it before its SRAM cycle, so it is answered SLVERR and the word keeps its old value. A table read of
+    // another word is completed a little before the write, or a little after it, so that one of the two also waits
+    // for the other when the reset comes.
+    static task automatic reset_while_write_waits(input int target, input int index, input bit read_first);
+      cluster_queue_t own;
+      bench_event ev;
+      logic [63:0] old_value = model_table_word(target, index);
+      logic [63:0] value = {$urandom(), $urandom()};
+      logic [1:0] response = 2'b11;
+      bit done = 1'b0;
+      int address;
+      int mark;
+      int complete_edge = -1;
+      int close_edge;
+      int fall = -1;
+      int read_target = read_first ? 1 : 0;
+      int read_index = index + 10;
+      logic [31:0] read_data;
+      logic [1:0] read_response;
+      bit read_done;
+      if (target < 2) value[63:16] = '0;
+      for (int i = 0; i < 20; i++)
+        own.push_back(make_cluster(random_range(100, 900), random_range(300, 700), random_range(200, 3900), 63));
+      ev = submit_own(own, -1, 30, "write behind seeds");
+
+      // Stage the low half of a geometry word first, since only the high half reaches the SRAM
+      if (target >= 2) begin
+        logic [1:0] low_response;
+        axi_write(geometry_address(target - 2, index, 0), value[31:0], 4'hF, low_response, done);
+        if (low_response != RESP_OKAY) mismatch("write of a geometry low half not answered OKAY");
+        geometry_stage = value[31:0];
+        address = geometry_address(target - 2, index, 1);
+      end else address = (target == 0) ? bend_address(index) : cot_address(index);
+
+      // Complete the write on the edges after the close, then assert rst_n once the request has reached the tables
+      while (ev.last_edge < 0) @(negedge clk);
+      close_edge = ev.last_edge + 3;
+      mark = axi_last_complete_edge;
+      fork
+        axi_write(address, (target >= 2) ? value[63:32] : value[31:0], 4'hF, response, done, 0, read_first ? 2 : 0);
+        axi_read((read_target == 0) ? bend_address(read_index) : cot_address(read_index), read_data, read_response,
+                 read_done, read_first ? 0 : 2);
+        begin
+          while (axi_last_complete_edge == mark) @(negedge clk);
+          complete_edge = axi_last_complete_edge;
+          while (cycle < complete_edge + 4) @(negedge clk);
+          fall = cycle;
+          clk_reset(8);
+        end
+      join
+      if (read_done && read_response == RESP_OKAY && read_data != model_table_word(read_target, read_index))
+        mismatch($sformatf("read of %s[%0d] beside a write hit by rst_n returned %08h, holds %08h",
+                           target_name(read_target), read_index, read_data, model_table_word(read_target, read_index)));
+      if (read_done && read_response != RESP_OKAY && read_response != RESP_SLVERR)
+        mismatch($sformatf("read of %s[%0d] beside a write hit by rst_n answered %s", target_name(read_target),
+                           read_index, response_text(read_response)));
+      begin
+        string answer = "without response";
+        string order = "after";
+        if (read_done) answer = response_text(read_response);
+        if (read_first) order = "before";
+        $display("INFO %s[%0d] read %s, completed %s the write", target_name(read_target), read_index, answer, order);
+      end
+      wait_cycles(8);
+
+      // The request reaches the tables at the third edge after the handshake, the reset two edges after its fall,
+      // and the seed reads hold the tables until 16 edges after the close
+      if (complete_edge + 4 <= close_edge || fall + 2 > close_edge + 16)
+        mismatch($sformatf("bench: write handshake at edge %0d and rst_n at %0d, outside the seed reads after the close at %0d",
+                           complete_edge, fall, close_edge));
+      settle_table_write(target, index, old_value, value, response, done, 1'b0, 1'b1);
+      if (model_table_word(target, index) != old_value)
+        mismatch($sformatf("%s[%0d] written by a write that rst_n cleared before its SRAM cycle", target_name(target),
+                           index));
     endtask
 
     // Apply the resets of one domain or both at their minimum lengths
@@ -3687,6 +4130,50 @@ module salina_rb_tb;
       read_back_tables(all_targets());
       stream_events(4, 1'b0);
       wait_input_done();
+      drain();
+
+      // rst_n while a table write waits for the seed reads of an event
+      $display("INFO cycle %0d: rst_n while table writes wait behind seed reads", cycle);
+      register_write(ADDR_CONTROL, 32'h0);
+      for (int s = 0; s < 2; s++) neighbour_active[s] = 1'b0;
+      reset_while_write_waits(0, 150, 1'b0);
+      reset_while_write_waits(1, 151, 1'b1);
+      reset_while_write_waits(2 + NUM_LAYERS - 1, 152, 1'b0);
+      reset_while_write_waits(2 + NUM_LAYERS - 2, 153, 1'b1);
+      configure(1'b1, 1'b1, SHARE_TIMEOUT_RESET, 8, 6);
+      stream_events(4, 1'b0);
+      wait_input_done();
+      drain();
+
+      // rst_n alone in mid-traffic with layers disabled, which stay disabled for the events after it
+      for (int k = 0; k < 3; k++) begin
+        logic [NUM_LAYERS-1:0] sets[3] = '{NUM_LAYERS'(2), NUM_LAYERS'(8), NUM_LAYERS'(1)};
+        $display("INFO cycle %0d: rst_n in mid-traffic with LAYER_DISABLE %b", cycle, sets[k]);
+        disable_layers(sets[k]);
+        stream_events(10, 1'b0);
+        wait_cycles(random_range(60, 200));
+        clk_reset(8);
+        stream_events(4, 1'b0);
+        wait_input_done();
+        drain();
+      end
+
+      // LAYER_DISABLE read and written in the first cycle after rst_n ends
+      $display("INFO cycle %0d: LAYER_DISABLE accessed right after rst_n", cycle);
+      stream_events(3, 1'b0);
+      fork
+        clk_reset(8);
+        begin
+          while (rst_n) @(negedge clk);
+          while (!rst_n) @(negedge clk);
+          register_check(ADDR_LAYER_DISABLE);
+          disable_layers(NUM_LAYERS'(4));
+        end
+      join
+      stream_events(4, 1'b0);
+      wait_input_done();
+      drain();
+      disable_layers('0);
       finish_run();
     endtask
 
@@ -3762,6 +4249,33 @@ module salina_rb_tb;
       configure(1'b1, 1'b0, SHARE_TIMEOUT_RESET, 1, 0);
       stream_events(4, 1'b0);
       wait_input_done();
+      drain();
+
+      // aresetn alone in mid-traffic with a layer disabled. Events closed before it keep their sets, and the
+      // register returns to 0 for the events closed in and after it.
+      for (int k = 0; k < 2; k++) begin
+        $display("INFO cycle %0d: aresetn in mid-traffic with a layer disabled, pass %0d", cycle, k);
+        disable_layers((k == 0) ? NUM_LAYERS'(4) : NUM_LAYERS'(1));
+        stream_events(12, 1'b1, 700, 3300, 0);
+        wait_cycles(random_range(100, 200));
+        fork
+          aclk_reset(4);
+          begin
+            while (aresetn) @(negedge clk);
+            while (!aresetn) @(negedge clk);
+            if (k == 1) disable_layers(NUM_LAYERS'(8));
+            register_check(ADDR_LAYER_DISABLE);
+          end
+        join
+        configure(1'b1, 1'b0, SHARE_TIMEOUT_RESET, 1, 0);
+        wait_input_done();
+        drain();
+      end
+
+      // Events that close while aresetn is held have every layer enabled
+      $display("INFO cycle %0d: aresetn for 40 aclk cycles with layers disabled", cycle);
+      disable_layers(NUM_LAYERS'(6));
+      lane_constants_streamed(12, 60);
       finish_run();
     endtask
 
@@ -3812,6 +4326,7 @@ module salina_rb_tb;
       aclk_reset_rise = cycle;
       wait_cycles(4);
       for (int a = ADDR_CONTROL; a <= ADDR_ANSWER_TIMEOUT; a += 4) register_check(a);
+      register_check(ADDR_LAYER_DISABLE);
       configure(1'b1, 1'b0, SHARE_TIMEOUT_RESET, 8, 6);
       load_tables(1'b0);
       stream_events(6, 1'b0);
@@ -3823,12 +4338,18 @@ module salina_rb_tb;
         logic [1:0] response;
         bit done;
         $display("INFO cycle %0d: both resets in mid-traffic, pass %0d", cycle, k);
+        disable_layers(NUM_LAYERS'(1) << k);
         stream_events(8, 1'b0);
         wait_cycles(random_range(40, 220));
         fork
           begin
             both_resets();
             discard_pending_events();
+          end
+          begin
+            while (rst_n && aresetn) @(negedge clk);
+            while (!rst_n || !aresetn) @(negedge clk);
+            register_check(ADDR_LAYER_DISABLE);
           end
           begin
             logic [63:0] old_value = model_table_word(1, 30 + k);
@@ -3938,6 +4459,8 @@ module salina_rb_tb;
         void'(build_event(plan));
       end
       wait_input_done();
+      drain();
+      repeated_tag_with_disable();
       finish_run();
     endtask
 
@@ -3983,6 +4506,678 @@ module salina_rb_tb;
       finish_run();
     endtask
 
+    // ----------------------------------------------------------------------------------------------
+    // Layers out of service (release 1.2)
+
+    static task automatic disable_layers(input logic [NUM_LAYERS-1:0] set);
+      register_write(ADDR_LAYER_DISABLE, 32'(set));
+      $display("INFO cycle %0d: LAYER_DISABLE %b", cycle, set);
+    endtask
+
+    static function automatic logic [NUM_LAYERS-1:0] random_disable_set(bit bit_zero);
+      logic [NUM_LAYERS-1:0] set;
+      do begin
+        set = NUM_LAYERS'($urandom());
+        set[0] = bit_zero;
+      end while (set == ALL_LAYERS);
+      return set;
+    endfunction
+
+    // Poll EVENTS_CLOSED until it has counted an event, which bounds that event's close edge for the bench
+    static task automatic wait_counted_close(input bench_event ev);
+      logic [31:0] data;
+      logic [1:0] response;
+      int total = count_low[COUNTER_EVENTS_CLOSED] + 1;
+      int start = cycle;
+      do begin
+        register_read(ADDR_EVENTS_CLOSED, data, response);
+      end while (response == RESP_OKAY && int'(data) < total && cycle < start + 2000);
+      if (response != RESP_OKAY || int'(data) < total)
+        mismatch($sformatf("EVENTS_CLOSED did not reach %0d: %0d, %s", total, data, response_text(response)));
+      ev.closed_by = cycle;
+    endtask
+
+    static task automatic wait_requests_done(input bench_event ev, input int limit = 3000);
+      int waited = 0;
+      while (!ev.requests_done && !ev.lost && waited < limit) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (!ev.requests_done) mismatch($sformatf("event tag %0d: requests not ended after %0d cycles", ev.tag, limit));
+    endtask
+
+    static task automatic wait_retired(input bench_event ev, input int limit = 5000);
+      int waited = 0;
+      while (!ev.retired && !ev.lost && waited < limit) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (!ev.retired) mismatch($sformatf("event tag %0d not retired after %0d cycles", ev.tag, limit));
+    endtask
+
+    // First requests one edge later with layer 0 disabled, 27 edges after the last own word with no side enabled
+    static task automatic first_request_latency(input logic [NUM_LAYERS-1:0] set, input string what);
+      bench_event events[$];
+      event_plan_t plan = default_plan();
+      int expected = set[0] ? 27 : 26;
+      plan.length = 22;
+      plan.gap = 40;
+      $display("INFO cycle %0d: %s", cycle, what);
+      disable_layers(set);
+      for (int k = 0; k < 4; k++) begin
+        plan_all(next_tag(), 0, 3);
+        if (k >= 2) begin
+          plan_mode[next_tag()][NUM_LAYERS-1] = 2;
+          plan_delay[next_tag()][NUM_LAYERS-1] = answer_timeout() + k - 2;
+        end
+        events.push_back(build_event(plan));
+      end
+      wait_input_done();
+      drain();
+      foreach (events[i]) begin
+        if (events[i].latency != expected)
+          mismatch($sformatf("event tag %0d (LAYER_DISABLE %b): first request %0d edges after its last word, expected %0d",
+                             events[i].tag, set, events[i].latency, expected));
+      end
+    endtask
+
+    // Late answers at r + T and r + T + 1, with r the request of the highest enabled layer
+    static task automatic timeout_from_highest_layer(input logic [NUM_LAYERS-1:0] set);
+      event_plan_t plan = default_plan();
+      int enabled[$];
+      plan.length = 22;
+      plan.gap = 30;
+      for (int l = 0; l < NUM_LAYERS; l++) if (!set[l]) enabled.push_back(l);
+      disable_layers(set);
+      for (int k = 0; k < 4; k++) begin
+        int late = enabled[k % enabled.size()];
+        plan_all(next_tag(), 0, 3);
+        plan_mode[next_tag()][late] = 2;
+        plan_delay[next_tag()][late] = answer_timeout() + (k / 2 + k) % 2;
+        void'(build_event(plan));
+      end
+      wait_input_done();
+      drain();
+    endtask
+
+    // Entries that keep their own disable sets while the register changes, and answers on disabled ports
+    static task automatic answers_across_disable_changes();
+      event_plan_t plan = default_plan();
+      bench_event older;
+      bench_event younger;
+      bench_event newest;
+      bench_event forgotten;
+      plan.length = 22;
+      plan.gap = 30;
+      $display("INFO cycle %0d: disable changes while entries wait, answers on disabled ports", cycle);
+      register_write(ADDR_ANSWER_TIMEOUT, 300);
+      disable_layers('0);
+
+      // Older entry waits for layer 2, which is then disabled
+      plan_all(next_tag(), 0, 2);
+      plan_mode[next_tag()][2] = 1;
+      older = build_event(plan);
+      wait_requests_done(older);
+      disable_layers(NUM_LAYERS'(4));
+      plan_all(next_tag(), 0, 2);
+      plan_mode[next_tag()][1] = 1;
+      younger = build_event(plan);
+      wait_requests_done(younger);
+      queue_answer(2, younger.tag, 1'b0, cycle + 2);
+      queue_answer(2, older.tag, 1'b1, cycle + 4);
+      wait_cycles(8);
+
+      // Layer 2 in service again while the younger entry waits for layer 1
+      disable_layers('0);
+      plan_all(next_tag(), 0, 2);
+      newest = build_event(plan);
+      wait_requests_done(newest);
+      queue_answer(2, younger.tag, 1'b0, cycle + 2);
+      queue_answer(1, younger.tag, 1'b0, cycle + 6);
+      wait_input_done();
+      drain();
+      if (older.retire_edge > younger.retire_edge || younger.retire_edge > newest.retire_edge)
+        mismatch("entries of the disable changes did not retire in close order");
+
+      // An entry whose layer is disabled after its close still times out on it
+      register_write(ADDR_ANSWER_TIMEOUT, 60);
+      plan_all(next_tag(), 0, 2);
+      plan_mode[next_tag()][3] = 1;
+      forgotten = build_event(plan);
+      wait_requests_done(forgotten);
+      disable_layers(NUM_LAYERS'(8));
+      plan_all(next_tag(), 0, 2);
+      void'(build_event(plan));
+      wait_input_done();
+      drain();
+      disable_layers('0);
+    endtask
+
+    // An answer on a disabled port at the edge at which an older entry times out. The first round sends none and
+    // sets the retire delay after the timeout edge that the other rounds must keep.
+    static task automatic disabled_answer_at_timeout();
+      event_plan_t plan = default_plan();
+      int timeout = 60;
+      int reference = -1;
+      plan.length = 22;
+      $display("INFO cycle %0d: answers on a disabled port around another entry's timeout edge", cycle);
+      register_write(ADDR_ANSWER_TIMEOUT, timeout);
+      disable_layers(NUM_LAYERS'(4));
+      for (int round = 0; round < 5; round++) begin
+        bench_event expiring;
+        bench_event waiting;
+        int delay;
+        plan.gap = 30;
+        plan_all(next_tag(), 0, 2);
+        plan_mode[next_tag()][1] = 1;
+        expiring = build_event(plan);
+        plan.gap = 0;
+        plan_all(next_tag(), 1, 0);
+        waiting = build_event(plan);
+        wait_requests_done(expiring);
+        if (round > 0)
+          queue_answer(2, (round < 4) ? waiting.tag : expiring.tag, 1'b0,
+                       expiring.last_request() + timeout + ((round < 4) ? round - 2 : 0));
+        wait_requests_done(waiting);
+        wait_retired(expiring);
+        delay = expiring.retire_load_edge - (expiring.last_request() + timeout);
+        if (round == 0) reference = delay;
+        else if (delay != reference)
+          mismatch($sformatf("event tag %0d: retire word %0d edges after its timeout edge, %0d without the answer on port 2",
+                             expiring.tag, delay, reference));
+        for (int l = 0; l < NUM_LAYERS; l++) if (l != 2) queue_answer(l, waiting.tag, l == 3, cycle + 2);
+        wait_input_done();
+        drain();
+      end
+      disable_layers('0);
+    endtask
+
+    // Every layer disabled: no request, no timeout, a retire word two edges after the close
+    static task automatic every_layer_disabled();
+      event_plan_t plan = default_plan();
+      bench_event stream[$];
+      bench_event older;
+      bench_event blocked;
+      bench_event after;
+      $display("INFO cycle %0d: every layer disabled, events back to back", cycle);
+      register_write(ADDR_ANSWER_TIMEOUT, 3);
+      disable_layers(ALL_LAYERS);
+      plan.length = 20;
+      for (int k = 0; k < 12; k++) begin
+        plan.own_clusters = random_range(1, 20);
+        plan.gap = (k == 0) ? 20 : 0;
+        stream.push_back(build_event(plan));
+      end
+
+      // Answers with their tags while the entries wait the two edges to their retire words
+      while (stream[0].first_edge < 0) @(negedge clk);
+      foreach (stream[k])
+        if (k % 3 == 1) queue_answer(k % NUM_LAYERS, stream[k].tag, 1'b0, stream[0].first_edge + 20 * k + 23);
+      wait_input_done();
+      drain();
+      foreach (stream[k]) begin
+        if (stream[k].retire_load_edge != stream[k].last_edge + 5)
+          mismatch($sformatf("event tag %0d with every layer disabled: retire word at edge %0d, last own word at %0d",
+                             stream[k].tag, stream[k].retire_load_edge, stream[k].last_edge));
+      end
+
+      // Behind an entry that waits for an answer, and ahead of an event with requests
+      $display("INFO cycle %0d: every layer disabled behind a waiting entry", cycle);
+      register_write(ADDR_ANSWER_TIMEOUT, 1000);
+      disable_layers('0);
+      plan.own_clusters = 18;
+      plan.length = 22;
+      plan.gap = 30;
+      plan_all(next_tag(), 0, 2);
+      plan_mode[next_tag()][NUM_LAYERS-1] = 1;
+      older = build_event(plan);
+      wait_requests_done(older);
+      disable_layers(ALL_LAYERS);
+      plan.gap = 0;
+      blocked = build_event(plan);
+      wait_input_done();
+      wait_counted_close(blocked);
+      disable_layers('0);
+      plan_all(next_tag(), 0, 2);
+      after = build_event(plan);
+      wait_requests_done(after);
+      wait_cycles(20);
+      if (blocked.retired || after.retired) mismatch("events retired ahead of an older entry");
+      queue_answer(NUM_LAYERS - 1, older.tag, 1'b0, cycle + 1);
+      wait_input_done();
+      drain();
+      if (blocked.retire_load_edge > older.retire_edge + 3)
+        mismatch($sformatf("event tag %0d with every layer disabled: retire word at edge %0d, the older entry left at %0d",
+                           blocked.tag, blocked.retire_load_edge, older.retire_edge));
+    endtask
+
+    // Answers on every port in the cycle of an entry's timeout edge r + T. The first entry's own answers come at its
+    // r + T and are recorded, the second's at its r + T + 1 and are dropped, and the third entry's answers come in
+    // the second entry's timeout cycle and are recorded.
+    static task automatic answers_at_timeout_edge();
+      event_plan_t plan = default_plan();
+      int timeout = 61;
+      bench_event on_time;
+      bench_event late;
+      bench_event third;
+      $display("INFO cycle %0d: answers on all %0d ports in the cycle of a timeout", cycle, NUM_LAYERS);
+      register_write(ADDR_ANSWER_TIMEOUT, timeout);
+      plan.length = 22;
+      plan.gap = 30;
+      plan_all(next_tag(), 2, timeout);
+      on_time = build_event(plan);
+      plan.gap = 0;
+      plan_all(next_tag(), 2, timeout + 1);
+      late = build_event(plan);
+      plan_all(next_tag(), 1, 0);
+      third = build_event(plan);
+      wait_requests_done(late);
+      wait_requests_done(third);
+      if (third.last_request() >= late.last_request() + timeout)
+        mismatch("bench: the third entry's requests end after the second entry's timeout");
+      for (int l = 0; l < NUM_LAYERS; l++)
+        queue_answer(l, third.tag, planned_error(third.tag, l), late.last_request() + timeout);
+      wait_input_done();
+      drain();
+      for (int l = 0; l < NUM_LAYERS; l++) begin
+        if (on_time.request_edges[l] < 0 || !on_time.answered[l])
+          mismatch($sformatf("bench: event tag %0d has no answer on port %0d at its timeout edge", on_time.tag, l));
+        if (late.answered[l])
+          mismatch($sformatf("bench: event tag %0d recorded an answer on port %0d after its timeout", late.tag, l));
+        if (!third.answered[l])
+          mismatch($sformatf("bench: event tag %0d has no answer on port %0d from the other entry's timeout cycle",
+                             third.tag, l));
+      end
+    endtask
+
+    // Events of 22 clusters back to back, with both neighbours in step. Each event's requests go out in ascending
+    // layer order on consecutive edges, 22 edges after the previous event's.
+    static task automatic requests_back_to_back();
+      bench_event stream[$];
+      int count = 16;
+      $display("INFO cycle %0d: %0d events of 22 clusters back to back", cycle, count);
+      configure(1'b1, 1'b0, SHARE_TIMEOUT_RESET, 8, 6);
+      disable_layers('0);
+      for (int k = 0; k < count; k++) begin
+        event_plan_t plan = default_plan();
+        plan.own_clusters = 22;
+        plan.length = 22;
+        plan.neighbour_clusters[SIDE_WEST] = 22;
+        plan.neighbour_clusters[SIDE_EAST] = 22;
+        plan.gap = (k == 0) ? 30 : 0;
+        stream.push_back(build_event(plan));
+      end
+      wait_input_done();
+      drain();
+      foreach (stream[k]) begin
+        for (int l = 1; l < NUM_LAYERS; l++) begin
+          if (stream[k].request_edges[l] != stream[k].request_edges[0] + l)
+            mismatch($sformatf("event tag %0d: layer %0d request at edge %0d, layer 0 at %0d", stream[k].tag, l,
+                               stream[k].request_edges[l], stream[k].request_edges[0]));
+        end
+        if (stream[k].latency < 0 || stream[k].latency > 29)
+          mismatch($sformatf("event tag %0d: first request %0d edges after edge 0, bound 29", stream[k].tag,
+                             stream[k].latency));
+        if (k > 0 && stream[k].request_edges[0] != stream[k-1].request_edges[0] + 22)
+          mismatch($sformatf("event tag %0d: first request at edge %0d, the previous event's at %0d", stream[k].tag,
+                             stream[k].request_edges[0], stream[k-1].request_edges[0]));
+      end
+    endtask
+
+    // Sustained workload with a set of layers disabled and one readout silent, or none. A run that is not judged
+    // only reports its figures.
+    static task automatic disabled_workload(input logic [NUM_LAYERS-1:0] set, input int silent, input int count,
+                                            input string prefix, input string label, input bit judged);
+      silent_layer = silent;
+      figure_prefix = prefix;
+      figure_label = label;
+      figures_reported_only = !judged;
+      measured_first_edge = -1;
+      measured_sum = 0;
+      measured_events = 0;
+      share_latency_max = 0;
+      request_latency_max = 0;
+      request_latency_bound = 30;
+      timing_checks = 1'b1;
+      configure(1'b1, 1'b0, SHARE_TIMEOUT_RESET, 8, 6);
+      register_write(ADDR_ANSWER_TIMEOUT, ANSWER_TIMEOUT_RESET);
+
+      // Release 1.1 has no LAYER_DISABLE, so a run that disables nothing leaves the register alone
+      if (set != '0) disable_layers(set);
+      check_clu_ready = judged;
+      measuring = 1'b1;
+      if (silent >= 0 && set[silent])
+        $display("INFO cycle %0d: %0d events, readout of layer %0d silent and disabled", cycle, count, silent);
+      else if (silent >= 0)
+        $display("INFO cycle %0d: %0d events, readout of layer %0d silent and in service", cycle, count, silent);
+      else $display("INFO cycle %0d: %0d events with LAYER_DISABLE %b", cycle, count, set);
+      for (int k = 0; k < count; k++) begin
+        event_plan_t plan = default_plan();
+        int length;
+        plan.own_clusters = workload_size();
+        plan.neighbour_clusters[SIDE_WEST] = workload_size();
+        plan.neighbour_clusters[SIDE_EAST] = workload_size();
+        length = 22;
+        if (plan.own_clusters > length) length = plan.own_clusters;
+        for (int s = 0; s < 2; s++) if (plan.neighbour_clusters[s] > length) length = plan.neighbour_clusters[s];
+        plan.length = length;
+        plan.measured = (k >= 2 && k < count - 2);
+        if (plan.measured) begin
+          measured_sum += length;
+          measured_events++;
+        end
+        void'(build_event(plan));
+      end
+      wait_input_done();
+      drain();
+      check_clu_ready = 1'b0;
+      $display("%s %sshare_latency_cycles %0d", figure_label, figure_prefix, share_latency_max);
+      $display("%s %srequest_latency_cycles %0d", figure_label, figure_prefix, request_latency_max);
+      if (share_latency_max > 4 && judged) mismatch($sformatf("share latency %0d edges, bound 4", share_latency_max));
+      if (measuring) mismatch("throughput window never closed");
+      silent_layer = -1;
+      figure_prefix = "";
+      figure_label = "FIGURE";
+      figures_reported_only = 1'b0;
+      request_latency_bound = 29;
+    endtask
+
+    // Sustained workload with one readout silent: disabled, or left in service to measure release 1.1
+    static task automatic silent_workload(input bit disable_silent, input int layer = 0, input int count = 160,
+                                          input string prefix = "silent_", input string label = "FIGURE");
+      disabled_workload(disable_silent ? NUM_LAYERS'(1) << layer : '0, layer, count, prefix, label, disable_silent);
+    endtask
+
+    // Sustained workload with only some layers in service, every readout answering
+    static task automatic layers_workload(input logic [NUM_LAYERS-1:0] set, input int count, input string prefix);
+      disabled_workload(set, -1, count, prefix, "INFO", 1'b1);
+    endtask
+
+    // Release 1.1 with layer 0's readout silent, for the figure before the disable
+    static task automatic test_silent_before();
+      load_tables(1'b0);
+      silent_workload(1'b0);
+      finish_run();
+    endtask
+
+    // Offset of a close from the handshake of the write whose window it fell in, and the value that it took:
+    // 1 the new one, 0 the old one, -1 where it fell in no window or the two values give the same result
+    static function automatic int lane_copy_outcome(bench_event ev, int layer, output int offset);
+      logic [31:0] early;
+      logic [31:0] late;
+      mask_t masks[2];
+      candidate_queue_t seeds;
+      cluster_queue_t none;
+      int address = ADDR_LAYER + 4 * layer;
+      offset = 0;
+      if (!ev.fresh_close || ev.request_edges[layer] < 0 || !value_at(address, ev.close_edge, early, late)) return -1;
+      foreach (changes[i])
+        if (changes[i].address == address && changes[i].start <= ev.close_edge && changes[i].finish >= ev.close_edge)
+          offset = ev.close_edge - changes[i].start;
+      seeds = top_seeds(event_candidates(ev.own, ev.variants[0].cuts, none, none));
+      for (int v = 0; v < 2; v++) begin
+        masks[v] = '0;
+        foreach (seeds[i])
+          masks[v] |= seed_mask(seeds[i], layer, layer_constants((v == 0) ? early : late), ev.variants[0].tables);
+      end
+      if (masks[0] == masks[1]) return -1;
+      return ev.request_masks[layer] == masks[1];
+    endfunction
+
+    static function automatic void note_offset(int outcome, int offset, inout int old_latest, inout int new_earliest,
+                                               inout int count[2]);
+      if (outcome < 0) return;
+      count[outcome]++;
+      if (outcome == 0 && offset > old_latest) old_latest = offset;
+      if (outcome == 1 && offset < new_earliest) new_earliest = offset;
+    endfunction
+
+    // LAYER_DISABLE and the top layer's LAYER_l rewritten in turn while events close every 20 cycles, each write timed
+    // so that its handshake falls 0 to 6 edges before a close. A close in a write's window may take either value, but
+    // the two registers follow one rule, so one offset must separate the closes that took the old value from the
+    // others.
+    static task automatic disable_at_close_edges();
+      bench_event stream[$];
+      int latest[2] = '{-1000, -1000};
+      int earliest[2] = '{1000, 1000};
+      int disable_count[2] = '{0, 0};
+      int lane_count[2] = '{0, 0};
+      int handshake_delay = 3;
+      int close_edges[$];
+      int position;
+      logic [31:0] lane_values[2];
+      $display("INFO cycle %0d: LAYER_DISABLE and LAYER_%0d rewritten next to close edges", cycle, NUM_LAYERS - 1);
+      register_write(ADDR_ANSWER_TIMEOUT, ANSWER_TIMEOUT_RESET);
+      disable_layers('0);
+      lane_values[0] = {8'h0, 8'd2, 8'd40, 8'd3};
+      lane_values[1] = {8'h0, 8'd40, 8'd64, 8'd48};
+      register_write(ADDR_LAYER + 4 * (NUM_LAYERS - 1), lane_values[0]);
+
+      // Events of 20 and 21 words, so that closes fall on both parities of the aclk edges
+      for (int k = 0; k < 72; k++) begin
+        event_plan_t plan = default_plan();
+        plan.own_clusters = random_range(4, 16);
+        plan.length = 20 + k % 2;
+        stream.push_back(build_event(plan));
+      end
+      while (stream[0].first_edge < 0) @(negedge clk);
+
+      // Each close is three edges after the event's last word while the stream runs without a gap
+      position = stream[0].first_edge;
+      foreach (stream[k]) begin
+        position += 20 + k % 2;
+        close_edges.push_back(position + 2);
+      end
+      for (int k = 2; k < 70; k++) begin
+        int start = close_edges[k] - (k / 2) % 7 - handshake_delay;
+        if (start <= cycle) continue;
+        wait_cycles(start - cycle);
+        if (k % 2 == 0) begin
+          logic [NUM_LAYERS-1:0] set = random_disable_set((k / 2) % 2);
+          set[NUM_LAYERS-1] = 1'b0;
+          disable_layers(set);
+        end else begin
+          register_write(ADDR_LAYER + 4 * (NUM_LAYERS - 1), lane_values[(k / 2) % 2]);
+        end
+        handshake_delay = axi_last_complete_edge - start;
+      end
+      wait_input_done();
+      drain();
+      disable_layers('0);
+
+      // Outcomes by offset from the write's handshake, for each register
+      foreach (stream[i]) begin
+        int offset;
+        int outcome;
+        if (stream[i].disable_in_window && stream[i].disable_change >= 0)
+          note_offset(stream[i].disable_took_new, stream[i].close_edge - changes[stream[i].disable_change].start,
+                      latest[0], earliest[0], disable_count);
+        outcome = lane_copy_outcome(stream[i], NUM_LAYERS - 1, offset);
+        note_offset(outcome, offset, latest[1], earliest[1], lane_count);
+      end
+      $display("INFO copy edge of LAYER_DISABLE: %0d closes in a write's window took the old value (offsets up to %0d), %0d the new one (from %0d)",
+               disable_count[0], latest[0], disable_count[1], earliest[0]);
+      $display("INFO copy edge of LAYER_%0d: %0d closes in a write's window took the old value (offsets up to %0d), %0d the new one (from %0d)",
+               NUM_LAYERS - 1, lane_count[0], latest[1], lane_count[1], earliest[1]);
+      if (disable_count[0] == 0 || disable_count[1] == 0 || lane_count[0] == 0 || lane_count[1] == 0)
+        mismatch("bench: the closes in the writes' windows did not take both values of each register");
+      else if (latest[0] >= earliest[0] || latest[1] >= earliest[1] || latest[0] >= earliest[1] || latest[1] >= earliest[0])
+        mismatch($sformatf("copies at close: LAYER_DISABLE old up to offset %0d and new from %0d, LAYER_%0d old up to %0d and new from %0d",
+                           latest[0], earliest[0], NUM_LAYERS - 1, latest[1], earliest[1]));
+    endtask
+
+    // Random disable sets between batches of events under backpressure
+    static task automatic disable_under_backpressure();
+      $display("INFO cycle %0d: disable sets under backpressure", cycle);
+      req_ready_percent = 60;
+      ret_ready_percent = 50;
+      share_ready_percent[SIDE_WEST] = 75;
+      share_ready_percent[SIDE_EAST] = 70;
+      for (int batch = 0; batch < 6; batch++) begin
+        logic [NUM_LAYERS-1:0] set;
+        if (batch == 0) set = NUM_LAYERS'(1);
+        else if (batch == 3) set = ALL_LAYERS;
+        else set = random_disable_set(batch % 2);
+        disable_layers(set);
+        for (int k = 0; k < 8; k++) begin
+          event_plan_t plan = default_plan();
+          bench_event ev;
+          plan.own_clusters = workload_size();
+          plan.neighbour_clusters[SIDE_WEST] = workload_size();
+          plan.neighbour_clusters[SIDE_EAST] = workload_size();
+          plan.length = random_range(plan.own_clusters, plan.own_clusters + 6);
+          plan.gap = ($urandom_range(3) == 0) ? random_range(1, 30) : 0;
+          plan.edge_percent = 40;
+          ev = build_event(plan);
+          make_bursts(ev, 20, 4);
+        end
+        wait_input_done();
+        drain();
+      end
+      disable_layers('0);
+      req_ready_percent = 100;
+      ret_ready_percent = 100;
+      share_ready_percent[SIDE_WEST] = 100;
+      share_ready_percent[SIDE_EAST] = 100;
+    endtask
+
+    // Two events of 20 words, each with its own disable set, the second's requests held behind the first's. req_ready
+    // rises so that the first event's last request is taken at an offset from the edge at which the second's is ready.
+    static task automatic held_pair(input logic [NUM_LAYERS-1:0] first_set, input logic [NUM_LAYERS-1:0] second_set,
+                                    input int offset);
+      event_plan_t plan = default_plan();
+      bench_event first;
+      bench_event second;
+      int first_layers[$];
+      int second_first;
+      int top;
+      bit direct;
+      int ready_edge;
+      int release_edge;
+      int back_to_back;
+      int expected;
+      int slack;
+      int taken;
+      string allowed;
+      for (int l = 0; l < NUM_LAYERS; l++) if (!first_set[l]) first_layers.push_back(l);
+      top = first_layers[first_layers.size() - 1];
+      direct = loaded_direct(first_set, top);
+      second_first = next_enabled(second_set, -1);
+      register_write(ADDR_LAYER_DISABLE, 32'(first_set));
+
+      // Queue the events with roads in separate halves of the sector
+      plan.own_clusters = 12;
+      plan.length = 20;
+      plan.edge_percent = 0;
+      plan.phi_high = 1700;
+      first = build_event(plan);
+      plan.phi_low = 2400;
+      plan.phi_high = 4095;
+      second = build_event(plan);
+
+      // Hold req_ready low from before the first event's first request, and change the set after its close
+      while (first.last_edge < 0) @(negedge clk);
+      req_held_from = first.last_edge + 20;
+      req_held_until = first.last_edge + 1000;
+      if (second_set != first_set) begin
+        wait_cycles(4);
+        register_write(ADDR_LAYER_DISABLE, 32'(second_set));
+        if (axi_last_response_edge >= first.last_edge + 23)
+          mismatch($sformatf("bench: LAYER_DISABLE write answered at edge %0d, after the close at %0d",
+                             axi_last_response_edge, first.last_edge + 23));
+      end
+
+      // Release req_ready once the second event's last word fixes its close
+      while (second.last_edge < 0) @(negedge clk);
+      ready_edge = second.last_edge + 26 + int'(second_set[0]);
+      release_edge = ready_edge - first_layers.size() + offset;
+      req_held_until = release_edge;
+      wait_requests_done(second);
+      $display("INFO cycle %0d: tags %0d and %0d, LAYER_DISABLE %b then %b, req_ready low from %0d to %0d, first requests at %0d and %0d",
+               cycle, first.tag, second.tag, first_set, second_set, req_held_from, release_edge - 1,
+               first.request_edges[first_layers[0]], second.request_edges[second_first]);
+
+      // Check the first requests against the release edge
+      back_to_back = release_edge + first_layers.size();
+      expected = (ready_edge > back_to_back) ? ready_edge : back_to_back;
+      slack = (ready_edge <= back_to_back && (second_set[0] || direct)) ? 1 : 0;
+      taken = second.request_edges[second_first];
+      if (first.disabled != first_set || second.disabled != second_set)
+        mismatch($sformatf("events tag %0d and %0d: requests for LAYER_DISABLE %b and %b, written %b and %b", first.tag,
+                           second.tag, first.disabled, second.disabled, first_set, second_set));
+      if (second.last_edge != first.last_edge + 20)
+        mismatch($sformatf("event tag %0d: last word at edge %0d, 20 after the previous one's at %0d expected",
+                           second.tag, second.last_edge, first.last_edge));
+      if (first.request_edges[first_layers[0]] != release_edge)
+        mismatch($sformatf("event tag %0d: first request at edge %0d, req_ready rose at %0d", first.tag,
+                           first.request_edges[first_layers[0]], release_edge));
+      if (slack > 0) allowed = $sformatf("%0d or %0d", expected, expected + 1);
+      else allowed = $sformatf("%0d", expected);
+      if (taken < expected || taken > expected + slack)
+        mismatch($sformatf("event tag %0d (LAYER_DISABLE %b after %b): first request at edge %0d, expected %s (previous event's last at %0d, own close plus %0d at %0d)",
+                           second.tag, second_set, first_set, taken, allowed, back_to_back - 1,
+                           23 + int'(second_set[0]), ready_edge));
+
+      // Check that a mask of the wrong event could not pass
+      if (first.candidates.size() == 0 || second.candidates.size() == 0)
+        mismatch($sformatf("bench: no outcome of events tag %0d and %0d to compare", first.tag, second.tag));
+      else begin
+        for (int l = 0; l < NUM_LAYERS; l++) begin
+          if (first.candidates[0].option_masks[l][0] == second.candidates[0].option_masks[second_first][0])
+            mismatch($sformatf("bench: events tag %0d and %0d have one mask for layers %0d and %0d", first.tag,
+                               second.tag, l, second_first));
+        end
+      end
+      drain();
+    endtask
+
+    // Requests of an event held behind those of the event closed 20 cycles before it. Back to back, its first
+    // request may come one edge late only where its layer 0 is disabled or the previous event's last request was
+    // loaded straight from its lane.
+    static task automatic requests_behind_held_event();
+      int offsets[4] = '{-1, 0, 1, 4};
+      int bready_before = bready_percent;
+      $display("INFO cycle %0d: requests held behind those of the previous event, every disable set", cycle);
+      configure(1'b0, 1'b1, SHARE_TIMEOUT_RESET, 8, 6);
+
+      // Take every write response at once, so that each disable set is written between the two closes
+      bready_percent = 100;
+      for (int value = 0; value < (1 << NUM_LAYERS) - 1; value++) begin
+        foreach (offsets[k]) held_pair(NUM_LAYERS'(value), NUM_LAYERS'(value), offsets[k]);
+        held_pair(NUM_LAYERS'(value), random_disable_set(1'b0), 1);
+        held_pair(NUM_LAYERS'(value), random_disable_set(1'b1), 1);
+      end
+      req_held_from = -1;
+      req_held_until = -1;
+      bready_percent = bready_before;
+      disable_layers('0);
+    endtask
+
+    // Two entries of one tag after a tag error: the answer goes to the entry whose request was taken
+    static task automatic repeated_tag_with_disable();
+      cluster_queue_t own;
+      bench_event first;
+      bench_event second;
+      int repeated = next_tag();
+      $display("INFO cycle %0d: two entries of tag %0d, layer 1 disabled in the older", cycle, repeated);
+      disable_layers(NUM_LAYERS'(2));
+      plan_all(repeated, 1, 0);
+      for (int i = 0; i < 12; i++) own.push_back(random_cluster(0));
+      first = submit_own(padded(own, 22), repeated, 20, "repeated tag");
+      wait_requests_done(first);
+      disable_layers('0);
+      second = submit_own(padded(own, 22), repeated, 10, "repeated tag");
+      wait_requests_done(second);
+      queue_answer(1, repeated, 1'b1, cycle + 1);
+      for (int l = 0; l < NUM_LAYERS; l++) begin
+        if (l == 1) continue;
+        queue_answer(l, repeated, l == 2, cycle + 3);
+        queue_answer(l, repeated, l == 2, cycle + 5);
+      end
+      wait_input_done();
+      drain();
+    endtask
+
     static task automatic main();
       engine_running = 1'b0;
       outputs_unknown = 1'b0;
@@ -3992,6 +5187,7 @@ module salina_rb_tb;
     requests_checked = 0;
     requests_with_bits = 0;
       last_request_edge = -1;
+      last_request_direct = 1'b0;
       request_continues = 1'b0;
       axi_write_busy = 1'b0;
       axi_read_busy = 1'b0;
@@ -4032,6 +5228,7 @@ module salina_rb_tb;
         "reset_both": test_reset_both();
         "empty": test_empty();
         "own_backlog": test_own_backlog();
+        "silent_before": test_silent_before();
         default: begin
           mismatch($sformatf("unknown test %s", test_name));
           $display("BENCH FAIL");

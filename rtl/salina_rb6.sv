@@ -1,7 +1,7 @@
 // Salina-RB road builder
 
-module salina_rb #(
-  parameter int NUM_LAYERS = 4
+module salina_rb6 #(
+  parameter int NUM_LAYERS = 6
 ) (
   // Clocks and resets
   input  logic                       clk,
@@ -95,6 +95,7 @@ module salina_rb #(
   logic [10:0]               cfg_east_window;
   logic [5:0]                cfg_share_timeout;
   logic [15:0]               cfg_answer_timeout;
+  logic [NUM_LAYERS-1:0]     cfg_layer_disable;
   logic [8*NUM_LAYERS-1:0]   cfg_layer_phi_scale;
   logic [8*NUM_LAYERS-1:0]   cfg_layer_z_scale;
   logic [8*NUM_LAYERS-1:0]   cfg_layer_z_half;
@@ -155,6 +156,7 @@ module salina_rb #(
   logic                      union_read_bank;
   logic                      scoreboard_free;
   logic                      request_taken;
+  logic                      request_final;
 
   // Table access
   logic                      table_access_request;
@@ -471,23 +473,25 @@ module salina_rb #(
   rb_collector #(
     .NUM_LAYERS (NUM_LAYERS)
   ) u_collector (
-    .clk              (clk),
-    .rst_clk_n        (rst_clk_n),
-    .scan_en          (scan_en),
-    .event_close      (event_close),
-    .event_tag        (event_tag),
-    .scoreboard_free  (scoreboard_free),
-    .close_allowed    (close_allowed),
-    .union_mask       (union_mask),
-    .union_final      (union_final[0]),
-    .union_final_mask (union_final_mask[0]),
-    .union_read_bank  (union_read_bank),
-    .req_valid        (req_valid),
-    .req_ready        (req_ready),
-    .req_tag          (req_tag),
-    .req_layer        (req_layer),
-    .req_mask         (req_mask),
-    .request_taken    (request_taken)
+    .clk               (clk),
+    .rst_clk_n         (rst_clk_n),
+    .scan_en           (scan_en),
+    .event_close       (event_close),
+    .event_tag         (event_tag),
+    .cfg_layer_disable (cfg_layer_disable),
+    .scoreboard_free   (scoreboard_free),
+    .close_allowed     (close_allowed),
+    .union_mask        (union_mask),
+    .union_final       (union_final[0]),
+    .union_final_mask  (union_final_mask[0]),
+    .union_read_bank   (union_read_bank),
+    .req_valid         (req_valid),
+    .req_ready         (req_ready),
+    .req_tag           (req_tag),
+    .req_layer         (req_layer),
+    .req_mask          (req_mask),
+    .request_taken     (request_taken),
+    .request_final     (request_final)
   );
 
   // Scoreboard
@@ -498,11 +502,13 @@ module salina_rb #(
     .rst_clk_n             (rst_clk_n),
     .scan_en               (scan_en),
     .cfg_answer_timeout    (cfg_answer_timeout),
+    .cfg_layer_disable     (cfg_layer_disable),
     .event_close           (event_close),
     .event_tag             (event_tag),
     .scoreboard_free       (scoreboard_free),
     .request_taken         (request_taken),
     .request_layer         (req_layer),
+    .request_final         (request_final),
     .ans_valid             (ans_valid),
     .ans_ready             (ans_ready),
     .ans_tag               (ans_tag),
@@ -547,6 +553,7 @@ module salina_rb #(
     .cfg_east_window      (cfg_east_window),
     .cfg_share_timeout    (cfg_share_timeout),
     .cfg_answer_timeout   (cfg_answer_timeout),
+    .cfg_layer_disable    (cfg_layer_disable),
     .cfg_layer_phi_scale  (cfg_layer_phi_scale),
     .cfg_layer_z_scale    (cfg_layer_z_scale),
     .cfg_layer_z_half     (cfg_layer_z_half),
