@@ -1,10 +1,18 @@
 # Salina-RB build and checks
 
 SHELL := /bin/bash
-CONFIG := signoff/salina_rb.toml
+CONFIG := signoff/salina_rb6.toml
 JOBS ?= 8
 
-.PHONY: all test ci bench mutants early fourstate fourstate-bad fourstate-netlists scan-flush scan-flush-bad row \
+# Results of the flow, the views and the checks. BUILD=DIR moves them all to DIR.
+BUILD ?= build
+FLOW_BUILD ?= $(BUILD)/flow
+VIEWS_BUILD ?= $(BUILD)/views
+PAIR_BUILD ?= $(BUILD)/pair
+TESTS_BUILD ?= $(BUILD)/tests
+export TESTS_BUILD
+
+.PHONY: all test ci bench early fourstate fourstate-bad fourstate-netlists scan-flush scan-flush-bad row \
     floorplan-check floorplan-check-bad bad-inputs signoff clean
 
 OWN_CHECKS := floorplan-check clock-tree utilization idle-power scan-flush fourstate-netlists pair-check view-budgets \
@@ -18,11 +26,10 @@ include scripts/checks.mk
 include tests/formal/formal.mk
 include tests/row_timing/row.mk
 include tests/seam/seam.mk
-include eco/eco.mk
 
-# Run the checks of a landing at both levels. The bench and the simulations need no placed database, so a second
-# make job (make -j2) runs them beside the flow.
-test ci: early floorplan-check bench fourstate fourstate-bad row eco-bench eco-early
+# Run the checks of a landing. The bench and the simulations need no placed database, so a second make job
+# (make -j2) runs them beside the flow.
+test ci: early floorplan-check bench fourstate fourstate-bad row
 
 # Chain the checks beside the flow in a test run. Make commits to the next ready job that it finds and waits for a
 # free slot, so a second ready check would take the slot of the next flow stage.
@@ -30,13 +37,12 @@ ifneq ($(filter test ci,$(MAKECMDGOALS)),)
 fourstate: | bench
 fourstate-bad: | fourstate
 row: | fourstate-bad
-eco-bench: | row
-eco-early: | floorplan-check
+floorplan-check: | early
 endif
 
 # Check the lock, the design description, the testbench, its coverage and the mutants it catches
 bench:
-	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/bench
+	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
 
 # Placed database that CI judges. The scan chains are stitched in the next stage, so their pins are still undriven
 # here, which an early run allows.
@@ -44,7 +50,7 @@ PLACED_DB ?= $(FLOW_BUILD)/place.odb
 
 # Judge the constraints on the placed database
 early: $(PLACED_DB)
-	signoff run $(CONFIG) -j $(JOBS) --early $(PLACED_DB)
+	signoff run $(CONFIG) -j $(JOBS) --early $(PLACED_DB) --out $(BUILD)/signoff/early
 
 # Check that no control output is unknown after reset, on the RTL or on NETLIST
 fourstate:
@@ -52,20 +58,26 @@ fourstate:
 
 # Show that the four-state run fails on an unreset design and on stimulus that lands on a clock edge, each for
 # its own reason and not for a failed compile or a time-out
+FOURSTATE_BAD := $(BUILD)/fourstate_bad
 fourstate-bad: $(FLOW_BUILD)/synth.v
-	@mkdir -p build/fourstate_bad
-	tests/cases/fourstate_unreset.py $(FLOW_BUILD)/synth.v build/fourstate_bad/unreset.v
-	@if tests/fourstate/run.sh build/fourstate_bad/unreset.v > build/fourstate_bad/unreset.log 2>&1; then \
+	@mkdir -p $(FOURSTATE_BAD)
+	tests/cases/fourstate_unreset.py $(FLOW_BUILD)/synth.v $(FOURSTATE_BAD)/unreset.v
+	@echo "four-state run on $(FOURSTATE_BAD)/unreset.v, log in $(FOURSTATE_BAD)/unreset.log"
+	@if BUILD_DIR=$(FOURSTATE_BAD)/unreset tests/fourstate/run.sh $(FOURSTATE_BAD)/unreset.v \
+	    > $(FOURSTATE_BAD)/unreset.log 2>&1; then \
 	    echo "FAIL: the four-state run passed an unreset netlist"; exit 1; fi
-	@grep -m 1 '^MISMATCH .*: req_valid = [01]*x' build/fourstate_bad/unreset.log || \
+	@grep -m 1 '^MISMATCH .*: req_valid = [01]*x' $(FOURSTATE_BAD)/unreset.log || \
 	    { echo "FAIL: the four-state run failed the unreset netlist without an unknown req_valid"; exit 1; }
-	@grep -h '^FAIL' build/fourstate_bad/unreset.log | tail -n 1
-	tests/cases/fourstate_edge_stimulus.py tests/fourstate/salina_rb_x_tb.sv build/fourstate_bad/edge_tb.sv
-	@if TESTBENCH=build/fourstate_bad/edge_tb.sv tests/fourstate/run.sh > build/fourstate_bad/edge.log 2>&1; then \
+	@grep -h '^FAIL' $(FOURSTATE_BAD)/unreset.log | tail -n 1
+	tests/cases/fourstate_edge_stimulus.py tests/fourstate/salina_rb6_x_tb.sv $(FOURSTATE_BAD)/edge_tb.sv
+	@echo "four-state run with $(FOURSTATE_BAD)/edge_tb.sv, log in $(FOURSTATE_BAD)/edge.log"
+	@if TESTBENCH=$(FOURSTATE_BAD)/edge_tb.sv BUILD_DIR=$(FOURSTATE_BAD)/edge tests/fourstate/run.sh \
+	    > $(FOURSTATE_BAD)/edge.log 2>&1; then \
 	    echo "FAIL: the four-state run passed stimulus at a clock edge"; exit 1; fi
-	@grep -m 1 '^MISMATCH .*an input changed at a rising clock edge' build/fourstate_bad/edge.log || \
+	@grep -m 1 '^MISMATCH .*an input changed at a rising clock edge' $(FOURSTATE_BAD)/edge.log || \
 	    { echo "FAIL: the four-state run failed the edge stimulus without finding the input change"; exit 1; }
-	@grep -h '^FAIL' build/fourstate_bad/edge.log | tail -n 1
+	@grep -h '^FAIL' $(FOURSTATE_BAD)/edge.log | tail -n 1
+	@rm -f $(FOURSTATE_BAD)/unreset.v
 	@echo "the four-state run rejected both bad inputs"
 
 # Check the synthesis and final netlists after reset
@@ -80,7 +92,7 @@ scan-flush: $(FLOW_BUILD)/final.odb
 # Show the scan flush failing on chain 3 of the final netlist with two neighbours' scan inputs swapped, with one
 # scan input tied low, and with one scan enable tied low. The swap leaves a chain one flop short that still shifts
 # the pattern, so only the trace finds it, against the flow's chain report.
-SCAN_BAD := build/scan_bad
+SCAN_BAD := $(BUILD)/scan_bad
 scan-flush-bad:
 	@mkdir -p $(SCAN_BAD)
 	@for mode in swap tie enable; do \
@@ -110,7 +122,7 @@ floorplan-check: $(PLACED_DB)
 
 # Show the floorplan check failing on the placed database with one geometry SRAM turned by 90 degrees. The check
 # reads the floorplan figures and the scan configuration beside the database, so they are copied with it.
-FLOORPLAN_BAD := build/floorplan_bad
+FLOORPLAN_BAD := $(BUILD)/floorplan_bad
 floorplan-check-bad:
 	@mkdir -p $(FLOORPLAN_BAD)
 	cp $(FLOW_BUILD)/floorplan.json $(FLOW_BUILD)/scan_config.txt $(FLOORPLAN_BAD)/
@@ -126,20 +138,19 @@ floorplan-check-bad:
 
 # Files that each bad input reads from the flow and the views
 BAD_INPUTS := fourstate-bad formal-bad checks-bad-inputs floorplan-check-bad liberty-check-bad scan-flush-bad \
-    pair-check-bad view-budgets-bad row-timing-bad seam-check-bad eco-views-unchanged-bad
+    pair-check-bad view-budgets-bad row-timing-bad seam-check-bad
 BAD_NEEDS_fourstate-bad = $(FLOW_BUILD)/synth.v
 BAD_NEEDS_checks-bad-inputs = $(FLOW_BUILD)/stitch.odb
 BAD_NEEDS_floorplan-check-bad = $(PLACED_DB) $(FLOW_BUILD)/floorplan.json $(FLOW_BUILD)/scan_config.txt
 BAD_NEEDS_scan-flush-bad = $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_chains.txt
-BAD_NEEDS_pair-check-bad = $(VIEWS_BUILD)/salina_rb.v $(foreach corner,slow fast,$(VIEWS_BUILD)/salina_rb_$(corner).lib \
-    $(VIEWS_BUILD)/salina_rb_$(corner).func.sdc $(VIEWS_BUILD)/salina_rb_$(corner).spef \
-    $(foreach part,model.lib plain.tsv outputs.tsv conditions,$(VIEWS_WORK)/salina_rb_$(corner).$(part)))
-BAD_NEEDS_view-budgets-bad = $(FINAL_ODB) $(VIEWS_WORK)/parasitics.txt $(VIEWS_BUILD)/salina_rb_slow.func.sdc \
-    $(VIEWS_BUILD)/salina_rb_slow.spef
-BAD_NEEDS_row-timing-bad = $(VIEWS_BUILD)/salina_rb.v $(VIEWS_BUILD)/salina_rb.lef $(VIEWS_BUILD)/salina_rb_slow.lib \
-    $(VIEWS_BUILD)/salina_rb_slow_early.lib $(VIEWS_BUILD)/salina_rb_slow.func.sdc
+BAD_NEEDS_pair-check-bad = $(VIEWS_BUILD)/$(TOP).v $(foreach corner,slow fast,$(VIEWS_BUILD)/$(TOP)_$(corner).lib \
+    $(VIEWS_BUILD)/$(TOP)_$(corner).func.sdc $(VIEWS_BUILD)/$(TOP)_$(corner).spef \
+    $(foreach part,model.lib plain.tsv outputs.tsv conditions,$(VIEWS_WORK)/$(TOP)_$(corner).$(part)))
+BAD_NEEDS_view-budgets-bad = $(FINAL_ODB) $(VIEWS_WORK)/parasitics.txt $(VIEWS_BUILD)/$(TOP)_slow.func.sdc \
+    $(VIEWS_BUILD)/$(TOP)_slow.spef
+BAD_NEEDS_row-timing-bad = $(VIEWS_BUILD)/$(TOP).v $(VIEWS_BUILD)/$(TOP).lef $(VIEWS_BUILD)/$(TOP)_slow.lib \
+    $(VIEWS_BUILD)/$(TOP)_slow_early.lib $(VIEWS_BUILD)/$(TOP)_slow.func.sdc
 BAD_NEEDS_seam-check-bad = $(SEAM_GDS) $(SEAM_PIN_ORDER) $(SEAM_LEF)
-BAD_NEEDS_eco-views-unchanged-bad = $(RELEASE_VIEWS)/salina_rb.lef $(RELEASE_VIEWS)/share_pin_order.csv
 
 # The flow's results and the views are read as they lie, never rebuilt, so that a routed build of another commit
 # can be named in FLOW_BUILD and VIEWS_BUILD.
@@ -168,45 +179,35 @@ bad-inputs:
 	if [ -n "$$failed" ]; then echo "[bad-inputs] failed:$$failed"; exit 1; fi; \
 	echo "[bad-inputs] every own check rejected its bad inputs"
 
-# Build every result of both levels from the RTL to the hand-off views: release 1.1's database and the release
-# 1.2 ECO on it. Once release 1.1's final database is written, its GDS and views and then its whole sign-off with
-# --record run while the ECO's stages build, since the ECO starts from that database alone; the ECO's sign-off
-# starts once the ECO's views are written. The project's own checks on each level's database and views run while
-# sign-off runs. The floorplan check judges the stitched database here, which CI stops short of. Every check runs
-# even when another one fails, and the target fails if any did.
+# Build every result from the RTL to the hand-off views and sign it off. Once the GDS is written, the whole
+# sign-off run with --record starts in the background, while the views are written and the project's own checks run
+# on the database and the views. The floorplan check judges the stitched database here, which CI stops short of.
+# Every check runs even when another one fails, and the target fails if any did. The sign-off run has a recipe line
+# of its own without a sub-make, so that make -n only prints it.
 SIGNOFF_JOBS ?= 6
 
-signoff: final
-	@mkdir -p build
+signoff: gds
+	@mkdir -p $(BUILD)
+	@rm -f $(BUILD)/signoff_run.status $(BUILD)/own_checks.failed
+	@echo "[signoff] whole run of $(CONFIG) with --record, log in $(BUILD)/signoff_run.log"
+	@( signoff run $(CONFIG) -j $(SIGNOFF_JOBS) -D flow_build=$(FLOW_BUILD) --out $(BUILD)/signoff/$(TOP) --record \
+	    > $(BUILD)/signoff_run.log 2>&1; echo $$? > $(BUILD)/signoff_run.status ) &
 	@failed=""; \
-	rm -f build/release_views.status; \
-	( if $(MAKE) --no-print-directory gds views > build/release_views.log 2>&1; then \
-	      echo 0 > build/release_views.status; \
-	  else \
-	      echo 1 > build/release_views.status; tail -n 30 build/release_views.log; exit 1; \
-	  fi; \
-	  signoff run $(CONFIG) -j $(SIGNOFF_JOBS) -D flow_build=$(FLOW_BUILD) --record > build/signoff_run.log 2>&1 ) & \
-	release_pid=$$!; \
-	eco_pid=""; \
-	if $(MAKE) --no-print-directory eco-gds eco-views; then \
-	    signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --record > build/signoff_eco_run.log 2>&1 & \
-	    eco_pid=$$!; \
-	else \
-	    failed="$$failed eco-flow"; \
+	echo "[signoff] hand-off views in $(VIEWS_BUILD), log in $(BUILD)/views.log"; \
+	if ! $(MAKE) --no-print-directory views > $(BUILD)/views.log 2>&1; then \
+	    tail -n 30 $(BUILD)/views.log; failed="views"; \
 	fi; \
-	while [ ! -f build/release_views.status ]; do sleep 20; done; \
 	for check in $(OWN_CHECKS); do \
+	    echo "[signoff] own check $$check"; \
 	    $(MAKE) --no-print-directory PLACED_DB=$(FLOW_BUILD)/stitch.odb $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$eco_pid" ]; then \
-	    $(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
-	fi; \
-	wait $$release_pid || failed="$$failed signoff"; \
-	if [ -n "$$eco_pid" ]; then wait $$eco_pid || failed="$$failed signoff-eco"; fi; \
-	tail -n 40 build/signoff_run.log; \
-	[ ! -f build/signoff_eco_run.log ] || tail -n 40 build/signoff_eco_run.log; \
+	echo "$$failed" > $(BUILD)/own_checks.failed
+	@while [ ! -f $(BUILD)/signoff_run.status ]; do sleep 20; done; \
+	tail -n 40 $(BUILD)/signoff_run.log; \
+	failed=$$(cat $(BUILD)/own_checks.failed); \
+	[ "$$(cat $(BUILD)/signoff_run.status)" = 0 ] || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "[signoff] failed:$$failed"; exit 1; fi; \
-	echo "[signoff] sign-off runs of both levels and own checks passed"
+	echo "[signoff] the sign-off run and every own check passed"
 
 clean:
-	rm -rf build/flow build/signoff build/tests build/eco
+	rm -rf $(FLOW_BUILD) $(BUILD)/signoff $(TESTS_BUILD)

@@ -122,6 +122,9 @@ set lanes [lsort -integer [dict keys $geometry_rams]]
 report_check [expr {$lanes eq $expected_lanes}] "geometry SRAMs found for lanes {$lanes}, NUM_LAYERS $layer_count"
 report_check [expr {[llength $tables] == 2}] "[llength $tables] table SRAMs found"
 report_check [expr {[llength $others] == 0}] "no other macro ([llength $others])"
+set sram_count [expr {[dict size $geometry_rams] + [llength $tables] + [llength $others]}]
+report_check [expr {$sram_count == $layer_count + 2}] \
+    "$sram_count SRAMs, two tables and one geometry SRAM for each of $layer_count layers in $pair_count pairs"
 
 # Side of a macro's signal pins: the edge that its clock pin lies on
 proc pin_edge {inst} {

@@ -3,7 +3,7 @@
 CHECK_DB ?= $(FLOW_BUILD)/final.odb
 CHECK_NETLIST ?= $(FLOW_BUILD)/final.v
 CHECK_SPEF ?=
-CHECKS_BUILD ?= build/checks
+CHECKS_BUILD ?= $(BUILD)/checks
 
 .PHONY: checks clock-tree utilization idle-power checks-bad-inputs unit-power unit-power-bad-inputs
 
@@ -44,7 +44,7 @@ checks-bad-inputs:
 	@echo "every check rejected its bad input"
 
 # Workload and idle power by clock network stage and by unit, on the dump that the idle power check simulated
-CHECK_DUMP ?= build/tests/power/$(basename $(notdir $(CHECK_NETLIST)))/workload.vcd
+CHECK_DUMP ?= $(TESTS_BUILD)/power/$(basename $(notdir $(CHECK_NETLIST)))/workload.vcd
 
 unit-power: $(CHECK_DB)
 	@mkdir -p $(CHECKS_BUILD)

@@ -7,7 +7,7 @@ set out_file $::env(PAIR_OUT)
 # Write the top level's nets as a SPEF of zero length
 proc write_top_spef {file} {
     set out [open $file w]
-    puts $out "*SPEF \"ieee 1481-1999\"\n*DESIGN \"salina_rb_pair\"\n*DATE \"\"\n*VENDOR \"\"\n*PROGRAM \"pair_check\""
+    puts $out "*SPEF \"ieee 1481-1999\"\n*DESIGN \"salina_rb6_pair\"\n*DATE \"\"\n*VENDOR \"\"\n*PROGRAM \"pair_check\""
     puts $out "*VERSION \"1.0\"\n*DESIGN_FLOW \"NAME_SCOPE LOCAL\" \"PIN_CAP NONE\"\n*DIVIDER /\n*DELIMITER :"
     puts $out "*BUS_DELIMITER \[\]\n*T_UNIT 1 NS\n*C_UNIT 1 PF\n*R_UNIT 1 KOHM\n*L_UNIT 1 HENRY\n"
     puts $out "*PORTS"
@@ -48,14 +48,14 @@ if {$run eq "views"} {
     read_liberty -max $::env(PAIR_LIBERTY)
     read_liberty -min $::env(PAIR_LIBERTY_EARLY)
     read_verilog $::env(PAIR_NETLIST)
-    link_design salina_rb_pair
+    link_design salina_rb6_pair
 } else {
     foreach lib $::env(PAIR_LIBS) {
         read_liberty $lib
     }
     read_verilog $::env(PAIR_BLOCK)
     read_verilog $::env(PAIR_NETLIST)
-    link_design salina_rb_pair
+    link_design salina_rb6_pair
 
     # Read the pair's own nets first, at zero length, so that OpenSTA joins each net's parts across the instance
     # pins. Without them a net that enters an instance from the top keeps none of its wire inside the instance,

@@ -18,7 +18,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--port", default="req_valid")
-    parser.add_argument("--top", default="salina_rb")
+    parser.add_argument("--top", default="salina_rb6")
     arguments = parser.parse_args()
 
     try:

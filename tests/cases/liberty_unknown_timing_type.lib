@@ -1,5 +1,5 @@
 /* Liberty view with a misspelt timing type */
-library (salina_rb_bad) {
+library (salina_rb6_bad) {
   delay_model : table_lookup;
   time_unit : "1ns";
   voltage_unit : "1V";
@@ -8,7 +8,7 @@ library (salina_rb_bad) {
   nom_process : 1.0;
   nom_temperature : 125.0;
   nom_voltage : 1.08;
-  cell (salina_rb) {
+  cell (salina_rb6) {
     pin (clk) {
       direction : input;
       clock : true;

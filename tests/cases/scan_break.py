@@ -21,7 +21,7 @@ def main():
                         help="swap the scan inputs of two neighbouring flops, tie one scan input low, "
                              "or tie one scan enable low")
     parser.add_argument("--chain", type=int, default=3)
-    parser.add_argument("--top", default="salina_rb")
+    parser.add_argument("--top", default="salina_rb6")
     arguments = parser.parse_args()
 
     try:

@@ -17,7 +17,7 @@ def main():
     parser.add_argument("gds")
     parser.add_argument("output")
     parser.add_argument("--pin-order", required=True)
-    parser.add_argument("--top", default="salina_rb")
+    parser.add_argument("--top", default="salina_rb6")
     parser.add_argument("--depth", type=float, default=0.5, help="reach of the bar into the outline (um)")
     arguments = parser.parse_args()
 

@@ -271,7 +271,7 @@ def main():
     parser = argparse.ArgumentParser(description="Write a simulation copy of a flat netlist")
     parser.add_argument("netlist")
     parser.add_argument("output")
-    parser.add_argument("--top", default="salina_rb")
+    parser.add_argument("--top", default="salina_rb6")
     parser.add_argument("--clock-to-q", help="delay in ns between each sequential cell's output pin and its net")
     arguments = parser.parse_args()
 

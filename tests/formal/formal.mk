@@ -1,6 +1,6 @@
 # Formal equivalence of surviving mutants
 
-FORMAL_BUILD ?= build/formal
+FORMAL_BUILD ?= $(BUILD)/formal
 FORMAL_RUN = FORMAL_BUILD=$(abspath $(FORMAL_BUILD)) tests/formal/run.sh
 
 .PHONY: formal-mutants formal-bad

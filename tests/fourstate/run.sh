@@ -1,19 +1,20 @@
 #!/usr/bin/env bash
-# Four-state reset simulation of salina_rb
+# Four-state reset simulation of salina_rb6
 
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl_dir=${RTL_DIR:-$root/rtl}
-testbench=${TESTBENCH:-$root/tests/fourstate/salina_rb_x_tb.sv}
+testbench=${TESTBENCH:-$root/tests/fourstate/salina_rb6_x_tb.sv}
+tests_build=${TESTS_BUILD:-$root/build/tests}
 netlist=${1:-${NETLIST:-}}
 
 # Pick the build folder and a longer limit for a gate-level run
 if [ -n "$netlist" ]; then
-  build_dir=${BUILD_DIR:-$root/build/tests/fourstate_netlist/$(basename "$netlist" .v)}
+  build_dir=${BUILD_DIR:-$tests_build/fourstate_netlist/$(basename "$netlist" .v)}
   time_limit=${TIME_LIMIT:-300}
 else
-  build_dir=${BUILD_DIR:-$root/build/tests/fourstate}
+  build_dir=${BUILD_DIR:-$tests_build/fourstate}
   time_limit=${TIME_LIMIT:-120}
 fi
 
@@ -42,12 +43,12 @@ done
 
 # Clear the results of an earlier run
 mkdir -p "$build_dir"
-rm -f "$build_dir/salina_rb_x_tb.vvp" "$build_dir/sim.log"
+rm -f "$build_dir/salina_rb6_x_tb.vvp" "$build_dir/sim.log"
 
 if [ -z "$netlist" ]; then
 
   # Collect the RTL, packages first
-  [ -f "$rtl_dir/salina_rb.sv" ] || fail "missing $rtl_dir/salina_rb.sv"
+  [ -f "$rtl_dir/salina_rb6.sv" ] || fail "missing $rtl_dir/salina_rb6.sv"
   mapfile -t packages < <(ls "$rtl_dir"/*_pkg.sv 2>/dev/null)
   mapfile -t modules < <(ls "$rtl_dir"/*.sv | grep -v '_pkg\.sv$')
   echo "fourstate: ${#packages[@]} packages and ${#modules[@]} modules from $rtl_dir"
@@ -72,7 +73,7 @@ fi
 # Compile with Icarus
 echo "fourstate: compiling with Icarus into $build_dir"
 start=$(date +%s)
-iverilog -g2012 -DFUNCTIONAL "${defines[@]}" -s salina_rb_x_tb -o "$build_dir/salina_rb_x_tb.vvp" \
+iverilog -g2012 -DFUNCTIONAL "${defines[@]}" -s salina_rb6_x_tb -o "$build_dir/salina_rb6_x_tb.vvp" \
   "${design[@]}" "${kit_models[@]}" \
   "$testbench" >"$build_dir/compile.log" 2>&1
 status=$?
@@ -84,7 +85,7 @@ echo "fourstate: compile took $(( $(date +%s) - start )) s"
 # Simulate with a time limit
 echo "fourstate: simulating, limit ${time_limit} s"
 start=$(date +%s)
-timeout "$time_limit" vvp -n "$build_dir/salina_rb_x_tb.vvp" 2>&1 | tee "$build_dir/sim.log"
+timeout "$time_limit" vvp -n "$build_dir/salina_rb6_x_tb.vvp" 2>&1 | tee "$build_dir/sim.log"
 status=$?
 echo "fourstate: simulation took $(( $(date +%s) - start )) s"
 [ $status -ne 124 ] || fail "simulation exceeded ${time_limit} s"

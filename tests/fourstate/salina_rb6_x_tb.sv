@@ -2,9 +2,9 @@
 
 `timescale 1ns/1ps
 
-module salina_rb_x_tb;
+module salina_rb6_x_tb;
 
-  localparam int NUM_LAYERS = 4;
+  localparam int NUM_LAYERS = 6;
   localparam int REPORT_LIMIT = 20;
 
   // Clocks and resets
@@ -81,9 +81,9 @@ module salina_rb_x_tb;
 
   // Leave the layer count to a netlist, which has no parameters
 `ifdef NETLIST
-  salina_rb dut (
+  salina_rb6 dut (
 `else
-  salina_rb #(.NUM_LAYERS(NUM_LAYERS)) dut (
+  salina_rb6 #(.NUM_LAYERS(NUM_LAYERS)) dut (
 `endif
     .clk           (clk),
     .aclk          (aclk),
@@ -200,7 +200,7 @@ module salina_rb_x_tb;
     check_control("clu_ready", {7'd0, clu_ready}, 1, edge_name);
     check_control("ret_valid", {7'd0, ret_valid}, 1, edge_name);
     check_control("req_valid", {7'd0, req_valid}, 1, edge_name);
-    check_control("ans_ready", {2'd0, ans_ready}, NUM_LAYERS, edge_name);
+    check_control("ans_ready", 8'(ans_ready), NUM_LAYERS, edge_name);
     check_control("shw_out_valid", {7'd0, shw_out_valid}, 1, edge_name);
     check_control("shw_in_ready", {7'd0, shw_in_ready}, 1, edge_name);
     check_control("she_out_valid", {7'd0, she_out_valid}, 1, edge_name);
@@ -269,7 +269,7 @@ module salina_rb_x_tb;
       check_low_in_reset("clu_ready", {7'd0, clu_ready});
       check_low_in_reset("ret_valid", {7'd0, ret_valid});
       check_low_in_reset("req_valid", {7'd0, req_valid});
-      check_low_in_reset("ans_ready", {2'd0, ans_ready});
+      check_low_in_reset("ans_ready", 8'(ans_ready));
       check_low_in_reset("shw_out_valid", {7'd0, shw_out_valid});
       check_low_in_reset("shw_in_ready", {7'd0, shw_in_ready});
       check_low_in_reset("she_out_valid", {7'd0, she_out_valid});
@@ -703,10 +703,17 @@ module salina_rb_x_tb;
     end
   endtask
 
+  // Let the events sent so far close before LAYER_DISABLE changes, since each event takes the value at its close
+  task automatic wait_for_closes;
+    repeat (80) @(posedge clk);
+    #1;
+  endtask
+
   // Read back counters and status
   task automatic read_registers;
     axi_read(16'h0000);
     axi_read(16'h0018);
+    axi_read(16'h001c);
     axi_read(16'h0040);
     axi_read(16'h0048);
     axi_read(16'h1004);
@@ -879,6 +886,17 @@ module salina_rb_x_tb;
     join
     configure_registers();
     run_events(4);
+    read_registers();
+
+    $display("PHASE LAYER_DISABLE with only the southmost pair enabled, then every layer disabled, at cycle %0d", cycle);
+    axi_write(16'h001c, 32'((1 << (NUM_LAYERS - 2)) - 1));
+    run_events(3);
+    wait_for_closes();
+    axi_write(16'h001c, 32'((1 << NUM_LAYERS) - 1));
+    run_events(2);
+    wait_for_closes();
+    axi_write(16'h001c, 32'd0);
+    run_events(2);
     read_registers();
     repeat (300) @(posedge clk);
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env tclsh
-# Two abutted instances of salina_rb
+# Two abutted instances of salina_rb6
 
 if {[llength $argv] != 2} {
     puts stderr "usage: pair_top.tcl BLOCK_NETLIST PAIR_NETLIST"
@@ -7,12 +7,12 @@ if {[llength $argv] != 2} {
 }
 lassign $argv block_file pair_file
 
-# Read the port list of salina_rb from the block's netlist
+# Read the port list of salina_rb6 from the block's netlist
 set in [open $block_file]
 set ports {}
 set state before
 while {[gets $in line] >= 0} {
-    if {$state eq "before" && [regexp {^\s*module\s+salina_rb\s*\(} $line]} {
+    if {$state eq "before" && [regexp {^\s*module\s+salina_rb6\s*\(} $line]} {
         set state header
     }
     if {$state eq "header" && [string match "*);*" $line]} {
@@ -27,7 +27,7 @@ while {[gets $in line] >= 0} {
 }
 close $in
 if {[dict size $ports] == 0} {
-    puts stderr "pair_top: no port of salina_rb found in $block_file"
+    puts stderr "pair_top: no port of salina_rb6 found in $block_file"
     exit 1
 }
 
@@ -79,7 +79,7 @@ foreach instance {u_west u_east} {
 # Write the pair
 set out [open $pair_file w]
 puts $out "// Salina-RB pair, written by tests/pair/pair_top.tcl from $block_file"
-puts $out "module salina_rb_pair (\n    [join $top_ports ",\n    "]);"
+puts $out "module salina_rb6_pair (\n    [join $top_ports ",\n    "]);"
 puts $out [join $declarations "\n"]
 foreach wire $wires {
     lassign $wire range name
@@ -87,9 +87,9 @@ foreach wire $wires {
 }
 foreach instance {u_west u_east} {
     puts $out ""
-    puts $out " salina_rb $instance ("
+    puts $out " salina_rb6 $instance ("
     puts $out "[join [dict get $connections $instance] ",\n"]);"
 }
 puts $out "endmodule"
 close $out
-puts "\[pair\] $pair_file: two instances of salina_rb with [dict size $ports] ports each, [llength $wires] joined share buses, [llength $top_ports] top ports"
+puts "\[pair\] $pair_file: two instances of salina_rb6 with [dict size $ports] ports each, [llength $wires] joined share buses, [llength $top_ports] top ports"

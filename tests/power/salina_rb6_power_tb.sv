@@ -2,9 +2,9 @@
 
 `timescale 1ns / 1ps
 
-module salina_rb_power_tb;
+module salina_rb6_power_tb;
 
-  salina_rb_tb bench ();
+  salina_rb6_tb bench ();
 
   // Dump every net of the design under test
   initial begin

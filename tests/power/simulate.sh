@@ -21,8 +21,8 @@ python3 tests/power/cell_models.py "$cells/sg13g2_stdcell.v" "$out/models/sg13g2
 tb_root=${TB_ROOT:-.}
 sources=(tests/power/primitives.v "$out/models/sg13g2_stdcell_zero_delay.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
          "$sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
-         "$tb_root/model/rb_model_pkg.sv" "$tb_root/tb/rb_bench_pkg.sv" "$netlist" "$tb_root/tb/salina_rb_tb.sv"
-         tests/power/salina_rb_power_tb.sv)
+         "$tb_root/model/rb_model_pkg.sv" "$tb_root/tb/rb_bench_pkg.sv" "$netlist" "$tb_root/tb/salina_rb6_tb.sv"
+         tests/power/salina_rb6_power_tb.sv)
 hash=$(cat tests/power/trace.vlt tests/power/cell_models.py "$0" "${sources[@]}" | sha256sum | cut -c1-64)
 if [ -x "$out/obj/sim" ] && [ "$(cat "$out/build.hash" 2>/dev/null)" = "$hash" ]; then
     echo "simulate: $netlist already built in $out/obj"
@@ -32,7 +32,7 @@ else
     rm -f "$out/build.hash"
     verilator --binary --timing --trace --trace-underscore -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
         -Wno-TIMESCALEMOD --x-initial unique --x-assign unique -j "$threads" --Mdir "$out/obj" \
-        --top-module salina_rb_power_tb -o sim tests/power/trace.vlt "${sources[@]}" > "$out/build.log" 2>&1
+        --top-module salina_rb6_power_tb -o sim tests/power/trace.vlt "${sources[@]}" > "$out/build.log" 2>&1
     if [ $? -ne 0 ] || [ ! -x "$out/obj/sim" ]; then
         grep -m 5 "%Error" "$out/build.log"
         echo "simulate: BUILD FAIL (see $out/build.log)"

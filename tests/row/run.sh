@@ -1,13 +1,13 @@
 #!/usr/bin/env bash
-# Row simulation of four salina_rb instances
+# Row simulation of four salina_rb6 instances
 
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl_dir=${RTL_DIR:-$root/rtl}
-testbench=${ROW_TB:-$root/tests/row/salina_rb_row_tb.sv}
+testbench=${ROW_TB:-$root/tests/row/salina_rb6_row_tb.sv}
 model=${MODEL:-$root/model/rb_model_pkg.sv}
-build_dir=${BUILD_DIR:-$root/build/tests/row}
+build_dir=${BUILD_DIR:-${TESTS_BUILD:-$root/build/tests}/row}
 build_jobs=${BUILD_JOBS:-4}
 events=${EVENTS:-128}
 seed=${SEED:-1}
@@ -37,7 +37,7 @@ for kit_model in "${kit_models[@]}"; do
 done
 
 # Collect the RTL, packages first
-[ -f "$rtl_dir/salina_rb.sv" ] || fail "missing $rtl_dir/salina_rb.sv"
+[ -f "$rtl_dir/salina_rb6.sv" ] || fail "missing $rtl_dir/salina_rb6.sv"
 mapfile -t packages < <(ls "$rtl_dir"/*_pkg.sv 2>/dev/null)
 mapfile -t modules < <(ls "$rtl_dir"/*.sv | grep -v '_pkg\.sv$')
 echo "row: ${#packages[@]} packages and ${#modules[@]} modules from $rtl_dir"
@@ -47,7 +47,7 @@ mkdir -p "$build_dir"
 echo "row: building with Verilator into $build_dir ($build_jobs jobs)"
 start=$(date +%s)
 verilator --binary --timing -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
-  --top-module salina_rb_row_tb -j "$build_jobs" -Mdir "$build_dir/obj" \
+  --top-module salina_rb6_row_tb -j "$build_jobs" -Mdir "$build_dir/obj" \
   "$model" "${packages[@]}" "${modules[@]}" "${kit_models[@]}" "$testbench" \
   >"$build_dir/build.log" 2>&1
 status=$?
@@ -58,7 +58,7 @@ echo "row: build took $(( $(date +%s) - start )) s"
 # Simulate with a time limit
 echo "row: simulating $events events, seed $seed, limit ${time_limit} s"
 start=$(date +%s)
-timeout "$time_limit" "$build_dir/obj/Vsalina_rb_row_tb" +events="$events" +seed="$seed" \
+timeout "$time_limit" "$build_dir/obj/Vsalina_rb6_row_tb" +events="$events" +seed="$seed" \
   +verilator+seed+"$seed" 2>&1 | tee "$build_dir/sim.log"
 status=$?
 echo "row: simulation took $(( $(date +%s) - start )) s"

@@ -2,7 +2,7 @@
 
 `timescale 1ns/1ps
 
-module salina_rb_row_tb;
+module salina_rb6_row_tb;
 
   import rb_model_pkg::*;
 
@@ -106,7 +106,7 @@ module salina_rb_row_tb;
   genvar sector;
   generate
     for (sector = 0; sector < NUM_SECTORS; sector = sector + 1) begin : g_sector
-      salina_rb #(.NUM_LAYERS(NUM_LAYERS)) u_salina_rb (
+      salina_rb6 #(.NUM_LAYERS(NUM_LAYERS)) u_salina_rb6 (
         .clk           (clk),
         .aclk          (aclk),
         .rst_n         (rst_n),

@@ -59,7 +59,7 @@ proc expand {pattern} {
         }
     }
     if {[llength $found] == 0} {
-        fail "$::block_sdc: get_ports $pattern matches no port of salina_rb"
+        fail "$::block_sdc: get_ports $pattern matches no port of salina_rb6"
     }
     return $found
 }

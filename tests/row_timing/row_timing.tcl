@@ -30,21 +30,21 @@ read_liberty -max $::env(ROW_LIBERTY)
 read_liberty -min $::env(ROW_LIBERTY_EARLY)
 read_liberty $::env(ROW_CELL_LIBERTY)
 read_verilog $::env(ROW_NETLIST)
-link_design salina_rb_row
+link_design salina_rb6_row
 for {set index 0} {$index < $count} {incr index} {
     set cell [get_lib_cells -quiet -of_objects [get_cells u_sector_$index]]
-    if {[llength $cell] != 1 || [get_name $cell] ne "salina_rb"} {
-        fail "u_sector_$index is not linked to the salina_rb view"
+    if {[llength $cell] != 1 || [get_name $cell] ne "salina_rb6"} {
+        fail "u_sector_$index is not linked to the salina_rb6 view"
     }
 }
-puts "\[row\] $corner: [llength [get_cells *]] instances of salina_rb from $::env(ROW_LIBERTY) (-max) and $::env(ROW_LIBERTY_EARLY) (-min)"
+puts "\[row\] $corner: [llength [get_cells *]] instances of salina_rb6 from $::env(ROW_LIBERTY) (-max) and $::env(ROW_LIBERTY_EARLY) (-min)"
 
 # Write the link wires as a SPEF, one resistor between the two pins and half the capacitance at each end
 set wires [read_table $::env(ROW_WIRES)]
 set links [read_table $::env(ROW_LINKS)]
 set spef [file join $work row_${corner}_links.spef]
 set out [open $spef w]
-puts $out "*SPEF \"ieee 1481-1999\"\n*DESIGN \"salina_rb_row\"\n*DATE \"\"\n*VENDOR \"\"\n*PROGRAM \"row_timing\""
+puts $out "*SPEF \"ieee 1481-1999\"\n*DESIGN \"salina_rb6_row\"\n*DATE \"\"\n*VENDOR \"\"\n*PROGRAM \"row_timing\""
 puts $out "*VERSION \"1.0\"\n*DESIGN_FLOW \"NAME_SCOPE LOCAL\" \"PIN_CAP NONE\"\n*DIVIDER /\n*DELIMITER :"
 puts $out "*BUS_DELIMITER \[\]\n*T_UNIT 1 NS\n*C_UNIT 1 PF\n*R_UNIT 1 KOHM\n*L_UNIT 1 HENRY\n"
 foreach wire $wires link $links {

@@ -1,5 +1,5 @@
 #!/usr/bin/env tclsh
-# Four abutted instances of salina_rb
+# Four abutted instances of salina_rb6
 
 if {[llength $argv] != 4} {
     puts stderr "usage: row_top.tcl BLOCK_NETLIST ROW_NETLIST LINK_TABLE PORT_TABLE"
@@ -8,7 +8,7 @@ if {[llength $argv] != 4} {
 lassign $argv block_file row_file link_file port_file
 set count 4
 
-# Read the port list of salina_rb and the nets that its cells connect
+# Read the port list of salina_rb6 and the nets that its cells connect
 set in [open $block_file]
 set ports {}
 set order {}
@@ -16,7 +16,7 @@ set connected {}
 set state before
 while {[gets $in line] >= 0} {
     if {$state eq "before"} {
-        if {[regexp {^\s*module\s+salina_rb\s*\(} $line]} {
+        if {[regexp {^\s*module\s+salina_rb6\s*\(} $line]} {
             set state header
         }
         continue
@@ -52,11 +52,11 @@ while {[gets $in line] >= 0} {
 }
 close $in
 if {[dict size $ports] == 0} {
-    puts stderr "row_top: no port of salina_rb found in $block_file"
+    puts stderr "row_top: no port of salina_rb6 found in $block_file"
     exit 1
 }
 if {$state ne "after"} {
-    puts stderr "row_top: $block_file ends before endmodule of salina_rb"
+    puts stderr "row_top: $block_file ends before endmodule of salina_rb6"
     exit 1
 }
 
@@ -160,7 +160,7 @@ for {set index 0} {$index < $count} {incr index} {
 # Write the row
 set out [open $row_file w]
 puts $out "// Salina-RB row of $count, written by tests/row_timing/row_top.tcl from $block_file"
-puts $out "module salina_rb_row (\n    [join $top_ports ",\n    "]);"
+puts $out "module salina_rb6_row (\n    [join $top_ports ",\n    "]);"
 puts $out [join $declarations "\n"]
 foreach wire $wires {
     lassign $wire range name
@@ -168,7 +168,7 @@ foreach wire $wires {
 }
 for {set index 0} {$index < $count} {incr index} {
     puts $out ""
-    puts $out " salina_rb u_sector_$index ("
+    puts $out " salina_rb6 u_sector_$index ("
     puts $out "[join [dict get $connections $index] ",\n"]);"
 }
 puts $out "endmodule"
@@ -201,7 +201,7 @@ foreach name $order {
 close $out
 
 set unused [llength [lsearch -all -index end $links 0]]
-puts "\[row\] $row_file: $count instances of salina_rb with [dict size $ports] ports each,\
+puts "\[row\] $row_file: $count instances of salina_rb6 with [dict size $ports] ports each,\
     [llength $wires] joined share buses, [llength $top_ports] row ports"
 puts "\[row\] $link_file: [llength $links] link bits, $unused of them unused by the receiving instance's cells"
 puts "\[row\] [llength [lsearch -all -index 2 $edges tied]] share input bits at the row's ends tied low,\

@@ -12,7 +12,7 @@ proc fail {message} {
     exit 1
 }
 
-# Read the outline and the pin shapes of salina_rb
+# Read the outline and the pin shapes of salina_rb6
 set in [open $block_lef]
 set macro ""
 set pin ""
@@ -24,7 +24,7 @@ while {[gets $in line] >= 0} {
     switch -- [lindex $words 0] {
         MACRO { set macro [lindex $words 1] }
         SIZE {
-            if {$macro eq "salina_rb"} {
+            if {$macro eq "salina_rb6"} {
                 if {![regexp {^SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;$} [string trim $line] -> width height]} {
                     fail "$block_lef: cannot read '[string trim $line]'"
                 }
@@ -33,7 +33,7 @@ while {[gets $in line] >= 0} {
         PIN { set pin [lindex $words 1] }
         LAYER { set layer [lindex $words 1] }
         RECT {
-            if {$macro eq "salina_rb" && $pin ne ""} {
+            if {$macro eq "salina_rb6" && $pin ne ""} {
                 if {![regexp {^RECT\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s*;$} [string trim $line] -> x0 y0 x1 y1]} {
                     fail "$block_lef: cannot read '[string trim $line]' of pin $pin"
                 }
@@ -49,9 +49,9 @@ while {[gets $in line] >= 0} {
 }
 close $in
 if {$width eq ""} {
-    fail "$block_lef holds no SIZE of salina_rb"
+    fail "$block_lef holds no SIZE of salina_rb6"
 }
-puts "\[row\] $block_lef: salina_rb is $width by $height um with [dict size $shapes] pins, placed at x = [join [lmap index {0 1 2 3} {format %.2f [expr {$index * $width}]}] {, }] um"
+puts "\[row\] $block_lef: salina_rb6 is $width by $height um with [dict size $shapes] pins, placed at x = [join [lmap index {0 1 2 3} {format %.2f [expr {$index * $width}]}] {, }] um"
 
 # Read the resistance and capacitance of each routing layer from the kit
 set in [open $tech_lef]

@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
-# Scan flush simulation of a salina_rb netlist
+# Scan flush simulation of a salina_rb6 netlist
 
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 netlist=${1:-${NETLIST:-$root/build/flow/final.v}}
-build_dir=${BUILD_DIR:-$root/build/tests/scan}
+build_dir=${BUILD_DIR:-${TESTS_BUILD:-$root/build/tests}/scan}
 time_limit=${TIME_LIMIT:-300}
 compare_bits=${COMPARE_BITS:-256}
 # Most flops by which the chains may differ: one for the flow's chains, more for an ECO's stitched flops
@@ -80,8 +80,8 @@ done <"$build_dir/lengths.txt"
 # Compile with Icarus
 echo "scan: compiling with Icarus"
 start=$(date +%s)
-iverilog -g2012 -DFUNCTIONAL -s salina_rb_scan_tb -o "$build_dir/scan_tb.vvp" "$build_dir/netlist.v" \
-  "${kit_models[@]}" "$root/tests/scan/salina_rb_scan_tb.sv" >"$build_dir/compile.log" 2>&1
+iverilog -g2012 -DFUNCTIONAL -s salina_rb6_scan_tb -o "$build_dir/scan_tb.vvp" "$build_dir/netlist.v" \
+  "${kit_models[@]}" "$root/tests/scan/salina_rb6_scan_tb.sv" >"$build_dir/compile.log" 2>&1
 status=$?
 grep -v 'sorry:' "$build_dir/compile.log" | head -20
 [ $status -eq 0 ] || fail "Icarus compile failed with status $status, see $build_dir/compile.log"

@@ -2,9 +2,9 @@
 
 `timescale 1ns/1ps
 
-module salina_rb_scan_tb;
+module salina_rb6_scan_tb;
 
-  localparam int NUM_LAYERS = 4;
+  localparam int NUM_LAYERS = 6;
   localparam int CHAINS = 8;
   localparam int MAX_CYCLES = 16384;
   localparam int SEARCH_RANGE = 64;
@@ -47,7 +47,7 @@ module salina_rb_scan_tb;
   wire                     s_axi_rvalid;
 
   // Both clock ports carry the tester clock, every other input is held low
-  salina_rb dut (
+  salina_rb6 dut (
     .clk           (test_clock),
     .aclk          (test_clock),
     .rst_n         (rst_n),

@@ -108,7 +108,7 @@ def read_report(path, chain_count):
 def main():
     parser = argparse.ArgumentParser(description="Trace the scan chains of a flat netlist")
     parser.add_argument("netlist")
-    parser.add_argument("--top", default="salina_rb")
+    parser.add_argument("--top", default="salina_rb6")
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--report", help="the flow's scan chain report, checked against the netlist")
     parser.add_argument("--max-spread", type=int, default=1,

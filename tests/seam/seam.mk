@@ -2,8 +2,8 @@
 
 SEAM_GDS ?= $(FLOW_BUILD)/final.gds
 SEAM_PIN_ORDER ?= $(dir $(SEAM_GDS))share_pin_order.csv
-SEAM_LEF ?= $(VIEWS_BUILD)/salina_rb.lef
-SEAM_BUILD ?= build/seam
+SEAM_LEF ?= $(VIEWS_BUILD)/$(TOP).lef
+SEAM_BUILD ?= $(BUILD)/seam
 SEAM_THREADS ?= 4
 SEAM_DECKS ?= main,maximal
 SEAM_PYTHON ?= $(or $(PYTHON_EXE),python3)

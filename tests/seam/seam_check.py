@@ -46,7 +46,7 @@ def parse_arguments():
     parser.add_argument("--pin-order", required=True, help="share_pin_order.csv of the same database")
     parser.add_argument("--lef", help="abstract whose SIZE must match the layout's boundary")
     parser.add_argument("--out", default="build/seam")
-    parser.add_argument("--top", default="salina_rb")
+    parser.add_argument("--top", default="salina_rb6")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--half-width", type=float, default=40.0, help="strip half width around the seam (um)")
     parser.add_argument("--clip-band", type=float, default=20.0,

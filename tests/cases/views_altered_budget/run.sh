@@ -4,8 +4,8 @@ set -o pipefail
 
 views=${VIEWS_BUILD:-build/views}
 out=$views/work/budgets_altered
-source_sdc=$views/salina_rb_slow.func.sdc
-altered=$out/salina_rb_slow.func.sdc
+source_sdc=$views/salina_rb6_slow.func.sdc
+altered=$out/salina_rb6_slow.func.sdc
 mkdir -p "$out"
 [ -s "$source_sdc" ] || { echo "FAIL $source_sdc does not exist"; exit 1; }
 
