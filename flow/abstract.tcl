@@ -10,7 +10,7 @@ read_db $::env(FINAL_ODB)
 
 # Write the abstract. Every layer that the block uses is blocked over the whole outline, so the chip routes over
 # the block on TopMetal2 alone.
-set lef [file join $::env(VIEWS_BUILD) salina_rb.lef]
+set lef [file join $::env(VIEWS_BUILD) $::env(TOP).lef]
 write_abstract_lef -bloat_occupied_layers $lef
 
 # Collect each pin's shapes, and stop on a shape on TopMetal2

@@ -15,9 +15,9 @@ if {[regexp -line {^\s*(Warning|Error|\[WARNING|\[ERROR)} $log]} {
 }
 
 # Count the pins and arcs of the cell
-set cell [get_lib_cells */salina_rb]
+set cell [get_lib_cells */$::env(TOP)]
 if {[llength $cell] != 1} {
-    puts "\[check\] FAIL $file holds no cell salina_rb"
+    puts "\[check\] FAIL $file holds no cell $::env(TOP)"
     exit 1
 }
 set pins [llength [get_lib_pins -of_objects $cell]]
@@ -25,4 +25,4 @@ set arcs 0
 foreach arc_set [$cell timing_arc_sets] {
     incr arcs
 }
-puts "\[check\] $file reads into OpenSTA without warnings: cell salina_rb with $pins pins and $arcs arc sets"
+puts "\[check\] $file reads into OpenSTA without warnings: cell $::env(TOP) with $pins pins and $arcs arc sets"

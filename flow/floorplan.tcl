@@ -121,9 +121,9 @@ puts [format "\[floorplan\] synthesized cell area %.0f um2, %d flops" $synth_are
 puts [format "\[floorplan\] scan replacement adds %.0f um2, tree and repair %.0f%%" $scan_total [expr {100 * $allowance}]]
 puts [format "\[floorplan\] planned cell area %.0f um2, macros %.0f um2" $planned_total $macro_area]
 
-# Fix the outline at the figures frozen with the RTL, so that a change of synthesis cannot move the die. The core
-# is a whole number of sites wide and rows tall, with one 10.08 x 15.12 um step of margin on each side, which
-# keeps the die at the aspect of 1.5.
+# Derive the outline from the planned area at the target utilization and an aspect of 1.5. The core is a whole
+# number of 10.08 x 15.12 um steps, which are whole sites and rows in the ratio 1.5, with one step of margin on each
+# side, so the die keeps the aspect too.
 foreach lib [$db getLibs] {
     set site [$lib findSite $::env(SITE)]
     if {$site ne "NULL"} {
@@ -134,22 +134,24 @@ set site_width [$site getWidth]
 set row_height [$site getHeight]
 set step_x [dbu 10.08]
 set step_y [dbu 15.12]
-set core_width [dbu 1552.32]
-set core_height [dbu 2328.48]
-if {$core_width % $site_width != 0 || $core_height % $row_height != 0 || $step_x % $site_width != 0
-    || $step_y % $row_height != 0} {
-    utl::error FLW 19 "the frozen outline is off the site grid"
+if {$step_x % $site_width != 0 || $step_y % $row_height != 0} {
+    utl::error FLW 19 "the outline step is off the site grid"
 }
-set best_utilization [expr {($planned_total + $macro_area) / ([um $core_width] * [um $core_height])}]
 set target $::env(CORE_UTILIZATION)
+set core_area_needed [expr {($planned_total + $macro_area) / $target}]
+set steps [expr {int(ceil(sqrt($core_area_needed / 1.5) / [um $step_x]))}]
+set core_width [expr {$steps * $step_x}]
+set core_height [expr {$steps * $step_y}]
+set best_utilization [expr {($planned_total + $macro_area) / ([um $core_width] * [um $core_height])}]
 set core_x0 $step_x
 set core_y0 $step_y
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 set die_x1 [expr {$core_x1 + $step_x}]
 set die_y1 [expr {$core_y1 + $step_y}]
-puts [format "\[floorplan\] core %.2f x %.2f um (aspect %.3f), die %.2f x %.2f um" \
-    [um $core_width] [um $core_height] [expr {double($core_height) / $core_width}] [um $die_x1] [um $die_y1]]
+puts [format "\[floorplan\] core %.2f x %.2f um (aspect %.3f), die %.2f x %.2f um, %.0f um2" \
+    [um $core_width] [um $core_height] [expr {double($core_height) / $core_width}] [um $die_x1] [um $die_y1] \
+    [expr {[um $die_x1] * [um $die_y1]}]]
 puts [format "\[floorplan\] planned utilization %.2f%% against %.0f%%" [expr {100 * $best_utilization}] [expr {100 * $target}]]
 
 initialize_floorplan -site $::env(SITE) \
@@ -327,8 +329,9 @@ for {set pair 0} {$pair < $pair_count} {incr pair} {
             $group addInst $inst
         }
 
-        # Add the lane's SRAM too, since the global placer sees only the fixed cells of a region's own group
-        $group addInst $ram
+        # Leave the SRAM out of the group. The global placer fills the region's bounding box outside its boxes
+        # with fixed dummies, which already cover the SRAM, and counting the SRAM again overfills the region.
+
         set region_area 0.0
         foreach box [$region getBoundaries] {
             set region_area [expr {$region_area + [um [$box getDX]] * [um [$box getDY]]}]
@@ -342,6 +345,40 @@ for {set pair 0} {$pair < $pair_count} {incr pair} {
         }
     }
 }
+
+# Hold the registers of the collector and the scoreboard in the north band, beside the request and answer pins.
+# Left free, global placement spreads the scoreboard over the lane channels and the south band, and the lanes lose
+# their channels to it. Their gates stay free and follow the registers. The retire word, its second word and the
+# entry count stay free too, since ret_ready comes from the south edge late in the cycle.
+set north_free {u_scoreboard.ret_* u_scoreboard.skid_* u_scoreboard.occupancy* u_scoreboard.scoreboard_full*}
+set north_y0 [expr {$lanes_top + $halo}]
+set region [odb::dbRegion_create $block north]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $core_x0 $north_y0 $core_x1 $core_y1
+set group [odb::dbGroup_create $region north]
+set north_registers 0
+set north_area 0.0
+foreach inst [dict get $members north] {
+    set name [plain_name $inst]
+    if {![string match *_reg $name]} {
+        continue
+    }
+    set free 0
+    foreach pattern $north_free {
+        if {[string match $pattern $name]} {
+            set free 1
+        }
+    }
+    if {!$free} {
+        $group addInst $inst
+        incr north_registers
+        set north_area [expr {$north_area + [master_area [$inst getMaster]]}]
+    }
+}
+set north_box_area [expr {[um [expr {$core_x1 - $core_x0}]] * [um [expr {$core_y1 - $north_y0}]]}]
+puts [format "\[floorplan\] region north: rows (%.2f %.2f), %d registers, %.0f um2 of registers in %.0f um2, band planned %.0f um2, %.1f%%" \
+    [um $north_y0] [um $core_y1] $north_registers $north_area $north_box_area [dict get $planned north] \
+    [expr {100 * [dict get $planned north] / $north_box_area}]]
 
 # Check that every macro lies inside the core, on the manufacturing grid, unrotated and clear of the others
 set grid [expr {round([[$db getTech] getManufacturingGrid])}]

@@ -21,7 +21,6 @@ export $(FLOW_VARIABLES) FLOW_BUILD THREADS
 export TMPDIR := /tmp
 
 OPENROAD_CMD = openroad -no_init -no_splash -exit -threads $(THREADS)
-PLACE_LIBS_ENV = env SLOW_LIBS="$(PLACE_SLOW_LIBS)" FAST_LIBS="$(PLACE_FAST_LIBS)"
 
 # Procedures that every stage depends on
 FLOW_COMMON := flow/common.tcl
@@ -58,27 +57,27 @@ endef
 
 synth:
 	$(call run_stage,synth,$(DESIGN_JSON) $(DESIGN_FILES) flow/synth.tcl,$(FLOW_BUILD)/synth.v,\
-	  $(PLACE_LIBS_ENV) DESIGN_FILES="$(DESIGN_FILES)" DESIGN_INC="$(DESIGN_INC)" yosys -c flow/synth.tcl)
+	  DESIGN_FILES="$(DESIGN_FILES)" DESIGN_INC="$(DESIGN_INC)" yosys -c flow/synth.tcl)
 
 floorplan: synth
 	$(call run_stage,floorplan,$(FLOW_BUILD)/synth.v flow/floorplan.tcl flow/pins.tcl $(SDC_FUNC) $(FLOW_COMMON),$(FLOW_BUILD)/floorplan.odb,\
-	  $(PLACE_LIBS_ENV) $(OPENROAD_CMD) flow/floorplan.tcl)
+	  $(OPENROAD_CMD) flow/floorplan.tcl)
 
 scan: floorplan
 	$(call run_stage,scan,$(FLOW_BUILD)/floorplan.odb flow/scan.tcl $(FLOW_COMMON),$(FLOW_BUILD)/scan.odb,\
-	  $(PLACE_LIBS_ENV) $(OPENROAD_CMD) flow/scan.tcl)
+	  $(OPENROAD_CMD) flow/scan.tcl)
 
 pdn: scan
 	$(call run_stage,pdn,$(FLOW_BUILD)/scan.odb flow/pdn.tcl $(FLOW_COMMON),$(FLOW_BUILD)/pdn.odb,\
-	  $(PLACE_LIBS_ENV) $(OPENROAD_CMD) flow/pdn.tcl)
+	  $(OPENROAD_CMD) flow/pdn.tcl)
 
 place: pdn
 	$(call run_stage,place,$(FLOW_BUILD)/pdn.odb flow/place.tcl flow/sram_pins.tcl $(SDC_FUNC) $(FLOW_COMMON),$(FLOW_BUILD)/place.odb,\
-	  $(PLACE_LIBS_ENV) $(OPENROAD_CMD) flow/place.tcl)
+	  $(OPENROAD_CMD) flow/place.tcl)
 
 stitch: place
 	$(call run_stage,stitch,$(FLOW_BUILD)/place.odb flow/stitch.tcl $(SDC_FUNC) $(FLOW_COMMON),$(FLOW_BUILD)/stitch.odb,\
-	  $(PLACE_LIBS_ENV) $(OPENROAD_CMD) flow/stitch.tcl)
+	  $(OPENROAD_CMD) flow/stitch.tcl)
 
 report: stitch
 	$(call run_stage,report,$(FLOW_BUILD)/stitch.odb flow/report.tcl $(SDC_FUNC) $(FLOW_COMMON),$(FLOW_BUILD)/placed.png,\

@@ -33,7 +33,7 @@ foreach clock_port {clk aclk} {
 # clock port's driver into every arc. The port delays, their clock arrivals and the loads go too, since each
 # input is timed from zero below and write_timing_model sets them aside anyway.
 set dropped {set_driving_cell set_load set_input_delay set_output_delay}
-set views_sdc [file join $work salina_rb_$corner.views.sdc]
+set views_sdc [file join $work ${::env(TOP)}_$corner.views.sdc]
 set in [open $::env(SDC_FUNC)]
 set text [read $in]
 close $in
@@ -76,7 +76,7 @@ if {$::env(VIEW_SPEF) ne "" && [file exists $::env(VIEW_SPEF)]} {
     set parasitics_kind extracted
 } else {
     source $::env(RC_TCL)
-    set parasitics [file join $work salina_rb_$corner.estimated.spef]
+    set parasitics [file join $work ${::env(TOP)}_$corner.estimated.spef]
     set parasitics_kind "estimated from placement"
 }
 proc load_parasitics {} {
@@ -215,7 +215,7 @@ proc measure_constraints {groups file} {
 
 # Measure the constraints with the sign-off derates of the SDC
 set start [clock seconds]
-set derated [file join $work salina_rb_$corner.derated.tsv]
+set derated [file join $work ${::env(TOP)}_$corner.derated.tsv]
 set rows [measure_constraints $groups $derated]
 puts "\[views\] $corner: $rows derated constraints of [llength $inputs] inputs in $derated, [expr {[clock seconds] - $start}] s"
 
@@ -225,12 +225,12 @@ foreach side {early late} {
     set_timing_derate -$side -cell_delay 1.0
     set_timing_derate -$side -net_delay 1.0
 }
-set model [file join $work salina_rb_$corner.model.lib]
-write_timing_model -library_name salina_rb_$corner -cell_name salina_rb $model
+set model [file join $work ${::env(TOP)}_$corner.model.lib]
+write_timing_model -library_name ${::env(TOP)}_$corner -cell_name $::env(TOP) $model
 puts "\[views\] $corner: wrote the model without derates to $model"
 
 # Measure the constraints again without derates, so that the merge can hold the method to write_timing_model
-set plain [file join $work salina_rb_$corner.plain.tsv]
+set plain [file join $work ${::env(TOP)}_$corner.plain.tsv]
 set rows [measure_constraints $groups $plain]
 puts "\[views\] $corner: $rows constraints without derates in $plain"
 
@@ -240,7 +240,7 @@ puts "\[views\] $corner: $rows constraints without derates in $plain"
 # gives, so the merge writes the earliest into a second view for minimum delays.
 unset_input_delay -clock clk $inputs
 sta::worst_slack_cmd max
-set early [file join $work salina_rb_$corner.outputs.tsv]
+set early [file join $work ${::env(TOP)}_$corner.outputs.tsv]
 set out [open $early w]
 set rows 0
 foreach port [get_ports *] {
@@ -285,7 +285,7 @@ close $out
 puts "\[views\] $corner: $rows earliest and latest clock-to-output delays in $early"
 
 # Record the conditions for the merged file's header
-set out [open [file join $work salina_rb_$corner.conditions] w]
+set out [open [file join $work ${::env(TOP)}_$corner.conditions] w]
 puts $out "corner\t$corner"
 puts $out "database\t$database"
 puts $out "libraries\t$::env(VIEW_LIBS)"

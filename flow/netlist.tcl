@@ -9,6 +9,6 @@ foreach lef $::env(SRAM_LEFS) {
 read_db $::env(FINAL_ODB)
 
 # Write the netlist with and without supplies
-write_verilog [file join $::env(VIEWS_BUILD) salina_rb.v]
-write_verilog -include_pwr_gnd [file join $::env(VIEWS_BUILD) salina_rb_pg.v]
-puts "\[netlist\] [llength [[ord::get_db_block] getInsts]] instances in salina_rb.v and salina_rb_pg.v"
+write_verilog [file join $::env(VIEWS_BUILD) $::env(TOP).v]
+write_verilog -include_pwr_gnd [file join $::env(VIEWS_BUILD) $::env(TOP)_pg.v]
+puts "\[netlist\] [llength [[ord::get_db_block] getInsts]] instances in $::env(TOP).v and $::env(TOP)_pg.v"

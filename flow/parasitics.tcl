@@ -19,7 +19,7 @@ foreach net [$block getNets] {
 }
 if {$routed == 0} {
     foreach {corner scale} $::env(RC_SCALES) {
-        file delete [file join $::env(VIEWS_BUILD) salina_rb_$corner.spef]
+        file delete [file join $::env(VIEWS_BUILD) ${::env(TOP)}_$corner.spef]
     }
     set out [open $record w]
     puts $out "\[parasitics\] no SPEF: $::env(FINAL_ODB) has no routed signal net, so each Liberty view rests on parasitics estimated from placement"
@@ -39,7 +39,7 @@ set lines {}
 set nominal {}
 foreach {corner scale} $::env(RC_SCALES) {
     adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
-    set spef [file join $::env(VIEWS_BUILD) salina_rb_$corner.spef]
+    set spef [file join $::env(VIEWS_BUILD) ${::env(TOP)}_$corner.spef]
     write_spef $spef
 
     # Sum the nets' capacitance as written

@@ -2,8 +2,8 @@
 
 # Design
 DESIGN_JSON ?= design.json
-TOP ?= salina_rb
-TOP_PARAMS ?= NUM_LAYERS=4
+TOP ?= salina_rb6
+TOP_PARAMS ?= NUM_LAYERS=6
 FLOW_BUILD ?= build/flow
 THREADS ?= 8
 
@@ -17,19 +17,14 @@ SRAM_LEFS ?= $(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/sg13g2_sram/lef/$(macro).
 SLOW_CORNER ?= slow_1p08V_125C
 FAST_CORNER ?= fast_1p32V_m40C
 SRAM_FAST_CORNER ?= fast_1p32V_m55C
-# Standard cells: the platform's Liberty, which sign-off, the ECO and the views read too, so that every stage
-# repairs against the tables that sign off. The kit's own copy is a later revision (0.1.4) with other tables.
+# Standard cells: the platform's Liberty, which every stage from synthesis on, sign-off and the views read, so that
+# every stage repairs against the tables that sign off. The kit's own copy is a later revision (0.1.4) with other
+# tables.
 CELL_LIB_DIR ?= $(PLATFORM_DIR)/lib
 SLOW_LIBS ?= $(CELL_LIB_DIR)/sg13g2_stdcell_$(SLOW_CORNER).lib \
              $(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_$(SLOW_CORNER).lib)
 FAST_LIBS ?= $(CELL_LIB_DIR)/sg13g2_stdcell_$(FAST_CORNER).lib \
              $(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_$(SRAM_FAST_CORNER).lib)
-# Synthesis and placement, up to the stitched database, still read the kit's copy. With the platform's Liberty
-# there, global placement drew the scoreboard's timeout compare into the west strip (placed slack -2.225 ns against
-# -0.221 ns for release 1.0's placement timed with the same Liberty), and the stitch stage's repair did not converge.
-PLACE_CELL_LIB_DIR ?= $(KIT_DIR)/sg13g2_stdcell/lib
-PLACE_SLOW_LIBS ?= $(PLACE_CELL_LIB_DIR)/sg13g2_stdcell_$(SLOW_CORNER).lib $(wordlist 2,100,$(SLOW_LIBS))
-PLACE_FAST_LIBS ?= $(PLACE_CELL_LIB_DIR)/sg13g2_stdcell_$(FAST_CORNER).lib $(wordlist 2,100,$(FAST_LIBS))
 RC_TCL ?= $(PLATFORM_DIR)/setRC.tcl
 
 # Constraints
@@ -51,8 +46,9 @@ SYNTH_DONT_USE ?= $(DONT_USE) sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_d
 CORE_UTILIZATION ?= 0.53
 SCAN_FLOP_MAP ?= sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2 \
                  sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
-# The tree and repair cells added 23% to the scan netlist's area in routed run r2 (56.4% against 53% planned)
-TREE_REPAIR_ALLOWANCE ?= 0.23
+# The tree, repair and antenna cells of routed run r11 brought the standard-cell area to 1,422,431 um2, 18.4% over
+# the 1,201,069 um2 of its synthesis with scan flops
+TREE_REPAIR_ALLOWANCE ?= 0.18
 PAIR_GAP ?= 20
 MACRO_HALO ?= 4
 REGION_MAX_DENSITY ?= 0.65

@@ -22,7 +22,7 @@ VIEW_LIBS_fast = $(ECO_FAST_LIBS)
 VIEW_MODES := func shift
 VIEW_SDC_func = $(SDC_FUNC)
 VIEW_SDC_shift = $(SDC_SHIFT)
-VIEW_SDCS := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEWS_BUILD)/salina_rb_$(corner).$(mode).sdc))
+VIEW_SDCS := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEWS_BUILD)/$(TOP)_$(corner).$(mode).sdc))
 
 # The kit's extraction rules are nominal. Slow and fast take the capacitance spread of its other rule sets.
 RC_SCALE_slow ?= 1.12
@@ -33,16 +33,16 @@ export FINAL_ODB VIEWS_BUILD VIEWS_WORK PAIR_BUILD VIEWS_THREADS RCX_RULES TYP_C
 
 OPENROAD_VIEWS = openroad -no_init -no_splash -exit -threads $(VIEWS_THREADS)
 
-VIEW_FILES := $(VIEWS_BUILD)/salina_rb.lef $(VIEWS_BUILD)/salina_rb.v $(VIEWS_BUILD)/salina_rb_pg.v \
+VIEW_FILES := $(VIEWS_BUILD)/$(TOP).lef $(VIEWS_BUILD)/$(TOP).v $(VIEWS_BUILD)/$(TOP)_pg.v \
     $(VIEW_SDCS) $(VIEWS_BUILD)/share_pin_order.csv \
-    $(VIEWS_WORK)/parasitics.txt $(foreach corner,$(VIEW_CORNERS),$(VIEWS_BUILD)/salina_rb_$(corner).lib)
+    $(VIEWS_WORK)/parasitics.txt $(foreach corner,$(VIEW_CORNERS),$(VIEWS_BUILD)/$(TOP)_$(corner).lib)
 
 # Everything handed off, with the layout from the database's own folder
 VIEWS_GDS ?= $(dir $(FINAL_ODB))final.gds
-VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_BUILD)/salina_rb_$(corner).spef)
-HANDOFF_FILES := $(VIEWS_BUILD)/salina_rb.lef $(VIEWS_BUILD)/salina_rb.v $(VIEWS_BUILD)/salina_rb_pg.v $(VIEW_SDCS) \
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_BUILD)/$(TOP)_$(corner).spef)
+HANDOFF_FILES := $(VIEWS_BUILD)/$(TOP).lef $(VIEWS_BUILD)/$(TOP).v $(VIEWS_BUILD)/$(TOP)_pg.v $(VIEW_SDCS) \
     $(VIEWS_BUILD)/share_pin_order.csv \
-    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_BUILD)/salina_rb_$(corner).lib $(VIEWS_BUILD)/salina_rb_$(corner)_early.lib) \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_BUILD)/$(TOP)_$(corner).lib $(VIEWS_BUILD)/$(TOP)_$(corner)_early.lib) \
     $(VIEWS_GDS)
 
 .PHONY: views views-lef views-netlist views-spef views-sdc views-pin-order views-liberty liberty-check-bad pair-check \
@@ -57,12 +57,12 @@ views: $(VIEW_FILES)
 	if grep -q '^\[parasitics\] no SPEF' $(VIEWS_WORK)/parasitics.txt; then spefs=""; fi; \
 	scripts/view_manifest $(VIEWS_BUILD)/manifest.tsv $(FINAL_ODB) $(VIEWS_BUILD) $(HANDOFF_FILES) $$spefs
 
-views-lef: $(VIEWS_BUILD)/salina_rb.lef
-views-netlist: $(VIEWS_BUILD)/salina_rb.v $(VIEWS_BUILD)/salina_rb_pg.v
+views-lef: $(VIEWS_BUILD)/$(TOP).lef
+views-netlist: $(VIEWS_BUILD)/$(TOP).v $(VIEWS_BUILD)/$(TOP)_pg.v
 views-spef: $(VIEWS_WORK)/parasitics.txt
 views-sdc: $(VIEW_SDCS)
 views-pin-order: $(VIEWS_BUILD)/share_pin_order.csv
-views-liberty: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_BUILD)/salina_rb_$(corner).lib)
+views-liberty: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_BUILD)/$(TOP)_$(corner).lib)
 
 # Run one view step with its log, and stop with the log's end on a failure.
 # Arguments: name, command.
@@ -87,11 +87,11 @@ $(VIEWS_WORK)/database.txt: FORCE | $(FINAL_ODB)
 	@echo "$(abspath $(FINAL_ODB)) $$(stat -L -c '%s %Y' $(FINAL_ODB))" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "[views] views follow $(FINAL_ODB)"; fi
 
-$(VIEWS_BUILD)/salina_rb.lef: $(VIEWS_WORK)/database.txt flow/abstract.tcl
+$(VIEWS_BUILD)/$(TOP).lef: $(VIEWS_WORK)/database.txt flow/abstract.tcl
 	$(call run_view,abstract,$(OPENROAD_VIEWS) flow/abstract.tcl)
 
-$(VIEWS_BUILD)/salina_rb_pg.v: $(VIEWS_BUILD)/salina_rb.v
-$(VIEWS_BUILD)/salina_rb.v: $(VIEWS_WORK)/database.txt flow/netlist.tcl
+$(VIEWS_BUILD)/$(TOP)_pg.v: $(VIEWS_BUILD)/$(TOP).v
+$(VIEWS_BUILD)/$(TOP).v: $(VIEWS_WORK)/database.txt flow/netlist.tcl
 	$(call run_view,netlist,$(OPENROAD_VIEWS) flow/netlist.tcl)
 
 $(VIEWS_WORK)/parasitics.txt: $(VIEWS_WORK)/database.txt flow/parasitics.tcl
@@ -100,17 +100,17 @@ $(VIEWS_WORK)/parasitics.txt: $(VIEWS_WORK)/database.txt flow/parasitics.tcl
 
 # Resolve each mode's clock references on the routed block, one corner to a session as sign-off does, into an SDC
 # that needs no sign-off tool. The stem is CORNER.MODE.
-$(VIEWS_BUILD)/salina_rb_%.sdc: $(SDC_FUNC) $(SDC_SHIFT) flow/views_sdc.tcl $(VIEWS_WORK)/database.txt \
+$(VIEWS_BUILD)/$(TOP)_%.sdc: $(SDC_FUNC) $(SDC_SHIFT) flow/views_sdc.tcl $(VIEWS_WORK)/database.txt \
     $(VIEWS_WORK)/parasitics.txt flow/views.mk
 	$(call run_view,sdc_$*,env VIEW_MODE=$(subst .,,$(suffix $*)) VIEW_CORNER=$(basename $*) \
 	    VIEW_SDC_SOURCE=$(VIEW_SDC_$(subst .,,$(suffix $*))) VIEW_LIBS="$(VIEW_LIBS_$(basename $*))" \
-	    VIEW_SPEF=$(VIEWS_BUILD)/salina_rb_$(basename $*).spef $(OPENROAD_VIEWS) flow/views_sdc.tcl)
+	    VIEW_SPEF=$(VIEWS_BUILD)/$(TOP)_$(basename $*).spef $(OPENROAD_VIEWS) flow/views_sdc.tcl)
 	@grep -h '^\[views_sdc\]' $(VIEWS_WORK)/sdc_$*.log
 
 # Take the pin order that was written with the database, once each west slot is seen to hold the twin of its east
 # slot, so that abutted neighbours meet output to input. The abstract step checks the slots against the pins.
 PIN_ORDER = $(dir $(FINAL_ODB))share_pin_order.csv
-$(VIEWS_BUILD)/share_pin_order.csv: $(VIEWS_WORK)/database.txt $(VIEWS_BUILD)/salina_rb.lef
+$(VIEWS_BUILD)/share_pin_order.csv: $(VIEWS_WORK)/database.txt $(VIEWS_BUILD)/$(TOP).lef
 	@test -f $(PIN_ORDER) || { echo "[views] FAIL $(PIN_ORDER) does not exist"; exit 1; }
 	@awk -F, -v layer=$(SIDE_PIN_LAYER) ' \
 	    NR == 1 { if ($$0 != "slot,y_um,west_pin,east_pin,layer") { print "header: " $$0; bad++ } next } \
@@ -124,24 +124,24 @@ $(VIEWS_BUILD)/share_pin_order.csv: $(VIEWS_WORK)/database.txt $(VIEWS_BUILD)/sa
 	cp $(PIN_ORDER) $@
 
 # Write each corner's model and derated constraints in a session of its own, merge them, and read the results
-$(VIEWS_WORK)/salina_rb_%.model.lib: $(VIEWS_WORK)/database.txt $(VIEWS_WORK)/parasitics.txt flow/liberty.tcl $(SDC_FUNC) flow/views.mk
-	$(call run_view,liberty_$*,env VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_SPEF=$(VIEWS_BUILD)/salina_rb_$*.spef \
+$(VIEWS_WORK)/$(TOP)_%.model.lib: $(VIEWS_WORK)/database.txt $(VIEWS_WORK)/parasitics.txt flow/liberty.tcl $(SDC_FUNC) flow/views.mk
+	$(call run_view,liberty_$*,env VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_SPEF=$(VIEWS_BUILD)/$(TOP)_$*.spef \
 	    $(OPENROAD_VIEWS) flow/liberty.tcl)
 
-# back into OpenSTA. The view of minimum delays, salina_rb_CORNER_early.lib, comes with each.
-$(VIEWS_BUILD)/salina_rb_%.lib: $(VIEWS_WORK)/salina_rb_%.model.lib flow/merge_liberty.tcl flow/check_liberty.tcl
-	$(call run_view,merge_$*,tclsh flow/merge_liberty.tcl $< $(VIEWS_WORK)/salina_rb_$*.derated.tsv \
-	    $(VIEWS_WORK)/salina_rb_$*.plain.tsv $(VIEWS_WORK)/salina_rb_$*.outputs.tsv \
-	    $(VIEWS_WORK)/salina_rb_$*.conditions $@.new $(VIEWS_BUILD)/salina_rb_$*_early.lib.new)
+# back into OpenSTA. The view of minimum delays, $(TOP)_CORNER_early.lib, comes with each.
+$(VIEWS_BUILD)/$(TOP)_%.lib: $(VIEWS_WORK)/$(TOP)_%.model.lib flow/merge_liberty.tcl flow/check_liberty.tcl
+	$(call run_view,merge_$*,tclsh flow/merge_liberty.tcl $< $(VIEWS_WORK)/$(TOP)_$*.derated.tsv \
+	    $(VIEWS_WORK)/$(TOP)_$*.plain.tsv $(VIEWS_WORK)/$(TOP)_$*.outputs.tsv \
+	    $(VIEWS_WORK)/$(TOP)_$*.conditions $@.new $(VIEWS_BUILD)/$(TOP)_$*_early.lib.new)
 	$(call run_view,check_$*,env CHECK_LIBERTY=$@.new sta -no_init -no_splash -exit flow/check_liberty.tcl)
-	$(call run_view,check_$*_early,env CHECK_LIBERTY=$(VIEWS_BUILD)/salina_rb_$*_early.lib.new \
+	$(call run_view,check_$*_early,env CHECK_LIBERTY=$(VIEWS_BUILD)/$(TOP)_$*_early.lib.new \
 	    sta -no_init -no_splash -exit flow/check_liberty.tcl)
-	@mv $(VIEWS_BUILD)/salina_rb_$*_early.lib.new $(VIEWS_BUILD)/salina_rb_$*_early.lib
+	@mv $(VIEWS_BUILD)/$(TOP)_$*_early.lib.new $(VIEWS_BUILD)/$(TOP)_$*_early.lib
 	@mv $@.new $@
 	@grep -h '^\[check\]' $(VIEWS_WORK)/check_$*.log $(VIEWS_WORK)/check_$*_early.log
 
 # Show the Liberty read check failing on a view with a misspelt timing type
-LIBERTY_BAD := build/liberty_bad
+LIBERTY_BAD := $(BUILD)/liberty_bad
 liberty-check-bad:
 	@mkdir -p $(LIBERTY_BAD)
 	@if env CHECK_LIBERTY=tests/cases/liberty_unknown_timing_type.lib sta -no_init -no_splash -exit flow/check_liberty.tcl \
@@ -153,11 +153,11 @@ liberty-check-bad:
 	@echo "the Liberty check rejected the unknown timing type"
 
 # Keep each corner's parts for the merge and for the pair check's failure case
-.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/salina_rb_$(corner).model.lib)
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/$(TOP)_$(corner).model.lib)
 
 # Time the abutted pair from the views and flat, at every corner
-pair-check: $(VIEWS_BUILD)/salina_rb.v $(foreach corner,$(VIEW_CORNERS),$(VIEWS_BUILD)/salina_rb_$(corner).lib \
-    $(VIEWS_BUILD)/salina_rb_$(corner).func.sdc)
+pair-check: $(VIEWS_BUILD)/$(TOP).v $(foreach corner,$(VIEW_CORNERS),$(VIEWS_BUILD)/$(TOP)_$(corner).lib \
+    $(VIEWS_BUILD)/$(TOP)_$(corner).func.sdc)
 	scripts/pair_check --views $(VIEWS_BUILD) --out $(PAIR_BUILD) $(VIEW_CORNERS)
 
 # Time every port under sign-off's SDC and under the views SDC of each mode and corner
@@ -168,11 +168,11 @@ view-budgets: $(VIEW_SDCS) $(VIEWS_WORK)/parasitics.txt
 	    --modes "$(VIEW_MODES)" --corners "$(VIEW_CORNERS)"
 
 # Show the budget check failing on a views SDC with one budget altered
-view-budgets-bad: $(VIEWS_BUILD)/salina_rb_slow.func.sdc $(VIEWS_WORK)/parasitics.txt
+view-budgets-bad: $(VIEWS_BUILD)/$(TOP)_slow.func.sdc $(VIEWS_WORK)/parasitics.txt
 	env $(VIEW_BUDGETS_ENV) tests/cases/views_altered_budget/run.sh
 
 # Show the pair check failing on views written without the derate split
-pair-check-bad: $(VIEWS_BUILD)/salina_rb.v $(VIEWS_BUILD)/salina_rb_slow.lib $(VIEWS_BUILD)/salina_rb_fast.lib
+pair-check-bad: $(VIEWS_BUILD)/$(TOP).v $(VIEWS_BUILD)/$(TOP)_slow.lib $(VIEWS_BUILD)/$(TOP)_fast.lib
 	tests/cases/pair_without_derate_split/run.sh
 
 views-clean:

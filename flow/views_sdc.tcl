@@ -3,7 +3,7 @@
 set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 set source_sdc $::env(VIEW_SDC_SOURCE)
-set target [file join $::env(VIEWS_BUILD) salina_rb_$corner.$mode.sdc]
+set target [file join $::env(VIEWS_BUILD) ${::env(TOP)}_$corner.$mode.sdc]
 set_thread_count $::env(VIEWS_THREADS)
 
 # Read the block at this corner alone, as sign-off times each corner in a session of its own
