@@ -493,3 +493,74 @@ faults below, and none in the copy at the close edge, the older entry's answer o
      - minor
      - the row is qualified
      - ``+test=empty`` (two entries with one tag after a tag error)
+
+Review of the six-layer plan
+----------------------------
+
+Release 2.0 serves six layers (``salina_rb6``). A review that had no part in the six-layer interface and
+specification took the requirements and those two documents, and worked cases through them: lane 5's mask against
+the north port's register, the 30-cycle bound for every set of enabled layers, six answers and a timeout on one
+edge, the core height against three pairs and both bands, the north edge's pins, clock insertion to the farthest
+SRAM clock pin, hold at the SRAM pins at the fast corner, the scan chain lengths, and idle and workload power. It
+ran a bench of its own on the collector, six unions and the scoreboard: all 64 disable sets, 400 events under
+random backpressure, and six answers on a timeout edge, with no mismatch. It found faults M1 to M5 below. S1 and S2
+were shown before the review, on the plan as first written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - the four-layer bench and model were locked with ``NUM_LAYERS`` = 4, the old ``ID`` and the four-layer top,
+       so no six-layer test could pass the lock check
+     - serious
+     - the bench and the model leave the lock until release 2.0, and are locked again then
+     - ``signoff --only lock,design,bench``: lock passes on the six-layer bench (commit ``8c72339``)
+   * - S2
+     - with layers 0 to 3 disabled, layer 4's mask passed two pair stages, and its request came at edge 30 in the
+       plan and at 31 or 32 in the bench, against the bound of 30
+     - serious
+     - lanes 2 to 5 load the request register straight from their unions whenever the pair stages do not hold
+       them (lane 4 when layer 2 or 3 is disabled, lane 5 when layer 3 or 4 is), so every first enabled layer above
+       0 is requested at ``c + 24``
+     - ``+test=answers``: layer 5 alone and layers 4 and 5 alone enabled, request latency 30 and each event held
+       to 30 (the check fails on a copy that delays the first request by one edge)
+   * - M1
+     - lane 0's final union reaches the request register with +0.050 ns in release 1.1, where part of the register
+       sat 140 um into lane 0's channel; a north region that holds the collector's registers forbids that place,
+       and the detour costs about 0.16 ns
+     - target
+     - open: judged on the placed and routed six-layer database
+     - slow-corner setup on ``u_collector.req_mask*`` in the first full pass (not run yet)
+   * - M2
+     - the SRAM address and data inputs need 0.36 to 0.45 ns of hold at the fast corner with the uncertainty, and
+       their data arrives after 0.15 to 0.21 ns, so about 480 pins fail before repair; the plan gave no repair
+     - target
+     - the hold repair after the tree pads them with delay cells in the pin rows, as in release 1.x; no early SRAM
+       clock, which would take the skew towards its limit
+     - fast-corner hold at sign-off (``slack``) in the first full pass (not run yet)
+   * - M3
+     - the 30 um corridors hold about 62 Metal4 tracks each, and the plan routed 666 wires through the east one
+       and about 190 through the west one; the lane band holds its cells at about 51%, not 45%
+     - minor
+     - the specification states that the corridors only keep cell pins off Metal4 beside the column, and that the
+       buses run on Metal2 and Metal4 over the strips; the density is corrected
+     - global route congestion in the first full pass (not run yet)
+   * - M4
+     - the plan put the retire registers at the south edge in one section and, with the whole scoreboard, in the
+       north region in another, so ``ret_ready`` would cross the die within its 3.2 ns budget
+     - serious
+     - the north region leaves the retire word, its second word and the entry count free, so they sit by the south
+       pins
+     - slow-corner setup on the ``ret_`` ports at placement and in the first full pass
+   * - M5
+     - the retire word follows the last answer by three edges, not two, and the plan did not say whether
+       ``EVENTS_TIMED_OUT`` counts an entry that answers complete on its timeout edge
+     - minor
+     - the interface gives ``h + 3``, ``r + T + 2`` and ``r + T + 3`` and the counter rule
+     - ``+test=answers`` (six answers on an entry's timeout edge)

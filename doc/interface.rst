@@ -1,9 +1,9 @@
 Salina-RB interface
 ===================
 
-This page gives what is seen at the ports and registers of ``salina_rb``, fully enough to write a testbench
-from. The block is built with ``NUM_LAYERS`` = 4, so it serves four layers (``l`` from 0 to 3). Every number below
-is in clock cycles of ``clk`` unless it names ``aclk``.
+This page gives what is seen at the ports and registers of ``salina_rb6``, the six-layer build of release 2.0,
+fully enough to write a testbench from. The block is built with ``NUM_LAYERS`` = 6, so it serves six layers (``l``
+from 0 to 5). Every number below is in clock cycles of ``clk`` unless it names ``aclk``.
 
 Conventions
 -----------
@@ -61,7 +61,7 @@ Ports
    * - ``ret_valid``, ``ret_ready``
      - out, in
      - retire handshake
-   * - ``ret_tag[11:0]``, ``ret_status[7:0]``
+   * - ``ret_tag[11:0]``, ``ret_status[11:0]``
      - out
      - tag of the retired event, and two status bits per layer (layer ``l`` at ``[2l+1:2l]``)
    * - ``req_valid``, ``req_ready``
@@ -69,11 +69,11 @@ Ports
      - request handshake
    * - ``req_tag[11:0]``, ``req_layer[2:0]``, ``req_mask[127:0]``
      - out
-     - event tag, layer, and module mask (bit ``16*row + column``)
-   * - ``ans_valid[3:0]``, ``ans_ready[3:0]``
+     - event tag, layer (0 to 5), and module mask (bit ``16*row + column``)
+   * - ``ans_valid[5:0]``, ``ans_ready[5:0]``
      - in, out
-     - answer handshakes, one port per layer
-   * - ``ans_tag[47:0]``, ``ans_error[3:0]``
+     - answer handshakes, one port per layer (bit ``l`` for layer ``l``)
+   * - ``ans_tag[71:0]``, ``ans_error[5:0]``
      - in
      - tag of the answered event (layer ``l`` at ``[12l+11:12l]``), and ERROR (1) or OKAY (0)
    * - ``shw_out_valid``, ``shw_out_ready``, ``shw_out_data[53:0]``
@@ -150,9 +150,9 @@ tries the side again.
 
 **Share input.** A word taken on ``shw_in_*`` comes from the west neighbour, and its phi is used as ``phi - 4096``.
 A word taken on ``she_in_*`` comes from the east neighbour, and its phi is used as ``phi + 4096``. The receiver
-applies no cut to a shared cluster. Each share input has a queue of 32 words behind its input register, and its
-ready is high while the queue has room. While a side is disabled, its input takes every word and drops it, counted
-as stale.
+applies no cut to a shared cluster. Each share input holds at most 32 words that the sorter has not yet taken, its
+input register included, and its ready is high while it has room for another. While a side is disabled, its input
+takes every word and drops it, counted as stale.
 
 Events and the open tag
 -----------------------
@@ -265,22 +265,46 @@ with no seed has all-zero masks.
 Requests
 --------
 
-Each closed event gives one request for each of its enabled layers (all ``NUM_LAYERS`` while ``LAYER_DISABLE`` is
-0, see *Layers out of service* below), in ascending layer order, each with the event's tag. Requests of one event
+Each closed event gives one request for each of its enabled layers (all six while ``LAYER_DISABLE`` is 0, see
+*Layers out of service* below), in ascending layer order, each with the event's tag. Requests of one event
 are never interleaved with another event's. Events leave in close order.
 
 For an event whose close edge is ``c``, the layer 0 request is taken at ``c + 23`` when ``req_ready`` is high, and
-the other layers follow on consecutive edges. With layer 0 disabled, the first enabled layer's request is taken at
-``c + 24``, and the other enabled layers follow on consecutive edges. Under backpressure, when requests of
-successive events are waiting, the next event's first request can come one edge later than back to back in two
-cases: when that event has layer 0 disabled, and when the previous event's last request was loaded straight from
-its lane, so that the unions change their read bank before they are read again. A request is loaded straight from
-its lane for layers 0 and 1, for layer 2 when layer 1 is disabled, and for layer 3 when layer 2 is disabled. Measured from the architecture's edge 0 (the latest of
-this sector's last own word and, for each enabled neighbour, its last word at its own input), the first request of
-an event is taken at edge 29 or earlier when the bench models each share path at four edges, and at edge 26 when no
-side is enabled. With layer 0 disabled each of these is one edge later (30 and 27), which still meets the bound of
-30 edges. This holds for the built ``NUM_LAYERS`` of 4, where lanes 2 and 3 can load the request register directly;
-a build with five or six layers would need the same for lanes 4 and 5.
+the other enabled layers follow on consecutive edges, so with every layer enabled layers 0 to 5 are taken at
+``c + 23`` to ``c + 28``. With layer 0 disabled, the first enabled layer's request is taken at ``c + 24``, whichever
+layer from 1 to 5 it is, and the other enabled layers follow on consecutive edges.
+
+A request is loaded into the request output register either straight from its layer's union or through the
+collector's pair stages, as follows. Either way the timing at the port is the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - layer
+     - loaded straight from its union
+   * - 0, 1
+     - always
+   * - 2
+     - when layer 1 is disabled
+   * - 3
+     - when layer 2 is disabled
+   * - 4
+     - when layer 2 or layer 3 is disabled
+   * - 5
+     - when layer 3 or layer 4 is disabled
+
+A layer from 2 to 5 that is not loaded straight comes through the pair stages.
+
+Under backpressure, when requests of successive events are waiting, the next event's first request can come one
+edge later than back to back in two cases: when that event has layer 0 disabled, and when the previous event's
+last request was loaded straight from its lane, so that the unions change their read bank before they are read
+again.
+
+Measured from edge 0 of the latency bound (the latest of this sector's last own word and, for each enabled
+neighbour, its last word at its own input), the first request of an event is taken at edge 29 or earlier when the
+bench models each share path at four edges, and at edge 26 when no side is enabled. With layer 0 disabled each of
+these is one edge later (30 and 27), whichever layer comes first, which still meets the bound of 30 edges.
 
 Answers and retire
 ------------------
@@ -295,19 +319,53 @@ answer (only after a tag error), the older one records it.
 An entry times out ``ANSWER_TIMEOUT`` cycles after the handshake edge ``r`` of its last request. An answer taken
 at an edge up to and including ``r + ANSWER_TIMEOUT`` is recorded; one taken later is dropped and counted.
 
-Entries retire in close order. The oldest entry retires once every layer is answered, or once it has timed out
-(counted in ``EVENTS_TIMED_OUT``). Its retire word carries the tag and, per layer, ``00`` for OKAY, ``01`` for
-ERROR, ``10`` for no answer and ``11`` for not requested (a disabled layer, from release 1.2). The status is taken when the retire word is loaded into the output register. The
-scoreboard matches an answer against a registered copy of its input, so the retire word follows an entry's last
-answer one edge later, and an entry that times out while an answer taken at or before its timeout edge is being
-recorded retires one edge later, with that answer recorded.
+Entries retire in close order. The oldest entry retires once every enabled layer is answered, or once it has
+timed out. Its retire word carries the tag and two status bits for each of the six layers, layer ``l`` at
+``ret_status[2l+1:2l]``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - code
+     - layer status
+   * - ``00``
+     - OKAY answer recorded
+   * - ``01``
+     - ERROR answer recorded
+   * - ``10``
+     - no answer recorded before the timeout
+   * - ``11``
+     - not requested, since the layer was in the event's disable set
+
+The status is taken when the retire word is loaded. The scoreboard registers each answer, matches it on the next
+edge and records it on the edge after, so the retire word is loaded at the edges below. Each assumes that the
+entry is then the oldest and that the retire output has room (it holds the word on ``ret_*`` and one word behind
+it). The retire handshake comes one edge after the load at the earliest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - case
+     - retire word loaded at
+   * - every enabled layer answered, the last answer taken at edge ``h``
+     - ``h + 3``
+   * - timeout, no answer with the entry's tag taken at ``r + ANSWER_TIMEOUT`` on an enabled layer's port
+     - ``r + ANSWER_TIMEOUT + 2``
+   * - timeout, an answer with the entry's tag taken at ``r + ANSWER_TIMEOUT`` on an enabled layer's port
+     - ``r + ANSWER_TIMEOUT + 3``, after that answer is recorded or dropped
+
+``EVENTS_TIMED_OUT`` counts every entry that retires with at least one layer at status ``10``. An entry that
+reaches its timeout but is completed by answers taken at ``r + ANSWER_TIMEOUT`` retires with every enabled layer
+answered and is not counted.
 
 Layers out of service
 ---------------------
 
-From release 1.2, a layer whose readout is out of service can be disabled in ``LAYER_DISABLE``, so that no event
-waits ``ANSWER_TIMEOUT`` cycles for it. With the register at its reset value of 0 the block behaves exactly as
-release 1.1, apart from ``ID`` and the access to ``LAYER_DISABLE`` itself (release 1.1 answers SLVERR at ``0x001C``).
+A layer whose readout is out of service can be disabled in ``LAYER_DISABLE``, so that no event waits
+``ANSWER_TIMEOUT`` cycles for it. With the register at its reset value of 0 every layer is in service. Release 1.2
+introduced the register, with the behaviour given here.
 
 Each event takes its *disable set* from ``LAYER_DISABLE`` at its close edge, as the lanes take ``LAYER_l``. For an
 event closed with layer ``l`` in its disable set:
@@ -341,7 +399,8 @@ event keeps its own disable set from close to retire, whatever is written to ``L
    * - ``LAYER_DISABLE`` updated between two closes
      - applies to every event closed after the update edge
    * - layer ``l`` disabled while an older entry waits for its layer ``l`` answer
-     - the older entry keeps layer ``l`` enabled; its answer is recorded, or the entry times out, as in release 1.1
+     - the older entry keeps layer ``l`` enabled; its answer is recorded, or the entry times out, as for any enabled
+       layer
    * - layer ``l`` enabled again while an entry with ``l`` disabled waits
      - that entry keeps layer ``l`` disabled, and an answer on port ``l`` with its tag is dropped and counted
    * - an answer on a disabled port at edge ``r + ANSWER_TIMEOUT`` or ``r + ANSWER_TIMEOUT + 1`` of another entry
@@ -353,16 +412,16 @@ event keeps its own disable set from close to retire, whatever is written to ``L
      - recorded in the entry whose request was taken, if that entry has no layer ``l`` answer yet and has not timed
        out; otherwise dropped and counted
    * - an answer on an enabled port of an event with another layer disabled
-     - recorded as in release 1.1; the retire word follows the last enabled layer's answer
+     - recorded as on any enabled port; the retire word follows the last enabled layer's answer
    * - ``aresetn`` alone
      - ``LAYER_DISABLE`` returns to 0, so events closed while the internal ``aclk`` reset is asserted and after it
        have every layer enabled; events closed before keep their disable sets. A close between the fall of
        ``aresetn`` and the assertion of the internal reset still takes the old value
    * - ``rst_n`` alone
-     - the waiting events and entries are cleared as in release 1.1; ``LAYER_DISABLE`` keeps its value and applies
-       to the first event closed after the reset
+     - the waiting events and entries are cleared (see Resets); ``LAYER_DISABLE`` keeps its value and applies to
+       the first event closed after the reset
    * - a read or write of ``LAYER_DISABLE``
-     - bits ``[NUM_LAYERS-1:0]`` read back as written, the bits above read 0, and ``wstrb[0]`` selects the write
+     - bits ``[5:0]`` read back as written, the bits above read 0, and ``wstrb[0]`` selects the write
 
 Throughput
 ----------
@@ -391,7 +450,8 @@ A table write ignores ``wstrb`` and writes the whole word. Responses are OKAY, o
    * - ``0x0000``
      - ``ID``
      - RO
-     - ``0x5242_0200 + NUM_LAYERS`` from release 1.2 (``0x5242_0100 + NUM_LAYERS`` in releases 1.0 and 1.1)
+     - ``0x5242_0300 + NUM_LAYERS``, so ``0x5242_0306``, from release 2.0 (``0x5242_0200 + NUM_LAYERS`` in release
+       1.2, ``0x5242_0100 + NUM_LAYERS`` in releases 1.0 and 1.1)
    * - ``0x0004``
      - ``CONTROL``
      - RW
@@ -419,8 +479,8 @@ A table write ignores ``wstrb`` and writes the whole word. Responses are OKAY, o
    * - ``0x001C``
      - ``LAYER_DISABLE``
      - RW
-     - ``[NUM_LAYERS-1:0]``, bit ``l`` takes layer ``l`` out of service (0), from release 1.2
-   * - ``0x0020 + 4l``
+     - ``[5:0]``, bit ``l`` takes layer ``l`` out of service (0)
+   * - ``0x0020 + 4l``, ``l`` from 0 to 5
      - ``LAYER_l``
      - RW
      - ``[7:0]`` ``PHI_SCALE``, ``[15:8]`` ``Z_SCALE``, ``[23:16]`` ``Z_HALF`` (0)
@@ -455,7 +515,7 @@ A table write ignores ``wstrb`` and writes the whole word. Responses are OKAY, o
    * - ``0x0068``
      - ``EVENTS_TIMED_OUT``
      - RO
-     - entries retired by timeout
+     - entries retired with a layer at status ``10``
    * - ``0x006C``
      - ``TAG_ERRORS``
      - RO
@@ -468,7 +528,7 @@ A table write ignores ``wstrb`` and writes the whole word. Responses are OKAY, o
      - ``COT[w]``
      - RW
      - cot-theta table, data ``[15:0]`` two's complement
-   * - ``0x2000 + 0x800 l + 8w``
+   * - ``0x2000 + 0x800 l + 8w``, ``l`` from 0 to 5
      - ``GEOMETRY_l[w]`` low
      - RW
      - bits ``[31:0]`` of word ``w`` of layer ``l``
@@ -478,7 +538,8 @@ A table write ignores ``wstrb`` and writes the whole word. Responses are OKAY, o
      - bits ``[63:32]``
 
 Counters are 32 bits, wrap, and are cleared by ``rst_n`` alone. Other addresses answer SLVERR, and a write there
-changes nothing. Table words read back as written, with zeros above the word.
+changes nothing. Among them are ``0x0038`` and ``0x003C`` above the six ``LAYER_l`` registers, and ``0x5000`` and
+above, past the six geometry tables. Table words read back as written, with zeros above the word.
 
 A write to a geometry low half is staged and answered without touching the SRAM. A write to a high half writes the
 whole 64-bit word at once, with the staged low half (one staging register for all layers, so write the low half
@@ -497,7 +558,7 @@ that the register holds just before that edge, so a write whose register update 
 next event. The ingest copies ``CUTS`` and ``SHARE_WINDOW`` at every edge at which it is not inside an event (the
 last word it classified was a last word, or none since ``rst_n``). It reads the registers through a ``clk`` register
 stage, so its copy takes the value that the register held one ``clk`` cycle before that edge. Neither copy is taken
-while ``aresetn`` holds the ``aclk`` domain in reset. From release 1.2 the collector and the scoreboard copy
+while ``aresetn`` holds the ``aclk`` domain in reset. The collector and the scoreboard copy
 ``LAYER_DISABLE`` at each close edge as the lanes copy ``LAYER_l``, but also while the ``aclk`` domain is in reset,
 when the register reads 0. ``CONTROL``, ``SHARE_TIMEOUT`` and ``ANSWER_TIMEOUT`` act one ``clk``
 cycle after their register update, because the sorter, the share outputs and the scoreboard compare against
@@ -524,7 +585,8 @@ synchronizers are bypassed.
        holds no defined value after power-up, so software must write every word that a road can reach. All valid and ready outputs of the
        ``clk`` ports are low from the second edge after ``rst_n`` falls until the second edge after it rises.
        A table access in progress is answered with SLVERR, and a table access started while the ``clk`` domain is
-       in reset is answered with SLVERR at once. Register accesses go on normally. The AXI4-Lite slave sees the
+       in reset is answered with SLVERR at once. A table write that the reset clears before its SRAM cycle leaves
+       the word unchanged. Register accesses go on normally. The AXI4-Lite slave sees the
        internal ``clk`` reset through one ``aclk`` register, so ``STATUS[0]`` and the SLVERR answers follow its
        assertion and release one ``aclk`` edge later.
    * - ``aresetn``
@@ -541,5 +603,5 @@ Test mode
 
 With ``test_mode`` high the SRAMs are never enabled, the reset synchronizers are bypassed, and ``scan_en`` opens
 every clock gate. In shift mode both clock ports carry one tester clock and eight chains run from ``scan_in[i]`` to
-``scan_out[i]``. Their lengths are within one flop of each other in releases 1.0 and 1.1 (1,390 or 1,391 flops);
-the release 1.2 ECO adds its 24 flops where they lie, so its chains hold 1,390 to 1,407 flops.
+``scan_out[i]``. Their lengths are within one flop of each other, which for the 12,808 flops of the first
+six-layer synthesis is 1,601 flops a chain.

@@ -7,7 +7,9 @@ together with the clusters that its two neighbours share across the common secto
 each of them through the silicon layers. It returns one 128-bit module mask per layer and event (16 phi columns by
 8 z rows), naming every module of its own sector that a kept road touches, and it tracks the answers of the layer
 readouts until the event retires. The number of layers is the parameter ``NUM_LAYERS``, which the requirements
-accept from 4 to 6. This build serves four layers (see Size below).
+accept from 4 to 6. This build, the level ``salina_rb6`` of release 2.0, serves six layers with two table SRAMs and
+six geometry SRAMs. Releases 1.0 to 1.2 (the level ``salina_rb``) served four layers, and each is rebuilt from its
+own commit.
 
 The block is a flat hard macro in IHP SG13G2 at 140 MHz. The chip places four instances in an east-west row, and
 abutted neighbours exchange share words over the west and east edges. What the ports and registers do is given in
@@ -28,7 +30,8 @@ Units
      - ``u_ingest``
      - input skid register, a ``clk`` stage of each configuration register it reads, cuts and edge
        classification against clk-domain copies of the constants, west and east share outputs with drop logic,
-       west and east share inputs, each a head register and a 31-word circular buffer, 32-word own FIFO
+       west and east share inputs, each an input register, a head register and a 31-word circular buffer that
+       together hold at most 32 words, 32-word own FIFO
    * - sorter
      - ``u_sorter``
      - open-tag tracking, three candidate slots, 16 entries in the total order, close decision, a ``clk`` stage
@@ -51,10 +54,12 @@ Units
      - 128-bit OR over the event's roads, double buffered
    * - request collector
      - ``u_collector``
-     - sends each event's masks in layer order onto the north port
+     - request output register, two pair stages and the loads straight from the unions; sends each event's masks
+       in ascending order of its enabled layers onto the north port
    * - scoreboard
      - ``u_scoreboard``
-     - 16 events, answers matched by tag on one port per layer, in-order retire or timeout
+     - 16 events, answers matched by tag on one port per layer, in-order retire or timeout, each event's disable
+       set
    * - AXI4-Lite slave
      - ``u_axi``, ``u_table_bridge``
      - configuration registers (``aclk``), table access bridge into the ``clk`` domain
@@ -88,12 +93,12 @@ taking the z bin from the top product bits for both values of the carry out of t
 adds the products and forms the saturated z window, and the last one registers the saturated phi window together
 with the geometry word. One more stage turns the word and the
 windows into a rectangle of mask bits and ORs it into the union. After the 16th slot the union is complete. Lane 0's union loads the request output register
-directly, and the other layers follow on the next edges.
+directly, and the other layers follow on the next edges (see Request path).
 
 Pipeline
 --------
 
-Edges are counted from the architecture's edge 0: the handshake of the event's last own word, or, for an instance
+Edges are counted from edge 0 of the latency bound: the handshake of the event's last own word, or, for an instance
 that waits for a neighbour, the latest of that and the neighbour's last word at its own input.
 
 .. list-table::
@@ -138,14 +143,146 @@ that waits for a neighbour, the latest of that and the neighbour's last word at 
      - 25, 26
      - 27, 28 (28, 29)
 
-With a close at edge ``c`` the first request is taken at ``c + 23``. The bound of 30 edges therefore holds with
+With a close at edge ``c`` the layer 0 request is taken at ``c + 23``. The bound of 30 edges therefore holds with
 four edges to spare for an instance alone, two with real neighbours, and one in the bench, which places each
-neighbour's share handshake at the four-edge bound. The share bound holds with one edge to spare: an own word taken
-at edge 0 can be taken by the neighbour at edge 3.
+neighbour's share handshake at the four-edge bound. With layer 0 disabled the first request comes one edge later,
+whichever layer it is, and the bench then meets the bound exactly (see Request path). The share bound holds with
+one edge to spare: an own word taken at edge 0 can be taken by the neighbour at edge 3.
 
 The broadcast register exists because the lanes span about a millimetre of die height, so the table read data needs a
 cycle of its own to reach them. Range, mask and OR are one stage, since the geometry word comes straight from the
 SRAM's read register and the window edges are already registered.
+
+Request path
+------------
+
+The three pairs of lanes lie at different distances from the north port: lanes 0 and 1 border the north band, lanes
+2 and 3 lie one pair further south, and lanes 4 and 5 two pairs. A mask reaches the request output register, which
+sits in the north band and drives ``req_mask``, in one of two ways, one cycle a hop:
+
+- Through the collector's pair stages. Lanes 2 and 3 pass the first stage, and lanes 4 and 5 the second and then
+  the first. Each stage holds the layer after the one in the request register and loads on the same edge, so the
+  stages cost no edge while the layers ahead are enabled.
+- Straight from the lane's union, through a multiplexer at the request register. Lane 0 always loads this way, from
+  its final union value in the edge that completes it or from its union bank when an older event held the port, and
+  lane 1 from its union bank. A lane from 2 to 5 loads this way whenever a stage on its way was not loaded in this
+  event: lanes 2 and 3 when the layer below is disabled, lane 4 when layer 2 or 3 is disabled, and lane 5 when
+  layer 3 or 4 is disabled. The collector decides this on the step before, from the event's disable set.
+
+With every layer enabled, an event closed at edge ``c`` sends its requests as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 40 18 18
+
+   * - layer
+     - pair
+     - way to the request register
+     - register loaded
+     - request taken
+   * - 0
+     - north
+     - final union value
+     - ``c + 22``
+     - ``c + 23``
+   * - 1
+     - north
+     - union bank
+     - ``c + 23``
+     - ``c + 24``
+   * - 2
+     - middle
+     - first stage, loaded at ``c + 23``
+     - ``c + 24``
+     - ``c + 25``
+   * - 3
+     - middle
+     - first stage, loaded at ``c + 24``
+     - ``c + 25``
+     - ``c + 26``
+   * - 4
+     - south
+     - second stage at ``c + 24``, first stage at ``c + 25``
+     - ``c + 26``
+     - ``c + 27``
+   * - 5
+     - south
+     - second stage at ``c + 25``, first stage at ``c + 26``
+     - ``c + 27``
+     - ``c + 28``
+
+With layer 0 disabled, the step at the final union edge (``c + 22``) loads nothing and moves to the first enabled
+layer. That layer is loaded at ``c + 23`` and taken at ``c + 24``, whichever it is: layer 1 from its union bank,
+and any layer from 2 to 5 straight from its union, since the layer below it is disabled. Every later enabled layer
+follows on the next edge, from a stage that was loaded on the edge before or straight from its union. Counted from
+edge 0, the first request is taken at:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 20 20
+
+   * - case
+     - close
+     - layer 0 enabled
+     - layer 0 disabled
+   * - no side enabled
+     - 3
+     - 26
+     - 27
+   * - neighbours whose share handshake is at edge 3
+     - 5
+     - 28
+     - 29
+   * - bench, share handshake at the four-edge bound
+     - 6
+     - 29
+     - 30
+
+The bound of 30 therefore holds for every set of enabled layers. Without the straight loads of lanes 4 and 5, an
+event with layers 0 to 3 disabled would send layer 4 through both pair stages, and the bench would take its request
+at edge 31 or 32. These edges are read from the RTL (``rb_collector``) and the pipeline table above. No six-layer
+bench run has measured them yet.
+
+**Timing.** Every hop has one cycle of 7.142 ns at the slow corner. The collector's registers, its pair stages
+included, are held in the north band (see Floorplan). The long hops are therefore the loads from the unions,
+straight into the request register or into a pair stage, which cross the lane band up the east strip, while the
+hops from stage to stage and into the request register stay within the north band. The longest are the loads from
+lanes 4 and 5. The figures below come from release 1.2's routed database (run r13), timed at the slow corner with
+its views' SPEF and the functional SDC. There lanes 2 and 3 were the southmost pair and already loaded straight from
+their unions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 38
+
+   * - path
+     - release 1.2 (r13), slack
+     - six layers
+   * - lane 0's final union value into the request register, release 1.1's worst path
+     - +0.059 ns (+0.050 ns in r11)
+     - lane 0's region lies under the north band as before (see below)
+   * - lane 3 straight from its union into the request register
+     - +1.360 ns
+     - lane 5 about 0.33 mm further: about +1.0 ns (estimate)
+   * - first pair stage into the request register, about 0.9 mm
+     - +3.256 ns
+     - within the north band
+   * - request register to ``req_mask``, 3.6 ns output budget
+     - +1.683 ns
+     - north band 49 um taller: about +1.6 ns (estimate)
+
+Lane 5's region is centred 1,200 um below the north edge of the core, against 875 um for lane 3's in release 1.2. The
+two long nets of release 1.2's pair stage path, about 0.1 pF each, took 1.0 ns for about 0.9 mm, so the further 0.33
+mm costs about 0.35 ns. A load into the second pair stage passes a single two-way multiplexer, fewer gates than a
+straight load, so it keeps more slack over the same distance. The worst start of the straight loads in r13 is the
+union's registered bank select, whose fanout to the 128 read multiplexers takes 2.0 ns of the path.
+
+Release 1.1's placement put part of the request register below the north band, down to 140 um into lane 0's
+region (y from 1,977 um against the band's 2,116.80 um, r13). The north region now holds the whole register above
+lane 0's SRAM, so the path from lane 0's geometry read register in channel 0 has to go round that SRAM. A detour
+of at least 140 um costs about 0.16 ns at the rate given above, more than the path's slack in r11 and r13. Where
+the register can lie is therefore open until the six-layer placement is timed. The six-layer figures above are
+estimates until then.
 
 Throughput
 ----------
@@ -180,10 +317,11 @@ words deep for the same wait, and beyond it the source is held through ``clu_rea
 throughput figure, which counts the largest cluster count of the three sectors. The three queues of 32 words are
 the largest part of the block's flops (about 4,600 of them).
 
-**Scoreboard.** Entries live from close to retire. With events every 20 cycles and an answer delay of D cycles
-after the last request, about (28 + D) / 20 entries are in use. Sixteen entries hold answer delays up to about 290
-cycles at full rate. With a longer delay or a timeout, the free-entry condition stops the close, and backpressure
-reaches ``clu_ready``.
+**Scoreboard.** Entries live from close to retire. With events every 20 cycles and an answer delay of D cycles after
+the last request, about (32 + D) / 20 entries are in use, since the sixth request is taken at ``c + 28``, the retire
+word is loaded three edges after the last answer's handshake, and it is taken on the next edge at the earliest.
+Sixteen entries hold answer delays up to about 288 cycles at full rate. With a longer delay or a timeout, the
+free-entry condition stops the close, and backpressure reaches ``clu_ready``.
 
 **Longest table wait.** The pipeline reads a table SRAM only while a seed slot passes, at most 16 consecutive
 cycles, and closes are at least 20 cycles apart, so a table access waits at most 16 ``clk`` cycles for a free
@@ -218,7 +356,7 @@ Memories
      - ``rb_sram_256x16``
    * - geometry, one per layer
      - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
-     - 4
+     - 6
      - ``rb_sram_256x64``
 
 Each wrapper ties the BIST inputs inactive, ``A_DLY`` high and the bit mask to all ones, and holds ``A_MEN`` low in
@@ -277,14 +415,17 @@ Between answers the tag and error registers load whatever the ports carry, and t
 the registered handshake.
 
 Each union registers the collector's read bank select on the free-running clock, next to its read multiplexers.
-The collector flips the select after the event's last union read (layer 2 with four or five layers, layer 3 with
-six), at least one edge before the event's last request.
+The collector flips the select once per event, on the step that loads its last enabled layer when that layer comes
+straight from its union, and on the step before when it comes through a pair stage (an event with no enabled layer
+flips on its one step). Either is no earlier than the event's last union read. A load from the union banks in the
+edge after a flip waits one edge, so that the unions' registered select is current.
 
 The insertion delay target is 2.7 ns with at most 0.6 ns of skew at the slow corner, SRAM clock pins included. The
 clock enters at the south centre.
 
-A unit's registers do not all sit near its gate. The retire word is registered at the south edge while the
-scoreboard is in the north band, and the configuration registers lie beside the lanes that read them. One tree per
+A unit's registers do not all sit near its gate. The scoreboard's retire word, skid word and entry count lie by
+the retire pins at the south edge while its other registers are in the north band, and the configuration registers
+lie beside the lanes that read them. One tree per
 gate over such a spread is deep on one side and shallow on the other (2.3 ns of skew in the first tree). The clock tree
 stage therefore divides the core into tiles of 8 columns by 12 rows, splits each tile into its lane channel part and
 its open part, and gives each gate a copy in every part that holds at least four of its registers. A copy shares the
@@ -306,13 +447,16 @@ made the northern lane branches 1.4 ns late. Each clock therefore runs on a plac
      - four, at the quarter points of the south band
    * - risers
      - one up each strip beside the SRAM column, with a strip tap and a half-channel tap at the mid-height of each
-       lane channel
+       of the three lane channels
    * - north taps
      - two, at a quarter and three quarters of the core width
 
-Every path from a clock pin to a tap has seven ``sg13g2_buf_16``, for ``aclk`` too, so both clocks reach their taps
-together. Each register, gate copy and SRAM clock pin joins the nearest tap in its own part of the core, and no clock
-net has its driver and its loads on opposite sides of an SRAM. Where a tap would drive gates and registers together,
+Every path from a clock pin to a tap has the same number of ``sg13g2_buf_16``, for ``aclk`` too, so both clocks
+reach their taps together. The trunk stage places a buffer at least every 700 um along each path and pads every tap
+to the deepest one, which gives eight buffers at six layers (seven in release 1.1). Each register, gate copy and
+SRAM clock pin joins the nearest tap in its own part of the core, and no clock net has its driver and its loads on
+opposite sides of an SRAM. The clock pins of the six geometry SRAMs lie in their pair's channel and join its taps,
+and those of the two table SRAMs join the south taps. Where a tap would drive gates and registers together,
 the registers hang on a register buffer (one more ``sg13g2_buf_16``, at their centre). Their tree is then built below
 that buffer, and the tap's tree above the gates stays shallow. Without it, the north-west tap drove seven gate copies
 and the scoreboard's 57 answer registers through a tree three levels deep, and that branch set the balancing target
@@ -366,28 +510,45 @@ The lead is 0.15 ns, or zero, and follows from skew, setup, hold and the port bu
 The stage's log gives the number of branches that keep the lead, hold port registers, or lack the setup slack.
 
 The insertion delay of the latest ``clk`` register pin in the routed layout of release 1.1 (run r11, slow corner)
-splits as follows:
+splits as follows, with the estimate for six layers beside it:
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20
+   :widths: 50 20 30
 
    * - stage
-     - delay (ns)
-   * - trunk, from the clock pin to the tap (7 ``sg13g2_buf_16``)
-     - 0.911
+     - r11 (ns)
+     - six layers, estimate (ns)
+   * - trunk, from the clock pin to the tap
+     - 0.911 (7 ``sg13g2_buf_16``)
+     - 1.041 (8 ``sg13g2_buf_16``)
    * - tree above the gate (2 levels)
+     - 0.273
      - 0.273
    * - balancing (3 ``sg13g2_buf_2``)
      - 0.374
+     - 0.374
    * - gate copy
+     - 0.212
      - 0.212
    * - tree below the gate (2 levels, ``sg13g2_buf_4`` leaf)
      - 0.373
+     - 0.373
    * - wires
+     - 0.136
      - 0.136
    * - total, against the 2.7 ns target
      - 2.280
+     - 2.41
+
+The estimate works the trunk stage's rule through the six-layer floorplan. The die is 212 um taller, each riser gains
+a node at the third channel, and the deepest path from a clock pin to a tap grows from 2,995 to 3,218 um, so each
+path gets an eighth buffer, and both clocks' trunks hold 82 buffers. Worked the same way through release 1.1's
+floorplan, the rule gives r11's seven buffers on each path and its 61 trunk buffers. The eighth stage is counted at
+r11's mean stage delay of 0.130 ns (0.911 ns over seven), and every other stage at r11's figure, since the tiles,
+gate copies, leaf sizes and balancing follow the same rules. Skew is estimated at about 0.35 ns against 0.6 ns, as in
+r11 (0.347 ns), because balancing aims every branch at the latest one less its lead whatever the trunk's depth. The
+clock tree stage has not yet run at six layers.
 
 Resets
 ------
@@ -421,118 +582,300 @@ holds every SRAM disabled, so shift never writes a table.
 Size
 ----
 
-The planned size is the measured synthesis of the frozen RTL at four layers: 57,785 cells, of which 11,122 are
-flops, and six SRAMs. The requirements' estimate of about 32,000 cells left out the ingest queues. Cell counts are
-from the flow's synthesis (Yosys and ABC at the slow corner, 4.5 ns target), buffers and tie cells included, and
-each unit is counted by its instance prefix in the flat netlist.
+The planned size is the first synthesis at six layers: 68,783 cells, of which 12,808 are flops, and eight SRAMs.
+Cell counts are from the flow's flat synthesis (``make synth``: Yosys and ABC against the platform's slow-corner
+standard-cell Liberty at a 4.5 ns target), buffers and tie cells included, and each unit is counted by its
+instance prefix in the flat netlist. The four-layer column is release 1.1's synthesis, which read the kit's copy of
+the Liberty.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 12 10 50
+   :widths: 26 10 9 12 43
 
    * - unit
      - cells
      - flops
+     - cells at four layers
      - what sets the size
    * - ingest
      - 21,750
      - 5,160
+     - 21,750
      - two share inputs and the own FIFO, each 32 words of 48 bits (4,608 flops), sized for the share timeout
        (see Queues), with their read multiplexers
-   * - sorter
-     - 8,774
-     - 737
-     - 16 slots, each comparing E_T against the arriving cluster
-   * - road lanes, 4 layers
+   * - road lanes, 6 layers
+     - 12,744
+     - 1,614
      - 8,496
-     - 1,076
      - window scaling by the layer constants, 2,124 cells a layer
+   * - sorter
+     - 9,244
+     - 737
+     - 8,774
+     - 16 slots, each comparing E_T against the arriving cluster
    * - scoreboard
+     - 7,552
+     - 995
      - 5,837
+     - 16 entries, a timeout counter each, a tag compare on each of the six answer ports, the disable sets
+   * - geometry lookups, 6 layers
+     - 4,602
      - 852
-     - 16 entries, a timeout counter each and a tag compare on every answer port
-   * - geometry lookups, 4 layers
      - 3,068
-     - 568
      - 767 cells a layer
-   * - mask unions, 4 layers
+   * - mask unions, 6 layers
+     - 4,171
+     - 1,554
      - 2,781
-     - 1,036
-     - a 256-bit module bank a layer
+     - a 256-bit module bank a layer, 695 cells
+   * - request collector
+     - 2,687
+     - 468
+     - 1,289
+     - request register, two pair stages, straight loads from lanes 2 to 5, disable sets
+   * - AXI4-Lite slave
+     - 2,163
+     - 377
+     - 1,917
+     - six ``LAYER_l`` registers and ``LAYER_DISABLE``
    * - seed buffer
      - 2,066
      - 440
+     - 2,066
      - 16 seeds
-   * - AXI4-Lite slave
-     - 1,917
-     - 323
-     -
    * - counters
-     - 1,330
+     - 1,319
      - 398
+     - 1,330
      -
-   * - collector
-     - 1,289
-     - 319
-     - request stages and retire word
-   * - table front end, bridge, resets, top level
-     - 477
+   * - table front end, bridge, resets, top level, eight SRAMs
+     - 485
      - 213
+     - 477
      -
    * - total
+     - 68,783
+     - 12,808
      - 57,785
-     - 11,122
      -
 
-Each layer costs about 3,590 cells (lane, geometry lookup and union). The requirements accept 4 to 6 layers, and
-six layers would come to about 65,000 cells, above the ceiling of 64,000 in the sign-off limits, so ``NUM_LAYERS``
-is 4: two table SRAMs and four geometry SRAMs. The three 32-word queues are about 38% of the cells. Their depth
-follows from the share timeout and is not cut to meet the estimate.
+The estimate before this synthesis was about 66,000 cells and 12,500 flops: release 1.1's 57,785 cells, about 3,590
+for each further layer, and about 1,100 for ``LAYER_DISABLE``. The synthesis comes to 2,783 cells (4.2%) and 308
+flops (2.5%) more. A layer costs 3,586 cells (lane, lookup and union), as estimated. The difference lies in the units
+that the estimate held at their four-layer size: the scoreboard (1,715 cells more than at four layers, with two more
+answer ports and the disable sets), the collector (1,398, with the second pair stage and the straight loads), the
+sorter (470, from an unchanged RTL that synthesis maps differently) and the slave (246). The locked cell figure stays
+at 64,000, twice the requirements' estimate, and sign-off's size check allows 1.5 times that (96,000 cells). The
+ingest, with its three 32-word queues, is about 32% of the cells. The queues' depth follows from the share timeout
+and is not cut to meet the estimate.
+
+Outline
+-------
+
+The core is a rectangle 1.5 times as tall as it is wide, at 53% utilization. The floorplan script derives it from
+the synthesized netlist as follows (``make floorplan`` on the synthesis above):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - figure
+     - value
+   * - standard-cell area of the synthesis
+     - 1,220,852 um2
+   * - area that scan replacement adds (12,808 flops)
+     - 185,911 um2
+   * - allowance for the tree, repair and antenna cells
+     - 18%
+   * - planned standard-cell area, (1,220,852 + 185,911) x 1.18
+     - 1,659,980 um2
+   * - macros, six 784.48 x 118.78 um and two 236.80 x 118.78 um
+     - 615,337 um2
+   * - core area needed at 53%, (1,659,980 + 615,337) / 0.53
+     - 4,293,051 um2
+   * - core, 168 steps of 10.08 x 15.12 um
+     - 1,693.44 x 2,540.16 um (4,301,609 um2)
+   * - die, one step of margin on each side
+     - 1,713.60 x 2,570.40 um (4,404,637 um2)
+   * - planned utilization
+     - 52.89%
+
+The allowance comes from routed run r11 of release 1.1, whose tree, repair and antenna cells brought the
+standard-cell area to 1,422,431 um2, 18.4% over the 1,201,069 um2 of its synthesis with scan flops. The core is the
+smallest whole number of steps whose area reaches the needed area. A step is a whole number of sites and rows in the
+ratio 1.5, so the core and the die both keep the aspect of 1.5. Should the tree and repair add r11's 18.4% again, the
+routed block would come to about 53.0%. Until RTL freeze the script derives the outline from the current synthesis.
+At freeze the figures are fixed in the script, and the die area joins the locked limits. The RTL is not frozen yet.
 
 Floorplan
 ---------
 
-The core is a rectangle 1.5 times as tall as it is wide, at 53% utilization. The outline was derived from the
-synthesized cell area (standard-cell area with the scan flops' extra area and 23% for the tree and repair, plus the
-six SRAMs of about 429,000 um2, divided by 0.53) and is fixed at RTL freeze: core 1,552.32 x 2,328.48 um and die
-1,572.48 x 2,358.72 um, with a margin of 10.08 um at the sides and 15.12 um at the top and bottom. The floorplan
-script sets these figures and no longer follows the synthesis. The 23% allowance comes from routed run r2, which
-grew by that much and ended at 56.4%. The frozen synthesis plans 52.7%.
+Coordinates below are in the die, whose core runs from (10.08, 15.12) to (1,703.52, 2,555.28) um. The figures come
+from the floorplan stage on the synthesis above. No six-layer placement has completed yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 12 12 22 54
 
    * - band
+     - height
+     - y (um)
      - content
    * - south
+     - 1,262.06 um
+     - 15.12 to 1,277.18
      - ingest at the centre, sorter and seed buffer north of it, the two table SRAMs side by side above them with
        pins facing south, the AXI4-Lite slave and counters in the west part, share registers at both edges
    * - lanes
-     - the four geometry SRAMs in one column at the centre of the width, in face-to-face pairs: lanes 0 and 1 at the
-       north, then lanes 2 and 3
+     - 1,002.16 um
+     - 1,277.18 to 2,279.34
+     - the six geometry SRAMs in one column at the centre of the width, in three face-to-face pairs: lanes 0 and 1
+       at the north, then lanes 2 and 3, then lanes 4 and 5
    * - north
-     - request output register, answer input registers, scoreboard
+     - 275.94 um
+     - 2,279.34 to 2,555.28
+     - the collector (request output register and pair stages) and the scoreboard with its answer registers, apart
+       from the retire word, the skid word and the entry count
+
+The north and south bands are sized to hold their own cells at the density of the whole core outside the macros,
+45.0% (1,659,980 um2 in 3,686,271 um2). The north band gets the planned area of the collector and the scoreboard at
+that density, rounded up to whole rows (73 rows of 3.78 um). The south band gets the planned area of its own cells
+at that density and the two table SRAMs with their gap. The height that remains holds the three pairs, each two SRAM
+heights and a channel, with 20 um between pairs. Less the SRAMs and the gaps, split three ways and rounded down to
+whole rows, it gives a channel of 83.16 um (22 rows). A pair is then 2 x 118.78 + 83.16 = 320.72 um tall, the lane
+band 3 x 320.72 + 2 x 20 = 1,002.16 um, and the south band takes the rest.
 
 A geometry SRAM is 784.48 by 118.78 um, with all its pins on its south edge in R0 and Metal1 to Metal4 blocked. In
 a pair the lower SRAM is mirrored about the x axis (MX, pins up) and the upper one is in R0 (pins down), so both
 face the channel between them. Pairs sit back to back, 20 um apart, under a hard placement blockage, because rows
-784 um long between two blocked macros serve no logic. Macros are never rotated by 90 degrees.
+784 um long between two blocked macros serve no logic. The same blockage covers the 20 um between the tables and
+the lowest pair. Macros are never rotated by 90 degrees, and each has a halo of 4 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 14 30
+
+   * - SRAM
+     - lower left corner (um)
+     - orientation
+     - pins face
+   * - lane 0
+     - (464.64, 2,160.56)
+     - R0
+     - south, into channel 0
+   * - lane 1
+     - (464.64, 1,958.62)
+     - MX
+     - north, into channel 0
+   * - lane 2
+     - (464.64, 1,819.84)
+     - R0
+     - south, into channel 1
+   * - lane 3
+     - (464.64, 1,617.90)
+     - MX
+     - north, into channel 1
+   * - lane 4
+     - (464.64, 1,479.12)
+     - R0
+     - south, into channel 2
+   * - lane 5
+     - (464.64, 1,277.18)
+     - MX
+     - north, into channel 2
+   * - bend table
+     - (615.84, 1,138.40)
+     - R0
+     - south
+   * - cot-theta table
+     - (860.64, 1,138.40)
+     - R0
+     - south
+
+The column spans x from 464.64 to 1,249.12 um, centred on the core to the site grid. Beside it, past the halo, a
+corridor 30 um wide runs the height of the lane band on each side under a hard placement blockage (430.64 to
+460.64 um in the west, 1,253.12 to 1,283.12 um in the east), so that no cell pin lies on Metal4 next to the
+column. The strips outside the corridors are 420.56 um wide in the west and 420.40 um in the east.
+
+A corridor holds about 62 Metal4 tracks at the 0.48 um pitch, far fewer than the vertical buses beside the column.
+At the height of pair 0 the east side carries the masks of lanes 1 to 5 north to the collector (640 wires) and the
+retire port (26 wires), and the west side the seed broadcast and the table write bus (128 wires) and the 65-bit
+geometry return chain. These buses therefore run on Metal2 and Metal4 over the strips as well as in the corridors.
+The congestion report of global route in the first full six-layer pass checks that the strips hold them, and that
+pass has not run yet.
+
+The lane band is denser than the other two. Its area of 1,693.44 by 1,002.16 um (1,697,098 um2), less
+615,503 um2 for the six SRAMs with their 4 um halos and the two gaps and 60,130 um2 for the corridors, leaves about
+1,021,000 um2 for the 525,224 um2 planned for the six lanes, which is about 51%.
 
 A channel alone cannot hold the logic of two lanes and their unions. Each lane's cells (lane, geometry lookup and
-union) are therefore placed in a region of their own: the half of the channel on its SRAM's pin side and the strip
-segments beside that SRAM, at no more than 65% density. The floorplan script finds the pin side from the placed
-SRAM's signal pins. A Metal4 corridor free of cell pins runs up each strip: the west one carries the seed broadcast
-and the table write bus, the east one the request stages north and the retire word south.
+union) are therefore placed in a region of their own: the half of its pair's channel on its SRAM's pin side and
+the strip segments beside that SRAM, at no more than 65% density. The floorplan script finds the pin side from the
+placed SRAM's signal pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 24 24 24
+
+   * - region
+     - pair
+     - rows, y (um)
+     - channel part, y (um)
+     - planned density
+   * - ``lane_0``
+     - 0 (north)
+     - 2,116.80 to 2,279.34
+     - 2,116.80 to 2,154.60
+     - 52.5% (87,549 in 166,645 um2)
+   * - ``lane_1``
+     - 0
+     - 1,958.04 to 2,116.80
+     - 2,082.78 to 2,116.80
+     - 54.5% (87,534 in 160,471 um2)
+   * - ``lane_2``
+     - 1
+     - 1,776.60 to 1,939.14
+     - 1,776.60 to 1,814.40
+     - 52.5% (87,539 in 166,645 um2)
+   * - ``lane_3``
+     - 1
+     - 1,617.84 to 1,776.60
+     - 1,742.58 to 1,776.60
+     - 54.5% (87,534 in 160,471 um2)
+   * - ``lane_4``
+     - 2 (south)
+     - 1,436.40 to 1,598.94
+     - 1,436.40 to 1,474.20
+     - 52.5% (87,534 in 166,645 um2)
+   * - ``lane_5``
+     - 2
+     - 1,273.86 to 1,436.40
+     - 1,402.38 to 1,436.40
+     - 53.5% (87,534 in 163,650 um2)
+
+The registers of the collector and the scoreboard are held in a region named ``north``, which covers the rows from
+2,283.34 um (above lane 0's SRAM and its halo) to the top of the core, so that global placement keeps them together
+next to the north pins. Only registers join the region, and the other cells of the two units are left free to
+follow them. The retire word (``ret_*``), its second word (``skid_*``) and the entry count (``occupancy`` and
+``scoreboard_full``) stay out of the region, so that global placement puts them by the retire pins at the south
+edge. ``ret_ready`` arrives late from the south edge and reaches only those registers. Since the collector's pair
+stages are in the region too, the southmost pair's masks cross the lane band in one cycle whether they load a pair
+stage or the request register (see Request path).
+
+Synthesis and every later stage read one standard-cell Liberty, the platform's, which sign-off and the views read
+too. Release 1.1 kept the kit's copy up to the stitched database, because global placement with the platform's copy
+drew 1,673 of the scoreboard's 5,582 cells below the middle of the lane band (record r11, *One library*).
 
 Each SRAM's pins are served from cells at the pins. The placement stage puts every read-data register in the rows
 just outside the SRAM's halo at its pin, drives every address, data and enable pin from a buffer at the pin unless
 the driver already lies within 20 um, and gives tied pins a tie cell of their own for at most four pins within 12 um.
 
-Pins are on Metal4 on the north and south edges and on Metal3 on the west and east edges. The share pins sit in the
-lower part of the west and east edges, next to the ingest, and are mirrored: bit i of ``shw_out_data`` lies at the
-same height as bit i of ``she_in_data``, and ``she_out_*`` against ``shw_in_*``, so that an abutted neighbour's
-output lands on the matching input.
+Pins are on Metal4 on the north and south edges and on Metal3 on the west and east edges. The north edge holds 235
+pins at a pitch of 4.80 um, the answers to the west and the requests to the east, and the south edge 217 pins at
+4.80 um with the clocks at x = 856.80 um. The share pins sit in the lower part of the west and east edges, next to
+the ingest, in 112 slots from y = 575.40 to 716.52 um on each side, and are mirrored: bit i of ``shw_out_data``
+lies at the same height as bit i of ``she_in_data``, and ``she_out_*`` against ``shw_in_*``, so that an abutted
+neighbour's output lands on the matching input.
 
 Power grid
 ----------
@@ -549,9 +892,111 @@ Power
 -----
 
 Idle standard-cell power, with clocks running and no clusters, must stay at or below 15% of the sustained workload's
-at the typical corner. With every unit group gated, the idle block clocks only the tree up to the gates, the gate
-enable logic, the reset synchronizers, the few registers that decide the enables and the scoreboard's answer
-input registers (15 flops per layer).
+at the typical corner, and the workload power at or below 156.0 mW, since the board's cooling budget is fixed. With
+every unit group gated, the idle block clocks only the tree up to the gates, the gate enable logic, the reset
+synchronizers, the few registers that decide the enables and the scoreboard's answer input registers (15 flops per
+layer).
+
+Release 1.1 measured 120.47 mW of workload power (sign-off's power check on r11) and 7.50 mW of idle against
+108.28 mW of standard-cell workload power (6.93%, ``scripts/idle_power`` on r11). The six-layer figures below are
+estimates that scale each row of r11's breakdown by unit (record r11, *Power by clock network stage and by unit*,
+typical corner). A unit scales by its synthesized cells at six layers over four (see Size), which is 6/4 for the
+lanes, lookups and unions. The clock network scales by the flop count (12,808 over 11,122), apart from its trunk,
+which scales by the trunk buffers that the trunk rule gives (82 over 61, see Clocks). The SRAMs scale by the read
+energy of a seed in their typical Liberty, with six geometry reads in place of four beside the two table reads, a
+geometry read taking 3.5 times a table read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 10 14 16 14
+
+   * - row, mW
+     - r11 workload
+     - r11 idle
+     - scale
+     - six layers, workload
+     - six layers, idle
+   * - ingest
+     - 32.588
+     - 0.303
+     - 1
+     - 32.588
+     - 0.303
+   * - sorter
+     - 7.799
+     - 0.056
+     - 1.054
+     - 8.217
+     - 0.059
+   * - seed buffer, table front end and bridge
+     - 4.133
+     - 0.001
+     - 1
+     - 4.133
+     - 0.001
+   * - road lanes
+     - 9.540
+     - 0.002
+     - 1.5
+     - 14.310
+     - 0.003
+   * - geometry lookups
+     - 4.094
+     - 0.001
+     - 1.5
+     - 6.141
+     - 0.002
+   * - mask unions
+     - 2.376
+     - 0.025
+     - 1.5
+     - 3.564
+     - 0.037
+   * - request collector
+     - 0.956
+     - 0.000
+     - 2.085
+     - 1.993
+     - 0.000
+   * - scoreboard
+     - 5.076
+     - 0.345
+     - 1.294
+     - 6.567
+     - 0.446
+   * - counters, slave, resets and port buffers
+     - 2.481
+     - 0.108
+     - 0.99 to 1.13
+     - 2.461
+     - 0.107
+   * - clock network
+     - 39.237
+     - 6.663
+     - 1.344 trunk, 1.152 rest
+     - 45.508
+     - 7.996
+   * - SRAM macros
+     - 11.744
+     - 0.001
+     - 1.437
+     - 16.882
+     - 0.001
+   * - total
+     - 120.025
+     - 7.505
+     -
+     - 142.364
+     - 8.955
+   * - standard cells
+     - 108.281
+     - 7.504
+     -
+     - 125.482
+     - 8.954
+
+The breakdown's total for r11 lies 0.45 mW under sign-off's figure, so the estimate for sign-off's workload figure
+is about 142.8 mW against 156.0 mW. Idle comes to about 7.1% of the standard-cell workload power against 15%.
 
 Hand-off views
 --------------
@@ -569,8 +1014,8 @@ sets the SDC's derates aside, so the view script measures the constraints itself
 its underated figures equal the model's within 1 ps, and merges the derated ones into the view.
 
 The kit's pin capacitance ranges make the earliest clock-to-output arrival 16 to 131 ps shorter than the latest,
-which no single value reproduces. Each corner therefore has two files, ``salina_rb_<corner>.lib`` with the latest
-arrivals and ``salina_rb_<corner>_early.lib`` with the earliest, which the chip reads with ``read_liberty -max``
+which no single value reproduces. Each corner therefore has two files, ``salina_rb6_<corner>.lib`` with the latest
+arrivals and ``salina_rb6_<corner>_early.lib`` with the earliest, which the chip reads with ``read_liberty -max``
 and ``-min``. The share inputs are characterized with the slew of their twin share output driving the share input's
 own net, as in the abutted row, and the other inputs with an ideal edge. An output pin's capacitance in the views is
 the block's own routed net, and the chip's load adds to it. The views SDC is the functional SDC without drivers, loads and port
@@ -583,125 +1028,13 @@ fast corners.
 Release 1.2 ECO
 ---------------
 
-Release 1.2 adds ``LAYER_DISABLE`` (*Salina-RB interface*, Layers out of service) as an ECO on release 1.1's routed
-database. The RTL, reference model, testbench and flow scripts of release 1.1 stay as they are, so ``make`` still
-rebuilds release 1.1's database. The change is one patch, ``eco/layer_disable.patch``, which make applies to a copy of
-the sources under ``build/eco/src``.
-
-**Units.** The patch changes three units and the top level's wiring.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 58 12 12
-
-   * - unit
-     - change
-     - flops
-     - cells
-   * - AXI4-Lite slave
-     - ``LAYER_DISABLE`` register at ``0x001C`` (``aclk``, cleared by ``aresetn``), its write and read decode, and the
-       new ``ID`` constant
-     - 4
-     - 30
-   * - request collector
-     - copy of the disable set at close for each of the two waiting events; the next enabled layer in place of the
-       next layer; the first enabled layer waits for the final union and consumes it, as layer 0 does; the event's
-       end (waiting count, event slot, union bank) at its highest enabled layer, or at its final union when no
-       layer is enabled; the union bank flips once per event after its last union read, and a bank read in the
-       edge after a flip waits one edge; lane 2 loads the request register directly when layer 1 is disabled, and
-       lane 3 when layer 2 is disabled
-     - 12
-     - 700
-   * - scoreboard
-     - copy of the disable set at close, loaded into the entry's error bits at allocation, so that a disabled layer
-       is error set and answered clear and every enabled layer starts with its error bit clear; settled (answered
-       or disabled) in place of answered for retire, timeout counting and the timeout counter; no answer is
-       recorded for a disabled layer, and a dropped answer does not hold a retire; the last request of an entry is
-       its highest enabled layer's, and the request pointer passes over an entry with no enabled layer
-     - 4
-     - 400
-   * - top level
-     - ``LAYER_DISABLE`` from the slave to the collector and the scoreboard
-     - 0
-     - 0
-
-The cell figures are estimates made before the patch was written. The collector's comes from a synthesis of its
-request register input with two more 128-bit inputs (516 cells before, 1,107 after) plus its control. The
-scoreboard's comes from a synthesis of a sketch of the change at four layers (5,485 cells before, 5,881 after); the
-change is spread over 16 entries (64 error bits loaded at allocation, 64 record terms, 16 settled terms and a
-lookup at the request pointer). The scoreboard's encoding adds no flop to its entries, since a layer can be settled
-without an answer only by a timeout, which the existing expired bit already records.
-
-The patch, synthesized with the released script, adds 24 flops (11,122 to 11,146): 4 in the slave, 15 in the
-collector and 5 in the scoreboard. The collector's three more than planned are the flags of the bank wait, of the
-direct load and of the event's last request; the scoreboard registers that last flag, which the collector passes
-on a new wire (``request_final``) in place of a lookup at the request pointer. Cells grow by 512 in the collector
-and 280 in the scoreboard. The unchanged sorter, ingest and counters map to a different structure once other
-modules change (585, -5 and -5 cells), which the ECO does not take over: it copies only the fan-in of registers
-whose function changed.
-
-The direct loads exist for lanes 2 and 3 only, which is what the built four layers need. A build with five or six
-layers would have to add them for lanes 4 and 5 before a layer of that build can be disabled.
-
-**Import.** The released synthesis script maps every changed module afresh, so 2,227 endpoints of the patched
-netlist differ from release 1.1's in structure. A random simulation on shared leaves, then a SAT proof of the rest,
-finds the 636 whose function changed and the 24 new flops; the other 1,591 keep their released cones. Each changed
-cone is copied from the patched netlist down to the nearest released net of the same structure or of a proved equal
-function (or its complement, behind a new inverter). The 256 ``entry_elapsed`` counter bits are copied whole,
-because their count condition changed. The logic whose fan-in holds ``ret_ready`` is the exception: that input comes
-3.2 ns into the cycle, and the released gate that joins it with ``ret_valid`` stands in the scoreboard's north band,
-1.8 mm from the retire-status registers by the south ports. That logic is built afresh, one copy for each changed
-endpoint, takes ``ret_ready`` from the port's input buffer and is placed at the register that it feeds (124 cells,
-record e11). That gives the patch's size in the layout: 3,378 cells added (24 of them flops), 3,022 cells removed,
-6,987 nets touched and no released cell moved before repair. The 37 antenna diodes of swept nets stay where they are
-and each joins the net of the nearest new cell's input, since the router's antenna repair cannot name new diodes
-while numbers below its highest diode are free. Each new cell is first aimed at the centre of its pins, then moved
-out of any 50 um tile that it would take past 65% cell area, and legalized. The global placer then places the new
-cells again at a target density of 0.85, since aiming each cell at its pins strings a copied cone along the line
-between its far ends, with the lane regions taken off while it runs (the patch changes no lane), and they are
-legalized once more. The imported cones come as synthesis leaves them, without fanout buffers, so the import then
-repairs the placed design as the flow's placement stage does (``repair_design``, then ``repair_timing`` for setup)
-and legalizes the new and the resized cells; every other released cell stays locked throughout. The timing repair
-works only on endpoints behind new logic or behind a net whose pins the import changed; release 1.1's other paths
-stay as it built them (record e11).
-
-**Targets.** The ECO's targets follow from the import's size as it stood when they were set (3,307 cells added,
-2,967 removed, 5,675 nets touched; records e5 and e6), and they stay as set, with an allowance for the repair
-rounds, which size and buffer the imported cells (synthesis gives them the smallest drive) and reroute what they
-touch. Release 1.1's own ECO stage added 8 cells and resized 86 on a design placed and repaired as a whole; the
-imported cones had no placement repair, so 20% of their cells are allowed as repair buffers and half of them as
-resizes.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 20 50
-
-   * - figure
-     - target
-     - derivation
-   * - ``cells_added``
-     - at most 4,000
-     - 3,307 imported, plus 20% (661) for repair buffers and antenna diodes
-   * - ``cells_removed``
-     - at most 3,100
-     - 2,967 swept (3,004 before the diodes were kept), plus diodes that the antenna rounds take off rerouted
-       nets
-   * - ``cells_resized``
-     - at most 1,700
-     - half of the imported cells
-   * - ``cells_moved``
-     - 0
-     - every released cell is locked while the new cells are legalized
-   * - ``nets_rerouted``
-     - at most 7,000
-     - 5,675 touched, plus two nets for each repair buffer and resize allowed above
-
-**Scan.** The new flops are scan flops. Each is stitched between the two flops of its own clock domain that lengthen
-the chain least, so the four ``aclk`` flops join chain 0's ``aclk`` section ahead of its lockup latch and no new
-crossing arises. The chains' lengths may then spread by the number of new flops that one chain takes, 17 here
-(1,390 to 1,407 flops), which lengthens a shift by 1.2%. Keeping them within one flop of each other put three
-scan links of 1.4 to 3.5 mm across the die. The scan flush reads the lengths that the ECO reports, and lets the
-ECO's chains differ by up to 25 flops: release 1.1's one, plus the 24 new flops should one chain take them all.
+Release 1.2 added ``LAYER_DISABLE`` to release 1.1 as a functional ECO on its routed database. The RTL, model,
+testbench and flow of release 1.1 stayed as they were, one patch was applied to a copy of the sources, the changed
+cones were imported into the routed database, and the ECO had a sign-off configuration of its own with a ``[frozen]``
+table. Record r13 and the specification at release 1.2's commit give the method, the ECO's targets and its figures.
+From release 2.0 the change is ordinary source in the RTL, the reference model and the testbench, and the six-layer
+build is synthesized and laid out as a whole. The straight loads that release 1.2 gave lanes 2 and 3 now serve lanes
+4 and 5 too (see Request path).
 
 Verification
 ------------
