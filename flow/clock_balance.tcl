@@ -244,7 +244,7 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
         break
     }
     adopt_region_cells
-    detailed_placement
+    detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
     estimate_parasitics -placement
 }
 puts "\[flow\] $inserted balancing buffers inserted"

@@ -183,7 +183,7 @@ global_connect
 estimate_parasitics -placement
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 adopt_region_cells
-detailed_placement
+detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 estimate_parasitics -placement
 
 # Build the trees below the taps and below every clock gate. The tree builder builds only the listed nets, so the
@@ -416,7 +416,7 @@ write_db [file join $build cts_tree.odb]
 
 # Legalize the clock buffers
 adopt_region_cells
-detailed_placement
+detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 estimate_parasitics -placement
 
 # Repair slew and capacitance on the nets that the gate copies and the tree moved, then setup, then hold at
@@ -427,7 +427,7 @@ remove_rebuffer_chains
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
 
 adopt_region_cells
-detailed_placement
+detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max -digits 3

@@ -296,7 +296,7 @@ proc legalize_changes {cells_before} {
         }
     }
     adopt_region_cells
-    detailed_placement
+    detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }

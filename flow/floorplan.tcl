@@ -177,7 +177,11 @@ set free_area [expr {[um $core_width] * [um $core_height] - $macro_area}]
 set density [expr {$planned_total / $free_area}]
 set north_height [expr {[dict get $planned north] / $density / [um $core_width]}]
 set table_band [expr {2.0 * [um $table_width] * ([um $table_height] + [um $gap])}]
-set south_height [expr {([dict get $planned south] / $density + $table_band) / [um $core_width]}]
+# The south band holds its cells denser than the average, at SOUTH_BAND_DENSITY, and leaves the difference to the
+# lane channels. Its units are mostly queues and sorter entries, which place densely, while each lane's arithmetic
+# must sit in its half channel and the strips beside it.
+set south_density $::env(SOUTH_BAND_DENSITY)
+set south_height [expr {([dict get $planned south] / $south_density + $table_band) / [um $core_width]}]
 set lanes_height [expr {[um $core_height] - $north_height - $south_height}]
 set channel [expr {($lanes_height - ($pair_count - 1) * [um $gap]) / $pair_count - 2 * [um $ram_height]}]
 
@@ -190,7 +194,8 @@ if {$channel_dbu < 10 * $row_height} {
 set pair_height [expr {2 * $ram_height + $channel_dbu}]
 set lanes_dbu [expr {$pair_count * $pair_height + ($pair_count - 1) * $gap}]
 set south_dbu [expr {$core_height - $north_dbu - $lanes_dbu}]
-puts [format "\[floorplan\] average cell density outside the macros %.1f%%" [expr {100 * $density}]]
+puts [format "\[floorplan\] average cell density outside the macros %.1f%%, south band %.1f%%" [expr {100 * $density}] \
+    [expr {100 * $south_density}]]
 puts [format "\[floorplan\] bands from the south: south %.2f um, lanes %.2f um, north %.2f um" \
     [um $south_dbu] [um $lanes_dbu] [um $north_dbu]]
 puts [format "\[floorplan\] lane pair height %.2f um, channel c = %.2f um, pair gap %.2f um" \
@@ -291,9 +296,11 @@ proc pin_side {inst} {
 
 # Confine each lane's cells to its SRAM's half of the pair, beside the SRAM's pin edge. The lane's logic, its
 # lookup and its union meet the SRAM at that edge, and a region over the whole pair lets the placer spread a lane
-# across both SRAMs. Each region holds the half channel on the pin side and the strips west and east of the
-# column at the SRAM's height. The boxes leave out the SRAMs, their halos and the corridors, because the legalizer
-# places a group's cells anywhere inside its boxes.
+# across both SRAMs. Each region holds the strips west and east of the column and the column itself over the half
+# pair, and leaves out the corridors. The global placer treats the region as a fence and fills the parts of its
+# bounding box that have no rows or lie outside its boxes with fixed dummies. Rows under the SRAM and its halo are
+# cut, so the dummies already stand for the SRAM, which stays out of the group: counted again as a fixed member,
+# it overfilled lane 0's region (140%, GPL-0301).
 for {set pair 0} {$pair < $pair_count} {incr pair} {
     lassign [dict get $pair_span $pair] pair_bottom pair_top
     set channel_y0 [snap_row [expr {$pair_bottom + $ram_height + $halo}] up]
@@ -322,17 +329,15 @@ for {set pair 0} {$pair < $pair_count} {incr pair} {
         $region setRegionType INCLUSIVE
         odb::dbBox_create $region $core_x0 $y0 [lindex $west_corridor 0] $y1
         odb::dbBox_create $region [lindex $east_corridor 2] $y0 $core_x1 $y1
-        odb::dbBox_create $region [expr {$column_x0 - $halo}] [lindex $lane_channel 0] [expr {$column_x1 + $halo}] \
-            [lindex $lane_channel 1]
+        odb::dbBox_create $region [expr {$column_x0 - $halo}] $y0 [expr {$column_x1 + $halo}] $y1
         set group [odb::dbGroup_create $region $name]
         foreach inst [dict get $members $name] {
             $group addInst $inst
         }
 
-        # Leave the SRAM out of the group. The global placer fills the region's bounding box outside its boxes
-        # with fixed dummies, which already cover the SRAM, and counting the SRAM again overfills the region.
 
-        set region_area 0.0
+        # Count the region's free area without the SRAM and its halo
+        set region_area [expr {-([um [$ram_box getDX]] + 2 * [um $halo]) * ([um [$ram_box getDY]] + [um $halo])}]
         foreach box [$region getBoundaries] {
             set region_area [expr {$region_area + [um [$box getDX]] * [um [$box getDY]]}]
         }
@@ -346,39 +351,62 @@ for {set pair 0} {$pair < $pair_count} {incr pair} {
     }
 }
 
-# Hold the registers of the collector and the scoreboard in the north band, beside the request and answer pins.
-# Left free, global placement spreads the scoreboard over the lane channels and the south band, and the lanes lose
-# their channels to it. Their gates stay free and follow the registers. The retire word, its second word and the
-# entry count stay free too, since ret_ready comes from the south edge late in the cycle.
+# Hold the collector and the scoreboard in the north band, beside the request and answer pins. Left free, global
+# placement spreads the scoreboard over the lane channels and the south band, and the lanes lose their channels to
+# it. The global placer treats a region as a fence, so the whole units join it, gates too. The retire word, its
+# second word, the entry count and the gates that ret_ready reaches stay free, since ret_ready comes from the
+# south edge 3.2 ns into the cycle and must only reach registers beside it.
 set north_free {u_scoreboard.ret_* u_scoreboard.skid_* u_scoreboard.occupancy* u_scoreboard.scoreboard_full*}
+set retire_cone {}
+set frontier [list [[$block findBTerm ret_ready] getNet]]
+while {[llength $frontier] > 0} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set name [plain_name $inst]
+        if {![$iterm isInputSignal] || ![string match u_scoreboard.* $name] || [dict exists $retire_cone $name]} {
+            continue
+        }
+        dict set retire_cone $name 1
+        if {[[$inst getMaster] isSequential]} {
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend frontier [$output getNet]
+            }
+        }
+    }
+}
 set north_y0 [expr {$lanes_top + $halo}]
 set region [odb::dbRegion_create $block north]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region $core_x0 $north_y0 $core_x1 $core_y1
 set group [odb::dbGroup_create $region north]
-set north_registers 0
+set north_cells 0
 set north_area 0.0
+set free_cells 0
 foreach inst [dict get $members north] {
     set name [plain_name $inst]
-    if {![string match *_reg $name]} {
-        continue
-    }
-    set free 0
+    set free [dict exists $retire_cone $name]
     foreach pattern $north_free {
         if {[string match $pattern $name]} {
             set free 1
         }
     }
-    if {!$free} {
-        $group addInst $inst
-        incr north_registers
-        set north_area [expr {$north_area + [master_area [$inst getMaster]]}]
+    if {$free} {
+        incr free_cells
+        continue
     }
+    $group addInst $inst
+    incr north_cells
+    set north_area [expr {$north_area + [master_area [$inst getMaster]]}]
 }
 set north_box_area [expr {[um [expr {$core_x1 - $core_x0}]] * [um [expr {$core_y1 - $north_y0}]]}]
-puts [format "\[floorplan\] region north: rows (%.2f %.2f), %d registers, %.0f um2 of registers in %.0f um2, band planned %.0f um2, %.1f%%" \
-    [um $north_y0] [um $core_y1] $north_registers $north_area $north_box_area [dict get $planned north] \
-    [expr {100 * [dict get $planned north] / $north_box_area}]]
+puts [format "\[floorplan\] region north: rows (%.2f %.2f), %d cells, %.0f um2 synthesized in %.0f um2, band planned %.0f um2, %.1f%%; %d retire cells left free" \
+    [um $north_y0] [um $core_y1] $north_cells $north_area $north_box_area [dict get $planned north] \
+    [expr {100 * [dict get $planned north] / $north_box_area}] $free_cells]
 
 # Check that every macro lies inside the core, on the manufacturing grid, unrotated and clear of the others
 set grid [expr {round([[$db getTech] getManufacturingGrid])}]

@@ -49,7 +49,7 @@ foreach macro [$block getInsts] {
 puts "\[flow\] placed $diodes diodes at SRAM pins and SRAM loads"
 global_connect
 adopt_region_cells
-detailed_placement
+detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 check_placement -verbose
 
 # Route globally with the layer adjustments that keep Metal2 and Metal3 clear for the detailed router
@@ -103,7 +103,7 @@ dict for {name load_name} $diode_loads {
     }
 }
 adopt_region_cells
-detailed_placement
+detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 check_placement -verbose
 global_route -end_incremental -congestion_report_file [file join $build grt_congestion_final.rpt]
 

@@ -112,7 +112,7 @@ size_sram_pin_buffers
 
 # Legalize
 adopt_region_cells
-detailed_placement
+detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 check_placement -verbose
 
 # Report the SRAM pins at the slow corner

@@ -52,6 +52,9 @@ TREE_REPAIR_ALLOWANCE ?= 0.18
 PAIR_GAP ?= 20
 MACRO_HALO ?= 4
 REGION_MAX_DENSITY ?= 0.65
+# At six layers an even density in every band left channels of 83 um, and the lanes spread their arithmetic over
+# the strips and the whole column (placed setup -6.6 ns inside the lanes)
+SOUTH_BAND_DENSITY ?= 0.55
 CORRIDOR_WIDTH ?= 30
 SITE ?= CoreSite
 TRACK_PITCH_X ?= 0.48
@@ -73,6 +76,10 @@ SUPPLY_LAYERS ?= Metal1 Metal5 TopMetal1
 MIN_ROUTING_LAYER ?= Metal2
 MAX_ROUTING_LAYER ?= Metal5
 PLACE_DENSITY ?= 0.60
+# Legalization searches this far (um, x and y). A cell outside every region that global placement or repair leaves
+# among the lane regions finds its nearest free row at the lane band's edge, over the default 100 rows away
+# (DPL-0036 on the retire word's cells and on a repair buffer).
+DPL_MAX_DISPLACEMENT ?= 600 1300
 # SRAM pin cells. The inputs' slew limit is 0.595 ns at the slow corner, and sign-off extracts about 12% more
 # capacitance there than placement estimates, so the pin buffers aim at half the limit.
 SRAM_PIN_ROWS ?= 4

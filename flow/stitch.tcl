@@ -344,7 +344,7 @@ estimate_parasitics -placement
 
 # Legalize the new and resized cells
 adopt_region_cells
-detailed_placement
+detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 check_placement -verbose
 check_constrained
 write_stage stitch
