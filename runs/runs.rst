@@ -291,6 +291,16 @@ record.
      - 0
      - ECO: every net routed again, clean; DRC and LVS clean at both levels
      - ECO +4,438 / -3,022 cells, 88 moved; release 1.1: SIGNOFF PASS; ECO: SIGNOFF OPEN (three size goals pending)
+   * - p12a to p12g
+     - six-layer placement at ``salina_rb6``: the SRAM counted twice in its region (p12a), the scoreboard spread over
+       the die (p12b), a region as a fence (p12c), thin channels (p12d), the legalizer's reach (p12e, p12f); p12g
+       stitched
+     - -0.108 (p12g, after the stitch stage; -3.289 in p12b)
+     - -1.272 (p12g)
+     - not repaired before the tree
+     - 0 (p12g, global route allowed to congest)
+     - not routed
+     - 83,272 cells, 1,553,277 um2, 50.41% (p12g)
 
 Records: ``p1-p3-placement.rst``, ``p4-placement.rst``, ``p5-placement.rst``, ``p6-placement.rst``, for the
 clock tree ``c1-clock-tree.rst``, and for the routed runs and the sign-off ``r1-r2-signoff.rst`` and
@@ -299,7 +309,7 @@ for the scoreboard's answer registers ``x2-scoreboard-answers.rst``, and for the
 ``x3-mutants.rst``, for the clean build ``r6-signoff.rst``, and for the clean build r7 with the release run r8
 ``r7-r8-signoff.rst``, for the clean run r10 ``r10-signoff.rst``, for the rise of the insertion delay and idle
 power ``c2-insertion-idle-power.rst``, for the abutment seam ``s1-seam.rst``, for the power by clock network stage and unit ``p11-power-breakdown.rst``,
-for release 1.1 ``r11-release-1.1.rst``, and for the release 1.2 ECO's import and routing (e1 to e11) and the size goals' attempts (e12) ``e1-eco-import-route.rst``, and for release 1.2's clean run ``r13-release-1.2.rst``. The figures of each
+for release 1.1 ``r11-release-1.1.rst``, and for the release 1.2 ECO's import and routing (e1 to e11) and the size goals' attempts (e12) ``e1-eco-import-route.rst``, and for release 1.2's clean run ``r13-release-1.2.rst``, and for the six-layer placement ``p12-six-layer-placement.rst``. The figures of each
 ``signoff run --record`` are in ``signoff.csv``. p1 is the flow's first run on the RTL of commit
 ``023a84b``; p2 and p3 were run from the flow's scripts in scratch folders; p4 is ``make report`` at commit
 ``0d48e10``.
