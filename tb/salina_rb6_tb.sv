@@ -409,6 +409,7 @@ module salina_rb6_tb;
   int last_request_edge;
   bit last_request_direct;
   int last_retire_edge;
+  logic [2*NUM_LAYERS-1:0] last_retire_status;
   int requests_checked;
   int requests_with_bits;
   int events_closed_total;
@@ -1346,6 +1347,10 @@ module salina_rb6_tb;
     endfunction
 
     static function automatic void queue_answer(int port, int tag, bit error_flag, int earliest);
+      void'(queued_answer(port, tag, error_flag, earliest));
+    endfunction
+
+    static function automatic answer_send queued_answer(int port, int tag, bit error_flag, int earliest);
       answer_send item = new();
       answer_send waiting[$] = answer_queue[port];
       int position;
@@ -1357,6 +1362,7 @@ module salina_rb6_tb;
       while (position > 0 && waiting[position-1].earliest_edge > earliest) position--;
       waiting.insert(position, item);
       answer_queue[port] = waiting;
+      return item;
     endfunction
 
     static function automatic int random_range(int low, int high);
@@ -1445,6 +1451,7 @@ module salina_rb6_tb;
           mismatch($sformatf("event tag %0d retired at edge %0d before its timeout", ev.tag, cycle));
       end
       last_retire_edge = cycle;
+      last_retire_status = cap_ret_status;
       ev.retired = 1'b1;
       ev.retire_edge = cycle;
       void'(scoreboard.pop_front());
@@ -2311,6 +2318,14 @@ module salina_rb6_tb;
       else if (value != model_table_word(target, index))
         mismatch($sformatf("%s[%0d] expected %016h got %016h", target_name(target), index, model_table_word(target, index),
                            value));
+    endtask
+
+    // Read one counter
+    static task automatic counter_read(input int index, output logic [31:0] data);
+      logic [1:0] response;
+      register_read(ADDR_CLUSTERS_IN + 4 * index, data, response);
+      if (response != RESP_OKAY)
+        mismatch($sformatf("read of %s answered %s", counter_name(index), response_text(response)));
     endtask
 
     // Read every counter and hold it to the model's range
@@ -3725,6 +3740,7 @@ module salina_rb6_tb;
       wait_input_done();
       drain();
       answers_at_timeout_edge();
+      duplicate_answer_at_timeout();
       timeout = 37;
       register_write(ADDR_ANSWER_TIMEOUT, timeout);
       plan.gap = 40;
@@ -4787,6 +4803,85 @@ module salina_rb6_tb;
         if (!third.answered[l])
           mismatch($sformatf("bench: event tag %0d has no answer on port %0d from the other entry's timeout cycle",
                              third.tag, l));
+      end
+    endtask
+
+    // Repeated answers with the entry's tag around its timeout edge r + T. The last layer stays silent, so the
+    // entry times out. A repeat taken at r + T holds the retire word to r + T + 3 although it is dropped, and one
+    // taken at r + T + 1 finds the entry timed out and leaves it at r + T + 2.
+    static task automatic duplicate_answer_at_timeout();
+      event_plan_t plan = default_plan();
+      int timeout = 45;
+      int silent = NUM_LAYERS - 1;
+      plan.length = 22;
+      plan.gap = 30;
+      $display("INFO cycle %0d: repeated answers around the timeout edge", cycle);
+      register_write(ADDR_ANSWER_TIMEOUT, timeout);
+      for (int round = 0; round < 4; round++) begin
+        bench_event ev;
+        answer_send repeats[$];
+        logic [31:0] unmatched_before;
+        logic [31:0] timed_out_before;
+        logic [31:0] unmatched_after;
+        logic [31:0] timed_out_after;
+        logic [2*NUM_LAYERS-1:0] expected_status;
+        int offset = (round == 3) ? 1 : 0;
+        int expected_load;
+        string what;
+
+        // Read both counters with nothing in flight
+        drain();
+        counter_read(COUNTER_ANSWERS_UNMATCHED, unmatched_before);
+        counter_read(COUNTER_EVENTS_TIMED_OUT, timed_out_before);
+
+        // Answer every layer but the last soon after its request
+        plan_all(next_tag(), 0, 2);
+        plan_mode[next_tag()][silent] = 1;
+        ev = build_event(plan);
+        wait_requests_done(ev);
+
+        // Repeat answered layers with the opposite error flag: none, layer 0, every answered layer, layer 0 late
+        for (int l = 0; l < silent; l++) begin
+          if (round == 0 || (round != 2 && l != 0)) continue;
+          repeats.push_back(queued_answer(l, ev.tag, !plan_error[ev.tag][l], ev.last_request() + timeout + offset));
+        end
+        case (round)
+          0: what = "no answer at r + T";
+          1: what = "repeat on port 0 at r + T";
+          2: what = $sformatf("repeats on ports 0 to %0d at r + T", silent - 1);
+          default: what = "repeat on port 0 at r + T + 1";
+        endcase
+        wait_retired(ev);
+        wait_input_done();
+        drain();
+
+        // Check the repeats' handshakes, the load edge and status of the retire word, and both counters
+        foreach (repeats[i])
+          if (repeats[i].handshake_edge != ev.last_request() + timeout + offset)
+            mismatch($sformatf("bench: repeat on port %0d taken at edge %0d, planned %0d", repeats[i].port,
+                               repeats[i].handshake_edge, ev.last_request() + timeout + offset));
+        expected_load = ev.last_request() + timeout + ((round == 1 || round == 2) ? 3 : 2);
+        for (int l = 0; l < NUM_LAYERS; l++) begin
+          if (l == silent) expected_status[2*l +: 2] = STATUS_NO_ANSWER;
+          else expected_status[2*l +: 2] = plan_error[ev.tag][l] ? STATUS_ERROR : STATUS_OKAY;
+        end
+        if (ev.retire_load_edge != expected_load)
+          mismatch($sformatf("event tag %0d, %s: retire word loaded at edge r + T + %0d, expected r + T + %0d", ev.tag,
+                             what, ev.retire_load_edge - (ev.last_request() + timeout),
+                             expected_load - (ev.last_request() + timeout)));
+        if (last_retire_status != expected_status)
+          mismatch($sformatf("event tag %0d, %s: retire status %b, expected %b", ev.tag, what, last_retire_status,
+                             expected_status));
+        counter_read(COUNTER_ANSWERS_UNMATCHED, unmatched_after);
+        counter_read(COUNTER_EVENTS_TIMED_OUT, timed_out_after);
+        if (int'(unmatched_after - unmatched_before) != repeats.size())
+          mismatch($sformatf("event tag %0d, %s: ANSWERS_UNMATCHED rose by %0d, expected %0d", ev.tag, what,
+                             unmatched_after - unmatched_before, repeats.size()));
+        if (timed_out_after - timed_out_before != 1)
+          mismatch($sformatf("event tag %0d, %s: EVENTS_TIMED_OUT rose by %0d, expected 1", ev.tag, what,
+                             timed_out_after - timed_out_before));
+        $display("INFO event tag %0d, %s: retire word at r + T + %0d, status %b", ev.tag, what,
+                 ev.retire_load_edge - (ev.last_request() + timeout), last_retire_status);
       end
     endtask
 
