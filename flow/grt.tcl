@@ -6,6 +6,16 @@ set block [ord::get_db_block]
 set_routing_rules
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
+# Release the placement regions. Every cell is placed by now, and the antenna repair legalizes its diodes with the
+# legalizer's default reach, inside which a diode in a lane channel finds no row outside the lane regions
+# (DPL-0036 on 16 diodes).
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 # Put a diode beside every SRAM input and beside every gate that an SRAM output drives.
 # The SRAM abstract has no antenna values, so check_antennas cannot see the wires that end on its pins.
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
