@@ -14,6 +14,60 @@ remove_buffers
 buffer_ports -inputs -outputs
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
+# Move the retire stage to the retire pins: the retire word, its second word, the entry count and every cell that
+# ret_ready reaches before a register, the placer's buffers included. Left where global placement puts them, half
+# way to the scoreboard's entries, they receive ret_ready 1.6 ns late after the tree. Legalization spreads them
+# around the pins, and repair buffers the entries' status, which has the whole cycle to come south.
+set retire_patterns {u_scoreboard.ret_* u_scoreboard.skid_* u_scoreboard.occupancy* u_scoreboard.scoreboard_full*}
+set retire {}
+set frontier [list [[$block findBTerm ret_ready] getNet]]
+while {[llength $frontier] > 0} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [dict exists $retire [$inst getName]] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        dict set retire [$inst getName] $inst
+        if {[[$inst getMaster] isSequential]} {
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend frontier [$output getNet]
+            }
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach pattern $retire_patterns {
+        if {[string match $pattern $name]} {
+            dict set retire [$inst getName] $inst
+        }
+    }
+}
+set sum_x 0.0
+set sum_y 0.0
+set count 0
+foreach bterm [$block getBTerms] {
+    if {[string match ret_* [$bterm getName]]} {
+        set box [$bterm getBBox]
+        set sum_x [expr {$sum_x + [$box xCenter]}]
+        set sum_y [expr {$sum_y + [$box yCenter]}]
+        incr count
+    }
+}
+set core [$block getCoreArea]
+set retire_x [expr {round($sum_x / $count)}]
+set retire_y [expr {max(round($sum_y / $count), [$core yMin])}]
+dict for {name inst} $retire {
+    $inst setLocation $retire_x $retire_y
+}
+puts [format "\[place\] %d retire cells moved to the retire pins at (%.2f, %.2f)" [dict size $retire] [um $retire_x] \
+    [um $retire_y]]
+
 # Take the SRAMs out of the lane pair groups, where they served the global placer as obstacles.
 # The legalizer would try to move a fixed macro that belongs to a group.
 foreach group [$block getGroups] {
