@@ -535,7 +535,8 @@ were shown before the review, on the plan as first written.
        sat 140 um into lane 0's channel; a north region that holds the collector's registers forbids that place,
        and the detour costs about 0.16 ns
      - target
-     - open: judged on the placed and routed six-layer database
+     - open: the register stays in the north region while the routed block meets the path; placed (p12g) the
+       path from lane 0's geometry registers has +0.052 ns
      - slow-corner setup on ``u_collector.req_mask*`` in the first full pass (not run yet)
    * - M2
      - the SRAM address and data inputs need 0.36 to 0.45 ns of hold at the fast corner with the uncertainty, and
@@ -550,14 +551,17 @@ were shown before the review, on the plan as first written.
      - minor
      - the specification states that the corridors only keep cell pins off Metal4 beside the column, and that the
        buses run on Metal2 and Metal4 over the strips; the density is corrected
-     - global route congestion in the first full pass (not run yet)
+     - global route of the first full pass (r14): no overflow, 32.76% usage, Metal2 57.82%, Metal4 36.74%
    * - M4
      - the plan put the retire registers at the south edge in one section and, with the whole scoreboard, in the
        north region in another, so ``ret_ready`` would cross the die within its 3.2 ns budget
      - serious
-     - the north region leaves the retire word, its second word and the entry count free, so they sit by the south
-       pins
-     - slow-corner setup on the ``ret_`` ports at placement and in the first full pass
+     - the north region leaves the retire word, its second word, the entry count and the gates that ``ret_ready``
+       reaches free, and the placement stage moves them, with the placer's buffers on ``ret_ready``'s paths, to the
+       retire pins; left where global placement put them, half way to the entries, they missed setup by 1.627 ns
+       after the tree (r14)
+     - the tree stage on a placement with the move (record r14): no ``ret_`` endpoint among the worst, setup
+       -0.284 ns on lane 5's products; the first full pass's sign-off (not run yet)
    * - M5
      - the retire word follows the last answer by three edges, not two, and the plan did not say whether
        ``EVENTS_TIMED_OUT`` counts an entry that answers complete on its timeout edge

@@ -149,7 +149,7 @@ neighbour's share handshake at the four-edge bound. With layer 0 disabled the fi
 whichever layer it is, and the bench then meets the bound exactly (see Request path). The share bound holds with
 one edge to spare: an own word taken at edge 0 can be taken by the neighbour at edge 3.
 
-The broadcast register exists because the lanes span about a millimetre of die height, so the table read data needs a
+The broadcast register exists because the lanes span about 1.2 mm of die height, so the table read data needs a
 cycle of its own to reach them. Range, mask and OR are one stage, since the geometry word comes straight from the
 SRAM's read register and the window edges are already registered.
 
@@ -243,8 +243,8 @@ event with layers 0 to 3 disabled would send layer 4 through both pair stages, a
 at edge 31 or 32. These edges are read from the RTL (``rb_collector``) and the pipeline table above. No six-layer
 bench run has measured them yet.
 
-**Timing.** Every hop has one cycle of 7.142 ns at the slow corner. The collector's registers, its pair stages
-included, are held in the north band (see Floorplan). The long hops are therefore the loads from the unions,
+**Timing.** Every hop has one cycle of 7.142 ns at the slow corner. The collector, its pair stages included, is
+held in the north band (see Floorplan). The long hops are therefore the loads from the unions,
 straight into the request register or into a pair stage, which cross the lane band up the east strip, while the
 hops from stage to stage and into the request register stay within the north band. The longest are the loads from
 lanes 4 and 5. The figures below come from release 1.2's routed database (run r13), timed at the slow corner with
@@ -263,7 +263,7 @@ their unions.
      - lane 0's region lies under the north band as before (see below)
    * - lane 3 straight from its union into the request register
      - +1.360 ns
-     - lane 5 about 0.33 mm further: about +1.0 ns (estimate)
+     - lane 5 about 0.53 mm further: about +0.8 ns (estimate)
    * - first pair stage into the request register, about 0.9 mm
      - +3.256 ns
      - within the north band
@@ -271,18 +271,19 @@ their unions.
      - +1.683 ns
      - north band 49 um taller: about +1.6 ns (estimate)
 
-Lane 5's region is centred 1,200 um below the north edge of the core, against 875 um for lane 3's in release 1.2. The
-two long nets of release 1.2's pair stage path, about 0.1 pF each, took 1.0 ns for about 0.9 mm, so the further 0.33
-mm costs about 0.35 ns. A load into the second pair stage passes a single two-way multiplexer, fewer gates than a
+Lane 5's region is centred 1,408 um below the north edge of the core, against 875 um for lane 3's in release 1.2. The
+two long nets of release 1.2's pair stage path, about 0.1 pF each, took 1.0 ns for about 0.9 mm, so the further 0.53
+mm costs about 0.6 ns. A load into the second pair stage passes a single two-way multiplexer, fewer gates than a
 straight load, so it keeps more slack over the same distance. The worst start of the straight loads in r13 is the
 union's registered bank select, whose fanout to the 128 read multiplexers takes 2.0 ns of the path.
 
 Release 1.1's placement put part of the request register below the north band, down to 140 um into lane 0's
 region (y from 1,977 um against the band's 2,116.80 um, r13). The north region now holds the whole register above
 lane 0's SRAM, so the path from lane 0's geometry read register in channel 0 has to go round that SRAM. A detour
-of at least 140 um costs about 0.16 ns at the rate given above, more than the path's slack in r11 and r13. Where
-the register can lie is therefore open until the six-layer placement is timed. The six-layer figures above are
-estimates until then.
+of at least 140 um costs about 0.16 ns at the rate given above, more than the path's slack in r11 and r13. The
+worst setup path of the stitched six-layer placement ends on a lane's product register (see Floorplan), so no
+request path fails there by more than that path. The request paths' own slacks have not been read from it, and the
+six-layer figures above remain estimates.
 
 Throughput
 ----------
@@ -548,7 +549,11 @@ floorplan, the rule gives r11's seven buffers on each path and its 61 trunk buff
 r11's mean stage delay of 0.130 ns (0.911 ns over seven), and every other stage at r11's figure, since the tiles,
 gate copies, leaf sizes and balancing follow the same rules. Skew is estimated at about 0.35 ns against 0.6 ns, as in
 r11 (0.347 ns), because balancing aims every branch at the latest one less its lead whatever the trunk's depth. The
-clock tree stage has not yet run at six layers.
+deepest path climbs from the south edge to the middle of the north band, whose height is unchanged, so it stays at
+3,218 um however the south band and the lane band share the rest. In the first full six-layer pass (record r14) the
+tree stage built eight buffers on every path from a clock pin to a tap, and the mean arrival at the slow corner was
+2.322 ns for ``clk`` and 2.323 ns for ``aclk``. No skew figure has been read from a routed six-layer
+layout yet.
 
 Resets
 ------
@@ -711,7 +716,10 @@ Floorplan
 ---------
 
 Coordinates below are in the die, whose core runs from (10.08, 15.12) to (1,703.52, 2,555.28) um. The figures come
-from the floorplan stage on the synthesis above. No six-layer placement has completed yet.
+from the floorplan stage on the synthesis above. The first full six-layer pass (run r14) was placed on this
+floorplan. Its stitched placement (p12g) has a worst setup slack of -0.108 ns and a total of -1.272 ns at the slow
+corner with placement parasitics, on the lanes' product registers (record p12). That placement was made before the
+placement stage moved the retire stage to the retire pins (see below).
 
 .. list-table::
    :header-rows: 1
@@ -722,28 +730,30 @@ from the floorplan stage on the synthesis above. No six-layer placement has comp
      - y (um)
      - content
    * - south
-     - 1,262.06 um
-     - 15.12 to 1,277.18
+     - 1,035.26 um
+     - 15.12 to 1,050.38
      - ingest at the centre, sorter and seed buffer north of it, the two table SRAMs side by side above them with
        pins facing south, the AXI4-Lite slave and counters in the west part, share registers at both edges
    * - lanes
-     - 1,002.16 um
-     - 1,277.18 to 2,279.34
+     - 1,228.96 um
+     - 1,050.38 to 2,279.34
      - the six geometry SRAMs in one column at the centre of the width, in three face-to-face pairs: lanes 0 and 1
        at the north, then lanes 2 and 3, then lanes 4 and 5
    * - north
      - 275.94 um
      - 2,279.34 to 2,555.28
      - the collector (request output register and pair stages) and the scoreboard with its answer registers, apart
-       from the retire word, the skid word and the entry count
+       from the retire stage (the retire word, the skid word, the entry count and the gates that ``ret_ready``
+       reaches)
 
-The north and south bands are sized to hold their own cells at the density of the whole core outside the macros,
-45.0% (1,659,980 um2 in 3,686,271 um2). The north band gets the planned area of the collector and the scoreboard at
-that density, rounded up to whole rows (73 rows of 3.78 um). The south band gets the planned area of its own cells
-at that density and the two table SRAMs with their gap. The height that remains holds the three pairs, each two SRAM
-heights and a channel, with 20 um between pairs. Less the SRAMs and the gaps, split three ways and rounded down to
-whole rows, it gives a channel of 83.16 um (22 rows). A pair is then 2 x 118.78 + 83.16 = 320.72 um tall, the lane
-band 3 x 320.72 + 2 x 20 = 1,002.16 um, and the south band takes the rest.
+The north band is sized to hold the planned area of the collector and the scoreboard at the density of the whole
+core outside the macros, 45.0% (1,659,980 um2 in 3,686,271 um2), rounded up to whole rows (73 rows of 3.78 um). The
+south band holds the planned area of its own cells (924,776 um2) at 55%, the setting ``SOUTH_BAND_DENSITY``,
+together with the two table SRAMs and their gap. Its units are mostly queues and sorter entries, which place
+densely, and the area that the higher density saves goes to the lane channels. The height that remains holds the
+three pairs, each two SRAM heights and a channel, with 20 um between pairs. Less the SRAMs and the gaps, split three
+ways and rounded down to whole rows, it gives a channel of 158.76 um (42 rows). A pair is then 2 x 118.78 + 158.76 =
+396.32 um tall, the lane band 3 x 396.32 + 2 x 20 = 1,228.96 um, and the south band takes the rest.
 
 A geometry SRAM is 784.48 by 118.78 um, with all its pins on its south edge in R0 and Metal1 to Metal4 blocked. In
 a pair the lower SRAM is mirrored about the x axis (MX, pins up) and the upper one is in R0 (pins down), so both
@@ -764,31 +774,31 @@ the lowest pair. Macros are never rotated by 90 degrees, and each has a halo of 
      - R0
      - south, into channel 0
    * - lane 1
-     - (464.64, 1,958.62)
+     - (464.64, 1,883.02)
      - MX
      - north, into channel 0
    * - lane 2
-     - (464.64, 1,819.84)
+     - (464.64, 1,744.24)
      - R0
      - south, into channel 1
    * - lane 3
-     - (464.64, 1,617.90)
+     - (464.64, 1,466.70)
      - MX
      - north, into channel 1
    * - lane 4
-     - (464.64, 1,479.12)
+     - (464.64, 1,327.92)
      - R0
      - south, into channel 2
    * - lane 5
-     - (464.64, 1,277.18)
+     - (464.64, 1,050.38)
      - MX
      - north, into channel 2
    * - bend table
-     - (615.84, 1,138.40)
+     - (615.84, 911.60)
      - R0
      - south
    * - cot-theta table
-     - (860.64, 1,138.40)
+     - (860.64, 911.60)
      - R0
      - south
 
@@ -801,17 +811,41 @@ A corridor holds about 62 Metal4 tracks at the 0.48 um pitch, far fewer than the
 At the height of pair 0 the east side carries the masks of lanes 1 to 5 north to the collector (640 wires) and the
 retire port (26 wires), and the west side the seed broadcast and the table write bus (128 wires) and the 65-bit
 geometry return chain. These buses therefore run on Metal2 and Metal4 over the strips as well as in the corridors.
-The congestion report of global route in the first full six-layer pass checks that the strips hold them, and that
-pass has not run yet.
+Global route in the first full six-layer pass found no overflow (record r14):
 
-The lane band is denser than the other two. Its area of 1,693.44 by 1,002.16 um (1,697,098 um2), less
-615,503 um2 for the six SRAMs with their 4 um halos and the two gaps and 60,130 um2 for the corridors, leaves about
-1,021,000 um2 for the 525,224 um2 planned for the six lanes, which is about 51%.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30
+
+   * - layer
+     - usage
+   * - all routing layers
+     - 32.76%
+   * - Metal2
+     - 57.82%
+   * - Metal3
+     - 45.67%
+   * - Metal4
+     - 36.74%
+   * - Metal5
+     - 14.31%
+
+The lane band is the least dense of the three. Its area of 1,693.44 by 1,228.96 um (2,081,170 um2), less
+615,503 um2 for the six SRAMs with their 4 um halos and the two gaps and 73,738 um2 for the corridors, leaves about
+1,392,000 um2 for the 525,224 um2 planned for the six lanes, which is about 38%. With every band at the average
+density the channels were 83.16 um, and a lane's half channel (792 by 38 um) held about a third of its cells. The
+lanes then spread their arithmetic over the strips, and the placed database failed setup by up to 6.565 ns inside
+the lanes (record p12, run p12d).
 
 A channel alone cannot hold the logic of two lanes and their unions. Each lane's cells (lane, geometry lookup and
-union) are therefore placed in a region of their own: the half of its pair's channel on its SRAM's pin side and
-the strip segments beside that SRAM, at no more than 65% density. The floorplan script finds the pin side from the
-placed SRAM's signal pins.
+union) are therefore placed in a region of their own over its SRAM's half of the pair: the west strip, the column
+over the SRAM and the half channel on its pin side, and the east strip, without the corridors. A region may be
+planned at no more than 65% density. The floorplan script finds the pin side from the placed SRAM's signal pins.
+
+The SRAM is not a member of its region's group. The global placer fills the parts of a region's bounding box that
+have no rows, such as the area under the SRAM and its halo, with fixed dummies. Counted again as a member, the SRAM
+overfilled lane 0's region (140%, ``GPL-0301``, record p12). The planned density below is therefore the lane's
+planned area over the region's area less the SRAM and its halo (floorplan log).
 
 .. list-table::
    :header-rows: 1
@@ -824,43 +858,51 @@ placed SRAM's signal pins.
      - planned density
    * - ``lane_0``
      - 0 (north)
-     - 2,116.80 to 2,279.34
-     - 2,116.80 to 2,154.60
-     - 52.5% (87,549 in 166,645 um2)
+     - 2,079.00 to 2,279.34
+     - 2,079.00 to 2,154.60
+     - 38.1% (87,549 in 229,943 um2)
    * - ``lane_1``
      - 0
-     - 1,958.04 to 2,116.80
-     - 2,082.78 to 2,116.80
-     - 54.5% (87,534 in 160,471 um2)
+     - 1,882.44 to 2,079.00
+     - 2,007.18 to 2,079.00
+     - 39.1% (87,534 in 223,768 um2)
    * - ``lane_2``
      - 1
-     - 1,776.60 to 1,939.14
-     - 1,776.60 to 1,814.40
-     - 52.5% (87,539 in 166,645 um2)
+     - 1,663.20 to 1,863.54
+     - 1,663.20 to 1,738.80
+     - 38.1% (87,539 in 229,943 um2)
    * - ``lane_3``
      - 1
-     - 1,617.84 to 1,776.60
-     - 1,742.58 to 1,776.60
-     - 54.5% (87,534 in 160,471 um2)
+     - 1,466.64 to 1,663.20
+     - 1,591.38 to 1,663.20
+     - 39.1% (87,534 in 223,768 um2)
    * - ``lane_4``
      - 2 (south)
-     - 1,436.40 to 1,598.94
-     - 1,436.40 to 1,474.20
-     - 52.5% (87,534 in 166,645 um2)
+     - 1,247.40 to 1,447.74
+     - 1,247.40 to 1,323.00
+     - 38.1% (87,534 in 229,943 um2)
    * - ``lane_5``
      - 2
-     - 1,273.86 to 1,436.40
-     - 1,402.38 to 1,436.40
-     - 53.5% (87,534 in 163,650 um2)
+     - 1,047.06 to 1,247.40
+     - 1,175.58 to 1,247.40
+     - 38.1% (87,534 in 229,943 um2)
 
-The registers of the collector and the scoreboard are held in a region named ``north``, which covers the rows from
-2,283.34 um (above lane 0's SRAM and its halo) to the top of the core, so that global placement keeps them together
-next to the north pins. Only registers join the region, and the other cells of the two units are left free to
-follow them. The retire word (``ret_*``), its second word (``skid_*``) and the entry count (``occupancy`` and
-``scoreboard_full``) stay out of the region, so that global placement puts them by the retire pins at the south
-edge. ``ret_ready`` arrives late from the south edge and reaches only those registers. Since the collector's pair
-stages are in the region too, the southmost pair's masks cross the lane band in one cycle whether they load a pair
-stage or the request register (see Request path).
+The collector and the scoreboard are held whole, gates included, in a region named ``north``, which covers the rows
+from 2,283.34 um (above lane 0's SRAM and its halo) to the top of the core, so that global placement keeps them
+next to the north pins. The region holds 10,082 cells, 152,881 um2 of synthesized area in 460,514 um2 (floorplan
+log). The global placer treats a region as a fence and keeps every cell outside its group out of it. With only
+the registers in the region, the scoreboard's gates went to the south band (record p12, run p12c).
+
+The retire stage stays out of the region: the retire word (``ret_*``), its second word (``skid_*``), the entry
+count (``occupancy`` and ``scoreboard_full``) and the gates that ``ret_ready`` reaches, 157 cells in all.
+``ret_ready`` arrives from the south edge 3.2 ns into the cycle. Where global placement left these cells, half way
+to the scoreboard's entries, they received ``ret_ready`` 1.6 ns late after the tree (record r14). The placement
+stage therefore moves them, with the placer's buffers on the paths from ``ret_ready`` (185 cells together), to the
+retire pins at the south edge after global placement, and legalization spreads them around the pins. The entries'
+status has the whole cycle to come south.
+
+Since the collector's pair stages are in the region too, the southmost pair's masks cross the lane band in one cycle
+whether they load a pair stage or the request register (see Request path).
 
 Synthesis and every later stage read one standard-cell Liberty, the platform's, which sign-off and the views read
 too. Release 1.1 kept the kit's copy up to the stitched database, because global placement with the platform's copy
@@ -870,10 +912,17 @@ Each SRAM's pins are served from cells at the pins. The placement stage puts eve
 just outside the SRAM's halo at its pin, drives every address, data and enable pin from a buffer at the pin unless
 the driver already lies within 20 um, and gives tied pins a tie cell of their own for at most four pins within 12 um.
 
+Legalization searches 600 um across and 1,300 um along the height (the setting ``DPL_MAX_DISPLACEMENT``), in every
+stage that legalizes. A cell outside every region that global placement or repair leaves among the lane regions
+finds its nearest free row only at the lane band's edge, beyond the legalizer's default reach (record p12). The
+global route stage releases the regions before its antenna repair, since every cell is placed by then. The antenna
+repair legalizes its diodes with the default reach, within which a diode in a lane channel finds no row outside the
+lane regions (record r14).
+
 Pins are on Metal4 on the north and south edges and on Metal3 on the west and east edges. The north edge holds 235
 pins at a pitch of 4.80 um, the answers to the west and the requests to the east, and the south edge 217 pins at
 4.80 um with the clocks at x = 856.80 um. The share pins sit in the lower part of the west and east edges, next to
-the ingest, in 112 slots from y = 575.40 to 716.52 um on each side, and are mirrored: bit i of ``shw_out_data``
+the ingest, in 112 slots from y = 462.00 to 603.12 um on each side, and are mirrored: bit i of ``shw_out_data``
 lies at the same height as bit i of ``she_in_data``, and ``she_out_*`` against ``shw_in_*``, so that an abutted
 neighbour's output lands on the matching input.
 

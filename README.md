@@ -43,6 +43,9 @@ yet says so.
 | outline | 1.5:1 at 53% | core 1,693.44 x 2,540.16 um, die 1,713.60 x 2,570.40 um (4,404,637 um2), 52.89% planned; not yet frozen | floorplan at `450a314` |
 | placed setup, slow corner | within about 5% of the period (-0.36 ns) | -0.108 ns, TNS -1.272 ns (lanes' product registers) after the stitch stage | run p12g, `flow/report.tcl` at `450a314` |
 | placement congestion | no overflow | 0 overflow, 30.42% usage (global route allowed to congest) | run p12g |
+| clock tree stage | insertion 2.7 ns, skew 0.6 ns at sign-off | mean arrival 2.322 ns (`clk`), 2.323 ns (`aclk`), branch means 2.125 to 2.448 ns at the slow corner before routing; setup -1.571 ns (retire word), hold +0.047 ns after the stage | run r14 at `450a314` |
+| the same with the retire stage moved to its pins | | setup -0.284 ns (lane 5's products), TNS -4.085 ns, hold +0.049 ns after the tree stage | scratch build at `ab3d408` (record r14) |
+| global route | no overflow, no antenna break | 0 overflow, 32.76% usage (Metal2 57.82%); 0 antenna violations; setup -0.694 ns, hold +0.046 ns after the stage | run r14 at `00bcf68` |
 | scan | 8 chains at 50 MHz | 8 chains of 1,601 flops stitched; no flush run yet | run p12g |
 | four-state after reset | no unknown control output | passes on RTL and on the synthesis netlist | `make fourstate` (CI), `tests/fourstate/run.sh` on `synth.v` |
 | setup and hold routed, every corner and mode | met | not run yet | |
@@ -64,25 +67,28 @@ Closed in release 2.0's first part:
   runs of 10.8 s together; coverage and mutants pass;
 - CI on `salina_rb6`: `make test` passed in a fresh clone of `450a314` with an empty `HOME`;
 - one standard-cell Liberty, the platform's, from synthesis on; placement with the collector and scoreboard held
-  in a north region and the south band at 55% (record p12): placed setup -0.108 ns.
+  in a north region and the south band at 55% (record p12): placed setup -0.108 ns; global routing with no
+  overflow (r14); the retire stage moved to its pins, so that `ret_ready` meets the tree (record r14);
+- the bench checks that a repeated answer on an entry's timeout edge holds the retire word to `r + T + 3` and is
+  counted unmatched, as the interface states.
 
 Open:
-- the first full pass (clock tree, routing, check-and-mend rounds, fill, GDS) and `signoff run
-  signoff/salina_rb6.toml` in both modes; the pass was started at `450a314` and had not finished when these
-  figures were written; its misses go to `signoff/pending` once it has run;
+- the first full pass and `signoff run signoff/salina_rb6.toml` in both modes: run r14 (record
+  `runs/r14-first-full-pass.rst`) reached detailed routing on the placement of `00bcf68`, and a second pass with
+  the retire stage moved to its pins (`ab3d408`) reached global routing in a scratch build, when these figures were
+  written; neither has reached GDS or sign-off; their misses go to `signoff/pending` once sign-off has run;
 - design review rows M1 (lane 0's final union into the request register), M2 (hold at the SRAM pins at the fast
   corner) and M3 (the buses over the strips) wait for that pass;
 - RTL freeze and the frozen outline, and the goal on the die area, which joins the locked limits then;
 - own checks on the routed block (clock tree, utilization, idle power, scan flush, four-state on the final
   netlist), which need the full pass;
-- `make signoff` from an empty `build/` within about five hours; stage times so far: synthesis 65 s, placement 520
-  s, stitch 383 s (run p12g);
+- `make signoff` from an empty `build/` within about five hours; stage times so far (r14): synthesis 65 s,
+  placement 520 s, stitch 383 s, tree 581 s, global route 890 s; with the retire move placement took 879 s,
+  stitch 484 s and the tree 712 s beside other runs;
 - the formal runs of the surviving mutants (`make formal-mutants`) still build the table path with four geometry
   units and do not compare `cfg_layer_disable`; they were not run at six layers;
 - the hand-off views, the pair check, the row of four and the seam check at six layers (release 2.0's second part);
   `doc/integration.rst` and `doc/release.rst` describe release 1.x;
-- a duplicate answer taken on an entry's timeout edge holds the retire word for one edge, as the interface's table
-  states; no bench check covers it;
 - carried from release 1.x: the 482 upper tree buffers at `sg13g2_buf_16`, the routed ECO's lack of rebuffering
   (RSZ-0074, RSZ-0075), no metal density check in DRC, and the formal power-up window's limits (record x3).
 
