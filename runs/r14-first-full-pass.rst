@@ -42,8 +42,9 @@ Stages
        hold +0.046 ns after the stage's repair
    * - route
      - running
-     - router violations 36,644, 11,207 after the first two iterations (release 1.1: 23,361, 5,047, then clean
-       after four)
+     - router violations 36,644 and 11,207 after the first two iterations, 0 after about 78 minutes beside other
+       runs (release 1.1: 23,361, 5,047, then clean after four); the antenna check after it found 81 nets, and the
+       stage's antenna round was running when this record was written
 
 The global route stage first stopped at ``450a314``::
 

@@ -65,7 +65,7 @@ Closed in release 2.0's first part:
   lanes 2 to 5, so that every set of enabled layers gets its first request within 30 cycles;
 - the testbench at six layers, from the interface, with every released test and the new six-layer cases, in 12
   runs of 10.8 s together; coverage and mutants pass;
-- CI on `salina_rb6`: `make test` passed in a fresh clone of `450a314` with an empty `HOME`;
+- CI on `salina_rb6`: `make test` passed in fresh clones of `450a314` and `ab3d408` with an empty `HOME`;
 - one standard-cell Liberty, the platform's, from synthesis on; placement with the collector and scoreboard held
   in a north region and the south band at 55% (record p12): placed setup -0.108 ns; global routing with no
   overflow (r14); the retire stage moved to its pins, so that `ret_ready` meets the tree (record r14);
@@ -74,7 +74,8 @@ Closed in release 2.0's first part:
 
 Open:
 - the first full pass and `signoff run signoff/salina_rb6.toml` in both modes: run r14 (record
-  `runs/r14-first-full-pass.rst`) reached detailed routing on the placement of `00bcf68`, and a second pass with
+  `runs/r14-first-full-pass.rst`) routed the placement of `00bcf68` with no router violation and was in its
+  antenna round, and a second pass with
   the retire stage moved to its pins (`ab3d408`) reached global routing in a scratch build, when these figures were
   written; neither has reached GDS or sign-off; their misses go to `signoff/pending` once sign-off has run;
 - design review rows M1 (lane 0's final union into the request register), M2 (hold at the SRAM pins at the fast
@@ -106,8 +107,9 @@ placement, `signoff run --early` on the placed database, the four-state run with
 simulation, and the floorplan and scan check on the placed database. The scan chains are stitched in the next
 stage, which CI leaves out, so the early run finds their scan pins undriven and leaves them untimed. `.ci/run`
 calls `make -j2 test JOBS=7`, so that the bench and the simulations run while the flow places the design, and seven
-`signoff` jobs beside the flow's eight threads fit a machine of 15 cores. A local run of `.ci/run` with an empty `HOME` in a fresh clone of `450a314`, with `THREADS=4 JOBS=3` beside a
-flow run of eight threads, passed in 805 s.
+`signoff` jobs beside the flow's eight threads fit a machine of 15 cores. A local run of `.ci/run` with an empty `HOME` in a fresh clone of `ab3d408`, with `THREADS=3 JOBS=2` beside two
+flow runs of eight threads, passed in 1,283 s; at `450a314`, with `THREADS=4 JOBS=3` beside one, in 805 s. CI's own
+settings on an idle machine have not been timed at six layers.
 
 The bad inputs of the own checks run outside CI, because most need a routed database and the formal and scan
 cases take minutes:
