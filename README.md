@@ -75,11 +75,11 @@ Closed in release 2.0's first part:
 Open:
 - the first full pass and `signoff run signoff/salina_rb6.toml` in both modes: run r14 (record
   `runs/r14-first-full-pass.rst`) routed the placement of `00bcf68` with no router violation and was in its
-  antenna round, and a second pass with
-  the retire stage moved to its pins (`ab3d408`) reached global routing in a scratch build, when these figures were
-  written; neither has reached GDS or sign-off; their misses go to `signoff/pending` once sign-off has run;
-- design review rows M1 (lane 0's final union into the request register), M2 (hold at the SRAM pins at the fast
-  corner) and M3 (the buses over the strips) wait for that pass;
+  antenna round, and a second pass with the retire stage moved to its pins (`ab3d408`) reached global routing in a
+  scratch build, when these figures were written; neither has reached GDS or sign-off; their misses go to
+  `signoff/pending` once sign-off has run;
+- design review rows M1 (lane 0's final union into the request register) and M2 (hold at the SRAM pins at the fast
+  corner) wait for that pass;
 - RTL freeze and the frozen outline, and the goal on the die area, which joins the locked limits then;
 - own checks on the routed block (clock tree, utilization, idle power, scan flush, four-state on the final
   netlist), which need the full pass;
