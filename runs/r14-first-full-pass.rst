@@ -44,7 +44,7 @@ Stages
      - running
      - router violations 36,644 and 11,207 after the first two iterations, 0 after about 78 minutes beside other
        runs (release 1.1: 23,361, 5,047, then clean after four); the antenna check after it found 81 nets, and the
-       stage's antenna round was running when this record was written
+       run was stopped in the stage's antenna round
 
 The global route stage first stopped at ``450a314``::
 
@@ -109,8 +109,14 @@ With the move, in a scratch build of the same flow (commit ``ab3d408``):
    * - hold WNS after the tree (ns)
      - +0.047
      - +0.049
+   * - global route (s), usage, overflow
+     - 890, 32.76%, 0
+     - 798, 34.90%, 0
+   * - setup WNS, TNS and hold WNS after global route (ns)
+     - -0.694, -20.118, +0.046
+     - -0.459, -9.479, +0.043
 
-The scratch build went on to route from there; r14 itself keeps its placement, so that its routing figures show
-the six-layer block's routing as first placed.
+The scratch build went on to detailed routing. r14 was stopped in its antenna round, after its detailed route had
+reached no router violation, so that the scratch build, which carries the fix, had the machine.
 
 What was not run: the rest of the pass, the sign-off run and the own checks on the routed block.

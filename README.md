@@ -44,7 +44,7 @@ yet says so.
 | placed setup, slow corner | within about 5% of the period (-0.36 ns) | -0.108 ns, TNS -1.272 ns (lanes' product registers) after the stitch stage | run p12g, `flow/report.tcl` at `450a314` |
 | placement congestion | no overflow | 0 overflow, 30.42% usage (global route allowed to congest) | run p12g |
 | clock tree stage | insertion 2.7 ns, skew 0.6 ns at sign-off | mean arrival 2.322 ns (`clk`), 2.323 ns (`aclk`), branch means 2.125 to 2.448 ns at the slow corner before routing; setup -1.571 ns (retire word), hold +0.047 ns after the stage | run r14 at `450a314` |
-| the same with the retire stage moved to its pins | | setup -0.284 ns (lane 5's products), TNS -4.085 ns, hold +0.049 ns after the tree stage | scratch build at `ab3d408` (record r14) |
+| the same with the retire stage moved to its pins | | setup -0.284 ns (lane 5's products), TNS -4.085 ns, hold +0.049 ns after the tree stage; after global route 0 overflow (34.90%), setup -0.459 ns, hold +0.043 ns | scratch build at `ab3d408` (record r14) |
 | global route | no overflow, no antenna break | 0 overflow, 32.76% usage (Metal2 57.82%); 0 antenna violations; setup -0.694 ns, hold +0.046 ns after the stage | run r14 at `00bcf68` |
 | scan | 8 chains at 50 MHz | 8 chains of 1,601 flops stitched; no flush run yet | run p12g |
 | four-state after reset | no unknown control output | passes on RTL and on the synthesis netlist | `make fourstate` (CI), `tests/fourstate/run.sh` on `synth.v` |
@@ -74,9 +74,9 @@ Closed in release 2.0's first part:
 
 Open:
 - the first full pass and `signoff run signoff/salina_rb6.toml` in both modes: run r14 (record
-  `runs/r14-first-full-pass.rst`) routed the placement of `00bcf68` with no router violation and was in its
-  antenna round, and a second pass with the retire stage moved to its pins (`ab3d408`) reached global routing in a
-  scratch build, when these figures were written; neither has reached GDS or sign-off; their misses go to
+  `runs/r14-first-full-pass.rst`) routed the placement of `00bcf68` with no router violation and was stopped in its
+  antenna round, and a second pass with the retire stage moved to its pins (`ab3d408`) was in detailed routing in a
+  scratch build when these figures were written; neither has reached GDS or sign-off; their misses go to
   `signoff/pending` once sign-off has run;
 - design review rows M1 (lane 0's final union into the request register) and M2 (hold at the SRAM pins at the fast
   corner) wait for that pass;
