@@ -140,7 +140,7 @@ floorplan-check-bad:
 BAD_INPUTS := fourstate-bad formal-bad checks-bad-inputs floorplan-check-bad liberty-check-bad scan-flush-bad \
     pair-check-bad view-budgets-bad row-timing-bad seam-check-bad
 BAD_NEEDS_fourstate-bad = $(FLOW_BUILD)/synth.v
-BAD_NEEDS_checks-bad-inputs = $(FLOW_BUILD)/stitch.odb
+BAD_NEEDS_checks-bad-inputs = $(FLOW_BUILD)/stitch.odb $(CHECK_DB) $(basename $(CHECK_DB)).spef
 BAD_NEEDS_floorplan-check-bad = $(PLACED_DB) $(FLOW_BUILD)/floorplan.json $(FLOW_BUILD)/scan_config.txt
 BAD_NEEDS_scan-flush-bad = $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_chains.txt
 BAD_NEEDS_pair-check-bad = $(VIEWS_BUILD)/$(TOP).v $(foreach corner,slow fast,$(VIEWS_BUILD)/$(TOP)_$(corner).lib \

@@ -181,8 +181,12 @@ Cases from the second review
      - share words that arrive before the own cluster wait, then insert one a cycle, so the first request comes at
        edge 55
      - serious
-     - the next tag opens at close, so share words are inserted on arrival
-     - bench ``share_timeout`` (share words ahead of the own cluster)
+     - the next tag opens at the close edge, and the share heads are judged against it at that edge, so share
+       words are inserted on arrival. While no event is open after ``rst_n`` or power-up, each enabled share head
+       is inserted whatever its tag and the first word taken opens its tag, so this holds from the first event after
+       a reset
+     - bench ``share_timeout`` (share words ahead of the own cluster); the bench's first-event-after-reset test
+       (after ``rst_n`` and after power-up, a neighbour's larger event ahead of the own word)
    * - 5
      - one Liberty arc cannot carry both the late and the early derate; 0.30 ns off at the slow corner
      - serious
@@ -211,7 +215,7 @@ Findings on the specification
      - the first event after ``rst_n`` opened only with its first kept word, so share words that arrived during
        its leading empty words waited and the event closed one edge late
      - minor
-     - the first own word after ``rst_n`` opens the tag whatever its kind
+     - the first own word after ``rst_n`` reaches the sorter whatever its kind, and its tag becomes the open tag
      - bench ``share`` (first event after reset with 39 empty words)
    * - S3
      - an own word with an unexpected tag (a source fault) would leave the open tag behind for good

@@ -230,7 +230,8 @@ The means are those of run r11's views SDC, taken as sign-off takes the port bud
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (rising edge, without derates) of r11's views. Inside the
 block, the latest clock pin at the slow corner is at 2.280 ns against a limit of 2.7 ns, and the skew over both
 clocks and the SRAM clock pins is 0.347 ns against 0.6 ns (``scripts/clock_tree`` on r11). Release 1.0 read
-2.626 ns and 0.353 ns.
+2.626 ns and 0.353 ns. Both pairs of figures were read with the slow corner's cells on nominal wire capacitance,
+since the check then took the nominal extraction.
 
 The four instances must see the same clock phase, because each share link is timed from one instance's registers
 to its neighbour's. Any skew between the ``clk`` pins of neighbours comes directly off the share-link slack of the

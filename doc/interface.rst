@@ -3,7 +3,10 @@ Salina-RB interface
 
 This page gives what is seen at the ports and registers of ``salina_rb6``, the six-layer build of release 2.0,
 fully enough to write a testbench from. The block is built with ``NUM_LAYERS`` = 6, so it serves six layers (``l``
-from 0 to 5). Every number below is in clock cycles of ``clk`` unless it names ``aclk``.
+from 0 to 5). With ``NUM_LAYERS`` of 4 or 5, ``ID``, ``LAYER_DISABLE``, the answer ports and ``ret_status`` have
+``NUM_LAYERS`` layers, requests are taken at ``c + 23`` to ``c + 22 + NUM_LAYERS``, and the ``LAYER_l`` and
+``GEOMETRY_l`` addresses of the absent layers answer SLVERR. Every number below is in clock cycles of ``clk`` unless
+it names ``aclk``.
 
 Conventions
 -----------
@@ -141,26 +144,33 @@ the event's tag. So each enabled side gets exactly one word with ``last`` set pe
 A word of an own cluster taken on ``clu_*`` at edge 0 has its share handshake at edge 3 at the earliest; its share
 output is valid after edge 2.
 
-**Share output drop.** A share output that has held a word for more than ``SHARE_TIMEOUT`` cycles without a
-handshake drops that word and every later word of the same event up to and including the word with ``last``. A
-side that is disabled drops the word that it holds one ``clk`` cycle after the ``CONTROL`` update and produces
-no more words. Every dropped word is
-counted (``SHARE_OUT_DROP_W``, ``SHARE_OUT_DROP_E``). Dropping ends after the event's last word, so the next event
-tries the side again.
+**Share output drop.** A word loaded into a share output at edge ``L`` and not taken by edge
+``L + SHARE_TIMEOUT + 1`` is dropped at that edge, together with every later word of the same event up to and
+including the word with ``last``. A side that is disabled drops the word that it holds, and the word waiting behind
+it if there is one, one ``clk`` cycle after the ``CONTROL`` update, and produces no more words. A side enabled in the
+middle of an event gets the words of that event that leave the classification stage from one ``clk`` cycle after
+the update, and its last or end word. Every dropped word is counted (``SHARE_OUT_DROP_W``, ``SHARE_OUT_DROP_E``).
+Dropping ends after the event's last word, so the next event tries the side again.
 
 **Share input.** A word taken on ``shw_in_*`` comes from the west neighbour, and its phi is used as ``phi - 4096``.
 A word taken on ``she_in_*`` comes from the east neighbour, and its phi is used as ``phi + 4096``. The receiver
 applies no cut to a shared cluster. Each share input holds at most 32 words that the sorter has not yet taken, its
-input register included, and its ready is high while it has room for another. While a side is disabled, its input
-takes every word and drops it, counted as stale.
+input register included, and its ready is high while it has room for another. While a side is disabled, each word
+that reaches the head of its queue is dropped and counted as stale, words queued before the disable included, and
+the ready still follows the room.
 
 Events and the open tag
 -----------------------
 
-The sorter collects one event at a time, the *open event*. After ``rst_n`` no event is open. The first own word
-after ``rst_n`` opens its tag, whether it is empty, cut or kept. Share words that arrive before that word wait.
-When an event closes, the next tag (plus one, modulo 4096) opens at once,
-so share words of the next event are inserted as soon as they arrive.
+The sorter collects one event at a time, the *open event*. When an event closes, the next tag (plus one, modulo
+4096) opens at once, and the candidate slots take words of the next event at the close edge itself, so share words
+of the next event are inserted as soon as they arrive.
+
+After ``rst_n`` and after power-up no event is open. While no event is open, the head of each enabled share queue is
+taken whatever its tag, and the first word taken opens its tag: an own word if one is taken at that edge, else the
+west head, else the east head. The first own word after ``rst_n`` reaches the sorter whether it is empty, cut or
+kept. The share words of the first event after a reset are therefore inserted while this sector's own word is still
+on its way, and that event meets the latency bound given under Requests like any other.
 
 The word at the head of each share input queue is handled as follows, with ``d = (word tag - open tag) mod 4096``:
 
@@ -171,7 +181,8 @@ The word at the head of each share input queue is handled as follows, with ``d =
    * - case
      - action
    * - no event open
-     - the word waits
+     - taken whatever its tag. A word of the tag that opens is inserted (a cluster word) and counts as the side's
+       end (a word with ``last``). A word of another tag taken at the same edge is dropped and counted as stale.
    * - ``d = 0``, cluster word
      - inserted into the open event (no more than one word a side a cycle)
    * - ``d = 0``, with ``last``
@@ -184,8 +195,18 @@ The word at the head of each share input queue is handled as follows, with ``d =
      - dropped and counted as stale (``SHARE_STALE_W``, ``SHARE_STALE_E``)
 
 An own word whose tag does not follow from the previous own word is a tag error, and it is counted
-(``TAG_ERRORS``). When a kept word or a last word reaches the sorter with a tag other than the open tag, the open tag
-becomes that word's tag. Share clusters already inserted stay in the event.
+(``TAG_ERRORS``). The first own word after ``rst_n`` is none. When an own word (a kept word, a last word, or the first
+own word after ``rst_n``) reaches the sorter with a tag other than the open tag, the open tag becomes that word's
+tag, and the ends seen so far no longer count. Share clusters already inserted stay in the event, except in an
+event that only share words have opened since ``rst_n``. There the own word restarts the event: the share clusters
+inserted so far are dropped, and a share head taken at that edge is dropped and counted as stale.
+
+At an edge at which the open tag changes, the heads are judged by the open tag held before that edge. At a close
+edge the heads and the own words are judged by the next tag instead, and the ends seen for the closed event no
+longer count. The table then applies with ``d`` counted from the next tag, so heads of the next event are inserted
+and heads behind it are dropped as stale. Own words of the next event are taken too, never past a last word. An own
+word taken at the close edge whose tag is not the next tag makes its tag the open tag, as a tag change does at any
+other edge.
 
 **Close.** The open event closes at the first edge at which all of the following hold:
 
@@ -194,8 +215,11 @@ becomes that word's tag. Share clusters already inserted stay in the event.
   passed since the edge at which the last own word was taken, in which case the side's timeout is counted
   (``SHARE_TIMEOUT_W``, ``SHARE_TIMEOUT_E``);
 - at least 20 cycles have passed since the previous close;
-- fewer than two closed events are still waiting for their requests to be taken;
-- the scoreboard has a free entry (at most 16 events between close and retire).
+- two edges earlier, fewer than two closed events were waiting for their requests to be taken;
+- two edges earlier, the scoreboard had a free entry (at most 16 events between close and retire).
+
+A close held by either of the last two conditions therefore comes two edges after the request or retire handshake
+that ends the wait, or later.
 
 Share clusters of the open tag that arrive after a side has timed out are still inserted until the close.
 
@@ -309,15 +333,16 @@ these is one edge later (30 and 27), whichever layer comes first, which still me
 Answers and retire
 ------------------
 
-``ans_ready`` is high whenever ``rst_n`` is released, so answers are always taken. The scoreboard holds one entry
-per closed event, from its close until its retire word is taken. The answer taken on port ``l`` is *recorded* when
-an entry with the answer's tag has had its layer ``l`` request taken at or before the answer's handshake edge, has
-no answer yet for layer ``l``, and has not timed out. Otherwise it is dropped and counted (``ANSWERS_UNMATCHED``).
-Two answers for one entry on different ports in one cycle are both recorded. Where two entries can record an
-answer (only after a tag error), the older one records it.
+``ans_ready`` is high from the third edge after ``rst_n`` rises, so answers are always taken. The scoreboard holds
+one entry per closed event, from its close until its retire word is taken. The answer taken on port ``l`` is
+*recorded* when an entry with the answer's tag has had its layer ``l`` request taken at or before the answer's
+handshake edge, has no answer yet for layer ``l``, and has not timed out. Otherwise it is dropped and counted
+(``ANSWERS_UNMATCHED``). Two answers for one entry on different ports in one cycle are both recorded. Where two
+entries can record an answer (only after a tag error), the older one records it.
 
-An entry times out ``ANSWER_TIMEOUT`` cycles after the handshake edge ``r`` of its last request. An answer taken
-at an edge up to and including ``r + ANSWER_TIMEOUT`` is recorded; one taken later is dropped and counted.
+An entry times out ``ANSWER_TIMEOUT`` cycles after the handshake edge ``r`` of its last request. Entries compare
+against the current value, so a new one applies to entries already waiting. An answer taken at an edge up to and
+including ``r + ANSWER_TIMEOUT`` is recorded; one taken later is dropped and counted.
 
 Entries retire in close order. The oldest entry retires once every enabled layer is answered, or once it has
 timed out. Its retire word carries the tag and two status bits for each of the six layers, layer ``l`` at
@@ -355,6 +380,8 @@ it). The retire handshake comes one edge after the load at the earliest.
      - ``r + ANSWER_TIMEOUT + 2``
    * - timeout, an answer with the entry's tag taken at ``r + ANSWER_TIMEOUT`` on an enabled layer's port
      - ``r + ANSWER_TIMEOUT + 3``, after that answer is recorded or dropped
+
+The timeout rows apply only to an entry that is not complete.
 
 ``EVENTS_TIMED_OUT`` counts every entry that retires with at least one layer at status ``10``. An entry that
 reaches its timeout but is completed by answers taken at ``r + ANSWER_TIMEOUT`` retires with every enabled layer
@@ -437,7 +464,8 @@ AXI4-Lite slave
 The slave takes a write address and its data in either order and answers one write at a time; reads are answered
 one at a time. A write and a read may be in progress together. Table accesses are taken in the order in which they
 are complete, the write first when a read and a write complete at the same edge. ``wstrb`` applies to registers.
-A table write ignores ``wstrb`` and writes the whole word. Responses are OKAY, or SLVERR where stated.
+A table write ignores ``wstrb`` and writes the whole word. Address bits ``[1:0]`` are ignored (an access to
+``0x0005`` reaches ``CONTROL``). Responses are OKAY, or SLVERR where stated.
 
 .. list-table::
    :header-rows: 1
@@ -548,19 +576,21 @@ first). A read of either half reads the SRAM.
 **Tables against the pipeline.** A table access waits for a cycle in which the pipeline does not read that SRAM.
 The pipeline reads for at most 16 consecutive cycles in any 20, so an access waits at most 16 cycles. From the
 handshake that completes a table access to its response, at most 12 ``aclk`` cycles pass. The table port takes one
-access at a time, so a read that waits behind a table write of the other channel (or the reverse) takes at most 24. Reads and writes of a
-table while events stream are allowed. A word written while an event streams is used by that event's roads if it
-is written before the seed that reads it, and otherwise by the next event; change tables between events for a
-defined result.
+access at a time, so a read that waits behind a table write of the other channel (or the reverse) takes at
+most 24. An access that ``rst_n`` cuts is answered SLVERR by the second ``aclk`` edge after the internal ``clk``
+reset asserts, which can be one ``aclk`` cycle past these bounds. Reads and writes of a table while events stream
+are allowed. A word written while an event streams is used by that event's roads if it is written before the seed that
+reads it, and otherwise by the next event; change tables between events for a defined result.
 
-**Constants at an event boundary.** The lanes copy their ``LAYER_l`` constants at each close edge, taking the value
+**Constants at an event boundary.** A register write takes effect at the ``aclk`` edge at which ``bvalid`` rises,
+which is its register update. The lanes copy their ``LAYER_l`` constants at each close edge, taking the value
 that the register holds just before that edge, so a write whose register update is at a close edge applies from the
-next event. The ingest copies ``CUTS`` and ``SHARE_WINDOW`` at every edge at which it is not inside an event (the
-last word it classified was a last word, or none since ``rst_n``). It reads the registers through a ``clk`` register
-stage, so its copy takes the value that the register held one ``clk`` cycle before that edge. Neither copy is taken
-while ``aresetn`` holds the ``aclk`` domain in reset. The collector and the scoreboard copy
-``LAYER_DISABLE`` at each close edge as the lanes copy ``LAYER_l``, but also while the ``aclk`` domain is in reset,
-when the register reads 0. ``CONTROL``, ``SHARE_TIMEOUT`` and ``ANSWER_TIMEOUT`` act one ``clk``
+next event. An event uses the values that ``CUTS`` and ``SHARE_WINDOW`` held after edge ``f - 2``, where ``f`` is
+the edge at which the ingest classifies its first word. That is one edge after the word's handshake, or later while
+the word ahead of it waits in the classification stage for room in the own FIFO or a share output. Neither the
+lanes nor the ingest take a copy while ``aresetn`` holds the ``aclk`` domain in reset. The collector and the
+scoreboard copy ``LAYER_DISABLE`` at each close edge as the lanes copy ``LAYER_l``, but also while the ``aclk``
+domain is in reset, when the register reads 0. ``CONTROL``, ``SHARE_TIMEOUT`` and ``ANSWER_TIMEOUT`` act one ``clk``
 cycle after their register update, because the sorter, the share outputs and the scoreboard compare against
 registered copies.
 
@@ -583,10 +613,11 @@ synchronizers are bypassed.
      - Clears the ``clk`` domain: ingest, queues, sorter, seed buffer, lanes and their constant copies, unions,
        collector, scoreboard and counters. The tables keep their contents. A table word that was never written
        holds no defined value after power-up, so software must write every word that a road can reach. All valid and ready outputs of the
-       ``clk`` ports are low from the second edge after ``rst_n`` falls until the second edge after it rises.
+       ``clk`` ports are low from the second edge after ``rst_n`` falls through the second edge after it rises.
        A table access in progress is answered with SLVERR, and a table access started while the ``clk`` domain is
-       in reset is answered with SLVERR at once. A table write that the reset clears before its SRAM cycle leaves
-       the word unchanged. Register accesses go on normally. The AXI4-Lite slave sees the
+       in reset is answered with SLVERR at once. A geometry low-half write touches no SRAM, so it is answered OKAY
+       and staged then too. A table write that the reset clears before its SRAM cycle leaves the word unchanged.
+       Register accesses go on normally. The AXI4-Lite slave sees the
        internal ``clk`` reset through one ``aclk`` register, so ``STATUS[0]`` and the SLVERR answers follow its
        assertion and release one ``aclk`` edge later.
    * - ``aresetn``

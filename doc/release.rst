@@ -5,6 +5,10 @@ Salina-RB is a flat hard macro at 140 MHz in IHP SG13G2 with four silicon layers
 SRAMs and four geometry SRAMs. A release is named by the commit that its clean run built. Later commits on the same
 line change only documents, run records and test targets outside the flow.
 
+The clock insertion and skew figures of releases 1.0 to 1.2 below were read by the clock tree check
+(``scripts/clock_tree``) with the slow corner's cells on nominal wire capacitance. Release 2.0's check reads the
+slow corner's own extraction, with every capacitance scaled by 1.12.
+
 Release 1.2
 -----------
 
@@ -63,7 +67,7 @@ straps.
    * - idle standard-cell power
      - 7.504 of 108.280 mW (6.93%)
      - 7.531 of 108.877 mW (6.92%)
-   * - clock insertion, skew
+   * - clock insertion, skew (slow cells, nominal wires)
      - 2.280 ns, 0.347 ns
      - 2.314 ns, 0.352 ns
    * - utilization
@@ -166,7 +170,7 @@ Known limits of release 1.1
    * - shift setup / hold at slow and fast (ns)
      - +7.340 / +0.256, +8.919 / +0.070
      - +7.215 / +0.168, +8.934 / +0.021
-   * - clock insertion, skew (``scripts/clock_tree``, slow)
+   * - clock insertion, skew (``scripts/clock_tree``, slow cells, nominal wires)
      - 2.626 ns, 0.353 ns
      - 2.280 ns, 0.347 ns
    * - balancing buffers, register buffers
@@ -287,5 +291,5 @@ Known limits of release 1.0
 - The Liberty models characterize each share input with its twin output as the driver. A share input driven by any
   other cell is outside the models, so the share sides at the row's two ends must be tied off as the integration
   notes describe.
-- The clock insertion delay is 2.626 ns against a limit of 2.7 ns. Its rise since run r3 comes from the
-  free-running answer registers of the scoreboard (record c2).
+- The clock insertion delay is 2.626 ns (slow cells, nominal wires) against a limit of 2.7 ns. Its rise since run
+  r3 comes from the free-running answer registers of the scoreboard (record c2).

@@ -76,18 +76,25 @@ Data flow
 A cluster is taken into the input register and classified on the next edge. A kept cluster goes to the own FIFO
 and, when it lies within a share window, to the share output of that side. Each share input has a queue. The
 sorter fills three candidate slots a cycle: the own slot takes the next own word, and each share slot takes the
-head of its queue when that word belongs to the open event, or else the next own word. Own words never pass the
-event's last own word within one cycle, so the slots of one cycle always belong to one event.
+head of its queue when that word belongs to the open event, or else the next own word. While no event is open,
+after a reset, each share slot of an enabled side takes the head of its queue whatever its tag, and the first word
+taken opens its tag. If the first own word then brings another tag, it restarts the event, and the entries drop the
+share words taken before it. Own words never pass the event's last own word within one cycle, so the slots of one cycle
+always belong to one event.
 
 Each candidate is compared with all 16 entries at once, and the three candidates with each other, in the order of
 *Salina-RB interface* (E_T, then source, then arrival). Every entry and candidate learns its new position from
 those comparisons, and the entries shift by up to three places in one step.
 
 At close the first position after the last insertion goes straight to the table address, and the next tag opens.
-No word enters a candidate slot at the close edge, so the entries still hold the closed event for one more cycle.
-In that cycle slot 1 is read from the sorter's register, and on the next edge the seed buffer copies slots 2 to 15
-and the sorter clears its entries. The seed buffer presents one slot a cycle for 16 cycles. Each slot reads the
-bend table at ``et >> 4`` and the cot-theta table at ``eta >> 2``. The read data and the seed go into a broadcast
+The three candidate slots take words at the close edge as at any other edge. There the share heads are judged
+against the next tag, so heads of the next event are inserted and heads behind it are dropped as stale. The own
+words taken then belong to the next event and never pass a last word (*Salina-RB interface*, Events and the open
+tag). The candidates taken at the close edge reach the entries one edge later, so the entries still hold the closed
+event for one more cycle. In that cycle slot 1 is read from the sorter's register, and on the next edge the seed
+buffer copies slots 2 to 15 while the entries are loaded with the candidates taken at the close edge alone. No
+input loses a cycle at a close. The seed buffer presents one slot a cycle for 16 cycles. Each slot reads the bend
+table at ``et >> 4`` and the cot-theta table at ``eta >> 2``. The read data and the seed go into a broadcast
 register in every lane. In the next stage each lane reduces its two products to carry-save rows and forms the geometry address,
 taking the z bin from the top product bits for both values of the carry out of the low bits. The following stage
 adds the products and forms the saturated z window, and the last one registers the saturated phi window together
@@ -123,7 +130,7 @@ that waits for a neighbour, the latest of that and the neighbour's last word at 
    * - last insertion, close, table address of slot 0
      - 3
      - 5 (6)
-   * - seed buffer copy of slots 2 to 15, sorter entries cleared
+   * - seed buffer copy of slots 2 to 15, sorter entries loaded with the candidates taken at the close edge
      - 4
      - 6 (7)
    * - table SRAM samples slot 0, table read register
@@ -290,9 +297,9 @@ Throughput
 
 The input takes one word a cycle, and the sorter inserts up to three words a cycle, so a backlog in the own FIFO
 drains at up to three words a cycle whenever a share slot is idle. Events close at least 20 cycles apart: 16 cycles
-for the seed stream and four in which table accesses are served. Each event then needs one cycle of the request
-port per layer, one retire word and one answer on each port. An event of N clusters therefore takes max(N, 20) cycles, which
-meets max(N, 22) with two cycles to spare per event.
+for the seed stream and four in which table accesses are served. A close costs no input a cycle (see Data flow).
+Each event then needs one cycle of the request port per layer, one retire word and one answer on each port. An
+event of N clusters therefore takes max(N, 20) cycles, which meets max(N, 22) with two cycles to spare per event.
 
 A neighbour whose event is larger sets the pace, since an instance cannot close before that neighbour's end word.
 Both the latency bound and the throughput figure count from the latest of the three last words and use the largest
@@ -391,7 +398,8 @@ place of a load multiplexer on every bit saves about 2,300 cells:
      - a word is in the input, classification or output stages, a share input or queue holds a word, or the
        constant copies follow a changed register
    * - sorter and seed buffer
-     - an event is open with a word to insert, a close is pending, or the seed buffer streams
+     - a queue head or a candidate slot holds a word, a close is pending or was less than 20 cycles ago, or the
+       seed buffer streams
    * - each lane
      - a seed slot is in the lane
    * - each union, one gate per bank
@@ -422,7 +430,9 @@ flips on its one step). Either is no earlier than the event's last union read. A
 edge after a flip waits one edge, so that the unions' registered select is current.
 
 The insertion delay target is 2.7 ns with at most 0.6 ns of skew at the slow corner, SRAM clock pins included. The
-clock enters at the south centre.
+clock tree check (``make clock-tree``) measures both on the routed layout with the slow corner's own parasitics,
+the nominal extraction with every capacitance scaled by 1.12, and fails when they are missing. The clock enters at
+the south centre.
 
 A unit's registers do not all sit near its gate. The scoreboard's retire word, skid word and entry count lie by
 the retire pins at the south edge while its other registers are in the north band, and the configuration registers
@@ -510,8 +520,8 @@ The lead is 0.15 ns, or zero, and follows from skew, setup, hold and the port bu
 
 The stage's log gives the number of branches that keep the lead, hold port registers, or lack the setup slack.
 
-The insertion delay of the latest ``clk`` register pin in the routed layout of release 1.1 (run r11, slow corner)
-splits as follows, with the estimate for six layers beside it:
+The insertion delay of the latest ``clk`` register pin in the routed layout of release 1.1 (run r11, the slow
+corner's cells on nominal wire capacitance) splits as follows, with the estimate for six layers beside it:
 
 .. list-table::
    :header-rows: 1

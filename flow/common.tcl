@@ -32,6 +32,27 @@ proc write_stage {stage} {
     puts "\[flow\] wrote [file join $::build $stage.odb]"
 }
 
+# Write a copy of a nominal SPEF for each corner, NAME_slow.spef and NAME_fast.spef, with its capacitance unit
+# scaled. The kit's rules are nominal, and sign-off scales every capacitance, to ground and coupling alike, by one
+# factor a corner and keeps the resistance.
+proc write_corner_spefs {spef} {
+    set channel [open $spef]
+    set text [read $channel]
+    close $channel
+    set unit "\n*C_UNIT 1 PF\n"
+    set at [string first $unit $text]
+    if {$at < 0} {
+        utl::error FLW 22 "$spef gives no capacitance unit of 1 PF"
+    }
+    foreach {corner scale} [list slow $::env(ECO_RC_SCALE_SLOW) fast $::env(ECO_RC_SCALE_FAST)] {
+        set channel [open "[file rootname $spef]_$corner.spef" w]
+        puts -nonewline $channel [string replace $text $at [expr {$at + [string length $unit] - 1}] \
+            "\n*C_UNIT $scale PF\n"]
+        close $channel
+        puts "\[flow\] wrote the $corner parasitics with capacitance x$scale"
+    }
+}
+
 # Read an SDC and stop on any warning, so that a name which matches nothing fails the stage
 proc read_constraints {sdc} {
     utl::teeStringBegin

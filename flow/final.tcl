@@ -45,12 +45,13 @@ write_def [file join $build final.def]
 write_verilog [file join $build final.v]
 write_verilog -include_pwr_gnd [file join $build final_pg.v]
 
-# Extract the routed wires for the reports and the hand-off
+# Extract the routed wires for the reports and the hand-off, and time each corner on its own parasitics
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef [file join $build final.spef]
+write_corner_spefs [file join $build final.spef]
 foreach corner {slow fast} {
-    read_spef -corner $corner [file join $build final.spef]
+    read_spef -corner $corner [file join $build final_$corner.spef]
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

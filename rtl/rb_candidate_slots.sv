@@ -13,11 +13,17 @@ module rb_candidate_slots (
   input  logic [35:0]   west_head_word,
   input  logic          west_head_current,
   input  logic          west_head_behind,
+  input  logic [11:0]   west_head_tag,
+  input  logic          west_head_current_next,
+  input  logic          west_head_behind_next,
   output logic          west_pop,
   input  logic          east_head_valid,
   input  logic [35:0]   east_head_word,
   input  logic          east_head_current,
   input  logic          east_head_behind,
+  input  logic [11:0]   east_head_tag,
+  input  logic          east_head_current_next,
+  input  logic          east_head_behind_next,
   output logic          east_pop,
 
   // Side enables and the close decision
@@ -35,9 +41,11 @@ module rb_candidate_slots (
   // Open event
   output logic          event_open,
   output logic [11:0]   open_tag,
+  output logic [11:0]   next_tag,
   output logic          own_last_taken,
   output logic          west_end_taken,
   output logic          east_end_taken,
+  output logic          restart,
 
   // Share words dropped at the heads
   output logic          stale_west,
@@ -62,8 +70,11 @@ module rb_candidate_slots (
   logic [35:0] side_word [2];
   logic [1:0]  side_enable;
   logic [1:0]  side_end_taken;
+  logic [11:0] side_tag [2];
   logic [1:0]  side_current;
   logic [1:0]  side_behind;
+  logic [1:0]  side_ended;
+  logic [1:0]  side_opens;
   logic [1:0]  side_discard;
   logic [1:0]  side_accept;
   logic [1:0]  offer_cluster;
@@ -77,7 +88,12 @@ module rb_candidate_slots (
   logic        take_own1;
   logic [11:0] popped_tag;
   logic        popped_last;
+  logic [11:0] judged_tag;
   logic        tag_change;
+  logic [11:0] new_tag;
+  logic [1:0]  end_counts;
+  logic [1:0]  keep;
+  logic        share_opened;
 
   // Split the heads
   always_comb begin
@@ -94,26 +110,32 @@ module rb_candidate_slots (
   assign side_word[1] = east_head_word;
   assign side_enable = {east_enable, west_enable};
   assign side_end_taken = {east_end_taken, west_end_taken};
-  assign side_current = {east_head_current, west_head_current};
-  assign side_behind = {east_head_behind, west_head_behind};
+  assign side_tag[0] = west_head_tag;
+  assign side_tag[1] = east_head_tag;
 
-  // Act on each share head by its tag
+  // Judge the heads by the next tag at a close edge, whose compares the share inputs form beside the others
+  assign side_current = close ? {east_head_current_next, west_head_current_next} :
+                                {east_head_current, west_head_current};
+  assign side_behind = close ? {east_head_behind_next, west_head_behind_next} :
+                               {east_head_behind, west_head_behind};
+  assign side_ended = side_end_taken & ~{2{close}};
+
+  // Act on each share head by its tag. With no event open, an enabled head is taken whatever its tag.
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       side_discard[s] = side_valid[s] &
-                        (~side_enable[s] | (event_open & (side_behind[s] | (side_current[s] & side_end_taken[s]))));
-      side_accept[s] = side_valid[s] & side_enable[s] & event_open & side_current[s] & ~side_end_taken[s];
+                        (~side_enable[s] | (event_open & (side_behind[s] | (side_current[s] & side_ended[s]))));
+      side_accept[s] = side_valid[s] & side_enable[s] & (~event_open | (side_current[s] & ~side_ended[s]));
       offer_cluster[s] = side_accept[s] & ~side_word[s][35];
       offer_end[s] = side_accept[s] & side_word[s][34];
     end
   end
 
-  // Pop share heads, never at the close edge
-  assign west_pop = ~close & (side_discard[0] | side_accept[0]);
-  assign east_pop = ~close & (side_discard[1] | side_accept[1]);
+  assign west_pop = side_discard[0] | side_accept[0];
+  assign east_pop = side_discard[1] | side_accept[1];
 
   // Fill idle share slots with own words, never past the own last word
-  assign own_free = ~own_last_taken & ~close;
+  assign own_free = ~own_last_taken | close;
   assign take_own0 = own_free & own_head_valid[0];
   assign west_takes_own1 = take_own0 & ~own_last[0] & own_head_valid[1] & ~offer_cluster[0];
   assign east_takes_own1 = take_own0 & ~own_last[0] & own_head_valid[1] & offer_cluster[0] & ~offer_cluster[1];
@@ -128,8 +150,8 @@ module rb_candidate_slots (
       candidate_valid <= 3'b000;
     end else begin
       candidate_valid[0] <= take_own0 & own_cluster[0];
-      candidate_valid[1] <= (offer_cluster[0] & ~close) | (west_takes_own1 & own_cluster[1]);
-      candidate_valid[2] <= (offer_cluster[1] & ~close) | (east_takes_own1 & own_cluster[1]) |
+      candidate_valid[1] <= (offer_cluster[0] & keep[0]) | (west_takes_own1 & own_cluster[1]);
+      candidate_valid[2] <= (offer_cluster[1] & keep[1]) | (east_takes_own1 & own_cluster[1]) |
                             (east_takes_own2 & own_cluster[2]);
     end
   end
@@ -193,36 +215,70 @@ module rb_candidate_slots (
     end
   end
 
+  // Judge own words by the next tag at a close edge
+  assign judged_tag = close ? next_tag : open_tag;
+
   // An own word with another tag opens that tag, and the ends seen so far no longer count
   assign tag_change = take_own0 &
-                      (~event_open | (own_tag[0] != open_tag) | (take_own1 & (own_tag[1] != open_tag)) |
-                       (east_takes_own2 & (own_tag[2] != open_tag)));
+                      (~event_open | (own_tag[0] != judged_tag) | (take_own1 & (own_tag[1] != judged_tag)) |
+                       (east_takes_own2 & (own_tag[2] != judged_tag)));
+
+  // Open the tag of the first word taken while no event is open, own before west before east
+  assign side_opens[0] = ~event_open & ~take_own0 & side_accept[0];
+  assign side_opens[1] = ~event_open & ~take_own0 & ~side_accept[0] & side_accept[1];
+
+  always_comb begin
+    if (take_own0) begin
+      new_tag = popped_tag;
+    end else if (side_opens[0]) begin
+      new_tag = side_tag[0];
+    end else if (side_opens[1]) begin
+      new_tag = side_tag[1];
+    end else if (close) begin
+      new_tag = next_tag;
+    end else begin
+      new_tag = open_tag;
+    end
+  end
+
+  // Restart an event that only share words have opened when its first own word brings another tag. The share
+  // words taken so far belong to an event that this sector joined after a reset, so they are dropped.
+  assign restart = share_opened & tag_change;
+
+  // Keep a share word taken with no event open only when its tag is the one that opens
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      keep[s] = event_open ? ~restart : (side_tag[s] == new_tag);
+      end_counts[s] = keep[s] & ~(event_open & tag_change);
+    end
+  end
 
   // Track the open event
   always_ff @(posedge clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       event_open <= 1'b0;
+      share_opened <= 1'b0;
       open_tag <= 12'd0;
-      own_last_taken <= 1'b0;
-      west_end_taken <= 1'b0;
-      east_end_taken <= 1'b0;
-    end else if (close) begin
-      open_tag <= open_tag + 12'd1;
+      next_tag <= 12'd1;
       own_last_taken <= 1'b0;
       west_end_taken <= 1'b0;
       east_end_taken <= 1'b0;
     end else begin
+      event_open <= event_open | take_own0 | (|side_accept);
+      share_opened <= (share_opened | side_opens[0] | side_opens[1]) & ~take_own0;
+      open_tag <= new_tag;
+      next_tag <= new_tag + 12'd1;
       if (take_own0) begin
-        event_open <= 1'b1;
-        open_tag <= popped_tag;
         own_last_taken <= popped_last;
+      end else if (close) begin
+        own_last_taken <= 1'b0;
       end
-      if (tag_change) begin
-        west_end_taken <= 1'b0;
-        east_end_taken <= 1'b0;
+      if (close | tag_change) begin
+        west_end_taken <= offer_end[0] & end_counts[0];
+        east_end_taken <= offer_end[1] & end_counts[1];
       end else begin
-        west_end_taken <= west_end_taken | offer_end[0];
-        east_end_taken <= east_end_taken | offer_end[1];
+        west_end_taken <= west_end_taken | (offer_end[0] & end_counts[0]);
+        east_end_taken <= east_end_taken | (offer_end[1] & end_counts[1]);
       end
     end
   end
@@ -233,8 +289,8 @@ module rb_candidate_slots (
       stale_west <= 1'b0;
       stale_east <= 1'b0;
     end else begin
-      stale_west <= side_discard[0] & ~close;
-      stale_east <= side_discard[1] & ~close;
+      stale_west <= side_discard[0] | (side_accept[0] & ~keep[0]);
+      stale_east <= side_discard[1] | (side_accept[1] & ~keep[1]);
     end
   end
 

@@ -49,13 +49,20 @@ module rb_ingest (
   output logic [35:0]   west_head_word,
   output logic          west_head_current,
   output logic          west_head_behind,
+  output logic [11:0]   west_head_tag,
+  output logic          west_head_current_next,
+  output logic          west_head_behind_next,
   input  logic          west_pop,
   output logic          east_head_valid,
   output logic [35:0]   east_head_word,
   output logic          east_head_current,
   output logic          east_head_behind,
+  output logic [11:0]   east_head_tag,
+  output logic          east_head_current_next,
+  output logic          east_head_behind_next,
   input  logic          east_pop,
   input  logic [11:0]   open_tag,
+  input  logic [11:0]   next_tag,
 
   // Counter increments
   output logic          inc_clusters_in,
@@ -302,8 +309,8 @@ module rb_ingest (
   assign class_free = ~class_valid | class_moves;
 
   // Own words to the FIFO: kept clusters, and the last word with or without a cluster
-  // Push the first word since reset too, without a cluster when it is empty or cut. The sorter opens its first
-  // event only at an own word, and share words of that event wait until then.
+  // Push the first word since reset too, without a cluster when it is empty or cut. Its tag restarts an event
+  // that share words have opened with another tag.
   rb_own_fifo u_own_fifo (
     .clk        (unit_clk),
     .rst_clk_n  (rst_clk_n),
@@ -356,33 +363,41 @@ module rb_ingest (
   assign unused_east_quality = she_in_data[39:34];
 
   rb_share_input u_west_input (
-    .clk          (unit_clk),
-    .rst_clk_n    (rst_clk_n),
-    .in_valid     (shw_in_valid),
-    .in_ready     (shw_in_ready),
-    .in_word      ({shw_in_data[53:40], shw_in_data[33:0]}),
-    .head_valid   (west_head_valid),
-    .head_word    (west_head_word),
-    .open_tag     (open_tag),
-    .head_current (west_head_current),
-    .head_behind  (west_head_behind),
-    .head_pop     (west_pop),
-    .busy         (west_in_busy)
+    .clk               (unit_clk),
+    .rst_clk_n         (rst_clk_n),
+    .in_valid          (shw_in_valid),
+    .in_ready          (shw_in_ready),
+    .in_word           ({shw_in_data[53:40], shw_in_data[33:0]}),
+    .head_valid        (west_head_valid),
+    .head_word         (west_head_word),
+    .open_tag          (open_tag),
+    .next_tag          (next_tag),
+    .head_current      (west_head_current),
+    .head_behind       (west_head_behind),
+    .head_tag          (west_head_tag),
+    .head_current_next (west_head_current_next),
+    .head_behind_next  (west_head_behind_next),
+    .head_pop          (west_pop),
+    .busy              (west_in_busy)
   );
 
   rb_share_input u_east_input (
-    .clk          (unit_clk),
-    .rst_clk_n    (rst_clk_n),
-    .in_valid     (she_in_valid),
-    .in_ready     (she_in_ready),
-    .in_word      ({she_in_data[53:40], she_in_data[33:0]}),
-    .head_valid   (east_head_valid),
-    .head_word    (east_head_word),
-    .open_tag     (open_tag),
-    .head_current (east_head_current),
-    .head_behind  (east_head_behind),
-    .head_pop     (east_pop),
-    .busy         (east_in_busy)
+    .clk               (unit_clk),
+    .rst_clk_n         (rst_clk_n),
+    .in_valid          (she_in_valid),
+    .in_ready          (she_in_ready),
+    .in_word           ({she_in_data[53:40], she_in_data[33:0]}),
+    .head_valid        (east_head_valid),
+    .head_word         (east_head_word),
+    .open_tag          (open_tag),
+    .next_tag          (next_tag),
+    .head_current      (east_head_current),
+    .head_behind       (east_head_behind),
+    .head_tag          (east_head_tag),
+    .head_current_next (east_head_current_next),
+    .head_behind_next  (east_head_behind_next),
+    .head_pop          (east_pop),
+    .busy              (east_in_busy)
   );
 
 endmodule

@@ -9,12 +9,16 @@ module rb_share_input (
   output logic        in_ready,
   input  logic [47:0] in_word,
 
-  // Queue head to the sorter: end [35], last [34], cluster fields [33:0], and its tag against the open tag
+  // Queue head to the sorter: end [35], last [34], cluster fields [33:0], and its tag against the open and next tags
   output logic        head_valid,
   output logic [35:0] head_word,
   input  logic [11:0] open_tag,
+  input  logic [11:0] next_tag,
   output logic        head_current,
   output logic        head_behind,
+  output logic [11:0] head_tag,
+  output logic        head_current_next,
+  output logic        head_behind_next,
   input  logic        head_pop,
 
   output logic        busy
@@ -53,6 +57,10 @@ module rb_share_input (
   logic        port_current;
   logic        first_behind;
   logic        port_behind;
+  logic        first_current_next;
+  logic        port_current_next;
+  logic        first_behind_next;
+  logic        port_behind_next;
 
   // Present the head register, or the port register straight behind an empty queue
   assign head_valid = first_valid | port_valid;
@@ -69,6 +77,15 @@ module rb_share_input (
   assign port_behind = ~port_current & ~(open_tag[11] ^ port_tag[11] ^ (open_tag[10:0] < port_tag[10:0]));
   assign head_current = first_valid ? first_current : port_current;
   assign head_behind = first_valid ? first_behind : port_behind;
+  assign head_tag = first_valid ? first_tag : port_tag;
+
+  // Judge the head against the next tag too, for the close edge
+  assign first_current_next = first_tag == next_tag;
+  assign port_current_next = port_tag == next_tag;
+  assign first_behind_next = ~first_current_next & ~(next_tag[11] ^ first_tag[11] ^ (next_tag[10:0] < first_tag[10:0]));
+  assign port_behind_next = ~port_current_next & ~(next_tag[11] ^ port_tag[11] ^ (next_tag[10:0] < port_tag[10:0]));
+  assign head_current_next = first_valid ? first_current_next : port_current_next;
+  assign head_behind_next = first_valid ? first_behind_next : port_behind_next;
 
   // Write every word behind a valid head into the buffer.
   // A word that the pop moves straight into the head register is written too, and the read index skips it.

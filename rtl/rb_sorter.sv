@@ -13,11 +13,17 @@ module rb_sorter (
   input  logic [35:0]   west_head_word,
   input  logic          west_head_current,
   input  logic          west_head_behind,
+  input  logic [11:0]   west_head_tag,
+  input  logic          west_head_current_next,
+  input  logic          west_head_behind_next,
   output logic          west_pop,
   input  logic          east_head_valid,
   input  logic [35:0]   east_head_word,
   input  logic          east_head_current,
   input  logic          east_head_behind,
+  input  logic [11:0]   east_head_tag,
+  input  logic          east_head_current_next,
+  input  logic          east_head_behind_next,
   output logic          east_pop,
 
   // Configuration
@@ -29,6 +35,7 @@ module rb_sorter (
   input  logic          close_allowed,
   output logic          event_close,
   output logic [11:0]   event_tag,
+  output logic [11:0]   event_next_tag,
   output logic          status_event_open,
 
   // First entry after this edge's insertions, and the registered entries, to the seed buffer
@@ -61,6 +68,7 @@ module rb_sorter (
   // phi [13:0]
   logic [RECORD_WIDTH-1:0] entry [ENTRIES];
   logic [ENTRIES-1:0]      entry_valid;
+  logic [ENTRIES-1:0]      entry_live;
   logic [RECORD_WIDTH-2:0] entry_data [ENTRIES];
   logic [RECORD_WIDTH-1:0] candidate [SLOTS];
   logic [RECORD_WIDTH-1:0] merged [ENTRIES];
@@ -75,12 +83,14 @@ module rb_sorter (
 
   logic                    event_open;
   logic [11:0]             open_tag;
+  logic [11:0]             next_tag;
   logic                    own_last_taken;
   logic                    west_end_taken;
   logic                    east_end_taken;
   logic                    slots_busy;
   logic                    stale_west;
   logic                    stale_east;
+  logic                    restart;
 
   logic [SLOTS-1:0]        beats [ENTRIES];
   logic [3:0]              shift [ENTRIES];
@@ -119,37 +129,45 @@ module rb_sorter (
 
   // Open tag and candidate slots
   rb_candidate_slots u_slots (
-    .clk               (unit_clk),
-    .rst_clk_n         (rst_clk_n),
-    .own_head_valid    (own_head_valid),
-    .own_head_word     (own_head_word),
-    .own_pop_count     (own_pop_count),
-    .west_head_valid   (west_head_valid),
-    .west_head_word    (west_head_word),
-    .west_head_current (west_head_current),
-    .west_head_behind  (west_head_behind),
-    .west_pop          (west_pop),
-    .east_head_valid   (east_head_valid),
-    .east_head_word    (east_head_word),
-    .east_head_current (east_head_current),
-    .east_head_behind  (east_head_behind),
-    .east_pop          (east_pop),
-    .west_enable       (west_enable),
-    .east_enable       (east_enable),
-    .close             (close),
-    .candidate_valid   (candidate_valid),
-    .candidate_et      (candidate_et),
-    .candidate_rank    (candidate_rank),
-    .candidate_eta     (candidate_eta),
-    .candidate_phi     (candidate_phi),
-    .event_open        (event_open),
-    .open_tag          (open_tag),
-    .own_last_taken    (own_last_taken),
-    .west_end_taken    (west_end_taken),
-    .east_end_taken    (east_end_taken),
-    .stale_west        (stale_west),
-    .stale_east        (stale_east),
-    .busy              (slots_busy)
+    .clk                    (unit_clk),
+    .rst_clk_n              (rst_clk_n),
+    .own_head_valid         (own_head_valid),
+    .own_head_word          (own_head_word),
+    .own_pop_count          (own_pop_count),
+    .west_head_valid        (west_head_valid),
+    .west_head_word         (west_head_word),
+    .west_head_current      (west_head_current),
+    .west_head_behind       (west_head_behind),
+    .west_head_tag          (west_head_tag),
+    .west_head_current_next (west_head_current_next),
+    .west_head_behind_next  (west_head_behind_next),
+    .west_pop               (west_pop),
+    .east_head_valid        (east_head_valid),
+    .east_head_word         (east_head_word),
+    .east_head_current      (east_head_current),
+    .east_head_behind       (east_head_behind),
+    .east_head_tag          (east_head_tag),
+    .east_head_current_next (east_head_current_next),
+    .east_head_behind_next  (east_head_behind_next),
+    .east_pop               (east_pop),
+    .west_enable            (west_enable),
+    .east_enable            (east_enable),
+    .close                  (close),
+    .candidate_valid        (candidate_valid),
+    .candidate_et           (candidate_et),
+    .candidate_rank         (candidate_rank),
+    .candidate_eta          (candidate_eta),
+    .candidate_phi          (candidate_phi),
+    .event_open             (event_open),
+    .open_tag               (open_tag),
+    .next_tag               (next_tag),
+    .own_last_taken         (own_last_taken),
+    .west_end_taken         (west_end_taken),
+    .east_end_taken         (east_end_taken),
+    .restart                (restart),
+    .stale_west             (stale_west),
+    .stale_east             (stale_east),
+    .busy                   (slots_busy)
   );
 
   // Assemble candidate records
@@ -160,10 +178,13 @@ module rb_sorter (
     end
   end
 
-  // Split entry records
+  // Split entry records. In the cycle after a close the entries still hold the closed event for the seed buffer,
+  // and the candidates of the next event are inserted as if the entries were empty.
+  assign entry_live = entry_valid & ~{ENTRIES{close_q}};
+
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      entry[i] = {entry_valid[i], entry_data[i]};
+      entry[i] = {entry_live[i], entry_data[i]};
       entry_key[i] = entry_data[i][37:24];
     end
   end
@@ -173,7 +194,7 @@ module rb_sorter (
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       for (int j = 0; j < SLOTS; j++) begin
-        beats[i][j] = candidate_valid[j] & (~entry_valid[i] | (candidate_key[j] > entry_key[i]));
+        beats[i][j] = candidate_valid[j] & (~entry_live[i] | (candidate_key[j] > entry_key[i]));
       end
     end
   end
@@ -309,9 +330,8 @@ module rb_sorter (
     end
   end
 
-  // Insert, and clear the entries one edge after the close.
-  // The seed buffer copies the entries at that edge. No word is taken at the close edge, so no candidate is
-  // inserted at the next one, and the entries still hold the closed event.
+  // Insert. The seed buffer copies the entries one edge after the close, and the same edge replaces them with the
+  // candidates taken at the close edge. A restart drops the entries.
   always_ff @(posedge unit_clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       close_q <= 1'b0;
@@ -322,7 +342,7 @@ module rb_sorter (
     end else begin
       close_q <= close;
       for (int i = 0; i < ENTRIES; i++) begin
-        entry_valid[i] <= merged[i][38] & ~close_q;
+        entry_valid[i] <= merged[i][38] & ~restart;
         entry_data[i] <= merged[i][37:0];
       end
     end
@@ -344,6 +364,7 @@ module rb_sorter (
   // Close and entries to the seed buffer
   assign event_close = close;
   assign event_tag = open_tag;
+  assign event_next_tag = next_tag;
   assign status_event_open = event_open;
   assign inc_share_stale_w = stale_west;
   assign inc_share_stale_e = stale_east;

@@ -32,6 +32,17 @@ checks-bad-inputs:
 	@if scripts/clock_tree $(FLOW_BUILD)/stitch.odb > $(CHECKS_BUILD)/bad_clock_tree.log 2>&1; then \
 	    echo "the clock tree check passed a database without a tree"; exit 1; fi
 	@grep '^CLOCK TREE FAIL' $(CHECKS_BUILD)/bad_clock_tree.log
+	@echo "clock tree check on $(CHECK_DB) with only its nominal SPEF beside it"
+	@rm -rf $(CHECKS_BUILD)/nominal_only && mkdir -p $(CHECKS_BUILD)/nominal_only
+	@ln -s $(abspath $(CHECK_DB)) $(CHECKS_BUILD)/nominal_only/final.odb
+	@ln -s $(abspath $(basename $(CHECK_DB)).spef) $(CHECKS_BUILD)/nominal_only/final.spef
+	@if scripts/clock_tree $(CHECKS_BUILD)/nominal_only/final.odb > $(CHECKS_BUILD)/bad_clock_tree_nominal.log 2>&1; then \
+	    echo "the clock tree check passed a routed database with only its nominal SPEF"; exit 1; fi
+	@grep '^CLOCK TREE FAIL' $(CHECKS_BUILD)/bad_clock_tree_nominal.log
+	@echo "clock tree check on $(CHECK_DB) given its nominal SPEF by name"
+	@if scripts/clock_tree $(CHECK_DB) $(basename $(CHECK_DB)).spef > $(CHECKS_BUILD)/bad_clock_tree_named.log 2>&1; then \
+	    echo "the clock tree check passed the nominal SPEF as the slow corner's"; exit 1; fi
+	@grep '^CLOCK TREE FAIL' $(CHECKS_BUILD)/bad_clock_tree_named.log
 	@echo "utilization check on tests/cases/utilization_overfull.def"
 	@if scripts/utilization tests/cases/utilization_overfull.def > $(CHECKS_BUILD)/bad_utilization.log 2>&1; then \
 	    echo "the utilization check passed an overfilled core"; exit 1; fi

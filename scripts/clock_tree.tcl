@@ -36,18 +36,32 @@ foreach net [$block getNets] {
 }
 puts "routed nets: $routed"
 
-# Read or extract the parasitics of a routed layout, else estimate them from placement as the flow does
+# Read the slow corner's parasitics of a routed layout, else estimate them from placement as the flow does.
+# The extraction rules are nominal, so a routed layout needs the slow copy that the flow writes, whose
+# capacitance unit carries the corner's scale.
 if {$routed > 0} {
     set spef $::env(CHECK_SPEF)
-    if {$spef ne ""} {
-        read_spef $spef
-        puts "parasitics: $spef"
-    } else {
-        set rules [file join [file dirname $::env(RC_TCL)] rcx_patterns.rules]
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $rules
-        puts "parasitics: extracted with $rules"
+    if {$spef eq "" || ![file exists $spef]} {
+        puts "FAIL routed database without the slow corner's SPEF (NAME_slow.spef beside it, or the second argument)"
+        puts "CLOCK TREE FAIL (no slow-corner parasitics)"
+        exit 1
     }
+    set channel [open $spef]
+    set unit ""
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\*C_UNIT\s+(\S+)\s+PF} $line -> unit]} {
+            break
+        }
+    }
+    close $channel
+    set scale $::env(ECO_RC_SCALE_SLOW)
+    if {![string is double -strict $unit] || abs($unit - $scale) > 1e-9} {
+        puts "FAIL $spef has a capacitance unit of '$unit' PF, and the slow corner's is $scale PF"
+        puts "CLOCK TREE FAIL (the parasitics are not the slow corner's)"
+        exit 1
+    }
+    read_spef $spef
+    puts "parasitics: $spef (capacitance x$unit)"
 } else {
     source $::env(RC_TCL)
     if {[info exists ::env(CLOCK_WIRE_LAYER)]} {
