@@ -70,8 +70,8 @@
       "+test=reset_clk",
       "+test=reset_aclk",
       "+test=reset_both +verilator+rand+reset+2",
-      "+test=empty",
-      "+test=own_backlog"
+      "+test=empty,own_backlog",
+      "+test=first_event,share_late,share_rate +share_rate_events=100 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -99,8 +99,9 @@ Findings on the architecture
    * - DR16
      - without share input queues the close edge stalls the neighbour
      - minor
-     - 32-word queues on both share inputs
-     - bench ``workload``
+     - 32-word queues on both share inputs, and the candidate slots take words at the close edge
+     - bench ``workload``; bench test ``share_rate`` (every cluster shared on both sides at one word a cycle, no
+       ready low)
    * - DR17
      - a shared cluster's window saturates onto column 0
      - minor
@@ -185,7 +186,7 @@ Cases from the second review
        words are inserted on arrival. While no event is open after ``rst_n`` or power-up, each enabled share head
        is inserted whatever its tag and the first word taken opens its tag, so this holds from the first event after
        a reset
-     - bench ``share_timeout`` (share words ahead of the own cluster); the bench's first-event-after-reset test
+     - bench ``share_timeout`` (share words ahead of the own cluster); bench test ``first_event``
        (after ``rst_n`` and after power-up, a neighbour's larger event ahead of the own word)
    * - 5
      - one Liberty arc cannot carry both the late and the early derate; 0.30 ns off at the slow corner
@@ -447,7 +448,8 @@ faults below, and none in the copy at the close edge, the older entry's answer o
        for a later event's silent layer, with ``LAYER_DISABLE`` at 0
      - serious
      - the entry's error bits are loaded from the disable set at allocation
-     - ten of the twelve runs, ``+test=workload`` among them, fail on a copy without the load at allocation
+     - ten of the twelve runs of release 1.2's bench, ``+test=workload`` among them, fail on a copy without the load
+       at allocation
    * - L4
      - the collector's waiting count, final union and pair stages follow fixed layer numbers, so with the top layer
        disabled the count never falls and closes stop, and with layer 2 disabled lane 2's mask goes out as layer 3
@@ -496,7 +498,7 @@ faults below, and none in the copy at the close edge, the older entry's answer o
      - the row for two entries with one tag left out that the older one may already be answered or timed out
      - minor
      - the row is qualified
-     - ``+test=empty`` (two entries with one tag after a tag error)
+     - bench test ``empty`` (two entries with one tag after a tag error)
 
 Review of the six-layer plan
 ----------------------------

@@ -9,15 +9,19 @@ rtl_dir=${BENCH_RTL:-rtl}
 jobs=${BENCH_JOBS:-4}
 defines=${BENCH_DEFINES:-}
 period_ns=${PERIOD_NS:-7.142}
-tests=(workload backpressure share share_timeout share_stall tables answers reset_clk reset_aclk reset_both empty own_backlog)
+
+# Runs as sign-off groups them, with share_rate at full length. Each argument is one run: a comma list of tests,
+# then any further plusargs, as in "first_event,share_late,share_rate +share_rate_events=100".
+runs=(workload backpressure share share_timeout share_stall tables answers reset_clk reset_aclk reset_both
+  empty,own_backlog first_event,share_late,share_rate)
 if [ $# -gt 0 ]; then
-  tests=("$@")
+  runs=("$@")
 fi
 
-# Extra plusargs of a run
+# Extra plusargs of a run, by its first test
 extra_args() {
-  case "$1" in
-    reset_clk | reset_aclk | reset_both) echo "+verilator+rand+reset+2" ;;
+  case "${1%%,*}" in
+    reset_clk | reset_aclk | reset_both | first_event) echo "+verilator+rand+reset+2" ;;
     *) echo "" ;;
   esac
 }
@@ -48,24 +52,28 @@ echo "bench: built in $(( $(date +%s) - start )) s"
 # Runs
 failed=0
 total=0
-for test in "${tests[@]}"; do
-  log="$build/run.$test.log"
+for run in "${runs[@]}"; do
+  read -r -a words <<< "$run"
+  test=${words[0]}
+  name=$(echo "${words[*]}" | tr ', =' '+__')
+  log="$build/run.$name.log"
   run_start=$(date +%s.%N)
   # shellcheck disable=SC2046
-  "$build/obj/bench" +verilator+seed+1 +test="$test" $(extra_args "$test") +period_ns="$period_ns" > "$log" 2>&1
+  "$build/obj/bench" +verilator+seed+1 +test="$test" "${words[@]:1}" $(extra_args "$test") +period_ns="$period_ns" \
+    > "$log" 2>&1
   code=$?
   seconds=$(echo "$(date +%s.%N) - $run_start" | bc)
   total=$(echo "$total + $seconds" | bc)
   verdict=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -n 1)
   mismatches=$(grep -c "^MISMATCH" "$log")
   if [ "$verdict" = "BENCH PASS" ] && [ $code -eq 0 ] && ! grep -q "%Error\|%Fatal" "$log"; then
-    printf "bench: %-14s PASS  %6.1f s\n" "$test" "$seconds"
+    printf "bench: %-34s PASS  %6.1f s\n" "$run" "$seconds"
   else
-    printf "bench: %-14s FAIL  %6.1f s  %s mismatches, exit %s (see %s)\n" "$test" "$seconds" "$mismatches" "$code" "$log"
+    printf "bench: %-34s FAIL  %6.1f s  %s mismatches, exit %s (see %s)\n" "$run" "$seconds" "$mismatches" "$code" "$log"
     grep -m 3 "^MISMATCH" "$log" | sed 's/^/    /'
     failed=$((failed + 1))
   fi
   grep "^FIGURE" "$log" | sed 's/^/    /'
 done
-printf "bench: %d runs, %d failed, %.1f s of simulation\n" "${#tests[@]}" "$failed" "$total"
+printf "bench: %d runs, %d failed, %.1f s of simulation\n" "${#runs[@]}" "$failed" "$total"
 [ $failed -eq 0 ]

@@ -7,6 +7,8 @@ module salina_rb6_tb;
   import rb_bench_pkg::*;
 
   // Run settings
+  string test_list;
+  string test_names[$];
   string test_name;
   real period_ns;
   int seed;
@@ -253,6 +255,13 @@ module salina_rb6_tb;
   int errors;
   int reported;
   bit finished;
+
+  // Marks at the start of the present test of a run
+  int test_start_cycle;
+  int test_start_errors;
+  int test_start_events;
+  int test_start_requests;
+  int test_start_requests_with_bits;
 
   // ------------------------------------------------------------------------------------------------
   // Model of the register file and the tables
@@ -688,9 +697,6 @@ module salina_rb6_tb;
       own_current = null;
       for (int s = 0; s < 2; s++) begin
         share_current[s] = null;
-        neighbour_active[s] = 1'b0;
-        share_ready_percent[s] = 100;
-        share_ready_low[s] = 1'b0;
         out_held[s] = 1'b0;
         out_held_word[s] = '0;
         out_held_since[s] = 0;
@@ -703,29 +709,7 @@ module salina_rb6_tb;
         answer_current[l] = null;
         hs_ans[l] = 1'b0;
       end
-      req_ready_percent = 100;
-      req_ready_low = 1'b0;
-      req_held_from = -1;
-      req_held_until = -1;
-      ret_ready_percent = 100;
-      ret_ready_low = 1'b0;
-      answer_delay_low = 1;
-      answer_delay_high = 4;
-      answer_error_percent = 10;
-      answers_enabled = 1'b1;
-      timing_checks = 1'b1;
-      check_clu_ready = 1'b0;
-      measuring = 1'b0;
-      measured_first_edge = -1;
-      measured_sum = 0;
-      measured_events = 0;
-      share_latency_max = 0;
-      request_latency_max = 0;
-      request_latency_bound = 29;
-      figure_prefix = "";
-      figure_label = "FIGURE";
-      figures_reported_only = 1'b0;
-      silent_layer = -1;
+      default_policies();
       last_retire_edge = -1000;
       last_share_stall = -1000;
       previous_event = null;
@@ -753,6 +737,46 @@ module salina_rb6_tb;
       tables_changed = 1'b1;
       for (int l = 0; l < NUM_LAYERS; l++) for (int w = 0; w < TABLE_WORDS; w++) geometry_loaded[l][w] = 1'b0;
       for (int l = 0; l < NUM_LAYERS; l++) lane_copy[l] = '{32'h0};
+    endfunction
+
+    // Ready and answer policies, neighbours, windows and figures as a test finds them at the start of a run
+    static function automatic void default_policies();
+      for (int s = 0; s < 2; s++) begin
+        neighbour_active[s] = 1'b0;
+        share_ready_percent[s] = 100;
+        share_ready_low[s] = 1'b0;
+      end
+      req_ready_percent = 100;
+      req_ready_low = 1'b0;
+      req_held_from = -1;
+      req_held_until = -1;
+      ret_ready_percent = 100;
+      ret_ready_low = 1'b0;
+      answer_delay_low = 1;
+      answer_delay_high = 4;
+      answer_error_percent = 10;
+      answers_enabled = 1'b1;
+      timing_checks = 1'b1;
+      check_clu_ready = 1'b0;
+      measuring = 1'b0;
+      measured_first_edge = -1;
+      measured_sum = 0;
+      measured_events = 0;
+      share_latency_max = 0;
+      request_latency_max = 0;
+      request_latency_bound = 29;
+      figure_prefix = "";
+      figure_label = "FIGURE";
+      figures_reported_only = 1'b0;
+      silent_layer = -1;
+      bready_percent = 100;
+      rready_percent = 100;
+      axi_response_limit = 12;
+      window_west = 400;
+      window_east = 400;
+      plan_mode.delete();
+      plan_delay.delete();
+      plan_error.delete();
     endfunction
 
     static function automatic void record_change(int start, int finish, int address, logic [31:0] value);
@@ -1204,6 +1228,18 @@ module salina_rb6_tb;
       return ev.first_edge + 3;
     endfunction
 
+    // A share word of another event taken after the last reset of the clk domain and by an event's close
+    static function automatic bit others_after_reset(bench_event ev);
+      for (int s = 0; s < 2; s++) begin
+        foreach (share_received[s][i]) begin
+          share_send item = share_received[s][i];
+          if (item.owner != ev && item.handshake_edge > clk_reset_fall && item.handshake_edge <= ev.close_edge)
+            return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
     // Close edge against the rules of the specification
     static function automatic void check_close_timing(bench_event ev, bit enabled[2], bit maybe[2], bit with_requests);
       int timeout = share_timeout();
@@ -1213,6 +1249,7 @@ module salina_rb6_tb;
       int own_sorter_upper = own_last + 3;
       int edge0 = own_last;
       bit previous_known = 1'b1;
+      bit restarted;
       bit clean;
       int previous_close = -1000000;
 
@@ -1244,7 +1281,10 @@ module salina_rb6_tb;
           own_sorter_upper = previous_close + 20;
       end
 
-      // Sides
+      // Sides. After rst_n the first word taken opens its tag, so the first event's share words go in as they come.
+      // A word of another event may open first, and the event's own word then restarts it, taking the share words
+      // that waited one a cycle.
+      restarted = previous_event == null && others_after_reset(ev);
       for (int s = 0; s < 2; s++) begin
         int end_edge;
         int side_lower;
@@ -1257,10 +1297,7 @@ module salina_rb6_tb;
           int seen_upper = end_edge + 2;
           if (previous_close > -1000000 && previous_close + 2 + side_words_before_end(ev, s) > seen_upper)
             seen_upper = previous_close + 2 + side_words_before_end(ev, s);
-
-          // After rst_n the event opens when its first own word reaches the sorter, and share words that waited
-          // for it go in one a cycle
-          if (previous_event == null && open_edge(ev) + 1 + side_words_before_end(ev, s) > seen_upper)
+          if (restarted && open_edge(ev) + 1 + side_words_before_end(ev, s) > seen_upper)
             seen_upper = open_edge(ev) + 1 + side_words_before_end(ev, s);
           if (end_edge + 2 < side_lower) side_lower = end_edge + 2;
           if (seen_upper < side_upper) side_upper = seen_upper;
@@ -2759,28 +2796,33 @@ module salina_rb6_tb;
       end
     endtask
 
-    static task automatic finish_run();
+    // Drain, check the counters and report the test's share of the run
+    static task automatic finish_test();
+      int exact = 0;
       drain();
       check_counters();
       $display("INFO %s: %0d events, %0d requests checked (%0d with module bits), %0d mismatches", test_name,
-               all_events.size(), requests_checked, requests_with_bits, errors);
-      begin
-        int exact = 0;
-        foreach (all_events[i]) if (all_events[i].timing_checked) exact++;
-        $display("INFO close edges held to both bounds: %0d events", exact);
-      end
+               all_events.size() - test_start_events, requests_checked - test_start_requests,
+               requests_with_bits - test_start_requests_with_bits, errors - test_start_errors);
+      for (int i = test_start_events; i < all_events.size(); i++) if (all_events[i].timing_checked) exact++;
+      $display("INFO close edges held to both bounds: %0d events", exact);
       $display("INFO worst AXI response %0d aclk cycles, tables %0d", axi_response_worst, axi_table_response_worst);
+    endtask
+
+    static task automatic finish_run();
       finished = 1'b1;
+      if (test_names.size() > 1) $display("INFO tests %s: %0d mismatches", test_list, errors);
       if (errors == 0) $display("BENCH PASS");
       else $display("BENCH FAIL");
       $finish;
     endtask
 
-    // End a run that hangs
+    // End a test that hangs; the limit counts from the start of each test of the run
     static task automatic watchdog();
+      test_start_cycle = 0;
       watchdog_cycles = 400000;
       if ($value$plusargs("watchdog=%d", watchdog_cycles)) ;
-      wait (cycle >= watchdog_cycles);
+      wait (cycle >= test_start_cycle + watchdog_cycles);
       if (!finished) begin
         $display("MISMATCH cycle %0d: watchdog expired in test %s", cycle, test_name);
         $display("BENCH FAIL");
@@ -2873,7 +2915,7 @@ module salina_rb6_tb;
       if (share_latency_max > 4) mismatch($sformatf("share latency %0d edges, bound 4", share_latency_max));
       if (measuring) mismatch("throughput window never closed");
       idle_stretch();
-      finish_run();
+      finish_test();
     endtask
 
     // Run 2: random backpressure on every output
@@ -2950,7 +2992,7 @@ module salina_rb6_tb;
       share_ready_percent[SIDE_EAST] = 100;
       disable_under_backpressure();
       requests_behind_held_event();
-      finish_run();
+      finish_test();
     endtask
 
     // Run 3: sharing cases of the design review
@@ -3101,7 +3143,7 @@ module salina_rb6_tb;
       east.push_back(make_cluster(800, 550, 4, 9));
       void'(explicit_event(padded(own, 22), west, east, 0, "outside"));
       wait_input_done();
-      finish_run();
+      finish_test();
     endtask
 
     // Run 4: late, missing, stale and early share words
@@ -3205,7 +3247,7 @@ module salina_rb6_tb;
         if (waiting < 32 || waiting > 33)
           mismatch($sformatf("east input took %0d words of the next event before the close, 32 or 33 expected", waiting));
       end
-      finish_run();
+      finish_test();
     endtask
 
     static function automatic void expect_optional(bench_event ev, int side);
@@ -3341,7 +3383,7 @@ module salina_rb6_tb;
         void'(build_event(plan));
       end
       wait_input_done();
-      finish_run();
+      finish_test();
     endtask
 
     // Eta whose road ends on an odd z in every layer, or on an even one, so that each bit of the edges matters
@@ -3678,7 +3720,7 @@ module salina_rb6_tb;
         end
       end
       disable_at_close_edges();
-      finish_run();
+      finish_test();
     endtask
 
     static function automatic void plan_all(int tag, int mode, int delay);
@@ -3863,7 +3905,7 @@ module salina_rb6_tb;
       layers_workload(ALL_LAYERS >> 2, 60, $sformatf("layers_%0d_%0d_alone_", NUM_LAYERS - 2, NUM_LAYERS - 1));
       requests_back_to_back();
       disable_layers('0);
-      finish_run();
+      finish_test();
     endtask
 
     static task automatic stream_events(input int count, input bit sides_end_only, input int phi_low = 0,
@@ -4190,7 +4232,7 @@ module salina_rb6_tb;
       wait_input_done();
       drain();
       disable_layers('0);
-      finish_run();
+      finish_test();
     endtask
 
     // Stream events and hold aresetn for 40 aclk cycles, starting a number of cycles after the first event starts
@@ -4292,7 +4334,7 @@ module salina_rb6_tb;
       $display("INFO cycle %0d: aresetn for 40 aclk cycles with layers disabled", cycle);
       disable_layers(NUM_LAYERS'(6));
       lane_constants_streamed(12, 60);
-      finish_run();
+      finish_test();
     endtask
 
     // Withdraw the events that have not started on clu_*, with their share words and expectations
@@ -4411,7 +4453,7 @@ module salina_rb6_tb;
       configure(1'b1, 1'b0, SHARE_TIMEOUT_RESET, 8, 6);
       stream_events(4, 1'b0);
       wait_input_done();
-      finish_run();
+      finish_test();
     endtask
 
     // Run 11: empty words, cut clusters and counters
@@ -4477,7 +4519,7 @@ module salina_rb6_tb;
       wait_input_done();
       drain();
       repeated_tag_with_disable();
-      finish_run();
+      finish_test();
     endtask
 
     // Run 12: own words that wait in every FIFO entry
@@ -4519,7 +4561,7 @@ module salina_rb6_tb;
         wait_input_done();
         drain();
       end
-      finish_run();
+      finish_test();
     endtask
 
     // ----------------------------------------------------------------------------------------------
@@ -4992,7 +5034,7 @@ module salina_rb6_tb;
     static task automatic test_silent_before();
       load_tables(1'b0);
       silent_workload(1'b0);
-      finish_run();
+      finish_test();
     endtask
 
     // Offset of a close from the handshake of the write whose window it fell in, and the value that it took:
@@ -5273,44 +5315,345 @@ module salina_rb6_tb;
       drain();
     endtask
 
-    static task automatic main();
-      engine_running = 1'b0;
-      outputs_unknown = 1'b0;
-      clear_state();
-      idle_inputs();
-      events_closed_total = 0;
-    requests_checked = 0;
-    requests_with_bits = 0;
-      last_request_edge = -1;
-      last_request_direct = 1'b0;
-      request_continues = 1'b0;
-      axi_write_busy = 1'b0;
-      axi_read_busy = 1'b0;
-      bready_percent = 100;
-      rready_percent = 100;
-      axi_response_limit = 12;
-      for (int c = 0; c < 2; c++) begin
-        table_busy_start[c] = -1;
-        table_busy_end[c] = -1;
+    // ----------------------------------------------------------------------------------------------
+    // Close edges at the full share rate, and the first event after a reset
+
+    static function automatic cluster_t kept_cluster();
+      return make_cluster(random_range(8, 1023), random_range(256, 767), random_range(0, 4095), random_range(6, 63));
+    endfunction
+
+    // Event of N kept clusters here, and N clusters from each neighbour, all forwarded. The neighbours keep their
+    // own schedule: event k's share words are taken at edges Nk + 4 to Nk + N + 3 from the series' first own word,
+    // whether or not this sector's input has slipped.
+    static function automatic bench_event full_share_event(int size, int index, bench_event first, bit measured);
+      cluster_queue_t own;
+      bench_event ev;
+      for (int i = 0; i < size; i++) own.push_back(kept_cluster());
+      ev = submit_own(own, -1, 0, $sformatf("full sharing of %0d", size));
+      ev.measured = measured;
+      if (first == null) first = ev;
+      for (int s = 0; s < 2; s++) begin
+        ev.neighbour_size[s] = size;
+        ev.sends_to_us[s] = 1'b1;
+        for (int i = 0; i < size; i++)
+          submit_share(s, ev, neighbour_cluster(s), i == size - 1, 1'b0, size * index + 4 + i, first);
       end
-      axi_response_worst = 0;
-      axi_table_response_worst = 0;
-      axi_last_complete_edge = -1;
-      axi_last_response_edge = -1;
-      axi_read_complete_edge = -1;
-      window_west = 400;
-      window_east = 400;
-      rst_n = 1'b1;
-      aresetn = 1'b1;
-      test_name = "workload";
-      void'($value$plusargs("test=%s", test_name));
-      seed = 1;
-      void'($value$plusargs("seed=%d", seed));
-      void'($urandom(seed));
-      $display("INFO test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
-      if (test_name == "reset_both") start_up(1'b0);
-      else start_up(1'b1);
-      case (test_name)
+      return ev;
+    endfunction
+
+    static function automatic bit stimulus_pending();
+      if (own_queue.size() > 0 || own_current != null) return 1'b1;
+      for (int s = 0; s < 2; s++) if (share_queue[s].size() > 0 || share_current[s] != null) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // Events back to back on all three inputs, with no backpressure expected anywhere
+    static task automatic full_share_series(input int size, input int count);
+      bench_event series[$];
+      string names[3] = '{"clu_ready", "shw_in_ready", "she_in_ready"};
+      int low_cycles[3] = '{0, 0, 0};
+      int first_low[3] = '{-1, -1, -1};
+      int worst = 0;
+      int late = 0;
+      figure_prefix = $sformatf("share_rate_%0d_", size);
+      measured_first_edge = -1;
+      measured_sum = 0;
+      measured_events = 0;
+      measuring = 1'b1;
+      $display("INFO cycle %0d: %0d events of %0d clusters, every cluster shared on both sides", cycle, count, size);
+      for (int k = 0; k < count; k++) begin
+        bit measured = (k >= 2 && k < count - 2);
+        if (measured) begin
+          measured_sum += (size > 22) ? size : 22;
+          measured_events++;
+        end
+        series.push_back(full_share_event(size, k, (k == 0) ? null : series[0], measured));
+      end
+
+      // Count cycles of ready low from the first own word until every word is taken
+      while (series[0].first_edge < 0) @(negedge clk);
+      while (stimulus_pending()) begin
+        bit ready[3];
+        ready[0] = clu_ready;
+        ready[1] = shw_in_ready;
+        ready[2] = she_in_ready;
+        for (int i = 0; i < 3; i++) begin
+          if (ready[i]) continue;
+          low_cycles[i]++;
+          if (first_low[i] < 0) first_low[i] = cycle + 1;
+        end
+        @(negedge clk);
+      end
+      drain();
+
+      // Edge 0 is the later of this sector's last word and the neighbours' last words at their own inputs
+      foreach (series[k]) begin
+        bench_event ev = series[k];
+        int edge0 = ev.last_edge;
+        int latency;
+        if (series[0].first_edge + size * k + size - 1 > edge0) edge0 = series[0].first_edge + size * k + size - 1;
+        if (ev.request_edges[0] < 0) begin
+          mismatch($sformatf("event %0d of %0d clusters (tag %0d): no layer 0 request", k, size, ev.tag));
+          continue;
+        end
+        latency = ev.request_edges[0] - edge0;
+        if (latency > worst) worst = latency;
+        if (latency > 29) begin
+          late++;
+          if (late <= 5)
+            mismatch($sformatf("event %0d of %0d clusters (tag %0d): first request at edge %0d after edge 0, interface 29",
+                               k, size, ev.tag, latency));
+        end
+      end
+      if (late > 0) mismatch($sformatf("%0d of %0d events of %0d clusters missed edge 29", late, count, size));
+      for (int i = 0; i < 3; i++) begin
+        $display("FIGURE share_rate_%0d_%s_low_cycles %0d", size, names[i], low_cycles[i]);
+        if (low_cycles[i] > 0)
+          mismatch($sformatf("%0d events of %0d clusters: %s low in %0d cycles, first before edge %0d", count, size,
+                             names[i], low_cycles[i], first_low[i]));
+      end
+      $display("FIGURE share_rate_%0d_request_latency_cycles %0d", size, worst);
+      if (measuring) mismatch("throughput window never closed");
+      measuring = 1'b0;
+      figure_prefix = "";
+    endtask
+
+    // Run 13: sustained sharing of every cluster on both sides. +share_rate_events=K shortens the run to K events
+    // of 22 clusters and half as many of 28 and of 40.
+    static task automatic test_share_rate();
+      int events = 500;
+      int longer_events = 150;
+      if ($value$plusargs("share_rate_events=%d", events)) longer_events = (events + 1) / 2;
+      if (longer_events < 5) begin
+        mismatch($sformatf("share_rate_events=%0d leaves no events to measure, at least 9 needed", events));
+        return;
+      end
+      window_west = 800;
+      window_east = 800;
+      configure(1'b1, 1'b0, SHARE_TIMEOUT_RESET, 8, 6);
+      load_tables(1'b0);
+      answer_delay_low = 4;
+      answer_delay_high = 12;
+      full_share_series(22, events);
+      full_share_series(28, longer_events);
+      full_share_series(40, longer_events);
+      finish_test();
+    endtask
+
+    // Masks of a set of seeds with the present constants and tables
+    static function automatic void seed_masks(candidate_queue_t seeds, output mask_t masks[NUM_LAYERS]);
+      layer_constants_t constants[NUM_LAYERS];
+      for (int l = 0; l < NUM_LAYERS; l++) constants[l] = layer_constants(layer_value[l]);
+      event_masks(seeds, constants, current_tables(), masks);
+    endfunction
+
+    // Late words of a timed-out west side across the previous close. Event P has one own word at edge p, event A
+    // one own word at p + 2. The own word reaches the sorter three edges after its handshake (edge 26 against
+    // c + 23 with no side enabled), so P times out and closes at p + 3 + SHARE_TIMEOUT, and A closes 20 cycles
+    // later. A share word taken at edge h is inserted at h + 2, so A's third west word is taken at A's close - 2.
+    // The stale words of P run up to A's first word, one a cycle.
+    static task automatic late_word_case(input int stale_words);
+      cluster_queue_t own;
+      bench_event previous;
+      bench_event following;
+      share_send items[$];
+      int planned[$];
+      cluster_t west[4];
+      candidate_queue_t others;
+      candidate_queue_t third_only;
+      mask_t other_masks[NUM_LAYERS];
+      mask_t third_masks[NUM_LAYERS];
+      mask_t visible[NUM_LAYERS];
+      bit sensitive = 1'b0;
+      logic [31:0] stale_before;
+      logic [31:0] stale_after;
+      int p;
+      int close_previous;
+      int close_following;
+      int first_stale;
+      int expected_stale = stale_words + 1;
+
+      // A's west words: only the third reaches into the sector
+      west[0] = make_cluster(900, 500, 3600, 20);
+      west[1] = make_cluster(880, 520, 3610, 20);
+      west[3] = make_cluster(860, 540, 3620, 20);
+      own.push_back(make_cluster(310, 520, 2600, 40));
+      foreach (own[i]) others.push_back(make_candidate(own[i], SOURCE_OWN, i));
+      others.push_back(make_candidate(west[0], SOURCE_WEST, 0));
+      others.push_back(make_candidate(west[1], SOURCE_WEST, 1));
+      seed_masks(others, other_masks);
+      for (int et = 100; et <= 1000 && !sensitive; et += 20) begin
+        west[2] = make_cluster(et, 500, 4093, 20);
+        third_only.delete();
+        third_only.push_back(make_candidate(west[2], SOURCE_WEST, 2));
+        seed_masks(third_only, third_masks);
+        for (int l = 0; l < NUM_LAYERS; l++) begin
+          visible[l] = third_masks[l] & ~other_masks[l];
+          if (visible[l] != '0) sensitive = 1'b1;
+        end
+      end
+      if (!sensitive) mismatch("no third west word found whose road adds a module to event A");
+
+      counter_read(COUNTER_SHARE_STALE_W, stale_before);
+      own.delete();
+      own.push_back(make_cluster(300, 500, 2000, 40));
+      previous = submit_own(own, -1, 10, "late word, event P");
+      own.delete();
+      own.push_back(make_cluster(310, 520, 2600, 40));
+      following = submit_own(own, -1, 1, "late word, event A");
+
+      // Offsets from P's own word: P closes at +6 with SHARE_TIMEOUT 3, A at +26, A's first west word at +22
+      close_previous = 3 + share_timeout();
+      close_following = close_previous + 20;
+      first_stale = close_following - 4 - stale_words;
+      previous.neighbour_size[SIDE_WEST] = stale_words;
+      previous.sends_to_us[SIDE_WEST] = 1'b1;
+      following.neighbour_size[SIDE_WEST] = 4;
+      following.sends_to_us[SIDE_WEST] = 1'b1;
+      for (int i = 0; i < stale_words; i++) begin
+        submit_share(SIDE_WEST, previous, neighbour_cluster(SIDE_WEST), i == stale_words - 1, 1'b0, first_stale + i);
+        items.push_back(share_queue[SIDE_WEST][$]);
+        planned.push_back(first_stale + i);
+      end
+      for (int i = 0; i < 4; i++) begin
+        submit_share(SIDE_WEST, following, west[i], 1'b0, 1'b0, close_following - 4 + i, previous);
+        items.push_back(share_queue[SIDE_WEST][$]);
+        planned.push_back(close_following - 4 + i);
+      end
+      wait_input_done();
+      drain();
+      counter_read(COUNTER_SHARE_STALE_W, stale_after);
+
+      // Edges as planned, counted from P's own word
+      p = previous.first_edge;
+      $display("INFO %0d stale words: P's own word at edge %0d, A's at %0d; planned closes P %0d, A %0d", stale_words,
+               p, following.first_edge, p + close_previous, p + close_following);
+      $display("INFO %0d stale words: P's west words at edges %0d to %0d, A's at %0d to %0d, A's third at %0d",
+               stale_words, p + first_stale, p + first_stale + stale_words - 1, p + close_following - 4,
+               p + close_following - 1, p + close_following - 2);
+      if (following.first_edge != p + 2)
+        mismatch($sformatf("A's own word taken at edge %0d, planned %0d", following.first_edge, p + 2));
+      foreach (items[i])
+        if (items[i].handshake_edge != p + planned[i])
+          mismatch($sformatf("west word %0d taken at edge %0d, planned %0d", i, items[i].handshake_edge, p + planned[i]));
+      if (previous.request_edges[0] - 23 != p + close_previous)
+        mismatch($sformatf("P closed at edge %0d (first request at %0d), planned %0d", previous.request_edges[0] - 23,
+                           previous.request_edges[0], p + close_previous));
+      if (following.request_edges[0] - 23 != p + close_following)
+        mismatch($sformatf("A closed at edge %0d (first request at %0d), planned %0d", following.request_edges[0] - 23,
+                           following.request_edges[0], p + close_following));
+      $display("INFO %0d stale words: closes seen at P %0d, A %0d", stale_words, previous.request_edges[0] - 23,
+               following.request_edges[0] - 23);
+
+      // A's third west word is in A, and P's words and A's fourth are stale
+      for (int l = 0; l < NUM_LAYERS; l++)
+        if ((following.request_masks[l] & visible[l]) != visible[l])
+          mismatch($sformatf("%0d stale words: road of A's third west word missing from A's layer %0d mask %s", stale_words,
+                             l, mask_text(following.request_masks[l])));
+      $display("INFO %0d stale words: SHARE_STALE_W rose by %0d", stale_words, stale_after - stale_before);
+      if (stale_after - stale_before != expected_stale)
+        mismatch($sformatf("%0d stale words: SHARE_STALE_W rose by %0d, expected %0d (P's words and A's fourth)",
+                           stale_words, stale_after - stale_before, expected_stale));
+    endtask
+
+    // Run 14: a late word of a timed-out side across the previous close, and the same one edge later
+    static task automatic test_share_late();
+      configure(1'b0, 1'b1, 3, 8, 6);
+      register_write(ADDR_CONTROL, 32'h1);
+      load_tables(1'b0);
+      $display("INFO cycle %0d: 17 stale west words, the first at the head in P's close cycle", cycle);
+      late_word_case(17);
+      $display("INFO cycle %0d: 16 stale west words, the first one edge later", cycle);
+      late_word_case(16);
+      finish_test();
+    endtask
+
+    // First event after a reset: the west neighbour's N words are taken from edge 5 - N to edge 4, an enabled east
+    // side sends only its end word at edge 4, and this sector's only word is taken at edge 0.
+    static task automatic first_event_case(input int control, input int size, input int reset_length, inout int worst);
+      cluster_queue_t own;
+      bench_event ev;
+      share_send items[$];
+      int edge0;
+      int latency;
+      string when = (reset_length > 0) ? $sformatf("rst_n of %0d cycles", reset_length) : "power-up";
+      if (control != int'(control_value)) register_write(ADDR_CONTROL, control);
+      if (reset_length > 0) begin
+        drain();
+        clk_reset(reset_length);
+      end
+
+      // Place the own word by its gap, counted from the next falling edge
+      @(posedge clk);
+      #(period_ns / 4.0);
+      edge0 = cycle + size + 12;
+      own.push_back(make_cluster(300, 500, 2000, 40));
+      ev = submit_own(own, -1, edge0 - cycle - 1, "first event");
+      ev.neighbour_size[SIDE_WEST] = size;
+      ev.sends_to_us[SIDE_WEST] = 1'b1;
+      for (int i = 0; i < size; i++) begin
+        submit_share(SIDE_WEST, ev, neighbour_cluster(SIDE_WEST), i == size - 1, 1'b0, 0, null, edge0 + 5 - size + i);
+        items.push_back(share_queue[SIDE_WEST][$]);
+      end
+      if (control[1]) begin
+        ev.sends_to_us[SIDE_EAST] = 1'b1;
+        submit_share(SIDE_EAST, ev, cluster_t'(0), 1'b1, 1'b1, 0, null, edge0 + 4);
+        items.push_back(share_queue[SIDE_EAST][$]);
+      end
+      $display("INFO cycle %0d: first event after %s, CONTROL %0d, %0d west words at edges %0d to %0d, own word at %0d",
+               cycle, when, control, size, edge0 + 5 - size, edge0 + 4, edge0);
+      wait_input_done();
+      drain();
+
+      if (ev.first_edge != edge0) mismatch($sformatf("own word taken at edge %0d, planned %0d", ev.first_edge, edge0));
+      foreach (items[i])
+        if (items[i].handshake_edge != items[i].absolute_edge)
+          mismatch($sformatf("%s word %0d taken at edge %0d, planned %0d", side_name(items[i].side), i,
+                             items[i].handshake_edge, items[i].absolute_edge));
+      if (ev.request_edges[0] < 0) begin
+        mismatch($sformatf("first event after %s: no layer 0 request", when));
+        return;
+      end
+      latency = ev.request_edges[0] - edge0;
+      if (latency > worst) worst = latency;
+      $display("INFO first event after %s, CONTROL %0d, N %0d: first request at edge %0d after edge 0", when, control,
+               size, latency);
+      if (latency > 29)
+        mismatch($sformatf("first event after %s, CONTROL %0d, N %0d: first request at edge %0d after edge 0, interface 29",
+                           when, control, size, latency));
+    endtask
+
+    // Run 15: the first event after power-up, which must come first in its run, and after rst_n
+    static task automatic test_first_event();
+      int worst = 0;
+      configure(1'b1, 1'b1, SHARE_TIMEOUT_RESET, 8, 6);
+      load_tables(1'b0);
+      first_event_case(3, 32, 0, worst);
+      first_event_case(1, 24, 8, worst);
+      first_event_case(3, 28, 12, worst);
+      first_event_case(1, 32, 10, worst);
+      first_event_case(3, 26, 9, worst);
+      first_event_case(1, 29, 11, worst);
+      $display("FIGURE first_event_request_latency_cycles %0d", worst);
+      finish_test();
+    endtask
+
+    static function automatic bit known_test(string name);
+      case (name)
+        "workload", "backpressure", "share", "share_timeout", "share_stall", "tables", "answers", "reset_clk",
+        "reset_aclk", "reset_both", "empty", "own_backlog", "silent_before", "share_rate", "share_late",
+        "first_event": return 1'b1;
+        default: return 1'b0;
+      endcase
+    endfunction
+
+    // Tests that judge the state after power-up, which a test ahead of them would change
+    static function automatic bit first_only(string name);
+      return name == "reset_both" || name == "first_event" || name == "tables";
+    endfunction
+
+    static task automatic run_test(string name);
+      case (name)
         "workload": test_workload();
         "backpressure": test_backpressure();
         "share": test_share();
@@ -5324,12 +5667,101 @@ module salina_rb6_tb;
         "empty": test_empty();
         "own_backlog": test_own_backlog();
         "silent_before": test_silent_before();
-        default: begin
-          mismatch($sformatf("unknown test %s", test_name));
-          $display("BENCH FAIL");
-          $finish;
-        end
+        "share_rate": test_share_rate();
+        "share_late": test_share_late();
+        "first_event": test_first_event();
+        default: mismatch($sformatf("unknown test %s", name));
       endcase
+    endtask
+
+    // Split the comma list of +test into names
+    static function automatic void split_test_list(string text, output string names[$]);
+      int start = 0;
+      names.delete();
+      for (int i = 0; i <= text.len(); i++) begin
+        if (i == text.len() || text[i] == ",") begin
+          names.push_back(text.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+    endfunction
+
+    // Return every writable register and the bench's policies to their power-up values, so that the next test of a
+    // run starts as it would in a run of its own. The design keeps its tables, counters and tag sequence, and so
+    // does the bench's model of them.
+    static task automatic restore_start_state();
+      int addresses[$] = '{ADDR_CONTROL, ADDR_CUTS, ADDR_SHARE_WINDOW, ADDR_SHARE_TIMEOUT, ADDR_ANSWER_TIMEOUT,
+                           ADDR_LAYER_DISABLE};
+      for (int l = 0; l < NUM_LAYERS; l++) addresses.push_back(ADDR_LAYER + 4 * l);
+      foreach (addresses[i])
+        if (register_model_value(addresses[i]) != register_reset_value(addresses[i]))
+          register_write(addresses[i], register_reset_value(addresses[i]));
+      default_policies();
+      wait_cycles(8);
+    endtask
+
+    static task automatic main();
+      engine_running = 1'b0;
+      outputs_unknown = 1'b0;
+      clear_state();
+      idle_inputs();
+      events_closed_total = 0;
+      requests_checked = 0;
+      requests_with_bits = 0;
+      last_request_edge = -1;
+      last_request_direct = 1'b0;
+      request_continues = 1'b0;
+      axi_write_busy = 1'b0;
+      axi_read_busy = 1'b0;
+      for (int c = 0; c < 2; c++) begin
+        table_busy_start[c] = -1;
+        table_busy_end[c] = -1;
+      end
+      axi_response_worst = 0;
+      axi_table_response_worst = 0;
+      axi_last_complete_edge = -1;
+      axi_last_response_edge = -1;
+      axi_read_complete_edge = -1;
+      rst_n = 1'b1;
+      aresetn = 1'b1;
+      test_list = "workload";
+      void'($value$plusargs("test=%s", test_list));
+      split_test_list(test_list, test_names);
+      seed = 1;
+      void'($value$plusargs("seed=%d", seed));
+      void'($urandom(seed));
+      $display("INFO test %s, seed %0d, clk period %0.3f ns", test_list, seed, period_ns);
+
+      // Refuse the whole list before anything runs
+      foreach (test_names[i]) begin
+        if (!known_test(test_names[i])) mismatch($sformatf("unknown test \"%s\"", test_names[i]));
+        else if (i > 0 && first_only(test_names[i]))
+          mismatch($sformatf("test %s must come first in its run", test_names[i]));
+      end
+      if (errors > 0) begin
+        $display("BENCH FAIL");
+        $finish;
+      end
+
+      if (test_names[0] == "reset_both") start_up(1'b0);
+      else start_up(1'b1);
+      foreach (test_names[i]) begin
+        test_name = test_names[i];
+
+        // Start again from the power-up settings and seed, so that a test draws the stimulus of a run of its own
+        if (i > 0) begin
+          restore_start_state();
+          void'($urandom(seed));
+          $display("INFO cycle %0d: test %s, %0d of %0d", cycle, test_name, i + 1, test_names.size());
+          test_start_cycle = cycle;
+        end
+        test_start_errors = errors;
+        test_start_events = all_events.size();
+        test_start_requests = requests_checked;
+        test_start_requests_with_bits = requests_with_bits;
+        run_test(test_name);
+      end
+      finish_run();
     endtask
   endclass
 
