@@ -13,7 +13,7 @@ period_ns=${PERIOD_NS:-7.142}
 # Runs as sign-off groups them, with share_rate at full length. Each argument is one run: a comma list of tests,
 # then any further plusargs, as in "first_event,share_late,share_rate +share_rate_events=100".
 runs=(workload backpressure share share_timeout share_stall tables answers reset_clk reset_aclk reset_both
-  empty,own_backlog first_event,share_late,share_rate)
+  empty,own_backlog,own_order first_event,share_late,share_rate)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi

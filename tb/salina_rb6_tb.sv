@@ -4564,6 +4564,79 @@ module salina_rb6_tb;
       finish_test();
     endtask
 
+    // Run 12b: the order of equal E_T for words read from every FIFO entry
+    // Each event has one cluster at E_T B and sixteen behind it at B + 8, in one bend bin and with B[3] clear, so
+    // inverting E_T bit 3 of any one word changes the seeds. The low cluster alone has its road in rows 4 and up,
+    // so that change always reaches a mask. Late end words hold every close until the next event waits whole in
+    // the own FIFO, so its words are read from the storage and not from the bypass.
+    static function automatic cluster_queue_t order_words(int base);
+      cluster_queue_t own;
+      own.push_back(make_cluster(base, random_range(764, 767), random_range(448, 3648), 40));
+      for (int i = 0; i < 16; i++)
+        own.push_back(make_cluster(base + 8, random_range(256, 259), 448 + 200 * i + random_range(-40, 40), 40));
+      return own;
+    endfunction
+
+    // Check that E_T bit 3 of every word decides a mask of the event
+    static function automatic void check_order_sensitive(bench_event ev);
+      layer_constants_t constants[NUM_LAYERS];
+      mask_t expected[NUM_LAYERS];
+      cluster_queue_t none;
+      for (int l = 0; l < NUM_LAYERS; l++) constants[l] = layer_constants(layer_value[l]);
+      masks_from_clusters(ev.own, ev.variants[0].cuts, none, none, constants, ev.variants[0].tables, expected);
+      foreach (ev.own[i]) begin
+        cluster_queue_t changed = ev.own;
+        mask_t masks[NUM_LAYERS];
+        bit differs = 1'b0;
+        changed[i].et[3] = !changed[i].et[3];
+        masks_from_clusters(changed, ev.variants[0].cuts, none, none, constants, ev.variants[0].tables, masks);
+        for (int l = 0; l < NUM_LAYERS; l++) if (masks[l] != expected[l]) differs = 1'b1;
+        if (!differs)
+          mismatch($sformatf("event tag %0d (%s): E_T bit 3 of word %0d changes no mask, so the test misses it",
+                             ev.tag, ev.label, i));
+      end
+    endfunction
+
+    static task automatic test_own_order();
+      cluster_queue_t own;
+      bench_event events[$];
+      int count = 48;
+      int lateness = 30;
+      int held = 0;
+      configure(1'b1, 1'b1, SHARE_TIMEOUT_RESET, 8, 6);
+      load_tables(1'b0);
+      $display("INFO cycle %0d: %0d events of one cluster at E_T B and sixteen at B + 8, each close held %0d cycles",
+               cycle, count, lateness);
+      for (int k = 0; k < count; k++) begin
+        bench_event ev;
+        int base = 16 * random_range(16, 40) + random_range(0, 7);
+        own = order_words(base);
+        ev = submit_own(own, -1, (k == 0) ? 10 : 5, "own order");
+        for (int s = 0; s < 2; s++) begin
+          ev.neighbour_size[s] = 0;
+          ev.sends_to_us[s] = side_on(s);
+          submit_share(s, ev, cluster_t'(0), 1'b1, 1'b1, own.size() - 1 + 4 + lateness);
+        end
+        check_order_sensitive(ev);
+        events.push_back(ev);
+      end
+      wait_input_done();
+      drain();
+
+      // Check that each event after the first waited whole behind the close before it
+      for (int k = 1; k < events.size(); k++) begin
+        if (events[k].last_edge >= 0 && events[k - 1].close_low >= 0 &&
+            events[k].last_edge + 6 <= events[k - 1].close_low)
+          held++;
+        else
+          mismatch($sformatf("event tag %0d: last word at edge %0d, previous close at edge %0d, too late to wait in the FIFO",
+                             events[k].tag, events[k].last_edge, events[k - 1].close_low));
+      end
+      $display("INFO own_order: %0d of %0d events read whole from the FIFO storage, %0d words", held, count - 1,
+               17 * held);
+      finish_test();
+    endtask
+
     // ----------------------------------------------------------------------------------------------
     // Layers out of service (release 1.2)
 
@@ -5641,8 +5714,8 @@ module salina_rb6_tb;
     static function automatic bit known_test(string name);
       case (name)
         "workload", "backpressure", "share", "share_timeout", "share_stall", "tables", "answers", "reset_clk",
-        "reset_aclk", "reset_both", "empty", "own_backlog", "silent_before", "share_rate", "share_late",
-        "first_event": return 1'b1;
+        "reset_aclk", "reset_both", "empty", "own_backlog", "own_order", "silent_before", "share_rate",
+        "share_late", "first_event": return 1'b1;
         default: return 1'b0;
       endcase
     endfunction
@@ -5666,6 +5739,7 @@ module salina_rb6_tb;
         "reset_both": test_reset_both();
         "empty": test_empty();
         "own_backlog": test_own_backlog();
+        "own_order": test_own_order();
         "silent_before": test_silent_before();
         "share_rate": test_share_rate();
         "share_late": test_share_late();
