@@ -10,9 +10,14 @@ set_routing_rules
 # Remove the buffers of synthesis, since repair builds the fanout trees from placed locations
 remove_buffers
 
-# Buffer the ports, then place globally for timing and routability
+# Buffer the ports, then place globally for timing and routability. The timing-driven iterations keep none of
+# their repair buffers: those join no region group, so the placer spread about 11,000 of them on lane and north
+# nets over the free area outside the regions, which then held more than it could (target density 1.03). Its
+# wirelength tripled before it reached the overflow target, and repair after it buffered lane nets through the
+# south band (run r15). Repair after global placement buffers from the final locations.
 buffer_ports -inputs -outputs
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -overflow $::env(GPL_OVERFLOW) \
+    -keep_resize_below_overflow 0 -pad_left 1 -pad_right 1
 
 # Move the retire stage to the retire pins: the retire word, its second word, the entry count and every cell that
 # ret_ready reaches before a register, the placer's buffers included. Left where global placement puts them, half

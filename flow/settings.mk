@@ -76,6 +76,10 @@ SUPPLY_LAYERS ?= Metal1 Metal5 TopMetal1
 MIN_ROUTING_LAYER ?= Metal2
 MAX_ROUTING_LAYER ?= Metal5
 PLACE_DENSITY ?= 0.60
+# Global placement stops at this overflow. With the timing-driven repair kept virtual (flow/place.tcl), 0.15 left
+# the stitch stage's repair at -0.025 ns and 0.10 at -0.687 ns after its first round (run r15). The legalizer then
+# moved cells by 9 um on average.
+GPL_OVERFLOW ?= 0.15
 # Legalization searches this far (um, x and y). A cell outside every region that global placement or repair leaves
 # among the lane regions finds its nearest free row at the lane band's edge, over the default 100 rows away
 # (DPL-0036 on the retire word's cells and on a repair buffer).
