@@ -5641,14 +5641,55 @@ module salina_rb6_tb;
       finish_test();
     endtask
 
-    // First event after a reset: the west neighbour's N words are taken from edge 5 - N to edge 4, an enabled east
-    // side sends only its end word at edge 4, and this sector's only word is taken at edge 0.
-    static task automatic first_event_case(input int control, input int size, input int reset_length, inout int worst);
+    // Masks of an event of own words and one side's clusters, with the present settings
+    static function automatic void side_masks(cluster_queue_t own, int side, cluster_queue_t shared,
+                                              output mask_t masks[NUM_LAYERS]);
+      cluster_queue_t none;
+      layer_constants_t constants[NUM_LAYERS];
+      for (int l = 0; l < NUM_LAYERS; l++) constants[l] = layer_constants(layer_value[l]);
+      if (side == SIDE_WEST) masks_from_clusters(own, current_cuts(), shared, none, constants, current_tables(), masks);
+      else masks_from_clusters(own, current_cuts(), none, shared, constants, current_tables(), masks);
+    endfunction
+
+    // Module bits that a side's extra clusters, arriving ahead of its others, add to an event's masks
+    static function automatic int added_modules(cluster_queue_t own, int side, cluster_queue_t extra,
+                                                cluster_queue_t others);
+      cluster_queue_t all = extra;
+      mask_t with_extra[NUM_LAYERS];
+      mask_t without[NUM_LAYERS];
+      int bits = 0;
+      foreach (others[i]) all.push_back(others[i]);
+      side_masks(own, side, all, with_extra);
+      side_masks(own, side, others, without);
+      for (int l = 0; l < NUM_LAYERS; l++) bits += $countones(with_extra[l] & ~without[l]);
+      return bits;
+    endfunction
+
+    // Hold every request of an event to the masks of its own words and one side's clusters
+    static function automatic void check_side_masks(bench_event ev, int side, cluster_queue_t shared, string what);
+      mask_t expected[NUM_LAYERS];
+      side_masks(ev.own, side, shared, expected);
+      for (int l = 0; l < NUM_LAYERS; l++) begin
+        if (ev.request_edges[l] < 0) mismatch($sformatf("%s: no layer %0d request", what, l));
+        else if (ev.request_masks[l] != expected[l])
+          mismatch($sformatf("%s: layer %0d mask %s, expected %s from the own word and %0d %s clusters", what, l,
+                             mask_text(ev.request_masks[l]), mask_text(expected[l]), shared.size(), side_name(side)));
+      end
+    endfunction
+
+    // First event after a reset: the opening neighbour's N words are taken from edge 5 - N to edge 4, the other side,
+    // if enabled, sends only its end word at edge 4, and this sector's only word is taken at edge 0.
+    static task automatic first_event_case(input int control, input int size, input int reset_length, inout int worst,
+                                           input int opener = SIDE_WEST);
       cluster_queue_t own;
+      cluster_queue_t shared;
+      cluster_queue_t none;
       bench_event ev;
       share_send items[$];
+      int other = 1 - opener;
       int edge0;
       int latency;
+      int visible;
       string when = (reset_length > 0) ? $sformatf("rst_n of %0d cycles", reset_length) : "power-up";
       if (control != int'(control_value)) register_write(ADDR_CONTROL, control);
       if (reset_length > 0) begin
@@ -5661,20 +5702,32 @@ module salina_rb6_tb;
       #(period_ns / 4.0);
       edge0 = cycle + size + 12;
       own.push_back(make_cluster(300, 500, 2000, 40));
+
+      // Draw the opener's clusters. East openers draw again until the clusters add a module to the own word's
+      // masks, because the mask check cannot otherwise tell whether they went in.
+      for (int draw = 0; draw < 20; draw++) begin
+        shared.delete();
+        for (int i = 0; i < size; i++) shared.push_back(neighbour_cluster(opener));
+        visible = added_modules(own, opener, shared, none);
+        if (visible > 0 || opener == SIDE_WEST) break;
+      end
+      if (opener == SIDE_EAST && visible == 0)
+        mismatch("no draw of east clusters adds a module to the own word's masks");
       ev = submit_own(own, -1, edge0 - cycle - 1, "first event");
-      ev.neighbour_size[SIDE_WEST] = size;
-      ev.sends_to_us[SIDE_WEST] = 1'b1;
+      ev.neighbour_size[opener] = size;
+      ev.sends_to_us[opener] = 1'b1;
       for (int i = 0; i < size; i++) begin
-        submit_share(SIDE_WEST, ev, neighbour_cluster(SIDE_WEST), i == size - 1, 1'b0, 0, null, edge0 + 5 - size + i);
-        items.push_back(share_queue[SIDE_WEST][$]);
+        submit_share(opener, ev, shared[i], i == size - 1, 1'b0, 0, null, edge0 + 5 - size + i);
+        items.push_back(share_queue[opener][$]);
       end
-      if (control[1]) begin
-        ev.sends_to_us[SIDE_EAST] = 1'b1;
-        submit_share(SIDE_EAST, ev, cluster_t'(0), 1'b1, 1'b1, 0, null, edge0 + 4);
-        items.push_back(share_queue[SIDE_EAST][$]);
+      if (control[other]) begin
+        ev.sends_to_us[other] = 1'b1;
+        submit_share(other, ev, cluster_t'(0), 1'b1, 1'b1, 0, null, edge0 + 4);
+        items.push_back(share_queue[other][$]);
       end
-      $display("INFO cycle %0d: first event after %s, CONTROL %0d, %0d west words at edges %0d to %0d, own word at %0d",
-               cycle, when, control, size, edge0 + 5 - size, edge0 + 4, edge0);
+      $display("INFO cycle %0d: first event after %s, CONTROL %0d, %0d %s words at edges %0d to %0d, own word at %0d",
+               cycle, when, control, size, side_name(opener), edge0 + 5 - size, edge0 + 4, edge0);
+      $display("INFO the %s clusters add %0d module bits to the own word's masks", side_name(opener), visible);
       wait_input_done();
       drain();
 
@@ -5687,6 +5740,7 @@ module salina_rb6_tb;
         mismatch($sformatf("first event after %s: no layer 0 request", when));
         return;
       end
+      check_side_masks(ev, opener, shared, $sformatf("first event after %s, CONTROL %0d", when, control));
       latency = ev.request_edges[0] - edge0;
       if (latency > worst) worst = latency;
       $display("INFO first event after %s, CONTROL %0d, N %0d: first request at edge %0d after edge 0", when, control,
@@ -5694,6 +5748,97 @@ module salina_rb6_tb;
       if (latency > 29)
         mismatch($sformatf("first event after %s, CONTROL %0d, N %0d: first request at edge %0d after edge 0, interface 29",
                            when, control, size, latency));
+    endtask
+
+    // Restart after rst_n. The west neighbour's three clusters and end word of tag T - 1 open T - 1, and the own word
+    // of T restarts the event when it reaches the sorter, so T - 1's clusters are dropped without a count. With
+    // end_at_restart the T - 1 end word is taken at edge 1, which puts it at the head of the west queue at the
+    // restart edge, where it is dropped and counted as stale. T's three west words follow at edges 2 to 4.
+    static task automatic restart_case(input int reset_length, input bit end_at_restart);
+      cluster_queue_t own;
+      cluster_queue_t older_clusters;
+      cluster_queue_t west;
+      cluster_queue_t none;
+      bench_event older;
+      bench_event ev;
+      share_send items[$];
+      share_send kept[$];
+      logic [31:0] stale_before;
+      logic [31:0] stale_after;
+      int first_older = end_at_restart ? -2 : -9;
+      int expected_stale = end_at_restart ? 1 : 0;
+      int older_visible;
+      int west_visible;
+      int edge0;
+      string what = $sformatf("restart after rst_n of %0d cycles, T - 1 end word at edge %0d", reset_length,
+                              first_older + 3);
+      if (control_value != 32'h1) register_write(ADDR_CONTROL, 32'h1);
+      drain();
+      clk_reset(reset_length);
+      counter_read(COUNTER_SHARE_STALE_W, stale_before);
+
+      // Draw clusters that change the masks, T's against the own word and T - 1's against both
+      own.push_back(make_cluster(300, 500, 2000, 40));
+      for (int draw = 0; draw < 20; draw++) begin
+        older_clusters.delete();
+        west.delete();
+        for (int i = 0; i < 3; i++) older_clusters.push_back(neighbour_cluster(SIDE_WEST));
+        for (int i = 0; i < 3; i++) west.push_back(neighbour_cluster(SIDE_WEST));
+        older_visible = added_modules(own, SIDE_WEST, older_clusters, west);
+        west_visible = added_modules(own, SIDE_WEST, west, none);
+        if (older_visible > 0 && west_visible > 0) break;
+      end
+      if (older_visible == 0 || west_visible == 0)
+        mismatch($sformatf("%s: no draw of west clusters changes the masks", what));
+
+      // Queue T - 1's words, then T's own word at edge 0 and its west words
+      @(posedge clk);
+      #(period_ns / 4.0);
+      edge0 = cycle + 20;
+      older = new((tag_next + TAG_MODULO - 1) % TAG_MODULO);
+      older.label = "older tag";
+      for (int i = 0; i < 4; i++) begin
+        if (i < 3) submit_share(SIDE_WEST, older, older_clusters[i], 1'b0, 1'b0, 0, null, edge0 + first_older + i);
+        else submit_share(SIDE_WEST, older, cluster_t'(0), 1'b1, 1'b1, 0, null, edge0 + first_older + i);
+        items.push_back(share_queue[SIDE_WEST][$]);
+      end
+      ev = submit_own(own, -1, edge0 - cycle - 1, "restart");
+      ev.neighbour_size[SIDE_WEST] = 3;
+      ev.sends_to_us[SIDE_WEST] = 1'b1;
+      for (int i = 0; i < 3; i++) begin
+        submit_share(SIDE_WEST, ev, west[i], i == 2, 1'b0, 0, null, edge0 + 2 + i);
+        items.push_back(share_queue[SIDE_WEST][$]);
+      end
+      $display("INFO cycle %0d: %s, tags %0d and %0d, own word at %0d, T - 1 words from %0d, T's west words from %0d",
+               cycle, what, older.tag, ev.tag, edge0, edge0 + first_older, edge0 + 2);
+      $display("INFO T - 1's clusters would add %0d module bits, T's west clusters add %0d", older_visible,
+               west_visible);
+      wait_input_done();
+      drain();
+
+      // Replace the model's count of T - 1's words with the restart rule's
+      foreach (share_unsettled[SIDE_WEST][i])
+        if (share_unsettled[SIDE_WEST][i].owner != older) kept.push_back(share_unsettled[SIDE_WEST][i]);
+      share_unsettled[SIDE_WEST] = kept;
+      count(COUNTER_SHARE_STALE_W, expected_stale);
+      counter_read(COUNTER_SHARE_STALE_W, stale_after);
+
+      if (ev.first_edge != edge0)
+        mismatch($sformatf("%s: own word taken at edge %0d, planned %0d", what, ev.first_edge, edge0));
+      foreach (items[i])
+        if (items[i].handshake_edge != items[i].absolute_edge)
+          mismatch($sformatf("%s: west word %0d taken at edge %0d, planned %0d", what, i, items[i].handshake_edge,
+                             items[i].absolute_edge));
+      if (ev.request_edges[0] < 0) begin
+        mismatch($sformatf("%s: no layer 0 request", what));
+        return;
+      end
+      check_side_masks(ev, SIDE_WEST, west, what);
+      $display("INFO %s: first request at edge %0d after edge 0, SHARE_STALE_W rose by %0d", what,
+               ev.request_edges[0] - edge0, stale_after - stale_before);
+      if (stale_after - stale_before != expected_stale)
+        mismatch($sformatf("%s: SHARE_STALE_W rose by %0d, expected %0d", what, stale_after - stale_before,
+                           expected_stale));
     endtask
 
     // Run 15: the first event after power-up, which must come first in its run, and after rst_n
@@ -5707,7 +5852,15 @@ module salina_rb6_tb;
       first_event_case(1, 32, 10, worst);
       first_event_case(3, 26, 9, worst);
       first_event_case(1, 29, 11, worst);
+
+      // The east head opens the event, with the west side sending its end word or disabled
+      first_event_case(3, 27, 10, worst, SIDE_EAST);
+      first_event_case(2, 32, 12, worst, SIDE_EAST);
       $display("FIGURE first_event_request_latency_cycles %0d", worst);
+
+      // An older tag that only the west side sent, restarted by the own word
+      restart_case(9, 1'b0);
+      restart_case(11, 1'b1);
       finish_test();
     endtask
 
