@@ -1,0 +1,74 @@
+Pass on the mended sorter (r15)
+===============================
+
+Run r15 is the full pass of ``salina_rb6`` on the RTL with the mended sorter (commit ``d8c7f24``, the candidate
+slots take words at the close edge and the first event after a reset opens from a share word), with the layout
+plan of the first full pass r14: the same derived outline, bands, regions, retire move and stage scripts. It ran
+with the pinned 8 threads in the scratch build ``/var/cache/salina_rb/build7b/flow`` (``FLOW_BUILD``), from the
+placement script of commit ``2ad51cc``, which the first attempts below led to.
+
+Synthesis
+---------
+
+Synthesis gives 69,163 cells and 12,821 flops, against 68,783 and 12,808 before the mend. The 13 new flops are the
+next tag that the share inputs compare against at a close edge, and the flag of an event that only share words have
+opened. Without wires, the sorter's own paths grew: the slots' candidate valid bits arrive at 5.0 ns (3.8 before) and
+the stale counters at 5.1 ns (2.5), through the compare of a taken share word's tag with the tag that opens. The
+own FIFO's level loop through the slots is unchanged at 4.95 ns.
+
+Placement
+---------
+
+The first attempt (r15a) placed the mended netlist with the placement script of r14, and ended at -31.5 ns on the
+placed database, from the scoreboard's request count through the south band and back::
+
+   place33199/X (sg13g2_buf_8)          at (1287.8, 68.0) um, between scoreboard gates at y = 2,377 um
+   -31.503 slack u_scoreboard.entry_error[6][5]_reg/D <- u_scoreboard.request_count[2]_reg
+
+Global placement keeps the repair buffers of its timing-driven iterations (11,077 on the first), and those join no
+region group. As cells of the area outside the regions they raised that area's target density to 1.03 after the
+repair (0.84 for the RTL before the mend, in a trial placement of the same script), and once the regions had
+finished, the wirelength of the cells outside them grew from 5.2e6 to 1.79e7 um on the way to overflow 0.10::
+
+      870 |   0.2655 |  5.193410e+06 |   -1.89% |
+      930 |   0.1406 |  9.087504e+06 |  +17.79% |
+      997 |   0.0983 |  1.786386e+07 |          |
+
+The trial placement of the unmended RTL had diverged in the same place, was reverted by the placer to its snapshot at
+overflow 0.177 (``GPL-0998``), and so escaped. Repair after placement then inserted 21,615 buffers, against 704 in
+the trial.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - placement (same netlist, same floorplan)
+     - placed WNS (ns), estimated wires
+     - after the stitch stage's repair (ns)
+     - worst path
+   * - r15a: overflow 0.10, repair buffers kept
+     - -31.503
+     - stopped
+     - scoreboard through the south band
+   * - overflow 0.20, buffers kept
+     - -8.348
+     - -1.517 after the first round
+     - lane 3's products through buffers in the south band
+   * - overflow 0.15, buffers kept
+     - -5.113
+     - -2.767 after the first round
+     - the same
+   * - overflow 0.10, repair virtual
+     - -7.404
+     - -0.687 after the first round
+     - lane 5's geometry address
+   * - overflow 0.15, repair virtual (r15)
+     - -6.874
+     - -0.025
+     - lane 5's geometry address
+
+With the repair kept virtual (``-keep_resize_below_overflow 0``) the placer leaves no buffers, and the repair after
+it buffers from the final locations, where the new cells join the group of the region they lie in. The placed
+figure is then worse, because that repair builds the fanout trees of the own FIFO's level loop from the smallest
+buffer, but the stitch stage's repair resizes them. At overflow 0.15 the legalizer moved cells by 9.0 um on
+average.

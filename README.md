@@ -8,10 +8,10 @@ macro in IHP SG13G2 at 140 MHz, and the chip abuts four instances in an east-wes
 
 From release 2.0 the product is the six-layer build `salina_rb6` (`NUM_LAYERS` = 6): six road lanes with six
 geometry SRAMs in three face-to-face pairs, two table SRAMs, and `LAYER_DISABLE` as part of the design. **Release
-2.0 is in its first part and is not signed off.** The RTL, the reference model and the testbench are at six layers,
-and the flow places the block at 140 MHz with one standard-cell Liberty. The first full pass to GDS and sign-off
-has not finished yet, and the outline is not yet frozen. Releases 1.0 to 1.2 served four layers and are rebuilt
-from their own commits.
+2.0 is not signed off.** The RTL, the reference model and the testbench are at six layers. The sorter takes words at
+the close edge and opens the first event after a reset from a share word (issue of the sorter's close edge), and
+the full pass r15 on that RTL is the current layout; the outline is not yet frozen. Releases 1.0 to 1.2 served four
+layers and are rebuilt from their own commits.
 
 ![six-layer placement](doc/salina_rb6_placed.png)
 
@@ -29,25 +29,26 @@ To rebuild a release, clone the repository, check out its commit, and run `make 
 
 ## Targets and results, release 2.0
 
-Figures come from the runs named in the last column, at the commits given. Every target that no run has measured
-yet says so.
+Figures come from the runs named in the last column, at the commits given. The layout figures are those of run
+r15 (record `runs/r15-mended-sorter-pass.rst`), the pass on the mended sorter; r14's are superseded. Every target
+that no run has measured yet says so.
 
 | target | required | measured | run |
 |---|---|---|---|
-| throughput, `bench_throughput_pct` | at least 100 | 100.00 | bench `+test=workload` at `8c72339` |
+| throughput, `bench_throughput_pct` | at least 100 | 100.00 | `signoff --only bench` at `9504c60` (`+test=workload`) |
 | share latency, `bench_share_latency_cycles` | at most 4 | 3 | same run |
 | request latency, `bench_request_latency_cycles` | at most 30 | 29 | same run |
-| one readout silent, its layer disabled (`bench_silent_*`) | 100%, 4, 30 | 100.00%, 3, 30 (layer 0); layers 4 and 5 silent 100%, 3, 29; layer 5 alone and layers 4 and 5 alone enabled 100%, 3, 30 | bench `+test=answers` at `8c72339` |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% lines, 99.6% branches; 28 of 30, 20 of 20 (survivors 19 and 20, as in release 1.1) | `signoff --only lock,design,bench,coverage,mutants` at `8c72339` |
-| cell count | planned 64,000, size check up to 1.5 times that | 68,783 after synthesis, 12,808 flops (estimate about 66,000 and 12,500) | `make synth` at `8c72339` |
-| outline | 1.5:1 at 53% | core 1,693.44 x 2,540.16 um, die 1,713.60 x 2,570.40 um (4,404,637 um2), 52.89% planned; not yet frozen | floorplan at `450a314` |
-| placed setup, slow corner | within about 5% of the period (-0.36 ns) | -0.108 ns, TNS -1.272 ns (lanes' product registers) after the stitch stage | run p12g, `flow/report.tcl` at `450a314` |
-| placement congestion | no overflow | 0 overflow, 30.42% usage (global route allowed to congest) | run p12g |
-| clock tree stage | insertion 2.7 ns, skew 0.6 ns at sign-off | mean arrival 2.322 ns (`clk`), 2.323 ns (`aclk`), branch means 2.125 to 2.448 ns at the slow corner before routing; setup -1.571 ns (retire word), hold +0.047 ns after the stage | run r14 at `450a314` |
-| the same with the retire stage moved to its pins | | setup -0.284 ns (lane 5's products), TNS -4.085 ns, hold +0.049 ns after the tree stage; after global route 0 overflow (34.90%), setup -0.459 ns, hold +0.043 ns | scratch build at `ab3d408` (record r14) |
-| global route | no overflow, no antenna break | 0 overflow, 32.76% usage (Metal2 57.82%); 0 antenna violations; setup -0.694 ns, hold +0.046 ns after the stage | run r14 at `00bcf68` |
-| scan | 8 chains at 50 MHz | 8 chains of 1,601 flops stitched; no flush run yet | run p12g |
-| four-state after reset | no unknown control output | passes on RTL and on the synthesis netlist | `make fourstate` (CI), `tests/fourstate/run.sh` on `synth.v` |
+| one readout silent, its layer disabled (`bench_silent_*`) | 100%, 4, 30 | 100.00%, 3, 30 | same run (`+test=answers`) |
+| every cluster shared on both sides at one word a cycle, N = 22, 28, 40 | no ready low, first request by edge 29 | 100.00%, 0 cycles of ready low, 29 (100, 50, 50 events; 500, 150, 150 at full length) | same run (`share_rate`); `tb/run_bench.sh` at full length |
+| first event after `rst_n` and power-up, a neighbour's larger event first | first request by edge 29 | 29 (west or east event of 24 to 32 words) | `signoff --only bench,coverage` at `63ad160` (`first_event`) |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% lines, 99.609% branches (`63ad160`); 28 of 30, 20 of 20 (`328a04d`, survivors 19 and 20) | `signoff --only bench,coverage`; `signoff --only bench,mutants` |
+| cell count | planned 64,000, size check up to 1.5 times that | 69,163 after synthesis, 12,821 flops (estimate about 66,000 and 12,500) | r15, synthesis of `d8c7f24` |
+| outline | 1.5:1 at 53% | core 1,703.52 x 2,555.28 um, die 1,723.68 x 2,585.52 um (4,456,609 um2), 52.38% planned, derived from r15's synthesis; not yet frozen | r15 floorplan |
+| placed setup, slow corner | within about 5% of the period (-0.36 ns) | -1.073 ns, TNS -23.164 ns (the retire status from the scoreboard's head pointer, across the die) on the stitched database; -0.025 ns at the end of the stitch stage's repair, before legalization | r15, `flow/report.tcl` at `2ad51cc` |
+| clock tree stage | insertion 2.7 ns, skew 0.6 ns at sign-off | mean arrival 2.327 ns (`clk`), 2.312 ns (`aclk`) at the slow corner before routing; setup -0.251 ns (lane 5's products), hold +0.050 ns after the stage's repair | r15 |
+| scan | 8 chains at 50 MHz | 8 chains of 1,602 and 1,603 flops stitched; flush not run yet | r15 |
+| four-state after reset, row of four | no unknown control output; every request as the model | pass on RTL | `make fourstate row` at `328a04d` |
+| global route, detailed route | no overflow, no violation | running | r15 |
 | setup and hold routed, every corner and mode | met | not run yet | |
 | clock insertion, skew | 2.7 ns, 0.6 ns | not run yet (estimate 2.41 ns and 0.35 ns, specification) | |
 | workload power, idle standard-cell power | 156.0 mW; 15% | not run yet (estimate 142.8 mW and 7.1%, specification) | |
@@ -58,38 +59,41 @@ yet says so.
 
 Closed in release 2.0's first part:
 - the six-layer plan: the interface and the specification at six layers, with the size table by unit, the outline
-  derived from the first synthesis, three SRAM pairs with their bands and regions, the request path edge by edge,
-  and clock and power estimates; a review that had no part in them found M1 to M5, and two faults were shown
-  before it (S1, S2, both fixed); see the design review;
+  derived from synthesis, three SRAM pairs with their bands and regions, the request path edge by edge, and clock
+  and power estimates; a review that had no part in them found M1 to M5, and two faults were shown before it (S1,
+  S2, both fixed); see the design review;
 - the RTL at six layers with `LAYER_DISABLE` as ordinary source, and the request collector's direct loads for
   lanes 2 to 5, so that every set of enabled layers gets its first request within 30 cycles;
-- the testbench at six layers, from the interface, with every released test and the new six-layer cases, in 12
-  runs of 10.8 s together; coverage and mutants pass;
-- CI on `salina_rb6`: `make test` passed in fresh clones of `450a314` and `ab3d408` with an empty `HOME`;
-- one standard-cell Liberty, the platform's, from synthesis on; placement with the collector and scoreboard held
-  in a north region and the south band at 55% (record p12): placed setup -0.108 ns; global routing with no
-  overflow (r14); the retire stage moved to its pins, so that `ret_ready` meets the tree (record r14);
-- the bench checks that a repeated answer on an entry's timeout edge holds the retire word to `r + T + 3` and is
-  counted unmatched, as the interface states.
+- the sorter's close edge: the candidate slots take words at the close edge, so sustained sharing of every cluster
+  costs no input a cycle, and the first event after `rst_n` or power-up opens from a share word, so it meets the
+  latency bound too (`share_rate`, `share_late`, `first_event`, each seen failing on the RTL before the mend);
+- the clock tree check reads the slow corner's own parasitics (`final_slow.spef`, capacitance x1.12) and fails
+  without them; the final stage times each corner on its own SPEF. The figures of releases 1.0 to 1.2 were read on
+  nominal wires (release note);
+- the interface's missing rules and two misstatements (close held by waiting requests or a full scoreboard, table
+  response under `rst_n`);
+- the testbench at six layers, from the interface, in twelve sign-off runs; coverage and mutants pass; `own_order`
+  catches the own-FIFO mutant that the mended RTL's draw let survive;
+- placement: the timing-driven iterations of global placement keep no repair buffers, and it stops at overflow
+  0.15 (record r15), after the placement of the first pass fell apart on the mended netlist.
 
 Open:
-- the first full pass and `signoff run signoff/salina_rb6.toml` in both modes: run r14 (record
-  `runs/r14-first-full-pass.rst`) routed the placement of `00bcf68` with no router violation and was stopped in its
-  antenna round, and a second pass with the retire stage moved to its pins (`ab3d408`) was in detailed routing in a
-  scratch build when these figures were written; neither has reached GDS or sign-off; their misses go to
-  `signoff/pending` once sign-off has run;
+- run r15 to GDS and `signoff run signoff/salina_rb6.toml` in both modes, with the own checks on the routed
+  block (clock tree on the slow corner's parasitics, utilization, idle power, scan flush, four-state on the final
+  netlist); their misses go to `signoff/pending` once sign-off has run;
+- placed setup -1.073 ns on the stitched database (retire status across the die), outside the 5% aim, and -0.251 ns
+  after the tree (lane 5's products);
 - design review rows M1 (lane 0's final union into the request register) and M2 (hold at the SRAM pins at the fast
-  corner) wait for that pass;
+  corner; the tree stage inserted 1,125 hold buffers from -1.079 ns at an SRAM data pin) wait for the routed pass;
 - RTL freeze and the frozen outline, and the goal on the die area, which joins the locked limits then;
-- own checks on the routed block (clock tree, utilization, idle power, scan flush, four-state on the final
-  netlist), which need the full pass;
-- `make signoff` from an empty `build/` within about five hours; stage times so far (r14): synthesis 65 s,
-  placement 520 s, stitch 383 s, tree 581 s, global route 890 s; with the retire move placement took 879 s,
-  stitch 484 s and the tree 712 s beside other runs;
+- `make signoff` from an empty `build/` within about five hours; r15's stage times: synthesis 105 s, placement
+  1,311 s, stitch 1,098 s and the tree 1,850 s, beside other runs;
 - the formal runs of the surviving mutants (`make formal-mutants`) still build the table path with four geometry
   units and do not compare `cfg_layer_disable`; they were not run at six layers;
-- the hand-off views, the pair check, the row of four and the seam check at six layers (release 2.0's second part);
-  `doc/integration.rst` and `doc/release.rst` describe release 1.x;
+- the hand-off views, the pair check, the row of four timed from views and the seam check at six layers (release
+  2.0's second part); `doc/integration.rst` and `doc/release.rst` describe release 1.x;
+- the interface's item on requests after an event with every layer disabled was not added, because a simulation of
+  the collector showed that the next event cannot close before that event ends, so the extra edge never shows;
 - carried from release 1.x: the 482 upper tree buffers at `sg13g2_buf_16`, the routed ECO's lack of rebuffering
   (RSZ-0074, RSZ-0075), no metal density check in DRC, and the formal power-up window's limits (record x3).
 
