@@ -72,3 +72,40 @@ it buffers from the final locations, where the new cells join the group of the r
 figure is then worse, because that repair builds the fanout trees of the own FIFO's level loop from the smallest
 buffer, but the stitch stage's repair resizes them. At overflow 0.15 the legalizer moved cells by 9.0 um on
 average.
+
+Tree and global route
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - stage
+     - time (s)
+     - result
+   * - stitch
+     - 1,098
+     - 8 chains of 1,602 and 1,603 flops; -0.025 ns at the end of the repair; ``flow/report.tcl`` then reads
+       -1.073 ns, TNS -23.164 ns on the legalized database (the retire status from the scoreboard's head pointer,
+       north to south), 83,111 cells, 50.45%, global route estimate 35.31% with no overflow
+   * - cts
+     - 1,850
+     - 515 balancing buffers; mean arrival at the slow corner 2.327 ns (``clk``) and 2.312 ns (``aclk``), branch
+       means 2.119 to 2.462 ns after the third round; repair from -3.957 ns (the enable of the scoreboard's gate
+       copy by the retire pins) to -0.251 ns (lane 5's products), 1,125 hold buffers from -1.079 ns at an SRAM data
+       pin to +0.050 ns
+   * - grt
+     - 2,855
+     - 2,288 diodes; no overflow, 37.31% usage; repair from -1.646 ns (the scoreboard's occupancy count) to
+       -0.162 ns (lane 5's geometry address), TNS -119.9 ns at the repair's start of the last pass, hold +0.051 ns
+   * - route
+     - running
+     - router violations 35,656 and 8,466 after the first two iterations, 0 after the eighth; the antenna check
+       then found 124 nets, and 2 were left after the second antenna round
+
+The global route stage took three times r14's 890 s, most of it in setup repair on global-route parasitics, which
+printed no progress for 40 minutes.
+
+What was not run when this record was written: the end of detailed routing, the ECO, fill and final stages, the
+GDS, the sign-off run in both modes and the own checks on the routed block, among them the clock tree check on the
+slow corner's parasitics and its bad input (a routed database with only the nominal SPEF beside it).

@@ -48,7 +48,7 @@ that no run has measured yet says so.
 | clock tree stage | insertion 2.7 ns, skew 0.6 ns at sign-off | mean arrival 2.327 ns (`clk`), 2.312 ns (`aclk`) at the slow corner before routing; setup -0.251 ns (lane 5's products), hold +0.050 ns after the stage's repair | r15 |
 | scan | 8 chains at 50 MHz | 8 chains of 1,602 and 1,603 flops stitched; flush not run yet | r15 |
 | four-state after reset, row of four | no unknown control output; every request as the model | pass on RTL | `make fourstate row` at `328a04d` |
-| global route, detailed route | no overflow, no violation | running | r15 |
+| global route, detailed route | no overflow, no violation | global route 0 overflow, 37.31% usage; setup -0.162 ns, hold +0.051 ns after the stage's repair (2,855 s). Detailed route: 0 router violations after the first pass, 124 antenna nets, 2 left after the second antenna round; the third round was running at this commit | r15 |
 | setup and hold routed, every corner and mode | met | not run yet | |
 | clock insertion, skew | 2.7 ns, 0.6 ns | not run yet (estimate 2.41 ns and 0.35 ns, specification) | |
 | workload power, idle standard-cell power | 156.0 mW; 15% | not run yet (estimate 142.8 mW and 7.1%, specification) | |
@@ -81,13 +81,14 @@ Open:
 - run r15 to GDS and `signoff run signoff/salina_rb6.toml` in both modes, with the own checks on the routed
   block (clock tree on the slow corner's parasitics, utilization, idle power, scan flush, four-state on the final
   netlist); their misses go to `signoff/pending` once sign-off has run;
-- placed setup -1.073 ns on the stitched database (retire status across the die), outside the 5% aim, and -0.251 ns
-  after the tree (lane 5's products);
+- placed setup -1.073 ns on the stitched database (retire status across the die), outside the 5% aim, -0.251 ns
+  after the tree and -0.162 ns after global route (lane 5's products and geometry address);
 - design review rows M1 (lane 0's final union into the request register) and M2 (hold at the SRAM pins at the fast
   corner; the tree stage inserted 1,125 hold buffers from -1.079 ns at an SRAM data pin) wait for the routed pass;
 - RTL freeze and the frozen outline, and the goal on the die area, which joins the locked limits then;
-- `make signoff` from an empty `build/` within about five hours; r15's stage times: synthesis 105 s, placement
-  1,311 s, stitch 1,098 s and the tree 1,850 s, beside other runs;
+- `make signoff` from an empty `build/` within about five hours: not met by r15's stages alone, synthesis 105 s,
+  placement 1,311 s, stitch 1,098 s, tree 1,850 s and global route 2,855 s beside other runs, and detailed route
+  with its antenna rounds about two hours;
 - the formal runs of the surviving mutants (`make formal-mutants`) still build the table path with four geometry
   units and do not compare `cfg_layer_disable`; they were not run at six layers;
 - the hand-off views, the pair check, the row of four timed from views and the seam check at six layers (release
@@ -111,9 +112,9 @@ placement, `signoff run --early` on the placed database, the four-state run with
 simulation, and the floorplan and scan check on the placed database. The scan chains are stitched in the next
 stage, which CI leaves out, so the early run finds their scan pins undriven and leaves them untimed. `.ci/run`
 calls `make -j2 test JOBS=7`, so that the bench and the simulations run while the flow places the design, and seven
-`signoff` jobs beside the flow's eight threads fit a machine of 15 cores. A local run of `.ci/run` with an empty `HOME` in a fresh clone of `ab3d408`, with `THREADS=3 JOBS=2` beside two
-flow runs of eight threads, passed in 1,283 s; at `450a314`, with `THREADS=4 JOBS=3` beside one, in 805 s. CI's own
-settings on an idle machine have not been timed at six layers.
+`signoff` jobs beside the flow's eight threads fit a machine of 15 cores. A local run of `.ci/run` with an empty `HOME` in a fresh clone of `a55bd34`, with
+`THREADS=4 JOBS=3` beside the r15 pass at eight threads, passed in 1,954 s (at `ab3d408`, with `THREADS=3 JOBS=2`
+beside two flow runs, in 1,283 s). CI's own settings on an idle machine have not been timed at six layers.
 
 The bad inputs of the own checks run outside CI, because most need a routed database and the formal and scan
 cases take minutes:
