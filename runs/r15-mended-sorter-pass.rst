@@ -99,13 +99,18 @@ Tree and global route
      - 2,288 diodes; no overflow, 37.31% usage; repair from -1.646 ns (the scoreboard's occupancy count) to
        -0.162 ns (lane 5's geometry address), TNS -119.9 ns at the repair's start of the last pass, hold +0.051 ns
    * - route
-     - running
+     - 7,683
      - router violations 35,656 and 8,466 after the first two iterations, 0 after the eighth; the antenna check
-       then found 124 nets, and 2 were left after the second antenna round
+       then found 124 nets, 5 were left after the first antenna round, 2 after the second and none after the third
+   * - eco
+     - running
+     - round 0 on the extracted routed database (slow corner, capacitance x1.12): setup WNS -1.737 ns, TNS
+       -566.423 ns, 2,489 endpoints below 0.020 ns; hold WNS -0.008 ns, 21 endpoints below 0.020 ns; one net over a
+       slew or capacitance limit
 
-The global route stage took three times r14's 890 s, most of it in setup repair on global-route parasitics, which
+Setup fell from -0.162 ns at global route to -1.737 ns once the routed wires were extracted, which the ECO stage's rounds must repair. The global route stage took three times r14's 890 s, most of it in setup repair on global-route parasitics, which
 printed no progress for 40 minutes.
 
-What was not run when this record was written: the end of detailed routing, the ECO, fill and final stages, the
+What was not run when this record was written: the ECO stage's repair rounds, the fill and final stages, the
 GDS, the sign-off run in both modes and the own checks on the routed block, among them the clock tree check on the
 slow corner's parasitics and its bad input (a routed database with only the nominal SPEF beside it).

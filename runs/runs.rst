@@ -313,11 +313,11 @@ record.
    * - r15
      - pass on the mended sorter, placement with the timing-driven repair virtual at overflow 0.15 (``2ad51cc``),
        scratch build; r15a and three other placements before it
-     - -0.162 (global route; -31.503 placed in r15a)
-     - -119.9 (global route, start of the last repair pass)
-     - +0.051 (global route)
+     - -0.162 (global route); -1.737 (routed, extracted, before the ECO's repair); -31.503 placed in r15a
+     - -566.423 (routed, before the ECO's repair)
+     - -0.008 (routed, before the ECO's repair)
      - 0
-     - 0 router violations, antenna rounds running
+     - 0 router violations, 0 antenna nets after three rounds
      - 83,111 cells placed, 50.45%
 
 Records: ``p1-p3-placement.rst``, ``p4-placement.rst``, ``p5-placement.rst``, ``p6-placement.rst``, for the

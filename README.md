@@ -48,8 +48,8 @@ that no run has measured yet says so.
 | clock tree stage | insertion 2.7 ns, skew 0.6 ns at sign-off | mean arrival 2.327 ns (`clk`), 2.312 ns (`aclk`) at the slow corner before routing; setup -0.251 ns (lane 5's products), hold +0.050 ns after the stage's repair | r15 |
 | scan | 8 chains at 50 MHz | 8 chains of 1,602 and 1,603 flops stitched; flush not run yet | r15 |
 | four-state after reset, row of four | no unknown control output; every request as the model | pass on RTL | `make fourstate row` at `328a04d` |
-| global route, detailed route | no overflow, no violation | global route 0 overflow, 37.31% usage; setup -0.162 ns, hold +0.051 ns after the stage's repair (2,855 s). Detailed route: 0 router violations after the first pass, 124 antenna nets, 2 left after the second antenna round; the third round was running at this commit | r15 |
-| setup and hold routed, every corner and mode | met | not run yet | |
+| global route, detailed route | no overflow, no violation | global route 0 overflow, 37.31% usage; setup -0.162 ns, hold +0.051 ns after the stage's repair (2,855 s). Detailed route: 0 router violations, 124 antenna nets after the first pass and 0 after the third antenna round (7,683 s) | r15 |
+| setup and hold routed, every corner and mode | met | routed and extracted, before the ECO stage's repair: setup -1.737 ns, TNS -566.4 ns, hold -0.008 ns at the slow corner in mode `func` (capacitance x1.12); the ECO stage was running and sign-off has not run | r15, ECO stage's round 0 |
 | clock insertion, skew | 2.7 ns, 0.6 ns | not run yet (estimate 2.41 ns and 0.35 ns, specification) | |
 | workload power, idle standard-cell power | 156.0 mW; 15% | not run yet (estimate 142.8 mW and 7.1%, specification) | |
 | static IR drop, DRC, LVS, antennas | within 2%; clean | not run yet | |
