@@ -183,11 +183,12 @@ Cases from the second review
        edge 55
      - serious
      - the next tag opens at the close edge, and the share heads are judged against it at that edge, so share
-       words are inserted on arrival. While no event is open after ``rst_n`` or power-up, each enabled share head
-       is inserted whatever its tag and the first word taken opens its tag, so this holds from the first event after
-       a reset
+       words are inserted on arrival. While no event is open after ``rst_n`` or power-up, a share head can open
+       the event, and its queue keeps the words taken until the first own word confirms the tag or replays them,
+       so this holds from the first event after a reset and no share word of a later event is lost
      - bench ``share_timeout`` (share words ahead of the own cluster); bench test ``first_event``
-       (after ``rst_n`` and after power-up, a neighbour's larger event ahead of the own word)
+       (after ``rst_n`` and after power-up, a neighbour's larger event ahead of the own word); bench test
+       ``share_ahead`` (after ``rst_n``, a neighbour an event ahead of the own word)
    * - 5
      - one Liberty arc cannot carry both the late and the early derate; 0.30 ns off at the slow corner
      - serious

@@ -154,8 +154,9 @@ Dropping ends after the event's last word, so the next event tries the side agai
 
 **Share input.** A word taken on ``shw_in_*`` comes from the west neighbour, and its phi is used as ``phi - 4096``.
 A word taken on ``she_in_*`` comes from the east neighbour, and its phi is used as ``phi + 4096``. The receiver
-applies no cut to a shared cluster. Each share input holds at most 32 words that the sorter has not yet taken, its
-input register included, and its ready is high while it has room for another. While a side is disabled, each word
+applies no cut to a shared cluster. Each share input holds at most 32 words, its input register included, and its
+ready is high while it has room for another. A word leaves the queue when the sorter takes it, except a word taken
+before the first own word after a reset, which stays until that own word is taken (see Events and the open tag). While a side is disabled, each word
 that reaches the head of its queue is dropped and counted as stale, words queued before the disable included, and
 the ready still follows the room.
 
@@ -166,11 +167,21 @@ The sorter collects one event at a time, the *open event*. When an event closes,
 4096) opens at once, and the candidate slots take words of the next event at the close edge itself, so share words
 of the next event are inserted as soon as they arrive.
 
-After ``rst_n`` and after power-up no event is open. While no event is open, the head of each enabled share queue is
-taken whatever its tag, and the first word taken opens its tag: an own word if one is taken at that edge, else the
-west head, else the east head. The first own word after ``rst_n`` reaches the sorter whether it is empty, cut or
-kept. The share words of the first event after a reset are therefore inserted while this sector's own word is still
-on its way, and that event meets the latency bound given under Requests like any other.
+After ``rst_n`` and after power-up no event is open. The first word taken then opens its tag. An own word opens
+it if one is taken at that edge, and share heads of its tag are taken with it. Otherwise the enabled west head opens
+it, or else the enabled east head, and the other share head is taken at the same edge only if it has the same tag.
+A share head that is not taken waits. The first own word after ``rst_n`` reaches the sorter whether it is empty, cut
+or kept.
+
+An event that share words opened is inserted into while this sector's own word is still on its way, so the first
+event after a reset meets the latency bound given under Requests like any other. Until its first own word is taken,
+only heads of the open tag are taken, every other head waits, and so does the head of a side that has been disabled
+after it gave words to the event. The share words taken stay in their queues and count against the 32 words. When
+the first own word has the open tag, the queues free them. When it has another tag, the event restarts with the own
+word's tag, and the entries drop the share clusters. If the share words' tag is ahead of the own word's tag
+(``1 <= d <= 2048`` counted from the own word's tag), each queue presents its words again from the first one taken,
+from the third edge after the own word's edge, and they wait for their event. Otherwise they belong to an older
+event, and the queues free them without counting them as stale.
 
 The word at the head of each share input queue is handled as follows, with ``d = (word tag - open tag) mod 4096``:
 
@@ -181,8 +192,10 @@ The word at the head of each share input queue is handled as follows, with ``d =
    * - case
      - action
    * - no event open
-     - taken whatever its tag. A word of the tag that opens is inserted (a cluster word) and counts as the side's
-       end (a word with ``last``). A word of another tag taken at the same edge is dropped and counted as stale.
+     - opens its tag as given above, or waits. A word taken is inserted (a cluster word) and counts as the side's
+       end (a word with ``last``).
+   * - share words alone have opened the event
+     - as in the rows below for ``d = 0``, and otherwise the word waits
    * - ``d = 0``, cluster word
      - inserted into the open event (no more than one word a side a cycle)
    * - ``d = 0``, with ``last``
@@ -198,8 +211,7 @@ An own word whose tag does not follow from the previous own word is a tag error,
 (``TAG_ERRORS``). The first own word after ``rst_n`` is none. When an own word (a kept word, a last word, or the first
 own word after ``rst_n``) reaches the sorter with a tag other than the open tag, the open tag becomes that word's
 tag, and the ends seen so far no longer count. Share clusters already inserted stay in the event, except in an
-event that only share words have opened since ``rst_n``. There the own word restarts the event: the share clusters
-inserted so far are dropped, and a share head taken at that edge is dropped and counted as stale.
+event that share words alone have opened, which restarts as given above.
 
 At an edge at which the open tag changes, the heads are judged by the open tag held before that edge. At a close
 edge the heads and the own words are judged by the next tag instead, and the ends seen for the closed event no

@@ -76,11 +76,16 @@ Data flow
 A cluster is taken into the input register and classified on the next edge. A kept cluster goes to the own FIFO
 and, when it lies within a share window, to the share output of that side. Each share input has a queue. The
 sorter fills three candidate slots a cycle: the own slot takes the next own word, and each share slot takes the
-head of its queue when that word belongs to the open event, or else the next own word. While no event is open,
-after a reset, each share slot of an enabled side takes the head of its queue whatever its tag, and the first word
-taken opens its tag. If the first own word then brings another tag, it restarts the event, and the entries drop the
-share words taken before it. Own words never pass the event's last own word within one cycle, so the slots of one cycle
-always belong to one event.
+head of its queue when that word belongs to the open event, or else the next own word. Own words never pass the
+event's last own word within one cycle, so the slots of one cycle always belong to one event.
+
+While no event is open, after a reset, the first word taken opens its tag. That can be a share head, so the share
+words of the first event are inserted while this sector's own word is still on its way. Until the first own word is
+taken, the share inputs keep the words that the sorter takes in their queues. When the own word has the tag that the
+share words opened, the queues free them. When it has another tag, the sorter restarts the event with that tag and
+the entries drop the share words. If their tag is ahead of the own word's, each queue replays them from its oldest
+kept word, and they wait for their event, so no share word of a later event is lost because the sorter took it
+before this sector's own event was known. Words of an older event are freed.
 
 Each candidate is compared with all 16 entries at once, and the three candidates with each other, in the order of
 *Salina-RB interface* (E_T, then source, then arrival). Every entry and candidate learns its new position from

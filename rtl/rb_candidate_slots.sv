@@ -47,6 +47,11 @@ module rb_candidate_slots (
   output logic          east_end_taken,
   output logic          restart,
 
+  // Share words taken before the first own word stay queued until it commits or replays them
+  output logic [1:0]    share_hold,
+  output logic          share_commit,
+  output logic          share_replay,
+
   // Share words dropped at the heads
   output logic          stale_west,
   output logic          stale_east,
@@ -92,8 +97,14 @@ module rb_candidate_slots (
   logic        tag_change;
   logic [11:0] new_tag;
   logic [1:0]  end_counts;
-  logic [1:0]  keep;
   logic        share_opened;
+  logic        speculative;
+  logic [1:0]  side_held;
+  logic        west_first;
+  logic        own_tag_open;
+  logic        own_tag_same;
+  logic [11:0] tag_lead;
+  logic        opened_ahead;
 
   // Split the heads
   always_comb begin
@@ -120,12 +131,41 @@ module rb_candidate_slots (
                                {east_head_behind, west_head_behind};
   assign side_ended = side_end_taken & ~{2{close}};
 
-  // Act on each share head by its tag. With no event open, an enabled head is taken whatever its tag.
+  // Compare the own words that can be taken this cycle with the open tag and with the first own word's tag
+  assign own_tag_open = (own_tag[0] == open_tag) &
+                        (~own_head_valid[1] | own_last[0] | (own_tag[1] == open_tag)) &
+                        (~own_head_valid[2] | own_last[0] | own_last[1] | (own_tag[2] == open_tag));
+  assign own_tag_same = (~own_head_valid[1] | own_last[0] | (own_tag[1] == own_tag[0])) &
+                        (~own_head_valid[2] | own_last[0] | own_last[1] | (own_tag[2] == own_tag[0]));
+
+  // Judge share heads by the state of the open event. With no event open, an own word taken opens its tag and heads
+  // of that tag join it. Otherwise the enabled west head opens its tag, or else the east head, and the other head
+  // joins only with the same tag. While share words alone have opened the event, only heads of its tag are taken and
+  // every other head waits, because the first own word can replay them. A disabled side that holds such words waits
+  // too. No head moves before a replay.
+  assign speculative = ~event_open | share_opened;
+  assign west_first = side_valid[0] & side_enable[0];
+
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      side_discard[s] = side_valid[s] &
-                        (~side_enable[s] | (event_open & (side_behind[s] | (side_current[s] & side_ended[s]))));
-      side_accept[s] = side_valid[s] & side_enable[s] & (~event_open | (side_current[s] & ~side_ended[s]));
+      if (!event_open) begin
+        side_discard[s] = side_valid[s] & ~side_enable[s];
+        side_accept[s] = side_valid[s] & side_enable[s] &
+                         (~take_own0 | ((side_tag[s] == own_tag[0]) & own_tag_same));
+      end else if (share_opened) begin
+        side_discard[s] = side_valid[s] & ~side_enable[s] & ~side_held[s];
+        side_accept[s] = side_valid[s] & side_enable[s] & side_current[s] & ~side_ended[s] &
+                         (~take_own0 | own_tag_open);
+      end else begin
+        side_discard[s] = side_valid[s] & ~share_replay &
+                          (~side_enable[s] | side_behind[s] | (side_current[s] & side_ended[s]));
+        side_accept[s] = side_valid[s] & side_enable[s] & ~share_replay & side_current[s] & ~side_ended[s];
+      end
+    end
+    if (!event_open && !take_own0 && west_first && side_tag[1] != side_tag[0]) begin
+      side_accept[1] = 1'b0;
+    end
+    for (int s = 0; s < 2; s++) begin
       offer_cluster[s] = side_accept[s] & ~side_word[s][35];
       offer_end[s] = side_accept[s] & side_word[s][34];
     end
@@ -150,8 +190,8 @@ module rb_candidate_slots (
       candidate_valid <= 3'b000;
     end else begin
       candidate_valid[0] <= take_own0 & own_cluster[0];
-      candidate_valid[1] <= (offer_cluster[0] & keep[0]) | (west_takes_own1 & own_cluster[1]);
-      candidate_valid[2] <= (offer_cluster[1] & keep[1]) | (east_takes_own1 & own_cluster[1]) |
+      candidate_valid[1] <= offer_cluster[0] | (west_takes_own1 & own_cluster[1]);
+      candidate_valid[2] <= offer_cluster[1] | (east_takes_own1 & own_cluster[1]) |
                             (east_takes_own2 & own_cluster[2]);
     end
   end
@@ -241,17 +281,14 @@ module rb_candidate_slots (
     end
   end
 
-  // Restart an event that only share words have opened when its first own word brings another tag. The share
-  // words taken so far belong to an event that this sector joined after a reset, so they are dropped.
+  // Restart an event that share words alone have opened when its first own word brings another tag, and drop the
+  // entries. When the share words' tag is ahead of the own word's, the share inputs replay them for their own event.
+  // Otherwise they belong to an event that this sector joined after a reset, and the queues free them.
   assign restart = share_opened & tag_change;
-
-  // Keep a share word taken with no event open only when its tag is the one that opens
-  always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      keep[s] = event_open ? ~restart : (side_tag[s] == new_tag);
-      end_counts[s] = keep[s] & ~(event_open & tag_change);
-    end
-  end
+  assign tag_lead = open_tag - popped_tag;
+  assign opened_ahead = ~tag_lead[11] | (tag_lead == 12'h800);
+  assign end_counts = {2{~(event_open & tag_change)}};
+  assign share_hold = {2{speculative & ~take_own0}} & side_enable;
 
   // Track the open event
   always_ff @(posedge clk or negedge rst_clk_n) begin
@@ -263,9 +300,15 @@ module rb_candidate_slots (
       own_last_taken <= 1'b0;
       west_end_taken <= 1'b0;
       east_end_taken <= 1'b0;
+      side_held <= 2'b00;
+      share_commit <= 1'b0;
+      share_replay <= 1'b0;
     end else begin
       event_open <= event_open | take_own0 | (|side_accept);
       share_opened <= (share_opened | side_opens[0] | side_opens[1]) & ~take_own0;
+      side_held <= (side_held | (side_accept & {2{speculative & ~take_own0}})) & ~{2{share_opened & take_own0}};
+      share_commit <= share_opened & take_own0 & ~(restart & opened_ahead);
+      share_replay <= restart & opened_ahead;
       open_tag <= new_tag;
       next_tag <= new_tag + 12'd1;
       if (take_own0) begin
@@ -289,11 +332,12 @@ module rb_candidate_slots (
       stale_west <= 1'b0;
       stale_east <= 1'b0;
     end else begin
-      stale_west <= side_discard[0] | (side_accept[0] & ~keep[0]);
-      stale_east <= side_discard[1] | (side_accept[1] & ~keep[1]);
+      stale_west <= side_discard[0];
+      stale_east <= side_discard[1];
     end
   end
 
-  assign busy = (|own_head_valid) | west_head_valid | east_head_valid | (|candidate_valid) | stale_west | stale_east;
+  assign busy = (|own_head_valid) | west_head_valid | east_head_valid | (|candidate_valid) | stale_west | stale_east |
+                share_commit | share_replay;
 
 endmodule

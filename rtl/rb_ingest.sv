@@ -63,6 +63,9 @@ module rb_ingest (
   input  logic          east_pop,
   input  logic [11:0]   open_tag,
   input  logic [11:0]   next_tag,
+  input  logic [1:0]    share_hold,
+  input  logic          share_commit,
+  input  logic          share_replay,
 
   // Counter increments
   output logic          inc_clusters_in,
@@ -378,6 +381,9 @@ module rb_ingest (
     .head_current_next (west_head_current_next),
     .head_behind_next  (west_head_behind_next),
     .head_pop          (west_pop),
+    .hold              (share_hold[0]),
+    .commit            (share_commit),
+    .replay            (share_replay),
     .busy              (west_in_busy)
   );
 
@@ -397,6 +403,9 @@ module rb_ingest (
     .head_current_next (east_head_current_next),
     .head_behind_next  (east_head_behind_next),
     .head_pop          (east_pop),
+    .hold              (share_hold[1]),
+    .commit            (share_commit),
+    .replay            (share_replay),
     .busy              (east_in_busy)
   );
 

@@ -21,14 +21,17 @@ module rb_share_input (
   output logic        head_behind_next,
   input  logic        head_pop,
 
+  // Words popped while no own word has opened the event stay queued until the first own word commits or replays them
+  input  logic        hold,
+  input  logic        commit,
+  input  logic        replay,
+
   output logic        busy
 );
 
-  // The head sits in its own register, loaded from a circular buffer of 31 words, for a queue of 32.
-  // Every word behind a valid head is written into the buffer, so the buffer's write enables never wait
-  // for the pop, which depends on the tag compare.
-  localparam int STORAGE_WORDS = 31;
-  localparam logic [4:0] LAST_INDEX = 5'd30;
+  // Every word taken is written into a circular buffer of 32 and stays there until it is freed. The head sits in
+  // its own register, loaded from the buffer or straight from the port register, so the tag compare starts at a flop.
+  localparam int STORAGE_WORDS = 32;
   localparam logic [5:0] CAPACITY = 6'd32;
 
   logic        port_valid;
@@ -36,21 +39,21 @@ module rb_share_input (
   logic        first_valid;
   logic [47:0] first_word;
   logic [47:0] storage [STORAGE_WORDS];
-  logic [47:0] storage_head;
-  logic [4:0]  read_index;
-  logic [4:0]  write_index;
-  logic [4:0]  written_count;
-  logic [4:0]  read_count;
-  logic [5:0]  taken_count;
+  logic [5:0]  written_count;
+  logic [5:0]  read_count;
   logic [5:0]  popped_count;
+  logic [5:0]  freed_count;
+  logic [5:0]  taken_count;
   logic [5:0]  occupancy;
+  logic        holding;
+  logic        reloading;
+  logic        holding_next;
   logic        room;
   logic        room_after_take;
   logic        take;
-  logic        storage_empty;
-  logic        write_storage;
-  logic        read_storage;
+  logic        unread;
   logic        first_load;
+  logic        frees;
   logic [11:0] first_tag;
   logic [11:0] port_tag;
   logic        first_current;
@@ -62,8 +65,9 @@ module rb_share_input (
   logic        first_behind_next;
   logic        port_behind_next;
 
-  // Present the head register, or the port register straight behind an empty queue
-  assign head_valid = first_valid | port_valid;
+  // Present the head register, or the port register straight behind an empty queue. In the cycle after a replay
+  // the head register is empty while older words wait in the buffer, so nothing is presented.
+  assign head_valid = first_valid | (port_valid & ~reloading);
   assign head_word = first_valid ? {first_word[47:46], first_word[33:0]} : {port_word[47:46], port_word[33:0]};
 
   // Compare both candidates for the head with the open tag, and select late.
@@ -87,19 +91,17 @@ module rb_share_input (
   assign head_current_next = first_valid ? first_current_next : port_current_next;
   assign head_behind_next = first_valid ? first_behind_next : port_behind_next;
 
-  // Write every word behind a valid head into the buffer.
-  // A word that the pop moves straight into the head register is written too, and the read index skips it.
+  // Load the head from the next unread word, which is the port register when the buffer holds none.
+  // The port register is written into the buffer on the same edge, so the read count moves past it either way.
   assign take = in_valid & in_ready;
-  assign storage_empty = written_count == read_count;
-  assign write_storage = port_valid & first_valid;
-  assign read_storage = first_valid & head_pop & (~storage_empty | port_valid);
+  assign unread = written_count != read_count;
   assign first_load = ~first_valid | head_pop;
-  assign storage_head = storage[read_index];
 
-  // Count every word from the port register on, and hold ready low once they fill the queue.
-  // Ready never lets the count pass the capacity, so a pop always leaves room for one more word.
-  // Words in and out are counted apart, here and for the buffer, so that the late pop only enables a counter.
-  assign occupancy = taken_count - popped_count;
+  // Free popped words unless they are held, and hold ready low once the words not freed fill the queue.
+  // Words in and out are counted apart so that the late pop only enables a counter.
+  assign holding_next = (holding | (head_pop & hold)) & ~commit & ~replay;
+  assign frees = head_pop & ~hold & ~holding;
+  assign occupancy = taken_count - freed_count;
   assign room = occupancy < CAPACITY;
   assign room_after_take = occupancy < CAPACITY - 6'd1;
 
@@ -107,35 +109,46 @@ module rb_share_input (
     if (!rst_clk_n) begin
       port_valid <= 1'b0;
       first_valid <= 1'b0;
-      read_index <= 5'd0;
-      write_index <= 5'd0;
-      written_count <= 5'd0;
-      read_count <= 5'd0;
-      taken_count <= 6'd0;
+      written_count <= 6'd0;
+      read_count <= 6'd0;
       popped_count <= 6'd0;
+      freed_count <= 6'd0;
+      taken_count <= 6'd0;
+      holding <= 1'b0;
+      reloading <= 1'b0;
       in_ready <= 1'b0;
     end else begin
       port_valid <= take;
-      if (first_valid) begin
-        first_valid <= ~head_pop | ~storage_empty | port_valid;
-      end else begin
-        first_valid <= port_valid & ~head_pop;
-      end
-      if (read_storage) begin
-        read_index <= (read_index == LAST_INDEX) ? 5'd0 : read_index + 5'd1;
-        read_count <= read_count + 5'd1;
-      end
-      if (write_storage) begin
-        write_index <= (write_index == LAST_INDEX) ? 5'd0 : write_index + 5'd1;
-        written_count <= written_count + 5'd1;
+      if (port_valid) begin
+        written_count <= written_count + 6'd1;
       end
       if (take) begin
         taken_count <= taken_count + 6'd1;
       end
-      if (head_pop) begin
-        popped_count <= popped_count + 6'd1;
+      holding <= holding_next;
+      reloading <= replay;
+
+      // Replay from the oldest word not freed, whose head register loads on the next edge
+      if (replay) begin
+        first_valid <= 1'b0;
+        read_count <= freed_count;
+        popped_count <= freed_count;
+      end else begin
+        if (first_load) begin
+          first_valid <= unread | (port_valid & (first_valid | ~head_pop));
+          if (unread | port_valid) begin
+            read_count <= read_count + 6'd1;
+          end
+        end
+        if (head_pop) begin
+          popped_count <= popped_count + 6'd1;
+        end
+        if (!holding_next) begin
+          freed_count <= popped_count + {5'd0, head_pop};
+        end
       end
-      in_ready <= head_pop | (take ? room_after_take : room);
+
+      in_ready <= frees | (take ? room_after_take : room);
     end
   end
 
@@ -151,15 +164,15 @@ module rb_share_input (
       if (in_ready) begin
         port_word <= in_word;
       end
-      if (first_load) begin
-        first_word <= (first_valid & ~storage_empty) ? storage_head : port_word;
+      if (first_load & ~replay) begin
+        first_word <= unread ? storage[read_count[4:0]] : port_word;
       end
-      if (write_storage) begin
-        storage[write_index] <= port_word;
+      if (port_valid) begin
+        storage[written_count[4:0]] <= port_word;
       end
     end
   end
 
-  assign busy = in_valid | port_valid | first_valid | ~in_ready;
+  assign busy = in_valid | port_valid | first_valid | ~in_ready | holding | commit | replay;
 
 endmodule

@@ -37,6 +37,9 @@ module rb_sorter (
   output logic [11:0]   event_tag,
   output logic [11:0]   event_next_tag,
   output logic          status_event_open,
+  output logic [1:0]    share_hold,
+  output logic          share_commit,
+  output logic          share_replay,
 
   // First entry after this edge's insertions, and the registered entries, to the seed buffer
   output logic          top_candidate,
@@ -165,6 +168,9 @@ module rb_sorter (
     .west_end_taken         (west_end_taken),
     .east_end_taken         (east_end_taken),
     .restart                (restart),
+    .share_hold             (share_hold),
+    .share_commit           (share_commit),
+    .share_replay           (share_replay),
     .stale_west             (stale_west),
     .stale_east             (stale_east),
     .busy                   (slots_busy)

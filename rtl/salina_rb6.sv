@@ -146,6 +146,9 @@ module salina_rb6 #(
   logic                      event_close;
   logic [11:0]               event_tag;
   logic [11:0]               event_next_tag;
+  logic [1:0]                share_hold;
+  logic                      share_commit;
+  logic                      share_replay;
 
   // Slot broadcast to the lanes
   logic                      slot_valid;
@@ -281,6 +284,9 @@ module salina_rb6 #(
     .east_pop               (east_pop),
     .open_tag               (event_tag),
     .next_tag               (event_next_tag),
+    .share_hold             (share_hold),
+    .share_commit           (share_commit),
+    .share_replay           (share_replay),
     .inc_clusters_in        (inc_clusters_in),
     .inc_clusters_cut       (inc_clusters_cut),
     .inc_share_out_drop_w   (inc_share_out_drop_w),
@@ -319,6 +325,9 @@ module salina_rb6 #(
     .event_close            (event_close),
     .event_tag              (event_tag),
     .event_next_tag         (event_next_tag),
+    .share_hold             (share_hold),
+    .share_commit           (share_commit),
+    .share_replay           (share_replay),
     .status_event_open      (status_event_open),
     .top_candidate          (top_candidate),
     .top_et                 (top_et),

@@ -5864,11 +5864,216 @@ module salina_rb6_tb;
       finish_test();
     endtask
 
+    // Cluster of a neighbour that is an event ahead, high enough in E_T to be a seed
+    static function automatic cluster_t ahead_cluster(int side);
+      int phi = (side == SIDE_WEST) ? random_range(3800, 4095) : random_range(0, 295);
+      return make_cluster(random_range(2000, 4095), random_range(256, 767), phi, random_range(6, 63));
+    endfunction
+
+    // Module bits that one of a side's clusters adds to an event's masks and no other word of the event sets
+    static function automatic void word_modules(cluster_queue_t own, int side, cluster_queue_t shared, int index,
+                                                output mask_t only[NUM_LAYERS]);
+      cluster_queue_t others;
+      mask_t with_all[NUM_LAYERS];
+      mask_t without[NUM_LAYERS];
+      foreach (shared[i]) if (i != index) others.push_back(shared[i]);
+      side_masks(own, side, shared, with_all);
+      side_masks(own, side, others, without);
+      for (int l = 0; l < NUM_LAYERS; l++) only[l] = with_all[l] & ~without[l];
+    endfunction
+
+    static function automatic int mask_bits(mask_t masks[NUM_LAYERS]);
+      int bits = 0;
+      for (int l = 0; l < NUM_LAYERS; l++) bits += $countones(masks[l]);
+      return bits;
+    endfunction
+
+    // A neighbour an event ahead after rst_n. Edge r is the first edge at which words are taken on clu_* and the share
+    // inputs again. The readies rise at the third edge after rst_n rises, so r is the fourth, counted from the cycle in
+    // which the bench raises rst_n. The ahead side sends four clusters of T + 1 at edges r to r + 3 and
+    // its end word of T + 1 at r + 14. This sector's last word of T comes at r + 6 and T + 1's four words from
+    // r + 30. With CONTROL 3 the west side is in step and sends its end word of T at r and of T + 1 at r + 14.
+    // The ahead side's clusters must wait for T + 1, so T closes on that side's timeout at r + 9 + SHARE_TIMEOUT
+    // and T + 1 twenty cycles later.
+    static task automatic share_ahead_case(input int control, inout int worst);
+      int ahead = (control == 1) ? SIDE_WEST : SIDE_EAST;
+      string what = (control == 1) ? "west ahead" : "east ahead, west in step";
+      cluster_queue_t own_first;
+      cluster_queue_t own_next;
+      cluster_queue_t early;
+      cluster_queue_t none;
+      mask_t only[4][NUM_LAYERS];
+      bench_event first;
+      bench_event second;
+      share_send items[$];
+      string names[$];
+      logic [31:0] stale[2];
+      logic [31:0] timeouts[2];
+      int drawn = 0;
+      int seen = 0;
+      int r;
+      int close_first;
+      int close_next;
+
+      // Draw T + 1's clusters so that each one sets module bits of its own
+      own_first.push_back(make_cluster(300, 500, 2000, 40));
+      for (int i = 0; i < 4; i++)
+        own_next.push_back(make_cluster(random_range(100, 400), random_range(256, 767), random_range(1200, 2800), 40));
+      for (int i = 0; i < 4; i++) early.push_back(ahead_cluster(ahead));
+      for (int draw = 0; draw < 4000; draw++) begin
+        int lacking = -1;
+        for (int i = 0; i < 4 && lacking < 0; i++) begin
+          word_modules(own_next, ahead, early, i, only[i]);
+          if (mask_bits(only[i]) == 0) lacking = i;
+        end
+        if (lacking < 0) break;
+
+        // Draw all four again now and then, since a wide road can cover every road that one word could add
+        if (draw % 64 == 63) foreach (early[i]) early[i] = ahead_cluster(ahead);
+        else early[lacking] = ahead_cluster(ahead);
+        drawn++;
+      end
+      for (int i = 0; i < 4; i++) begin
+        word_modules(own_next, ahead, early, i, only[i]);
+        if (mask_bits(only[i]) == 0)
+          mismatch($sformatf("%s: no draw gives %s cluster %0d module bits of its own", what, side_name(ahead), i));
+      end
+      $display("INFO %s: %0d redraws, the %s clusters set %0d, %0d, %0d and %0d module bits of their own", what, drawn,
+               side_name(ahead), mask_bits(only[0]), mask_bits(only[1]), mask_bits(only[2]), mask_bits(only[3]));
+
+      // Reset an idle block
+      if (control != int'(control_value)) register_write(ADDR_CONTROL, control);
+      drain();
+      clk_reset(10);
+      r = clk_reset_rise + 4;
+      do begin
+        @(posedge clk);
+        #(period_ns / 4.0);
+      end while (cycle < r - 2);
+      if (cycle != r - 2) begin
+        mismatch($sformatf("%s: rst_n rose at cycle %0d, too late to plan edge r", what, clk_reset_rise));
+        return;
+      end
+
+      // Check that no word can be taken at r - 1
+      if (clu_ready || shw_in_ready || she_in_ready)
+        mismatch($sformatf("%s: clu_ready %0b, shw_in_ready %0b, she_in_ready %0b after edge %0d, expected low until edge %0d",
+                           what, clu_ready, shw_in_ready, she_in_ready, r - 2, r - 1));
+
+      // Queue T's word and T + 1's words, then both sides
+      first = submit_own(own_first, -1, r + 6 - cycle - 1, $sformatf("share ahead, %s, T", what));
+      second = submit_own(own_next, -1, 23, $sformatf("share ahead, %s, T + 1", what));
+      second.neighbour_size[ahead] = 4;
+      second.sends_to_us[ahead] = 1'b1;
+      for (int i = 0; i < 4; i++) begin
+        submit_share(ahead, second, early[i], 1'b0, 1'b0, 0, null, r + i);
+        items.push_back(share_queue[ahead][$]);
+        names.push_back($sformatf("%s cluster %0d of T + 1", side_name(ahead), i));
+      end
+      submit_share(ahead, second, cluster_t'(0), 1'b1, 1'b1, 0, null, r + 14);
+      items.push_back(share_queue[ahead][$]);
+      names.push_back($sformatf("%s end word of T + 1", side_name(ahead)));
+      if (control == 3) begin
+        first.sends_to_us[SIDE_WEST] = 1'b1;
+        second.sends_to_us[SIDE_WEST] = 1'b1;
+        submit_share(SIDE_WEST, first, cluster_t'(0), 1'b1, 1'b1, 0, null, r);
+        items.push_back(share_queue[SIDE_WEST][$]);
+        names.push_back("west end word of T");
+        submit_share(SIDE_WEST, second, cluster_t'(0), 1'b1, 1'b1, 0, null, r + 14);
+        items.push_back(share_queue[SIDE_WEST][$]);
+        names.push_back("west end word of T + 1");
+      end
+      $display("INFO cycle %0d: %s, CONTROL %0d, rst_n rose at cycle %0d, edge r %0d, tags T %0d and T + 1 %0d", cycle,
+               what, control, clk_reset_rise, r, first.tag, second.tag);
+      $display("INFO %s: %s clusters of T + 1 at edges %0d to %0d, end word at %0d, own word of T at %0d, of T + 1 at %0d to %0d",
+               what, side_name(ahead), r, r + 3, r + 14, r + 6, r + 30, r + 33);
+      wait_input_done();
+      drain();
+
+      // Handshakes as planned
+      if (first.first_edge != r + 6)
+        mismatch($sformatf("%s: own word of T taken at edge %0d, planned %0d", what, first.first_edge, r + 6));
+      foreach (second.own_edges[i])
+        if (second.own_edges[i] != r + 30 + i)
+          mismatch($sformatf("%s: own word %0d of T + 1 taken at edge %0d, planned %0d", what, i, second.own_edges[i],
+                             r + 30 + i));
+      foreach (items[i])
+        if (items[i].handshake_edge != items[i].absolute_edge)
+          mismatch($sformatf("%s: %s taken at edge %0d, planned %0d", what, names[i], items[i].handshake_edge,
+                             items[i].absolute_edge));
+      $display("INFO %s: own words taken at %0d and %0d to %0d, share words at %0d to %0d", what, first.first_edge,
+               second.first_edge, second.last_edge, items[0].handshake_edge, items[items.size() - 1].handshake_edge);
+      if (first.request_edges[0] < 0 || second.request_edges[0] < 0) begin
+        mismatch($sformatf("%s: no layer 0 request of T (edge %0d) or T + 1 (edge %0d)", what, first.request_edges[0],
+                           second.request_edges[0]));
+        return;
+      end
+
+      // T closes on the ahead side's timeout, and T + 1 twenty cycles later
+      close_first = first.request_edges[0] - 23;
+      close_next = second.request_edges[0] - 23;
+      $display("INFO %s: T closed at edge r + %0d, T + 1 at r + %0d", what, close_first - r, close_next - r);
+      if (close_first != r + 9 + share_timeout())
+        mismatch($sformatf("%s: T closed at edge %0d, planned %0d on the %s timeout", what, close_first,
+                           r + 9 + share_timeout(), side_name(ahead)));
+      if (close_next != r + 29 + share_timeout())
+        mismatch($sformatf("%s: T + 1 closed at edge %0d, planned %0d", what, close_next, r + 29 + share_timeout()));
+      if (second.latency > worst) worst = second.latency;
+
+      // T + 1 holds every road of the early clusters, and T none
+      for (int i = 0; i < 4; i++) begin
+        string lacking = "";
+        for (int l = 0; l < NUM_LAYERS; l++)
+          if ((second.request_masks[l] & only[i][l]) != only[i][l]) lacking = {lacking, $sformatf(" %0d", l)};
+        if (lacking == "" && mask_bits(only[i]) > 0) seen++;
+        else if (lacking != "")
+          mismatch($sformatf("%s: road of %s (taken at edge %0d) missing from T + 1's masks in layers%s", what, names[i],
+                             items[i].handshake_edge, lacking));
+      end
+      check_side_masks(second, ahead, early, $sformatf("%s, T + 1", what));
+      check_side_masks(first, SIDE_WEST, none, $sformatf("%s, T", what));
+
+      // No word counted stale, one timeout on the ahead side
+      counter_read(COUNTER_SHARE_STALE_W, stale[SIDE_WEST]);
+      counter_read(COUNTER_SHARE_STALE_E, stale[SIDE_EAST]);
+      counter_read(COUNTER_SHARE_TIMEOUT_W, timeouts[SIDE_WEST]);
+      counter_read(COUNTER_SHARE_TIMEOUT_E, timeouts[SIDE_EAST]);
+      $display("INFO %s: since rst_n SHARE_STALE_W %0d, SHARE_STALE_E %0d, SHARE_TIMEOUT_W %0d, SHARE_TIMEOUT_E %0d", what,
+               stale[SIDE_WEST], stale[SIDE_EAST], timeouts[SIDE_WEST], timeouts[SIDE_EAST]);
+      for (int s = 0; s < 2; s++) begin
+        if (stale[s] != 0)
+          mismatch($sformatf("%s: %s counted %0d words since rst_n, expected 0", what,
+                             counter_name(COUNTER_SHARE_STALE_W + s), stale[s]));
+        if (timeouts[s] != ((s == ahead) ? 1 : 0))
+          mismatch($sformatf("%s: %s counted %0d since rst_n, expected %0d", what,
+                             counter_name(COUNTER_SHARE_TIMEOUT_W + s), timeouts[s], (s == ahead) ? 1 : 0));
+      end
+      check_counters();
+      $display("FIGURE share_ahead_%s_words_in_masks %0d", side_name(ahead), seen);
+      $display("FIGURE share_ahead_%s_stale_words %0d", side_name(ahead), stale[SIDE_WEST] + stale[SIDE_EAST]);
+    endtask
+
+    // Run 16: share words of a later event that arrive before the first own word after rst_n
+    static task automatic test_share_ahead();
+      int worst = 0;
+      configure(1'b1, 1'b0, 10, 8, 6);
+      load_tables(1'b0);
+      $display("INFO cycle %0d: west neighbour an event ahead", cycle);
+      share_ahead_case(1, worst);
+      $display("INFO cycle %0d: east neighbour an event ahead, west neighbour in step", cycle);
+      share_ahead_case(3, worst);
+      $display("FIGURE share_ahead_request_latency_cycles %0d", worst);
+
+      // Clear the counters with rst_n, so that a miss here is not counted again by the next test of the run
+      clk_reset(10);
+      finish_test();
+    endtask
+
     static function automatic bit known_test(string name);
       case (name)
         "workload", "backpressure", "share", "share_timeout", "share_stall", "tables", "answers", "reset_clk",
         "reset_aclk", "reset_both", "empty", "own_backlog", "own_order", "silent_before", "share_rate",
-        "share_late", "first_event": return 1'b1;
+        "share_late", "first_event", "share_ahead": return 1'b1;
         default: return 1'b0;
       endcase
     endfunction
@@ -5897,6 +6102,7 @@ module salina_rb6_tb;
         "share_rate": test_share_rate();
         "share_late": test_share_late();
         "first_event": test_first_event();
+        "share_ahead": test_share_ahead();
         default: mismatch($sformatf("unknown test %s", name));
       endcase
     endtask
