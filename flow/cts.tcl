@@ -6,8 +6,9 @@ set block [ord::get_db_block]
 read_constraints $::env(SDC_FUNC)
 set_routing_rules
 
-# Estimate clock wires on the layers that global routing gives them
+# Estimate clock wires on the layers that global routing gives them, and every wire at each corner's capacitance
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+source flow/estimate_rc.tcl
 estimate_parasitics -placement
 
 # Find the SRAMs. A wire cannot cross one from north to south, since it blocks Metal1 to Metal4.

@@ -84,11 +84,11 @@ report: stitch
 	  env QT_QPA_PLATFORM=offscreen $(OPENROAD_CMD) flow/report.tcl)
 
 cts: stitch
-	$(call run_stage,cts,$(FLOW_BUILD)/stitch.odb flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl $(SDC_FUNC) $(FLOW_COMMON),$(FLOW_BUILD)/cts.odb,\
+	$(call run_stage,cts,$(FLOW_BUILD)/stitch.odb flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/estimate_rc.tcl $(SDC_FUNC) $(FLOW_COMMON),$(FLOW_BUILD)/cts.odb,\
 	  $(OPENROAD_CMD) flow/cts.tcl)
 
 grt: cts
-	$(call run_stage,grt,$(FLOW_BUILD)/cts.odb flow/grt.tcl $(SDC_FUNC) $(FLOW_COMMON),$(FLOW_BUILD)/grt.odb,\
+	$(call run_stage,grt,$(FLOW_BUILD)/cts.odb flow/grt.tcl flow/estimate_rc.tcl $(SDC_FUNC) $(FLOW_COMMON),$(FLOW_BUILD)/grt.odb,\
 	  $(OPENROAD_CMD) flow/grt.tcl)
 
 route: grt

@@ -5,6 +5,7 @@ read_stage cts
 set block [ord::get_db_block]
 set_routing_rules
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+source flow/estimate_rc.tcl
 
 # Release the placement regions. Every cell is placed by now, and the antenna repair legalizes its diodes with the
 # legalizer's default reach, inside which a diode in a lane channel finds no row outside the lane regions

@@ -111,6 +111,22 @@ Tree and global route
 Setup fell from -0.162 ns at global route to -1.737 ns once the routed wires were extracted, which the ECO stage's rounds must repair. The global route stage took three times r14's 890 s, most of it in setup repair on global-route parasitics, which
 printed no progress for 40 minutes.
 
-What was not run when this record was written: the ECO stage's repair rounds, the fill and final stages, the
-GDS, the sign-off run in both modes and the own checks on the routed block, among them the clock tree check on the
-slow corner's parasitics and its bad input (a routed database with only the nominal SPEF beside it).
+The ECO stage's first round added 105 cells and resized 1,425, and its repair ended at -1.899 ns on the same
+endpoint (``g_layer[5].u_geometry.ram_address[5]``) before the reroute, which the end of the session stopped. The
+pass went no further: the sorter changed again (the share words taken before the first own word after a reset),
+and run r16 lays out that RTL. The fill and final stages, the GDS, sign-off and the own checks were never run on
+r15.
+
+The extracted worst path shows where the routed setup went. Read on the routed database with the nominal SPEF it
+is -1.284 ns, and with the slow corner's (capacitance x1.12) -1.737 ns, against -0.162 ns at global route. Its
+largest steps are small gates that drive long wires at the slow corner::
+
+   g_layer[5].u_lane.u_cot_scale._0995_/X (sg13g2_xor2_1)   0.082 pF   slew 1.067 ns   0.969 ns
+   g_layer[5].u_lane._0767_/Y (sg13g2_a22oi_1)               0.065 pF   slew 0.875 ns   0.729 ns
+   g_layer[5].u_lane._0722_/Y (sg13g2_nand4_1)               0.039 pF   slew 0.732 ns   0.670 ns
+
+A fit of the extracted capacitance of 1,370 routed nets against their length on each layer
+(``scripts/wire_cap_fit``) gives 0.145, 0.173, 0.181 and 0.194 fF/um on Metal2 to Metal5 and 0.108 fF a via. The
+kit's estimate values give Metal4 0.166 and Metal5 0.086 fF/um, so nets over 300 um were estimated 11% light at the
+nominal corner (median), and the slow corner adds 12% that no estimate carried. Run r16 gives the estimates of the
+tree and global route stages the fitted values at each corner's scale.

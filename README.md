@@ -9,8 +9,9 @@ macro in IHP SG13G2 at 140 MHz, and the chip abuts four instances in an east-wes
 From release 2.0 the product is the six-layer build `salina_rb6` (`NUM_LAYERS` = 6): six road lanes with six
 geometry SRAMs in three face-to-face pairs, two table SRAMs, and `LAYER_DISABLE` as part of the design. **Release
 2.0 is not signed off.** The RTL, the reference model and the testbench are at six layers. The sorter takes words at
-the close edge and opens the first event after a reset from a share word (issue of the sorter's close edge), and
-the full pass r15 on that RTL is the current layout; the outline is not yet frozen. Releases 1.0 to 1.2 served four
+the close edge, opens the first event after a reset from a share word, and keeps the share words taken before the
+first own word queued until that word confirms or replays them. The full pass r16 on that RTL is the current
+layout; the outline is not yet frozen. Releases 1.0 to 1.2 served four
 layers and are rebuilt from their own commits.
 
 ![six-layer placement](doc/salina_rb6_placed.png)
