@@ -71,7 +71,7 @@
       "+test=reset_aclk",
       "+test=reset_both +verilator+rand+reset+2",
       "+test=empty,own_backlog,own_order",
-      "+test=first_event,share_ahead,share_late,share_rate +share_rate_events=100 +verilator+rand+reset+2"
+      "+test=first_event,share_ahead,share_held,share_late,share_rate +share_rate_events=100 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -187,8 +187,10 @@ Cases from the second review
        the event, and its queue keeps the words taken until the first own word confirms the tag or replays them,
        so this holds from the first event after a reset and no share word of a later event is lost
      - bench ``share_timeout`` (share words ahead of the own cluster); bench test ``first_event``
-       (after ``rst_n`` and after power-up, a neighbour's larger event ahead of the own word); bench test
-       ``share_ahead`` (after ``rst_n``, a neighbour an event ahead of the own word)
+       (after ``rst_n`` and after power-up, a neighbour's larger event ahead of the own word); bench tests
+       ``share_ahead`` (after ``rst_n``, a neighbour an event ahead of the own word) and ``share_held`` (a full
+       queue of held words, a neighbour two events ahead, a side disabled while it holds words, an older event's
+       words)
    * - 5
      - one Liberty arc cannot carry both the late and the early derate; 0.30 ns off at the slow corner
      - serious

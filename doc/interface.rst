@@ -179,8 +179,9 @@ only heads of the open tag are taken, every other head waits, and so does the he
 after it gave words to the event. The share words taken stay in their queues and count against the 32 words. When
 the first own word has the open tag, the queues free them. When it has another tag, the event restarts with the own
 word's tag, and the entries drop the share clusters. If the share words' tag is ahead of the own word's tag
-(``1 <= d <= 2048`` counted from the own word's tag), each queue presents its words again from the first one taken,
-from the third edge after the own word's edge, and they wait for their event. Otherwise they belong to an older
+(``1 <= d <= 2048`` counted from the own word's tag), each queue that gave words to the event presents them again
+from the first one taken, from the third edge after the own word's edge, and they wait for their event. The other
+queue's head is judged from the next edge on, as at any other edge. Otherwise they belong to an older
 event, and the queues free them without counting them as stale.
 
 The word at the head of each share input queue is handled as follows, with ``d = (word tag - open tag) mod 4096``:

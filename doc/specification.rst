@@ -83,8 +83,8 @@ While no event is open, after a reset, the first word taken opens its tag. That 
 words of the first event are inserted while this sector's own word is still on its way. Until the first own word is
 taken, the share inputs keep the words that the sorter takes in their queues. When the own word has the tag that the
 share words opened, the queues free them. When it has another tag, the sorter restarts the event with that tag and
-the entries drop the share words. If their tag is ahead of the own word's, each queue replays them from its oldest
-kept word, and they wait for their event, so no share word of a later event is lost because the sorter took it
+the entries drop the share words. If their tag is ahead of the own word's, each queue that holds such words replays them
+from its oldest kept word, and they wait for their event, so no share word of a later event is lost because the sorter took it
 before this sector's own event was known. Words of an older event are freed.
 
 Each candidate is compared with all 16 entries at once, and the three candidates with each other, in the order of

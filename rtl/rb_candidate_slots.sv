@@ -50,7 +50,7 @@ module rb_candidate_slots (
   // Share words taken before the first own word stay queued until it commits or replays them
   output logic [1:0]    share_hold,
   output logic          share_commit,
-  output logic          share_replay,
+  output logic [1:0]    share_replay,
 
   // Share words dropped at the heads
   output logic          stale_west,
@@ -157,9 +157,9 @@ module rb_candidate_slots (
         side_accept[s] = side_valid[s] & side_enable[s] & side_current[s] & ~side_ended[s] &
                          (~take_own0 | own_tag_open);
       end else begin
-        side_discard[s] = side_valid[s] & ~share_replay &
+        side_discard[s] = side_valid[s] & ~share_replay[s] &
                           (~side_enable[s] | side_behind[s] | (side_current[s] & side_ended[s]));
-        side_accept[s] = side_valid[s] & side_enable[s] & ~share_replay & side_current[s] & ~side_ended[s];
+        side_accept[s] = side_valid[s] & side_enable[s] & ~share_replay[s] & side_current[s] & ~side_ended[s];
       end
     end
     if (!event_open && !take_own0 && west_first && side_tag[1] != side_tag[0]) begin
@@ -302,13 +302,13 @@ module rb_candidate_slots (
       east_end_taken <= 1'b0;
       side_held <= 2'b00;
       share_commit <= 1'b0;
-      share_replay <= 1'b0;
+      share_replay <= 2'b00;
     end else begin
       event_open <= event_open | take_own0 | (|side_accept);
       share_opened <= (share_opened | side_opens[0] | side_opens[1]) & ~take_own0;
       side_held <= (side_held | (side_accept & {2{speculative & ~take_own0}})) & ~{2{share_opened & take_own0}};
       share_commit <= share_opened & take_own0 & ~(restart & opened_ahead);
-      share_replay <= restart & opened_ahead;
+      share_replay <= {2{restart & opened_ahead}} & side_held;
       open_tag <= new_tag;
       next_tag <= new_tag + 12'd1;
       if (take_own0) begin
@@ -338,6 +338,6 @@ module rb_candidate_slots (
   end
 
   assign busy = (|own_head_valid) | west_head_valid | east_head_valid | (|candidate_valid) | stale_west | stale_east |
-                share_commit | share_replay;
+                share_commit | (|share_replay);
 
 endmodule

@@ -65,7 +65,7 @@ module rb_ingest (
   input  logic [11:0]   next_tag,
   input  logic [1:0]    share_hold,
   input  logic          share_commit,
-  input  logic          share_replay,
+  input  logic [1:0]    share_replay,
 
   // Counter increments
   output logic          inc_clusters_in,
@@ -383,7 +383,7 @@ module rb_ingest (
     .head_pop          (west_pop),
     .hold              (share_hold[0]),
     .commit            (share_commit),
-    .replay            (share_replay),
+    .replay            (share_replay[0]),
     .busy              (west_in_busy)
   );
 
@@ -405,7 +405,7 @@ module rb_ingest (
     .head_pop          (east_pop),
     .hold              (share_hold[1]),
     .commit            (share_commit),
-    .replay            (share_replay),
+    .replay            (share_replay[1]),
     .busy              (east_in_busy)
   );
 

@@ -173,6 +173,6 @@ module rb_share_input (
     end
   end
 
-  assign busy = in_valid | port_valid | first_valid | ~in_ready | holding | commit | replay;
+  assign busy = in_valid | port_valid | first_valid | ~in_ready | holding | commit | replay | reloading | unread;
 
 endmodule

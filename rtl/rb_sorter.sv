@@ -39,7 +39,7 @@ module rb_sorter (
   output logic          status_event_open,
   output logic [1:0]    share_hold,
   output logic          share_commit,
-  output logic          share_replay,
+  output logic [1:0]    share_replay,
 
   // First entry after this edge's insertions, and the registered entries, to the seed buffer
   output logic          top_candidate,

@@ -148,7 +148,7 @@ module salina_rb6 #(
   logic [11:0]               event_next_tag;
   logic [1:0]                share_hold;
   logic                      share_commit;
-  logic                      share_replay;
+  logic [1:0]                share_replay;
 
   // Slot broadcast to the lanes
   logic                      slot_valid;

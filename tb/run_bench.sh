@@ -11,9 +11,9 @@ defines=${BENCH_DEFINES:-}
 period_ns=${PERIOD_NS:-7.142}
 
 # Runs as sign-off groups them, with share_rate at full length. Each argument is one run: a comma list of tests,
-# then any further plusargs, as in "first_event,share_ahead,share_late,share_rate +share_rate_events=100".
+# then any further plusargs, as in "first_event,share_ahead,share_held,share_late,share_rate +share_rate_events=100".
 runs=(workload backpressure share share_timeout share_stall tables answers reset_clk reset_aclk reset_both
-  empty,own_backlog,own_order first_event,share_ahead,share_late,share_rate)
+  empty,own_backlog,own_order first_event,share_ahead,share_held,share_late,share_rate)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
@@ -21,7 +21,7 @@ fi
 # Extra plusargs of a run, by its first test
 extra_args() {
   case "${1%%,*}" in
-    reset_clk | reset_aclk | reset_both | first_event | share_ahead) echo "+verilator+rand+reset+2" ;;
+    reset_clk | reset_aclk | reset_both | first_event | share_ahead | share_held) echo "+verilator+rand+reset+2" ;;
     *) echo "" ;;
   esac
 }

@@ -6069,11 +6069,514 @@ module salina_rb6_tb;
       finish_test();
     endtask
 
+    // Reset an idle block for 10 cycles and return at two edges before edge r, the first edge at which words are
+    // taken on clu_* and the share inputs again
+    static task automatic reset_before_edge_r(input string what, output int r);
+      drain();
+      clk_reset(10);
+      r = clk_reset_rise + 4;
+      do begin
+        @(posedge clk);
+        #(period_ns / 4.0);
+      end while (cycle < r - 2);
+      if (cycle != r - 2)
+        mismatch($sformatf("%s: rst_n rose at cycle %0d, too late to plan edge r", what, clk_reset_rise));
+      if (clu_ready || shw_in_ready || she_in_ready)
+        mismatch($sformatf("%s: clu_ready %0b, shw_in_ready %0b, she_in_ready %0b after edge %0d, expected low until edge %0d",
+                           what, clu_ready, shw_in_ready, she_in_ready, r - 2, r - 1));
+    endtask
+
+    // Cluster of a neighbour an event ahead, with eta inside a range
+    static function automatic cluster_t ahead_cluster_eta(int side, int eta_low, int eta_high);
+      cluster_t c = ahead_cluster(side);
+      c.eta = 10'(random_range(eta_low, eta_high));
+      return c;
+    endfunction
+
+    // Draw a side's clusters from first_index on again until each one sets module bits of its own
+    static function automatic void draw_distinct(cluster_queue_t own, int side, int first_index, string what,
+                                                 inout cluster_queue_t shared, input int eta_low = 256,
+                                                 input int eta_high = 767);
+      mask_t only[NUM_LAYERS];
+      int redraws = 0;
+      int lacking = -1;
+      for (int draw = 0; draw < 4000; draw++) begin
+        lacking = -1;
+        for (int i = first_index; i < shared.size() && lacking < 0; i++) begin
+          word_modules(own, side, shared, i, only);
+          if (mask_bits(only) == 0) lacking = i;
+        end
+        if (lacking < 0) break;
+
+        // Draw them all again now and then, since a wide road can cover every road that one word could add
+        if (draw % 64 == 63)
+          for (int i = first_index; i < shared.size(); i++) shared[i] = ahead_cluster_eta(side, eta_low, eta_high);
+        else shared[lacking] = ahead_cluster_eta(side, eta_low, eta_high);
+        redraws++;
+      end
+      if (lacking >= 0)
+        mismatch($sformatf("%s: no draw gives %s cluster %0d module bits of its own", what, side_name(side), lacking));
+      $display("INFO %s: %0d redraws for %0d %s clusters with module bits of their own", what, redraws,
+               shared.size() - first_index, side_name(side));
+    endfunction
+
+    // Check that the roads of a side's clusters from first_index on are in an event's masks, and count them
+    static function automatic int roads_in_masks(bench_event ev, int side, cluster_queue_t shared, int first_index,
+                                                 string what);
+      mask_t only[NUM_LAYERS];
+      int seen = 0;
+      for (int i = first_index; i < shared.size(); i++) begin
+        string lacking = "";
+        word_modules(ev.own, side, shared, i, only);
+        for (int l = 0; l < NUM_LAYERS; l++)
+          if ((ev.request_masks[l] & only[l]) != only[l]) lacking = {lacking, $sformatf(" %0d", l)};
+        if (lacking == "" && mask_bits(only) > 0) seen++;
+        else if (lacking != "")
+          mismatch($sformatf("%s: road of %s cluster %0d missing from tag %0d's masks in layers%s", what,
+                             side_name(side), i, ev.tag, lacking));
+      end
+      return seen;
+    endfunction
+
+    // Check that every share word was taken at its planned edge
+    static function automatic void check_planned_edges(string what, share_send items[$], string names[$]);
+      foreach (items[i])
+        if (items[i].handshake_edge != items[i].absolute_edge)
+          mismatch($sformatf("%s: %s taken at edge %0d, planned %0d", what, names[i], items[i].handshake_edge,
+                             items[i].absolute_edge));
+      if (items.size() > 0)
+        $display("INFO %s: share words taken at edges %0d to %0d", what, items[0].handshake_edge,
+                 items[items.size() - 1].handshake_edge);
+    endfunction
+
+    // Check the own words of an event against their planned edges, one a cycle from the first
+    static function automatic void check_own_edges(string what, bench_event ev, int planned);
+      foreach (ev.own_edges[i])
+        if (ev.own_edges[i] != planned + i)
+          mismatch($sformatf("%s: own word %0d of tag %0d taken at edge %0d, planned %0d", what, i, ev.tag,
+                             ev.own_edges[i], planned + i));
+      if (ev.own_edges.size() != ev.own.size())
+        mismatch($sformatf("%s: %0d of %0d own words of tag %0d taken", what, ev.own_edges.size(), ev.own.size(),
+                           ev.tag));
+    endfunction
+
+    // Date a close from the layer 0 request, taken at c + 23 with req_ready high
+    static function automatic void check_close(string what, string name, bench_event ev, int planned, string reason);
+      int close;
+      if (ev.request_edges[0] < 0) begin
+        mismatch($sformatf("%s: no layer 0 request of %s", what, name));
+        return;
+      end
+      close = ev.request_edges[0] - 23;
+      $display("INFO %s: %s (tag %0d) closed at edge %0d, planned %0d %s", what, name, ev.tag, close, planned, reason);
+      if (close != planned)
+        mismatch($sformatf("%s: %s closed at edge %0d, planned %0d %s", what, name, close, planned, reason));
+    endfunction
+
+    // Read the share counters since rst_n against a case's counts, then every counter against the model
+    static task automatic check_share_counts(input string what, input int stale_west, input int stale_east,
+                                             input int timeout_west, input int timeout_east, output int counted[4]);
+      int indexes[4] = '{COUNTER_SHARE_STALE_W, COUNTER_SHARE_STALE_E, COUNTER_SHARE_TIMEOUT_W,
+                         COUNTER_SHARE_TIMEOUT_E};
+      int expected[4] = '{stale_west, stale_east, timeout_west, timeout_east};
+      for (int i = 0; i < 4; i++) begin
+        logic [31:0] value;
+        counter_read(indexes[i], value);
+        counted[i] = int'(value);
+        $display("INFO %s: %s %0d since rst_n, expected %0d", what, counter_name(indexes[i]), value, expected[i]);
+        if (value != expected[i])
+          mismatch($sformatf("%s: %s counted %0d since rst_n, expected %0d", what, counter_name(indexes[i]), value,
+                             expected[i]));
+      end
+      check_counters();
+    endtask
+
+    // Four own words of a later event, kept and away from both share windows
+    static function automatic cluster_queue_t middle_words();
+      cluster_queue_t own;
+      for (int i = 0; i < 4; i++)
+        own.push_back(make_cluster(random_range(100, 400), random_range(256, 767), random_range(1200, 2800), 40));
+      return own;
+    endfunction
+
+    // Fill the west queue with held words. The west neighbour sends 31 clusters of T and its end word at edges r to
+    // r + 31, which fill all 32 words, then four clusters and the end word of T + 1, which wait for room. This
+    // sector's only word of T comes at r + 40 and frees the queue when it reaches the sorter at r + 43, where T
+    // closes. T + 1's four own words come from r + 50, and T + 1 closes twenty cycles after T.
+    static task automatic held_full_case();
+      string what = "full queue of held words";
+      cluster_queue_t own_first;
+      cluster_queue_t own_next = middle_words();
+      cluster_queue_t west_first;
+      cluster_queue_t west_next;
+      bench_event first;
+      bench_event second;
+      share_send items[$];
+      share_send waiting[$];
+      string names[$];
+      int r;
+      int low_cycles = 0;
+      int low_first = -1;
+      int low_last = -1;
+      int seen_first;
+      int seen_next;
+      int counted[4];
+
+      // Draw T's clusters, the last three with roads of their own, and T + 1's four likewise. The last three take eta
+      // from the top of the range and the others from the bottom, since among 31 roads the others would otherwise
+      // cover every module that a late word could add.
+      own_first.push_back(make_cluster(300, 500, 2000, 40));
+      for (int i = 0; i < 28; i++) begin
+        cluster_t c = neighbour_cluster(SIDE_WEST);
+        c.eta = 10'(random_range(256, 447));
+        west_first.push_back(c);
+      end
+      for (int i = 0; i < 3; i++) west_first.push_back(ahead_cluster_eta(SIDE_WEST, 576, 767));
+      draw_distinct(own_first, SIDE_WEST, 28, $sformatf("%s, T", what), west_first, 576, 767);
+      for (int i = 0; i < 4; i++) west_next.push_back(ahead_cluster(SIDE_WEST));
+      draw_distinct(own_next, SIDE_WEST, 0, $sformatf("%s, T + 1", what), west_next);
+
+      // Reset an idle block with the west side alone
+      if (control_value != 32'h1) register_write(ADDR_CONTROL, 32'h1);
+      reset_before_edge_r(what, r);
+
+      // Queue T's words, then T + 1's
+      first = submit_own(own_first, -1, r + 40 - cycle - 1, $sformatf("%s, T", what));
+      second = submit_own(own_next, -1, 9, $sformatf("%s, T + 1", what));
+      first.neighbour_size[SIDE_WEST] = 31;
+      first.sends_to_us[SIDE_WEST] = 1'b1;
+      second.neighbour_size[SIDE_WEST] = 4;
+      second.sends_to_us[SIDE_WEST] = 1'b1;
+      for (int i = 0; i < 31; i++) begin
+        submit_share(SIDE_WEST, first, west_first[i], 1'b0, 1'b0, 0, null, r + i);
+        items.push_back(share_queue[SIDE_WEST][$]);
+        names.push_back($sformatf("west cluster %0d of T", i));
+      end
+      submit_share(SIDE_WEST, first, cluster_t'(0), 1'b1, 1'b1, 0, null, r + 31);
+      items.push_back(share_queue[SIDE_WEST][$]);
+      names.push_back("west end word of T");
+      for (int i = 0; i < 5; i++) begin
+        if (i < 4) submit_share(SIDE_WEST, second, west_next[i], 1'b0, 1'b0, 0, null, r + 32 + i);
+        else submit_share(SIDE_WEST, second, cluster_t'(0), 1'b1, 1'b1, 0, null, r + 32 + i);
+        waiting.push_back(share_queue[SIDE_WEST][$]);
+      end
+      $display("INFO cycle %0d: %s, rst_n rose at cycle %0d, edge r %0d, tags T %0d and T + 1 %0d", cycle, what,
+               clk_reset_rise, r, first.tag, second.tag);
+      $display("INFO %s: 32 west words of T at edges %0d to %0d, 5 of T + 1 offered from %0d, own word of T at %0d, of T + 1 from %0d",
+               what, r, r + 31, r + 32, r + 40, r + 50);
+
+      // Count the edges from r on at which shw_in_ready is low
+      while (cycle < r + 70) begin
+        @(negedge clk);
+        if (!shw_in_ready && cycle + 1 >= r) begin
+          low_cycles++;
+          if (low_first < 0) low_first = cycle + 1;
+          low_last = cycle + 1;
+        end
+      end
+      wait_input_done();
+      drain();
+
+      // Handshakes: T's 32 words as planned, and T + 1's only once the own word of T has freed the queue
+      if (first.first_edge != r + 40)
+        mismatch($sformatf("%s: own word of T taken at edge %0d, planned %0d", what, first.first_edge, r + 40));
+      check_own_edges(what, second, r + 50);
+      check_planned_edges(what, items, names);
+      $display("INFO %s: shw_in_ready low at %0d edges from edge r, the first at r + %0d and the last at r + %0d", what,
+               low_cycles, low_first - r, low_last - r);
+      $display("FIGURE share_held_ready_low_cycles %0d", low_cycles);
+      foreach (waiting[i]) begin
+        if (waiting[i].handshake_edge < 0)
+          mismatch($sformatf("%s: west word %0d of T + 1 never taken", what, i));
+        else if (i == 0 && waiting[i].handshake_edge < first.first_edge + 4)
+          mismatch($sformatf("%s: west word 0 of T + 1 taken at edge %0d, while T's 32 held words fill the queue until edge %0d",
+                             what, waiting[i].handshake_edge, first.first_edge + 3));
+        else if (i > 0 && waiting[i].handshake_edge != waiting[i - 1].handshake_edge + 1)
+          mismatch($sformatf("%s: west word %0d of T + 1 taken at edge %0d, one edge after word %0d at %0d", what, i,
+                             waiting[i].handshake_edge, i - 1, waiting[i - 1].handshake_edge));
+      end
+      $display("INFO %s: T + 1's west words taken at edges r + %0d to r + %0d", what, waiting[0].handshake_edge - r,
+               waiting[4].handshake_edge - r);
+
+      // Closes: T on its own word with the west end seen long before, T + 1 twenty cycles later
+      check_close(what, "T", first, r + 43, "on its own word, the west end word seen");
+      check_close(what, "T + 1", second, r + 63, "twenty cycles after T");
+      if (first.request_edges[0] < 0 || second.request_edges[0] < 0) return;
+
+      // Masks: all 31 clusters of T by the model, and each of the roads drawn to be told apart
+      check_side_masks(first, SIDE_WEST, west_first, $sformatf("%s, T", what));
+      check_side_masks(second, SIDE_WEST, west_next, $sformatf("%s, T + 1", what));
+      seen_first = roads_in_masks(first, SIDE_WEST, west_first, 28, $sformatf("%s, T", what));
+      seen_next = roads_in_masks(second, SIDE_WEST, west_next, 0, $sformatf("%s, T + 1", what));
+      $display("INFO %s: roads of their own found for %0d of T's last 3 west clusters and %0d of T + 1's 4", what,
+               seen_first, seen_next);
+
+      // No word stale, no timeout
+      check_share_counts(what, 0, 0, 0, 0, counted);
+      $display("FIGURE share_held_full_words_in_masks %0d", seen_first + seen_next);
+      $display("FIGURE share_held_full_stale_words %0d", counted[0]);
+    endtask
+
+    // A west neighbour two events ahead. It sends four clusters of T + 2 at edges r to r + 3 and its end word of
+    // T + 2 at r + 14, or with end_first its end word of T + 1 at r and the clusters at r + 1 to r + 4. This
+    // sector's last word of T comes at r + 6, T + 1's four words from r + 30 and T + 2's from r + 60. T closes on
+    // the west timeout at r + 9 + SHARE_TIMEOUT. T + 1 closes on the west timeout at r + 36 + SHARE_TIMEOUT, or with
+    // end_first on its end word at r + 39, twenty cycles after T. T + 2 closes at r + 66 on its own last word.
+    static task automatic two_ahead_case(input bit end_first);
+      string what = end_first ? "two events ahead, T + 1 end word first" : "two events ahead";
+      string name = end_first ? "two_ahead_end_first" : "two_ahead";
+      cluster_queue_t own_first;
+      cluster_queue_t own_next = middle_words();
+      cluster_queue_t own_third = middle_words();
+      cluster_queue_t early;
+      cluster_queue_t none;
+      bench_event first;
+      bench_event second;
+      bench_event third;
+      share_send items[$];
+      string names[$];
+      int start = end_first ? 1 : 0;
+      int r;
+      int seen;
+      int counted[4];
+
+      own_first.push_back(make_cluster(300, 500, 2000, 40));
+      for (int i = 0; i < 4; i++) early.push_back(ahead_cluster(SIDE_WEST));
+      draw_distinct(own_third, SIDE_WEST, 0, what, early);
+
+      if (control_value != 32'h1) register_write(ADDR_CONTROL, 32'h1);
+      reset_before_edge_r(what, r);
+
+      // Queue the three events' own words, then the west words
+      first = submit_own(own_first, -1, r + 6 - cycle - 1, $sformatf("%s, T", what));
+      second = submit_own(own_next, -1, 23, $sformatf("%s, T + 1", what));
+      third = submit_own(own_third, -1, 26, $sformatf("%s, T + 2", what));
+      first.sends_to_us[SIDE_WEST] = 1'b1;
+      second.sends_to_us[SIDE_WEST] = 1'b1;
+      third.sends_to_us[SIDE_WEST] = 1'b1;
+      third.neighbour_size[SIDE_WEST] = 4;
+      if (end_first) begin
+        submit_share(SIDE_WEST, second, cluster_t'(0), 1'b1, 1'b1, 0, null, r);
+        items.push_back(share_queue[SIDE_WEST][$]);
+        names.push_back("west end word of T + 1");
+      end
+      for (int i = 0; i < 4; i++) begin
+        submit_share(SIDE_WEST, third, early[i], 1'b0, 1'b0, 0, null, r + start + i);
+        items.push_back(share_queue[SIDE_WEST][$]);
+        names.push_back($sformatf("west cluster %0d of T + 2", i));
+      end
+      submit_share(SIDE_WEST, third, cluster_t'(0), 1'b1, 1'b1, 0, null, r + 14);
+      items.push_back(share_queue[SIDE_WEST][$]);
+      names.push_back("west end word of T + 2");
+      $display("INFO cycle %0d: %s, rst_n rose at cycle %0d, edge r %0d, tags T %0d, T + 1 %0d, T + 2 %0d", cycle, what,
+               clk_reset_rise, r, first.tag, second.tag, third.tag);
+      $display("INFO %s: west clusters of T + 2 at edges %0d to %0d, end word of T + 2 at %0d, own words at %0d, %0d and %0d",
+               what, r + start, r + start + 3, r + 14, r + 6, r + 30, r + 60);
+      wait_input_done();
+      drain();
+
+      if (first.first_edge != r + 6)
+        mismatch($sformatf("%s: own word of T taken at edge %0d, planned %0d", what, first.first_edge, r + 6));
+      check_own_edges(what, second, r + 30);
+      check_own_edges(what, third, r + 60);
+      check_planned_edges(what, items, names);
+
+      check_close(what, "T", first, r + 9 + share_timeout(), "on the west timeout");
+      if (end_first) check_close(what, "T + 1", second, r + 39, "on its west end word, twenty cycles after T");
+      else check_close(what, "T + 1", second, r + 36 + share_timeout(), "on the west timeout");
+      check_close(what, "T + 2", third, r + 66, "on its own last word");
+      if (first.request_edges[0] < 0 || second.request_edges[0] < 0 || third.request_edges[0] < 0) return;
+
+      check_side_masks(first, SIDE_WEST, none, $sformatf("%s, T", what));
+      check_side_masks(second, SIDE_WEST, none, $sformatf("%s, T + 1", what));
+      check_side_masks(third, SIDE_WEST, early, $sformatf("%s, T + 2", what));
+      seen = roads_in_masks(third, SIDE_WEST, early, 0, $sformatf("%s, T + 2", what));
+      $display("INFO %s: roads of their own found for %0d of the 4 early clusters in T + 2's masks", what, seen);
+
+      check_share_counts(what, 0, 0, end_first ? 1 : 2, 0, counted);
+      $display("FIGURE share_held_%s_words_in_masks %0d", name, seen);
+      $display("FIGURE share_held_%s_stale_words %0d", name, counted[0]);
+    endtask
+
+    // A side disabled while it holds words. With CONTROL 3 the west neighbour sends four clusters of T + 1 at edges
+    // r to r + 3, which open T + 1, and the east neighbour, in step, its end word of T at r. CONTROL is written to 2
+    // from edge r + 4. The west end word of T + 1 comes at r + 36, after the write, and this sector's last word of T
+    // at r + 40. At the restart the west queue presents its four held words again, and as the side is disabled each
+    // is dropped and counted as stale, and so is the end word behind them. T closes on the east end word at r + 44,
+    // the edge after the restart. T + 1's own words come from r + 64 and its east end word at r + 67, so T + 1 closes
+    // at r + 70.
+    static task automatic held_disabled_case();
+      string what = "west disabled while it holds words";
+      cluster_queue_t own_first;
+      cluster_queue_t own_next = middle_words();
+      cluster_queue_t west;
+      cluster_queue_t none;
+      bench_event first;
+      bench_event second;
+      share_send items[$];
+      share_send kept[$];
+      string names[$];
+      int r;
+      int write_start;
+      int held = 0;
+      int counted[4];
+
+      own_first.push_back(make_cluster(300, 500, 2000, 40));
+      for (int i = 0; i < 4; i++) west.push_back(ahead_cluster(SIDE_WEST));
+      draw_distinct(own_next, SIDE_WEST, 0, what, west);
+
+      if (control_value != 32'h3) register_write(ADDR_CONTROL, 32'h3);
+      reset_before_edge_r(what, r);
+
+      // Queue both events' own words, the west clusters of T + 1 and the east end words
+      first = submit_own(own_first, -1, r + 40 - cycle - 1, $sformatf("%s, T", what));
+      second = submit_own(own_next, -1, 23, $sformatf("%s, T + 1", what));
+      first.sends_to_us[SIDE_EAST] = 1'b1;
+      second.sends_to_us[SIDE_EAST] = 1'b1;
+      second.neighbour_size[SIDE_WEST] = 4;
+      for (int i = 0; i < 4; i++) begin
+        submit_share(SIDE_WEST, second, west[i], 1'b0, 1'b0, 0, null, r + i);
+        items.push_back(share_queue[SIDE_WEST][$]);
+        names.push_back($sformatf("west cluster %0d of T + 1", i));
+      end
+      submit_share(SIDE_EAST, first, cluster_t'(0), 1'b1, 1'b1, 0, null, r);
+      items.push_back(share_queue[SIDE_EAST][$]);
+      names.push_back("east end word of T");
+      submit_share(SIDE_EAST, second, cluster_t'(0), 1'b1, 1'b1, 0, null, r + 67);
+      items.push_back(share_queue[SIDE_EAST][$]);
+      names.push_back("east end word of T + 1");
+      $display("INFO cycle %0d: %s, rst_n rose at cycle %0d, edge r %0d, tags T %0d and T + 1 %0d", cycle, what,
+               clk_reset_rise, r, first.tag, second.tag);
+      $display("INFO %s: west clusters of T + 1 at edges %0d to %0d, east end words at %0d and %0d, own words at %0d and %0d",
+               what, r, r + 3, r, r + 67, r + 40, r + 64);
+
+      // Disable the west side once its four words are taken
+      while (cycle < r + 4) @(negedge clk);
+      write_start = cycle;
+      register_write(ADDR_CONTROL, 32'h2);
+      $display("INFO %s: CONTROL written to 2 from cycle %0d to %0d", what, write_start, cycle);
+      if (cycle > r + 28) mismatch($sformatf("%s: CONTROL write ended at cycle %0d, too late for the plan", what, cycle));
+
+      // The model settles T + 1's west words at its close. Count the four held words as stale instead, since the
+      // replay presents them while the side is disabled.
+      foreach (share_unsettled[SIDE_WEST][i]) begin
+        if (share_unsettled[SIDE_WEST][i].owner == second) begin
+          share_unsettled[SIDE_WEST][i].dropped = 1'b1;
+          held++;
+        end else kept.push_back(share_unsettled[SIDE_WEST][i]);
+      end
+      share_unsettled[SIDE_WEST] = kept;
+      count(COUNTER_SHARE_STALE_W, held);
+      if (held != 4) mismatch($sformatf("%s: %0d west words of T + 1 taken before the write, planned 4", what, held));
+
+      // Queue the west end word of T + 1 behind the held words
+      submit_share(SIDE_WEST, second, cluster_t'(0), 1'b1, 1'b1, 0, null, r + 36);
+      items.push_back(share_queue[SIDE_WEST][$]);
+      names.push_back("west end word of T + 1");
+      wait_input_done();
+      drain();
+
+      if (first.first_edge != r + 40)
+        mismatch($sformatf("%s: own word of T taken at edge %0d, planned %0d", what, first.first_edge, r + 40));
+      check_own_edges(what, second, r + 64);
+      check_planned_edges(what, items, names);
+
+      check_close(what, "T", first, r + 44, "on the east end word, the edge after the restart");
+      check_close(what, "T + 1", second, r + 70, "on its own last word and the east end word");
+      if (first.request_edges[0] < 0 || second.request_edges[0] < 0) return;
+
+      // Neither event holds the west clusters
+      check_side_masks(first, SIDE_WEST, none, $sformatf("%s, T", what));
+      check_side_masks(second, SIDE_WEST, none, $sformatf("%s, T + 1", what));
+
+      // Four held words and the end word behind them are stale, and the disabled side times out nothing
+      check_share_counts(what, 5, 0, 0, 0, counted);
+      $display("FIGURE share_held_disabled_stale_words %0d", counted[0]);
+    endtask
+
+    // Words of an older event. The west neighbour sends three clusters of T - 1 at edges r to r + 2, which open
+    // T - 1, and its end word of T at r + 3, where this sector's only word of T is taken too. At the restart
+    // (r + 6) the queue frees the three held words without counting them. The end word of T waits at that edge,
+    // which judges it by T - 1, and is taken at r + 7, where T closes.
+    static task automatic held_older_case();
+      string what = "held words of an older event";
+      cluster_queue_t own;
+      cluster_queue_t older_clusters;
+      cluster_queue_t none;
+      bench_event older;
+      bench_event ev;
+      share_send items[$];
+      share_send kept[$];
+      string names[$];
+      int r;
+      int counted[4];
+
+      own.push_back(make_cluster(300, 500, 2000, 40));
+      for (int i = 0; i < 3; i++) older_clusters.push_back(ahead_cluster(SIDE_WEST));
+      draw_distinct(own, SIDE_WEST, 0, what, older_clusters);
+
+      if (control_value != 32'h1) register_write(ADDR_CONTROL, 32'h1);
+      reset_before_edge_r(what, r);
+
+      older = new((tag_next + TAG_MODULO - 1) % TAG_MODULO);
+      older.label = "older tag";
+      for (int i = 0; i < 3; i++) begin
+        submit_share(SIDE_WEST, older, older_clusters[i], 1'b0, 1'b0, 0, null, r + i);
+        items.push_back(share_queue[SIDE_WEST][$]);
+        names.push_back($sformatf("west cluster %0d of T - 1", i));
+      end
+      ev = submit_own(own, -1, r + 3 - cycle - 1, $sformatf("%s, T", what));
+      ev.sends_to_us[SIDE_WEST] = 1'b1;
+      submit_share(SIDE_WEST, ev, cluster_t'(0), 1'b1, 1'b1, 0, null, r + 3);
+      items.push_back(share_queue[SIDE_WEST][$]);
+      names.push_back("west end word of T");
+      $display("INFO cycle %0d: %s, rst_n rose at cycle %0d, edge r %0d, tags T - 1 %0d and T %0d", cycle, what,
+               clk_reset_rise, r, older.tag, ev.tag);
+      $display("INFO %s: west clusters of T - 1 at edges %0d to %0d, west end word of T and own word of T at %0d", what,
+               r, r + 2, r + 3);
+      wait_input_done();
+      drain();
+
+      // The model keeps T - 1's words unsettled, as no event of that tag closes. The queue frees them uncounted.
+      foreach (share_unsettled[SIDE_WEST][i])
+        if (share_unsettled[SIDE_WEST][i].owner != older) kept.push_back(share_unsettled[SIDE_WEST][i]);
+      share_unsettled[SIDE_WEST] = kept;
+
+      if (ev.first_edge != r + 3)
+        mismatch($sformatf("%s: own word of T taken at edge %0d, planned %0d", what, ev.first_edge, r + 3));
+      check_planned_edges(what, items, names);
+      check_close(what, "T", ev, r + 7, "on the west end word, the edge after the restart");
+      if (ev.request_edges[0] < 0) return;
+      check_side_masks(ev, SIDE_WEST, none, $sformatf("%s, T", what));
+      check_share_counts(what, 0, 0, 0, 0, counted);
+      $display("FIGURE share_held_older_stale_words %0d", counted[0]);
+    endtask
+
+    // Run 17: share words held in their queues before the first own word after rst_n
+    static task automatic test_share_held();
+      configure(1'b1, 1'b0, 10, 8, 6);
+      load_tables(1'b0);
+      $display("INFO cycle %0d: 32 held west words fill the queue", cycle);
+      held_full_case();
+      $display("INFO cycle %0d: west neighbour two events ahead", cycle);
+      two_ahead_case(1'b0);
+      $display("INFO cycle %0d: west neighbour two events ahead, its end word of T + 1 first", cycle);
+      two_ahead_case(1'b1);
+      $display("INFO cycle %0d: west side disabled while it holds words", cycle);
+      held_disabled_case();
+      $display("INFO cycle %0d: held west words of an older event", cycle);
+      held_older_case();
+
+      // Clear the counters with rst_n, so that a miss here is not counted again by the next test of the run
+      clk_reset(10);
+      finish_test();
+    endtask
+
     static function automatic bit known_test(string name);
       case (name)
         "workload", "backpressure", "share", "share_timeout", "share_stall", "tables", "answers", "reset_clk",
         "reset_aclk", "reset_both", "empty", "own_backlog", "own_order", "silent_before", "share_rate",
-        "share_late", "first_event", "share_ahead": return 1'b1;
+        "share_late", "first_event", "share_ahead", "share_held": return 1'b1;
         default: return 1'b0;
       endcase
     endfunction
@@ -6103,6 +6606,7 @@ module salina_rb6_tb;
         "share_late": test_share_late();
         "first_event": test_first_event();
         "share_ahead": test_share_ahead();
+        "share_held": test_share_held();
         default: mismatch($sformatf("unknown test %s", name));
       endcase
     endtask
