@@ -168,7 +168,7 @@ The sorter collects one event at a time, the *open event*. When an event closes,
 of the next event are inserted as soon as they arrive.
 
 After ``rst_n`` and after power-up no event is open. The first word taken then opens its tag. An own word opens
-it if one is taken at that edge, and share heads of its tag are taken with it. Otherwise the enabled west head opens
+it if one is taken at that edge, and the share heads wait for that cycle. Otherwise the enabled west head opens
 it, or else the enabled east head, and the other share head is taken at the same edge only if it has the same tag.
 A share head that is not taken waits. The first own word after ``rst_n`` reaches the sorter whether it is empty, cut
 or kept.
@@ -182,7 +182,8 @@ word's tag, and the entries drop the share clusters. If the share words' tag is 
 (``1 <= d <= 2048`` counted from the own word's tag), each queue that gave words to the event presents them again
 from the first one taken, from the third edge after the own word's edge, and they wait for their event. The other
 queue's head is judged from the next edge on, as at any other edge. Otherwise they belong to an older
-event, and the queues free them without counting them as stale.
+event, and the queues free them without counting them as stale, apart from a head taken at the own word's edge,
+which is counted as stale.
 
 The word at the head of each share input queue is handled as follows, with ``d = (word tag - open tag) mod 4096``:
 

@@ -91,7 +91,6 @@ module rb_candidate_slots (
   logic        east_takes_own1;
   logic        east_takes_own2;
   logic        take_own1;
-  logic [11:0] popped_tag;
   logic        popped_last;
   logic [11:0] judged_tag;
   logic        tag_change;
@@ -101,8 +100,7 @@ module rb_candidate_slots (
   logic        speculative;
   logic [1:0]  side_held;
   logic        west_first;
-  logic        own_tag_open;
-  logic        own_tag_same;
+  logic [11:0] new_next_tag;
   logic [11:0] tag_lead;
   logic        opened_ahead;
 
@@ -131,18 +129,12 @@ module rb_candidate_slots (
                                {east_head_behind, west_head_behind};
   assign side_ended = side_end_taken & ~{2{close}};
 
-  // Compare the own words that can be taken this cycle with the open tag and with the first own word's tag
-  assign own_tag_open = (own_tag[0] == open_tag) &
-                        (~own_head_valid[1] | own_last[0] | (own_tag[1] == open_tag)) &
-                        (~own_head_valid[2] | own_last[0] | own_last[1] | (own_tag[2] == open_tag));
-  assign own_tag_same = (~own_head_valid[1] | own_last[0] | (own_tag[1] == own_tag[0])) &
-                        (~own_head_valid[2] | own_last[0] | own_last[1] | (own_tag[2] == own_tag[0]));
-
-  // Judge share heads by the state of the open event. With no event open, an own word taken opens its tag and heads
-  // of that tag join it. Otherwise the enabled west head opens its tag, or else the east head, and the other head
+  // Judge share heads by the state of the open event. With no event open, an own word taken opens its tag and the
+  // heads wait a cycle. Otherwise the enabled west head opens its tag, or else the east head, and the other head
   // joins only with the same tag. While share words alone have opened the event, only heads of its tag are taken and
   // every other head waits, because the first own word can replay them. A disabled side that holds such words waits
-  // too. No head moves before a replay.
+  // too. No head moves before a replay. The own words' tags stay out of these terms, since the pops start the
+  // longest paths of the slots.
   assign speculative = ~event_open | share_opened;
   assign west_first = side_valid[0] & side_enable[0];
 
@@ -150,12 +142,10 @@ module rb_candidate_slots (
     for (int s = 0; s < 2; s++) begin
       if (!event_open) begin
         side_discard[s] = side_valid[s] & ~side_enable[s];
-        side_accept[s] = side_valid[s] & side_enable[s] &
-                         (~take_own0 | ((side_tag[s] == own_tag[0]) & own_tag_same));
+        side_accept[s] = side_valid[s] & side_enable[s] & ~take_own0;
       end else if (share_opened) begin
         side_discard[s] = side_valid[s] & ~side_enable[s] & ~side_held[s];
-        side_accept[s] = side_valid[s] & side_enable[s] & side_current[s] & ~side_ended[s] &
-                         (~take_own0 | own_tag_open);
+        side_accept[s] = side_valid[s] & side_enable[s] & side_current[s] & ~side_ended[s];
       end else begin
         side_discard[s] = side_valid[s] & ~share_replay[s] &
                           (~side_enable[s] | side_behind[s] | (side_current[s] & side_ended[s]));
@@ -190,8 +180,8 @@ module rb_candidate_slots (
       candidate_valid <= 3'b000;
     end else begin
       candidate_valid[0] <= take_own0 & own_cluster[0];
-      candidate_valid[1] <= offer_cluster[0] | (west_takes_own1 & own_cluster[1]);
-      candidate_valid[2] <= offer_cluster[1] | (east_takes_own1 & own_cluster[1]) |
+      candidate_valid[1] <= (offer_cluster[0] & ~restart) | (west_takes_own1 & own_cluster[1]);
+      candidate_valid[2] <= (offer_cluster[1] & ~restart) | (east_takes_own1 & own_cluster[1]) |
                             (east_takes_own2 & own_cluster[2]);
     end
   end
@@ -241,16 +231,13 @@ module rb_candidate_slots (
     end
   end
 
-  // Find the latest own word taken this cycle
+  // Find whether the latest own word taken this cycle is a last word
   always_comb begin
     if (east_takes_own2) begin
-      popped_tag = own_tag[2];
       popped_last = own_last[2];
     end else if (take_own1) begin
-      popped_tag = own_tag[1];
       popped_last = own_last[1];
     end else begin
-      popped_tag = own_tag[0];
       popped_last = own_last[0];
     end
   end
@@ -267,28 +254,41 @@ module rb_candidate_slots (
   assign side_opens[0] = ~event_open & ~take_own0 & side_accept[0];
   assign side_opens[1] = ~event_open & ~take_own0 & ~side_accept[0] & side_accept[1];
 
+  // Increment every candidate tag ahead of the late select
   always_comb begin
-    if (take_own0) begin
-      new_tag = popped_tag;
+    if (east_takes_own2) begin
+      new_tag = own_tag[2];
+      new_next_tag = own_tag[2] + 12'd1;
+    end else if (take_own1) begin
+      new_tag = own_tag[1];
+      new_next_tag = own_tag[1] + 12'd1;
+    end else if (take_own0) begin
+      new_tag = own_tag[0];
+      new_next_tag = own_tag[0] + 12'd1;
     end else if (side_opens[0]) begin
       new_tag = side_tag[0];
+      new_next_tag = side_tag[0] + 12'd1;
     end else if (side_opens[1]) begin
       new_tag = side_tag[1];
+      new_next_tag = side_tag[1] + 12'd1;
     end else if (close) begin
       new_tag = next_tag;
+      new_next_tag = next_tag + 12'd1;
     end else begin
       new_tag = open_tag;
+      new_next_tag = next_tag;
     end
   end
 
   // Restart an event that share words alone have opened when its first own word brings another tag, and drop the
-  // entries. When the share words' tag is ahead of the own word's, the share inputs replay them for their own event.
-  // Otherwise they belong to an event that this sector joined after a reset, and the queues free them.
-  assign restart = share_opened & tag_change;
-  assign tag_lead = open_tag - popped_tag;
+  // entries. Share heads taken at that edge are not inserted, and they are held with the others. When the share
+  // words' tag is ahead of the own word's, the share inputs replay them for their own event. Otherwise they belong to an event that this sector joined after a
+  // reset, and the queues free them.
+  assign restart = share_opened & take_own0 & (own_tag[0] != open_tag);
+  assign tag_lead = open_tag - own_tag[0];
   assign opened_ahead = ~tag_lead[11] | (tag_lead == 12'h800);
   assign end_counts = {2{~(event_open & tag_change)}};
-  assign share_hold = {2{speculative & ~take_own0}} & side_enable;
+  assign share_hold = {2{speculative}} & side_enable;
 
   // Track the open event
   always_ff @(posedge clk or negedge rst_clk_n) begin
@@ -308,9 +308,9 @@ module rb_candidate_slots (
       share_opened <= (share_opened | side_opens[0] | side_opens[1]) & ~take_own0;
       side_held <= (side_held | (side_accept & {2{speculative & ~take_own0}})) & ~{2{share_opened & take_own0}};
       share_commit <= share_opened & take_own0 & ~(restart & opened_ahead);
-      share_replay <= {2{restart & opened_ahead}} & side_held;
+      share_replay <= {2{restart & opened_ahead}} & (side_held | side_accept);
       open_tag <= new_tag;
-      next_tag <= new_tag + 12'd1;
+      next_tag <= new_next_tag;
       if (take_own0) begin
         own_last_taken <= popped_last;
       end else if (close) begin
@@ -326,14 +326,14 @@ module rb_candidate_slots (
     end
   end
 
-  // Count stale share words
+  // Count stale share words, with a head of an older event taken at a restart edge
   always_ff @(posedge clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       stale_west <= 1'b0;
       stale_east <= 1'b0;
     end else begin
-      stale_west <= side_discard[0];
-      stale_east <= side_discard[1];
+      stale_west <= side_discard[0] | (side_accept[0] & restart & ~opened_ahead);
+      stale_east <= side_discard[1] | (side_accept[1] & restart & ~opened_ahead);
     end
   end
 
