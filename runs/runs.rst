@@ -319,6 +319,23 @@ record.
      - 0
      - 0 router violations, 0 antenna nets after three rounds
      - 83,111 cells placed, 50.45%
+   * - r16
+     - trial pass on ``f7436ef`` (share words held before the first own word), wires estimated at the fitted
+       capacitance from the tree stage on (``dc9940d``); scratch build
+     - -2.569 (tree); -2.020 (stitch)
+     - -1,146.9 (tree)
+     - +0.050 (tree)
+     - 134 (global route failed)
+     - not routed
+     - 67,082 cells after synthesis
+   * - r17
+     - pass on ``75d0e48``, the same flow; scratch build, under way
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - 67,308 cells after synthesis
 
 Records: ``p1-p3-placement.rst``, ``p4-placement.rst``, ``p5-placement.rst``, ``p6-placement.rst``, for the
 clock tree ``c1-clock-tree.rst``, and for the routed runs and the sign-off ``r1-r2-signoff.rst`` and
@@ -327,7 +344,7 @@ for the scoreboard's answer registers ``x2-scoreboard-answers.rst``, and for the
 ``x3-mutants.rst``, for the clean build ``r6-signoff.rst``, and for the clean build r7 with the release run r8
 ``r7-r8-signoff.rst``, for the clean run r10 ``r10-signoff.rst``, for the rise of the insertion delay and idle
 power ``c2-insertion-idle-power.rst``, for the abutment seam ``s1-seam.rst``, for the power by clock network stage and unit ``p11-power-breakdown.rst``,
-for release 1.1 ``r11-release-1.1.rst``, and for the release 1.2 ECO's import and routing (e1 to e11) and the size goals' attempts (e12) ``e1-eco-import-route.rst``, and for release 1.2's clean run ``r13-release-1.2.rst``, and for the six-layer placement ``p12-six-layer-placement.rst`` and the first six-layer pass ``r14-first-full-pass.rst``, and the pass on the mended sorter ``r15-mended-sorter-pass.rst``. The figures of each
+for release 1.1 ``r11-release-1.1.rst``, and for the release 1.2 ECO's import and routing (e1 to e11) and the size goals' attempts (e12) ``e1-eco-import-route.rst``, and for release 1.2's clean run ``r13-release-1.2.rst``, and for the six-layer placement ``p12-six-layer-placement.rst`` and the first six-layer pass ``r14-first-full-pass.rst``, and the pass on the mended sorter ``r15-mended-sorter-pass.rst``, and the passes on the held share words ``r16-r17-held-share-words.rst``. The figures of each
 ``signoff run --record`` are in ``signoff.csv``. p1 is the flow's first run on the RTL of commit
 ``023a84b``; p2 and p3 were run from the flow's scripts in scratch folders; p4 is ``make report`` at commit
 ``0d48e10``.

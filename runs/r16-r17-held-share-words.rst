@@ -1,0 +1,62 @@
+Passes on the held share words (r16, r17)
+=========================================
+
+Runs r16 and r17 lay out the sorter that keeps the share words taken before the first own word after a reset in
+their queues. Both use the layout plan of r15 (outline, bands, regions, placement at overflow 0.15 with the
+timing-driven repair virtual) and the pinned 8 threads.
+
+r16: the first RTL of the change, with fitted wire estimates
+------------------------------------------------------------
+
+Run r16 placed the RTL of commit ``f7436ef`` in ``/var/cache/salina_rb/build8/flow``. From the tree stage on it
+estimated wires with the capacitance fitted to r15's extraction, scaled for each corner (``flow/estimate_rc.tcl``,
+commit ``dc9940d``, and record r15 for the fit). Synthesis gave 67,082 cells and 12,917 flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - stage
+     - time (s)
+     - result
+   * - place
+     - 1,726
+     - legalizer moves 8.1 um on average, HPWL 6.13e6 to 6.41e6 um
+   * - stitch
+     - 3,429
+     - 8 chains of 1,614 and 1,615 flops; the repair ended at -2.020 ns, TNS -961.4 ns, on the slots'
+       ``share_commit`` register (-0.025 ns in r15). The stage shared the cores with other runs.
+   * - cts
+     - 2,736
+     - 663 balancing buffers, branch means 2.295 to 2.653 ns, mean arrival at the slow corner 2.485 ns (``clk``) and
+       2.475 ns (``aclk``); repair from -4.240 ns to -2.569 ns (``share_commit``), TNS -1,146.9 ns; 1,072 hold
+       buffers to +0.050 ns
+   * - grt
+     - 2,094, failed
+     - 134 overflowing edges after 50 extra iterations (Metal3 51, Metal5 71, Metal2 6, Metal4 6), all in two
+       columns at x = 547 to 554 um and x = 1,188 to 1,195 um between y = 1,173 and 1,346 um, beside the channels of
+       the layer 4 and layer 5 geometry SRAMs. r15 routed the same plan with no overflow.
+
+The worst paths after the tree, timed with the fitted estimates, were the RTL's own::
+
+   u_sorter.u_slots.share_commit_reg/D    -2.586
+   u_sorter.u_slots.share_replay_reg/D    -2.545
+   u_sorter.u_slots.next_tag[9]_reg/D     -2.046
+   g_layer[2].u_geometry.ram_address[4]   -1.919
+   u_ingest.u_own_fifo.level[29]_reg/D    -1.448
+
+The restart decision waited for the share pops through the tag of the latest own word taken, and the share
+accept terms compared the heads with the own words' tags. Commit ``75d0e48`` takes both out of the pops. The same
+run's bench of a later test (``share_held``) had meanwhile found that a replayed queue stalled with the ingest clock
+gated (commit ``3cafce8``). r16 was not continued.
+
+What r16 leaves open: whether the fitted estimates close the gap between global route and extraction (r16 never
+routed), and the overflow at the two SRAM channel mouths, whose cause was not found (the tree stage's extra repair
+cells are the suspect, not confirmed).
+
+r17: commit 75d0e48
+-------------------
+
+Run r17 lays out commit ``75d0e48`` in ``/var/cache/salina_rb/build9/flow``, cores 8 to 14 (``taskset``), with the
+fitted estimates. Synthesis gave 67,308 cells and 12,918 flops. Zero-wire timing of its netlist: ``next_tag`` 5.82 ns,
+the own FIFO's level 5.93 ns (from the sorter's timer through the close and the own pops), ``share_commit`` 3.67 ns.
