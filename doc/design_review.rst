@@ -190,7 +190,7 @@ Cases from the second review
        (after ``rst_n`` and after power-up, a neighbour's larger event ahead of the own word); bench tests
        ``share_ahead`` (after ``rst_n``, a neighbour an event ahead of the own word) and ``share_held`` (a full
        queue of held words, a neighbour two events ahead, a side disabled while it holds words, an older event's
-       words)
+       words, a word that goes back one tag behind held words)
    * - 5
      - one Liberty arc cannot carry both the late and the early derate; 0.30 ns off at the slow corner
      - serious

@@ -46,7 +46,7 @@ Figures come from the runs named in the last column, at the commits given. The R
 | every cluster shared on both sides at one word a cycle, N = 22, 28, 40 | no ready low, first request by edge 29 | 100.00%, 0 cycles of ready low, 29 (100, 50, 50 events; 500, 150, 150 at full length) | same run (`share_rate`); `tb/run_bench.sh` at full length |
 | first event after `rst_n` and power-up, a neighbour's larger event first | first request by edge 29 | 29 (west or east event of 24 to 32 words) | same run (`first_event`) |
 | after `rst_n`, a neighbour an event ahead of the own word | its four early words in the next event's masks, none stale | 4 of 4 on the west, 4 of 4 on the east, 0 stale, first request of that event at edge 29 | same run (`share_ahead`) |
-| share words held before the first own word | none lost; a replay presents them again | 32 held words with `shw_in_ready` low 13 edges and none lost; a neighbour two events ahead; a side disabled while holding; an older event's words freed | same run (`share_held`) |
+| share words held before the first own word | none lost; a replay presents them again | 32 held words with `shw_in_ready` low 13 edges and none lost; a neighbour two events ahead; a side disabled while holding; an older event's words freed; a word one tag back behind held words dropped as stale after the replay | same run (`share_held`) |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% lines (1,303), 99.612% branches (514 of 516); 28 of 30 (survivors 19 and 20), 19 of 20 control mutants (survivor 99, the share accept's replay gate) | same run |
 | cell count | planned 64,000, size check up to 1.5 times that | 67,308 after synthesis, 12,918 flops (estimate about 66,000 and 12,500) | r17, synthesis of `75d0e48` |
 | outline | 1.5:1 at 53% | core 1,703.52 x 2,555.28 um, die 1,723.68 x 2,585.52 um (4,456,609 um2), 52.38% planned, derived from r15's synthesis; not yet frozen | r15 floorplan |
