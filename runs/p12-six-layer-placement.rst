@@ -132,8 +132,8 @@ Before and after
      - 83.16
      - 158.76
 
-p12g is the start of the first full pass, at commit ``450a314``. Its placement picture is
-``doc/salina_rb6_placed.png``.
+p12g is the start of the first full pass, at commit ``450a314``. Its placement picture was
+committed as ``doc/salina_rb6_placed.png`` at that commit, and later passes have replaced it.
 
 What was not checked: hold at placement, which the flow repairs after the tree, and every later stage, which the
 first full pass covers.

@@ -60,3 +60,7 @@ r17: commit 75d0e48
 Run r17 lays out commit ``75d0e48`` in ``/var/cache/salina_rb/build9/flow``, cores 8 to 14 (``taskset``), with the
 fitted estimates. Synthesis gave 67,308 cells and 12,918 flops. Zero-wire timing of its netlist: ``next_tag`` 5.82 ns,
 the own FIFO's level 5.93 ns (from the sorter's timer through the close and the own pops), ``share_commit`` 3.67 ns.
+
+Its placement (``place.odb``, 1,902 s) is the picture ``doc/salina_rb6_placed.png``. The congested columns of r16
+lie at the west and east mouths of the channel between the layer 4 and layer 5 geometry SRAMs, where the lane
+regions' logic fills the channel up to the SRAM edges.

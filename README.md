@@ -15,7 +15,9 @@ not routed when these figures were written, so the layout figures below come fro
 outline is not yet frozen. Releases 1.0 to 1.2 served four
 layers and are rebuilt from their own commits.
 
-![six-layer placement](doc/salina_rb6_placed.png)
+![six-layer placement of r17](doc/salina_rb6_placed.png)
+
+Placement of r17 (`place.odb` of commit `75d0e48`, drawn by `flow/picture.tcl` and reduced as given under Use).
 
 ## Releases
 
@@ -150,7 +152,7 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make gds` | the flow from synthesis to `build/flow/final.gds`, a stage at a time with a database after each |
-| `make report`, `make picture` | placement reports and picture, routed picture (`doc/salina_rb6_placed.png` is the placement picture reduced by ImageMagick's `convert -resize 640x -colors 64`; `doc/routed.png` and `doc/routed_eco.png` are release 1.1's and release 1.2's routed four-layer blocks) |
+| `make report`, `make picture` | placement reports and picture, routed picture (`doc/salina_rb6_placed.png` is a placement picture reduced by ImageMagick's `convert -resize 640x -colors 64`; `doc/routed.png` and `doc/routed_eco.png` are release 1.1's and release 1.2's routed four-layer blocks) |
 | `make views` | LEF, netlists, SPEF, SDC per mode and corner, share-port pin order, Liberty (slow, typical, fast) and the manifest in `build/views/` |
 | `make signoff` | everything above, the whole `signoff run signoff/salina_rb6.toml --record`, and beside it the own checks (floorplan, clock tree, utilization, idle power, scan flush, four-state on both netlists, pair check at three corners, views budgets, row timing, abutment seam) |
 | `make clock-tree utilization idle-power` | insertion and skew, utilization, idle against workload power |
