@@ -156,9 +156,9 @@ Dropping ends after the event's last word, so the next event tries the side agai
 A word taken on ``she_in_*`` comes from the east neighbour, and its phi is used as ``phi + 4096``. The receiver
 applies no cut to a shared cluster. Each share input holds at most 32 words, its input register included, and its
 ready is high while it has room for another. A word leaves the queue when the sorter takes it, except a word taken
-before the first own word after a reset, which stays until that own word is taken (see Events and the open tag). While a side is disabled, each word
-that reaches the head of its queue is dropped and counted as stale, words queued before the disable included, and
-the ready still follows the room.
+before the first own word after a reset, which stays until the edge after that own word is taken (see Events and the
+open tag). While a side is disabled, each word that reaches the head of its queue is dropped and counted as stale,
+words queued before the disable included, and the ready still follows the room.
 
 Events and the open tag
 -----------------------
@@ -167,23 +167,23 @@ The sorter collects one event at a time, the *open event*. When an event closes,
 4096) opens at once, and the candidate slots take words of the next event at the close edge itself, so share words
 of the next event are inserted as soon as they arrive.
 
-After ``rst_n`` and after power-up no event is open. The first word taken then opens its tag. An own word opens
-it if one is taken at that edge, and the share heads wait for that cycle. Otherwise the enabled west head opens
-it, or else the enabled east head, and the other share head is taken at the same edge only if it has the same tag.
-A share head that is not taken waits. The first own word after ``rst_n`` reaches the sorter whether it is empty, cut
-or kept.
+After ``rst_n`` and after power-up no event is open. The first word taken then opens its tag. An own word opens it
+if one is taken at that edge, and the share heads wait for that cycle. Otherwise the enabled west head opens it, or
+else the enabled east head, and the other share head is taken at the same edge only if it has the same tag. A share
+head that is not taken waits. The first own word after ``rst_n`` reaches the sorter whether it is empty, cut or
+kept.
 
 An event that share words opened is inserted into while this sector's own word is still on its way, so the first
 event after a reset meets the latency bound given under Requests like any other. Until its first own word is taken,
-only heads of the open tag are taken, every other head waits, and so does the head of a side that has been disabled
-after it gave words to the event. The share words taken stay in their queues and count against the 32 words. When
-the first own word has the open tag, the queues free them. When it has another tag, the event restarts with the own
-word's tag, and the entries drop the share clusters. If the share words' tag is ahead of the own word's tag
-(``1 <= d <= 2048`` counted from the own word's tag), each queue that gave words to the event presents them again
-from the first one taken, from the third edge after the own word's edge, and they wait for their event. The other
-queue's head is judged from the next edge on, as at any other edge. Otherwise they belong to an older
-event, and the queues free them without counting them as stale, apart from a head taken at the own word's edge,
-which is counted as stale.
+only heads of the open tag up to each side's end are taken, every other head waits, and so does the head of a side
+that has been disabled after it gave words to the event. The share words taken stay in their queues and count
+against the 32 words. When the first own word has the open tag, the queues free them at the edge after the one at
+which it is taken. When it has another tag, the event restarts with the own word's tag, and the entries drop the
+share clusters. If the share words' tag is ahead of the own word's tag (``1 <= d <= 2048`` counted from the own
+word's tag), each queue that gave words to the event presents them again from the first one taken, from the third
+edge after the own word's edge, and they wait for their event. The other queue's head is judged from the next edge
+on, as at any other edge. Otherwise they belong to an older event, and the queues free them without counting them as
+stale, apart from a head taken at the own word's edge, which is counted as stale.
 
 The word at the head of each share input queue is handled as follows, with ``d = (word tag - open tag) mod 4096``:
 
@@ -197,7 +197,7 @@ The word at the head of each share input queue is handled as follows, with ``d =
      - opens its tag as given above, or waits. A word taken is inserted (a cluster word) and counts as the side's
        end (a word with ``last``).
    * - share words alone have opened the event
-     - as in the rows below for ``d = 0``, and otherwise the word waits
+     - a word with ``d = 0`` before the side's end is handled as in the rows below, and every other word waits
    * - ``d = 0``, cluster word
      - inserted into the open event (no more than one word a side a cycle)
    * - ``d = 0``, with ``last``

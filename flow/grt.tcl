@@ -82,7 +82,8 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 repair_timing -setup -skip_pin_swap -repair_tns 100
-remove_rebuffer_chains
+# No chains of repair buffers are removed here, unlike after the tree: once the nets are routed globally, removing a
+# buffer destroys a net that the global router still holds, and the router crashes in GlobalRouter::removeNet.
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
 
 # Move each diode back beside its gate, which repair may have moved or removed, then legalize and route what
