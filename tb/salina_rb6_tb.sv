@@ -6552,19 +6552,22 @@ module salina_rb6_tb;
       $display("FIGURE share_held_older_stale_words %0d", counted[0]);
     endtask
 
-    // A word one tag back behind held words. The west neighbour sends four clusters of T + 1 at edges r to r + 3,
-    // which open T + 1, a cluster of T at r + 4, which waits as it is not of the open tag, and its end word of T + 1
-    // at r + 14. This sector's last word of T comes at r + 6 and restarts the event with T when it reaches the
+    // A word one tag back behind held words, on one side with the other disabled. The neighbour sends four clusters
+    // of T + 1 at edges r to r + 3, which open T + 1, a cluster of T at r + 4, which waits as it is not of the open
+    // tag, and its end word of T + 1 at r + 14. This sector's last word of T comes at r + 6 and restarts the event with T when it reaches the
     // sorter at r + 9. The queue presents T + 1's four words again from r + 12 and the word of T waits behind them,
-    // so T closes on the west timeout at r + 9 + SHARE_TIMEOUT with its own word alone. At that close the four words
+    // so T closes on that side's timeout at r + 9 + SHARE_TIMEOUT with its own word alone. At that close the four words
     // go into T + 1, and the word of T, now behind, is dropped as stale. T + 1's own words come from r + 30, and
     // T + 1 closes on them twenty cycles after T. In the cycle after the restart edge the word of T is the head and
-    // has the open tag, so only the replay keeps it out of T.
-    static task automatic held_behind_case();
-      string what = "word of T behind held words of T + 1";
+    // has the open tag, so only the replay keeps it out of T. Each side's accept has its own replay gate, so the case
+    // runs on both sides.
+    static task automatic held_behind_case(input int side);
+      string what = $sformatf("%s word of T behind held words of T + 1", side_name(side));
+      logic [31:0] control = (side == SIDE_WEST) ? 32'h1 : 32'h2;
+      string suffix = (side == SIDE_WEST) ? "" : "_east";
       cluster_queue_t own_first;
       cluster_queue_t own_next = middle_words();
-      cluster_queue_t west_next;
+      cluster_queue_t side_next;
       cluster_queue_t behind;
       cluster_queue_t both;
       cluster_queue_t none;
@@ -6583,64 +6586,68 @@ module salina_rb6_tb;
       int seen;
       int counted[4];
 
+      // This side alone, set ahead of the draws, since the masks of a disabled side's clusters are empty
+      if (control_value != control) register_write(ADDR_CONTROL, control);
+
       // Draw T + 1's clusters with roads of their own, then the word of T until its road adds module bits to T and
-      // to T + 1, so that it shows in the masks of either event that takes it
+      // to T + 1, so that it shows in the masks of either event that takes it. T + 1's clusters take the lower half
+      // of the eta range and the word of T the upper half, since four wide roads can cover every road of a word
+      // drawn across the whole range.
       own_first.push_back(make_cluster(300, 500, 2000, 40));
-      for (int i = 0; i < 4; i++) west_next.push_back(ahead_cluster(SIDE_WEST));
-      draw_distinct(own_next, SIDE_WEST, 0, $sformatf("%s, T + 1", what), west_next);
-      behind.push_back(ahead_cluster(SIDE_WEST));
+      for (int i = 0; i < 4; i++) side_next.push_back(ahead_cluster_eta(side, 256, 511));
+      draw_distinct(own_next, side, 0, $sformatf("%s, T + 1", what), side_next, 256, 511);
+      behind.push_back(ahead_cluster_eta(side, 512, 767));
       for (draws = 0; draws < 4000; draws++) begin
-        both = west_next;
+        both = side_next;
         both.push_back(behind[0]);
-        word_modules(own_first, SIDE_WEST, behind, 0, only_first);
-        word_modules(own_next, SIDE_WEST, both, 4, only_next);
+        word_modules(own_first, side, behind, 0, only_first);
+        word_modules(own_next, side, both, 4, only_next);
         if (mask_bits(only_first) > 0 && mask_bits(only_next) > 0) break;
-        behind[0] = ahead_cluster(SIDE_WEST);
+        behind[0] = ahead_cluster_eta(side, 512, 767);
       end
       if (mask_bits(only_first) == 0 || mask_bits(only_next) == 0)
         mismatch($sformatf("%s: no draw gives the word of T module bits of its own in T and in T + 1", what));
       $display("INFO %s: %0d redraws give the word of T %0d module bits of its own in T and %0d in T + 1", what,
                draws, mask_bits(only_first), mask_bits(only_next));
 
-      // Reset an idle block with the west side alone
-      if (control_value != 32'h1) register_write(ADDR_CONTROL, 32'h1);
+      // Reset an idle block
       reset_before_edge_r(what, r);
 
-      // Queue both events' own words, then the west words
+      // Queue both events' own words, then the side's words
       first = submit_own(own_first, -1, r + 6 - cycle - 1, $sformatf("%s, T", what));
       second = submit_own(own_next, -1, 23, $sformatf("%s, T + 1", what));
-      first.neighbour_size[SIDE_WEST] = 1;
-      first.sends_to_us[SIDE_WEST] = 1'b1;
-      second.neighbour_size[SIDE_WEST] = 4;
-      second.sends_to_us[SIDE_WEST] = 1'b1;
+      first.neighbour_size[side] = 1;
+      first.sends_to_us[side] = 1'b1;
+      second.neighbour_size[side] = 4;
+      second.sends_to_us[side] = 1'b1;
       for (int i = 0; i < 4; i++) begin
-        submit_share(SIDE_WEST, second, west_next[i], 1'b0, 1'b0, 0, null, r + i);
-        items.push_back(share_queue[SIDE_WEST][$]);
-        names.push_back($sformatf("west cluster %0d of T + 1", i));
+        submit_share(side, second, side_next[i], 1'b0, 1'b0, 0, null, r + i);
+        items.push_back(share_queue[side][$]);
+        names.push_back($sformatf("%s cluster %0d of T + 1", side_name(side), i));
       end
-      submit_share(SIDE_WEST, first, behind[0], 1'b0, 1'b0, 0, null, r + 4);
-      items.push_back(share_queue[SIDE_WEST][$]);
-      names.push_back("west cluster of T");
-      submit_share(SIDE_WEST, second, cluster_t'(0), 1'b1, 1'b1, 0, null, r + 14);
-      items.push_back(share_queue[SIDE_WEST][$]);
-      names.push_back("west end word of T + 1");
+      submit_share(side, first, behind[0], 1'b0, 1'b0, 0, null, r + 4);
+      items.push_back(share_queue[side][$]);
+      names.push_back($sformatf("%s cluster of T", side_name(side)));
+      submit_share(side, second, cluster_t'(0), 1'b1, 1'b1, 0, null, r + 14);
+      items.push_back(share_queue[side][$]);
+      names.push_back($sformatf("%s end word of T + 1", side_name(side)));
       $display("INFO cycle %0d: %s, rst_n rose at cycle %0d, edge r %0d, tags T %0d and T + 1 %0d", cycle, what,
                clk_reset_rise, r, first.tag, second.tag);
-      $display("INFO %s: west clusters of T + 1 at edges %0d to %0d, of T at %0d, end word of T + 1 at %0d, own words at %0d and %0d",
+      $display("INFO %s: clusters of T + 1 at edges %0d to %0d, of T at %0d, end word of T + 1 at %0d, own words at %0d and %0d",
                what, r, r + 3, r + 4, r + 14, r + 6, r + 30);
 
       // The model puts the word of T into T, which is open when the word is taken. Count it as stale instead,
       // since the replay puts it behind T + 1's words, which wait for T's close.
       while (cycle < r + 8) @(negedge clk);
-      foreach (share_unsettled[SIDE_WEST][i]) begin
-        if (share_unsettled[SIDE_WEST][i].owner == first) begin
-          share_unsettled[SIDE_WEST][i].dropped = 1'b1;
+      foreach (share_unsettled[side][i]) begin
+        if (share_unsettled[side][i].owner == first) begin
+          share_unsettled[side][i].dropped = 1'b1;
           dropped++;
-        end else kept.push_back(share_unsettled[SIDE_WEST][i]);
+        end else kept.push_back(share_unsettled[side][i]);
       end
-      share_unsettled[SIDE_WEST] = kept;
-      count(COUNTER_SHARE_STALE_W, dropped);
-      if (dropped != 1) mismatch($sformatf("%s: %0d west words of T taken by edge r + 8, planned 1", what, dropped));
+      share_unsettled[side] = kept;
+      count(side == SIDE_WEST ? COUNTER_SHARE_STALE_W : COUNTER_SHARE_STALE_E, dropped);
+      if (dropped != 1) mismatch($sformatf("%s: %0d words of T taken by edge r + 8, planned 1", what, dropped));
       wait_input_done();
       drain();
 
@@ -6650,16 +6657,16 @@ module salina_rb6_tb;
       check_own_edges(what, second, r + 30);
       check_planned_edges(what, items, names);
 
-      // Closes: T on the west timeout, T + 1 on its own last word twenty cycles later
-      check_close(what, "T", first, r + 9 + share_timeout(), "on the west timeout");
+      // Closes: T on this side's timeout, T + 1 on its own last word twenty cycles later
+      check_close(what, "T", first, r + 9 + share_timeout(), $sformatf("on the %s timeout", side_name(side)));
       check_close(what, "T + 1", second, r + 39, "on its own last word, twenty cycles after T");
       if (first.request_edges[0] < 0 || second.request_edges[0] < 0) return;
 
-      // Masks: T of its own word alone, T + 1 with its four west clusters
-      check_side_masks(first, SIDE_WEST, none, $sformatf("%s, T", what));
-      check_side_masks(second, SIDE_WEST, west_next, $sformatf("%s, T + 1", what));
-      seen = roads_in_masks(second, SIDE_WEST, west_next, 0, $sformatf("%s, T + 1", what));
-      $display("INFO %s: roads of their own found for %0d of T + 1's 4 west clusters", what, seen);
+      // Masks: T of its own word alone, T + 1 with the side's four clusters
+      check_side_masks(first, side, none, $sformatf("%s, T", what));
+      check_side_masks(second, side, side_next, $sformatf("%s, T + 1", what));
+      seen = roads_in_masks(second, side, side_next, 0, $sformatf("%s, T + 1", what));
+      $display("INFO %s: roads of their own found for %0d of T + 1's 4 clusters", what, seen);
 
       // Look for the road of the word of T in both events
       found_first = "";
@@ -6669,14 +6676,14 @@ module salina_rb6_tb;
         if ((second.request_masks[l] & only_next[l]) != '0) found_next = {found_next, $sformatf(" %0d", l)};
       end
       if (found_first != "")
-        mismatch($sformatf("%s: road of the west cluster of T in T's masks in layers%s", what, found_first));
+        mismatch($sformatf("%s: road of the cluster of T in T's masks in layers%s", what, found_first));
       if (found_next != "")
-        mismatch($sformatf("%s: road of the west cluster of T in T + 1's masks in layers%s", what, found_next));
+        mismatch($sformatf("%s: road of the cluster of T in T + 1's masks in layers%s", what, found_next));
 
-      // The word of T stale, and T timed out on the west side
-      check_share_counts(what, 1, 0, 1, 0, counted);
-      $display("FIGURE share_held_behind_words_in_masks %0d", seen);
-      $display("FIGURE share_held_behind_stale_words %0d", counted[0]);
+      // The word of T stale, and T timed out on this side
+      check_share_counts(what, side == SIDE_WEST, side == SIDE_EAST, side == SIDE_WEST, side == SIDE_EAST, counted);
+      $display("FIGURE share_held_behind%s_words_in_masks %0d", suffix, seen);
+      $display("FIGURE share_held_behind%s_stale_words %0d", suffix, counted[side == SIDE_WEST ? 0 : 1]);
     endtask
 
     // Run 17: share words held in their queues before the first own word after rst_n
@@ -6694,7 +6701,9 @@ module salina_rb6_tb;
       $display("INFO cycle %0d: held west words of an older event", cycle);
       held_older_case();
       $display("INFO cycle %0d: west word one tag back behind held words", cycle);
-      held_behind_case();
+      held_behind_case(SIDE_WEST);
+      $display("INFO cycle %0d: east word one tag back behind held words", cycle);
+      held_behind_case(SIDE_EAST);
 
       // Clear the counters with rst_n, so that a miss here is not counted again by the next test of the run
       clk_reset(10);
