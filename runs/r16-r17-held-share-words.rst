@@ -64,3 +64,43 @@ the own FIFO's level 5.93 ns (from the sorter's timer through the close and the 
 Its placement (``place.odb``, 1,902 s) is the picture ``doc/salina_rb6_placed.png``. The congested columns of r16
 lie at the west and east mouths of the channel between the layer 4 and layer 5 geometry SRAMs, where the lane
 regions' logic fills the channel up to the SRAM edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - stage
+     - time (s)
+     - result
+   * - place
+     - 1,902
+     - placement at overflow 0.15 as in r15
+   * - stitch
+     - 1,834
+     - repair to -0.408 ns after the second pass (``u_ingest.u_east_input.first_word[0]``), 141 and 83 buffers of
+       repair chains removed
+   * - cts
+     - 3,446
+     - 94 trunk buffers and 30 taps, 3,123 tree buffers, 599 balancing buffers; branch means 2.256 to 2.763 ns,
+       mean arrival at the slow corner 2.470 ns (``clk``) and 2.474 ns (``aclk``); repair to -0.721 ns, 490 buffers
+       of repair chains removed, 1,107 hold buffers; the stage ends at setup -0.763 ns, TNS -94.9 ns, hold
+       +0.050 ns
+   * - grt, first attempt
+     - 5,382, crashed
+     - 2,288 diodes; no overflow, 37.62% usage; repair from -2.464 ns (the scoreboard's occupancy count) to
+       -0.797 ns (lane 5's geometry address), TNS -202.0 ns; then ``remove_buffers`` on 169 buffers of repair chains
+       crashed in ``GlobalRouter::removeNet``, since the global router still held the nets that the removal
+       destroys
+   * - grt
+     - 4,147
+     - flow of commit ``781d84c``, which keeps the chains at this stage; the same repair to -0.797 ns, 83 hold
+       buffers; after the diodes were moved back and their nets routed, setup -1.178 ns, TNS -86.1 ns, hold
+       +0.027 ns
+   * - route
+     - running
+     - cores 7 to 14, the ECO stage to follow with one round (``ECO_ROUNDS=1``) so that the pass, sign-off and
+       the own checks fit one session
+
+The global route stage repeats exactly at the pinned 8 threads: its second run started from the same tree database
+and printed the same repair table up to the removal. The chains it keeps are the cost of the crash: after the tree,
+their removal took 490 buffers out.

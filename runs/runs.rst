@@ -329,12 +329,13 @@ record.
      - not routed
      - 67,082 cells after synthesis
    * - r17
-     - pass on ``75d0e48``, the same flow; scratch build, under way
-     - not reached
-     - not reached
-     - not reached
-     - not reached
-     - not routed
+     - pass on ``75d0e48``, the same flow, chains of repair buffers kept at global route (``781d84c``); scratch
+       build, under way
+     - -1.178 (global route); -0.763 (tree)
+     - -86.1 (global route)
+     - +0.027 (global route)
+     - 0
+     - running
      - 67,308 cells after synthesis
 
 Records: ``p1-p3-placement.rst``, ``p4-placement.rst``, ``p5-placement.rst``, ``p6-placement.rst``, for the

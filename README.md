@@ -10,9 +10,9 @@ From release 2.0 the product is the six-layer build `salina_rb6` (`NUM_LAYERS` =
 geometry SRAMs in three face-to-face pairs, two table SRAMs, and `LAYER_DISABLE` as part of the design. **Release
 2.0 is not signed off.** The RTL, the reference model and the testbench are at six layers. The sorter takes words at
 the close edge, opens the first event after a reset from a share word, and keeps the share words taken before the
-first own word queued until that word confirms or replays them. Its layout, run r17, was under way and
-not routed when these figures were written, so the layout figures below come from earlier passes, each named; the
-outline is not yet frozen. Releases 1.0 to 1.2 served four
+first own word queued until that word confirms or replays them. Its layout, run r17, has passed global route and
+was in detailed route when these figures were written, so the routed figures below come from earlier passes, each
+named; the outline is not yet frozen. Releases 1.0 to 1.2 served four
 layers and are rebuilt from their own commits.
 
 ![six-layer placement of r17](doc/salina_rb6_placed.png)
@@ -33,30 +33,30 @@ To rebuild a release, clone the repository, check out its commit, and run `make 
 
 ## Targets and results, release 2.0
 
-Figures come from the runs named in the last column, at the commits given. The RTL figures are those of commit
-`75d0e48`. The layout figures come from three passes, none of them on that commit to the end: r15 (record
+Figures come from the runs named in the last column, at the commits given. The RTL is that of commit `75d0e48`;
+the bench figures come from `79d1359`, which adds only bench cases. The layout figures come from three passes, none of them on that commit to the end: r15 (record
 `runs/r15-mended-sorter-pass.rst`, the sorter of `d8c7f24`, routed), r16 (record
-`runs/r16-r17-held-share-words.rst`, commit `f7436ef`, stopped at global route) and r17 (same record, commit
-`75d0e48`, under way). Every target that no run has measured yet says so.
+`runs/r16-r17-held-share-words.rst`, commit `f7436ef`, stopped at global route) and r17 (same record, RTL of
+`75d0e48`, flow of `781d84c`, under way). Every target that no run has measured yet says so.
 
 | target | required | measured | run |
 |---|---|---|---|
-| throughput, `bench_throughput_pct` | at least 100 | 100.00 | `signoff --only lock,design,bench,coverage,mutants` at `75d0e48` (`+test=workload`) |
+| throughput, `bench_throughput_pct` | at least 100 | 100.00 | `signoff --only lock,design,bench,coverage,mutants` at `79d1359` (`+test=workload`) |
 | share latency, `bench_share_latency_cycles` | at most 4 | 3 | same run |
 | request latency, `bench_request_latency_cycles` | at most 30 | 29 | same run |
 | one readout silent, its layer disabled (`bench_silent_*`) | 100%, 4, 30 | 100.00%, 3, 30 | same run (`+test=answers`) |
 | every cluster shared on both sides at one word a cycle, N = 22, 28, 40 | no ready low, first request by edge 29 | 100.00%, 0 cycles of ready low, 29 (100, 50, 50 events; 500, 150, 150 at full length) | same run (`share_rate`); `tb/run_bench.sh` at full length |
 | first event after `rst_n` and power-up, a neighbour's larger event first | first request by edge 29 | 29 (west or east event of 24 to 32 words) | same run (`first_event`) |
 | after `rst_n`, a neighbour an event ahead of the own word | its four early words in the next event's masks, none stale | 4 of 4 on the west, 4 of 4 on the east, 0 stale, first request of that event at edge 29 | same run (`share_ahead`) |
-| share words held before the first own word | none lost; a replay presents them again | 32 held words with `shw_in_ready` low 13 edges and none lost; a neighbour two events ahead; a side disabled while holding; an older event's words freed; a word one tag back behind held words dropped as stale after the replay | same run (`share_held`) |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% lines (1,303), 99.612% branches (514 of 516); 28 of 30 (survivors 19 and 20), 19 of 20 control mutants (survivor 99, the share accept's replay gate) | same run |
+| share words held before the first own word | none lost; a replay presents them again | 32 held words with `shw_in_ready` low 13 edges and none lost; a neighbour two events ahead; a side disabled while holding; an older event's words freed; a word one tag back behind held words, on the west and on the east, dropped as stale after the replay and kept out of the event before it | same run (`share_held`) |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% lines (1,303), 99.612% branches (514 of 516); 28 of 30 (survivors 19 and 20), 20 of 20 control mutants | same run |
 | cell count | planned 64,000, size check up to 1.5 times that | 67,308 after synthesis, 12,918 flops (estimate about 66,000 and 12,500) | r17, synthesis of `75d0e48` |
 | outline | 1.5:1 at 53% | core 1,703.52 x 2,555.28 um, die 1,723.68 x 2,585.52 um (4,456,609 um2), 52.38% planned, derived from r15's synthesis; not yet frozen | r15 floorplan |
 | placed setup, slow corner | within about 5% of the period (-0.36 ns) | -1.073 ns, TNS -23.164 ns (the retire status from the scoreboard's head pointer, across the die) on the stitched database; -0.025 ns at the end of the stitch stage's repair, before legalization | r15, `flow/report.tcl` at `2ad51cc` |
-| clock tree stage | insertion 2.7 ns, skew 0.6 ns at sign-off | r15: mean arrival 2.327 ns (`clk`), 2.312 ns (`aclk`) at the slow corner before routing, setup -0.251 ns, hold +0.050 ns after the stage's repair. r16, with wires estimated at the fitted capacitance: mean arrival 2.485 and 2.475 ns, branch means 2.295 to 2.653 ns, setup -2.569 ns (the slots' restart decision, reworked in `75d0e48`), TNS -1,146.9 ns, hold +0.050 ns | r15, r16 |
+| clock tree stage | insertion 2.7 ns, skew 0.6 ns at sign-off | r15: mean arrival 2.327 ns (`clk`), 2.312 ns (`aclk`) at the slow corner before routing, setup -0.251 ns, hold +0.050 ns after the stage's repair. r16, with wires estimated at the fitted capacitance: mean arrival 2.485 and 2.475 ns, branch means 2.295 to 2.653 ns, setup -2.569 ns (the slots' restart decision, reworked in `75d0e48`), TNS -1,146.9 ns, hold +0.050 ns. r17, the same estimates: mean arrival 2.470 and 2.474 ns, branch means 2.256 to 2.763 ns after balancing, setup -0.763 ns after the stage's repair, TNS -94.9 ns, 1,107 hold buffers to +0.050 ns | r15, r16, r17 |
 | scan | 8 chains at 50 MHz | 8 chains of 1,602 and 1,603 flops stitched; flush not run yet | r15 |
-| four-state after reset, row of four | no unknown control output; every request as the model | pass on RTL (10,161 edges; 128 events in 4 sectors) | `make fourstate row` at `3cafce8` (the sorter's timing rework `75d0e48` since: not rerun) |
-| global route, detailed route | no overflow, no violation | r15: global route 0 overflow, 37.31% usage; setup -0.162 ns, hold +0.051 ns after the stage's repair (2,855 s); detailed route 0 router violations, 0 antenna nets after the third antenna round (7,683 s). r16: global route failed with 134 overflowing edges at two SRAM channel mouths | r15, r16 |
+| four-state after reset, row of four | no unknown control output; every request as the model | pass on RTL (10,161 edges; 128 events in 4 sectors) | local `.ci/run` in a fresh clone of `75d0e48` (`THREADS=4 JOBS=3`) |
+| global route, detailed route | no overflow, no violation | r15: global route 0 overflow, 37.31% usage; setup -0.162 ns, hold +0.051 ns after the stage's repair (2,855 s); detailed route 0 router violations, 0 antenna nets after the third antenna round (7,683 s). r16: global route failed with 134 overflowing edges at two SRAM channel mouths. r17: global route 0 overflow, 37.62% usage; setup repair from -2.464 to -0.797 ns (lane 5's geometry address), then -1.178 ns, TNS -86.1 ns and hold +0.027 ns once the diodes were moved back and their nets routed (4,147 s); detailed route under way | r15, r16, r17 |
 | setup and hold routed, every corner and mode | met | r15 routed and extracted, before the ECO stage's repair: setup -1.737 ns, TNS -566.4 ns, hold -0.008 ns at the slow corner in mode `func` (capacitance x1.12); the ECO's first round ended its repair at -1.899 ns; no sign-off | r15, ECO stage's round 0 |
 | clock insertion, skew | 2.7 ns, 0.6 ns | not run yet (estimate 2.41 ns and 0.35 ns, specification) | |
 | workload power, idle standard-cell power | 156.0 mW; 15% | not run yet (estimate 142.8 mW and 7.1%, specification) | |
@@ -77,7 +77,9 @@ Closed in release 2.0's first part:
   latency bound too (`share_rate`, `share_late`, `first_event`, each seen failing on the RTL before the mend);
 - the share words taken before the first own word after a reset: the share inputs keep them until that word
   frees them or, when their tag is ahead of it, replays them for their own event, so no share word of a later
-  event is lost (`share_ahead`, seen failing on the RTL before the mend, and `share_held`);
+  event is lost (`share_ahead`, seen failing on the RTL before the mend, and `share_held` on both sides); the
+  interface says when held words leave their queue (the edge after the first own word is taken) and that only
+  heads of the open tag up to each side's end are taken while share words alone have opened the event;
 - the clock tree check reads the slow corner's own parasitics (`final_slow.spef`, capacitance x1.12) and fails
   without them; the final stage times each corner on its own SPEF. The figures of releases 1.0 to 1.2 were read on
   nominal wires (release note);
@@ -91,17 +93,17 @@ Closed in release 2.0's first part:
   (`scripts/wire_cap_fit`), at each corner's scale, in place of the kit's estimate values (record r15).
 
 Open:
-- run r17 (commit `75d0e48`) to GDS and `signoff run signoff/salina_rb6.toml` in both modes, with the own checks
-  on the routed block (clock tree on the slow corner's parasitics, utilization, idle power, scan flush, four-state
+- run r17 (RTL of `75d0e48`) to GDS, with the ECO stage held to one round (`ECO_ROUNDS=1`) to fit the session, and
+  `signoff run signoff/salina_rb6.toml` in both modes, with the own checks on the routed block (clock tree on the slow corner's parasitics, utilization, idle power, scan flush, four-state
   on the final netlist); their misses go to `signoff/pending` once sign-off has run. No ECO script or metal patch
   exists for an earlier layout, so none is kept;
 - timing with wires estimated at the fitted capacitance: r16's tree stage ended at -2.569 ns with 2,405 violating
   endpoints, among them the lanes' products and geometry addresses and the own FIFO's level through the close, and
   r15's routed setup was -1.737 ns; the placed setup aim of 5% is not met;
-- global route congestion at two SRAM channel mouths in r16 (134 overflowing edges), not seen in r15; cause not
-  found;
-- control mutant 99 (the share accept's replay gate) survives at `75d0e48`;
-- `make fourstate row` not rerun after `75d0e48`;
+- global route congestion at two SRAM channel mouths in r16 (134 overflowing edges), seen neither in r15 nor in
+  r17; cause not found;
+- the global route stage keeps the chains of repair buffers that its setup repair strings (removing them crashed
+  the router in r17's first attempt); only the stitch and tree stages remove them;
 - design review rows M1 (lane 0's final union into the request register) and M2 (hold at the SRAM pins at the fast
   corner; the tree stage inserted 1,125 hold buffers from -1.079 ns at an SRAM data pin) wait for the routed pass;
 - RTL freeze and the frozen outline, and the goal on the die area, which joins the locked limits then;
