@@ -97,9 +97,24 @@ regions' logic fills the channel up to the SRAM edges.
        buffers; after the diodes were moved back and their nets routed, setup -1.178 ns, TNS -86.1 ns, hold
        +0.027 ns
    * - route
-     - running
-     - cores 7 to 14, the ECO stage to follow with one round (``ECO_ROUNDS=1``) so that the pass, sign-off and
-       the own checks fit one session
+     - 10,957
+     - cores 7 to 14; router violations 36,446 after the first iteration, 0 after the sixteenth; antenna nets 152
+       (264 diodes), then 8 (18 diodes), 1 and 0 after the third round
+   * - eco
+     - 166
+     - ``ECO_ROUNDS=0``: the stage extracts and times the routed database and repairs nothing, so that the pass,
+       sign-off and the own checks fit one session. Round 0 at the slow corner (capacitance x1.12): setup WNS
+       -1.356 ns, TNS -92.958 ns, 542 endpoints under 0.020 ns; hold WNS -0.021 ns, 25 endpoints under 0.020 ns;
+       no net over a slew or capacitance limit
+   * - fill, final, gds
+     - 12, 175, 21
+     - the final stage times each corner on its own SPEF: setup -1.333 ns, TNS -67.004 ns, hold +0.002 ns; clock
+       network latency at the slow corner up to 2.582 ns (``aclk``) and 3.130 ns (``clk``, a collector register)
+       in its report
+
+Extracted, r17 loses 0.18 ns from global route (-1.178 to -1.356 ns), where r15 lost 1.58 ns (-0.162 to -1.737 ns)
+with the kit's estimate values: the fitted wire capacitance brought the estimates to within 0.2 ns of the
+extraction. The routed picture is ``doc/salina_rb6_routed.png``.
 
 The global route stage repeats exactly at the pinned 8 threads: its second run started from the same tree database
 and printed the same repair table up to the removal. The chains it keeps are the cost of the crash: after the tree,

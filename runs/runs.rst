@@ -329,13 +329,13 @@ record.
      - not routed
      - 67,082 cells after synthesis
    * - r17
-     - pass on ``75d0e48``, the same flow, chains of repair buffers kept at global route (``781d84c``); scratch
-       build, under way
-     - -1.178 (global route); -0.763 (tree)
-     - -86.1 (global route)
-     - +0.027 (global route)
+     - pass on ``75d0e48``, the same flow, chains of repair buffers kept at global route (``781d84c``), ECO stage
+       timing only; scratch build, routed and streamed, sign-off running
+     - -1.356 (routed, extracted, no ECO repair); -1.178 (global route); -0.763 (tree)
+     - -92.958 (routed, extracted)
+     - -0.021 (routed, extracted)
      - 0
-     - running
+     - 0 router violations, 0 antenna nets after three rounds
      - 67,308 cells after synthesis
 
 Records: ``p1-p3-placement.rst``, ``p4-placement.rst``, ``p5-placement.rst``, ``p6-placement.rst``, for the

@@ -10,14 +10,15 @@ From release 2.0 the product is the six-layer build `salina_rb6` (`NUM_LAYERS` =
 geometry SRAMs in three face-to-face pairs, two table SRAMs, and `LAYER_DISABLE` as part of the design. **Release
 2.0 is not signed off.** The RTL, the reference model and the testbench are at six layers. The sorter takes words at
 the close edge, opens the first event after a reset from a share word, and keeps the share words taken before the
-first own word queued until that word confirms or replays them. Its layout, run r17, has passed global route and
-was in detailed route when these figures were written, so the routed figures below come from earlier passes, each
-named; the outline is not yet frozen. Releases 1.0 to 1.2 served four
+first own word queued until that word confirms or replays them. Its layout, run r17, is routed with no violation
+and streamed to GDS, with setup 1.33 ns short at the slow corner; its sign-off run and the own checks were running
+when these figures were written. The outline is not yet frozen. Releases 1.0 to 1.2 served four
 layers and are rebuilt from their own commits.
 
-![six-layer placement of r17](doc/salina_rb6_placed.png)
+![six-layer routed block of r17](doc/salina_rb6_routed.png)
 
-Placement of r17 (`place.odb` of commit `75d0e48`, drawn by `flow/picture.tcl` and reduced as given under Use).
+Routed block of r17 (`final.odb`, RTL of `75d0e48`, flow of `781d84c`, drawn by `make picture` and reduced as given
+under Use). Its placement is `doc/salina_rb6_placed.png`.
 
 ## Releases
 
@@ -56,8 +57,8 @@ the bench figures come from `79d1359`, which adds only bench cases. The layout f
 | clock tree stage | insertion 2.7 ns, skew 0.6 ns at sign-off | r15: mean arrival 2.327 ns (`clk`), 2.312 ns (`aclk`) at the slow corner before routing, setup -0.251 ns, hold +0.050 ns after the stage's repair. r16, with wires estimated at the fitted capacitance: mean arrival 2.485 and 2.475 ns, branch means 2.295 to 2.653 ns, setup -2.569 ns (the slots' restart decision, reworked in `75d0e48`), TNS -1,146.9 ns, hold +0.050 ns. r17, the same estimates: mean arrival 2.470 and 2.474 ns, branch means 2.256 to 2.763 ns after balancing, setup -0.763 ns after the stage's repair, TNS -94.9 ns, 1,107 hold buffers to +0.050 ns | r15, r16, r17 |
 | scan | 8 chains at 50 MHz | 8 chains of 1,602 and 1,603 flops stitched; flush not run yet | r15 |
 | four-state after reset, row of four | no unknown control output; every request as the model | pass on RTL (10,161 edges; 128 events in 4 sectors) | local `.ci/run` in a fresh clone of `75d0e48` (`THREADS=4 JOBS=3`) |
-| global route, detailed route | no overflow, no violation | r15: global route 0 overflow, 37.31% usage; setup -0.162 ns, hold +0.051 ns after the stage's repair (2,855 s); detailed route 0 router violations, 0 antenna nets after the third antenna round (7,683 s). r16: global route failed with 134 overflowing edges at two SRAM channel mouths. r17: global route 0 overflow, 37.62% usage; setup repair from -2.464 to -0.797 ns (lane 5's geometry address), then -1.178 ns, TNS -86.1 ns and hold +0.027 ns once the diodes were moved back and their nets routed (4,147 s); detailed route under way | r15, r16, r17 |
-| setup and hold routed, every corner and mode | met | r15 routed and extracted, before the ECO stage's repair: setup -1.737 ns, TNS -566.4 ns, hold -0.008 ns at the slow corner in mode `func` (capacitance x1.12); the ECO's first round ended its repair at -1.899 ns; no sign-off | r15, ECO stage's round 0 |
+| global route, detailed route | no overflow, no violation | r15: global route 0 overflow, 37.31% usage; setup -0.162 ns, hold +0.051 ns after the stage's repair (2,855 s); detailed route 0 router violations, 0 antenna nets after the third antenna round (7,683 s). r16: global route failed with 134 overflowing edges at two SRAM channel mouths. r17: global route 0 overflow, 37.62% usage; setup repair from -2.464 to -0.797 ns (lane 5's geometry address), then -1.178 ns, TNS -86.1 ns and hold +0.027 ns once the diodes were moved back and their nets routed (4,147 s); detailed route 0 router violations, antenna nets 152, 8, 1 and 0 over three rounds (10,957 s) | r15, r16, r17 |
+| setup and hold routed, every corner and mode | met | r17 routed and extracted, no ECO repair: setup -1.356 ns, TNS -92.96 ns, 542 endpoints under 0.020 ns, hold -0.021 ns, 25 endpoints under 0.020 ns, no net over a slew or capacitance limit (ECO stage's round 0, slow corner for setup, capacitance x1.12); the final stage, each corner on its own SPEF: setup -1.333 ns, TNS -67.0 ns, hold +0.002 ns; sign-off running | r17 |
 | clock insertion, skew | 2.7 ns, 0.6 ns | not run yet (estimate 2.41 ns and 0.35 ns, specification) | |
 | workload power, idle standard-cell power | 156.0 mW; 15% | not run yet (estimate 142.8 mW and 7.1%, specification) | |
 | static IR drop, DRC, LVS, antennas | within 2%; clean | not run yet | |
@@ -93,8 +94,8 @@ Closed in release 2.0's first part:
   (`scripts/wire_cap_fit`), at each corner's scale, in place of the kit's estimate values (record r15).
 
 Open:
-- run r17 (RTL of `75d0e48`) to GDS, with the ECO stage held to one round (`ECO_ROUNDS=1`) to fit the session, and
-  `signoff run signoff/salina_rb6.toml` in both modes, with the own checks on the routed block (clock tree on the slow corner's parasitics, utilization, idle power, scan flush, four-state
+- r17's sign-off run (`make signoff`) and the own checks on the routed block; r17 ran its ECO stage without a repair
+  round (`ECO_ROUNDS=0`, timing only) to fit the session, so no ECO repaired its routed setup and hold (clock tree on the slow corner's parasitics, utilization, idle power, scan flush, four-state
   on the final netlist); their misses go to `signoff/pending` once sign-off has run. No ECO script or metal patch
   exists for an earlier layout, so none is kept;
 - timing with wires estimated at the fitted capacitance: r16's tree stage ended at -2.569 ns with 2,405 violating
@@ -154,7 +155,7 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make gds` | the flow from synthesis to `build/flow/final.gds`, a stage at a time with a database after each |
-| `make report`, `make picture` | placement reports and picture, routed picture (`doc/salina_rb6_placed.png` is a placement picture reduced by ImageMagick's `convert -resize 640x -colors 64`; `doc/routed.png` and `doc/routed_eco.png` are release 1.1's and release 1.2's routed four-layer blocks) |
+| `make report`, `make picture` | placement reports and picture, routed picture (`doc/salina_rb6_routed.png` and `doc/salina_rb6_placed.png` are r17's routed and placed pictures reduced by ImageMagick's `convert -resize 640x -colors 64`; `doc/routed.png` and `doc/routed_eco.png` are release 1.1's and release 1.2's routed four-layer blocks) |
 | `make views` | LEF, netlists, SPEF, SDC per mode and corner, share-port pin order, Liberty (slow, typical, fast) and the manifest in `build/views/` |
 | `make signoff` | everything above, the whole `signoff run signoff/salina_rb6.toml --record`, and beside it the own checks (floorplan, clock tree, utilization, idle power, scan flush, four-state on both netlists, pair check at three corners, views budgets, row timing, abutment seam) |
 | `make clock-tree utilization idle-power` | insertion and skew, utilization, idle against workload power |
