@@ -119,3 +119,41 @@ extraction. The routed picture is ``doc/salina_rb6_routed.png``.
 The global route stage repeats exactly at the pinned 8 threads: its second run started from the same tree database
 and printed the same repair table up to the removal. The chains it keeps are the cost of the crash: after the tree,
 their removal took 490 buffers out.
+
+r17: sign-off and the own checks
+--------------------------------
+
+``make signoff BUILD=/var/cache/salina_rb/build9 THREADS=8 ECO_ROUNDS=0 SIGNOFF_JOBS=6``, started at commit
+``ab48f9a`` on cores 0 to 14, found every stage unchanged and ran the whole sign-off run with ``--record`` beside the
+views and the own checks. There was no ``signoff/pending`` yet, so every miss counts as a failure::
+
+   PASS  size, structure, placement, bench, grid, crossings, antenna, coverage, macros, parasitics, electrical,
+         corners, equiv, exceptions, constrained, sdc, routing, lvs, power, gatesim, ir, rtl, mutants, drc, goals
+   FAIL  slack        41 of 42 items passed, 778 s
+         fail setup/func/slow_1p08V_125C: -1.333 ns (at least 0), g_layer[5].u_lane.z_scale[3]_reg/Q to
+         g_layer[5].u_geometry.ram_address[5]_reg/D; 424 of 26617 endpoints miss, by 67.02 ns in all
+   FAIL  clocks       12 of 13 items passed, 1240 s
+         fail port_skew/func/slow_1p08V_125C/clk: 0.54249 ns (at most 0.5), u_collector.req_mask[42]_reg/CLK at
+         2.972, mean 2.43; 81 of 637 port registers over
+   PASS  drc          3 of 3 items passed, 5214 s
+   SIGNOFF FAIL salina_rb6 (not signed off): 27 passed; failed: slack, clocks; not applicable: frozen, rebuilt,
+   levels, faults, record
+
+Figures of the run (``runs/signoff.csv``): power 143.2 mW (clock 46.3 mW), IR drop 1.583 mV (0.13%), utilization
+54.78%, 93,022 placed cells, 9.03e6 um of wire, hold +0.0015 ns at the fast corner, DRC 0.
+
+The own checks: floorplan, utilization (54.78%), idle power (7.99%), scan flush (8 chains), four-state on both
+netlists, pair check, views budgets and the seam check passed. The clock tree check failed::
+
+   clock clk: 12546 pins, arrival 2.188 to 3.130 ns
+   clock aclk: 381 pins, arrival 2.428 to 2.582 ns
+   FAIL insertion delay 3.130 ns, limit 2.7 ns
+   FAIL skew over clk and aclk 0.942 ns, limit 0.6 ns
+
+The latest pins are the collector's pair stage and the scoreboard's entries, on the branches that the tree stage's
+balancing delayed to a branch mean of 2.763 ns; the earliest are lane 3's bend sums. The row of four, timed from
+the views, failed at the slow corner alone: share ready links -0.267 ns (``she_out_ready``), north ports -0.688 ns
+(``req_ready``), south ports -0.028 ns (``ret_ready``).
+
+The five misses stand in ``signoff/pending``. Whether the rows cover exactly what fails was checked with
+``signoff run --only slack,clocks`` on the same database.

@@ -11,10 +11,11 @@ geometry SRAMs in three face-to-face pairs, two table SRAMs, and `LAYER_DISABLE`
 2.0 is not signed off.** The RTL, the reference model and the testbench are at six layers. The sorter takes words at
 the close edge, opens the first event after a reset from a share word, and keeps the share words taken before the
 first own word queued until that word confirms or replays them. Its layout, run r17, is routed with no violation
-and streamed to GDS. Its sign-off run (`make signoff`, commit `546b9d1`) passed LVS, antennas, routing, power, IR
-drop, gate-level simulation and equivalence, and missed setup at the slow corner (-1.333 ns) and the port skew at
+and streamed to GDS. Its sign-off run (`make signoff`, started at commit `ab48f9a`) passed DRC, LVS, antennas, routing, power,
+IR drop, gate-level simulation and equivalence, and missed setup at the slow corner (-1.333 ns) and the port skew at
 `clk`; the own clock tree check missed insertion and skew, and the row of four timed from the views missed setup at
-the slow corner. DRC was still running when these figures were written. The outline is not yet frozen. Releases 1.0 to 1.2 served four
+the slow corner. DRC is clean. The verdict is SIGNOFF FAIL on slack and clocks, whose misses now stand in
+`signoff/pending`. The outline is not yet frozen. Releases 1.0 to 1.2 served four
 layers and are rebuilt from their own commits.
 
 ![six-layer routed block of r17](doc/salina_rb6_routed.png)
@@ -29,7 +30,7 @@ under Use). Its placement is `doc/salina_rb6_placed.png`.
 | 1.0 | 4 | `b66e124` | SIGNOFF PASS | r10 (`runs/r10-signoff.rst`) |
 | 1.1 | 4 | `5e964e2` | SIGNOFF PASS, and PASS with `--release` | r11 (`runs/r11-release-1.1.rst`) |
 | 1.2 | 4 | `cd377ec` | SIGNOFF OPEN (three ECO size goals pending); `--release` FAIL on those goals alone | r13 (`runs/r13-release-1.2.rst`) |
-| 2.0 | 6 | in progress | r17's sign-off run: not signed off (setup, port skew; DRC still running when written) | r17 (`runs/r16-r17-held-share-words.rst`) |
+| 2.0 | 6 | in progress | r17: SIGNOFF FAIL (slack, clocks; 27 checks passed), run before the misses stood in `signoff/pending` | r17 (`runs/r16-r17-held-share-words.rst`) |
 
 To rebuild a release, clone the repository, check out its commit, and run `make signoff` there with an empty
 `build/`. The release note of releases 1.0 to 1.2 is `doc/release.rst`.
@@ -57,14 +58,14 @@ the bench figures come from `79d1359`, which adds only bench cases. The layout f
 | outline | 1.5:1 at 53% | core 1,703.52 x 2,555.28 um, die 1,723.68 x 2,585.52 um (4,456,609 um2), 52.38% planned, derived from r15's synthesis; not yet frozen | r15 floorplan |
 | placed setup, slow corner | within about 5% of the period (-0.36 ns) | -1.073 ns, TNS -23.164 ns (the retire status from the scoreboard's head pointer, across the die) on the stitched database; -0.025 ns at the end of the stitch stage's repair, before legalization | r15, `flow/report.tcl` at `2ad51cc` |
 | clock tree stage | insertion 2.7 ns, skew 0.6 ns at sign-off | r15: mean arrival 2.327 ns (`clk`), 2.312 ns (`aclk`) at the slow corner before routing, setup -0.251 ns, hold +0.050 ns after the stage's repair. r16, with wires estimated at the fitted capacitance: mean arrival 2.485 and 2.475 ns, branch means 2.295 to 2.653 ns, setup -2.569 ns (the slots' restart decision, reworked in `75d0e48`), TNS -1,146.9 ns, hold +0.050 ns. r17, the same estimates: mean arrival 2.470 and 2.474 ns, branch means 2.256 to 2.763 ns after balancing, setup -0.763 ns after the stage's repair, TNS -94.9 ns, 1,107 hold buffers to +0.050 ns | r15, r16, r17 |
-| scan | 8 chains at 50 MHz | 8 chains, 12,918 scan flops; every chain flushed, at least 320 bits compared on each | `make signoff` on r17 (`BUILD` in a scratch folder, `ECO_ROUNDS=0`), commit `546b9d1`, own checks `floorplan-check`, `scan-flush` |
+| scan | 8 chains at 50 MHz | 8 chains, 12,918 scan flops; every chain flushed, at least 320 bits compared on each | `make signoff` on r17 (`BUILD` in a scratch folder, `ECO_ROUNDS=0`), started at `ab48f9a`, own checks `floorplan-check`, `scan-flush` |
 | four-state after reset, row of four | no unknown control output; every request as the model | pass on RTL (10,161 edges; 128 events in 4 sectors) | local `.ci/run` in a fresh clone of `75d0e48` (`THREADS=4 JOBS=3`) |
 | global route, detailed route | no overflow, no violation | r15: global route 0 overflow, 37.31% usage; setup -0.162 ns, hold +0.051 ns after the stage's repair (2,855 s); detailed route 0 router violations, 0 antenna nets after the third antenna round (7,683 s). r16: global route failed with 134 overflowing edges at two SRAM channel mouths. r17: global route 0 overflow, 37.62% usage; setup repair from -2.464 to -0.797 ns (lane 5's geometry address), then -1.178 ns, TNS -86.1 ns and hold +0.027 ns once the diodes were moved back and their nets routed (4,147 s); detailed route 0 router violations, antenna nets 152, 8, 1 and 0 over three rounds (10,957 s) | r15, r16, r17 |
-| setup and hold routed, every corner and mode | met | r17 routed and extracted, no ECO repair: setup -1.356 ns, TNS -92.96 ns, 542 endpoints under 0.020 ns, hold -0.021 ns, 25 endpoints under 0.020 ns, no net over a slew or capacitance limit (ECO stage's round 0, slow corner for setup, capacitance x1.12); the final stage, each corner on its own SPEF: setup -1.333 ns, TNS -67.0 ns, hold +0.002 ns; sign-off running | r17 |
-| clock insertion, skew | 2.7 ns, 0.6 ns | **missed**: 3.130 ns and 0.942 ns at the slow corner on its own parasitics (clk pins 2.188 ns in lane 3 to 3.130 ns at the collector's pair stage; aclk 2.428 to 2.582 ns); sign-off's port skew 0.542 ns against 0.5 ns at `clk`; in `signoff/pending` | `make signoff` on r17 (`BUILD` in a scratch folder, `ECO_ROUNDS=0`), commit `546b9d1`, own check `clock-tree` |
-| workload power, idle standard-cell power | 156.0 mW; 15% | about 143 mW (sign-off's power run, total printed as 1.43e-01 W); idle 7.99% (10.10 of 126.39 mW of standard-cell power) | `make signoff` on r17 (`BUILD` in a scratch folder, `ECO_ROUNDS=0`), commit `546b9d1`, own check `idle-power` |
-| static IR drop, DRC, LVS, antennas | within 2%; clean | IR drop 0.09% and 0.13% (worst 1.11 and 1.58 mV, ideal supplies on the TopMetal1 pins); LVS pass (11 of 11), antenna pass, routing pass; DRC running when written | `make signoff` on r17 (`BUILD` in a scratch folder, `ECO_ROUNDS=0`), commit `546b9d1` |
-| hand-off views, pair check, row timing | release 2.0's second part | views written (20 files in the manifest); pair check and views budgets pass; row of four timed from the views **misses** setup at the slow corner: share ready links -0.267 ns, north ports -0.688 ns (`req_ready`), south ports -0.028 ns (`ret_ready`), typical and fast pass; seam check passes; in `signoff/pending` | `make signoff` on r17 (`BUILD` in a scratch folder, `ECO_ROUNDS=0`), commit `546b9d1` |
+| setup and hold routed, every corner and mode | met | r17 routed and extracted, no ECO repair: setup -1.356 ns, TNS -92.96 ns, 542 endpoints under 0.020 ns, hold -0.021 ns, 25 endpoints under 0.020 ns, no net over a slew or capacitance limit (ECO stage's round 0, slow corner for setup, capacitance x1.12); the final stage, each corner on its own SPEF: setup -1.333 ns, TNS -67.0 ns, hold +0.002 ns. Sign-off: setup -1.333 ns slow, +1.044 ns typical, +1.895 ns fast in mode `func` (424 of 26,617 endpoints miss at the slow corner); shift mode +6.644 ns; hold +0.114, +0.048 and +0.0015 ns; **missed**, in `signoff/pending` | r17, `make signoff` |
+| clock insertion, skew | 2.7 ns, 0.6 ns | **missed**: 3.130 ns and 0.942 ns at the slow corner on its own parasitics (clk pins 2.188 ns in lane 3 to 3.130 ns at the collector's pair stage; aclk 2.428 to 2.582 ns); sign-off's port skew 0.542 ns against 0.5 ns at `clk`; in `signoff/pending` | `make signoff` on r17 (`BUILD` in a scratch folder, `ECO_ROUNDS=0`), started at `ab48f9a`, own check `clock-tree` |
+| workload power, idle standard-cell power | 156.0 mW; 15% | 143.2 mW at sign-off (clock network 46.3 mW, SRAMs 16.3 mW); idle 7.99% (10.10 of 126.39 mW of standard-cell power) | `make signoff` on r17 (`BUILD` in a scratch folder, `ECO_ROUNDS=0`), started at `ab48f9a`, own check `idle-power` |
+| static IR drop, DRC, LVS, antennas | within 2%; clean | IR drop 0.09% and 0.13% (worst 1.11 and 1.58 mV, ideal supplies on the TopMetal1 pins); DRC 0 violations (5,214 s), LVS pass (11 of 11), antenna pass, routing 0 router violations | `make signoff` on r17 (`BUILD` in a scratch folder, `ECO_ROUNDS=0`), started at `ab48f9a` |
+| hand-off views, pair check, row timing | release 2.0's second part | views written (20 files in the manifest); pair check and views budgets pass; row of four timed from the views **misses** setup at the slow corner: share ready links -0.267 ns, north ports -0.688 ns (`req_ready`), south ports -0.028 ns (`ret_ready`), typical and fast pass; seam check passes; in `signoff/pending` | `make signoff` on r17 (`BUILD` in a scratch folder, `ECO_ROUNDS=0`), started at `ab48f9a` |
 
 ## Status
 
