@@ -155,5 +155,6 @@ balancing delayed to a branch mean of 2.763 ns; the earliest are lane 3's bend s
 the views, failed at the slow corner alone: share ready links -0.267 ns (``she_out_ready``), north ports -0.688 ns
 (``req_ready``), south ports -0.028 ns (``ret_ready``).
 
-The five misses stand in ``signoff/pending``. Whether the rows cover exactly what fails was checked with
-``signoff run --only slack,clocks`` on the same database.
+The five misses stand in ``signoff/pending``, the own checks' rows under the prefix ``own:``, since sign-off refuses
+a ``salina_rb6:`` row that names none of its checks. ``signoff run --only slack,clocks`` on the same database with
+the rows in place read ``OPEN`` for both (slack 182 s, clocks 520 s): the rows cover exactly what failed.

@@ -15,7 +15,7 @@ and streamed to GDS. Its sign-off run (`make signoff`, started at commit `ab48f9
 IR drop, gate-level simulation and equivalence, and missed setup at the slow corner (-1.333 ns) and the port skew at
 `clk`; the own clock tree check missed insertion and skew, and the row of four timed from the views missed setup at
 the slow corner. DRC is clean. The verdict is SIGNOFF FAIL on slack and clocks, whose misses now stand in
-`signoff/pending`. The outline is not yet frozen. Releases 1.0 to 1.2 served four
+`signoff/pending`; with those rows, `signoff run --only slack,clocks` on the same database reads both as OPEN. The outline is not yet frozen. Releases 1.0 to 1.2 served four
 layers and are rebuilt from their own commits.
 
 ![six-layer routed block of r17](doc/salina_rb6_routed.png)
@@ -109,7 +109,8 @@ Open:
 - the global route stage keeps the chains of repair buffers that its setup repair strings (removing them crashed
   the router in r17's first attempt); only the stitch and tree stages remove them;
 - design review rows M1 (lane 0's final union into the request register) and M2 (hold at the SRAM pins at the fast
-  corner; the tree stage inserted 1,125 hold buffers from -1.079 ns at an SRAM data pin) wait for the routed pass;
+  corner; the tree stage inserted 1,125 hold buffers from -1.079 ns at an SRAM data pin) are not yet judged from
+  r17's path reports; sign-off's hold passes at every corner on r17 (+0.0015 ns at the fast corner);
 - RTL freeze and the frozen outline, and the goal on the die area, which joins the locked limits then;
 - `make signoff` from an empty `build/` within about five hours: not met by r15's stages alone, synthesis 105 s,
   placement 1,311 s, stitch 1,098 s, tree 1,850 s and global route 2,855 s beside other runs, and detailed route
