@@ -10,13 +10,13 @@ From release 2.0 the product is the six-layer build `salina_rb6` (`NUM_LAYERS` =
 geometry SRAMs in three face-to-face pairs, two table SRAMs, and `LAYER_DISABLE` as part of the design. **Release
 2.0 is not signed off.** The RTL, the reference model and the testbench are at six layers. The sorter takes words at
 the close edge, opens the first event after a reset from a share word, and keeps the share words taken before the
-first own word queued until that word confirms or replays them. Its layout, run r17, is routed with no violation
-and streamed to GDS. Its sign-off run (`make signoff`, started at commit `ab48f9a`) passed DRC, LVS, antennas, routing, power,
-IR drop, gate-level simulation and equivalence, and missed setup at the slow corner (-1.333 ns) and the port skew at
-`clk`; the own clock tree check missed insertion and skew, and the row of four timed from the views missed setup at
-the slow corner. DRC is clean. The verdict is SIGNOFF FAIL on slack and clocks, whose misses now stand in
-`signoff/pending`; with those rows, `signoff run --only slack,clocks` on the same database reads both as OPEN. The outline is not yet frozen. Releases 1.0 to 1.2 served four
-layers and are rebuilt from their own commits.
+first own word queued until that word confirms or replays them. Its layout, run r17, is routed with no violation and
+streamed to GDS. Its sign-off run (`make signoff`, started at commit `ab48f9a`) passed DRC, LVS, antennas, routing,
+power, IR drop, gate-level simulation and equivalence, and missed setup at the slow corner (-1.333 ns) and the port
+skew at `clk`; the own clock tree check missed insertion and skew, and the row of four timed from the views missed
+setup at the slow corner. The verdict is SIGNOFF FAIL on slack and clocks, whose misses now stand in
+`signoff/pending`; with those rows, `signoff run --only slack,clocks` on the same database reads both as OPEN. The
+outline is not yet frozen. Releases 1.0 to 1.2 served four layers and are rebuilt from their own commits.
 
 ![six-layer routed block of r17](doc/salina_rb6_routed.png)
 
